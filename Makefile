@@ -1,0 +1,16 @@
+# Mineral-TPF build
+
+.DEFAULT_GOAL := all
+
+BUILD ?= build
+LEVEL := tpf
+
+include tools/tools.mk
+include mk/verify.mk
+include mk/flow.mk
+include mk/backend.mk
+include mk/checks.mk
+include mk/signoff.mk
+
+.PHONY: all
+all: cases flow
