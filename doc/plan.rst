@@ -1,0 +1,212 @@
+Mineral-TPF specification
+=========================
+
+Mineral-TPF is the timing-based pileup rejection filter of an endcap
+calorimeter trigger processor. The backend time-multiplexes events over 18
+chips, so each chip sees every 18th event and has a slot of 648 core cycles
+for it (18 bunch crossings at 40 MHz, with the core clock at 36 times that,
+1.44 GHz). For each event the block computes an energy-weighted mean time for
+each of its 64 clusters in three passes, clips early and late cells around
+that mean, fits an event time from a histogram of cluster energy, and sends
+the clusters that lie near the event time.
+
+The block is hardened flat on ASAP7 as level ``tpf``. What is seen at its
+ports and registers is defined in the interface document (*Mineral-TPF
+interface*). This document gives the structure behind it, the floorplan, the
+clocking and the budgets.
+
+Data flow
+---------
+
+Cells arrive on ``LANES`` lanes (12 here, 6 to 12 accepted). Each lane front
+end registers its word at the port, stores it in its cell buffer, forms the
+26-bit signed product of energy and time, and adds the cell into its
+cluster's partial sums in its own accumulator bank. At the end of a pass the
+reduction reads one cluster address from all banks in the same cycle, adds
+the 12 partial sums, divides, and writes the new mean with cleared sums back
+to every bank. It issues one cluster per cycle. Passes 2 and 3 replay the
+cells from the cell buffers through the same front ends, and a cell is added
+only if its time lies within that pass's window of its cluster's current
+mean.
+
+During the third reduction each cluster's pass-1 energy goes into one of 64
+time bins. The fit then selects the three adjacent bins with the most energy,
+forms the energy-weighted event time over their clusters, tests every final
+mean against the output window, and the output stage sends the passing
+clusters followed by the event-time word.
+
+Units
+-----
+
+===================== ===================== ======= ==========================================
+Unit                  Module                Count   Macros
+===================== ===================== ======= ==========================================
+Lane front end        ``tpf_lane``          LANES   one 64x64 accumulator bank each
+Cell buffer           ``tpf_cell_buffer``   LANES/2 one 64x64 each, two lanes by two events
+Reduction and divide  ``tpf_reduce``,       1       none
+                      ``tpf_divider``
+Event fit             ``tpf_fit``           1       one 64x64 result table
+Output stage          ``tpf_output``        1       none
+Register ring         ``tpf_ring``          1       none
+Sequencer             ``tpf_sequencer``     1       none
+===================== ===================== ======= ==========================================
+
+With 12 lanes this gives 19 macros, all ``fakeregfile_64x64`` (1R1W, 64 words
+of 64 bits, 8.36 x 28 um) behind the wrapper ``tpf_sram_64x64``. Both macro
+clocks are tied to ``clk``. The kit gives no defined read data when a read
+meets a write of the same address at one edge, and the design never uses
+such a read. The project's model of the macro returns the stored word
+inverted in that case, so that a design which relied on it fails its tests.
+Clock gates sit behind ``tpf_clock_gate`` and synchronizers behind
+``tpf_sync``.
+
+Word widths
+~~~~~~~~~~~
+
+============================= ====== =================================================
+Quantity                      Bits   Derivation
+============================= ====== =================================================
+Product energy x time         26     14 unsigned times 12 signed
+Lane weight sum               19     32 cells of at most 16383
+Lane weighted-time sum        31     32 products of at most 2^25 in magnitude
+Bank word                     62     {mean 12, weighted time 31, weight 19}
+Total weight over 12 lanes    23     12 x 32 x 16383 < 2^23
+Total weighted time           35     12 x 32 x 2^25 < 2^34, signed
+Histogram bin                 23     the total energy bounds any bin
+============================= ====== =================================================
+
+A cell-buffer word is ``{lane 2k+1 cell, lane 2k cell}`` at address
+``{event parity, slot}``. The result table holds each cluster's pass-1
+energy and final mean, written at different times under the write mask. The
+banks and cell buffers tie their write masks high.
+
+Lane pipeline
+-------------
+
+The bank read is registered, and the accumulate with its forward takes the
+next cycle. Counting from the edge that loads the lane's front-end register
+(edge 0), the bank captures the read address at edge 1, its read data is
+registered at edge 2, the new sums are formed in the cycle after edge 2, and
+the bank captures the write at edge 3. The product is formed over two cycles
+so that it meets the read data at edge 2.
+
+A cell two places behind the one being written reads the old word, so the
+forward compares the cell's cluster against the results of the two previous
+cycles and takes the newer match. Each forward register carries a valid bit
+that shifts every cycle and is cleared at each pass start, so no sum is
+forwarded across a pass or an event. The mean of a pass does not change
+during the pass, so the written word takes its mean field from the bank read.
+When the cell two ahead has the same cluster, its bank write meets this
+cell's bank read at one edge, and the lane then takes the mean from that
+cell's pipelined mean instead of from the read. The clip test of passes 2 and
+3 uses only the mean and lies off the accumulate loop. This loop, a 31-bit
+add behind a two-way forward select, sets the clock.
+
+Event schedule
+--------------
+
+Cycle 0 is the marker cycle at the port. The event-time word leaves in cycle
+600, a fixed offset that leaves 48 cycles of the 648-cycle slot for pipeline
+stages added in closure. One event's work ends before the next accepted
+marker can arrive, so events never share a bank, cell-buffer half, result
+table or divider.
+
+Marker acceptance, reset behaviour and the order of requests that meet are
+specified in the interface document.
+
+Clocks, resets and modes
+------------------------
+
+============ ============ ========== ======= ======================================
+Clock        Port         Period     Mode    Notes
+============ ============ ========== ======= ======================================
+``clk``      ``clk``      694.4 ps   func    core, SS 0.63 V 100 C with 5% OCV
+``ring_clk`` ``ring_clk`` 5 ns       func    register ring, asynchronous to ``clk``
+both         both         10 ns      shift   scan shift with ``scan_en`` high
+============ ============ ========== ======= ======================================
+
+Each domain has its own active-low reset, synchronized by two plain flops in
+that domain. All other flops use synchronous reset, because no ASAP7 scan
+flop has an asynchronous reset, and only control state is reset.
+
+The windows cross from the ring to the core by a free-running toggle
+handshake, and the counters from the core to the ring by a second one. In
+each, the data register is held while the request is in flight and is
+captured on the other side only by an enable that follows from the
+synchronized request. The ring side republishes its windows whenever the
+acknowledge has caught up, so a reset of either domain alone is followed by
+a full transfer within a few cycles. The core withholds its counter
+snapshot for 64 cycles after a core reset, so that a request still in the
+ring's synchronizer samples stable data.
+
+Timing budget
+-------------
+
+At SS with 5% OCV on cells and nets and 20 ps of setup uncertainty, a
+register-to-register stage has about 550 ps for logic and wire after the scan
+flop's clock-to-output and setup. The macro's Liberty is typical only, so its
+timing carries a 10% derate: read data 240 ps after the clock, setup and hold
+55 ps.
+
+======================== ========== ============================================
+Path                     Budget     Derivation
+======================== ========== ============================================
+Lane pin to register     about 390  694.4 - 245 input delay - 20 - setup
+Register to out pin      about 300  694.4 - 345 output delay - 20 - clock-to-Q
+Ring pin to register     about 2.7  5 ns - 2.25 ns, far from binding
+======================== ========== ============================================
+
+Port registers therefore sit at their pins. Registers on port paths must be
+clocked within 5% of the period of the mean clock arrival.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle with its top-right corner removed for the
+clustering block, 35% of the width by 40% of the height. The L-shaped core
+then has 86% of the rectangle's area. For a die of height H and width 1.6 H
+the core area is 1.376 H^2, which at 56% starting utilization gives H from
+the cell and macro area of the first synthesis. With the plan's estimate of
+80,000 cells (10,400 um^2) and 19 macros (4,450 um^2) this is a die of about
+222 x 139 um with a notch of about 78 x 55 um. The flow recomputes the outline
+from the synthesized area, and the run records give the figures used.
+
+* The lane pins and the marker sit on the two inner edges of the notch in the
+  clustering block's order: from the top of the vertical edge down to the
+  inner corner, then right along the horizontal edge. Each lane's pins are
+  ``lane_valid[L]`` followed by ``lane_data[32L]`` to ``lane_data[32L+31]``,
+  and the marker sits at the inner corner. The lanes are split between the
+  edges in proportion to their lengths, 5 on the vertical edge and 7 on the
+  horizontal one. This order is handed off as the pin order.
+* ``out_*`` is on the left edge, and ``clk``, ``rst_n``, ``ring_*`` and
+  ``scan_*`` are on the bottom edge.
+* The arm beside the notch is about 55 um tall and holds one row of macros,
+  and the area under the notch holds at most two. The upper group runs left
+  along the arm, and the lower group fills the area under the notch and
+  extends left along the bottom past the inner corner until its free area per
+  lane matches the upper group's. Each cell buffer sits between its two lanes.
+* Port registers sit at their pins and each front end beside its bank. The
+  lane word takes one transport register on its way to the front end, which
+  costs one cycle in pass 1 only, because replay starts at the cell buffer.
+* The adder tree is split along the floorplan. Each group sums its own lanes
+  next to its banks, and only the two group sums reach the root adder and
+  divider at the inner corner of the L. The mean and its address fan back out
+  through one register stage per group.
+* The fit, histogram and result table lie between the root and the left edge,
+  and the output registers at the left edge. The ring logic lies near its
+  bottom pins.
+* Macros stay in R0 or MY, so that the M4 pins on one long side face their
+  logic, with a channel beside each pin side for hold buffers.
+* Signals route on M1 to M7. The power grid has M1 and M2 rails and straps on
+  M8 and M9, joined by via stacks. The macros' M4 supply pins join the grid
+  through their own via stacks. The block's supply pins are on M9.
+
+Test, scan and power
+--------------------
+
+Scan is full, in 16 chains of at most 800 flops, each within one clock
+domain: chains 0 to 14 in ``clk`` and chain 15 in ``ring_clk``. The flops are
+swapped to scan flops after the floorplan and stitched by location after a
+first global placement. Clock gates take their test enable from ``scan_en``.
+Cells are LVT, with SLVT on at most 25% of them. Static IR drop is held to 3%
+per rail, with 0.8 mW added for each macro.
