@@ -1,0 +1,281 @@
+// Lane front end and accumulator bank
+
+module tpf_lane (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  input  logic        lane_valid,
+  input  logic [31:0] lane_data,
+
+  input  logic        capture,
+  input  logic        replay,
+  input  logic        pass_start,
+  input  logic        clip_enable,
+  input  logic [11:0] clip_window,
+  input  logic        accumulate_enable,
+
+  output logic [31:0] buffer_write_data,
+  input  logic [31:0] replay_data,
+
+  input  logic        reduce_read,
+  input  logic [5:0]  reduce_address,
+  output logic [18:0] partial_weight,
+  output logic [30:0] partial_time,
+  output logic [11:0] partial_mean,
+
+  input  logic        writeback_valid,
+  input  logic [5:0]  writeback_address,
+  input  logic [11:0] writeback_mean
+);
+
+  logic accumulate_clk;
+
+  logic        port_valid;
+  logic [31:0] port_data;
+
+  logic        cell_valid;
+  logic [31:0] cell_data;
+  logic [5:0]  cell_cluster;
+  logic [13:0] cell_energy;
+  logic [11:0] cell_time;
+  logic signed [18:0] product_low;
+  logic signed [18:0] product_high;
+
+  logic        stage1_valid;
+  logic [5:0]  stage1_cluster;
+  logic [13:0] stage1_energy;
+  logic [11:0] stage1_time;
+  logic signed [18:0] stage1_product_low;
+  logic signed [18:0] stage1_product_high;
+  logic signed [25:0] product_high_shifted;
+
+  logic        stage2_valid;
+  logic [5:0]  stage2_cluster;
+  logic [13:0] stage2_energy;
+  logic [11:0] stage2_time;
+  logic signed [25:0] stage2_product;
+  logic        stage2_nonzero;
+  logic        stage2_match1;
+  logic        stage2_match2;
+
+  logic [63:0] bank_read_data;
+  logic [61:0] read_word;
+  logic [1:0]  unused_read_spare;
+  logic [11:0] read_mean;
+  logic [30:0] read_time;
+  logic [18:0] read_weight;
+
+  logic        forward1_written;
+  logic        forward1_live;
+  logic [5:0]  forward1_cluster;
+  logic [11:0] forward1_mean;
+  logic [30:0] forward1_time;
+  logic [18:0] forward1_weight;
+
+  logic        forward2_written;
+  logic        forward2_live;
+  logic [11:0] forward2_mean;
+  logic [30:0] forward2_time;
+  logic [18:0] forward2_weight;
+
+  logic        forward1_select;
+  logic        forward2_select;
+  logic        mean_from_forward;
+  logic [18:0] base_weight;
+  logic [30:0] base_time;
+  logic [18:0] sum_weight;
+  logic [30:0] sum_time;
+  logic [11:0] cell_mean;
+  logic [12:0] mean_difference;
+  logic [11:0] mean_distance;
+  logic        inside_window;
+  logic        write_cell;
+
+  logic        bank_read_enable;
+  logic [5:0]  bank_read_address;
+  logic        bank_write_enable;
+  logic [5:0]  bank_write_address;
+  logic [63:0] bank_write_data;
+
+  // Gate the accumulate stages outside passes and reductions
+  tpf_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (accumulate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  // Register the lane port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= lane_data;
+  end
+
+  // Load the front end from the port or from the cell buffer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cell_valid <= 1'b0;
+    end else begin
+      cell_valid <= replay | (port_valid & capture);
+    end
+  end
+
+  // A slot without a cell carries a zero word, which the cell buffer stores
+  always_ff @(posedge clk) begin
+    if (replay) begin
+      cell_data <= replay_data;
+    end else if (port_valid) begin
+      cell_data <= port_data;
+    end else begin
+      cell_data <= '0;
+    end
+  end
+
+  assign cell_cluster = cell_data[31:26];
+  assign cell_energy  = cell_data[25:12];
+  assign cell_time    = cell_data[11:0];
+
+  assign buffer_write_data = cell_data;
+
+  // Form two partial products
+  assign product_low  = $signed({1'b0, cell_energy[6:0]}) * $signed(cell_time);
+  assign product_high = $signed({1'b0, cell_energy[13:7]}) * $signed(cell_time);
+
+  always_ff @(posedge clk) begin
+    if (reset || pass_start) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= cell_valid;
+    end
+  end
+
+  always_ff @(posedge accumulate_clk) begin
+    stage1_cluster      <= cell_cluster;
+    stage1_energy       <= cell_energy;
+    stage1_time         <= cell_time;
+    stage1_product_low  <= product_low;
+    stage1_product_high <= product_high;
+  end
+
+  // Add the partial products and compare clusters ahead
+  assign product_high_shifted = {stage1_product_high, 7'b0};
+
+  always_ff @(posedge clk) begin
+    if (reset || pass_start) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge accumulate_clk) begin
+    stage2_cluster <= stage1_cluster;
+    stage2_energy  <= stage1_energy;
+    stage2_time    <= stage1_time;
+    stage2_product <= product_high_shifted + {{7{stage1_product_low[18]}}, stage1_product_low};
+    stage2_nonzero <= stage1_energy != 14'd0;
+    stage2_match1  <= stage1_cluster == stage2_cluster;
+    stage2_match2  <= stage1_cluster == forward1_cluster;
+  end
+
+  // Drive the bank ports
+  assign bank_read_enable  = cell_valid | reduce_read;
+  assign bank_read_address = reduce_read ? reduce_address : cell_cluster;
+
+  assign bank_write_enable  = write_cell | writeback_valid;
+  assign bank_write_address = writeback_valid ? writeback_address : stage2_cluster;
+  assign bank_write_data    = writeback_valid ? {2'b0, writeback_mean, 50'b0} : {2'b0, cell_mean, sum_time, sum_weight};
+
+  tpf_sram_64x64 u_bank (
+    .clk           (clk),
+    .read_enable   (bank_read_enable),
+    .read_address  (bank_read_address),
+    .read_data     (bank_read_data),
+    .write_enable  (bank_write_enable),
+    .write_address (bank_write_address),
+    .write_data    (bank_write_data),
+    .write_mask    ({64{1'b1}})
+  );
+
+  // Register the read data
+  always_ff @(posedge accumulate_clk) begin
+    read_word <= bank_read_data[61:0];
+  end
+
+  assign unused_read_spare = bank_read_data[63:62];
+
+  assign read_mean   = read_word[61:50];
+  assign read_time   = read_word[49:19];
+  assign read_weight = read_word[18:0];
+
+  assign partial_weight = read_weight;
+  assign partial_time   = read_time;
+  assign partial_mean   = read_mean;
+
+  // Select the newer forward, or the read when neither matches
+  assign forward1_select = forward1_written & stage2_match1;
+  assign forward2_select = forward2_written & stage2_match2;
+
+  always_comb begin
+    if (forward1_select) begin
+      base_weight = forward1_weight;
+      base_time   = forward1_time;
+    end else if (forward2_select) begin
+      base_weight = forward2_weight;
+      base_time   = forward2_time;
+    end else begin
+      base_weight = read_weight;
+      base_time   = read_time;
+    end
+  end
+
+  // Accumulate
+  assign sum_weight = base_weight + {5'b0, stage2_energy};
+  assign sum_time   = base_time + {{5{stage2_product[25]}}, stage2_product};
+
+  // The read of a cell two behind a write of its cluster meets that write
+  // at one edge and is undefined, so its mean comes from that cell instead.
+  assign mean_from_forward = forward2_live & stage2_match2;
+  assign cell_mean         = mean_from_forward ? forward2_mean : read_mean;
+
+  // Test the clip window
+  assign mean_difference = {stage2_time[11], stage2_time} - {cell_mean[11], cell_mean};
+  assign mean_distance   = mean_difference[12] ? 12'(-mean_difference) : mean_difference[11:0];
+  assign inside_window   = mean_distance <= clip_window;
+
+  assign write_cell = stage2_valid & stage2_nonzero & (inside_window | ~clip_enable);
+
+  // Shift the forward registers
+  always_ff @(posedge clk) begin
+    if (reset || pass_start) begin
+      forward1_written <= 1'b0;
+      forward1_live    <= 1'b0;
+      forward2_written <= 1'b0;
+      forward2_live    <= 1'b0;
+    end else begin
+      forward1_written <= write_cell;
+      forward1_live    <= stage2_valid;
+      forward2_written <= forward1_written;
+      forward2_live    <= forward1_live;
+    end
+  end
+
+  always_ff @(posedge accumulate_clk) begin
+    forward1_cluster <= stage2_cluster;
+    forward1_mean    <= cell_mean;
+    forward1_time    <= sum_time;
+    forward1_weight  <= sum_weight;
+    forward2_mean    <= forward1_mean;
+    forward2_time    <= forward1_time;
+    forward2_weight  <= forward1_weight;
+  end
+
+endmodule
