@@ -1,0 +1,387 @@
+#!/usr/bin/env python3
+# Floorplan and scan check
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import design_files as files
+
+# outline and scan targets
+ASPECT = 1.6
+NOTCH_WIDTH = 0.35
+NOTCH_HEIGHT = 0.40
+SHAPE_TOLERANCE = 0.01
+START_UTILIZATION = 56.0
+START_TOLERANCE = 2.0
+LANES = 12
+CHAINS = 16
+CHAIN_LIMIT = 800
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SUPPLY_PIN_LAYER = "M9"
+MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
+
+failures = []
+
+
+def result(ok, text):
+    print(("  ok    " if ok else "  MISS  ") + text)
+    if not ok:
+        failures.append(text)
+
+
+def micron(value, units):
+    return value / units
+
+
+def find_notch(layout):
+    """Return the die box, the notch corner and whether the die is the expected L."""
+    x0, y0, x1, y1 = files.die_box(layout)
+    points = set(layout.die)
+    if len(layout.die) == 6:
+        inner = [p for p in points if x0 < p[0] < x1 and y0 < p[1] < y1]
+        if len(inner) == 1:
+            nx, ny = inner[0]
+            expected = {(x0, y0), (x1, y0), (x1, ny), (nx, ny), (nx, y1), (x0, y1)}
+            if points == expected:
+                return (x0, y0, x1, y1), (nx, ny), True
+    nx = x1 - round((x1 - x0) * NOTCH_WIDTH)
+    ny = y1 - round((y1 - y0) * NOTCH_HEIGHT)
+    return (x0, y0, x1, y1), (nx, ny), False
+
+
+def check_outline(layout, die, notch, is_l):
+    x0, y0, x1, y1 = die
+    nx, ny = notch
+    units = layout.units
+    width, height = micron(x1 - x0, units), micron(y1 - y0, units)
+    print(f"die {width:.2f} x {height:.2f} um, notch from ({micron(nx, units):.2f}, {micron(ny, units):.2f})")
+    result(is_l, f"die is an L with its top-right corner cut ({len(layout.die)} vertices)")
+    aspect = width / height
+    result(abs(aspect / ASPECT - 1) <= SHAPE_TOLERANCE, f"aspect {aspect:.3f}, target {ASPECT}")
+    notch_width = (x1 - nx) / (x1 - x0)
+    notch_height = (y1 - ny) / (y1 - y0)
+    result(abs(notch_width - NOTCH_WIDTH) <= SHAPE_TOLERANCE,
+           f"notch width {100 * notch_width:.1f}% of the die, target {100 * NOTCH_WIDTH:.0f}%")
+    result(abs(notch_height - NOTCH_HEIGHT) <= SHAPE_TOLERANCE,
+           f"notch height {100 * notch_height:.1f}% of the die, target {100 * NOTCH_HEIGHT:.0f}%")
+
+
+def check_notch_contents(layout, library, die, notch):
+    notch_box = (notch[0], notch[1], die[2], die[3])
+    rows = [row[0] for row in layout.rows if files.overlaps(row[1:], notch_box)]
+    result(not rows, f"rows in the notch: {len(rows)} {' '.join(rows[:3])}")
+    cells = []
+    for name in layout.components:
+        box = files.component_box(layout, library, name)
+        if box is not None and files.overlaps(box, notch_box):
+            cells.append(name)
+    result(not cells, f"cells in the notch: {len(cells)} {' '.join(cells[:3])}")
+    wires = []
+    for kind, collection in (("signal", layout.wires), ("supply", layout.special_wires)):
+        for net, layer, width, points, via in collection:
+            half = width // 2
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            box = (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half)
+            if via is None and len(points) > 1 and files.overlaps(box, notch_box):
+                wires.append(f"{net} on {layer}")
+            elif via is not None and notch_box[0] < xs[0] < notch_box[2] and notch_box[1] < ys[0] < notch_box[3]:
+                wires.append(f"{net} via {via}")
+    result(not wires, f"wires in the notch: {len(wires)} {', '.join(wires[:3])}")
+
+
+def core_l(layout, die, notch):
+    if not layout.rows:
+        raise files.ReadError("the DEF has no rows")
+    cx0 = min(row[1] for row in layout.rows)
+    cy0 = min(row[2] for row in layout.rows)
+    cx1 = max(row[3] for row in layout.rows)
+    cy1 = max(row[4] for row in layout.rows)
+    # Take the notch's core corner from the die's margins or from the rows, whichever is
+    # larger, because rows end on the site grid.
+    cnx = max([notch[0] - (die[2] - cx1)] + [row[3] for row in layout.rows if row[4] > notch[1]])
+    cny = max([notch[1] - (die[3] - cy1)] + [row[4] for row in layout.rows if row[3] > cnx])
+    return (cx0, cy0, cx1, cy1), (cnx, cny)
+
+
+def check_utilization(layout, library, die, notch, settings, floorplan_def):
+    core, (cnx, cny) = core_l(layout, die, notch)
+    units2 = layout.units ** 2
+    core_area = ((core[2] - core[0]) * (core[3] - core[1]) - (core[2] - cnx) * (core[3] - cny)) / units2
+    arm = (core[0], cny, cnx, core[3])
+    arm_area = (arm[2] - arm[0]) * (arm[3] - arm[1]) / units2
+    cell_area = macro_area = arm_used = 0.0
+    for name, (macro, status, x, y, orient) in layout.components.items():
+        cell = library.macros.get(macro)
+        if cell is None:
+            raise files.ReadError(f"component {name} is a {macro}, which no LEF defines")
+        if cell["class"].startswith("CORE SPACER") or macro.startswith(("FILLER", "DECAP")):
+            continue
+        area = cell["size"][0] * cell["size"][1]
+        if cell["class"].startswith("BLOCK"):
+            macro_area += area
+        else:
+            cell_area += area
+        box = files.component_box(layout, library, name)
+        if box is not None and (box[1] + box[3]) / 2 >= cny:
+            arm_used += area
+    utilization = 100 * (cell_area + macro_area) / core_area
+    print(f"L core {core_area:.0f} um2, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
+    print(f"utilization {utilization:.1f}% placed; arm above the notch {100 * arm_used / arm_area:.1f}%, "
+          f"rest {100 * (cell_area + macro_area - arm_used) / (core_area - arm_area):.1f}%")
+
+    # starting figure from the settings, or else from the floorplan
+    start = settings.get("CORE_UTILIZATION")
+    if start is not None:
+        result(abs(float(start) - START_UTILIZATION) <= 1e-6,
+               f"starting utilization setting {start}%, target {START_UTILIZATION:.0f}%")
+    elif floorplan_def and os.path.isfile(floorplan_def):
+        plan = files.read_def(floorplan_def, library, want_routes=False)
+        plan_die, plan_notch, _ = find_notch(plan)
+        plan_core, (pnx, pny) = core_l(plan, plan_die, plan_notch)
+        plan_area = ((plan_core[2] - plan_core[0]) * (plan_core[3] - plan_core[1])
+                     - (plan_core[2] - pnx) * (plan_core[3] - pny)) / plan.units ** 2
+        used = 0.0
+        for macro, *_ in plan.components.values():
+            cell = library.macros[macro]
+            if not (cell["class"].startswith("CORE SPACER") or macro.startswith(("FILLER", "DECAP"))):
+                used += cell["size"][0] * cell["size"][1]
+        figure = 100 * used / plan_area
+        result(abs(figure - START_UTILIZATION) <= START_TOLERANCE,
+               f"starting utilization {figure:.1f}% at the floorplan, target {START_UTILIZATION:.0f}%")
+    else:
+        result(False, "no starting utilization: neither CORE_UTILIZATION nor a floorplan DEF")
+    return utilization
+
+
+def check_macros(layout, library, notch, expected):
+    core, (cnx, cny) = core_l(layout, files.die_box(layout), notch)
+    upper, lower = [], []
+    for name, (macro, status, x, y, orient) in layout.components.items():
+        if not library.macros.get(macro, {}).get("class", "").startswith("BLOCK"):
+            continue
+        result(status in ("PLACED", "FIXED"), f"macro {name} is placed ({status})")
+        result(orient in MACRO_ORIENTS, f"macro {name} in {MACRO_ORIENTS.get(orient, orient)}")
+        box = files.component_box(layout, library, name)
+        if box is not None:
+            (upper if (box[1] + box[3]) / 2 >= cny else lower).append(box)
+    count = len(upper) + len(lower)
+    result(count == expected, f"{count} macros, planned {expected}")
+    upper_rows, lower_rows = macro_rows(upper), macro_rows(lower)
+    result(upper_rows <= 1, f"{len(upper)} macros in {upper_rows} row above the notch, at most 1")
+    result(lower_rows <= 2, f"{len(lower)} macros in {lower_rows} rows below it, at most 2")
+
+
+def macro_rows(boxes):
+    rows = []
+    for box in sorted(boxes, key=lambda b: b[1]):
+        if rows and box[1] < rows[-1]:
+            rows[-1] = max(rows[-1], box[3])
+        else:
+            rows.append(box[3])
+    return len(rows)
+
+
+def pin_box(pin):
+    xs = [v for _, box in pin["shapes"] for v in (box[0], box[2])]
+    ys = [v for _, box in pin["shapes"] for v in (box[1], box[3])]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def pin_edge(box, die, notch):
+    x0, y0, x1, y1 = die
+    nx, ny = notch
+    cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    on_vertical = box[0] <= nx <= box[2] and ny <= cy <= y1
+    on_horizontal = box[1] <= ny <= box[3] and nx <= cx <= x1
+    if on_vertical and on_horizontal:
+        return "corner"
+    if on_vertical:
+        return "notch_vertical"
+    if on_horizontal:
+        return "notch_horizontal"
+    if box[0] <= x0 and y0 <= cy <= y1:
+        return "left"
+    if box[1] <= y0 and x0 <= cx <= x1:
+        return "bottom"
+    if box[2] >= x1:
+        return "right"
+    if box[3] >= y1:
+        return "top"
+    return "inside"
+
+
+def lane_order():
+    order = []
+    for lane in range(LANES):
+        order.append(f"lane_valid[{lane}]")
+        order.extend(f"lane_data[{32 * lane + bit}]" for bit in range(32))
+    return order
+
+
+def check_pins(layout, die, notch):
+    sides = {}
+    for name, pin in layout.pins.items():
+        supply = pin["use"] in ("POWER", "GROUND")
+        if not pin["placed"] or not pin["shapes"]:
+            result(False, f"pin {name} is not placed")
+            continue
+        layers = {layer for layer, _ in pin["shapes"]}
+        if supply:
+            result(layers == {SUPPLY_PIN_LAYER}, f"supply pin {name} on {' '.join(sorted(layers))}")
+            continue
+        bad = layers - set(SIGNAL_LAYERS)
+        if bad:
+            result(False, f"pin {name} on {' '.join(sorted(bad))}")
+        sides[name] = (pin_edge(pin_box(pin), die, notch), pin_box(pin))
+
+    # edges by pin group
+    wanted = [(re.compile(r"lane_"), ("notch_vertical", "notch_horizontal", "corner"), "the notch edges"),
+              (re.compile(r"out_"), ("left",), "the left edge"),
+              (re.compile(r"(clk|rst_n|ring_.*|scan_.*)(\[\d+\])?$"), ("bottom",), "the bottom edge")]
+    for pattern, edges, label in wanted:
+        names = [name for name in sides if pattern.match(name)]
+        wrong = [f"{name} ({sides[name][0]})" for name in names if sides[name][0] not in edges]
+        result(names and not wrong, f"{len(names)} pins on {label}, {len(wrong)} elsewhere {' '.join(wrong[:3])}")
+    unknown = [name for name in sides if not any(pattern.match(name) for pattern, _, _ in wanted)]
+    result(not unknown, f"pins of no group: {len(unknown)} {' '.join(unknown[:3])}")
+
+    # lane order along the notch, top to bottom, then left to right
+    vertical = sorted((n for n in sides if sides[n][0] == "notch_vertical"), key=lambda n: -sides[n][1][1])
+    corner = [n for n in sides if sides[n][0] == "corner"]
+    horizontal = sorted((n for n in sides if sides[n][0] == "notch_horizontal"), key=lambda n: sides[n][1][0])
+    path = vertical + corner + horizontal
+    lanes = [name for name in path if name != "lane_marker"]
+    result(lanes == lane_order(), f"lane pins in the clustering block's order ({len(lanes)} pins)")
+    if "lane_marker" in path:
+        at = path.index("lane_marker")
+        before, after = path[:at], path[at + 1:]
+        at_corner = (all(sides[n][0] != "notch_horizontal" for n in before)
+                     and all(sides[n][0] != "notch_vertical" for n in after))
+        result(at_corner, "lane_marker at the inner corner")
+    else:
+        result(False, "lane_marker not on the notch edges")
+    split = [lane for lane in range(LANES)
+             if len({sides.get(f"lane_data[{32 * lane + bit}]", ("",))[0] for bit in range(32)}
+                    | {sides.get(f"lane_valid[{lane}]", ("",))[0]}) != 1]
+    result(not split, f"lanes split across the corner: {split}")
+    upper = sum(1 for lane in range(LANES) if sides.get(f"lane_valid[{lane}]", ("",))[0] == "notch_vertical")
+    vertical_length = die[3] - notch[1]
+    horizontal_length = die[2] - notch[0]
+    share = LANES * vertical_length / (vertical_length + horizontal_length)
+    result(abs(upper - share) <= 1,
+           f"{upper} lanes on the vertical edge and {LANES - upper} on the horizontal, {share:.1f} by length")
+
+
+def check_layers(layout, library):
+    allowed = set(SIGNAL_LAYERS)
+    order = [layer for layer in library.layers]
+    for upper, lower in zip(order[1:], order):
+        if library.layer_kind.get(upper) == "CUT" and lower in allowed and upper != order[-1]:
+            above = order[order.index(upper) + 1]
+            if above in allowed:
+                allowed.add(upper)
+    allowed.update(layer for layer in ("V0",) if layer in library.layer_kind)
+    bad = {}
+    routed = 0
+    for net, layer, width, points, via in layout.wires:
+        routed += 1
+        layers = {layer}
+        if via is not None:
+            layers = layout.vias.get(via) or library.vias.get(via)
+            if not layers:
+                result(False, f"net {net} uses via {via}, which neither DEF nor LEF defines")
+                continue
+        for name in set(layers) - allowed:
+            bad.setdefault(name, net)
+    print(f"{routed} signal wire and via pieces read")
+    result(not bad, "signal routing on M1 to M7 only" + "".join(f", {layer} on {net}" for layer, net in bad.items()))
+
+
+def check_scan(layout, library):
+    netlist = files.netlist_from_layout(layout)
+    registers = [name for name, cell in netlist.cells.items() if files.is_register(library, cell)]
+    scan = {name for name in registers if files.is_scan_flop(library, netlist.cells[name])}
+    plain = [name for name in registers if name not in scan]
+    result(not plain, f"{len(scan)} scan flops, {len(plain)} flops without scan {' '.join(plain[:3])}")
+    inputs = sorted((name for name in layout.pins if name.startswith("scan_in")),
+                    key=lambda n: int(re.search(r"\d+", n).group()) if re.search(r"\d+", n) else 0)
+    result(len(inputs) == CHAINS, f"{len(inputs)} scan inputs, planned {CHAINS}")
+    on_chain = set()
+    for scan_in in inputs:
+        try:
+            flops, scan_out, _ = files.trace_chain(netlist, library, scan_in)
+        except files.ReadError as error:
+            result(False, f"chain {scan_in}: {error}")
+            continue
+        domains = {files.source_port(netlist, library, flop, "CLK") for flop in flops}
+        enables = {files.source_port(netlist, library, flop, "SE") for flop in flops}
+        twice = on_chain.intersection(flops)
+        on_chain.update(flops)
+        index = re.search(r"\d+", scan_in).group() if re.search(r"\d+", scan_in) else ""
+        result(scan_out == f"scan_out[{index}]" or scan_out == "scan_out" and not index,
+               f"chain {scan_in} -> {scan_out}: {len(flops)} flops, "
+               f"clocked by {' '.join(sorted(map(str, domains)))}")
+        result(0 < len(flops) <= CHAIN_LIMIT, f"chain {scan_in} length {len(flops)}, at most {CHAIN_LIMIT}")
+        result(len(domains) == 1 and None not in domains, f"chain {scan_in} within one clock domain")
+        result(enables == {"scan_en"}, f"chain {scan_in} shift enables from {' '.join(sorted(map(str, enables)))}")
+        result(not twice, f"chain {scan_in} shares no flop with another chain")
+    missing = scan - on_chain
+    result(not missing, f"scan flops on no chain: {len(missing)} {' '.join(sorted(missing)[:3])}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", default=[], help="LEF files, technology first")
+    parser.add_argument("--settings", help="the flow's settings")
+    parser.add_argument("--floorplan", help="the floorplan DEF, for the starting utilization")
+    parser.add_argument("--macros", type=int, default=19, help="planned macro count")
+    args = parser.parse_args()
+
+    try:
+        print(f"reading {len(args.lef)} LEF files")
+        library = files.read_lef(args.lef)
+        settings = files.read_settings(args.settings) if args.settings else {}
+        print(f"reading {args.def_file}")
+        layout = files.read_def(args.def_file, library)
+        for section in ("COMPONENTS", "PINS", "NETS"):
+            if section not in layout.sections:
+                raise files.ReadError(f"{args.def_file} has no {section} section")
+        unplaced = [name for name, item in layout.components.items() if item[1] not in ("PLACED", "FIXED", "COVER")]
+        result(not unplaced, f"{len(layout.components)} components, {len(unplaced)} unplaced")
+
+        print("outline")
+        die, notch, is_l = find_notch(layout)
+        check_outline(layout, die, notch, is_l)
+        check_notch_contents(layout, library, die, notch)
+        print("utilization")
+        utilization = check_utilization(layout, library, die, notch, settings, args.floorplan)
+        print("macros")
+        check_macros(layout, library, notch, args.macros)
+        print("pins")
+        check_pins(layout, die, notch)
+        print("layers")
+        check_layers(layout, library)
+        if "MAX_ROUTING_LAYER" in settings:
+            top = settings["MAX_ROUTING_LAYER"]
+            result(top in SIGNAL_LAYERS, f"flow's top routing layer {top}")
+        print("scan")
+        check_scan(layout, library)
+    except (files.ReadError, ValueError, KeyError, IndexError) as error:
+        print(f"FAIL check_floorplan: cannot read the design: {error}")
+        return 1
+
+    name = os.path.basename(args.def_file)
+    if failures:
+        print(f"FAIL check_floorplan: {len(failures)} misses on {name}, first: {failures[0]}")
+        return 1
+    print(f"PASS check_floorplan: {name}, utilization {utilization:.1f}%, {CHAINS} chains")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
