@@ -28,7 +28,19 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=corners",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=slots",
+      "+test=replay",
+      "+test=counter_reset",
+      "+test=ring"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/tpf_model.c",

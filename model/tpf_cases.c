@@ -1,0 +1,1451 @@
+/* Mineral-TPF case generator */
+
+/*
+ * For each bench run NAME the generator writes three $readmemh files into
+ * the folder given on its command line. Every file starts with a comment
+ * line and ends with a line of all ones in its first field.
+ *
+ * NAME.core.hex, one line for each core cycle with input activity, in
+ * cycle order, 110 hex digits:
+ *   [439:408] cycle
+ *   [407:400] flags: 0 lane_marker, 1 rst_n takes bit 2 from this cycle on,
+ *             2 rst_n level, 3 marker that the model accepts, 4 the line
+ *             holds until the cycle before the next line, 7 last cycle
+ *   [395:384] lane_valid
+ *   [383:0]   lane_data, lane 0 in bits 31:0
+ *
+ * NAME.ring.hex, one line for each ring_clk cycle of the ring script,
+ * 16 hex digits:
+ *   [63:32] core cycle to wait for (with flag 7)
+ *   [31:24] flags: 0 shift, 1 capture, 2 update, 3 ring_rst_n low,
+ *           4 check ring_out_data, 5 check against either column,
+ *           6 close a group of either-column checks, 7 wait for the cycle
+ *   [23:16] ring_in_data
+ *   [15:8]  expected ring_out_data
+ *   [7:0]   alternative ring_out_data
+ * The bench applies a line at a falling edge of ring_clk: it first checks
+ * ring_out_data, then drives the strobes for the next rising edge. Checks
+ * under flag 5 pass when every one of a group matches the expected column,
+ * or every one matches the alternative column.
+ *
+ * NAME.out.hex, one line for each output word, 32 hex digits:
+ *   [127:96] core cycle of the word at the port
+ *   [95:64]  flags: 0 out_last, 1 optional (may be missing because a core
+ *            reset fell within three cycles before)
+ *   [63:0]   out_data
+ * In every other cycle out_valid, out_last and out_data must be zero.
+ *
+ * Core cycle n starts at rising edge n of clk. The bench drives the inputs
+ * of cycle n and samples the outputs of cycle n at the falling edge in it.
+ */
+
+#include <inttypes.h>
+#include <math.h>
+#include <stdarg.h>
+#include <stdio.h>
+#include <stdlib.h>
+#include <string.h>
+
+#include "tpf_model.h"
+
+#define MAX_CYCLES 200000
+#define MAX_RING 20000
+#define MAX_EVENTS 1024
+#define MAX_WORDS 40000
+#define MAX_CHANGES 1024
+
+/* bench clocks, in ns; the bench rounds the half period to 1 ps */
+#define CORE_PERIOD 0.694
+#define RING_PERIOD 5.0
+#define RING_PHASE 1.3
+
+/* Ring timing is known to a few core cycles, so every estimate carries
+   this margin. */
+#define MARGIN 8
+#define RING_SETTLE 116
+#define COUNTER_HOLD 64
+#define FIRST_RELEASE 10
+
+enum {
+  RING_SHIFT = 1,
+  RING_CAPTURE = 2,
+  RING_UPDATE = 4,
+  RING_RESET = 8,
+  RING_CHECK = 16,
+  RING_EITHER = 32,
+  RING_CLOSE = 64,
+  RING_ANCHOR = 128
+};
+
+struct core_cycle {
+  uint8_t marker;
+  uint8_t accepted;
+  uint8_t reset;
+  uint16_t valid;
+  uint32_t data[TPF_LANES];
+};
+
+struct ring_line {
+  int64_t anchor;
+  double falling;
+  unsigned flags;
+  uint8_t data;
+  uint8_t expected;
+  uint8_t alternative;
+  int no_check;
+};
+
+struct window_change {
+  int64_t low;
+  int64_t high;
+  struct tpf_windows windows;
+};
+
+struct output_word {
+  int64_t cycle;
+  unsigned flags;
+  uint64_t data;
+};
+
+struct reset_span {
+  int64_t fall;
+  int64_t release;
+};
+
+static const char *run_name;
+static const char *run_title;
+static const char *out_folder;
+static struct core_cycle *core;
+static int64_t run_end;
+static struct ring_line ring[MAX_RING];
+static int ring_count;
+static int64_t pending_anchor = -1;
+static uint16_t counter_event[MAX_CYCLES];
+static uint16_t counter_drop[MAX_CYCLES];
+static struct reset_span resets[64];
+static int reset_count;
+static struct window_change changes[MAX_CHANGES];
+static int change_count;
+static struct output_word words[MAX_WORDS];
+static int word_count;
+static int64_t accepted[MAX_EVENTS];
+static unsigned accepted_number[MAX_EVENTS];
+static int accepted_count;
+static int events_checked;
+static int ambiguous_events;
+static uint64_t random_state;
+
+static void fail(const char *format, ...)
+{
+  va_list arguments;
+  va_start(arguments, format);
+  fprintf(stderr, "tpf_cases: %s: ", run_name);
+  vfprintf(stderr, format, arguments);
+  fprintf(stderr, "\n");
+  va_end(arguments);
+  exit(1);
+}
+
+/* random numbers */
+static uint64_t next_random(void)
+{
+  random_state ^= random_state >> 12;
+  random_state ^= random_state << 25;
+  random_state ^= random_state >> 27;
+  return random_state * 2685821657736338717ULL;
+}
+
+static int uniform(int low, int high)
+{
+  return low + (int)(next_random() % (uint64_t)(high - low + 1));
+}
+
+static int chance(int percent)
+{
+  return uniform(0, 99) < percent;
+}
+
+static int clamp_time(int time)
+{
+  return time < -2048 ? -2048 : (time > 2047 ? 2047 : time);
+}
+
+/* scenario building */
+static void ring_line(unsigned flags, uint8_t data);
+
+static void begin_run(const char *name, const char *title, uint64_t seed)
+{
+  run_name = name;
+  run_title = title;
+  memset(core, 0, sizeof(struct core_cycle) * MAX_CYCLES);
+  ring_count = 0;
+  pending_anchor = -1;
+  reset_count = 0;
+  change_count = 0;
+  word_count = 0;
+  accepted_count = 0;
+  events_checked = 0;
+  ambiguous_events = 0;
+  random_state = seed * 0x9e3779b97f4a7c15ULL + 1;
+  run_end = 0;
+
+  /* power-up resets of both domains */
+  for (int64_t cycle = 0; cycle < FIRST_RELEASE; cycle++) {
+    core[cycle].reset = 1;
+  }
+  pending_anchor = 0;
+  for (int i = 0; i < 6; i++) {
+    ring_line(RING_RESET, 0);
+  }
+  ring[0].no_check = 1;
+}
+
+static void check_cycle(int64_t cycle)
+{
+  if (cycle < 0 || cycle >= MAX_CYCLES) {
+    fail("cycle %" PRId64 " out of range", cycle);
+  }
+}
+
+static void put_cell(int64_t marker, int lane, int slot, unsigned cluster, unsigned energy,
+                     int time)
+{
+  int64_t cycle = marker + slot;
+  check_cycle(cycle);
+  core[cycle].valid |= (uint16_t)(1u << lane);
+  core[cycle].data[lane] = tpf_lane_word(cluster, energy, time);
+}
+
+static void put_word(int64_t cycle, int lane, uint32_t word)
+{
+  check_cycle(cycle);
+  core[cycle].valid |= (uint16_t)(1u << lane);
+  core[cycle].data[lane] = word;
+}
+
+static void put_garbage(int64_t cycle, int lane, uint32_t word)
+{
+  check_cycle(cycle);
+  if (!(core[cycle].valid & (1u << lane))) {
+    core[cycle].data[lane] = word;
+  }
+}
+
+static void put_marker(int64_t cycle)
+{
+  check_cycle(cycle);
+  core[cycle].marker = 1;
+}
+
+static void core_reset(int64_t fall, int64_t release)
+{
+  if (release - fall < 4) {
+    fail("core reset at %" PRId64 " is shorter than four cycles", fall);
+  }
+  for (int64_t cycle = fall; cycle < release; cycle++) {
+    check_cycle(cycle);
+    core[cycle].reset = 1;
+  }
+}
+
+/* ring script */
+static void ring_anchor(int64_t cycle)
+{
+  pending_anchor = cycle;
+}
+
+/* core cycle of a time in ns */
+static int64_t core_cycle_at(double time)
+{
+  return (int64_t)floor(time / CORE_PERIOD + 0.5);
+}
+
+/* Place the falling edge of ring_clk that applies a line: the next one
+   after the previous line, or the first one after the rising edge of clk
+   that starts the anchor cycle. */
+static double place_line(int index, int64_t anchor, int anchored)
+{
+  double next = index == 0 ? 0.0 : ring[index - 1].falling + RING_PERIOD;
+  if (anchored) {
+    double wake = (anchor - 0.5) * CORE_PERIOD;
+    double first = RING_PHASE + RING_PERIOD / 2;
+    double edge = first + ceil((wake - first) / RING_PERIOD + 1e-9) * RING_PERIOD;
+    if (edge < first) {
+      edge = first;
+    }
+    if (index > 0 && edge < next - 1e-6) {
+      fail("ring line %d waits for cycle %" PRId64 ", which the script has passed", index,
+           anchor);
+    }
+    next = edge;
+  }
+  return next;
+}
+
+static void ring_line(unsigned flags, uint8_t data)
+{
+  if (ring_count >= MAX_RING) {
+    fail("ring script too long");
+  }
+  struct ring_line *line = &ring[ring_count];
+  memset(line, 0, sizeof *line);
+  line->flags = flags;
+  line->data = data;
+  if (pending_anchor >= 0) {
+    line->flags |= RING_ANCHOR;
+    line->anchor = pending_anchor;
+    pending_anchor = -1;
+  }
+  line->falling = place_line(ring_count, line->anchor, (line->flags & RING_ANCHOR) != 0);
+  ring_count++;
+}
+
+/* core cycle in which the last line was applied, and a free cycle after it */
+static int64_t ring_last_cycle(void)
+{
+  return core_cycle_at(ring[ring_count - 1].falling);
+}
+
+static int64_t ring_free(int64_t gap)
+{
+  return core_cycle_at(ring[ring_count - 1].falling + RING_PERIOD) + gap;
+}
+
+/* Shift in ten bytes, byte 9 first, so that bytes 0 to 5 hold the
+   windows, then update. The unused bytes carry a pattern. */
+static void ring_program(int64_t anchor, struct tpf_windows windows, unsigned high_bits)
+{
+  uint8_t bytes[TPF_RING_BYTES] = {
+      windows.pass2 & 0xff,  (uint8_t)((windows.pass2 >> 8) | high_bits),
+      windows.pass3 & 0xff,  (uint8_t)((windows.pass3 >> 8) | high_bits),
+      windows.output & 0xff, (uint8_t)((windows.output >> 8) | high_bits),
+      0xa5, 0x5a, 0xc3, 0x3c};
+  ring_anchor(anchor);
+  for (int i = TPF_RING_BYTES - 1; i >= 0; i--) {
+    ring_line(RING_SHIFT, bytes[i]);
+  }
+  ring_line(RING_UPDATE, 0);
+  ring_line(0, 0);
+}
+
+/* capture, then shift the whole segment out */
+static void ring_read(int64_t anchor)
+{
+  ring_anchor(anchor);
+  ring_line(RING_CAPTURE, 0);
+  for (int i = 0; i < TPF_RING_BYTES; i++) {
+    ring_line(RING_SHIFT, (uint8_t)(0x11 * i));
+  }
+  ring_line(0, 0);
+}
+
+static void ring_reset(int64_t anchor, int cycles)
+{
+  ring_anchor(anchor);
+  for (int i = 0; i < cycles; i++) {
+    ring_line(RING_RESET, 0);
+  }
+}
+
+/* timeline of the core: acceptance, counters and cells */
+static void simulate_core(void)
+{
+  struct tpf_core state;
+  memset(&state, 0, sizeof state);
+  tpf_core_reset_start(&state);
+
+  for (int64_t cycle = 0; cycle < run_end; cycle++) {
+    struct core_cycle *now = &core[cycle];
+    if (now->reset && (cycle == 0 || !core[cycle - 1].reset)) {
+      resets[reset_count].fall = cycle;
+      resets[reset_count].release = -1;
+      reset_count++;
+      tpf_core_reset_start(&state);
+    }
+    if (!now->reset && cycle > 0 && core[cycle - 1].reset) {
+      resets[reset_count - 1].release = cycle;
+      tpf_core_reset_end(&state, cycle);
+    }
+
+    /* A marker while the reset is taking effect has no defined outcome. */
+    if (now->marker && reset_count > 0 && resets[reset_count - 1].fall > 0 &&
+        cycle < resets[reset_count - 1].fall + 3) {
+      fail("marker in cycle %" PRId64 " as the core reset falls", cycle);
+    }
+    if (now->marker) {
+      enum tpf_marker_outcome outcome = tpf_core_marker(&state, cycle);
+      if (outcome == TPF_MARKER_ACCEPTED) {
+        if (accepted_count >= MAX_EVENTS) {
+          fail("too many events");
+        }
+        now->accepted = 1;
+        accepted[accepted_count] = cycle;
+        accepted_number[accepted_count] = state.event_count;
+        accepted_count++;
+      }
+    }
+    counter_event[cycle] = (uint16_t)state.event_count;
+    counter_drop[cycle] = (uint16_t)state.drop_count;
+  }
+}
+
+/* counter values that a capture sampled at the edge in the given cycle may
+   give */
+static int capture_counts(int64_t edge, unsigned values[2][2])
+{
+  int count = 0;
+  int64_t low = edge - RING_SETTLE - MARGIN;
+  int64_t high = edge + MARGIN;
+  if (low < 0) {
+    low = 0;
+  }
+  if (high >= run_end) {
+    high = run_end - 1;
+  }
+
+  /* counts held before a recent core reset */
+  for (int i = 0; i < reset_count; i++) {
+    int64_t release = resets[i].release < 0 ? run_end : resets[i].release;
+    if (resets[i].fall > 0 && edge + MARGIN >= resets[i].fall &&
+        edge - MARGIN <= release + COUNTER_HOLD + RING_SETTLE) {
+      values[count][0] = counter_event[resets[i].fall - 1];
+      values[count][1] = counter_drop[resets[i].fall - 1];
+      count++;
+    }
+  }
+
+  for (int64_t cycle = low; cycle <= high; cycle++) {
+    int known = 0;
+    for (int i = 0; i < count; i++) {
+      if (values[i][0] == counter_event[cycle] && values[i][1] == counter_drop[cycle]) {
+        known = 1;
+      }
+    }
+    if (!known) {
+      if (count == 2) {
+        fail("capture near cycle %" PRId64 " sees more than two counts", edge);
+      }
+      values[count][0] = counter_event[cycle];
+      values[count][1] = counter_drop[cycle];
+      count++;
+    }
+  }
+  return count;
+}
+
+static void add_change(int64_t low, int64_t high, struct tpf_windows windows)
+{
+  if (change_count >= MAX_CHANGES) {
+    fail("too many window changes");
+  }
+  changes[change_count].low = low;
+  changes[change_count].high = high;
+  changes[change_count].windows = windows;
+  change_count++;
+}
+
+/* Run the ring script against the model. Two copies of the segment follow
+   the two outcomes where the specification allows either. */
+static void simulate_ring(void)
+{
+  struct tpf_ring either[2];
+  int reset_age = -1;
+  int release_age = -1;
+  double release_falling = -1.0;
+  int group_open = 0;
+  int64_t reset_low = 0;
+
+  tpf_ring_reset(&either[0]);
+  tpf_ring_reset(&either[1]);
+
+  for (int i = 0; i < ring_count; i++) {
+    struct ring_line *line = &ring[i];
+    int64_t edge = core_cycle_at(line->falling + RING_PERIOD / 2);
+    if (edge >= run_end - 50) {
+      fail("ring script runs past the end of the run");
+    }
+
+    /* Between lines ring_rst_n is high, so a reset ends in the ring cycle
+       after its last line, whether or not a line follows. */
+    int in_reset = (line->flags & RING_RESET) != 0;
+    int strobes = line->flags & (RING_SHIFT | RING_CAPTURE | RING_UPDATE);
+    if (in_reset) {
+      int contiguous = i > 0 && (ring[i - 1].flags & RING_RESET) &&
+                       fabs(line->falling - ring[i - 1].falling - RING_PERIOD) < 1e-6;
+      reset_age = contiguous ? reset_age + 1 : 0;
+      release_age = -1;
+      if (reset_age == 0) {
+        reset_low = edge;
+      }
+      release_falling = line->falling + RING_PERIOD;
+    } else {
+      if (reset_age >= 0) {
+        add_change(reset_low - MARGIN, core_cycle_at(release_falling + RING_PERIOD / 2) + MARGIN,
+                   tpf_reset_windows);
+      }
+      reset_age = -1;
+      release_age = release_falling < 0 ? 1000
+                                         : (int)floor((line->falling - release_falling) / RING_PERIOD + 0.5);
+    }
+
+    /* check before the strobes */
+    uint8_t expected = tpf_ring_out(&either[0]);
+    uint8_t alternative = tpf_ring_out(&either[1]);
+    if (!line->no_check && !(in_reset && (reset_age == 1 || reset_age == 2))) {
+      line->flags |= RING_CHECK;
+      line->expected = expected;
+      line->alternative = alternative;
+      if (expected != alternative) {
+        line->flags |= RING_EITHER;
+      }
+    }
+
+    /* strobes while a reset falls or rises */
+    if (in_reset && reset_age <= 2 && strobes) {
+      fail("ring line %d strobes as the ring reset falls", i);
+    }
+    if (release_age == 1 && strobes) {
+      fail("ring line %d strobes in the second cycle after a ring reset", i);
+    }
+    if (release_age == 0 && (line->flags & RING_UPDATE)) {
+      fail("ring line %d updates in the first cycle after a ring reset", i);
+    }
+
+    if (in_reset) {
+      if (reset_age >= 2) {
+        tpf_ring_reset(&either[0]);
+        tpf_ring_reset(&either[1]);
+      }
+    } else {
+      unsigned values[2][2];
+      int count = 1;
+      values[0][0] = values[0][1] = 0;
+      if (line->flags & RING_CAPTURE) {
+        count = capture_counts(edge, values);
+      }
+      int second = count - 1;
+      struct tpf_windows old_windows = either[0].windows;
+
+      /* The first copy takes a strobe in the first cycle after a ring
+         reset, and the second ignores it. */
+      tpf_ring_edge(&either[0], line->flags & RING_SHIFT, line->flags & RING_CAPTURE,
+                    line->flags & RING_UPDATE, line->data, values[0][0], values[0][1]);
+      if (release_age != 0) {
+        tpf_ring_edge(&either[1], line->flags & RING_SHIFT, line->flags & RING_CAPTURE,
+                      line->flags & RING_UPDATE, line->data, values[second][0],
+                      values[second][1]);
+      }
+      if (memcmp(&either[0].windows, &either[1].windows, sizeof either[0].windows) != 0) {
+        fail("ring line %d leaves two different windows", i);
+      }
+      if ((line->flags & RING_UPDATE) &&
+          memcmp(&old_windows, &either[0].windows, sizeof old_windows) != 0) {
+        add_change(edge - MARGIN, edge + MARGIN, either[0].windows);
+      }
+    }
+
+    /* close a group of either-column checks */
+    int differ = memcmp(either[0].segment, either[1].segment, TPF_RING_BYTES) != 0;
+    if (group_open && (!differ || (line->flags & RING_CAPTURE) || i == ring_count - 1)) {
+      line->flags |= RING_CLOSE;
+      group_open = 0;
+    }
+    if (differ) {
+      group_open = 1;
+      if (i == ring_count - 1) {
+        fail("ring script ends with two outcomes open");
+      }
+    }
+  }
+}
+
+/* windows that the core may hold in a marker cycle */
+static int marker_windows(int64_t marker, struct tpf_windows candidates[8])
+{
+  int count = 1;
+  candidates[0] = tpf_reset_windows;
+  for (int i = 0; i < change_count; i++) {
+    if (changes[i].high + RING_SETTLE + MARGIN <= marker) {
+      candidates[0] = changes[i].windows;
+      count = 1;
+    } else if (changes[i].low - MARGIN <= marker) {
+      if (count >= 8) {
+        fail("too many windows near cycle %" PRId64, marker);
+      }
+      candidates[count++] = changes[i].windows;
+    }
+  }
+  return count;
+}
+
+static void add_output(int64_t cycle, unsigned flags, uint64_t data)
+{
+  if (word_count >= MAX_WORDS) {
+    fail("too many output words");
+  }
+  if (word_count > 0 && words[word_count - 1].cycle >= cycle) {
+    fail("output words of two events meet in cycle %" PRId64, cycle);
+  }
+  words[word_count].cycle = cycle;
+  words[word_count].flags = flags;
+  words[word_count].data = data;
+  word_count++;
+}
+
+/* every accepted event against the model */
+static void simulate_events(void)
+{
+  static struct tpf_event event;
+  static struct tpf_result result;
+  static struct tpf_result other;
+
+  for (int e = 0; e < accepted_count; e++) {
+    int64_t marker = accepted[e];
+    struct tpf_windows candidates[8];
+    int count = marker_windows(marker, candidates);
+
+    memset(&event, 0, sizeof event);
+    event.number = accepted_number[e];
+    for (int slot = 0; slot < TPF_SLOTS; slot++) {
+      for (int lane = 0; lane < TPF_LANES; lane++) {
+        if (core[marker + slot].valid & (1u << lane)) {
+          event.valid[lane][slot] = 1;
+          event.word[lane][slot] = core[marker + slot].data[lane];
+        }
+      }
+    }
+    event.windows = candidates[0];
+    tpf_compute(&event, &result);
+    for (int i = 1; i < count; i++) {
+      event.windows = candidates[i];
+      tpf_compute(&event, &other);
+      if (other.word_count != result.word_count ||
+          memcmp(other.words, result.words, sizeof(uint64_t) * result.word_count) != 0) {
+        fail("event at %" PRId64 " depends on windows that are still crossing", marker);
+      }
+    }
+    if (count > 1) {
+      ambiguous_events++;
+    }
+
+    /* a core reset after the marker drops the event */
+    int64_t fall = -1;
+    for (int i = 0; i < reset_count; i++) {
+      if (resets[i].fall > marker) {
+        fall = resets[i].fall;
+        break;
+      }
+    }
+    int sent = 1;
+    for (int i = 0; i < result.word_count; i++) {
+      int64_t cycle = tpf_output_cycle(marker, result.word_count, i);
+      unsigned flags = i == result.word_count - 1 ? 1 : 0;
+      if (fall >= 0 && cycle >= fall + 3) {
+        sent = 0;
+        continue;
+      }
+      if (fall >= 0 && cycle >= fall) {
+        flags |= 2;
+        sent = 0;
+      }
+      add_output(cycle, flags, result.words[i]);
+    }
+    if (sent) {
+      events_checked++;
+    }
+  }
+}
+
+/* writers */
+static FILE *open_case(const char *kind)
+{
+  char path[512];
+  snprintf(path, sizeof path, "%s/%s.%s.hex", out_folder, run_name, kind);
+  FILE *file = fopen(path, "w");
+  if (!file) {
+    fail("cannot write %s", path);
+  }
+  fprintf(file, "// generated by model/tpf_cases.c (make cases): %s, %s\n", run_name, run_title);
+  return file;
+}
+
+static int same_inputs(const struct core_cycle *a, const struct core_cycle *b)
+{
+  return a->marker == b->marker && a->valid == b->valid && a->reset == b->reset &&
+         !a->accepted && !b->accepted && memcmp(a->data, b->data, sizeof a->data) == 0;
+}
+
+static void write_core(void)
+{
+  FILE *file = open_case("core");
+  for (int64_t cycle = 1; cycle < run_end; cycle++) {
+    struct core_cycle *now = &core[cycle];
+    int reset_change = now->reset != core[cycle - 1].reset;
+    int data = 0;
+    for (int lane = 0; lane < TPF_LANES; lane++) {
+      data |= now->data[lane] != 0;
+    }
+    if (!now->marker && !now->valid && !data && !reset_change) {
+      continue;
+    }
+
+    /* one line for a run of equal cycles */
+    int64_t last = cycle;
+    while (last + 1 < run_end && same_inputs(&core[last + 1], now)) {
+      last++;
+    }
+    unsigned flags = now->marker | (reset_change ? 2 : 0) | (now->reset ? 0 : 4) |
+                     (now->accepted ? 8 : 0) | (last > cycle ? 16 : 0);
+    fprintf(file, "%08" PRIx64 "%02x%04x", (uint64_t)cycle, flags, now->valid);
+    for (int lane = TPF_LANES - 1; lane >= 0; lane--) {
+      fprintf(file, "%08x", now->data[lane]);
+    }
+    fprintf(file, "\n");
+    cycle = last;
+  }
+  fprintf(file, "%08" PRIx64 "%02x%0100x\n", (uint64_t)run_end, 0x80 | 4, 0);
+  fprintf(file, "ffffffff%0102x\n", 0);
+  fclose(file);
+}
+
+static void write_ring(void)
+{
+  FILE *file = open_case("ring");
+  for (int i = 0; i < ring_count; i++) {
+    struct ring_line *line = &ring[i];
+    fprintf(file, "%08" PRIx64 "%02x%02x%02x%02x\n", (uint64_t)line->anchor, line->flags,
+            line->data, line->expected, line->alternative);
+  }
+  fprintf(file, "ffffffffffffffff\n");
+  fclose(file);
+}
+
+static void write_output(void)
+{
+  FILE *file = open_case("out");
+  for (int i = 0; i < word_count; i++) {
+    fprintf(file, "%08" PRIx64 "%08x%016" PRIx64 "\n", (uint64_t)words[i].cycle, words[i].flags,
+            words[i].data);
+  }
+  fprintf(file, "ffffffff%024x\n", 0);
+  fclose(file);
+}
+
+static void finish_run(int64_t end)
+{
+  run_end = end;
+  if (run_end >= MAX_CYCLES) {
+    fail("run too long");
+  }
+  simulate_core();
+  simulate_ring();
+  simulate_events();
+  if (word_count > 0 && words[word_count - 1].cycle >= run_end - 4) {
+    fail("output words after the end of the run");
+  }
+  write_core();
+  write_ring();
+  write_output();
+  printf("%-18s %6" PRId64 " cycles, %3d accepted, %3d checked in full, %2d crossing windows, "
+         "%5d words, %4d ring lines\n",
+         run_name, run_end, accepted_count, events_checked, ambiguous_events, word_count,
+         ring_count);
+}
+
+/* event content */
+struct event_style {
+  int full;
+  int density;
+  int clusters;
+  int spread;
+  int outliers;
+  int small_energy;
+  int zero_energy;
+  int same_cluster_runs;
+  int garbage;
+};
+
+static void random_event(int64_t marker, const struct event_style *style)
+{
+  int cluster_list[TPF_CLUSTERS];
+  int centre[TPF_CLUSTERS];
+  int clusters = style->clusters > 0 ? style->clusters : uniform(1, TPF_CLUSTERS);
+  int event_time = uniform(-1900, 1900);
+
+  /* chosen clusters and their times, some of them pileup */
+  for (int i = 0; i < TPF_CLUSTERS; i++) {
+    cluster_list[i] = i;
+  }
+  for (int i = TPF_CLUSTERS - 1; i > 0; i--) {
+    int j = uniform(0, i);
+    int swap = cluster_list[i];
+    cluster_list[i] = cluster_list[j];
+    cluster_list[j] = swap;
+  }
+  for (int i = 0; i < TPF_CLUSTERS; i++) {
+    if (chance(25)) {
+      centre[i] = clamp_time(uniform(-2048, 2047));
+    } else {
+      centre[i] = clamp_time(event_time + uniform(-style->spread, style->spread));
+    }
+  }
+
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    int previous = cluster_list[uniform(0, clusters - 1)];
+    for (int slot = 0; slot < TPF_SLOTS; slot++) {
+      if (!style->full && !chance(style->density)) {
+        if (style->garbage && chance(30)) {
+          put_garbage(marker + slot, lane, (uint32_t)next_random());
+        }
+        continue;
+      }
+      int cluster = previous;
+      if (!(style->same_cluster_runs && chance(style->same_cluster_runs))) {
+        cluster = cluster_list[uniform(0, clusters - 1)];
+      }
+      previous = cluster;
+      unsigned energy;
+      if (style->zero_energy && chance(style->zero_energy)) {
+        energy = 0;
+      } else if (style->small_energy && chance(style->small_energy)) {
+        energy = (unsigned)uniform(1, 4);
+      } else if (chance(5)) {
+        energy = 16383;
+      } else {
+        energy = (unsigned)uniform(1, 16383) >> uniform(0, 8);
+      }
+      int time = centre[cluster] + uniform(-120, 120);
+      if (chance(style->outliers)) {
+        time = centre[cluster] + uniform(-900, 900);
+      }
+      if (chance(3)) {
+        time = chance(50) ? -2048 : 2047;
+      }
+      put_cell(marker, lane, slot, (unsigned)cluster, energy, clamp_time(time));
+    }
+  }
+}
+
+static struct tpf_windows windows_of(unsigned pass2, unsigned pass3, unsigned output)
+{
+  struct tpf_windows windows = {pass2, pass3, output};
+  return windows;
+}
+
+/* runs */
+static void run_workload(void)
+{
+  struct event_style style = {1, 100, 0, 150, 12, 0, 2, 20, 0};
+  int64_t first = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + 40;
+
+  begin_run("workload", "100 full events at the 648-cycle spacing", 1);
+  ring_program(200, windows_of(280, 140, 220), 0);
+  ring_read(420);
+  for (int e = 0; e < 100; e++) {
+    int64_t marker = first + (int64_t)e * TPF_EVENT_SPACING;
+    style.clusters = uniform(12, 64);
+    put_marker(marker);
+    random_event(marker, &style);
+    if (e % 25 == 12) {
+      ring_read(marker + 250);
+    }
+  }
+  int64_t last = first + 99 * TPF_EVENT_SPACING;
+  ring_read(last + 700);
+  finish_run(last + 900);
+}
+
+/* Events with random gaps, spacings, clipping windows and stray words.
+   The windows change through the ring between events. */
+static void run_random(int seed)
+{
+  char *name = malloc(32);
+  snprintf(name, 32, "random_%d", seed);
+  begin_run(name, "random events, gaps, spacings and windows", 100 + (uint64_t)seed);
+
+  int64_t previous = 60;
+  int64_t marker = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + uniform(0, 60);
+  for (int e = 0; e < 22; e++) {
+    struct event_style style;
+    style.full = chance(15);
+    style.density = uniform(5, 100);
+    style.clusters = chance(30) ? uniform(1, 4) : uniform(1, 64);
+    style.spread = uniform(10, 700);
+    style.outliers = uniform(0, 40);
+    style.small_energy = chance(40) ? uniform(10, 90) : 0;
+    style.zero_energy = chance(30) ? uniform(5, 50) : 0;
+    style.same_cluster_runs = uniform(0, 80);
+    style.garbage = 1;
+
+    /* new windows early in the gap, well before the next marker */
+    if (chance(50)) {
+      struct tpf_windows windows;
+      int kind = uniform(0, 9);
+      windows.pass2 = kind == 0 ? 0 : (kind == 1 ? 4095 : (unsigned)uniform(0, 900));
+      windows.pass3 = kind == 2 ? 0 : (unsigned)uniform(0, 600);
+      windows.output = kind == 3 ? 4095 : (unsigned)uniform(0, 1200);
+      int64_t anchor = previous + uniform(20, 150);
+      if (anchor < ring_free(5)) {
+        anchor = ring_free(5);
+      }
+      ring_program(anchor, windows, chance(30) ? 0xf0 : 0);
+    }
+
+    /* counters read back in the gap */
+    if (chance(40) && ring_free(100) < marker - 50) {
+      ring_read(ring_free(uniform(5, 100)));
+    }
+
+    put_marker(marker);
+    random_event(marker, &style);
+
+    /* dropped markers inside the event and stray words after it */
+    if (chance(30)) {
+      put_marker(marker + uniform(1, 647));
+    }
+    int strays = uniform(0, 12);
+    for (int i = 0; i < strays; i++) {
+      int64_t cycle = marker + uniform(32, 640);
+      put_word(cycle, uniform(0, TPF_LANES - 1), (uint32_t)next_random());
+    }
+
+    previous = marker;
+    marker += TPF_EVENT_SPACING + (chance(50) ? 0 : uniform(1, 400));
+  }
+  ring_read(previous + 700);
+  finish_run(previous + 900);
+}
+
+/* directed corners */
+static void run_corners(void)
+{
+  int64_t marker = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + 30;
+  begin_run("corners", "extreme values, ties, clipping, empty events and full windows", 7);
+
+#define NEXT_EVENT() (marker += TPF_EVENT_SPACING + 20, put_marker(marker))
+
+  /* all cells in one cluster at the largest energy, at either end of time */
+  put_marker(marker);
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    for (int slot = 0; slot < TPF_SLOTS; slot++) {
+      put_cell(marker, lane, slot, 63, 16383, 2047);
+    }
+  }
+  NEXT_EVENT();
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    for (int slot = 0; slot < TPF_SLOTS; slot++) {
+      put_cell(marker, lane, slot, 0, 16383, -2048);
+    }
+  }
+  NEXT_EVENT();
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    for (int slot = 0; slot < TPF_SLOTS; slot++) {
+      put_cell(marker, lane, slot, 31, 16383, slot < 16 ? -2048 : 2047);
+    }
+  }
+
+  /* rounding ties of both signs, in cluster means and the event time */
+  NEXT_EVENT();
+  put_cell(marker, 0, 0, 1, 16383, -2048);
+  put_cell(marker, 1, 0, 1, 16383, 2047);
+  put_cell(marker, 2, 3, 2, 3, 0);
+  put_cell(marker, 2, 4, 2, 3, 1);
+  put_cell(marker, 3, 5, 3, 1, -3);
+  put_cell(marker, 4, 5, 3, 1, -4);
+  put_cell(marker, 5, 6, 4, 2, 7);
+  put_cell(marker, 5, 7, 4, 2, 8);
+  put_cell(marker, 6, 9, 5, 5, -100);
+  put_cell(marker, 7, 9, 5, 5, -101);
+  NEXT_EVENT();
+  put_cell(marker, 0, 0, 10, 500, -1);
+  put_cell(marker, 1, 0, 11, 500, -2);
+  NEXT_EVENT();
+  put_cell(marker, 0, 0, 10, 500, 0);
+  put_cell(marker, 1, 0, 11, 500, 1);
+  NEXT_EVENT();
+  put_cell(marker, 0, 0, 12, 1, 64);
+  put_cell(marker, 0, 1, 13, 1, -65);
+
+  /* histogram ties: equal triples, and S(k) equal to S(k + 1) */
+  NEXT_EVENT();
+  put_cell(marker, 0, 0, 1, 100, -1000);
+  put_cell(marker, 1, 0, 2, 100, 1000);
+  NEXT_EVENT();
+  put_cell(marker, 0, 0, 20, 300, -2048);
+  put_cell(marker, 0, 1, 21, 300, -1856);
+  put_cell(marker, 0, 2, 22, 300, 1856);
+  put_cell(marker, 0, 3, 23, 300, 2047);
+  NEXT_EVENT();
+  put_cell(marker, 3, 0, 40, 7, 10);
+  put_cell(marker, 4, 0, 41, 7, 200);
+  put_cell(marker, 5, 0, 42, 7, 400);
+  put_cell(marker, 6, 0, 43, 7, 600);
+
+  /* clusters emptied by clipping in pass 2 and in pass 3 */
+  NEXT_EVENT();
+  put_cell(marker, 0, 0, 20, 50, 690);
+  put_cell(marker, 0, 1, 20, 50, 1310);
+  put_cell(marker, 1, 0, 21, 50, 840);
+  put_cell(marker, 1, 1, 21, 50, 1160);
+  put_cell(marker, 2, 0, 22, 50, -1400);
+  put_cell(marker, 2, 1, 22, 50, -600);
+  put_cell(marker, 3, 0, 23, 77, 1000);
+
+  /* no energy: zero-energy cells, then no cells at all */
+  NEXT_EVENT();
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    for (int slot = 0; slot < TPF_SLOTS; slot += 3) {
+      put_cell(marker, lane, slot, (unsigned)(lane * 5 + slot) & 63, 0, slot * 60 - 900);
+    }
+  }
+  NEXT_EVENT();
+
+  /* all 64 clusters in the output window */
+  NEXT_EVENT();
+  for (int cluster = 0; cluster < 64; cluster++) {
+    put_cell(marker, cluster % TPF_LANES, cluster / TPF_LANES, (unsigned)cluster,
+             (unsigned)(100 + cluster * 37), 300 + (cluster % 9) * 20 - 80);
+  }
+
+  /* only cluster 63 in the window */
+  NEXT_EVENT();
+  for (int cluster = 0; cluster < 63; cluster++) {
+    put_cell(marker, cluster % TPF_LANES, cluster / TPF_LANES, (unsigned)cluster, 10,
+             cluster % 2 ? -1500 + cluster : 1500 - cluster);
+  }
+  put_cell(marker, 3, 31, 63, 16383, 0);
+
+  /* output window at its edge */
+  NEXT_EVENT();
+  put_cell(marker, 0, 0, 0, 1000, 0);
+  put_cell(marker, 0, 1, 1, 1, 200);
+  put_cell(marker, 0, 2, 2, 1, -201);
+
+  /* A cell exactly window 3 from mean2 (-25) stays in pass 3. */
+  NEXT_EVENT();
+  put_cell(marker, 1, 0, 3, 200, -100);
+  put_cell(marker, 1, 1, 3, 100, 125);
+
+  /* windows at zero, then at their largest */
+  ring_program(marker + 100, windows_of(0, 0, 0), 0);
+  NEXT_EVENT();
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    put_cell(marker, lane, 0, 7, 100, 10);
+    put_cell(marker, lane, 1, 7, 100, 11);
+    put_cell(marker, lane, 2, 8, 100, 10);
+  }
+  ring_program(marker + 100, windows_of(4095, 4095, 4095), 0);
+  NEXT_EVENT();
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    for (int slot = 0; slot < TPF_SLOTS; slot++) {
+      put_cell(marker, lane, slot, (unsigned)(slot * 2 + (lane & 1)), 16383,
+               slot % 2 ? -2048 : 2047);
+    }
+  }
+  ring_program(marker + 100, windows_of(280, 20, 1), 0);
+  NEXT_EVENT();
+  put_cell(marker, 0, 0, 0, 1000, 0);
+  put_cell(marker, 0, 1, 1, 1, 1);
+  put_cell(marker, 0, 2, 2, 1, -2);
+  put_cell(marker, 1, 0, 3, 100, 700);
+  put_cell(marker, 1, 1, 3, 100, 720);
+  put_cell(marker, 1, 2, 3, 100, 741);
+  ring_read(marker + 300);
+  finish_run(marker + 700);
+#undef NEXT_EVENT
+}
+
+/* markers after a core reset, a reset in mid-traffic, and the windows
+   reloaded from the ring */
+static void run_core_reset(void)
+{
+  struct event_style style = {0, 70, 0, 200, 20, 0, 0, 30, 1};
+  int64_t marker = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + 10;
+
+  begin_run("core_reset", "markers after a core reset, reset in mid-traffic", 11);
+
+  /* windows programmed twice, then an event */
+  ring_program(100, windows_of(90, 40, 900), 0);
+  ring_program(300, windows_of(170, 60, 120), 0);
+  style.clusters = 20;
+  put_marker(marker);
+  random_event(marker, &style);
+
+  /* A second event is in its output burst when the reset falls. */
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  for (int cluster = 0; cluster < 64; cluster++) {
+    put_cell(marker, cluster % TPF_LANES, cluster / TPF_LANES, (unsigned)cluster, 500, 100);
+  }
+  int64_t fall = marker + 600 - 30;
+  int64_t release = fall + 12;
+  core_reset(fall, release);
+
+  /* lane words and markers during the reset are ignored */
+  put_marker(fall + 5);
+  put_word(fall + 6, 2, tpf_lane_word(3, 1000, 0));
+
+  /* R is ignored, R + 30, R + 648 and R + 649 are dropped, R + 650 is
+     accepted */
+  put_marker(release);
+  put_cell(release, 0, 0, 9, 4000, 600);
+  put_marker(release + 30);
+  put_marker(release + 648);
+  put_marker(release + 649);
+  marker = release + 650;
+  put_marker(marker);
+  style.clusters = 30;
+  random_event(marker, &style);
+  ring_read(marker + 700);
+
+  /* a reset early in an event, then R + 1 ignored and R + 2 dropped */
+  marker += TPF_EVENT_SPACING + 300;
+  put_marker(marker);
+  random_event(marker, &style);
+  fall = marker + 15;
+  release = fall + 6;
+  core_reset(fall, release);
+  for (int slot = 15; slot < 32; slot++) {
+    put_word(fall + slot - 15 + 1, 4, tpf_lane_word(4, 2000, -300));
+  }
+  put_marker(release + 1);
+  put_marker(release + 2);
+  marker = release + 650;
+  put_marker(marker);
+  random_event(marker, &style);
+  put_marker(marker + 1);
+  ring_read(marker + 200);
+
+  /* a reset during pass 2, then the first accepted marker at R + 650 */
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  random_event(marker, &style);
+  fall = marker + 150;
+  release = fall + 40;
+  core_reset(fall, release);
+  marker = release + 650;
+  put_marker(marker);
+  style.clusters = 50;
+  random_event(marker, &style);
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  random_event(marker, &style);
+  ring_read(marker + 700);
+  finish_run(marker + 900);
+}
+
+/* ring reset alone, windows back to their defaults, and accesses right
+   after the reset ends */
+static void run_ring_reset(void)
+{
+  struct event_style style = {0, 80, 25, 350, 30, 0, 0, 30, 1};
+  int64_t marker = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + 10;
+
+  begin_run("ring_reset", "ring reset alone in mid-traffic", 13);
+
+  /* windows programmed twice, then an event */
+  ring_program(100, windows_of(60, 30, 700), 0);
+  ring_program(ring_free(10), windows_of(400, 250, 90), 0);
+  put_marker(marker);
+  random_event(marker, &style);
+
+  /* A ring reset during the event, which keeps the windows of its
+     marker. Strobes during the reset have no effect, and a capture comes
+     in the first cycle after it. */
+  ring_reset(marker + 40, 3);
+  ring_line(RING_RESET | RING_SHIFT, 0x77);
+  ring_line(RING_RESET | RING_CAPTURE | RING_UPDATE, 0x12);
+  ring_line(RING_RESET, 0);
+  ring_line(RING_CAPTURE, 0);
+  ring_line(0, 0);
+  for (int i = 0; i < TPF_RING_BYTES + 1; i++) {
+    ring_line(RING_SHIFT, 0);
+  }
+  ring_read(ring_free(10));
+
+  /* the next event uses the reset windows */
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  random_event(marker, &style);
+
+  /* new windows, and an event in its output burst when the ring reset
+     falls */
+  ring_program(marker + 100, windows_of(500, 300, 2000), 0);
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  for (int cluster = 0; cluster < 64; cluster++) {
+    put_cell(marker, cluster % TPF_LANES, cluster / TPF_LANES, (unsigned)cluster, 300,
+             cluster * 10 - 300);
+  }
+  ring_reset(marker + 570, 12);
+
+  /* a shift in the first cycle after the ring reset, and a marker in the
+     first core cycle after it */
+  ring_line(RING_SHIFT, 0x96);
+  int64_t after = ring_last_cycle() + 1;
+  ring_line(0, 0);
+  for (int i = 0; i < TPF_RING_BYTES; i++) {
+    ring_line(RING_SHIFT, 0);
+  }
+  ring_line(RING_CAPTURE, 0);
+  for (int i = 0; i < TPF_RING_BYTES; i++) {
+    ring_line(RING_SHIFT, 0);
+  }
+  ring_line(0, 0);
+  if (after < marker + TPF_EVENT_SPACING) {
+    fail("ring reset ends too early");
+  }
+
+  /* Its windows may still be crossing, so its cells give the same result
+     under either. */
+  marker = after;
+  put_marker(marker);
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    put_cell(marker, lane, lane, 6, 1000, 50);
+    put_cell(marker, lane, lane + 1, 9, 1000, 60);
+  }
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  random_event(marker, &style);
+  ring_read(marker + 300);
+  finish_run(marker + 800);
+}
+
+/* the marker and slot cases of the plan review */
+static void run_slots(void)
+{
+  int64_t marker = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + 3;
+
+  begin_run("slots", "second marker at slot 10, long lanes, stray words, forwarding", 17);
+
+  /* a second marker at slot 10, a lane valid for 42 cycles, and stray words */
+  put_marker(marker);
+  put_marker(marker + 10);
+  for (int slot = 0; slot < 42; slot++) {
+    put_word(marker + slot, 0, tpf_lane_word(17, 16383, slot < 32 ? 400 : 1900));
+  }
+  for (int lane = 1; lane < TPF_LANES; lane++) {
+    for (int slot = 0; slot < 32; slot += 2) {
+      put_cell(marker, lane, slot, (unsigned)(lane + 20), (unsigned)(lane * 300), slot * 9);
+    }
+  }
+  for (int cycle = 42; cycle < 640; cycle += 37) {
+    put_word(marker + cycle, cycle % TPF_LANES, tpf_lane_word(17, 16383, -2000));
+  }
+  put_word(marker - 5, 3, tpf_lane_word(17, 16383, -2000));
+  put_word(marker - 1, 4, tpf_lane_word(18, 16383, -2000));
+
+  /* lane 0 with 32 cells of cluster 5 */
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  for (int slot = 0; slot < 32; slot++) {
+    put_cell(marker, 0, slot, 5, 100, slot < 30 ? 510 : 1500);
+  }
+
+  /* back-to-back events with one cluster in the last and first slot */
+  for (int e = 0; e < 3; e++) {
+    marker += TPF_EVENT_SPACING;
+    put_marker(marker);
+    for (int lane = 0; lane < TPF_LANES; lane++) {
+      put_cell(marker, lane, 0, 44, (unsigned)(1000 + e * 100 + lane), -700 + e * 50);
+      put_cell(marker, lane, 31, 44, (unsigned)(3000 - lane), 300 - e * 100 + lane);
+      put_cell(marker, lane, 30, 44, 16383, 200 + e * 13);
+      put_cell(marker, lane, 15, (unsigned)(e + lane), 800, -50 * lane);
+    }
+  }
+
+  /* the marker 647 cycles after an accepted one is dropped, 648 after
+     is accepted, and a marker held high is accepted once */
+  put_marker(marker + 647);
+  put_cell(marker + 647, 2, 0, 2, 9000, 1000);
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  put_cell(marker, 2, 0, 3, 9000, -1000);
+  marker += TPF_EVENT_SPACING + 5;
+  for (int cycle = 0; cycle < 40; cycle++) {
+    put_marker(marker + cycle);
+  }
+  for (int slot = 0; slot < 32; slot++) {
+    put_cell(marker, slot % TPF_LANES, slot, 60, 12000, slot * 20 - 300);
+  }
+  ring_read(marker + 700);
+  finish_run(marker + 900);
+}
+
+/* the replay and counter-crossing cases of the second review */
+static void run_replay(void)
+{
+  int64_t marker = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + 7;
+
+  begin_run("replay", "same cluster in consecutive replay slots, events without energy", 19);
+
+  /* cluster 5 in slots 0, 1 and 2, all inside the windows */
+  put_marker(marker);
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    put_cell(marker, lane, 0, 5, (unsigned)(900 + lane), 250 + lane);
+    put_cell(marker, lane, 1, 5, (unsigned)(700 + lane), 260 - lane);
+    put_cell(marker, lane, 2, 5, (unsigned)(1100 + lane * 3), 240);
+    put_cell(marker, lane, 3, 6, 100, 240);
+  }
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  for (int slot = 0; slot < 3; slot++) {
+    put_cell(marker, 0, slot, 5, 5000, -400 + slot * 30);
+  }
+  for (int slot = 0; slot < 32; slot++) {
+    put_cell(marker, 1, slot, (unsigned)(slot / 4), (unsigned)(50 + slot), -400 + slot);
+    put_cell(marker, 2, slot, (unsigned)(slot / 2), (unsigned)(60 + slot), -390 + slot);
+    put_cell(marker, 3, slot, 5, 10, -420 + slot * 3);
+  }
+
+  /* events without energy */
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  for (int slot = 0; slot < 32; slot++) {
+    put_cell(marker, slot % TPF_LANES, slot, 5, 0, 100);
+  }
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+
+  /* a bank read in every cycle of pass 2 on one cluster */
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    for (int slot = 0; slot < 32; slot++) {
+      put_cell(marker, lane, slot, 5, (unsigned)(200 + slot * lane), -100 + slot * 3 - lane);
+    }
+  }
+  ring_read(marker + 700);
+  finish_run(marker + 900);
+}
+
+/* Core resets while the counters cross to the ring, with captures in the
+   ring cycles after the reset. Each capture gives either the counts from
+   before the reset or those since it. */
+static void run_counter_reset(void)
+{
+  int64_t cycle = FIRST_RELEASE + 2;
+
+  begin_run("counter_reset", "core reset while the counters cross, captures after it", 23);
+
+  for (int round = 0; round < 4; round++) {
+    /* a marker held high builds a drop count of many bits */
+    int64_t length = round == 0 ? 4200 : 1500 + round * 700;
+    for (int64_t i = 0; i < length; i++) {
+      put_marker(cycle + i);
+    }
+    cycle += length + TPF_OUTPUT_OFFSET + 50;
+    ring_read(cycle);
+    cycle = ring_free(20);
+
+    /* the reset, at a different phase of ring_clk each round */
+    int64_t fall = cycle + round * 3;
+    int64_t release = fall + 6 + round;
+    core_reset(fall, release);
+
+    ring_anchor(release - 2);
+    for (int capture = 0; capture < 8; capture++) {
+      ring_line(RING_CAPTURE, 0);
+      ring_line(RING_SHIFT, 0);
+    }
+    for (int capture = 0; capture < 3; capture++) {
+      ring_line(RING_CAPTURE, 0);
+      for (int i = 0; i < TPF_RING_BYTES; i++) {
+        ring_line(RING_SHIFT, 0);
+      }
+    }
+    ring_line(0, 0);
+    ring_read(ring_free(20));
+    cycle = ring_free(20);
+  }
+  finish_run(cycle + 900);
+}
+
+/* ring programming and read-back */
+static void run_ring_access(void)
+{
+  int64_t marker = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + 20;
+
+  begin_run("ring", "ring programming, pass-through and read-back", 29);
+
+  /* read the reset windows, then program with bits 7:4 set */
+  ring_read(60);
+  ring_program(ring_free(5), windows_of(0x5a3, 0x0c7, 0x9e1), 0xf0);
+  ring_read(ring_free(5));
+
+  /* capture, shift and update at one edge, then shift and update */
+  ring_anchor(ring_free(5));
+  for (int i = 0; i < 6; i++) {
+    ring_line(RING_SHIFT, (uint8_t)(0x21 + i * 0x11));
+  }
+  ring_line(RING_CAPTURE | RING_SHIFT | RING_UPDATE, 0xee);
+  for (int i = 0; i < TPF_RING_BYTES; i++) {
+    ring_line(RING_SHIFT, (uint8_t)(0x3c ^ i));
+  }
+  ring_line(RING_SHIFT | RING_UPDATE, 0xd2);
+  ring_line(RING_CAPTURE, 0);
+  for (int i = 0; i < TPF_RING_BYTES; i++) {
+    ring_line(RING_SHIFT, 0);
+  }
+
+  /* ten shifts move a full segment to the next node */
+  ring_anchor(ring_free(5));
+  for (int i = 0; i < 2 * TPF_RING_BYTES; i++) {
+    ring_line(RING_SHIFT, (uint8_t)(0x80 + i * 7));
+  }
+  ring_line(0, 0);
+  ring_line(RING_SHIFT, 0x01);
+
+  /* an event under the windows of the last update, with dropped markers */
+  if (ring_free(RING_SETTLE + 2 * MARGIN) > marker) {
+    marker = ring_free(RING_SETTLE + 2 * MARGIN);
+  }
+  put_marker(marker);
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    for (int slot = 0; slot < 20; slot++) {
+      put_cell(marker, lane, slot, (unsigned)(slot & 7), 1000, (slot * 37 + lane * 11) % 500 - 250);
+    }
+  }
+  put_marker(marker + 100);
+  put_marker(marker + 101);
+  ring_read(marker + 400);
+
+  /* windows read back after an update, then used by the next event */
+  ring_program(marker + 600, windows_of(3, 2, 1), 0);
+  ring_read(ring_free(5));
+  marker += TPF_EVENT_SPACING + 300;
+  put_marker(marker);
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    for (int slot = 0; slot < 20; slot++) {
+      put_cell(marker, lane, slot, (unsigned)(slot & 7), 1000, (slot * 37 + lane * 11) % 10 - 5);
+    }
+  }
+  ring_read(marker + 400);
+  finish_run(marker + 800);
+}
+
+int main(int argc, char **argv)
+{
+  if (argc != 2) {
+    fprintf(stderr, "usage: tpf_cases FOLDER\n");
+    return 2;
+  }
+  out_folder = argv[1];
+  core = calloc(MAX_CYCLES, sizeof(struct core_cycle));
+  if (!core) {
+    return 1;
+  }
+
+  run_workload();
+  for (int seed = 1; seed <= 3; seed++) {
+    run_random(seed);
+  }
+  run_corners();
+  run_core_reset();
+  run_ring_reset();
+  run_slots();
+  run_replay();
+  run_counter_reset();
+  run_ring_access();
+  return 0;
+}

@@ -1,0 +1,395 @@
+// Mineral-TPF testbench
+
+`timescale 1ns / 1ps
+
+module tpf_tb;
+
+  localparam int LANES = 12;
+  localparam int CHAINS = 16;
+  localparam int CORE_LINES = 16384;
+  localparam int RING_LINES = 4096;
+  localparam int OUTPUT_LINES = 8192;
+  localparam int MAX_MISMATCHES = 20;
+  localparam int MAX_MARKERS = 1024;
+
+  // The power-up reset is judged from this cycle, once it has acted.
+  localparam int JUDGE_FROM = 4;
+
+  // ring_clk rises at 1.3 ns and every 5 ns after, apart from clk
+  localparam realtime RING_PHASE = 1.3;
+  localparam realtime RING_HALF = 2.5;
+
+  // ports
+  logic                  clk;
+  logic                  rst_n;
+  logic [LANES-1:0]      lane_valid;
+  logic [32*LANES-1:0]   lane_data;
+  logic                  lane_marker;
+  logic                  out_valid;
+  logic [63:0]           out_data;
+  logic                  out_last;
+  logic                  ring_clk;
+  logic                  ring_rst_n;
+  logic [7:0]            ring_in_data;
+  logic                  ring_in_shift;
+  logic                  ring_in_capture;
+  logic                  ring_in_update;
+  logic [7:0]            ring_out_data;
+  logic                  scan_en;
+  logic [CHAINS-1:0]     scan_in;
+  logic [CHAINS-1:0]     scan_out;
+
+  tpf dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lane_valid      (lane_valid),
+    .lane_data       (lane_data),
+    .lane_marker     (lane_marker),
+    .out_valid       (out_valid),
+    .out_data        (out_data),
+    .out_last        (out_last),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_data    (ring_in_data),
+    .ring_in_shift   (ring_in_shift),
+    .ring_in_capture (ring_in_capture),
+    .ring_in_update  (ring_in_update),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // cases
+  logic [439:0] core_script [0:CORE_LINES-1];
+  logic [63:0]  ring_script [0:RING_LINES-1];
+  logic [127:0] expected    [0:OUTPUT_LINES-1];
+
+  string   test_name;
+  string   case_name;
+  int      seed;
+  real     period_ns;
+  realtime half_period;
+  int      end_cycle;
+  int      output_count;
+  bit      loaded;
+
+  // run state
+  int      cycle;
+  int      core_index;
+  int      ring_index;
+  int      output_index;
+  bit      ring_done;
+  bit      ring_started;
+  bit      holding;
+  logic [439:0] held_line;
+  int      mismatches;
+  int      events_checked;
+  int      events_expected;
+  bit      match_expected;
+  bit      match_alternative;
+  bit      finished;
+
+  // figures
+  int      marker_cycles [0:MAX_MARKERS-1];
+  int      marker_count;
+  int      marker_taken;
+  int      last_event_word;
+  int      slot_cycles;
+  int      latency_cycles;
+
+  // idle inputs
+  initial begin
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    lane_valid = '0;
+    lane_data = '0;
+    lane_marker = 1'b0;
+    ring_in_data = '0;
+    ring_in_shift = 1'b0;
+    ring_in_capture = 1'b0;
+    ring_in_update = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    core_index = 0;
+    ring_index = 0;
+    output_index = 0;
+    ring_done = 1'b0;
+    ring_started = 1'b0;
+    holding = 1'b0;
+    held_line = '0;
+    mismatches = 0;
+    events_checked = 0;
+    events_expected = 0;
+    match_expected = 1'b1;
+    match_alternative = 1'b1;
+    finished = 1'b0;
+    marker_count = 0;
+    marker_taken = 0;
+    last_event_word = -1;
+    slot_cycles = 0;
+    latency_cycles = 0;
+    end_cycle = 0;
+    output_count = 0;
+    loaded = 1'b0;
+  end
+
+  // load the case
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    case_name = test_name;
+    if ($value$plusargs("seed=%d", seed)) begin
+      case_name = $sformatf("%s_%0d", test_name, seed);
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.6944;
+    end
+    half_period = period_ns / 2.0;
+
+    $readmemh({"tests/cases/", case_name, ".core.hex"}, core_script);
+    $readmemh({"tests/cases/", case_name, ".ring.hex"}, ring_script);
+    $readmemh({"tests/cases/", case_name, ".out.hex"}, expected);
+
+    // find the last cycle and count the expected words
+    for (int i = 0; i < CORE_LINES; i++) begin
+      if (core_script[i][407]) begin
+        end_cycle = int'(core_script[i][439:408]);
+        break;
+      end
+    end
+    for (int i = 0; i < OUTPUT_LINES; i++) begin
+      if (expected[i][127:96] === 32'hffffffff) begin
+        output_count = i;
+        break;
+      end
+      if (expected[i][64]) begin
+        events_expected++;
+      end
+    end
+    if (end_cycle == 0 || output_count == 0) begin
+      $display("BENCH FAIL case %s is missing or has no end", case_name);
+      $finish;
+    end
+    $display("case %s: %0d cycles at %0.4f ns, %0d output words, %0d events", case_name,
+             end_cycle, period_ns, output_count, events_expected);
+    loaded = 1'b1;
+  end
+
+  // clocks
+  initial begin
+    wait (loaded);
+    forever begin
+      #(half_period) clk = ~clk;
+    end
+  end
+
+  initial begin
+    wait (loaded);
+    #(RING_PHASE);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_HALF);
+      ring_clk = 1'b0;
+      #(RING_HALF);
+    end
+  end
+
+  // watchdog
+  initial begin
+    wait (loaded);
+    #((end_cycle + 5000) * period_ns);
+    $display("BENCH FAIL watchdog: cycle %0d of %0d, ring line %0d", cycle, end_cycle, ring_index);
+    $finish;
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+  end
+
+  task automatic report_mismatch(input string what);
+    mismatches++;
+    $display("MISMATCH %s", what);
+    if (mismatches >= MAX_MISMATCHES) begin
+      $display("BENCH FAIL %0d mismatches, stopping at cycle %0d", mismatches, cycle);
+      $finish;
+    end
+  endtask
+
+  // output words against the model, in every cycle
+  task automatic check_outputs();
+    logic        want_valid;
+    logic        want_last;
+    logic [63:0] want_data;
+    bit          optional;
+
+    want_valid = 1'b0;
+    want_last = 1'b0;
+    want_data = '0;
+    optional = 1'b0;
+    if (output_index < output_count && int'(expected[output_index][127:96]) == cycle) begin
+      want_valid = 1'b1;
+      want_last = expected[output_index][64];
+      optional = expected[output_index][65];
+      want_data = expected[output_index][63:0];
+      output_index++;
+    end
+
+    if (out_valid !== want_valid || out_last !== want_last || out_data !== want_data) begin
+      if (!(optional && out_valid === 1'b0 && out_last === 1'b0 && out_data === 64'd0)) begin
+        report_mismatch($sformatf("cycle %0d: expected valid %b last %b data %016h, seen valid %b last %b data %016h",
+                                  cycle, want_valid, want_last, want_data, out_valid, out_last, out_data));
+      end
+    end else if (want_last) begin
+      events_checked++;
+      if (events_checked % 10 == 0 || events_checked == events_expected) begin
+        $display("cycle %0d: %0d of %0d events checked, %0d mismatches", cycle, events_checked,
+                 events_expected, mismatches);
+      end
+    end
+
+    // figures from the port
+    if (out_valid === 1'b1 && out_last === 1'b1) begin
+      if (last_event_word >= 0 && cycle - last_event_word > slot_cycles) begin
+        slot_cycles = cycle - last_event_word;
+      end
+      last_event_word = cycle;
+      if (marker_taken < marker_count) begin
+        if (cycle - marker_cycles[marker_taken] > latency_cycles) begin
+          latency_cycles = cycle - marker_cycles[marker_taken];
+        end
+        marker_taken++;
+      end
+    end
+  endtask
+
+  // core inputs of this cycle
+  task automatic drive_core();
+    logic [439:0] line;
+    logic [7:0]   flags;
+
+    lane_marker = 1'b0;
+    lane_valid = '0;
+    lane_data = '0;
+    if (core_index < CORE_LINES && int'(core_script[core_index][439:408]) == cycle &&
+        !core_script[core_index][407]) begin
+      line = core_script[core_index];
+      flags = line[407:400];
+      holding = flags[4];
+      held_line = line;
+      if (flags[1]) begin
+        rst_n = flags[2];
+      end
+      if (flags[3] && marker_count < MAX_MARKERS) begin
+        marker_cycles[marker_count] = cycle;
+        marker_count++;
+      end
+      core_index++;
+    end else if (!holding) begin
+      return;
+    end
+    lane_marker = held_line[400];
+    lane_valid = held_line[395:384];
+    lane_data = held_line[383:0];
+  endtask
+
+  task automatic finish_run();
+    finished = 1'b1;
+    if (output_index != output_count) begin
+      report_mismatch($sformatf("%0d expected words never reached", output_count - output_index));
+    end
+    $display("%0d of %0d events checked, %0d mismatches, ring lines %0d", events_checked,
+             events_expected, mismatches, ring_index);
+    if (test_name == "workload") begin
+      $display("FIGURE slot_cycles %0d", slot_cycles);
+      $display("FIGURE latency_cycles %0d", latency_cycles);
+    end
+    if (mismatches == 0 && events_checked == events_expected) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Inputs of cycle n are driven and outputs of cycle n sampled at the
+  // falling edge in it.
+  always @(negedge clk) begin
+    if (!finished) begin
+      if (cycle >= JUDGE_FROM) begin
+        check_outputs();
+      end
+      if (cycle >= end_cycle) begin
+        holding = 1'b0;
+        lane_marker = 1'b0;
+        lane_valid = '0;
+        lane_data = '0;
+        if (ring_done) begin
+          finish_run();
+        end
+      end else begin
+        drive_core();
+      end
+    end
+  end
+
+  // ring script, one line per ring_clk cycle once its cycle has come
+  always @(negedge ring_clk) begin
+    logic [63:0] line;
+    logic [7:0]  flags;
+    logic [7:0]  want;
+    logic [7:0]  alternative;
+
+    ring_in_shift = 1'b0;
+    ring_in_capture = 1'b0;
+    ring_in_update = 1'b0;
+    ring_in_data = '0;
+    if (ring_started) begin
+      ring_rst_n = 1'b1;
+    end
+
+    if (!ring_done) begin
+      line = ring_script[ring_index];
+      flags = line[31:24];
+      if (line === 64'hffffffffffffffff) begin
+        ring_done = 1'b1;
+      end else if (!flags[7] || cycle >= int'(line[63:32])) begin
+        ring_started = 1'b1;
+        want = line[15:8];
+        alternative = line[7:0];
+
+        // check what the last edge left
+        if (flags[4]) begin
+          if (flags[5]) begin
+            match_expected &= ring_out_data === want;
+            match_alternative &= ring_out_data === alternative;
+          end else if (ring_out_data !== want) begin
+            report_mismatch($sformatf("ring line %0d, cycle %0d: expected ring_out_data %02h, seen %02h",
+                                      ring_index, cycle, want, ring_out_data));
+          end
+        end
+        if (flags[6]) begin
+          if (!match_expected && !match_alternative) begin
+            report_mismatch($sformatf("ring line %0d, cycle %0d: read-out matches neither outcome",
+                                      ring_index, cycle));
+          end
+          match_expected = 1'b1;
+          match_alternative = 1'b1;
+        end
+
+        // strobes for the next edge
+        ring_in_shift = flags[0];
+        ring_in_capture = flags[1];
+        ring_in_update = flags[2];
+        ring_rst_n = !flags[3];
+        ring_in_data = line[23:16];
+        ring_index++;
+      end
+    end
+  end
+
+endmodule
