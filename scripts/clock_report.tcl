@@ -1,0 +1,141 @@
+# Clock tree report at one corner
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default ne ""} {
+    return $default
+  }
+  puts "FAIL clock_report: $name is not set"
+  exit 1
+}
+
+proc need {path} {
+  if {![file isfile $path]} {
+    puts "FAIL clock_report: missing file $path"
+    exit 1
+  }
+  return $path
+}
+
+set corner [setting CLOCK_CORNER]
+set port_share 0.05
+set port_groups {
+  clk {lane_* out_*}
+  ring_clk {ring_in* ring_out*}
+}
+
+# read the layout and the corner's timing views
+foreach lef [setting CLOCK_LEFS] {
+  read_lef [need $lef]
+}
+foreach lib [setting CLOCK_LIBERTY] {
+  read_liberty [need $lib]
+}
+set def [need [setting CLOCK_DEF]]
+puts "reading $def"
+read_def $def
+set clock_tree_built 1
+foreach sdc [setting CLOCK_SDC] {
+  read_sdc [need $sdc]
+}
+set_propagated_clock [all_clocks]
+
+# annotate parasitics, extracted if given
+set spef [setting CLOCK_SPEF none]
+if {$spef ne "none"} {
+  puts "parasitics from [need $spef]"
+  read_spef $spef
+} else {
+  puts "parasitics estimated from placement"
+  source [need [setting CLOCK_RC]]
+  estimate_parasitics -placement
+}
+
+set unit [sta::unit_scale time]
+set failures 0
+puts [format "%-9s %-3s %6s %9s %9s %9s %8s %8s %9s" \
+  clock "" sinks "min ps" "mean ps" "max ps" "skew ps" "ports" "spread ps"]
+
+foreach {clock patterns} $port_groups {
+  set clock_object [get_clocks -quiet $clock]
+  if {$clock_object eq ""} {
+    puts "FAIL clock_report: no clock $clock in the constraints"
+    exit 1
+  }
+  set period [expr {[get_property $clock_object period] / $unit * 1e-12}]
+
+  # insertion delay and skew over every sink
+  set arrivals {}
+  foreach pin [get_pins -quiet -of_objects [all_registers -clock $clock] -filter "is_clock"] {
+    lappend arrivals [expr {[get_property $pin arrival_max_rise] / $unit * 1e-12}]
+  }
+  if {[llength $arrivals] == 0} {
+    puts "FAIL clock_report: clock $clock reaches no register"
+    exit 1
+  }
+  set sorted [lsort -real $arrivals]
+  set earliest [lindex $sorted 0]
+  set latest [lindex $sorted end]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  # spread at the registers of the clock's ports
+  set registers {}
+  foreach pattern $patterns {
+    set ports [get_ports -quiet $pattern]
+    if {$ports eq ""} {
+      puts "FAIL clock_report: no port matches $pattern"
+      exit 1
+    }
+    set inputs [get_ports -quiet -filter "direction == input" $pattern]
+    set outputs [get_ports -quiet -filter "direction == output" $pattern]
+    set ends {}
+    if {$inputs ne ""} {
+      set ends [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled]
+    }
+    if {$outputs ne ""} {
+      lappend ends {*}[get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabled]
+    }
+    foreach end $ends {
+      if {[sta::object_type $end] eq "Pin"} {
+        lappend registers [get_cells -of_objects $end]
+      }
+    }
+  }
+  set port_arrivals {}
+  foreach cell [lsort -unique $registers] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      lappend port_arrivals [expr {[get_property $pin arrival_max_rise] / $unit * 1e-12}]
+    }
+  }
+  if {[llength $port_arrivals] == 0} {
+    puts "FAIL clock_report: no register on the ports of $clock"
+    exit 1
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+  set deviation 0.0
+  foreach arrival $port_arrivals {
+    set deviation [expr {max($deviation, abs($arrival - $port_mean))}]
+  }
+  set limit [expr {$port_share * $period}]
+  puts [format "%-9s %-3s %6d %9.1f %9.1f %9.1f %8.1f %8d %9.1f" $clock $corner [llength $arrivals] \
+    $earliest $mean $latest [expr {$latest - $earliest}] [llength $port_arrivals] $deviation]
+  if {$deviation > $limit} {
+    puts [format "  port registers of %s stand %.1f ps from their mean, over %.1f ps (5%% of %.1f ps)" \
+      $clock $deviation $limit $period]
+    incr failures
+  } else {
+    puts [format "  port registers of %s within %.1f ps of their mean, limit %.1f ps" $clock $deviation $limit]
+  }
+}
+
+# pairwise skew as the timer reports it
+report_clock_skew -setup
+
+if {$failures} {
+  puts "FAIL clock_report: $corner, port register arrival over 5% of the period on $failures clocks"
+  exit 1
+}
+puts "PASS clock_report: $corner, port register arrival within 5% of the period on every clock"
+exit 0
