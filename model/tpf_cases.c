@@ -701,6 +701,18 @@ static void write_core(void)
       fprintf(file, "%08x", now->data[lane]);
     }
     fprintf(file, "\n");
+
+    /* end the run with an idle line unless a written line follows */
+    if (last > cycle && last + 1 < run_end && !core[last + 1].marker && !core[last + 1].valid &&
+        core[last + 1].reset == now->reset) {
+      int busy = 0;
+      for (int lane = 0; lane < TPF_LANES; lane++) {
+        busy |= core[last + 1].data[lane] != 0;
+      }
+      if (!busy) {
+        fprintf(file, "%08" PRIx64 "%02x%0100x\n", (uint64_t)(last + 1), now->reset ? 0 : 4, 0);
+      }
+    }
     cycle = last;
   }
   fprintf(file, "%08" PRIx64 "%02x%0100x\n", (uint64_t)run_end, 0x80 | 4, 0);

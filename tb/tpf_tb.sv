@@ -167,7 +167,7 @@ module tpf_tb;
         output_count = i;
         break;
       end
-      if (expected[i][64]) begin
+      if (expected[i][64] && !expected[i][65]) begin
         events_expected++;
       end
     end
@@ -244,7 +244,7 @@ module tpf_tb;
         report_mismatch($sformatf("cycle %0d: expected valid %b last %b data %016h, seen valid %b last %b data %016h",
                                   cycle, want_valid, want_last, want_data, out_valid, out_last, out_data));
       end
-    end else if (want_last) begin
+    end else if (want_last && !optional) begin
       events_checked++;
       if (events_checked % 10 == 0 || events_checked == events_expected) begin
         $display("cycle %0d: %0d of %0d events checked, %0d mismatches", cycle, events_checked,
