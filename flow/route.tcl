@@ -1,0 +1,71 @@
+# Routing
+
+source $::env(FLOW_DIR)/open.tcl
+
+# Route globally
+# Capacity is held back on the lower layers, where pin access and the rails
+# take tracks that the global router does not see.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+stage_note "routing globally"
+global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/5_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_global
+
+# Repair on the global routes
+set setup_margin 5
+set hold_margin 10
+stage_note "repairing on the global routes"
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 5_global_repaired
+report_clocks 5_global_repaired
+
+# Fill the rows
+# Each threshold flavour has its own implant, so gaps get fill of their neighbours' flavour.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Route in detail
+stage_note "routing in detail"
+stage_hook before_detailed_route
+detailed_route -output_drc $::env(REPORT_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+stage_note "router violations: $violations"
+stage_hook after_detailed_route
+
+# Save the stage before extraction, which drops the router's patches
+set figures [cell_figures]
+stage_note "cells [dict get $figures cells] taps [dict get $figures taps] fill [dict get $figures fill]"
+if {$violations > 0 || [dict get $figures fill] == 0} {
+  write_db $build/5_route_failed.odb
+  write_def $build/5_route_failed.def
+  error "routing left $violations violations"
+}
+write_db $build/5_route.odb
+write_def $build/5_route.def
+write_verilog $build/5_route.v
+stage_note "wrote $build/5_route.odb"
+
+# Time the extracted routes
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_route.spef
+foreach scene [get_scenes] {
+  read_spef -corner [get_name $scene] $build/5_route.spef
+}
+report_stage 5_route
+report_clocks 5_route
+report_paths 5_route
