@@ -1,0 +1,16 @@
+# Tool commands
+
+# Pin every run to one set of cores.
+PIN_CPUS ?= 0-7
+PINNED = taskset -c $(PIN_CPUS)
+
+# Synthesis: SYNTHESIZE NETLIST STAGES SDC SOURCES..
+SYNTHESIZE = $(PINNED) gatesyn tools/synth.tcl
+
+# Floorplan and placement: LAYOUT SCRIPT
+LAYOUT = $(PINNED) laypnr -exit
+
+# Pictures: PICTURE SCRIPT
+PICTURE = QT_QPA_PLATFORM=offscreen $(PINNED) openroad -exit -no_init
+
+PYTHON = python3
