@@ -134,11 +134,11 @@ def check_utilization(layout, library, die, notch, settings, floorplan_def):
           f"rest {100 * (cell_area + macro_area - arm_used) / (core_area - arm_area):.1f}%")
 
     # starting figure from the settings, or else from the floorplan
-    start = settings.get("CORE_UTILIZATION")
+    start = settings.get("start_utilization")
     if start is not None:
-        result(abs(float(start) - START_UTILIZATION) <= 1e-6,
-               f"starting utilization setting {start}%, target {START_UTILIZATION:.0f}%")
-    elif floorplan_def and os.path.isfile(floorplan_def):
+        result(abs(100 * float(start) - START_UTILIZATION) <= 1e-6,
+               f"starting utilization setting {100 * float(start):.0f}%, target {START_UTILIZATION:.0f}%")
+    if floorplan_def:
         plan = files.read_def(floorplan_def, library, want_routes=False)
         plan_die, plan_notch, _ = find_notch(plan)
         plan_core, (pnx, pny) = core_l(plan, plan_die, plan_notch)
@@ -146,14 +146,16 @@ def check_utilization(layout, library, die, notch, settings, floorplan_def):
                      - (plan_core[2] - pnx) * (plan_core[3] - pny)) / plan.units ** 2
         used = 0.0
         for macro, *_ in plan.components.values():
-            cell = library.macros[macro]
+            cell = library.macros.get(macro)
+            if cell is None:
+                raise files.ReadError(f"{macro} of the floorplan is in no LEF")
             if not (cell["class"].startswith("CORE SPACER") or macro.startswith(("FILLER", "DECAP"))):
                 used += cell["size"][0] * cell["size"][1]
         figure = 100 * used / plan_area
         result(abs(figure - START_UTILIZATION) <= START_TOLERANCE,
                f"starting utilization {figure:.1f}% at the floorplan, target {START_UTILIZATION:.0f}%")
-    else:
-        result(False, "no starting utilization: neither CORE_UTILIZATION nor a floorplan DEF")
+    elif start is None:
+        result(False, "no starting utilization: neither a setting nor a floorplan DEF")
     return utilization
 
 
@@ -301,6 +303,24 @@ def check_layers(layout, library):
     result(not bad, "signal routing on M1 to M7 only" + "".join(f", {layer} on {net}" for layer, net in bad.items()))
 
 
+def layer_range(value):
+    match = re.fullmatch(r"(M\d+)-(M\d+)", value.strip())
+    if match:
+        low, high = (int(name[1:]) for name in match.groups())
+        return [f"M{index}" for index in range(low, high + 1)]
+    return files.words_of(value)
+
+
+def check_settings(settings):
+    wanted = {"die_aspect": ASPECT, "notch_width_share": NOTCH_WIDTH, "notch_height_share": NOTCH_HEIGHT}
+    for key, target in wanted.items():
+        value = settings.get(key)
+        result(value is not None and abs(float(value) - target) < 1e-6, f"setting {key} {value}, target {target}")
+    for key in ("signal_layers", "clock_layers", "pin_layers_horizontal", "pin_layers_vertical"):
+        layers = layer_range(settings.get(key, ""))
+        result(layers and set(layers) <= set(SIGNAL_LAYERS), f"setting {key} {' '.join(layers)}")
+
+
 def check_scan(layout, library):
     netlist = files.netlist_from_layout(layout)
     registers = [name for name, cell in netlist.cells.items() if files.is_register(library, cell)]
@@ -366,9 +386,7 @@ def main():
         check_pins(layout, die, notch)
         print("layers")
         check_layers(layout, library)
-        if "MAX_ROUTING_LAYER" in settings:
-            top = settings["MAX_ROUTING_LAYER"]
-            result(top in SIGNAL_LAYERS, f"flow's top routing layer {top}")
+        check_settings(settings)
         print("scan")
         check_scan(layout, library)
     except (files.ReadError, ValueError, KeyError, IndexError) as error:

@@ -1,0 +1,132 @@
+// Four-state reset check
+
+`timescale 1ns / 1ps
+
+module reset_check_tb;
+
+  localparam int LANES = 12;
+  localparam int CHAINS = 16;
+  localparam realtime CORE_HALF = 0.3472;
+  localparam realtime RING_HALF = 2.5;
+
+  // Both resets are held from power-up, and each has acted three cycles of its
+  // clock after it was asserted.
+  localparam int CORE_RESET_CYCLES = 40;
+  localparam int RING_RESET_CYCLES = 8;
+  localparam int ACTED_CYCLES = 3;
+
+  // An event after the marker lockout shows the output burst as well.
+  localparam int MARKER_CYCLE = 700;
+  localparam int CELLS = 8;
+  localparam int RUN_CYCLES = 1400;
+
+  logic                clk = 1'b0;
+  logic                rst_n = 1'b0;
+  logic [LANES-1:0]    lane_valid = '0;
+  logic [32*LANES-1:0] lane_data = '0;
+  logic                lane_marker = 1'b0;
+  logic                out_valid;
+  logic [63:0]         out_data;
+  logic                out_last;
+  logic                ring_clk = 1'b0;
+  logic                ring_rst_n = 1'b0;
+  logic [7:0]          ring_out_data;
+  logic [CHAINS-1:0]   scan_out;
+
+  int core_cycle = 0;
+  int ring_cycle = 0;
+  int unknown = 0;
+  int nonzero = 0;
+  int checked = 0;
+  int words = 0;
+
+  tpf dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lane_valid      (lane_valid),
+    .lane_data       (lane_data),
+    .lane_marker     (lane_marker),
+    .out_valid       (out_valid),
+    .out_data        (out_data),
+    .out_last        (out_last),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_data    (8'd0),
+    .ring_in_shift   (1'b0),
+    .ring_in_capture (1'b0),
+    .ring_in_update  (1'b0),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (1'b0),
+    .scan_in         ('0),
+    .scan_out        (scan_out)
+  );
+
+  // clocks
+  always #(CORE_HALF) clk = ~clk;
+  initial begin
+    #1.3;
+    forever #(RING_HALF) ring_clk = ~ring_clk;
+  end
+
+  // release the resets
+  always @(posedge clk) begin
+    core_cycle <= core_cycle + 1;
+    if (core_cycle == CORE_RESET_CYCLES) rst_n <= 1'b1;
+  end
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+    if (ring_cycle == RING_RESET_CYCLES) ring_rst_n <= 1'b1;
+  end
+
+  // send one event with a few cells on every lane
+  always @(posedge clk) begin
+    lane_marker <= core_cycle == MARKER_CYCLE;
+    lane_valid <= '0;
+    lane_data <= '0;
+    if (core_cycle >= MARKER_CYCLE && core_cycle < MARKER_CYCLE + CELLS) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_valid[lane] <= 1'b1;
+        lane_data[32*lane +: 32] <= {6'(lane + core_cycle), 14'(100 + lane), 12'(core_cycle - MARKER_CYCLE)};
+      end
+    end
+  end
+
+  // check the core outputs once the core reset has acted
+  always @(negedge clk) begin
+    if (core_cycle > ACTED_CYCLES) begin
+      checked++;
+      if ($isunknown({out_valid, out_last})) begin
+        if (unknown < 5) $display("reset check: cycle %0d out_valid %b out_last %b", core_cycle, out_valid, out_last);
+        unknown++;
+      end else if (!out_valid && out_data !== 64'd0) begin
+        if (nonzero < 5) $display("reset check: cycle %0d out_data %h while not valid", core_cycle, out_data);
+        nonzero++;
+      end
+      if (out_valid === 1'b1) words++;
+    end
+  end
+
+  // check the ring output once the ring reset has acted
+  always @(negedge ring_clk) begin
+    if (ring_cycle > ACTED_CYCLES && $isunknown(ring_out_data)) begin
+      if (unknown < 5) $display("reset check: ring cycle %0d ring_out_data %b", ring_cycle, ring_out_data);
+      unknown++;
+    end
+  end
+
+  initial begin
+    $display("reset check: both resets from power-up, core released at cycle %0d, ring at ring cycle %0d",
+             CORE_RESET_CYCLES, RING_RESET_CYCLES);
+    wait (core_cycle == RUN_CYCLES);
+    $display("reset check: %0d core cycles checked, %0d output words seen", checked, words);
+    if (unknown != 0 || nonzero != 0 || checked == 0) begin
+      $display("FAIL reset_check: %0d unknown control outputs, %0d cycles of out_data not zero while not valid",
+               unknown, nonzero);
+      $error("reset check failed");
+    end else begin
+      $display("PASS reset_check: no unknown control output in %0d cycles after both resets acted", checked);
+    end
+    $finish;
+  end
+
+endmodule
