@@ -1,1 +1,78 @@
-# placeholder, filled in by its stage
+# Project checks beyond sign-off
+
+ifeq ($(origin CHECKS_GATE_SIM),undefined)
+include tools/checks.mk
+endif
+
+PYTHON ?= python3
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_STAGES ?= $(BUILD)/$(LEVEL)
+CHECKS_THREADS ?= 4
+CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+# Views of the flow's settings
+checks_setting = $(shell printf '%s\n' 'source flow/settings.tcl' 'puts [join [list $(1)]]' | tclsh)
+CHECKS_LEFS ?= $(call checks_setting,$$tech_lef {*}$$cell_lefs $$macro_lef)
+CHECKS_SLOW_LIBS ?= $(call checks_setting,{*}$$slow_libs)
+CHECKS_FAST_LIBS ?= $(subst _SS_,_FF_,$(CHECKS_SLOW_LIBS))
+
+# Newest layout and netlist of the flow
+checks_newest = $(or $(lastword $(wildcard $(addprefix $(CHECKS_STAGES)/,$(1)))),$(CHECKS_STAGES)/$(firstword $(1)))
+CHECKS_PLACED_DEF ?= $(call checks_newest,3_place.def 4_cts.def 5_route.def 6_final.def)
+CHECKS_FINAL_DEF ?= $(call checks_newest,4_cts.def 5_route.def 6_final.def)
+CHECKS_NETLIST ?= $(call checks_newest,3_place.v 5_route.v 6_final.v)
+
+# Parasitics from sign-off when it has run, else estimated
+CHECKS_SPEF_DIR ?= $(BUILD)/signoff/$(LEVEL)/parasitics
+CHECKS_SPEF_SS ?= $(or $(firstword $(wildcard $(CHECKS_SPEF_DIR)/*slow*.spef $(CHECKS_SPEF_DIR)/*_ss*.spef)),none)
+CHECKS_SPEF_FF ?= $(or $(firstword $(wildcard $(CHECKS_SPEF_DIR)/*fast*.spef $(CHECKS_SPEF_DIR)/*_ff*.spef)),none)
+
+.PHONY: checks check-floorplan check-vt clock-report scan-flush reset-check
+
+checks: check-floorplan check-vt clock-report scan-flush reset-check $(CHECKS_EQUIVALENCE)
+
+# Floorplan, pins, layers and scan chains of the placed design
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(CHECKS_PLACED_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) \
+	  --settings flow/settings.tcl --floorplan $(CHECKS_STAGES)/2_floorplan.def
+
+# SLVT share of the placed cells
+check-vt:
+	$(PYTHON) scripts/vt_mix.py $(CHECKS_FINAL_DEF) $(addprefix --lef ,$(CHECKS_LEFS))
+
+# Clock tree figures at the slow and the fast corner
+clock-report:
+	@mkdir -p $(CHECKS_DIR)/clock
+	@status=0; \
+	for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libs='$(CHECKS_SLOW_LIBS)'; spef=$(CHECKS_SPEF_SS); \
+	  else libs='$(CHECKS_FAST_LIBS)'; spef=$(CHECKS_SPEF_FF); fi; \
+	  CLOCK_CORNER=$$corner CLOCK_LEFS='$(CHECKS_LEFS)' CLOCK_LIBERTY="$$libs" CLOCK_DEF=$(CHECKS_FINAL_DEF) \
+	  CLOCK_SDC=constraints/$(LEVEL)_func.sdc CLOCK_SPEF=$$spef CLOCK_RC=$(CHECKS_PLATFORM)/setRC.tcl \
+	  openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/clock_report.tcl \
+	    > $(CHECKS_DIR)/clock/$$corner.log 2>&1; \
+	  code=$$?; \
+	  sed -n '/^clock  /,$$p' $(CHECKS_DIR)/clock/$$corner.log; \
+	  grep -q '^PASS clock_report' $(CHECKS_DIR)/clock/$$corner.log && [ $$code = 0 ] || \
+	    { grep -q '^FAIL clock_report' $(CHECKS_DIR)/clock/$$corner.log || \
+	      { tail -5 $(CHECKS_DIR)/clock/$$corner.log; echo "FAIL clock_report: $$corner did not finish"; }; status=1; }; \
+	done; exit $$status
+
+# Shift through every chain of the newest netlist
+scan-flush:
+	$(PYTHON) scripts/scan_flush --netlist $(CHECKS_NETLIST) $(addprefix --lef ,$(CHECKS_LEFS)) \
+	  --cells $(CHECKS_PLATFORM)/verilog/stdcell --model models/fakeregfile_64x64.sv \
+	  --work $(CHECKS_DIR)/scan_flush --simulate '$(CHECKS_GATE_SIM)'
+
+# No unknown control output after both resets, in a four-state simulation of the RTL
+reset-check:
+	@mkdir -p $(CHECKS_DIR)/reset
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(CHECKS_DIR)/reset/files.f
+	@echo models/fakeregfile_64x64.sv >> $(CHECKS_DIR)/reset/files.f
+	@echo scripts/reset_check_tb.sv >> $(CHECKS_DIR)/reset/files.f
+	@$(PYTHON) scripts/kit_models.py --cells $(CHECKS_PLATFORM)/verilog/stdcell --flavour L --flavour SL \
+	  --out $(CHECKS_DIR)/reset/cells >> $(CHECKS_DIR)/reset/files.f
+	@$(CHECKS_RESET_SIM) -f $(CHECKS_DIR)/reset/files.f > $(CHECKS_DIR)/reset/simulation.log 2>&1; \
+	  code=$$?; grep '^reset check\|^PASS\|^FAIL' $(CHECKS_DIR)/reset/simulation.log; \
+	  grep -q '^PASS reset_check' $(CHECKS_DIR)/reset/simulation.log && [ $$code = 0 ] || \
+	    { tail -5 $(CHECKS_DIR)/reset/simulation.log; echo "FAIL reset_check: simulator exit $$code"; exit 1; }
