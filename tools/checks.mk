@@ -1,0 +1,7 @@
+# Simulator and equivalence checker of the project checks
+
+# Gate-level scan flush: the netlist starts from X with the kit's cell models
+CHECKS_GATE_SIM ?= poppy sim -nospecify --threads 4 --seed 1 --top {top} -f {files}
+
+# Four-state reset check of the RTL
+CHECKS_RESET_SIM ?= poppy sim -f tools/poppy_reset.f
