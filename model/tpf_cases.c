@@ -889,18 +889,30 @@ static void run_random(int seed)
     style.same_cluster_runs = uniform(0, 80);
     style.garbage = 1;
 
-    /* new windows early in the gap, well before the next marker */
+    /* counters read back just over 16 ring_clk cycles after the last
+       marker */
+    if (e > 0 && chance(30)) {
+      int64_t anchor = previous + RING_SETTLE + MARGIN + uniform(2, 15);
+      ring_read(anchor < ring_free(5) ? ring_free(5) : anchor);
+    }
+
+    /* new windows, early in the gap or just over 16 ring_clk cycles
+       before the marker */
     if (chance(50)) {
       struct tpf_windows windows;
       int kind = uniform(0, 9);
       windows.pass2 = kind == 0 ? 0 : (kind == 1 ? 4095 : (unsigned)uniform(0, 900));
       windows.pass3 = kind == 2 ? 0 : (unsigned)uniform(0, 600);
       windows.output = kind == 3 ? 4095 : (unsigned)uniform(0, 1200);
-      int64_t anchor = previous + uniform(20, 150);
+      int64_t anchor = chance(40) ? marker - 222 : previous + uniform(20, 150);
       if (anchor < ring_free(5)) {
         anchor = ring_free(5);
       }
-      ring_program(anchor, windows, chance(30) ? 0xf0 : 0);
+      if (anchor < marker - 222) {
+        ring_program(anchor, windows, chance(30) ? 0xf0 : 0);
+      } else if (anchor == marker - 222) {
+        ring_program(anchor, windows, 0);
+      }
     }
 
     /* counters read back in the gap */
