@@ -172,13 +172,16 @@ report_clocks 4_cts_tree
 report_stage 4_cts_tree
 
 # Repair limits, setup and hold
-# Hold gets a margin because the block's hold reads a few picoseconds worse
+# Hold is repaired with LVT cells alone, which are slower and spare the SLVT
+# budget. It gets a margin because the block's hold reads a few picoseconds worse
 # in flat timing at the top than alone.
 set setup_margin 5
 set hold_margin 10
 stage_note "repairing"
 repair_design
+limit_slvt
 repair_timing -setup -setup_margin $setup_margin
+set_dont_use [get_lib_cells *_SL]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement

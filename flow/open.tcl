@@ -73,3 +73,13 @@ stage_hook after_wires
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 stage_hook after_sdc
+
+# Keep repairs off SLVT cells once their share nears the specification's 25%
+set slvt_ceiling_pct 23.0
+proc limit_slvt {} {
+  set share [dict get [cell_figures] slvt_pct]
+  if {$share >= $::slvt_ceiling_pct} {
+    set_dont_use [get_lib_cells *_SL]
+    stage_note "SLVT cells at $share%, kept out of repair"
+  }
+}

@@ -19,7 +19,9 @@ set hold_margin 10
 stage_note "repairing on the global routes"
 global_route -start_incremental
 repair_design
+limit_slvt
 repair_timing -setup -setup_margin $setup_margin
+set_dont_use [get_lib_cells *_SL]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
