@@ -1,0 +1,60 @@
+# Floorplan of tpf
+
+source flow/settings.tcl
+set results $::env(RESULTS_DIR)
+set_thread_count $::env(THREADS)
+
+# Read the libraries and the netlist
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $macro_lef
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $results/1_synth.v
+link_design tpf
+read_sdc constraints/tpf_func.sdc
+source $platform_dir/setRC.tcl
+
+# Make the L-shaped die and core, with rows in the L only
+source $results/2_floorplan_plan.tcl
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place the macros from the plan and fix them
+foreach {name x y orient} $macro_places {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Keep the notch free of wires on every layer
+# The blockage stands off the notch's edges by a little more than a spacing,
+# so that the lane pins on those edges stay clear of it.
+lassign $notch_box notch_x0 notch_y0 notch_x1 notch_y1
+set clearance 0.2
+set tech [ord::get_db_tech]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer \
+      [ord::microns_to_dbu [expr {$notch_x0 + $clearance}]] [ord::microns_to_dbu [expr {$notch_y0 + $clearance}]] \
+      [ord::microns_to_dbu $notch_x1] [ord::microns_to_dbu $notch_y1]
+  }
+}
+
+# Cut rows around the macros and place the taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Build the power grid
+source flow/pdn.tcl
+
+# Place the pins
+source $results/2_floorplan_pins.tcl
+
+# Swap the flops for their scan twins
+source flow/scan_swap.tcl
+
+write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def

@@ -1,0 +1,69 @@
+# Mineral-TPF flow settings
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lef $platform_dir/lef/fakeregfile_64x64.lef
+set macro_master fakeregfile_64x64
+set site asap7sc7p5t
+
+# Liberty at SS, LVT ahead of SLVT and the macro last
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $lib_dir/fakeregfile_64x64.lib
+
+# Cells kept out of the netlist
+# DFFHQx4 has no scan twin. The asynchronous flop has none either, scan flops
+# and clock gates come only from the scan swap and the wrappers, and the
+# smallest drive strengths crowd the pins.
+set dont_use_cells {DFFHQx4_* DFFASRHQNx1_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Synthesis
+set synth_threads 8
+
+# Floorplan
+set start_utilization 0.56
+set die_aspect 1.6
+set notch_width_share 0.35
+set notch_height_share 0.40
+set core_margin 1.08
+set macro_halo 0.54
+set port_room 8.0
+set column_gap 8.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers_horizontal M4
+set pin_layers_vertical M5
+
+# Power grid
+# M9 straps repeat at less than a macro's width, so that every macro's M4
+# supply pins find both nets above them for their via stacks.
+set rail_width 0.018
+set strap_width 1.6
+# M8 straps are narrow and run midway between two rails, so that they keep
+# clear of the rails' via stacks.
+set m8_width 0.1
+set m8_pitch [expr {37 * 0.54}]
+set m8_offset [expr {20 * 0.27 + 0.085}]
+set m9_pitch 5.4
+set m9_offset 1.0
+set stack_cut_pitch 0.114
+set top_cut_pitch 0.114
+
+# Placement
+set place_density 0.62
