@@ -20,7 +20,19 @@ CHECKS_FAST_LIBS ?= $(subst _SS_,_FF_,$(CHECKS_SLOW_LIBS))
 checks_newest = $(or $(lastword $(wildcard $(addprefix $(CHECKS_STAGES)/,$(1)))),$(CHECKS_STAGES)/$(firstword $(1)))
 CHECKS_PLACED_DEF ?= $(call checks_newest,3_place.def 4_cts.def 5_route.def 6_final.def)
 CHECKS_FINAL_DEF ?= $(call checks_newest,4_cts.def 5_route.def 6_final.def)
-CHECKS_NETLIST ?= $(call checks_newest,3_place.v 5_route.v 6_final.v)
+CHECKS_FLOW_NETLIST := $(lastword $(wildcard $(CHECKS_STAGES)/5_route.v $(CHECKS_STAGES)/6_final.v))
+CHECKS_NETLIST ?= $(or $(CHECKS_FLOW_NETLIST),$(CHECKS_DIR)/netlist/$(basename $(notdir $(CHECKS_PLACED_DEF))).v)
+
+# Write the placed layout's netlist where the flow has written none yet
+define checks_netlist
+	@if [ -z "$(CHECKS_FLOW_NETLIST)" ]; then \
+	  mkdir -p $(dir $(CHECKS_NETLIST)); \
+	  NETLIST_LEFS='$(CHECKS_LEFS)' NETLIST_DEF=$(CHECKS_PLACED_DEF) NETLIST_OUT=$(CHECKS_NETLIST) \
+	    openroad -exit -no_init scripts/def_to_verilog.tcl > $(CHECKS_NETLIST).log 2>&1 || \
+	    { tail -5 $(CHECKS_NETLIST).log; echo "FAIL: no netlist from $(CHECKS_PLACED_DEF)"; exit 1; }; \
+	  tail -1 $(CHECKS_NETLIST).log; \
+	fi
+endef
 
 # Parasitics from sign-off when it has run, else estimated
 CHECKS_SPEF_DIR ?= $(BUILD)/signoff/$(LEVEL)/parasitics
@@ -60,6 +72,7 @@ clock-report:
 
 # Shift through every chain of the newest netlist
 scan-flush:
+	$(checks_netlist)
 	$(PYTHON) scripts/scan_flush --netlist $(CHECKS_NETLIST) $(addprefix --lef ,$(CHECKS_LEFS)) \
 	  --cells $(CHECKS_PLATFORM)/verilog/stdcell --model models/fakeregfile_64x64.sv \
 	  --work $(CHECKS_DIR)/scan_flush --simulate '$(CHECKS_GATE_SIM)'
