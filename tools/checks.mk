@@ -5,3 +5,7 @@ CHECKS_GATE_SIM ?= poppy sim -nospecify --threads 4 --seed 1 --top {top} -f {fil
 
 # Four-state reset check of the RTL
 CHECKS_RESET_SIM ?= poppy sim -f tools/poppy_reset.f
+
+# Equivalence check, called by the checks target
+CHECKS_EQUIVALENCE ?= eqcheck
+include tools/eqcheck.mk
