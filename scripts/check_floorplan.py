@@ -15,13 +15,14 @@ NOTCH_WIDTH = 0.35
 NOTCH_HEIGHT = 0.40
 SHAPE_TOLERANCE = 0.01
 START_UTILIZATION = 56.0
-START_TOLERANCE = 2.0
+START_TOLERANCE = 1.0
 LANES = 12
 CHAINS = 16
 CHAIN_LIMIT = 800
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_PIN_LAYER = "M9"
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
+ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
 
 failures = []
 
@@ -107,7 +108,7 @@ def core_l(layout, die, notch):
     return (cx0, cy0, cx1, cy1), (cnx, cny)
 
 
-def check_utilization(layout, library, die, notch, settings, floorplan_def):
+def check_utilization(layout, library, die, notch, settings, synth_netlist):
     core, (cnx, cny) = core_l(layout, die, notch)
     units2 = layout.units ** 2
     core_area = ((core[2] - core[0]) * (core[3] - core[1]) - (core[2] - cnx) * (core[3] - cny)) / units2
@@ -133,29 +134,24 @@ def check_utilization(layout, library, die, notch, settings, floorplan_def):
     print(f"utilization {utilization:.1f}% placed; arm above the notch {100 * arm_used / arm_area:.1f}%, "
           f"rest {100 * (cell_area + macro_area - arm_used) / (core_area - arm_area):.1f}%")
 
-    # starting figure from the settings, or else from the floorplan
+    # starting figure from the settings and the synthesized netlist
     start = settings.get("start_utilization")
     if start is not None:
         result(abs(100 * float(start) - START_UTILIZATION) <= 1e-6,
                f"starting utilization setting {100 * float(start):.0f}%, target {START_UTILIZATION:.0f}%")
-    if floorplan_def:
-        plan = files.read_def(floorplan_def, library, want_routes=False)
-        plan_die, plan_notch, _ = find_notch(plan)
-        plan_core, (pnx, pny) = core_l(plan, plan_die, plan_notch)
-        plan_area = ((plan_core[2] - plan_core[0]) * (plan_core[3] - plan_core[1])
-                     - (plan_core[2] - pnx) * (plan_core[3] - pny)) / plan.units ** 2
+    if synth_netlist:
+        netlist = files.read_verilog(synth_netlist, "tpf")
         used = 0.0
-        for macro, *_ in plan.components.values():
+        for instance, macro in netlist.cells.items():
             cell = library.macros.get(macro)
             if cell is None:
-                raise files.ReadError(f"{macro} of the floorplan is in no LEF")
-            if not (cell["class"].startswith("CORE SPACER") or macro.startswith(("FILLER", "DECAP"))):
-                used += cell["size"][0] * cell["size"][1]
-        figure = 100 * used / plan_area
+                raise files.ReadError(f"{instance} of the synthesized netlist is a {macro}, which no LEF defines")
+            used += cell["size"][0] * cell["size"][1]
+        figure = 100 * used / core_area
         result(abs(figure - START_UTILIZATION) <= START_TOLERANCE,
-               f"starting utilization {figure:.1f}% at the floorplan, target {START_UTILIZATION:.0f}%")
+               f"starting utilization {figure:.1f}% of the synthesized netlist, target {START_UTILIZATION:.0f}%")
     elif start is None:
-        result(False, "no starting utilization: neither a setting nor a floorplan DEF")
+        result(False, "no starting utilization: neither a setting nor a synthesized netlist")
     return utilization
 
 
@@ -166,7 +162,7 @@ def check_macros(layout, library, notch, expected):
         if not library.macros.get(macro, {}).get("class", "").startswith("BLOCK"):
             continue
         result(status in ("PLACED", "FIXED"), f"macro {name} is placed ({status})")
-        result(orient in MACRO_ORIENTS, f"macro {name} in {MACRO_ORIENTS.get(orient, orient)}")
+        result(orient in MACRO_ORIENTS, f"macro {name} in {ORIENT_NAMES.get(orient, orient)}")
         box = files.component_box(layout, library, name)
         if box is not None:
             (upper if (box[1] + box[3]) / 2 >= cny else lower).append(box)
@@ -358,7 +354,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="LEF files, technology first")
     parser.add_argument("--settings", help="the flow's settings")
-    parser.add_argument("--floorplan", help="the floorplan DEF, for the starting utilization")
+    parser.add_argument("--synth", help="the synthesized netlist, for the starting utilization")
     parser.add_argument("--macros", type=int, default=19, help="planned macro count")
     args = parser.parse_args()
 
@@ -379,7 +375,7 @@ def main():
         check_outline(layout, die, notch, is_l)
         check_notch_contents(layout, library, die, notch)
         print("utilization")
-        utilization = check_utilization(layout, library, die, notch, settings, args.floorplan)
+        utilization = check_utilization(layout, library, die, notch, settings, args.synth)
         print("macros")
         check_macros(layout, library, notch, args.macros)
         print("pins")
