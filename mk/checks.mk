@@ -46,7 +46,7 @@ checks: check-floorplan check-vt clock-report scan-flush reset-check $(CHECKS_EQ
 # Floorplan, pins, layers and scan chains of the placed design
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECKS_PLACED_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) \
-	  --settings flow/settings.tcl --synth $(CHECKS_STAGES)/1_synth.v
+	  --settings flow/settings.tcl --floorplan $(CHECKS_STAGES)/2_floorplan.def
 
 # SLVT share of the placed cells
 check-vt:

@@ -108,7 +108,7 @@ def core_l(layout, die, notch):
     return (cx0, cy0, cx1, cy1), (cnx, cny)
 
 
-def check_utilization(layout, library, die, notch, settings, synth_netlist):
+def check_utilization(layout, library, die, notch, settings, floorplan_def):
     core, (cnx, cny) = core_l(layout, die, notch)
     units2 = layout.units ** 2
     core_area = ((core[2] - core[0]) * (core[3] - core[1]) - (core[2] - cnx) * (core[3] - cny)) / units2
@@ -134,24 +134,25 @@ def check_utilization(layout, library, die, notch, settings, synth_netlist):
     print(f"utilization {utilization:.1f}% placed; arm above the notch {100 * arm_used / arm_area:.1f}%, "
           f"rest {100 * (cell_area + macro_area - arm_used) / (core_area - arm_area):.1f}%")
 
-    # starting figure from the settings and the synthesized netlist
+    # starting figure from the settings and the floorplan, with scan flops and taps
     start = settings.get("start_utilization")
     if start is not None:
         result(abs(100 * float(start) - START_UTILIZATION) <= 1e-6,
                f"starting utilization setting {100 * float(start):.0f}%, target {START_UTILIZATION:.0f}%")
-    if synth_netlist:
-        netlist = files.read_verilog(synth_netlist, "tpf")
+    if floorplan_def:
+        plan = files.read_def(floorplan_def, library, want_routes=False)
         used = 0.0
-        for instance, macro in netlist.cells.items():
+        for instance, (macro, *_) in plan.components.items():
             cell = library.macros.get(macro)
             if cell is None:
-                raise files.ReadError(f"{instance} of the synthesized netlist is a {macro}, which no LEF defines")
-            used += cell["size"][0] * cell["size"][1]
+                raise files.ReadError(f"{instance} of the floorplan is a {macro}, which no LEF defines")
+            if not (cell["class"].startswith("CORE SPACER") or macro.startswith(("FILLER", "DECAP"))):
+                used += cell["size"][0] * cell["size"][1]
         figure = 100 * used / core_area
         result(abs(figure - START_UTILIZATION) <= START_TOLERANCE,
-               f"starting utilization {figure:.1f}% of the synthesized netlist, target {START_UTILIZATION:.0f}%")
+               f"starting utilization {figure:.1f}% at the floorplan, target {START_UTILIZATION:.0f}%")
     elif start is None:
-        result(False, "no starting utilization: neither a setting nor a synthesized netlist")
+        result(False, "no starting utilization: neither a setting nor a floorplan")
     return utilization
 
 
@@ -354,7 +355,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="LEF files, technology first")
     parser.add_argument("--settings", help="the flow's settings")
-    parser.add_argument("--synth", help="the synthesized netlist, for the starting utilization")
+    parser.add_argument("--floorplan", help="the floorplan's DEF, for the starting utilization")
     parser.add_argument("--macros", type=int, default=19, help="planned macro count")
     args = parser.parse_args()
 
@@ -375,7 +376,7 @@ def main():
         check_outline(layout, die, notch, is_l)
         check_notch_contents(layout, library, die, notch)
         print("utilization")
-        utilization = check_utilization(layout, library, die, notch, settings, args.synth)
+        utilization = check_utilization(layout, library, die, notch, settings, args.floorplan)
         print("macros")
         check_macros(layout, library, notch, args.macros)
         print("pins")
