@@ -39,16 +39,18 @@ module tpf_lane (
   logic [5:0]  cell_cluster;
   logic [13:0] cell_energy;
   logic [11:0] cell_time;
-  logic signed [18:0] product_low;
-  logic signed [18:0] product_high;
+  logic signed [16:0] product_low;
+  logic signed [16:0] product_middle;
+  logic signed [15:0] product_high;
 
   logic        stage1_valid;
   logic [5:0]  stage1_cluster;
   logic [13:0] stage1_energy;
   logic [11:0] stage1_time;
-  logic signed [18:0] stage1_product_low;
-  logic signed [18:0] stage1_product_high;
-  logic signed [25:0] product_high_shifted;
+  logic signed [16:0] stage1_product_low;
+  logic signed [16:0] stage1_product_middle;
+  logic signed [15:0] stage1_product_high;
+  logic [25:0]        product_sum;
 
   logic        stage2_valid;
   logic [5:0]  stage2_cluster;
@@ -145,9 +147,10 @@ module tpf_lane (
 
   assign buffer_write_data = cell_data;
 
-  // Form two partial products
-  assign product_low  = $signed({1'b0, cell_energy[6:0]}) * $signed(cell_time);
-  assign product_high = $signed({1'b0, cell_energy[13:7]}) * $signed(cell_time);
+  // Form three partial products
+  assign product_low    = $signed({1'b0, cell_energy[4:0]}) * $signed(cell_time);
+  assign product_middle = $signed({1'b0, cell_energy[9:5]}) * $signed(cell_time);
+  assign product_high   = $signed({1'b0, cell_energy[13:10]}) * $signed(cell_time);
 
   always_ff @(posedge clk) begin
     if (reset || pass_start) begin
@@ -161,12 +164,15 @@ module tpf_lane (
     stage1_cluster      <= cell_cluster;
     stage1_energy       <= cell_energy;
     stage1_time         <= cell_time;
-    stage1_product_low  <= product_low;
-    stage1_product_high <= product_high;
+    stage1_product_low    <= product_low;
+    stage1_product_middle <= product_middle;
+    stage1_product_high   <= product_high;
   end
 
   // Add the partial products and compare clusters ahead
-  assign product_high_shifted = {stage1_product_high, 7'b0};
+  assign product_sum = {stage1_product_high, 10'b0}
+                     + {{4{stage1_product_middle[16]}}, stage1_product_middle, 5'b0}
+                     + {{9{stage1_product_low[16]}}, stage1_product_low};
 
   always_ff @(posedge clk) begin
     if (reset || pass_start) begin
@@ -180,7 +186,7 @@ module tpf_lane (
     stage2_cluster <= stage1_cluster;
     stage2_energy  <= stage1_energy;
     stage2_time    <= stage1_time;
-    stage2_product <= product_high_shifted + {{7{stage1_product_low[18]}}, stage1_product_low};
+    stage2_product <= product_sum;
     stage2_nonzero <= stage1_energy != 14'd0;
     stage2_match1  <= stage1_cluster == stage2_cluster;
     stage2_match2  <= stage1_cluster == forward1_cluster;
