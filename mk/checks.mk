@@ -52,22 +52,23 @@ check-floorplan:
 check-vt:
 	$(PYTHON) scripts/vt_mix.py $(CHECKS_FINAL_DEF) $(addprefix --lef ,$(CHECKS_LEFS))
 
-# Clock tree figures at the slow and the fast corner
+# Clock tree figures at the slow and the fast corner, side by side
+checks_clock_env = CLOCK_CORNER=$(1) CLOCK_LIBERTY='$(2)' CLOCK_SPEF=$(3) CLOCK_LEFS='$(CHECKS_LEFS)' \
+  CLOCK_DEF=$(CHECKS_FINAL_DEF) CLOCK_SDC=constraints/$(LEVEL)_func.sdc CLOCK_RC=$(CHECKS_PLATFORM)/setRC.tcl
+
 clock-report:
 	@mkdir -p $(CHECKS_DIR)/clock
-	@status=0; \
+	@echo "clock report: $(CHECKS_FINAL_DEF), parasitics $(CHECKS_SPEF_SS) and $(CHECKS_SPEF_FF)"
+	@$(call checks_clock_env,SS,$(CHECKS_SLOW_LIBS),$(CHECKS_SPEF_SS)) openroad -exit -no_init \
+	  -threads $$(( $(CHECKS_THREADS) / 2 )) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/SS.log 2>&1 & \
+	$(call checks_clock_env,FF,$(CHECKS_FAST_LIBS),$(CHECKS_SPEF_FF)) openroad -exit -no_init \
+	  -threads $$(( $(CHECKS_THREADS) / 2 )) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/FF.log 2>&1; \
+	wait; status=0; \
 	for corner in SS FF; do \
-	  if [ $$corner = SS ]; then libs='$(CHECKS_SLOW_LIBS)'; spef=$(CHECKS_SPEF_SS); \
-	  else libs='$(CHECKS_FAST_LIBS)'; spef=$(CHECKS_SPEF_FF); fi; \
-	  CLOCK_CORNER=$$corner CLOCK_LEFS='$(CHECKS_LEFS)' CLOCK_LIBERTY="$$libs" CLOCK_DEF=$(CHECKS_FINAL_DEF) \
-	  CLOCK_SDC=constraints/$(LEVEL)_func.sdc CLOCK_SPEF=$$spef CLOCK_RC=$(CHECKS_PLATFORM)/setRC.tcl \
-	  openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/clock_report.tcl \
-	    > $(CHECKS_DIR)/clock/$$corner.log 2>&1; \
-	  code=$$?; \
-	  sed -n '/^clock  /,$$p' $(CHECKS_DIR)/clock/$$corner.log; \
-	  grep -q '^PASS clock_report' $(CHECKS_DIR)/clock/$$corner.log && [ $$code = 0 ] || \
-	    { grep -q '^FAIL clock_report' $(CHECKS_DIR)/clock/$$corner.log || \
-	      { tail -5 $(CHECKS_DIR)/clock/$$corner.log; echo "FAIL clock_report: $$corner did not finish"; }; status=1; }; \
+	  log=$(CHECKS_DIR)/clock/$$corner.log; \
+	  sed -n '/^clock  /,$$p' $$log; \
+	  grep -q '^PASS clock_report' $$log || { grep -q '^FAIL clock_report' $$log || \
+	    { tail -5 $$log; echo "FAIL clock_report: $$corner did not finish"; }; status=1; }; \
 	done; exit $$status
 
 # Shift through every chain of the newest netlist
