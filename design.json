@@ -26,7 +26,7 @@
     "files": ["models/fakeregfile_64x64.sv", "tb/tpf_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

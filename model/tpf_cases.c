@@ -403,6 +403,11 @@ static int capture_counts(int64_t edge, unsigned values[2][2])
     high = run_end - 1;
   }
 
+  /* Counts from before the power-up reset are undefined. */
+  if (edge - MARGIN <= FIRST_RELEASE + COUNTER_HOLD + RING_SETTLE) {
+    fail("capture near cycle %" PRId64 " may give counts from before the power-up reset", edge);
+  }
+
   /* counts held before a recent core reset */
   for (int i = 0; i < reset_count; i++) {
     int64_t release = resets[i].release < 0 ? run_end : resets[i].release;
@@ -916,8 +921,12 @@ static void run_random(int seed)
     }
 
     /* counters read back in the gap */
-    if (chance(40) && ring_free(100) < marker - 50) {
-      ring_read(ring_free(uniform(5, 100)));
+    int64_t read_anchor = ring_free(uniform(5, 100));
+    if (read_anchor < FIRST_RELEASE + COUNTER_HOLD + RING_SETTLE + 2 * MARGIN) {
+      read_anchor = FIRST_RELEASE + COUNTER_HOLD + RING_SETTLE + 2 * MARGIN;
+    }
+    if (chance(40) && read_anchor + 100 < marker - 50) {
+      ring_read(read_anchor);
     }
 
     put_marker(marker);
@@ -1382,7 +1391,14 @@ static void run_counter_reset(void)
     ring_read(ring_free(20));
     cycle = ring_free(20);
   }
-  finish_run(cycle + 900);
+
+  /* a marker held long enough for the drop counter to wrap */
+  for (int64_t i = 0; i < 66300; i++) {
+    put_marker(cycle + i);
+  }
+  cycle += 66300 + TPF_OUTPUT_OFFSET + 50;
+  ring_read(cycle);
+  finish_run(ring_free(300));
 }
 
 /* ring programming and read-back */
@@ -1393,7 +1409,7 @@ static void run_ring_access(void)
   begin_run("ring", "ring programming, pass-through and read-back", 29);
 
   /* read the reset windows, then program with bits 7:4 set */
-  ring_read(60);
+  ring_read(FIRST_RELEASE + COUNTER_HOLD + RING_SETTLE + 2 * MARGIN);
   ring_program(ring_free(5), windows_of(0x5a3, 0x0c7, 0x9e1), 0xf0);
   ring_read(ring_free(5));
 

@@ -98,7 +98,8 @@ module tpf_tb;
   int      slot_cycles;
   int      latency_cycles;
 
-  // idle inputs
+  // Set every input and bench variable before the case loads, in one
+  // process, because gate-level runs start them from random values.
   initial begin
     clk = 1'b0;
     ring_clk = 1'b0;
@@ -135,10 +136,8 @@ module tpf_tb;
     end_cycle = 0;
     output_count = 0;
     loaded = 1'b0;
-  end
 
-  // load the case
-  initial begin
+    // load the case
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -178,37 +177,34 @@ module tpf_tb;
     $display("case %s: %0d cycles at %0.4f ns, %0d output words, %0d events", case_name,
              end_cycle, period_ns, output_count, events_expected);
     loaded = 1'b1;
-  end
 
-  // clocks
-  initial begin
-    wait (loaded);
-    forever begin
-      #(half_period) clk = ~clk;
-    end
-  end
-
-  initial begin
-    wait (loaded);
-    #(RING_PHASE);
-    forever begin
-      ring_clk = 1'b1;
-      #(RING_HALF);
-      ring_clk = 1'b0;
-      #(RING_HALF);
-    end
-  end
-
-  // watchdog
-  initial begin
-    wait (loaded);
-    #((end_cycle + 5000) * period_ns);
-    $display("BENCH FAIL watchdog: cycle %0d of %0d, ring line %0d", cycle, end_cycle, ring_index);
-    $finish;
+    // clocks and the watchdog
+    fork
+      forever begin
+        #(half_period) clk = ~clk;
+      end
+      begin
+        #(RING_PHASE);
+        forever begin
+          ring_clk = 1'b1;
+          #(RING_HALF);
+          ring_clk = 1'b0;
+          #(RING_HALF);
+        end
+      end
+      begin
+        #((end_cycle + 5000) * period_ns);
+        $display("BENCH FAIL watchdog: cycle %0d of %0d, ring line %0d", cycle, end_cycle,
+                 ring_index);
+        $finish;
+      end
+    join_none
   end
 
   always @(posedge clk) begin
-    cycle = cycle + 1;
+    if (loaded) begin
+      cycle = cycle + 1;
+    end
   end
 
   task automatic report_mismatch(input string what);
@@ -319,7 +315,7 @@ module tpf_tb;
   // Inputs of cycle n are driven and outputs of cycle n sampled at the
   // falling edge in it.
   always @(negedge clk) begin
-    if (!finished) begin
+    if (loaded && !finished) begin
       if (cycle >= JUDGE_FROM) begin
         check_outputs();
       end
@@ -352,7 +348,7 @@ module tpf_tb;
       ring_rst_n = 1'b1;
     end
 
-    if (!ring_done) begin
+    if (loaded && !ring_done) begin
       line = ring_script[ring_index];
       flags = line[31:24];
       if (line === 64'hffffffffffffffff) begin
