@@ -63,10 +63,6 @@ module tpf_reduce #(
 
   logic [PARTS-1:0][22:0] part_weight;
   logic [PARTS-1:0][34:0] part_time;
-  logic [1:0][22:0]       group_weight_sum;
-  logic [1:0][34:0]       group_time_sum;
-  logic [1:0][22:0]       group_weight;
-  logic [1:0][34:0]       group_time;
   logic [1:0][22:0]       transport_weight;
   logic [1:0][34:0]       transport_time;
   logic [22:0]            root_weight;
@@ -168,53 +164,69 @@ module tpf_reduce #(
 
   // Add up to four lanes of one group beside their banks
   for (genvar p = 0; p < PARTS; p++) begin : gen_part
-    localparam int GROUP_FIRST = (p < UPPER_PARTS) ? 0 : UPPER_LANES;
-    localparam int GROUP_END   = (p < UPPER_PARTS) ? UPPER_LANES : LANES;
-    localparam int FIRST       = GROUP_FIRST + 4 * ((p < UPPER_PARTS) ? p : p - UPPER_PARTS);
-    localparam int COUNT       = (GROUP_END - FIRST < 4) ? GROUP_END - FIRST : 4;
+    localparam int GROUP_FIRST  = (p < UPPER_PARTS) ? 0 : UPPER_LANES;
+    localparam int GROUP_END    = (p < UPPER_PARTS) ? UPPER_LANES : LANES;
+    localparam int FIRST        = GROUP_FIRST + 4 * ((p < UPPER_PARTS) ? p : p - UPPER_PARTS);
+    localparam int COUNT        = (GROUP_END - FIRST < 4) ? GROUP_END - FIRST : 4;
+    localparam int WEIGHT_WIDTH = 19 + $clog2(COUNT);
+    localparam int TIME_WIDTH   = 31 + $clog2(COUNT);
 
-    logic [22:0] weight_sum;
-    logic [34:0] time_sum;
+    logic [WEIGHT_WIDTH-1:0] weight_sum;
+    logic [TIME_WIDTH-1:0]   time_sum;
+    logic [WEIGHT_WIDTH-1:0] weight;
+    logic [TIME_WIDTH-1:0]   weighted_time;
 
     always_comb begin
       weight_sum = '0;
       time_sum   = '0;
       for (int l = 0; l < COUNT; l++) begin
-        weight_sum = weight_sum + {4'b0, partial_weight[FIRST+l]};
-        time_sum   = time_sum + {{4{partial_time[FIRST+l][30]}}, partial_time[FIRST+l]};
+        weight_sum = weight_sum + WEIGHT_WIDTH'(partial_weight[FIRST+l]);
+        time_sum   = time_sum + TIME_WIDTH'($signed(partial_time[FIRST+l]));
       end
     end
 
     always_ff @(posedge reduce_clk) begin
-      part_weight[p] <= weight_sum;
-      part_time[p]   <= time_sum;
+      weight        <= weight_sum;
+      weighted_time <= time_sum;
     end
+
+    assign part_weight[p] = 23'(weight);
+    assign part_time[p]   = 35'($signed(weighted_time));
   end
 
-  // Add the parts of each group
-  always_comb begin
-    group_weight_sum = '0;
-    group_time_sum   = '0;
-    for (int p = 0; p < PARTS; p++) begin
-      if (p < UPPER_PARTS) begin
-        group_weight_sum[0] = group_weight_sum[0] + part_weight[p];
-        group_time_sum[0]   = group_time_sum[0] + part_time[p];
-      end else begin
-        group_weight_sum[1] = group_weight_sum[1] + part_weight[p];
-        group_time_sum[1]   = group_time_sum[1] + part_time[p];
+  // Add the parts of each group, then carry both sums to the root
+  for (genvar g = 0; g < 2; g++) begin : gen_group
+    localparam int FIRST_PART   = (g == 0) ? 0 : UPPER_PARTS;
+    localparam int END_PART     = (g == 0) ? UPPER_PARTS : PARTS;
+    localparam int GROUP_LANES  = (g == 0) ? UPPER_LANES : LOWER_LANES;
+    localparam int WEIGHT_WIDTH = 19 + $clog2(GROUP_LANES);
+    localparam int TIME_WIDTH   = 31 + $clog2(GROUP_LANES);
+
+    logic [WEIGHT_WIDTH-1:0] weight_sum;
+    logic [TIME_WIDTH-1:0]   time_sum;
+    logic [WEIGHT_WIDTH-1:0] weight;
+    logic [TIME_WIDTH-1:0]   weighted_time;
+    logic [WEIGHT_WIDTH-1:0] transported_weight;
+    logic [TIME_WIDTH-1:0]   transported_time;
+
+    always_comb begin
+      weight_sum = '0;
+      time_sum   = '0;
+      for (int p = FIRST_PART; p < END_PART; p++) begin
+        weight_sum = weight_sum + WEIGHT_WIDTH'(part_weight[p]);
+        time_sum   = time_sum + TIME_WIDTH'(part_time[p]);
       end
     end
-  end
 
-  always_ff @(posedge reduce_clk) begin
-    group_weight <= group_weight_sum;
-    group_time   <= group_time_sum;
-  end
+    always_ff @(posedge reduce_clk) begin
+      weight             <= weight_sum;
+      weighted_time      <= time_sum;
+      transported_weight <= weight;
+      transported_time   <= weighted_time;
+    end
 
-  // Carry both group sums to the root at the inner corner
-  always_ff @(posedge reduce_clk) begin
-    transport_weight <= group_weight;
-    transport_time   <= group_time;
+    assign transport_weight[g] = 23'(transported_weight);
+    assign transport_time[g]   = 35'($signed(transported_time));
   end
 
   // root sum
