@@ -31,33 +31,31 @@ set_timing_derate -late 1.05 -net_delay
 # derate of the standard cells.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
-
-source /opt/signoff/sdc.tcl
+# Its setup and hold times grow by the same share, 50 ps to 55 ps.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # Scan chains, 0 to 14 on clk and 15 on ring_clk
-set core_outside [at_mean_arrival clk]
-set ring_outside [at_mean_arrival ring_clk]
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside -max 2500 $core_scan_in
-set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 2500 $core_scan_out
-set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$ring_outside -max 2500 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_outside -max 2500 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
+# The specification gives the scan ports no budget, and the tester drives and
+# samples them at the shift period: bound each wire to a quarter of it.
+set_max_delay -ignore_clock_latency 2500 -from [get_ports scan_in*]
+# With no budget they have no hold relation to a clock.
+set_false_path -hold -from [get_ports scan_in*]
+# The same bound holds from each chain's last flop to its scan output.
+set_max_delay -ignore_clock_latency 2500 -to [get_ports scan_out*]
+# With no budget they have no hold relation to a clock.
+set_false_path -hold -to [get_ports scan_out*]
 
-# Functional ports, at their functional budgets
-set lane_inputs [get_ports {lane_valid* lane_data* lane_marker}]
-set_input_delay {*}$core_outside -max 245 $lane_inputs
-set_input_delay {*}$core_outside -min 0 $lane_inputs
-set_output_delay {*}$core_outside -max 345 [get_ports out_*]
-set_output_delay {*}$core_outside -min 0 [get_ports out_*]
-set_input_delay {*}$ring_outside -max 2250 [get_ports ring_in*]
-set_input_delay {*}$ring_outside -min 0 [get_ports ring_in*]
-set_output_delay {*}$ring_outside -max 2250 [get_ports ring_out*]
-set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
+# Functional ports
+# The tester holds the functional inputs while it shifts, and their budgets
+# are the functional mode's: bound their wires to one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {lane_valid* lane_data* lane_marker ring_in*}]
+# With no budget they have no hold relation to a clock.
+set_false_path -hold -from [get_ports {lane_valid* lane_data* lane_marker ring_in*}]
+# The same bound holds for the functional outputs.
+set_max_delay -ignore_clock_latency 10000 -to [get_ports {out_* ring_out*}]
+# With no budget they have no hold relation to a clock.
+set_false_path -hold -to [get_ports {out_* ring_out*}]
 
 # Resets
 # rst_n is asynchronous and reaches only the first stage of the core reset
