@@ -5,4 +5,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
 read_def $::env(IMAGE_DEF)
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
+
+# Leave out the supply nets, whose M9 straps would hide the cells
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
