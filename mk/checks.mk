@@ -9,6 +9,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_STAGES ?= $(BUILD)/$(LEVEL)
 CHECKS_THREADS ?= 4
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_SDC ?= constraints/$(LEVEL)_func.sdc
 
 # Views of the flow's settings
 checks_setting = $(shell printf '%s\n' 'source flow/settings.tcl' 'puts [join [list $(1)]]' | tclsh)
@@ -54,7 +55,7 @@ check-vt:
 
 # Clock tree figures at the slow and the fast corner, side by side
 checks_clock_env = CLOCK_CORNER=$(1) CLOCK_LIBERTY='$(2)' CLOCK_SPEF=$(3) CLOCK_LEFS='$(CHECKS_LEFS)' \
-  CLOCK_DEF=$(CHECKS_FINAL_DEF) CLOCK_SDC=constraints/$(LEVEL)_func.sdc CLOCK_RC=$(CHECKS_PLATFORM)/setRC.tcl
+  CLOCK_DEF=$(CHECKS_FINAL_DEF) CLOCK_SDC=$(CHECKS_SDC) CLOCK_RC=$(CHECKS_PLATFORM)/setRC.tcl
 
 clock-report:
 	@mkdir -p $(CHECKS_DIR)/clock
