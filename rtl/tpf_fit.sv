@@ -194,9 +194,12 @@ module tpf_fit (
     end
   end
 
-  // Gate each bin on its own write
+  // Histogram bins
+  // Each bin has a clock gate of its own that opens only for a pass-3 write
+  // to it, in place of a load multiplexer on each of its bits.
   for (genvar b = 0; b < 64; b++) begin : gen_bin
-    logic bin_clock;
+    logic        bin_clock;
+    logic [22:0] bin_energy;
 
     tpf_clock_gate u_bin_gate (
       .clk         (clk),
@@ -204,8 +207,6 @@ module tpf_fit (
       .test_enable (scan_en),
       .gated_clk   (bin_clock)
     );
-
-    logic [22:0] bin_energy;
 
     always_ff @(posedge bin_clock) begin
       bin_energy <= write_sum;
