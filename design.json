@@ -34,6 +34,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=corners",
+      "+test=reset_mix",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=slots",

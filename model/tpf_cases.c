@@ -949,6 +949,101 @@ static void run_random(int seed)
   finish_run(previous + 900);
 }
 
+/* Random events cut by core resets and ring resets at random points,
+   each followed by accesses in the first cycles after the reset ends. */
+static void run_reset_mix(void)
+{
+  begin_run("reset_mix", "random events cut by core and ring resets", 31);
+
+  int64_t hold = FIRST_RELEASE + COUNTER_HOLD + RING_SETTLE + 2 * MARGIN;
+  int64_t marker = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + uniform(0, 40);
+  for (int e = 0; e < 18; e++) {
+    struct event_style style;
+    style.full = chance(20);
+    style.density = uniform(20, 100);
+    style.clusters = uniform(1, 64);
+    style.spread = uniform(20, 500);
+    style.outliers = uniform(0, 30);
+    style.small_energy = chance(30) ? uniform(10, 60) : 0;
+    style.zero_energy = chance(20) ? uniform(5, 30) : 0;
+    style.same_cluster_runs = uniform(0, 60);
+    style.garbage = 1;
+
+    /* new windows well before the marker */
+    if (chance(50) && ring_free(5) < marker - 260) {
+      struct tpf_windows windows;
+      windows.pass2 = (unsigned)uniform(0, 900);
+      windows.pass3 = (unsigned)uniform(0, 600);
+      windows.output = (unsigned)uniform(0, 1500);
+      int64_t anchor = marker - 222 - uniform(0, 20);
+      ring_program(anchor < ring_free(5) ? ring_free(5) : anchor, windows, 0);
+    }
+
+    put_marker(marker);
+    random_event(marker, &style);
+    int kind = uniform(0, 3);
+
+    if (kind == 0) {
+      /* a core reset anywhere in the event, then markers right after it */
+      int64_t fall = marker + uniform(1, 640);
+      int64_t release = fall + uniform(4, 40);
+      core_reset(fall, release);
+      if (chance(50)) {
+        put_word(fall + 4, uniform(0, TPF_LANES - 1), (uint32_t)next_random());
+      }
+      put_marker(release + uniform(0, 2));
+      if (chance(60)) {
+        put_marker(release + uniform(3, 649));
+      }
+      marker = release + TPF_EVENT_SPACING + 2 + uniform(0, 30);
+      ring_read(release + COUNTER_HOLD + RING_SETTLE + 2 * MARGIN + 200);
+      if (ring_free(5) > marker - 260) {
+        marker = ring_free(300);
+      }
+      continue;
+    }
+
+    if (kind == 1) {
+      /* a ring reset anywhere in the event, then a capture or a shift in
+         the first ring_clk cycle after it */
+      int64_t anchor = marker + uniform(10, 450);
+      if (anchor < ring_free(5)) {
+        anchor = ring_free(5);
+      }
+      ring_reset(anchor, uniform(4, 12));
+      ring_line(chance(50) ? RING_CAPTURE : RING_SHIFT, (uint8_t)uniform(1, 255));
+      ring_line(0, 0);
+      ring_line(RING_CAPTURE, 0);
+      for (int i = 0; i < TPF_RING_BYTES; i++) {
+        ring_line(RING_SHIFT, 0);
+      }
+      ring_line(0, 0);
+
+      /* the next marker after the reset windows have crossed */
+      int64_t next = ring_free(RING_SETTLE + 3 * MARGIN);
+      marker = next > marker + TPF_EVENT_SPACING ? next : marker + TPF_EVENT_SPACING;
+      continue;
+    }
+
+    /* a quiet event, read back once the counters have settled */
+    if (chance(60)) {
+      int64_t anchor = marker + RING_SETTLE + MARGIN + uniform(2, 40);
+      if (anchor < ring_free(5)) {
+        anchor = ring_free(5);
+      }
+      if (anchor > hold) {
+        ring_read(anchor);
+      }
+    }
+    marker += TPF_EVENT_SPACING + (chance(50) ? 0 : uniform(1, 200));
+    if (ring_free(5) > marker - 100) {
+      marker = ring_free(100);
+    }
+  }
+  ring_read(marker + 200);
+  finish_run(ring_free(900));
+}
+
 /* directed corners */
 static void run_corners(void)
 {
@@ -1481,6 +1576,7 @@ int main(int argc, char **argv)
     run_random(seed);
   }
   run_corners();
+  run_reset_mix();
   run_core_reset();
   run_ring_reset();
   run_slots();
