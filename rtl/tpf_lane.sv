@@ -39,18 +39,15 @@ module tpf_lane (
   logic [5:0]  cell_cluster;
   logic [13:0] cell_energy;
   logic [11:0] cell_time;
-  logic signed [16:0] product_low;
-  logic signed [16:0] product_middle;
-  logic signed [15:0] product_high;
+  logic [25:0] time_extended;
+  logic [25:0] product_rows [38];
 
   logic        stage1_valid;
   logic [5:0]  stage1_cluster;
   logic [13:0] stage1_energy;
   logic [11:0] stage1_time;
-  logic signed [16:0] stage1_product_low;
-  logic signed [16:0] stage1_product_middle;
-  logic signed [15:0] stage1_product_high;
-  logic [25:0]        product_sum;
+  logic [25:0] stage1_product_sum;
+  logic [25:0] stage1_product_carry;
 
   logic        stage2_valid;
   logic [5:0]  stage2_cluster;
@@ -147,10 +144,22 @@ module tpf_lane (
 
   assign buffer_write_data = cell_data;
 
-  // Form three partial products
-  assign product_low    = $signed({1'b0, cell_energy[4:0]}) * $signed(cell_time);
-  assign product_middle = $signed({1'b0, cell_energy[9:5]}) * $signed(cell_time);
-  assign product_high   = $signed({1'b0, cell_energy[13:10]}) * $signed(cell_time);
+  // Reduce the 14 product rows to a sum and a carry row
+  // Each step adds the three oldest rows with full adders, which gives six
+  // adder levels and leaves the carry-propagate add to the next cycle.
+  assign time_extended = {{14{cell_time[11]}}, cell_time};
+
+  always_comb begin
+    for (int i = 0; i < 14; i++) begin
+      product_rows[i] = cell_energy[i] ? time_extended << i : 26'd0;
+    end
+    for (int k = 0; k < 12; k++) begin
+      product_rows[14+2*k] = product_rows[3*k] ^ product_rows[3*k+1] ^ product_rows[3*k+2];
+      product_rows[15+2*k] = ((product_rows[3*k] & product_rows[3*k+1])
+                             | (product_rows[3*k] & product_rows[3*k+2])
+                             | (product_rows[3*k+1] & product_rows[3*k+2])) << 1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || pass_start) begin
@@ -164,16 +173,11 @@ module tpf_lane (
     stage1_cluster      <= cell_cluster;
     stage1_energy       <= cell_energy;
     stage1_time         <= cell_time;
-    stage1_product_low    <= product_low;
-    stage1_product_middle <= product_middle;
-    stage1_product_high   <= product_high;
+    stage1_product_sum   <= product_rows[36];
+    stage1_product_carry <= product_rows[37];
   end
 
   // Add the partial products and compare clusters ahead
-  assign product_sum = {stage1_product_high, 10'b0}
-                     + {{4{stage1_product_middle[16]}}, stage1_product_middle, 5'b0}
-                     + {{9{stage1_product_low[16]}}, stage1_product_low};
-
   always_ff @(posedge clk) begin
     if (reset || pass_start) begin
       stage2_valid <= 1'b0;
@@ -186,7 +190,7 @@ module tpf_lane (
     stage2_cluster <= stage1_cluster;
     stage2_energy  <= stage1_energy;
     stage2_time    <= stage1_time;
-    stage2_product <= product_sum;
+    stage2_product <= stage1_product_sum + stage1_product_carry;
     stage2_nonzero <= stage1_energy != 14'd0;
     stage2_match1  <= stage1_cluster == stage2_cluster;
     stage2_match2  <= stage1_cluster == forward1_cluster;
