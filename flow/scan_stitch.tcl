@@ -33,18 +33,23 @@ proc center {inst} {
 # A synchronizer's first stage goes into the chain right ahead of its second
 # stage, so that it feeds nothing but that flop and never ends a chain.
 set units {clk {} ring_clk {}}
+# The database may keep the escapes of the netlist's bracketed names.
+set sync_stage {^(.*)\.stage([12])(\\?\[[0-9]+\\?\])?\$}
 set second_stages {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\.stage2(.*)$} [$inst getName] -> prefix suffix]} {
-    dict set second_stages $prefix.stage1$suffix $inst
+  if {[regexp $sync_stage [$inst getName] -> prefix stage index] && $stage == 2} {
+    dict set second_stages $prefix.stage1$index $inst
   }
 }
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
-  if {[regexp {^.*\.stage2.*$} $name]} continue
+  if {[regexp $sync_stage $name -> prefix stage index] && $stage == 2} continue
   set members [list $inst]
-  if {[dict exists $second_stages $name]} { lappend members [dict get $second_stages $name] }
+  if {[regexp $sync_stage $name -> prefix stage index]} {
+    if {![dict exists $second_stages $prefix.stage1$index]} { error "scan stitch: $name has no second stage" }
+    lappend members [dict get $second_stages $prefix.stage1$index]
+  }
   set domain [clock_domain $inst]
   if {![dict exists $units $domain]} { error "scan stitch: $name is clocked from '$domain'" }
   dict lappend units $domain [list {*}[center $inst] $members]
@@ -135,4 +140,9 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+if {$stitched != $scan_flops} { error "scan stitch: $stitched of $scan_flops scan flops stitched" }
 puts "scan stitch: $stitched flops in [dict size $chains] chains"
