@@ -1013,6 +1013,9 @@ static void run_reset_mix(void)
       ring_reset(anchor, uniform(4, 12));
       ring_line(chance(50) ? RING_CAPTURE : RING_SHIFT, (uint8_t)uniform(1, 255));
       ring_line(0, 0);
+      for (int i = 0; i < TPF_RING_BYTES; i++) {
+        ring_line(RING_SHIFT, 0);
+      }
       ring_line(RING_CAPTURE, 0);
       for (int i = 0; i < TPF_RING_BYTES; i++) {
         ring_line(RING_SHIFT, 0);

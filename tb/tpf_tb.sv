@@ -88,6 +88,7 @@ module tpf_tb;
   int      events_expected;
   bit      match_expected;
   bit      match_alternative;
+  bit      group_either;
   bit      finished;
 
   // figures
@@ -127,6 +128,7 @@ module tpf_tb;
     events_expected = 0;
     match_expected = 1'b1;
     match_alternative = 1'b1;
+    group_either = 1'b0;
     finished = 1'b0;
     marker_count = 0;
     marker_taken = 0;
@@ -361,6 +363,7 @@ module tpf_tb;
         // check what the last edge left
         if (flags[4]) begin
           if (flags[5]) begin
+            group_either = 1'b1;
             match_expected &= ring_out_data === want;
             match_alternative &= ring_out_data === alternative;
           end else if (ring_out_data !== want) begin
@@ -372,9 +375,14 @@ module tpf_tb;
           if (!match_expected && !match_alternative) begin
             report_mismatch($sformatf("ring line %0d, cycle %0d: read-out matches neither outcome",
                                       ring_index, cycle));
+          end else if (group_either && match_expected) begin
+            $display("ring line %0d, cycle %0d: read-out matches the first outcome", ring_index, cycle);
+          end else if (group_either) begin
+            $display("ring line %0d, cycle %0d: read-out matches the second outcome", ring_index, cycle);
           end
           match_expected = 1'b1;
           match_alternative = 1'b1;
+          group_either = 1'b0;
         end
 
         // strobes for the next edge
