@@ -62,8 +62,14 @@
 /* Ring timing is known to a few core cycles, so every estimate carries
    this margin. */
 #define MARGIN 8
+
+/* 16 ring_clk cycles, in core cycles */
 #define RING_SETTLE 116
+
+/* core cycles that a core reset withholds the counts */
 #define COUNTER_HOLD 64
+
+/* first cycle with rst_n high after power-up */
 #define FIRST_RELEASE 10
 
 enum {
