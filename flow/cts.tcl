@@ -68,72 +68,77 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set leaves [$net getName] [list $buffer [clock_path_nets $net]]
 }
 
-# Give each macro a buffer beside the nearest leaf buffer of its clock
+# Feed each macro where most of the registers that drive it are clocked
+# Sharing their branch of the tree longest keeps the on-chip variation
+# between the macro and those registers small. Its write data is held by
+# setup and hold alike, so that variation is what it can least afford.
 set index 0
 set macro_buffers {}
 dict for {key pins} $macro_clocks {
   lassign $key name root
   set inst [$block findInst $name]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set feeds {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+    set register [$block findInst [get_full_name $cell]]
+    if {$register eq "NULL" || [dict exists [macro_names] [$register getName]]} continue
+    foreach iterm [$register getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $leaves [$net getName]]} continue
+      lassign [dict get $leaves [$net getName]] buffer nets
+      if {$root ni $nets} continue
+      set feed [[$buffer findITerm A] getNet]
+      dict lappend feeds [$feed getName] [get_pins [$register getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![dict size $feeds]} {
+    stage_note "$name has no registered inputs on a tree; its clock pins stay on $root"
+    foreach pin $pins { [$inst findITerm $pin] connect [$block findNet $root] }
+    continue
+  }
+  set feed ""
+  dict for {candidate launchers} $feeds {
+    if {$feed eq "" || [llength $launchers] > [llength [dict get $feeds $feed]]} {
+      set feed $candidate
+    }
+  }
+  set launchers [lrange [dict get $feeds $feed] 0 199]
+  set feed [$block findNet $feed]
+
+  # Give each clock pin its own buffer, whose load is then near a leaf's
   lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] ok x y
-  set best ""
-  set best_distance 0
-  dict for {leaf entry} $leaves {
-    lassign $entry buffer nets
-    if {$root ni $nets} continue
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    set feed [$block findNet $root]
-    set master $tree_buffer
-  } else {
-    foreach iterm [$best getITerms] {
-      if {[$iterm isInputSignal]} { set feed [$iterm getNet] }
-    }
-    set master [[$best getMaster] getName]
-  }
-  set loads {}
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $feed
-    lappend loads [get_pins $name/$pin]
-  }
   set dbu [$block getDbUnitsPerMicron]
   set box [$inst getBBox]
   set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
-  set place [list [expr {($x + $side * 2 * $dbu) / double($dbu)}] [expr {$y / double($dbu)}]]
-  set buffer [insert_buffer -buffer_cell $master -load_pins $loads -location $place \
-    -buffer_name macro_clock_$index -net_name macro_clock_$index]
-  if {$best ne ""} {
-    lappend macro_buffers [list $buffer [lindex $loads 0] $best]
+  set buffers {}
+  set loads {}
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    $iterm connect $feed
+    lassign [$iterm getAvgXY] ok px py
+    set place [list [expr {($px + $side * 2 * $dbu) / double($dbu)}] [expr {$py / double($dbu)}]]
+    lappend loads [get_pins $name/$pin]
+    lappend buffers [insert_buffer -buffer_cell $tree_buffer -load_pins [lindex $loads end] -location $place \
+      -buffer_name macro_clock_$index -net_name macro_clock_$index]
+    incr index
   }
-  incr index
+  lappend macro_buffers [list $buffers $loads $launchers]
 }
-stage_note "gave $index macro clock nets a leaf buffer"
+stage_note "gave $index macro clock pins a buffer of their own"
 
-# Size and feed each macro's buffer to match the arrival at its neighbours
-# A macro's clock pins load its buffer about twice as much as a leaf's
-# registers do, so the tree's own cell on the leaf's feed clocks it late and
-# costs hold. A feed one level up is tried as well, though never the clock
-# port's own net, whose outside driver is weak.
+# Size and feed each macro's buffers to match the arrival at those registers
+# A feed one level up is tried as well, though never the clock port's own
+# net, whose outside driver is weak.
 set macro_buffer_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tree_corner [lindex $corners 0]
 foreach entry $macro_buffers {
-  lassign $entry buffer macro_pin leaf
-  set clock [get_name [lindex [get_property $macro_pin clocks] 0]]
-  set latencies {}
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    lappend latencies [pin_latency $pin $clock $tree_corner]
-  }
+  lassign $entry buffers macro_pins launchers
+  set clock [get_name [lindex [get_property [lindex $macro_pins 0] clocks] 0]]
+  set latencies [lmap pin $launchers { pin_latency $pin $clock $tree_corner }]
   set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-  set input [[$block findInst [get_full_name $buffer]] findITerm A]
-  set feeds [list [$input getNet]]
-  set driver [[$input getNet] getFirstOutput]
+  set inputs [lmap buffer $buffers { [$block findInst [get_full_name $buffer]] findITerm A }]
+  set feeds [list [[lindex $inputs 0] getNet]]
+  set driver [[lindex $feeds 0] getFirstOutput]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set upper [[[$driver getInst] findITerm A] getNet]
     set upper_driver [$upper getFirstOutput]
@@ -143,12 +148,15 @@ foreach entry $macro_buffers {
   }
   set best_gap ""
   foreach feed $feeds {
-    $input disconnect
-    $input connect $feed
+    foreach input $inputs {
+      $input disconnect
+      $input connect $feed
+    }
     foreach cell $macro_buffer_cells {
-      replace_cell $buffer $cell
+      foreach buffer $buffers { replace_cell $buffer $cell }
       estimate_parasitics -placement
-      set gap [expr {[pin_latency $macro_pin $clock $tree_corner] - $target}]
+      set arrivals [lmap pin $macro_pins { pin_latency $pin $clock $tree_corner }]
+      set gap [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
       if {$best_gap eq "" || abs($gap) < abs($best_gap)} {
         set best [list $feed $cell]
         set best_gap $gap
@@ -156,10 +164,13 @@ foreach entry $macro_buffers {
     }
   }
   lassign $best feed cell
-  $input disconnect
-  $input connect $feed
-  replace_cell $buffer $cell
-  stage_note "[get_full_name $buffer] is $cell on [$feed getName], [format %+.1f $best_gap] ps from its neighbours"
+  foreach input $inputs {
+    $input disconnect
+    $input connect $feed
+  }
+  foreach buffer $buffers { replace_cell $buffer $cell }
+  set name [get_full_name [[lindex $macro_pins 0] instance]]
+  stage_note "$name clock buffers are $cell on [$feed getName], [format %+.1f $best_gap] ps from its [llength $launchers] registers"
 }
 estimate_parasitics -placement
 
@@ -172,16 +183,19 @@ report_clocks 4_cts_tree
 report_stage 4_cts_tree
 
 # Repair limits, setup and hold
-# Hold is repaired with LVT cells alone, which are slower and spare the SLVT
-# budget. It gets a margin because the block's hold reads a few picoseconds worse
-# in flat timing at the top than alone.
+# The second setup repair mends, with LVT cells alone, what the return of
+# SLVT cells to LVT cost. Hold is repaired with LVT cells too, which are slower
+# and spare the budget. It gets a margin because the block's hold reads a few
+# picoseconds worse in flat timing at the top than alone.
 set setup_margin 5
 set hold_margin 10
 stage_note "repairing"
 repair_design
 limit_slvt
 repair_timing -setup -setup_margin $setup_margin
+recover_slvt
 set_dont_use [get_lib_cells *_SL]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement

@@ -83,3 +83,33 @@ proc limit_slvt {} {
     stage_note "SLVT cells at $share%, kept out of repair"
   }
 }
+
+# Return SLVT cells with the most setup slack to LVT until the share is under the ceiling
+# Setup repair swaps flavours freely, so it can carry the share past the limit.
+proc recover_slvt {} {
+  set figures [cell_figures]
+  set excess [expr {int(ceil(([dict get $figures slvt_pct] - $::slvt_ceiling_pct) * [dict get $figures cells] / 100.0))}]
+  if {$excess <= 0} return
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_SL $master]} continue
+    set twin [get_lib_cells -quiet [string range $master 0 end-2]L]
+    if {$twin eq ""} continue
+    set slack ""
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set value [get_property $pin slack_max]
+      if {$slack eq "" || $value < $slack} { set slack $value }
+    }
+    if {$slack eq "" || $slack < 40} continue
+    lappend candidates [list $slack $inst [string range $master 0 end-2]L]
+  }
+  set swapped 0
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    if {$swapped >= $excess} break
+    lassign $entry slack inst twin
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $twin] 0]
+    incr swapped
+  }
+  stage_note "returned $swapped SLVT cells to LVT, SLVT now [dict get [cell_figures] slvt_pct]%"
+}

@@ -13,7 +13,7 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DI
 estimate_parasitics -global_routing
 report_stage 5_global
 
-# Repair on the global routes
+# Repair on the global routes, as after the tree
 set setup_margin 5
 set hold_margin 10
 stage_note "repairing on the global routes"
@@ -21,7 +21,9 @@ global_route -start_incremental
 repair_design
 limit_slvt
 repair_timing -setup -setup_margin $setup_margin
+recover_slvt
 set_dont_use [get_lib_cells *_SL]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
