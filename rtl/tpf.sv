@@ -106,7 +106,7 @@ module tpf #(
   assign reset      = ~core_rst_n_synced;
   assign ring_reset = ~ring_rst_n_synced;
 
-  // lanes
+  // Place one front end per lane
   for (genvar L = 0; L < LANES; L++) begin : gen_lane
     localparam int GROUP = (L < UPPER_LANES) ? 0 : 1;
 
@@ -137,7 +137,7 @@ module tpf #(
 
   assign unused_lane_mean = lane_mean[LANES-1:1];
 
-  // cell buffers, one for each pair of lanes
+  // Pair the lanes on the cell buffers
   for (genvar K = 0; K < LANES / 2; K++) begin : gen_cell_buffer
     tpf_cell_buffer u_cell_buffer (
       .clk             (clk),
@@ -152,7 +152,7 @@ module tpf #(
     );
   end
 
-  // reduction and divide
+  // Reduce and divide
   tpf_reduce #(
     .LANES       (LANES),
     .UPPER_LANES (UPPER_LANES)
@@ -179,7 +179,7 @@ module tpf #(
     .result_energy     (result_energy)
   );
 
-  // sequencer
+  // Sequence the events
   tpf_sequencer u_sequencer (
     .clk                  (clk),
     .reset                (reset),
@@ -209,7 +209,7 @@ module tpf #(
     .sweep_address        (sweep_address)
   );
 
-  // event fit and result table
+  // Fit the event time
   tpf_fit u_fit (
     .clk                (clk),
     .reset              (reset),
@@ -232,7 +232,7 @@ module tpf #(
     .event_word         (event_word)
   );
 
-  // output stream
+  // Send the output stream
   tpf_output u_output (
     .clk                (clk),
     .reset              (reset),
@@ -249,7 +249,7 @@ module tpf #(
     .out_last           (out_last)
   );
 
-  // register ring and crossings
+  // Run the register ring
   tpf_ring u_ring (
     .ring_clk        (ring_clk),
     .ring_reset      (ring_reset),

@@ -47,7 +47,7 @@ module tpf_lane (
   logic [13:0] stage1_energy;
   logic [11:0] stage1_time;
   logic [25:0] stage1_product_sum;
-  logic [25:0] stage1_product_carry;
+  logic [25:1] stage1_product_carry;
 
   logic        stage2_valid;
   logic [5:0]  stage2_cluster;
@@ -174,10 +174,10 @@ module tpf_lane (
     stage1_energy       <= cell_energy;
     stage1_time         <= cell_time;
     stage1_product_sum   <= product_rows[36];
-    stage1_product_carry <= product_rows[37];
+    stage1_product_carry <= product_rows[37][25:1];
   end
 
-  // Add the partial products and compare clusters ahead
+  // Add the sum and carry rows and compare clusters ahead
   always_ff @(posedge clk) begin
     if (reset || pass_start) begin
       stage2_valid <= 1'b0;
@@ -190,7 +190,7 @@ module tpf_lane (
     stage2_cluster <= stage1_cluster;
     stage2_energy  <= stage1_energy;
     stage2_time    <= stage1_time;
-    stage2_product <= stage1_product_sum + stage1_product_carry;
+    stage2_product <= stage1_product_sum + {stage1_product_carry, 1'b0};
     stage2_nonzero <= stage1_energy != 14'd0;
     stage2_match1  <= stage1_cluster == stage2_cluster;
     stage2_match2  <= stage1_cluster == forward1_cluster;

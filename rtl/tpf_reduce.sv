@@ -229,7 +229,7 @@ module tpf_reduce #(
     assign transport_time[g]   = 35'($signed(transported_time));
   end
 
-  // root sum
+  // Add the two group sums
   always_ff @(posedge reduce_clk) begin
     root_weight <= transport_weight[0] + transport_weight[1];
     root_time   <= transport_time[0] + transport_time[1];

@@ -80,7 +80,7 @@ module tpf_sequencer (
     end
   end
 
-  // event and drop counters
+  // Count accepted and dropped markers
   always_ff @(posedge clk) begin
     if (reset) begin
       event_count <= 16'd0;
