@@ -16,7 +16,7 @@ define stamp
 	  if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo $$hash > $@; echo "stamp: $(@F) changed"; fi
 endef
 
-.PHONY: synth floorplan place flow place-picture FORCE
+.PHONY: synth floorplan place flow place-picture floorplan-picture FORCE
 FORCE:
 
 synth: $(RESULTS)/1_synth.v
@@ -70,8 +70,12 @@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(RESULTS)/3_place.stamp
 	  || { tail -20 $(REPORTS)/3_place.log; exit 1; }
 	@grep -E "^place:|worst slack|^tns|scan stitch: [0-9]" $(REPORTS)/3_place.log || true
 
-# Picture of the placed layout
+# Pictures of the placed layout: a detailed one for review, and the small
+# one that the repository keeps
 place-picture: $(REPORTS)/3_place.png
 
 $(REPORTS)/3_place.png: $(RESULTS)/3_place.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 $(PICTURE) flow/image.tcl > $(REPORTS)/3_place_picture.log 2>&1
+
+floorplan-picture: $(RESULTS)/3_place.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=runs/floorplan.png IMAGE_RESOLUTION=0.3 $(PICTURE) flow/image.tcl > $(REPORTS)/floorplan_picture.log 2>&1
