@@ -52,7 +52,9 @@ module tpf_lane (
   logic        stage2_valid;
   logic [5:0]  stage2_cluster;
   logic [13:0] stage2_energy;
-  logic [11:0] stage2_time;
+  logic [13:0] stage2_window_low;
+  logic [13:0] stage2_window_high;
+  logic        stage2_inside_forward;
   logic signed [25:0] stage2_product;
   logic        stage2_nonzero;
   logic        stage2_match1;
@@ -86,8 +88,11 @@ module tpf_lane (
   logic [18:0] sum_weight;
   logic [30:0] sum_time;
   logic [11:0] cell_mean;
-  logic [12:0] mean_difference;
-  logic [11:0] mean_distance;
+  logic [13:0] time_extended_window;
+  logic [12:0] forward_difference;
+  logic [11:0] forward_distance;
+  logic [13:0] read_mean_extended;
+  logic        inside_read;
   logic        inside_window;
   logic        write_cell;
 
@@ -177,6 +182,11 @@ module tpf_lane (
     stage1_product_carry <= product_rows[37][25:1];
   end
 
+  // Form the clip window edges and test the mean of the cell two ahead
+  assign time_extended_window = {{2{stage1_time[11]}}, stage1_time};
+  assign forward_difference   = {stage1_time[11], stage1_time} - {forward1_mean[11], forward1_mean};
+  assign forward_distance     = forward_difference[12] ? 12'(-forward_difference) : forward_difference[11:0];
+
   // Add the sum and carry rows and compare clusters ahead
   always_ff @(posedge clk) begin
     if (reset || pass_start) begin
@@ -187,13 +197,15 @@ module tpf_lane (
   end
 
   always_ff @(posedge accumulate_clk) begin
-    stage2_cluster <= stage1_cluster;
-    stage2_energy  <= stage1_energy;
-    stage2_time    <= stage1_time;
-    stage2_product <= stage1_product_sum + {stage1_product_carry, 1'b0};
-    stage2_nonzero <= stage1_energy != 14'd0;
-    stage2_match1  <= stage1_cluster == stage2_cluster;
-    stage2_match2  <= stage1_cluster == forward1_cluster;
+    stage2_cluster        <= stage1_cluster;
+    stage2_energy         <= stage1_energy;
+    stage2_product        <= stage1_product_sum + {stage1_product_carry, 1'b0};
+    stage2_nonzero        <= stage1_energy != 14'd0;
+    stage2_match1         <= stage1_cluster == stage2_cluster;
+    stage2_match2         <= stage1_cluster == forward1_cluster;
+    stage2_window_low     <= time_extended_window - {2'b0, clip_window};
+    stage2_window_high    <= time_extended_window + {2'b0, clip_window};
+    stage2_inside_forward <= forward_distance <= clip_window;
   end
 
   // Drive the bank ports
@@ -257,9 +269,13 @@ module tpf_lane (
   assign cell_mean         = mean_from_forward ? forward2_mean : read_mean;
 
   // Test the clip window
-  assign mean_difference = {stage2_time[11], stage2_time} - {cell_mean[11], cell_mean};
-  assign mean_distance   = mean_difference[12] ? 12'(-mean_difference) : mean_difference[11:0];
-  assign inside_window   = mean_distance <= clip_window;
+  // The read mean is checked against window edges formed a cycle earlier,
+  // and the mean of the cell two ahead was tested a cycle earlier, which
+  // keeps the test short ahead of the bank write enable.
+  assign read_mean_extended = {{2{read_mean[11]}}, read_mean};
+  assign inside_read        = ($signed(read_mean_extended) >= $signed(stage2_window_low))
+                            && ($signed(read_mean_extended) <= $signed(stage2_window_high));
+  assign inside_window      = mean_from_forward ? stage2_inside_forward : inside_read;
 
   assign write_cell = stage2_valid & stage2_nonzero & (inside_window | ~clip_enable);
 
