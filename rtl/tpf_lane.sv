@@ -166,6 +166,7 @@ module tpf_lane (
     end
   end
 
+  // Register the first product stage
   always_ff @(posedge clk) begin
     if (reset || pass_start) begin
       stage1_valid <= 1'b0;
@@ -175,9 +176,9 @@ module tpf_lane (
   end
 
   always_ff @(posedge accumulate_clk) begin
-    stage1_cluster      <= cell_cluster;
-    stage1_energy       <= cell_energy;
-    stage1_time         <= cell_time;
+    stage1_cluster       <= cell_cluster;
+    stage1_energy        <= cell_energy;
+    stage1_time          <= cell_time;
     stage1_product_sum   <= product_rows[36];
     stage1_product_carry <= product_rows[37][25:1];
   end
