@@ -1391,6 +1391,26 @@ static void run_slots(void)
     }
   }
 
+  /* Valid words on every lane in every cycle outside the slots, in the
+     clusters that the events use, at the largest energy and extreme
+     times. A word taken in any phase of an event changes its result. */
+  for (int e = 0; e < 3; e++) {
+    marker += TPF_EVENT_SPACING;
+    put_marker(marker);
+    for (int lane = 0; lane < TPF_LANES; lane++) {
+      for (int slot = 0; slot < TPF_SLOTS; slot++) {
+        put_cell(marker, lane, slot, (unsigned)(lane * 5 + slot + e) & 63,
+                 (unsigned)(200 + lane * 40 + slot * 9), (lane * 7 + slot * 3 + e * 13) % 120 - 60);
+      }
+    }
+    for (int64_t cycle = TPF_SLOTS; cycle < TPF_EVENT_SPACING; cycle++) {
+      for (int lane = 0; lane < TPF_LANES; lane++) {
+        put_word(marker + cycle, lane,
+                 tpf_lane_word((unsigned)(cycle * 5 + lane * 11) & 63, 16383, cycle % 2 ? 2047 : -2048));
+      }
+    }
+  }
+
   /* the marker 647 cycles after an accepted one is dropped, 648 after
      is accepted, and a marker held high is accepted once */
   put_marker(marker + 647);
