@@ -9,6 +9,9 @@ import sys
 # Routing tracks of the pin layers: offset and pitch across the pin
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
 EDGE_CLEARANCE = 1.0
+# Pins reach this far into the die from its edge, and lie wholly inside it.
+PIN_LENGTH = 0.192
+PIN_WIDTH = {"M4": 0.024, "M5": 0.024}
 
 
 def read_layers(path):
@@ -81,16 +84,17 @@ def main():
 
     vertical = [pin for lane in plan["upper_lanes"] for pin in lane_pins(lane)] + ["lane_marker"]
     horizontal = [pin for lane in plan["lower_lanes"] for pin in lane_pins(lane)]
+    inward = PIN_LENGTH / 2
     for name, y in spread(vertical, die_height - EDGE_CLEARANCE, notch_y + EDGE_CLEARANCE, side_layer):
-        places.append((name, side_layer, notch_x, y))
+        places.append((name, side_layer, notch_x - inward, y))
     for name, x in spread(horizontal, notch_x + EDGE_CLEARANCE, die_width - EDGE_CLEARANCE, bottom_layer):
-        places.append((name, bottom_layer, x, notch_y))
+        places.append((name, bottom_layer, x, notch_y - inward))
 
     # Cluster stream on the left edge, beside the fit and output registers
     stream = bits(ports, "out_valid") + bits(ports, "out_data") + bits(ports, "out_last")
     core_low = plan["core_polygon"][0][1]
     for name, y in spread(stream, core_low + EDGE_CLEARANCE, notch_y - EDGE_CLEARANCE, side_layer):
-        places.append((name, side_layer, 0.0, y))
+        places.append((name, side_layer, inward, y))
 
     # Clock, resets, ring and scan on the bottom edge, in the stretches that no
     # macro of the bottom row covers
@@ -118,7 +122,7 @@ def main():
     for index, (begin, end) in enumerate(stretches):
         count = round(len(bottom) * (end - begin) / total) if index < len(stretches) - 1 else len(bottom) - placed
         for name, x in spread(bottom[placed:placed + count], begin, end, bottom_layer):
-            places.append((name, bottom_layer, x, 0.0))
+            places.append((name, bottom_layer, x, inward))
         placed += count
 
     missing = {name for port in ports for name in bits(ports, port)} - {place[0] for place in places}
@@ -128,7 +132,10 @@ def main():
     with open(args.tcl, "w") as out:
         out.write("# Pin places of tpf\n\n")
         for name, layer, x, y in places:
-            out.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}}\n")
+            # Pins on a horizontal layer stick out sideways, the others upright.
+            size = (PIN_LENGTH, PIN_WIDTH[layer]) if layer == side_layer else (PIN_WIDTH[layer], PIN_LENGTH)
+            out.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+                      f"-pin_size {{{size[0]:.3f} {size[1]:.3f}}}\n")
     print(f"pins: {len(places)} placed, {len(vertical)} and {len(horizontal)} on the notch edges")
 
 
