@@ -14,7 +14,9 @@ estimate_parasitics -global_routing
 report_stage 5_global
 
 # Repair on the global routes, as after the tree
-set setup_margin 5
+# The setup margin covers what detailed routes cost over global ones, about
+# 10 ps on a trial of the floorplan.
+set setup_margin 12
 set hold_margin 10
 stage_note "repairing on the global routes"
 global_route -start_incremental
@@ -47,9 +49,9 @@ check_placement
 stage_note "routing in detail"
 stage_hook before_detailed_route
 detailed_route -output_drc $::env(REPORT_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+stage_hook after_detailed_route
 set violations [detailed_route_num_drvs]
 stage_note "router violations: $violations"
-stage_hook after_detailed_route
 
 # Save the stage before extraction, which drops the router's patches
 set figures [cell_figures]
