@@ -202,7 +202,8 @@ gives counts that the core held in some cycle within the 16 ``ring_clk``
 cycles before the capture edge. After a core reset the core withholds its
 counts for 64 cycles, so for up to 64 core cycles and 16 ``ring_clk`` cycles
 after the reset ends a capture can still give the counts from before the
-reset.
+reset. After the first reset from power-up there are no counts from before
+it, so a capture in that time gives undefined counts.
 
 Resets
 ------
@@ -219,7 +220,9 @@ ring. Markers in cycles R to R + 1 are ignored, and markers in cycles R + 2
 to R + 649 are dropped and counted.
 
 A ring reset alone returns the windows to their reset values and clears the
-segment. These windows reach the core and apply from the next accepted
+segment. If R' is the first ``ring_clk`` cycle in which ``ring_rst_n`` is
+high, ring strobes in cycles R' and R' + 1 are ignored and act from R' + 2,
+as for the core reset. These windows reach the core and apply from the next accepted
 marker at least 16 ``ring_clk`` cycles after the ring reset ends. The core's
 events and counters are not disturbed.
 
