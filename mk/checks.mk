@@ -51,7 +51,7 @@ check-floorplan:
 
 # SLVT share of the placed cells
 check-vt:
-	$(PYTHON) scripts/vt_mix.py $(CHECKS_FINAL_DEF) $(addprefix --lef ,$(CHECKS_LEFS))
+	$(PYTHON) scripts/vt_mix.py $(CHECKS_PLACED_DEF) $(addprefix --lef ,$(CHECKS_LEFS))
 
 # Clock tree figures at the slow and the fast corner, side by side
 checks_clock_env = CLOCK_CORNER=$(1) CLOCK_LIBERTY='$(2)' CLOCK_SPEF=$(3) CLOCK_LEFS='$(CHECKS_LEFS)' \
