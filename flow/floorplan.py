@@ -119,7 +119,7 @@ def main():
         # Taps: an end cap at both ends of every row and of every piece that a
         # macro cuts off, and one tap every fourth tap distance along the rows
         rows = (height - 2 * margin) / ROW_HEIGHT
-        row_length = (aspect * height - 2 * margin) * rows * ROW_HEIGHT * (1 - notch_x_share * notch_y_share) / ROW_HEIGHT
+        row_length = (aspect * height - 2 * margin) * rows * (1 - notch_x_share * notch_y_share)
         end_caps = 2 * (rows + len(macros) * macro_height / ROW_HEIGHT)
         tap_area = (end_caps + row_length / (4 * settings["tap_distance"])) * tap_width * tap_height
         core_target = (cell_area + scan_area + tap_area + macro_area) / utilization
