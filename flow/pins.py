@@ -100,12 +100,13 @@ def main():
     # macro of the bottom row covers
     chains = len(bits(ports, "scan_in"))
     ring_chain = chains - 1
-    bottom = [f"scan_in[{ring_chain}]", f"scan_out[{ring_chain}]"]
+    others = [f"scan_in[{ring_chain}]", f"scan_out[{ring_chain}]"]
     for port in ("ring_clk", "ring_rst_n", "ring_in_data", "ring_in_shift", "ring_in_capture",
-                 "ring_in_update", "ring_out_data", "scan_en", "clk", "rst_n"):
-        bottom += bits(ports, port)
+                 "ring_in_update", "ring_out_data"):
+        others += bits(ports, port)
     for chain in range(ring_chain):
-        bottom += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+        others += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+    central = bits(ports, "scan_en") + bits(ports, "clk") + bits(ports, "rst_n")
     width, height = plan["macro_size"]
     covered = sorted((m["x"] - plan["halo"], m["x"] + width + plan["halo"])
                      for m in plan["macros"] if m["y"] <= core_low + 0.01)
@@ -118,12 +119,19 @@ def main():
     if die_width - EDGE_CLEARANCE - left > 4.0:
         stretches.append((left, die_width - EDGE_CLEARANCE))
     total = sum(end - begin for begin, end in stretches)
-    placed = 0
+    count = len(others) + len(central)
+    slots = []
     for index, (begin, end) in enumerate(stretches):
-        count = round(len(bottom) * (end - begin) / total) if index < len(stretches) - 1 else len(bottom) - placed
-        for name, x in spread(bottom[placed:placed + count], begin, end, bottom_layer):
-            places.append((name, bottom_layer, x, inward))
-        placed += count
+        share = round(count * (end - begin) / total) if index < len(stretches) - 1 else count - len(slots)
+        slots += [x for _, x in spread(list(range(share)), begin, end, bottom_layer)]
+
+    # The clock, its reset and the shift enable take the slots nearest the
+    # middle of the bottom edge, so that their trees start at the centre
+    middle = min(range(len(slots)), key=lambda index: abs(slots[index] - die_width / 2))
+    first = min(max(middle - len(central) // 2, 0), len(slots) - len(central))
+    bottom = others[:first] + central + others[first:]
+    for name, x in zip(bottom, slots):
+        places.append((name, bottom_layer, x, inward))
 
     missing = {name for port in ports for name in bits(ports, port)} - {place[0] for place in places}
     if missing:
