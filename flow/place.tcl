@@ -4,6 +4,7 @@ source flow/settings.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set_thread_count $::env(THREADS)
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} { source $::env(FLOW_HOOKS) }
 
 # Read the libraries and the floorplan
 read_lef $tech_lef
@@ -24,8 +25,13 @@ source flow/scan_stitch.tcl
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
-# Repair slew, load and fanout, scan_en included
-repair_design -case_ports
+# Repair slew, load and fanout; scan_en, which sits under case analysis, needs
+# its buffer tree too, and the tool's hook asks for it
+if {[info commands hook_repair_design] ne ""} {
+  hook_repair_design
+} else {
+  repair_design
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
