@@ -89,8 +89,10 @@ module tpf_lane (
   logic [30:0] sum_time;
   logic [11:0] cell_mean;
   logic [13:0] time_extended_window;
-  logic [12:0] forward_difference;
-  logic [11:0] forward_distance;
+  logic [13:0] window_low;
+  logic [13:0] window_high;
+  logic [13:0] forward_mean_extended;
+  logic        inside_forward;
   logic [13:0] read_mean_extended;
   logic        inside_read;
   logic        inside_window;
@@ -184,9 +186,12 @@ module tpf_lane (
   end
 
   // Form the clip window edges and test the mean of the cell two ahead
-  assign time_extended_window = {{2{stage1_time[11]}}, stage1_time};
-  assign forward_difference   = {stage1_time[11], stage1_time} - {forward1_mean[11], forward1_mean};
-  assign forward_distance     = forward_difference[12] ? 12'(-forward_difference) : forward_difference[11:0];
+  assign time_extended_window  = {{2{stage1_time[11]}}, stage1_time};
+  assign window_low            = time_extended_window - {2'b0, clip_window};
+  assign window_high           = time_extended_window + {2'b0, clip_window};
+  assign forward_mean_extended = {{2{forward1_mean[11]}}, forward1_mean};
+  assign inside_forward        = ($signed(forward_mean_extended) >= $signed(window_low))
+                               && ($signed(forward_mean_extended) <= $signed(window_high));
 
   // Add the sum and carry rows and compare clusters ahead
   always_ff @(posedge clk) begin
@@ -204,9 +209,9 @@ module tpf_lane (
     stage2_nonzero        <= stage1_energy != 14'd0;
     stage2_match1         <= stage1_cluster == stage2_cluster;
     stage2_match2         <= stage1_cluster == forward1_cluster;
-    stage2_window_low     <= time_extended_window - {2'b0, clip_window};
-    stage2_window_high    <= time_extended_window + {2'b0, clip_window};
-    stage2_inside_forward <= forward_distance <= clip_window;
+    stage2_window_low     <= window_low;
+    stage2_window_high    <= window_high;
+    stage2_inside_forward <= inside_forward;
   end
 
   // Drive the bank ports
