@@ -80,7 +80,11 @@ foreach {clock patterns} $port_groups {
   set latest [lindex $sorted end]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-  # spread at the registers of the clock's ports
+  # spread at the registers of the clock's ports, clock gates aside
+  set is_register {}
+  foreach cell [all_registers -cells -clock $clock] {
+    dict set is_register [get_full_name $cell] 1
+  }
   set registers {}
   foreach pattern $patterns {
     set ports [get_ports -quiet $pattern]
@@ -99,14 +103,20 @@ foreach {clock patterns} $port_groups {
     }
     foreach end $ends {
       if {[sta::object_type $end] eq "Pin"} {
-        lappend registers [get_cells -of_objects $end]
+        set cell [get_cells -of_objects $end]
+        if {[dict exists $is_register [get_full_name $cell]]} {
+          lappend registers $cell
+        }
       }
     }
   }
   set port_arrivals {}
+  set port_pins {}
   foreach cell [lsort -unique $registers] {
     foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
-      lappend port_arrivals [expr {[get_property $pin arrival_max_rise] / $unit * 1e-12}]
+      set arrival [expr {[get_property $pin arrival_max_rise] / $unit * 1e-12}]
+      lappend port_arrivals $arrival
+      lappend port_pins [list [get_full_name $pin] $arrival]
     }
   }
   if {[llength $port_arrivals] == 0} {
@@ -121,6 +131,10 @@ foreach {clock patterns} $port_groups {
   set limit [expr {$port_share * $period}]
   puts [format "%-9s %-3s %6d %9.1f %9.1f %9.1f %8.1f %8d %9.1f" $clock $corner [llength $arrivals] \
     $earliest $mean $latest [expr {$latest - $earliest}] [llength $port_arrivals] $deviation]
+  foreach item [lrange [lsort -real -decreasing -index 1 [lmap item $port_pins {
+      list [lindex $item 0] [expr {abs([lindex $item 1] - $port_mean)}]}]] 0 2] {
+    puts [format "  %7.1f ps from the mean at %s" [lindex $item 1] [lindex $item 0]]
+  }
   if {$deviation > $limit} {
     puts [format "  port registers of %s stand %.1f ps from their mean, over %.1f ps (5%% of %.1f ps)" \
       $clock $deviation $limit $period]
