@@ -66,4 +66,8 @@ set stack_cut_pitch 0.114
 set top_cut_pitch 0.114
 
 # Placement
-set place_density 0.62
+# A target density well above the utilization keeps the lanes' loops and the
+# clip window's fan-out short. Over four draws 0.78 ended between -12 and
+# +21 ps of setup slack at placement, where 0.62 and 0.70 fell to -23 and
+# -47 ps; global routing stays free of overflow.
+set place_density 0.78
