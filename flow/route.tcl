@@ -2,6 +2,40 @@
 
 source $::env(FLOW_DIR)/open.tcl
 
+# Check that every macro pin lies on a track of its layer
+# The router finds no access to a pin between tracks, and stops only after
+# global routing and repair.
+set block [ord::get_db_block]
+set off_track {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set pins [[$iterm getMTerm] getMPins]
+    if {![llength $pins]} continue
+    set shape [lindex [[lindex $pins 0] getGeometry] 0]
+    set layer [$shape getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    lassign [$iterm getAvgXY] ok x y
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set tracks [$grid getGridY]
+      set at $y
+    } else {
+      set tracks [$grid getGridX]
+      set at $x
+    }
+    set first [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $first}]
+    if {($at - $first) % $pitch != 0} {
+      lappend off_track [$inst getName]
+    }
+    break
+  }
+}
+if {[llength $off_track]} {
+  error "pins of [llength $off_track] macros lie between tracks, for example [lindex $off_track 0]: place the macros on the track grid"
+}
+
 # Route globally
 # Capacity is held back on the lower layers, where pin access and the rails
 # take tracks that the global router does not see.
