@@ -77,7 +77,8 @@ marker inside the slots of an accepted event changes nothing else, so the
 words in slots 0 to 31 of the accepted event are still its cells. Valid lane
 words outside the slots of an accepted event are ignored.
 
-An accepted event uses the windows that the core holds in its marker cycle.
+An accepted event uses the windows that the core holds in the cycle after
+its marker cycle.
 
 Computation
 -----------
