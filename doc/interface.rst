@@ -246,7 +246,7 @@ A marker during an accepted event            Dropped and counted. The accepted e
 A marker in the first cycle after a core     Ignored in cycles R and R + 1, dropped and counted
 reset                                        from R + 2, accepted from R + 650.
 A marker in the first cycle after a ring     Accepted under the usual rule. The event uses the
-reset                                        windows that the core held at its marker.
+reset                                        windows that the core held after its marker.
 A ring capture while a counter transfer is   The capture takes the last completed snapshot.
 in flight
 A ring update while a window transfer is in  The transfer in flight carries the old windows and
