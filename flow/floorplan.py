@@ -173,7 +173,12 @@ def main():
     # Upper group: one row flush with the core's top edge, running left from the
     # lane pins on the notch's vertical edge, pins facing the notch
     upper_top = y1
-    row_y = snap(upper_top - macro_height, ROW_HEIGHT, math.floor)
+    # Macros stand on a step that is both a row height and a multiple of the M4
+    # track pitch, so that their M4 pins lie on tracks
+    macro_step = settings["macro_y_step"]
+    if abs(y0 / macro_step - round(y0 / macro_step)) > 1e-6:
+        sys.exit(f"floorplan: the core's bottom edge at {y0} um is off the macro step of {macro_step} um")
+    row_y = snap(upper_top - macro_height, macro_step, math.floor)
     upper_region = (notch_x - x0) * notch_height
     upper_free = upper_region - len(upper_chain) * macro_width * macro_height
     free_per_lane = upper_free / len(upper)
@@ -197,7 +202,7 @@ def main():
         x = snap(lower_left + index * row_pitch + (row_pitch - macro_width) / 2, SITE_WIDTH)
         # Pins face the inner corner, where the root of the adder tree sits.
         placements.append({"name": name, "kind": kind, "number": number, "x": x, "y": y0, "orient": "MY", "group": "lower"})
-    stack_y = snap(y0 + macro_height, ROW_HEIGHT, math.ceil)
+    stack_y = snap(y0 + macro_height, macro_step, math.ceil)
     under_pitch = (x1 - notch_x) / max(columns, 1)
     for column in range(columns):
         right = x1 - (columns - 1 - column) * under_pitch

@@ -37,8 +37,14 @@ set start_utilization 0.56
 set die_aspect 1.6
 set notch_width_share 0.35
 set notch_height_share 0.40
-set core_margin 1.08
+# The margin is a macro step, so that macros flush with the bottom edge stand
+# on the step too.
+set core_margin 2.16
 set macro_halo 0.54
+# Eight rows, and 45 pitches of the M4 tracks (0.048 um from 0.012 um): the
+# macros' M4 pins, 0.108 um above their origin and 0.096 um apart, then lie on
+# tracks, which the router needs to reach them.
+set macro_y_step 2.16
 set port_room 8.0
 set column_gap 8.0
 set tap_cell TAPCELL_ASAP7_75t_L
