@@ -10,6 +10,12 @@ source $::env(FLOW_DIR)/open.tcl
 # registers from 8 to 21 ps off the mean, and the hold misses at FF before
 # repair from -14 to -27 ns in total. Straight onto the nearest leaves it was worse again.
 
+# Buffer the ports
+# Sign-off wants a buffer at every port that switches, and synthesis left
+# some inputs on gates and some outputs on complex cells.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+detailed_placement
+
 # Build the trees
 # Port registers must sit within 30 ps of the mean arrival and clock pins
 # within 60 ps of slew at TT, so both limits are set below that at SS.
