@@ -43,18 +43,19 @@ write_def $results/3_place.def
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 400 -format end -digits 1 > $reports/3_place_setup_ends.rpt
-# Report the lane paths from the pins to the port registers, and on to the
-# front ends beside the banks
-report_checks -path_delay max -from [get_ports {lane_*}] -sort_by_slack -group_path_count 24 -format end \
-  -digits 1 > $reports/3_place_lanes.rpt
-report_checks -path_delay max -from [get_cells gen_lane*.port_*] -sort_by_slack -group_path_count 24 -format end \
-  -digits 1 >> $reports/3_place_lanes.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/3_place_hold.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+
+# Report the lane paths from the pins to the port registers, and on to the
+# front ends beside the banks
+report_checks -path_delay max -from [get_ports {lane_*}] -sort_by_slack -group_path_count 24 -format end \
+  -digits 1 > $reports/3_place_lanes.rpt
+report_checks -path_delay max -from [get_cells gen_lane*.port_*] -sort_by_slack -group_path_count 24 -format end \
+  -digits 1 >> $reports/3_place_lanes.rpt
 
 # Estimate congestion from a global route
 global_route -congestion_report_file $reports/3_place_congestion.rpt -allow_congestion -verbose
