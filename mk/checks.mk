@@ -30,7 +30,7 @@ define checks_netlist
 	  mkdir -p $(dir $(CHECKS_NETLIST)); \
 	  NETLIST_LEFS='$(CHECKS_LEFS)' NETLIST_DEF=$(CHECKS_PLACED_DEF) NETLIST_OUT=$(CHECKS_NETLIST) \
 	    openroad -exit -no_init scripts/def_to_verilog.tcl > $(CHECKS_NETLIST).log 2>&1 || \
-	    { tail -5 $(CHECKS_NETLIST).log; echo "FAIL: no netlist from $(CHECKS_PLACED_DEF)"; exit 1; }; \
+	    { tail -5 $(CHECKS_NETLIST).log; echo "FAIL $@: no netlist from $(CHECKS_PLACED_DEF)"; exit 1; }; \
 	  tail -1 $(CHECKS_NETLIST).log; \
 	fi
 endef
@@ -42,7 +42,13 @@ CHECKS_SPEF_FF ?= $(or $(firstword $(wildcard $(CHECKS_SPEF_DIR)/*fast*.spef $(C
 
 .PHONY: checks check-floorplan check-vt clock-report scan-flush reset-check
 
-checks: check-floorplan check-vt clock-report scan-flush reset-check $(CHECKS_EQUIVALENCE)
+# Run every check, so that one miss does not hide the others
+CHECKS_ALL := check-floorplan check-vt clock-report scan-flush reset-check $(CHECKS_EQUIVALENCE)
+
+checks:
+	@failed=""; \
+	for target in $(CHECKS_ALL); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "checks: failed$$failed"; exit 1; fi; echo "checks: all passed"
 
 # Floorplan, pins, layers and scan chains of the placed design
 check-floorplan:
@@ -67,9 +73,10 @@ clock-report:
 	wait; status=0; \
 	for corner in SS FF; do \
 	  log=$(CHECKS_DIR)/clock/$$corner.log; \
-	  sed -n '/^clock  /,$$p' $$log; \
-	  grep -q '^PASS clock_report' $$log || { grep -q '^FAIL clock_report' $$log || \
-	    { tail -5 $$log; echo "FAIL clock_report: $$corner did not finish"; }; status=1; }; \
+	  if grep -q '^clock  ' $$log; then sed -n '/^clock  /,$$p' $$log; \
+	  else grep '^FAIL clock_report' $$log || tail -5 $$log; fi; \
+	  grep -q '^PASS clock_report' $$log || { status=1; grep -q '^FAIL clock_report' $$log || \
+	    echo "FAIL clock_report: $$corner did not finish"; }; \
 	done; exit $$status
 
 # Shift through every chain of the newest netlist
