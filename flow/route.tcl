@@ -37,11 +37,10 @@ if {[llength $off_track]} {
 }
 
 # Route globally
-# Capacity is held back on the lower layers, where pin access and the rails
-# take tracks that the global router does not see.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.20
+# A quarter of each layer's capacity is held back, as in the kit's own flow.
+# Heavier cuts on M2 and M3 left four times as many gcell edges over the cut
+# capacity, though none over the real one.
+set_global_routing_layer_adjustment M2-M7 0.25
 stage_note "routing globally"
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/5_route_congestion.rpt
 estimate_parasitics -global_routing
