@@ -8,6 +8,6 @@ proc hook_after_wires {} {
 
 # Repair timing on the extracted routes, rerouting what changes
 proc hook_after_detailed_route {} {
-  repair_routed_timing -setup_margin 2 -hold_margin 5 \
+  repair_routed_timing -setup_margin 2 -hold_margin 8 \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
