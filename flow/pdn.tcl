@@ -15,6 +15,20 @@ add_pdn_connect -grid core -layers {M1 M2}
 # Space the stack's cuts so that V6 and V8 keep their spacing.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
 
+# Find the M8 straps' pitch and offset from the rows
+# pdngen counts the offset from the core's lower edge to a strap's centre
+# line. Half a row from the rails, the strap keeps 0.065 um from their stacks'
+# M8 pads and its V8 cuts 0.095 um from theirs, where the rules ask for 0.04
+# and 0.057.
+set block [ord::get_db_block]
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set row_bottom [tcl::mathfunc::min {*}[lmap row $rows { lindex [$row getOrigin] 1 }]]
+set core_bottom [[$block getCoreArea] yMin]
+set dbu [$block getDbUnitsPerMicron]
+set m8_offset [expr {($row_bottom - $core_bottom + ($m8_offset_rows + 0.5) * $row_height) / double($dbu)}]
+set m8_pitch [expr {$m8_pitch_rows * $row_height / double($dbu)}]
+
 # M8 straps across the M9 straps
 # M8 runs parallel to the rails, so each strap is narrow and lies between two
 # rails, clear of the rails' via stacks. The straps form a grid of their own,

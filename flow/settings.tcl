@@ -62,10 +62,11 @@ set pin_layers_vertical M5
 set rail_width 0.018
 set strap_width 1.6
 # M8 straps are narrow and run midway between two rails, so that they keep
-# clear of the rails' via stacks.
+# clear of the rails' via stacks. Their pitch and place count in rows, from
+# the lowest row; the grid script turns them into microns.
 set m8_width 0.1
-set m8_pitch [expr {37 * 0.54}]
-set m8_offset [expr {20 * 0.27 + 0.085}]
+set m8_pitch_rows 74
+set m8_offset_rows 20
 set m9_pitch 5.4
 set m9_offset 1.0
 set stack_cut_pitch 0.114
