@@ -37,8 +37,8 @@ endef
 
 # Parasitics from sign-off when it has run, else estimated
 CHECKS_SPEF_DIR ?= $(BUILD)/signoff/$(LEVEL)/parasitics
-CHECKS_SPEF_SS ?= $(or $(firstword $(wildcard $(CHECKS_SPEF_DIR)/*slow*.spef $(CHECKS_SPEF_DIR)/*_ss*.spef)),none)
-CHECKS_SPEF_FF ?= $(or $(firstword $(wildcard $(CHECKS_SPEF_DIR)/*fast*.spef $(CHECKS_SPEF_DIR)/*_ff*.spef)),none)
+CHECKS_SPEF_SS ?= $(or $(wildcard $(CHECKS_SPEF_DIR)/SS.spef),none)
+CHECKS_SPEF_FF ?= $(or $(wildcard $(CHECKS_SPEF_DIR)/FF.spef),none)
 
 .PHONY: checks check-floorplan check-vt clock-report scan-flush reset-check
 
