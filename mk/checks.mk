@@ -97,4 +97,5 @@ reset-check:
 	@$(CHECKS_RESET_SIM) -f $(CHECKS_DIR)/reset/files.f > $(CHECKS_DIR)/reset/simulation.log 2>&1; \
 	  code=$$?; grep '^reset check\|^PASS\|^FAIL' $(CHECKS_DIR)/reset/simulation.log; \
 	  grep -q '^PASS reset_check' $(CHECKS_DIR)/reset/simulation.log && [ $$code = 0 ] || \
-	    { tail -5 $(CHECKS_DIR)/reset/simulation.log; echo "FAIL reset_check: simulator exit $$code"; exit 1; }
+	    { grep -q '^FAIL reset_check' $(CHECKS_DIR)/reset/simulation.log || tail -5 $(CHECKS_DIR)/reset/simulation.log; \
+	      echo "FAIL reset_check: simulator exit $$code"; exit 1; }
