@@ -12,8 +12,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-# Space the stack's cuts so that V6 and V8 keep their spacing.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
+# Space the stack's cuts so that V6 and V8 keep their spacing, and narrow the
+# stack so that vertical wires pass under the strap.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $rail_stack_columns
 
 # Find the M8 straps' pitch and offset from the rows
 # pdngen counts the offset from the core's lower edge to a strap's centre

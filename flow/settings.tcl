@@ -70,6 +70,10 @@ set m8_offset_rows 20
 set m9_pitch 5.4
 set m9_offset 1.0
 set stack_cut_pitch 0.114
+# Eight cuts a layer keep the rails' stacks 0.83 um wide. Stacks across the
+# whole strap closed M3, M5 and M7 under every M9 strap, over half the core's
+# width, for little gain in drop.
+set rail_stack_columns 8
 set top_cut_pitch 0.114
 
 # Placement
