@@ -4,21 +4,30 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/tpf.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-bench ci-early signoff lock-check
+.PHONY: ci ci-bench ci-early check-route signoff signoff-timing lock-check
 
 lock-check:
 	$(SIGNOFF) lock
 
-# bench, lock and design on the RTL
+# lock, design, bench, coverage and mutants on the RTL
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
 
 # constraints and taps on the placed design
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/tpf/3_place.def --out $(SIGNOFF_OUT)/ci-early
 
-ci: ci-bench place ci-early check-floorplan
+# slack at every corner and router violations of the routed design
+check-route: route
+	$(PYTHON) scripts/check_flow.py --figures $(BUILD)/tpf/reports/5_route.figures \
+	  --drc $(BUILD)/tpf/reports/5_route_drc_final.rpt --pending signoff/pending
+
+ci: ci-bench check-route eqcheck ci-early check-floorplan
 
 # the whole sign-off, outside CI
 signoff: finish
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(LEVEL)
+
+# timing and electrical checks alone, between layouts
+signoff-timing: finish
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)/timing
