@@ -35,10 +35,12 @@ define checks_netlist
 	fi
 endef
 
-# Parasitics from sign-off when it has run, else estimated
+# Parasitics from sign-off when it has run, else the flow's own extraction of
+# the final layout, else estimated from the placement
 CHECKS_SPEF_DIR ?= $(BUILD)/signoff/$(LEVEL)/parasitics
-CHECKS_SPEF_SS ?= $(or $(wildcard $(CHECKS_SPEF_DIR)/SS.spef),none)
-CHECKS_SPEF_FF ?= $(or $(wildcard $(CHECKS_SPEF_DIR)/FF.spef),none)
+checks_spef = $(or $(wildcard $(CHECKS_SPEF_DIR)/$(1).spef),$(if $(filter %6_final.def,$(CHECKS_FINAL_DEF)),$(wildcard $(CHECKS_STAGES)/6_final.spef)),none)
+CHECKS_SPEF_SS ?= $(call checks_spef,SS)
+CHECKS_SPEF_FF ?= $(call checks_spef,FF)
 
 .PHONY: checks check-floorplan check-vt clock-report scan-flush reset-check
 
