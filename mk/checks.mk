@@ -75,7 +75,7 @@ clock-report:
 	wait; status=0; \
 	for corner in SS FF; do \
 	  log=$(CHECKS_DIR)/clock/$$corner.log; \
-	  if grep -q '^clock  ' $$log; then sed -n '/^clock  /,$$p' $$log; \
+	  if grep -q '^clock arrival' $$log; then sed -n '/^clock arrival/,$$p' $$log; \
 	  else grep '^FAIL clock_report' $$log || tail -5 $$log; fi; \
 	  grep -q '^PASS clock_report' $$log || { status=1; grep -q '^FAIL clock_report' $$log || \
 	    echo "FAIL clock_report: $$corner did not finish"; }; \

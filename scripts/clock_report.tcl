@@ -55,6 +55,7 @@ if {$spef ne "none"} {
 
 set unit [sta::unit_scale time]
 set failures 0
+puts "clock arrival at register and macro clock pins, from the clock port:"
 puts [format "%-9s %-3s %6s %9s %9s %9s %8s %8s %9s" \
   clock "" sinks "min ps" "mean ps" "max ps" "skew ps" "ports" "spread ps"]
 
@@ -145,6 +146,9 @@ foreach {clock patterns} $port_groups {
 }
 
 # pairwise skew as the timer reports it
+# It counts clock gates' enable checks and the setup uncertainty, which the
+# table above leaves out.
+puts "timer's worst setup skew, clock gates and uncertainty included:"
 report_clock_skew -setup
 
 if {$failures} {
