@@ -19,6 +19,9 @@ START_TOLERANCE = 1.0
 LANES = 12
 CHAINS = 16
 CHAIN_LIMIT = 800
+# A pin may stand back from its edge by a wide-metal spacing, which keeps it
+# clear of the outline for the router.
+EDGE_TOLERANCE = 0.1
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_PIN_LAYER = "M9"
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
@@ -190,27 +193,35 @@ def pin_box(pin):
     return min(xs), min(ys), max(xs), max(ys)
 
 
-def pin_edge(box, die, notch):
+def gap(low, high, line):
+    """Distance from the span low..high to a line, 0 where it crosses."""
+    return max(low - line, line - high, 0)
+
+
+def pin_edge(box, die, notch, tolerance):
+    """Return the pin's edge and its distance from it."""
     x0, y0, x1, y1 = die
     nx, ny = notch
     cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-    on_vertical = box[0] <= nx <= box[2] and ny <= cy <= y1
-    on_horizontal = box[1] <= ny <= box[3] and nx <= cx <= x1
+    vertical = gap(box[0], box[2], nx)
+    horizontal = gap(box[1], box[3], ny)
+    on_vertical = vertical <= tolerance and ny - tolerance <= cy <= y1
+    on_horizontal = horizontal <= tolerance and nx - tolerance <= cx <= x1
     if on_vertical and on_horizontal:
-        return "corner"
+        return "corner", min(vertical, horizontal)
     if on_vertical:
-        return "notch_vertical"
+        return "notch_vertical", vertical
     if on_horizontal:
-        return "notch_horizontal"
-    if box[0] <= x0 and y0 <= cy <= y1:
-        return "left"
-    if box[1] <= y0 and x0 <= cx <= x1:
-        return "bottom"
-    if box[2] >= x1:
-        return "right"
-    if box[3] >= y1:
-        return "top"
-    return "inside"
+        return "notch_horizontal", horizontal
+    if box[0] - x0 <= tolerance and y0 <= cy <= y1:
+        return "left", box[0] - x0
+    if box[1] - y0 <= tolerance and x0 <= cx <= x1:
+        return "bottom", box[1] - y0
+    if x1 - box[2] <= tolerance:
+        return "right", x1 - box[2]
+    if y1 - box[3] <= tolerance:
+        return "top", y1 - box[3]
+    return "inside", 0
 
 
 def lane_order():
@@ -235,7 +246,8 @@ def check_pins(layout, die, notch):
         bad = layers - set(SIGNAL_LAYERS)
         if bad:
             result(False, f"pin {name} on {' '.join(sorted(bad))}")
-        sides[name] = (pin_edge(pin_box(pin), die, notch), pin_box(pin))
+        edge, setback = pin_edge(pin_box(pin), die, notch, EDGE_TOLERANCE * layout.units)
+        sides[name] = (edge, pin_box(pin), setback / layout.units)
 
     # edges by pin group
     wanted = [(re.compile(r"lane_"), ("notch_vertical", "notch_horizontal", "corner"), "the notch edges"),
@@ -244,7 +256,9 @@ def check_pins(layout, die, notch):
     for pattern, edges, label in wanted:
         names = [name for name in sides if pattern.match(name)]
         wrong = [f"{name} ({sides[name][0]})" for name in names if sides[name][0] not in edges]
-        result(names and not wrong, f"{len(names)} pins on {label}, {len(wrong)} elsewhere {' '.join(wrong[:3])}")
+        setback = max((sides[name][2] for name in names), default=0)
+        result(names and not wrong, f"{len(names)} pins on {label}, at most {setback:.3f} um inside it, "
+                                    f"{len(wrong)} elsewhere {' '.join(wrong[:3])}")
     unknown = [name for name in sides if not any(pattern.match(name) for pattern, _, _ in wanted)]
     result(not unknown, f"pins of no group: {len(unknown)} {' '.join(unknown[:3])}")
 
@@ -276,27 +290,23 @@ def check_pins(layout, die, notch):
 
 
 def check_layers(layout, library):
-    allowed = set(SIGNAL_LAYERS)
-    order = [layer for layer in library.layers]
-    for upper, lower in zip(order[1:], order):
-        if library.layer_kind.get(upper) == "CUT" and lower in allowed and upper != order[-1]:
-            above = order[order.index(upper) + 1]
-            if above in allowed:
-                allowed.add(upper)
-    allowed.update(layer for layer in ("V0",) if layer in library.layer_kind)
+    order = library.layers
+    if SIGNAL_LAYERS[0] not in order or SIGNAL_LAYERS[-1] not in order:
+        raise files.ReadError("the technology LEF lacks the signal layers")
+    allowed = set(order[order.index(SIGNAL_LAYERS[0]):order.index(SIGNAL_LAYERS[-1]) + 1])
     bad = {}
-    routed = 0
+    unknown = set()
     for net, layer, width, points, via in layout.wires:
-        routed += 1
         layers = {layer}
         if via is not None:
             layers = layout.vias.get(via) or library.vias.get(via)
             if not layers:
-                result(False, f"net {net} uses via {via}, which neither DEF nor LEF defines")
+                unknown.add(via)
                 continue
         for name in set(layers) - allowed:
             bad.setdefault(name, net)
-    print(f"{routed} signal wire and via pieces read")
+    print(f"{len(layout.wires)} signal wire and via pieces read")
+    result(not unknown, f"vias that neither DEF nor LEF defines: {len(unknown)} {' '.join(sorted(unknown)[:3])}")
     result(not bad, "signal routing on M1 to M7 only" + "".join(f", {layer} on {net}" for layer, net in bad.items()))
 
 
