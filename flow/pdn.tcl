@@ -41,8 +41,12 @@ add_pdn_stripe -grid straps -layer M8 -width $m8_width -pitch $m8_pitch -offset 
 add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch $top_cut_pitch
 
 # Via stacks from each macro's M4 supply pins to the M9 straps
+# The kit's V5 rule takes only minimum-width M5 and M6, so on a stack's wider
+# pads pdngen falls back to a single V5 cut, which then carries most of the
+# stack's resistance. Leaving the rule out has it array the kit's VIA56 at the
+# stack's cut pitch instead.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -dont_use_vias {^M6_M5$}
 
 pdngen
