@@ -7,6 +7,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, joined by via stacks to the M9 straps, block pins on M9
+# The kit's V5 rule takes only minimum-width M5 and M6, so on a stack's wider
+# pads pdngen falls back to a single V5 cut, which then carries most of the
+# stack's resistance. Each stack leaves the rule out, and pdngen arrays the
+# kit's VIA56 at the stack's cut pitch instead.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -14,7 +18,8 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset
 add_pdn_connect -grid core -layers {M1 M2}
 # Space the stack's cuts so that V6 and V8 keep their spacing, and narrow the
 # stack so that vertical wires pass under the strap.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $rail_stack_columns
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $rail_stack_columns \
+  -dont_use_vias {^M6_M5$}
 
 # Find the M8 straps' pitch and offset from the rows
 # pdngen counts the offset from the core's lower edge to a strap's centre
@@ -41,10 +46,6 @@ add_pdn_stripe -grid straps -layer M8 -width $m8_width -pitch $m8_pitch -offset 
 add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch $top_cut_pitch
 
 # Via stacks from each macro's M4 supply pins to the M9 straps
-# The kit's V5 rule takes only minimum-width M5 and M6, so on a stack's wider
-# pads pdngen falls back to a single V5 cut, which then carries most of the
-# stack's resistance. Leaving the rule out has it array the kit's VIA56 at the
-# stack's cut pitch instead.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -dont_use_vias {^M6_M5$}
