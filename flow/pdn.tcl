@@ -6,6 +6,19 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Find the M9 straps' offset from the notch
+# A strap beside the notch's inner edge must keep the 1.0 um spacing of wide
+# metal from the die's edge, which pdngen does not allow for. The offset puts
+# the last strap before the notch the clearance short of that edge, and the
+# next one over the notch, where pdngen ends it below the notch.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_xs [lsort -unique -integer [lmap point [[$block getDieAreaPolygon] getPoints] { lindex $point 0 }]]
+set notch_edge [expr {[lindex $die_xs 1] / double($dbu)}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_centre [expr {$notch_edge - $notch_clearance - $strap_width / 2}]
+set m9_offset [format %.3f [expr {fmod($strap_centre - $core_left, $m9_pitch / 2)}]]
+
 # Rails on M1 and M2, joined by via stacks to the M9 straps, block pins on M9
 # The kit's V5 rule takes only minimum-width M5 and M6, so on a stack's wider
 # pads pdngen falls back to a single V5 cut, which then carries most of the
@@ -26,12 +39,10 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_colu
 # line. Half a row from the rails, the strap keeps 0.065 um from their stacks'
 # M8 pads and its V8 cuts 0.095 um from theirs, where the rules ask for 0.04
 # and 0.057.
-set block [ord::get_db_block]
 set rows [$block getRows]
 set row_height [[[lindex $rows 0] getSite] getHeight]
 set row_bottom [tcl::mathfunc::min {*}[lmap row $rows { lindex [$row getOrigin] 1 }]]
 set core_bottom [[$block getCoreArea] yMin]
-set dbu [$block getDbUnitsPerMicron]
 set m8_offset [expr {($row_bottom - $core_bottom + ($m8_offset_rows + 0.5) * $row_height) / double($dbu)}]
 set m8_pitch [expr {$m8_pitch_rows * $row_height / double($dbu)}]
 

@@ -57,23 +57,29 @@ set pin_layers_horizontal M4
 set pin_layers_vertical M5
 
 # Power grid
-# M9 straps repeat at less than a macro's width, so that every macro's M4
-# supply pins find both nets above them for their via stacks.
 set rail_width 0.018
-set strap_width 1.6
+# Each net's M9 straps repeat every 3.24 um, less than half of a macro's M4
+# pin length after a strap's width, so that two whole straps of each net or
+# more cross every macro's pins. With only one, the pins' own M4 carried the
+# macro's current for up to 4 um. Under 1 um wide, the straps need only 0.5 um
+# of spacing.
+set strap_width 0.96
+set m9_pitch 3.24
+# Space from the notch's inner edge to the nearest strap: the wide-metal
+# spacing and 0.1 um
+set notch_clearance 1.1
 # M8 straps are narrow and run midway between two rails, so that they keep
 # clear of the rails' via stacks. Their pitch and place count in rows, from
 # the lowest row; the grid script turns them into microns.
 set m8_width 0.1
 set m8_pitch_rows 74
 set m8_offset_rows 20
-set m9_pitch 5.4
-set m9_offset 1.0
 set stack_cut_pitch 0.114
-# Eight cuts a layer keep the rails' stacks 0.83 um wide. Stacks across the
-# whole strap closed M3, M5 and M7 under every M9 strap, over half the core's
-# width, for little gain in drop.
-set rail_stack_columns 8
+# Five cuts a layer keep the rails' stacks 0.5 um wide, which leaves M3, M5 and
+# M7 the same share of their tracks as eight cuts under the former straps of
+# 1.6 um at 5.4 um. Stacks across the whole strap closed those layers under
+# every M9 strap, over half the core's width, for little gain in drop.
+set rail_stack_columns 5
 set top_cut_pitch 0.114
 
 # Placement
