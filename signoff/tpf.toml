@@ -1,10 +1,14 @@
 include = "signoff/tpf.limits.toml"
 design = "design.json"
 
+# build folder, so that a trial layout can be judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/tpf/1_synth.v"
-def = "build/tpf/6_final.def"
-gds = "build/tpf/6_final.gds"
+synth = "$build/tpf/1_synth.v"
+def = "$build/tpf/6_final.def"
+gds = "$build/tpf/6_final.gds"
 
 [[mode]]
 name = "func"
