@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is a flow run that decided something. Slack is at SS for setup and
+at FF for hold, in ps, with 5% OCV and the specification's uncertainty.
+Overflow is global routing's count of gcell edges over capacity. Area is the
+standard-cell area without macros, fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow files
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Router DRC
+     - Cells
+     - Area um^2
+     - Record
+   * - First placement
+     - 6bf07fd
+     - placement
+     - -30.4
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - not recorded
+     - n/a
+     - ``first_placement.rst``
+   * - Placement at density 0.78
+     - 98a9606
+     - placement
+     - +11.9
+     - 0
+     - +4.7 (ideal clock)
+     - 0
+     - n/a
+     - not recorded
+     - n/a
+     - ``first_placement.rst``
+   * - First route
+     - d5d7981
+     - global route
+     - +17.9
+     - 0
+     - +3.4
+     - 0
+     - stopped: 3,566 macro pins off track
+     - 52,144
+     - 8,456
+     - ``first_route.rst``
+   * - Macros on the track step
+     - eb8733e
+     - detailed route
+     - +7.1
+     - 0
+     - +10.6
+     - 0
+     - 5,296 (grid 4,502, notch pins 794)
+     - 53,126
+     - 8,533
+     - ``first_route.rst``
+   * - Grid and pin fixes
+     - 28c30da
+     - GDS, full sign-off
+     - +15.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 52,052
+     - 8,424
+     - ``first_signoff.rst``
