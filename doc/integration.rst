@@ -37,8 +37,14 @@ vertical edge down to the inner corner, the marker at the corner, and lanes 5
 to 11 to the right along the horizontal edge. Each lane's pins are
 ``lane_valid[L]`` followed by ``lane_data[32L]`` to ``lane_data[32L+31]``.
 The output stream is on the left edge. Clocks, resets, ring and scan pins
-are on the bottom edge. Signal pins are on M4 to M7, and the supply pins
-``VDD`` and ``VSS`` on M9.
+are on the bottom edge. Signal pins are on M4 (left and right edges and the
+notch's vertical edge) and M5 (top, bottom and the notch's horizontal edge),
+and the supply pins ``VDD`` and ``VSS`` on M9.
+
+The router treats the notch as an obstruction, so the pins on its two inner
+edges stand 0.072 um back from the edge, the M4 and M5 spacing to wide
+metal. The clustering block's wires must reach 0.072 um into the outline to
+meet them. Every other pin ends on the die's edge.
 
 Clocks and resets
 -----------------

@@ -111,8 +111,39 @@ stages added in closure. One event's work ends before the next accepted
 marker can arrive, so events never share a bank, cell-buffer half, result
 table or divider.
 
+================================== ===================================
+Phase                              Event cycles
+================================== ===================================
+Accept, windows latched            1
+Port capture of slots 0 to 31      1 to 32
+Cell-buffer writes                 2 to 33
+Pass-1 bank writes                 5 to 36
+Reduction 1 issue and results      36 to 99, results 57 to 120
+Pass-2 replay, bank writes         120 to 151, writes to 156
+Reduction 2 issue and results      156 to 219, results 177 to 240
+Pass-3 replay, bank writes         240 to 271, writes to 276
+Reduction 3 issue and results      276 to 339, results 297 to 360
+Fit ready with count and word      469
+Cluster words                      600 - n to 599
+Event-time word                    600
+================================== ===================================
+
+A reduction takes 23 cycles from the bank read to the bank write: read 2,
+partial sums 1, group sums 1, transport 1, root sum 1, divide 14, write-back 2
+and bank write 1. Each pass's first bank read lands one edge after the last
+write-back of the reduction before it. The fit is ready in cycle 469, 64 cycles
+before the output stage starts reading for the longest burst (64 cluster
+words), so the schedule keeps a margin for stages added in closure.
+
 Marker acceptance, reset behaviour and the order of requests that meet are
 specified in the interface document.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit e51c5d0. A later change to it needs a reason
+from a sign-off report, a review or a failing test, and the run record that
+shows it.
 
 Clocks, resets and modes
 ------------------------
@@ -169,7 +200,11 @@ the core area is 1.376 H^2, which at 56% starting utilization gives H from
 the cell and macro area of the first synthesis. With the plan's estimate of
 80,000 cells (10,400 um^2) and 19 macros (4,450 um^2) this is a die of about
 222 x 139 um with a notch of about 78 x 55 um. The flow recomputes the outline
-from the synthesized area, and the run records give the figures used.
+from the synthesized area. On the frozen RTL (42,682 cells, 6,766 um^2 of
+cells, 868 um^2 of growth to scan flops, 166 um^2 of taps and 4,448 um^2 of
+macros) it gives a die of 208.28 x 130.14 um (27,105 um^2) with a notch of
+72.90 x 52.11 um, and an L-shaped core of 21,863 um^2, 2.16 um inside the
+die. The routed block fills 59.6% of that core.
 
 * The lane pins and the marker sit on the two inner edges of the notch in the
   clustering block's order: from the top of the vertical edge down to the
