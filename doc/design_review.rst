@@ -27,8 +27,8 @@ that covers it. Test names are runs of the top-level testbench
      - Final means and a nonzero-energy bit are kept in a 64 x 13-bit
        register array during reduction 3, so all window tests and the count
        take a few cycles and the burst reads only passing clusters.
-     - Directed runs with all 64 clusters in the window and with only
-       cluster 63 in it; ``latency_cycles`` of the workload run.
+     - Run ``corners`` (all 64 clusters in the window, then only cluster
+       63); ``latency_cycles`` of run ``workload`` (600).
    * - R2
      - A marker in the first cycle after a core reset ends was accepted while
        the banks held unknown data, the sweep shared the write port with the
@@ -38,8 +38,8 @@ that covers it. Test names are runs of the top-level testbench
        marker is accepted in the first 648 cycles after it. Banks are swept
        and the windows reloaded in that time. Such markers are dropped and
        counted.
-     - Core reset run: markers at the first cycle after reset, 30 cycles
-       after and 648 cycles after, drop counter read through the ring.
+     - Run ``core_reset``: markers at R, R + 1, R + 2, R + 30, R + 648,
+       R + 649 and R + 650, drop counter read through the ring.
    * - R3
      - Windows programmed twice, then a reset of one domain alone. A toggle
        started only by the update strobe has the same reset value as its last
@@ -47,8 +47,9 @@ that covers it. Test names are runs of the top-level testbench
      - medium
      - The window handshake runs freely and republishes the held windows
        whenever the acknowledge has caught up.
-     - Ring run: windows programmed twice, each domain reset alone, next
-       accepted event checked with the expected windows.
+     - Runs ``core_reset`` and ``ring_reset``: windows programmed twice,
+       one domain reset alone, next accepted event checked with the
+       expected windows.
    * - R4
      - A second marker at slot 10 of an accepted event and valid words at
        slot 32 and later wrapped the cell-buffer address, overwrote stored
@@ -57,8 +58,8 @@ that covers it. Test names are runs of the top-level testbench
      - Words are taken only in slots 0 to 31 of an accepted event. A marker
        inside an accepted event is dropped and counted. Valid words outside
        any accepted slot are ignored.
-     - Directed run with a marker at slot 10, a lane valid for 42 cycles and
-       stray valid words between events.
+     - Run ``slots``: a marker at slot 10, a lane valid for 42 cycles at
+       full energy, stray words between events and on every idle lane.
    * - R5
      - Lane 0 with 32 cells of cluster 5 (slots 0 to 29 near time 510, slots
        30 and 31 at 1500). Forward registers that load only on a valid cell
@@ -68,8 +69,8 @@ that covers it. Test names are runs of the top-level testbench
      - Forward by distance in cycles, with a valid bit per forward register
        that shifts every cycle and is cleared at each pass start. The
        written mean comes from the bank read.
-     - That case as a directed test, and back-to-back events with one
-       cluster in the last slot of one event and the first slot of the next.
+     - Run ``slots``: that case, and back-to-back events with one cluster
+       in the last slot of one event and the first slot of the next.
    * - R6
      - Lanes split between the notch edges by pin length put 7 of 12 lanes
        under the notch, where the free area per lane is less than half of the
@@ -77,9 +78,9 @@ that covers it. Test names are runs of the top-level testbench
      - high
      - Each group's region is sized by lane count. The lower group extends
        left along the bottom past the inner corner.
-     - Placement of the full netlist with the utilization of the L-shaped
-       core from the floorplan check, the congestion map and the layout
-       picture (``runs/``).
+     - Floorplan check (``make check-floorplan``): arm above the notch
+       54.6%, the rest 61.8%, on the routed layout; no routing overflow;
+       ``runs/first_placement.rst``.
    * - R7
      - The arm above the notch is about 55.5 um tall and two stacked macros
        need 56 um, so the upper banks form one row 85 to 100 um from the pins.
@@ -87,8 +88,9 @@ that covers it. Test names are runs of the top-level testbench
      - One macro row in the upper arm, at most two under the notch. Port
        registers at the pins, each front end beside its bank, and a transport
        register on the lane word (one cycle in pass 1 only).
-     - Floorplan check in CI (macro rows, orientation, pin sides) and placed
-       timing from the lane pins to the front ends.
+     - Floorplan check in CI (macro rows, orientation, pin sides), and the
+       lane paths at placement (about 300 ps of slack from pin to port
+       register and on to the front end).
    * - R8
      - In pass 2 a lane replays cluster 5 in slots 0, 1 and 2, all inside the
        window. The slot-2 cell's bank read meets the slot-0 cell's write of
@@ -99,7 +101,8 @@ that covers it. Test names are runs of the top-level testbench
        when its cluster matches, so no colliding read is used. The memory
        model returns an inverted word on such a read, so that any use of it
        fails the tests.
-     - Directed replay run with cluster 5 in slots 0, 1 and 2.
+     - Run ``replay``: cluster 5 in slots 0, 1 and 2 on every lane, all
+       inside both windows.
    * - R9
      - An event with no energy divides 0 by 0 in the fit, and the event time
        was left open.
@@ -107,7 +110,8 @@ that covers it. Test names are runs of the top-level testbench
      - An event whose selected bins hold no energy has an event time of 0,
        and its event-time word shows a selected energy of 0, which no real
        event gives.
-     - Directed run with an empty event and one with only zero-energy cells.
+     - Runs ``replay`` and ``corners``: events with no cells and with only
+       zero-energy cells.
    * - R10
      - A core reset while the counters cross to the ring cleared the
        snapshot or republished it at once, so the ring could sample it while
@@ -115,5 +119,6 @@ that covers it. Test names are runs of the top-level testbench
      - medium
      - The core's snapshot register has no reset, and the core withholds
        its first publication for 64 cycles after a core reset ends.
-     - Directed run: a core reset during a counter transfer, then captures
-       in the following ring cycles, each count old or new but never mixed.
+     - Run ``counter_reset``: four core resets at different ring phases
+       during counter transfers, captures every two ring cycles after each,
+       every read-out equal to the old or the new pair as a whole.
