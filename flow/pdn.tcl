@@ -36,9 +36,9 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_colu
 
 # Find the M8 straps' pitch and offset from the rows
 # pdngen counts the offset from the core's lower edge to a strap's centre
-# line. Half a row from the rails, the strap keeps 0.065 um from their stacks'
-# M8 pads and its V8 cuts 0.095 um from theirs, where the rules ask for 0.04
-# and 0.057.
+# line. Half a row from the rails, the strap keeps 0.08 um from their stacks'
+# M8 pads and its V8 cuts 0.095 um from theirs, where the rules ask for 0.06
+# beside the strap's ends and 0.057.
 set rows [$block getRows]
 set row_height [[[lindex $rows 0] getSite] getHeight]
 set row_bottom [tcl::mathfunc::min {*}[lmap row $rows { lindex [$row getOrigin] 1 }]]

@@ -70,8 +70,10 @@ set m9_pitch 3.24
 set notch_clearance 1.1
 # M8 straps are narrow and run midway between two rails, so that they keep
 # clear of the rails' via stacks. Their pitch and place count in rows, from
-# the lowest row; the grid script turns them into microns.
-set m8_width 0.1
+# the lowest row; the grid script turns them into microns. At 0.07 um a strap
+# keeps 0.08 um from the stacks' M8 pads, the spacing that the kit asks for
+# beside the 0.1 um ends of a wider strap.
+set m8_width 0.07
 set m8_pitch_rows 74
 set m8_offset_rows 20
 set stack_cut_pitch 0.114
