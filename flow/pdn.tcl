@@ -59,6 +59,7 @@ add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch $top_cut_pitch
 # Via stacks from each macro's M4 supply pins to the M9 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -dont_use_vias {^M6_M5$}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $macro_stack_columns \
+  -dont_use_vias {^M6_M5$}
 
 pdngen

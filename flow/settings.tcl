@@ -76,12 +76,20 @@ set notch_clearance 1.1
 set m8_width 0.07
 set m8_pitch_rows 74
 set m8_offset_rows 20
-set stack_cut_pitch 0.114
-# Five cuts a layer keep the rails' stacks 0.5 um wide, which leaves M3, M5 and
-# M7 the same share of their tracks as eight cuts under the former straps of
-# 1.6 um at 5.4 um. Stacks across the whole strap closed those layers under
-# every M9 strap, over half the core's width, for little gain in drop.
+# A stack of n cuts has M5 pads (n - 1) pitches and 0.046 um wide, and M7 pads
+# (n - 1) pitches and 0.032 um. At 0.1 um no pad of up to seven cuts is an even
+# multiple of the layer's minimum width, which the kit forbids on M5 and M7,
+# and the V8 cuts keep their 0.057 um spacing.
+set stack_cut_pitch 0.1
+# Five cuts a layer keep the rails' stacks 0.45 um wide, within the M5 pads'
+# 0.48 um limit, which leaves M3, M5 and M7 about the same share of their
+# tracks as eight cuts under the former straps of 1.6 um at 5.4 um. Stacks
+# across the whole strap closed those layers under every M9 strap, over half
+# the core's width, for little gain in drop.
 set rail_stack_columns 5
+# Seven cuts keep the macros' M7 pads 0.63 um wide, under the kit's 0.64 um;
+# across a whole strap they were 0.83 um.
+set macro_stack_columns 7
 set top_cut_pitch 0.114
 
 # Placement
