@@ -5,7 +5,6 @@ proc hook_after_wires {} {
   set_extraction_rules_file $::platform_dir/rcx_patterns.rules
 }
 
-
 # Repair timing on the extracted routes, rerouting what changes
 proc hook_after_detailed_route {} {
   repair_routed_timing -setup_margin 2 -hold_margin 8 \
