@@ -9,21 +9,21 @@ are specified in the interface document (*Mineral-TPF interface*).
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout into
-``build/tpf/views/``:
+``make finish`` builds the layout and ``make views`` the other hand-off
+views from a clean checkout:
 
-=================== ==================================================
-View                Use
-=================== ==================================================
-``tpf.gds``         layout, merged with the standard cells
-``tpf.lef``         abstract with the L outline, pins and obstructions
-``tpf_ss.lib``      timing model at SS, 0.63 V, 100 C
-``tpf_ff.lib``      timing model at FF
-``tpf.v``           final netlist
-``tpf.spef``        extracted parasitics
-``tpf.sdc``         the block's functional constraints
-``pin_order.csv``   pin order on each edge
-=================== ==================================================
+================================= ==================================================
+File                              Use
+================================= ==================================================
+``build/tpf/6_final.gds``         layout, merged with the standard cells
+``build/tpf/views/tpf.lef``       abstract with the L outline, pins and obstructions
+``build/tpf/views/tpf_ss.lib``    timing model at SS, 0.63 V, 100 C
+``build/tpf/views/tpf_ff.lib``    timing model at FF
+``build/tpf/views/tpf.v``         final netlist
+``build/tpf/views/tpf.spef``      extracted parasitics
+``build/tpf/views/tpf.sdc``       the block's functional constraints
+``build/tpf/views/pin_order.csv`` pin order on each edge
+================================= ==================================================
 
 The macro models of ``fakeregfile_64x64`` are typical only, so every figure
 that involves them is an estimate with a 10% derate.

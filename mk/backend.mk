@@ -101,7 +101,12 @@ BACKEND_VIEW_FILES := $(addprefix $(BACKEND_VIEWS)/$(LEVEL),.lef _ss.lib _ff.lib
 
 backend_view_env = VIEW_DIR=$(BACKEND_VIEWS) SDC_FUNC=$(BACKEND_VIEWS)/$(LEVEL)_undriven.sdc DESIGN=$(LEVEL)
 
-views: $(BACKEND_VIEW_FILES)
+views: $(BACKEND_VIEW_FILES) $(BACKEND_VIEWS)/pin_order.csv
+
+# Pin order on each edge, for the blocks that abut
+$(BACKEND_VIEWS)/pin_order.csv: $(BACKEND_DIR)/6_final.def scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $< --out $@
 
 $(BACKEND_VIEWS)/$(LEVEL)_undriven.sdc: $(BACKEND_SDC_FUNC)
 	@mkdir -p $(@D)
