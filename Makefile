@@ -13,4 +13,4 @@ include mk/checks.mk
 include mk/signoff.mk
 
 .PHONY: all
-all: cases flow
+all: cases finish views

@@ -24,9 +24,10 @@ check-route: route
 
 ci: ci-bench check-route eqcheck ci-early check-floorplan
 
-# the whole sign-off, outside CI
-signoff: finish
+# the whole sign-off and the project's own checks, outside CI
+signoff: finish views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(LEVEL)
+	$(MAKE) --no-print-directory checks
 
 # timing and electrical checks alone, between layouts
 signoff-timing: finish
