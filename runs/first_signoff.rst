@@ -41,13 +41,17 @@ pad exceeds 0.63 um and no M5 or M7 pad is an even multiple of its minimum,
 and narrowed the M8 straps to 0.07 um (commits fc94c32 and 374b0cd). The
 kit's deck then found no marker on a trial build of those commits.
 
+The whole sign-off run on the main build of those flow files (commit
+f488319, with ``--record``) then ended ``SIGNOFF PASS tpf: 28 passed``, with
+``drc_violations`` 0 and ``record`` writing ``runs/signoff.csv``.
+
 ====================================== ============ ==============
 Figure                                 28c30da      after the fix
 ====================================== ============ ==============
 Deck markers (M5.W.3, M7.W.2, M8.S.5)  71, 3455, 1  0, 0, 0
-Static IR drop, worst rail             2.23%        see the README
-Setup slack at SS (sign-off)           +24.2 ps     see the README
-Hold slack at FF (sign-off)            +7.0 ps      see the README
+Static IR drop, worst rail             2.23%        0.70%
+Setup slack at SS (sign-off)           +24.2 ps     +20.9 ps
+Hold slack at FF (sign-off)            +7.0 ps      +8.4 ps
 ====================================== ============ ==============
 
 Other figures of this run: 52,052 placed cells, power 187 mW of which 165

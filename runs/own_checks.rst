@@ -1,11 +1,10 @@
 The project's own checks
 ========================
 
-These scripts cover what the sign-off command does not measure. Each was run
-on the finished layout of the flow files of commit 28c30da (``6_final.def``
-and ``6_final.v`` of 10:55, with the sign-off run's parasitics) by ``make
-checks``, which passed in 3 minutes 48 seconds. Each was also run once on a
-damaged input and failed, as the last column says.
+These scripts cover what the sign-off command does not measure. ``make
+checks`` ran them on the finished layout that passed sign-off (flow files of
+commit 7f9e66e, with that run's parasitics), and every one passed. Each was
+also run once on a damaged input and failed, as the last column says.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +17,7 @@ damaged input and failed, as the last column says.
      - ``check-floorplan``
      - L-shaped die 208.28 x 130.14 um, aspect 1.600, notch 35.0% x 40.0%;
        nothing in the notch; starting utilization 56.0%, routed 59.6% (arm
-       above the notch 54.6%, the rest 61.8%); 19 macros in R0 or MY, 7 in
+       above the notch 55.0%, the rest 61.7%); 19 macros in R0 or MY, 7 in
        one row above the notch and 12 in two rows below; 397 lane and marker
        pins on the notch edges in order (5 lanes vertical, 7 horizontal);
        wires on M1 to M7; supply pins on M9; 16 chains of 193 to 783 flops,
@@ -26,13 +25,13 @@ damaged input and failed, as the last column says.
      - Every macro turned to R180 or MX: 19 misses, FAIL
    * - Vt mix
      - ``check-vt``
-     - SLVT 10.1% of 52,052 placed cells (limit 25%)
+     - SLVT 9.9% of 51,814 placed cells (limit 25%)
      - Every LVT cell swapped for SLVT: 100.0%, FAIL
    * - Clock tree
      - ``clock-report``
-     - ``clk`` insertion 215 to 249 ps at SS, skew 33.7 ps, 463 port
-       registers within 6.9 ps of the mean (limit 34.7 ps); ``ring_clk``
-       117 to 119 ps, skew 1.8 ps; at FF ``clk`` 122 to 146 ps, skew 23.6 ps
+     - ``clk`` insertion 215.8 to 245.2 ps at SS, skew 29.5 ps, 463 port
+       registers within 5.7 ps of the mean (limit 34.7 ps); at FF 119.0 to
+       143.5 ps, skew 24.6 ps, port registers within 7.3 ps
      - Marker port register moved onto the clock root: 206 ps from the mean,
        FAIL
    * - Scan flush

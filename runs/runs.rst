@@ -75,3 +75,31 @@ standard-cell area without macros, fill and taps.
      - 52,052
      - 8,424
      - ``first_signoff.rst``
+   * - Grid for IR drop
+     - 2ad521c
+     - detailed route
+     - +11.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 52,847
+     - 8,514
+     - ``first_signoff.rst``
+   * - Grid for the kit's deck
+     - 7f9e66e
+     - GDS, full sign-off: PASS
+     - +20.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 51,814
+     - 8,431
+     - ``first_signoff.rst``
+
+WNS and hold of the last row are the sign-off command's, on extracted
+parasitics. The other rows give the flow's own figures. The sign-off run on
+the layout of 28c30da read +24.2 ps of setup and +7.0 ps of hold.
+``runs/signoff.csv`` holds the main figures of the passing run, written by
+``signoff run --record``.
