@@ -235,6 +235,13 @@ die. The routed block fills 59.6% of that core.
 * Signals route on M1 to M7. The power grid has M1 and M2 rails and straps on
   M8 and M9, joined by via stacks. The macros' M4 supply pins join the grid
   through their own via stacks. The block's supply pins are on M9.
+* The M9 straps are 0.96 um wide, with each net every 3.24 um, so that at
+  least two straps of each net cross every macro. The narrow M8 straps run
+  half a row from the rails. Every stack has arrays of cuts 0.1 um apart,
+  at most seven a layer at the macros, which keeps each pad within the kit's
+  width rules. At the workload's power plus 0.8 mW a macro the worst static
+  drop is 0.70% of the supply, so most of the 3% limit is left for the chip's
+  own grid.
 
 Test, scan and power
 --------------------
