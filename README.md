@@ -15,7 +15,9 @@ L-shaped outline whose notch is left for the clustering block that feeds it.
 The block is signed off: the whole sign-off run (`signoff run
 signoff/tpf.toml`) ended `SIGNOFF PASS tpf: 28 passed` on the layout built
 from commit f488319 (flow files as of 7f9e66e, RTL frozen at e51c5d0), and
-the project's own checks passed on the same layout. Figures below come from
+the project's own checks passed on the same layout. The RTL is frozen at
+commit e51c5d0: a later change needs a reason from a report, a review or a
+failing test. Figures below come from
 that run unless the source column names one of the project's checks.
 
 | Target | Specification | Measured | Source |
