@@ -57,7 +57,7 @@ Open points, none of which the sign-off limits judge:
 - The equivalence check returned "no answer", not "not equal", on damaged
   netlists; that still fails its target (`runs/own_checks.rst`).
 
-CI last passed on a clean clone at commit 4f2187a.
+CI last passed on a clean clone, with an empty HOME, at commit fe0a9c6 (about 20 minutes).
 
 ## Using the repository
 
