@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: a ceiling of twice the specified 80,000 placed cells
-cells = 160000
+# planned size: a ceiling of twice the 52,000 placed cells of the 12-lane block
+cells = 104000
 
 [limits]
 ir_drop_pct = 3
@@ -76,3 +76,9 @@ max = 648
 figure = "bench_latency_cycles"
 min = 1
 max = 648
+
+# outline at the 56% starting utilization of the frozen RTL, 208.28 x 130.14 um
+[[goal]]
+figure = "die_area_um2"
+min = 27050
+max = 27110
