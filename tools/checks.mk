@@ -7,5 +7,5 @@ CHECKS_GATE_SIM ?= poppy sim -nospecify --threads 4 --seed 1 --top {top} -f {fil
 CHECKS_RESET_SIM ?= poppy sim -f tools/poppy_reset.f
 
 # Equivalence check, called by the checks target
-CHECKS_EQUIVALENCE ?= eqcheck
+CHECKS_EQUIVALENCE ?= equivalence
 include tools/eqcheck.mk
