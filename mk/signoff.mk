@@ -22,7 +22,7 @@ check-route: route
 	$(PYTHON) scripts/check_flow.py --figures $(BUILD)/tpf/reports/5_route.figures \
 	  --drc $(BUILD)/tpf/reports/5_route_drc_final.rpt --pending signoff/pending
 
-ci: ci-bench check-route eqcheck ci-early check-floorplan
+ci: ci-bench check-route equivalence ci-early check-floorplan
 
 # the whole sign-off and the project's own checks, outside CI
 signoff: finish views
