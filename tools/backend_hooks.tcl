@@ -6,7 +6,7 @@ proc hook_after_wires {} {
 }
 
 # Repair timing on the extracted routes, rerouting what changes
-proc hook_after_detailed_route {} {
+proc hook_eco_repair {} {
   repair_routed_timing -setup_margin 2 -hold_margin 8 \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
