@@ -171,3 +171,26 @@ proc report_paths {stage} {
   report_checks -path_delay min -group_path_count 5 -format full_clock > $::env(REPORT_DIR)/$stage.hold
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/$stage.limits
 }
+
+# Count the router's violations in the wiring, and report those in fixed metal
+# Fixed metal (the grid, macros, and a port's pin against the notch's
+# obstruction) is nothing the router can move: its violations are counted and
+# reported, and only those of the wiring stop a stage.
+proc router_violations {drc_file} {
+  drt::check_drc -output_file $drc_file
+  set counts [dict create wiring 0 fixed 0]
+  set stream [open $drc_file]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+    set signals 0
+    foreach source $sources {
+      lassign [split $source :] type name
+      if {$type eq "net" && $name ni {VDD VSS}} { incr signals }
+    }
+    set against_notch [expr {$signals == 1 && [regexp {obstruction:} $sources] && ![regexp {inst:} $sources]}]
+    dict incr counts [expr {$signals == 0 || $against_notch ? "fixed" : "wiring"}]
+  }
+  close $stream
+  stage_note "router violations: [dict get $counts wiring] in the wiring, [dict get $counts fixed] in fixed metal"
+  return [dict get $counts wiring]
+}

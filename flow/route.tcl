@@ -82,29 +82,9 @@ check_placement
 stage_note "routing in detail"
 stage_hook before_detailed_route
 detailed_route -output_drc $::env(REPORT_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-stage_hook after_detailed_route
 
-# Sort the violations left into wiring and fixed metal
-# Fixed metal (the grid, macros, and a port's pin against the notch's
-# obstruction) is nothing the router can move: its violations are counted and
-# reported, and only those of the wiring stop the stage.
-set drc_file $::env(REPORT_DIR)/5_route_drc_final.rpt
-drt::check_drc -output_file $drc_file
-set counts [dict create wiring 0 fixed 0]
-set stream [open $drc_file]
-while {[gets $stream line] >= 0} {
-  if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
-  set signals 0
-  foreach source $sources {
-    lassign [split $source :] type name
-    if {$type eq "net" && $name ni {VDD VSS}} { incr signals }
-  }
-  set against_notch [expr {$signals == 1 && [regexp {obstruction:} $sources] && ![regexp {inst:} $sources]}]
-  dict incr counts [expr {$signals == 0 || $against_notch ? "fixed" : "wiring"}]
-}
-close $stream
-set violations [dict get $counts wiring]
-stage_note "router violations: $violations in the wiring, [dict get $counts fixed] in fixed metal"
+# Count the violations that the router left
+set violations [router_violations $::env(REPORT_DIR)/5_route_drc_final.rpt]
 
 # Save the stage before extraction, which drops the router's patches
 set figures [cell_figures]

@@ -45,7 +45,7 @@ define backend_run
 	@test "$$(cat $(BACKEND_LOGS)/$(2).rc)" = 0 || { tail -20 $(BACKEND_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: cts route finish views backend-force
+.PHONY: cts route eco finish views backend-force
 
 # Clock tree
 cts: $(BACKEND_DIR)/4_cts.odb
@@ -69,14 +69,27 @@ $(BACKEND_DIR)/5_route.odb: $(BACKEND_DIR)/5_route.inputs
 
 $(BACKEND_DIR)/5_route.def $(BACKEND_DIR)/5_route.v: $(BACKEND_DIR)/5_route.odb ;
 
+# Change order on the routed design: listed change scripts, then the last repair
+BACKEND_ECO_CHANGES := $(shell printf '%s\n' 'source $(BACKEND_FLOW)/settings.tcl' 'puts [join $$eco_changes]' | tclsh)
+
+eco: $(BACKEND_DIR)/5_eco.odb
+
+$(BACKEND_DIR)/5_eco.inputs: $(BACKEND_DIR)/5_route.odb backend-force
+	$(call backend_stamp,$< $(BACKEND_FLOW)/eco.tcl $(BACKEND_ECO_CHANGES) $(BACKEND_SOURCES),$(call backend_env,$<,1,$(BACKEND_CORNERS),1))
+
+$(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/5_eco.inputs
+	$(call backend_run,eco,5_eco,$(BACKEND_DIR)/5_route.odb,1,$(BACKEND_CORNERS),1)
+
+$(BACKEND_DIR)/5_eco.def $(BACKEND_DIR)/5_eco.v: $(BACKEND_DIR)/5_eco.odb ;
+
 # Final database, netlist, GDS and picture
 finish: $(BACKEND_DIR)/6_final.gds $(BACKEND_PICTURE)
 
-$(BACKEND_DIR)/6_final.inputs: $(BACKEND_DIR)/5_route.odb backend-force
+$(BACKEND_DIR)/6_final.inputs: $(BACKEND_DIR)/5_eco.odb backend-force
 	$(call backend_stamp,$< $(BACKEND_FLOW)/finish.tcl $(BACKEND_SOURCES),$(call backend_env,$<,1,$(BACKEND_CORNERS),1))
 
 $(BACKEND_DIR)/6_final.odb: $(BACKEND_DIR)/6_final.inputs
-	$(call backend_run,finish,6_final,$(BACKEND_DIR)/5_route.odb,1,$(BACKEND_CORNERS),1)
+	$(call backend_run,finish,6_final,$(BACKEND_DIR)/5_eco.odb,1,$(BACKEND_CORNERS),1)
 
 $(BACKEND_DIR)/6_final.def $(BACKEND_DIR)/6_final.v: $(BACKEND_DIR)/6_final.odb ;
 

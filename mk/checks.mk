@@ -19,9 +19,9 @@ CHECKS_FAST_LIBS ?= $(subst _SS_,_FF_,$(CHECKS_SLOW_LIBS))
 
 # Newest layout and netlist of the flow
 checks_newest = $(or $(lastword $(wildcard $(addprefix $(CHECKS_STAGES)/,$(1)))),$(CHECKS_STAGES)/$(firstword $(1)))
-CHECKS_PLACED_DEF ?= $(call checks_newest,3_place.def 4_cts.def 5_route.def 6_final.def)
-CHECKS_FINAL_DEF ?= $(call checks_newest,4_cts.def 5_route.def 6_final.def)
-CHECKS_FLOW_NETLIST := $(lastword $(wildcard $(CHECKS_STAGES)/5_route.v $(CHECKS_STAGES)/6_final.v))
+CHECKS_PLACED_DEF ?= $(call checks_newest,3_place.def 4_cts.def 5_route.def 5_eco.def 6_final.def)
+CHECKS_FINAL_DEF ?= $(call checks_newest,4_cts.def 5_route.def 5_eco.def 6_final.def)
+CHECKS_FLOW_NETLIST := $(lastword $(wildcard $(CHECKS_STAGES)/5_route.v $(CHECKS_STAGES)/5_eco.v $(CHECKS_STAGES)/6_final.v))
 CHECKS_NETLIST ?= $(or $(CHECKS_FLOW_NETLIST),$(CHECKS_DIR)/netlist/$(basename $(notdir $(CHECKS_PLACED_DEF))).v)
 
 # Write the placed layout's netlist where the flow has written none yet
