@@ -196,15 +196,36 @@ Floorplan
 The outline is a 1.6:1 rectangle with its top-right corner removed for the
 clustering block, 35% of the width by 40% of the height. The L-shaped core
 then has 86% of the rectangle's area. For a die of height H and width 1.6 H
-the core area is 1.376 H^2, which at 56% starting utilization gives H from
-the cell and macro area of the first synthesis. With the plan's estimate of
-80,000 cells (10,400 um^2) and 19 macros (4,450 um^2) this is a die of about
-222 x 139 um with a notch of about 78 x 55 um. The flow recomputes the outline
-from the synthesized area. On the frozen RTL (42,682 cells, 6,766 um^2 of
-cells, 868 um^2 of growth to scan flops, 166 um^2 of taps and 4,448 um^2 of
-macros) it gives a die of 208.28 x 130.14 um (27,105 um^2) with a notch of
-72.90 x 52.11 um, and an L-shaped core of 21,863 um^2, 2.16 um inside the
-die. The routed block fills 59.6% of that core.
+the core area is 1.376 H^2, and H follows from the cell and macro area at 56%
+starting utilization. The plan's first estimate of 80,000 cells would have
+given a die of about 222 x 139 um. The 12-lane block synthesizes to 42,682
+cells and places at about 52,000, so the planned size is twice that, a
+ceiling of 104,000 placed cells.
+
+The outline was derived once from the frozen RTL and is now fixed, because
+chip integration plans the clustering block and the wiring around it. The
+frozen netlist has 6,766 um^2 of cells, 868 um^2 of growth to scan flops,
+166 um^2 of taps and 4,448 um^2 of macros, which gives these figures:
+
+===================== ==================== =================================
+Figure                Value                Derivation
+===================== ==================== =================================
+Die                   208.278 x 130.140 um 1.6:1, 27,105 um^2
+Notch                 72.900 x 52.110 um   35.0% x 40.0% of the die
+Core margin           2.16 um              one macro step
+L-shaped core         21,863 um^2          3,777 sites x 466 rows less the
+                                           notch's 1,350 x 193
+Starting utilization  56.0%                cells, scan growth, taps and
+                                           macros over the core
+===================== ==================== =================================
+
+The figures stand in the flow's settings, and the floorplan computes the
+starting utilization of each netlist on that outline. It stops when the
+figure lies more than one point from 56%. One point is about 220 um^2, or
+3% of the standard-cell area. A netlist that moves the figure further is a
+change of the design rather than of its implementation, and the outline must
+then be derived again and agreed with chip integration.
+The routed block fills 59.6% of the core.
 
 * The lane pins and the marker sit on the two inner edges of the notch in the
   clustering block's order: from the top of the vertical edge down to the

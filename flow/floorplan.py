@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of tpf, sized from the synthesized netlist."""
+"""Floorplan of tpf on its fixed outline."""
 
 import argparse
 import json
@@ -107,41 +107,42 @@ def main():
     if sorted(banks) != list(range(lanes)) or sorted(buffers) != list(range(lanes // 2)) or table is None:
         sys.exit("floorplan: the macros do not match the lanes")
 
-    # Size the die so that the L-shaped core holds the cells and macros at the
-    # starting utilization
-    utilization = settings["start_utilization"]
-    aspect = settings["die_aspect"]
-    notch_x_share = settings["notch_width_share"]
-    notch_y_share = settings["notch_height_share"]
+    # Taps: an end cap at both ends of every row and of every piece that a
+    # macro cuts off, and one tap every fourth tap distance along the rows
+    die_width = settings["die_width"]
+    die_height = settings["die_height"]
+    notch_width = settings["notch_width"]
+    notch_height = settings["notch_height"]
     margin = settings["core_margin"]
-    height = 10.0
-    for _ in range(100):
-        # Taps: an end cap at both ends of every row and of every piece that a
-        # macro cuts off, and one tap every fourth tap distance along the rows
-        rows = (height - 2 * margin) / ROW_HEIGHT
-        row_length = (aspect * height - 2 * margin) * rows * (1 - notch_x_share * notch_y_share)
-        end_caps = 2 * (rows + len(macros) * macro_height / ROW_HEIGHT)
-        tap_area = (end_caps + row_length / (4 * settings["tap_distance"])) * tap_width * tap_height
-        core_target = (cell_area + scan_area + tap_area + macro_area) / utilization
-        core = (aspect * height - 2 * margin) * (height - 2 * margin) - notch_x_share * notch_y_share * aspect * height * height
-        height *= math.sqrt(core_target / core)
+    core_width = die_width - 2 * margin
+    core_height = die_height - 2 * margin
+    for value, step, name in ((core_width, SITE_WIDTH, "core width"), (core_height, ROW_HEIGHT, "core height"),
+                              (notch_width, SITE_WIDTH, "notch width"), (notch_height, ROW_HEIGHT, "notch height")):
+        if abs(value / step - round(value / step)) > 1e-6:
+            sys.exit(f"floorplan: the {name} of {value:.3f} um is off the grid of {step} um")
+    rows = core_height / ROW_HEIGHT
+    row_length = core_width * rows - notch_width * notch_height / ROW_HEIGHT
+    end_caps = 2 * (rows + len(macros) * macro_height / ROW_HEIGHT)
+    tap_area = (end_caps + row_length / (4 * settings["tap_distance"])) * tap_width * tap_height
     start_area = cell_area + scan_area + tap_area + macro_area
 
-    # Put every edge of the core on the site and row grid
-    core_width = snap(aspect * height - 2 * margin, SITE_WIDTH)
-    core_height = snap(height - 2 * margin, ROW_HEIGHT)
-    notch_width = snap(notch_x_share * (core_width + 2 * margin), SITE_WIDTH)
-    notch_height = snap(notch_y_share * (core_height + 2 * margin), ROW_HEIGHT)
-    die_width = core_width + 2 * margin
-    die_height = core_height + 2 * margin
+    # Put the core on the fixed outline, the notch a margin inside its corner
     x0, y0 = margin, margin
     x1, y1 = x0 + core_width, y0 + core_height
     notch_x = x1 - notch_width
     notch_y = y1 - notch_height
     core_area = core_width * core_height - notch_width * notch_height
+    utilization = start_area / core_area
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, notch {notch_width:.3f} x {notch_height:.3f} um")
-    print(f"floorplan: core {core_area:.0f} um2 at {100 * start_area / core_area:.1f}% utilization "
+    print(f"floorplan: core {core_area:.0f} um2 at {100 * utilization:.1f}% utilization "
           f"with {tap_area:.0f} um2 of taps")
+
+    # Stop on a netlist that no longer fits the frozen outline
+    target = settings["start_utilization"]
+    tolerance = settings["start_utilization_tolerance"]
+    if abs(utilization - target) > tolerance:
+        sys.exit(f"floorplan: starting utilization {100 * utilization:.1f}% is more than "
+                 f"{100 * tolerance:.1f} points from {100 * target:.0f}%: the netlist no longer fits the outline")
 
     # The die's notch edges lie a margin outside the core's.
     die_polygon = [(0, 0), (die_width, 0), (die_width, notch_y + margin), (notch_x + margin, notch_y + margin),

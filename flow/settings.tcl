@@ -33,10 +33,16 @@ set dont_use_cells {DFFHQx4_* DFFASRHQNx1_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set synth_threads 8
 
 # Floorplan
+# The outline is frozen for chip integration: a 1.6:1 die with a notch of 35%
+# of its width by 40% of its height, sized once at 56% starting utilization
+# on the frozen RTL. The floorplan stops when a netlist starts more than one
+# point away from 56%, a change of about 3% of the standard-cell area.
+set die_width 208.278
+set die_height 130.140
+set notch_width 72.900
+set notch_height 52.110
 set start_utilization 0.56
-set die_aspect 1.6
-set notch_width_share 0.35
-set notch_height_share 0.40
+set start_utilization_tolerance 0.01
 # The margin is a macro step, so that macros flush with the bottom edge stand
 # on the step too.
 set core_margin 2.16
@@ -98,3 +104,8 @@ set top_cut_pitch 0.114
 # +21 ps of setup slack at placement, where 0.62 and 0.70 fell to -23 and
 # -47 ps; global routing stays free of overflow.
 set place_density 0.78
+
+# Change order
+# Scripts of later functional or metal-only changes, applied on the routed
+# design ahead of the last timing repair
+set eco_changes {}

@@ -319,10 +319,16 @@ def layer_range(value):
 
 
 def check_settings(settings):
-    wanted = {"die_aspect": ASPECT, "notch_width_share": NOTCH_WIDTH, "notch_height_share": NOTCH_HEIGHT}
-    for key, target in wanted.items():
-        value = settings.get(key)
-        result(value is not None and abs(float(value) - target) < 1e-6, f"setting {key} {value}, target {target}")
+    outline = [settings.get(key) for key in ("die_width", "die_height", "notch_width", "notch_height")]
+    if None in outline:
+        result(False, "settings give no fixed outline (die_width, die_height, notch_width, notch_height)")
+    else:
+        width, height, notch_width, notch_height = (float(value) for value in outline)
+        shares = {"aspect": (width / height, ASPECT), "notch width share": (notch_width / width, NOTCH_WIDTH),
+                  "notch height share": (notch_height / height, NOTCH_HEIGHT)}
+        for key, (value, target) in shares.items():
+            result(abs(value - target) <= SHAPE_TOLERANCE * target,
+                   f"setting outline {key} {value:.4f}, target {target}")
     for key in ("signal_layers", "clock_layers", "pin_layers_horizontal", "pin_layers_vertical"):
         layers = layer_range(settings.get(key, ""))
         result(layers and set(layers) <= set(SIGNAL_LAYERS), f"setting {key} {' '.join(layers)}")
