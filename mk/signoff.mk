@@ -4,7 +4,7 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/tpf.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-bench ci-early check-route signoff signoff-timing lock-check
+.PHONY: ci ci-bench ci-early check-route check-layout signoff release signoff-timing lock-check
 
 lock-check:
 	$(SIGNOFF) lock
@@ -17,17 +17,42 @@ ci-bench:
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/tpf/3_place.def --out $(SIGNOFF_OUT)/ci-early
 
-# slack at every corner and router violations of the routed design
-check-route: route
-	$(PYTHON) scripts/check_flow.py --figures $(BUILD)/tpf/reports/5_route.figures \
-	  --drc $(BUILD)/tpf/reports/5_route_drc_final.rpt --pending signoff/pending
+# Routed layout that the layout check reads, and where it keeps its log
+ROUTED_STAGE ?= 5_eco
+ROUTED_DEF ?= $(BUILD)/$(LEVEL)/$(ROUTED_STAGE).def
+ROUTED_LOG ?= $(BUILD)/checks/layout/$(basename $(notdir $(ROUTED_DEF))).log
+ROUTED_MACRO_STEP = $(call checks_setting,$$macro_y_step)
+ROUTED_CORE_MARGIN = $(call checks_setting,$$core_margin)
+
+# slack at every corner and router violations of the routed design after
+# the change order, then its nets, macros and supply pins
+check-route: eco
+	$(PYTHON) scripts/check_flow.py --figures $(BUILD)/$(LEVEL)/reports/$(ROUTED_STAGE).figures \
+	  --drc $(BUILD)/$(LEVEL)/reports/$(ROUTED_STAGE)_drc.rpt --pending signoff/pending
+	@$(MAKE) --no-print-directory check-layout
+
+# nets, macros and supply pins of a routed layout
+check-layout:
+	@mkdir -p $(dir $(ROUTED_LOG))
+	@echo "check_layout: $(ROUTED_DEF), log in $(ROUTED_LOG)"
+	@( openroad -python -no_init -exit -threads 1 scripts/check_layout.py $(ROUTED_DEF) \
+	  $(addprefix --lef ,$(CHECKS_LEFS)) --macro-step '$(ROUTED_MACRO_STEP)' --core-margin '$(ROUTED_CORE_MARGIN)'; \
+	  echo $$? > $(ROUTED_LOG).rc ) 2>&1 | tee $(ROUTED_LOG) | grep --line-buffered '^check_layout\|^PASS\|^FAIL\|ERROR'
+	@test "$$(cat $(ROUTED_LOG).rc)" = 0 && grep -q '^PASS check_layout' $(ROUTED_LOG) || \
+	  { grep -q '^FAIL check_layout' $(ROUTED_LOG) || { tail -5 $(ROUTED_LOG); echo "FAIL check_layout: stopped without a verdict"; }; exit 1; }
 
 ci: ci-bench check-route equivalence ci-early check-floorplan
 
 # the whole sign-off and the project's own checks, outside CI
+# SIGNOFF_FLAGS may add --record or --release.
+SIGNOFF_FLAGS ?=
 signoff: finish views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(LEVEL)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL)
 	$(MAKE) --no-print-directory checks
+
+# the release bars on the same build, where nothing may be open
+release: finish views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
 # timing and electrical checks alone, between layouts
 signoff-timing: finish

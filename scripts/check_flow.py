@@ -19,8 +19,8 @@ def read_pending(path):
                 words = line.split()
                 if words and not words[0].startswith("#"):
                     keys.add(words[0])
-    except FileNotFoundError:
-        pass
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
     return keys
 
 

@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+# Damage a built layout or netlist in place
+
+import argparse
+import re
+import sys
+
+MACRO = "fakeregfile_64x64"
+NET_START = re.compile(r"^    - (\S+) ", re.M)
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+
+
+def note(text):
+    print(f"damage: {text}")
+
+
+def section(text, name):
+    start = text.index(f"\n{name} ")
+    end = text.index(f"\nEND {name}", start)
+    return start, end
+
+
+def nets(text):
+    """Yield each net's name, its start and end in the text, and its statement."""
+    start, end = section(text, "NETS")
+    heads = list(NET_START.finditer(text, start, end))
+    for index, match in enumerate(heads):
+        stop = heads[index + 1].start() if index + 1 < len(heads) else end
+        yield match.group(1), match.start(), stop, text[match.start():stop]
+
+
+def pins_of(statement):
+    """Return the net's connections, which may run over several lines ahead of its first property."""
+    end = statement.find("+")
+    return re.findall(r"\( (\S+) (\S+) \)", statement[:end if end >= 0 else len(statement)])
+
+
+def wiring(statement):
+    """Split a routed net into its head and its wiring lines, each as layer, points and via."""
+    lines = statement.rstrip().rstrip(";").rstrip().split("\n")
+    head = [line for line in lines if "+ ROUTED" not in line and not line.strip().startswith("NEW ")]
+    pieces = []
+    for line in lines[len(head):]:
+        words = line.replace("+ ROUTED", "NEW").split()
+        layer = words[1]
+        points, last = [], None
+        for x, y in POINT.findall(line):
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            last = (x, y)
+            points.append(last)
+        via = None if words[-1].endswith(")") or "RECT" in words else words[-1]
+        pieces.append((line, layer, points, via))
+    return head, pieces
+
+
+def join(head, lines):
+    lines = list(lines)
+    if lines:
+        lines[0] = re.sub(r"^\s*NEW", "      + ROUTED", lines[0])
+    return "\n".join(head + lines) + " ;\n"
+
+
+def unroute(text):
+    for name, start, end, statement in nets(text):
+        if len(pins_of(statement)) >= 2 and "+ ROUTED" in statement:
+            head, _ = wiring(statement)
+            note(f"removed the wiring of net {name} ({len(pins_of(statement))} pins)")
+            return text[:start] + join(head, []) + text[end:]
+    raise SystemExit("damage: no routed net found")
+
+
+def cut_pin(text):
+    """Remove the via onto one pin and the one segment that leads to it."""
+    for name, start, end, statement in nets(text):
+        if len(pins_of(statement)) < 3 or "+ ROUTED" not in statement or "RECT" in statement:
+            continue
+        head, pieces = wiring(statement)
+        for line, layer, points, via in pieces:
+            if via != "VIA12":
+                continue
+            at = points[0]
+            touching = [piece for piece in pieces if at in piece[2] and piece[0] is not line]
+            if len(touching) != 1 or touching[0][3] is not None or len(touching[0][2]) != 2:
+                continue
+            segment = touching[0]
+            other = segment[2][0] if segment[2][1] == at else segment[2][1]
+            if not any(other in piece[2] for piece in pieces if piece[0] is not segment[0]):
+                continue
+            kept = [piece[0] for piece in pieces if piece[0] not in (line, segment[0])]
+            note(f"cut net {name} at its pin at {at}: removed {segment[1]} {segment[2]} and its VIA12")
+            return text[:start] + join(head, kept) + text[end:]
+    raise SystemExit("damage: no net with a single segment onto a pin")
+
+
+def split(text):
+    """Remove a via between two wires that meet nowhere else, leaving the net in two pieces."""
+    for name, start, end, statement in nets(text):
+        if len(pins_of(statement)) < 3 or "+ ROUTED" not in statement or "RECT" in statement:
+            continue
+        head, pieces = wiring(statement)
+        for line, layer, points, via in pieces:
+            if via != "VIA34":
+                continue
+            at = points[0]
+            touching = [piece for piece in pieces if at in piece[2] and piece[0] is not line]
+            if len(touching) != 2 or any(piece[3] is not None for piece in touching):
+                continue
+            kept = [piece[0] for piece in pieces if piece[0] is not line]
+            note(f"split net {name}: removed its VIA34 at {at}")
+            return text[:start] + join(head, kept) + text[end:]
+    raise SystemExit("damage: no net with a lone VIA34")
+
+
+def components(text):
+    start, end = section(text, "COMPONENTS")
+    pattern = re.compile(r"^    - (\S+) (\S+) \+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+) ;$", re.M)
+    return [match for match in pattern.finditer(text, start, end)]
+
+
+def replace_component(text, match, x, y, orient):
+    name, master, status = match.group(1, 2, 3)
+    line = f"    - {name} {master} + {status} ( {x} {y} ) {orient} ;"
+    note(f"{name} from ({match.group(4)} {match.group(5)}) {match.group(6)} to ({x} {y}) {orient}")
+    return text[:match.start()] + line + text[match.end():]
+
+
+def macros(text):
+    found = [match for match in components(text) if match.group(2) == MACRO]
+    if len(found) < 2:
+        raise SystemExit("damage: fewer than two macros")
+    return found
+
+
+def overlap(text):
+    moved, target = macros(text)[:2]
+    return replace_component(text, moved, target.group(4), target.group(5), target.group(6))
+
+
+def off_step(text):
+    moved = macros(text)[0]
+    return replace_component(text, moved, moved.group(4), int(moved.group(5)) + 96, moved.group(6))
+
+
+def flip(text):
+    moved = macros(text)[0]
+    mirror = {"N": "FS", "FS": "N", "FN": "S", "S": "FN"}
+    return replace_component(text, moved, moved.group(4), moved.group(5), mirror[moved.group(6)])
+
+
+def notch(text):
+    points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", re.search(r"DIEAREA (.*);", text).group(1))]
+    x0, y0 = min(x for x, _ in points), min(y for _, y in points)
+    x1, y1 = max(x for x, _ in points), max(y for _, y in points)
+    inner = [(x, y) for x, y in points if x0 < x < x1 and y0 < y < y1]
+    if len(inner) != 1:
+        raise SystemExit("damage: the die has no notch")
+    moved = macros(text)[0]
+    x, y = inner[0][0] + 20000, (inner[0][1] // 2160 + 10) * 2160
+    return replace_component(text, moved, x, y, "N")
+
+
+def supply(text):
+    cell = next(match for match in components(text) if match.group(2) != MACRO
+                and not match.group(2).startswith(("FILLER", "DECAP", "TAPCELL")))
+    start, end = section(text, "SPECIALNETS")
+    head = re.compile(r"^(    - VSS \( PIN VSS \) \( \* VSS \))", re.M).search(text, start, end)
+    if head is None:
+        raise SystemExit("damage: no VSS special net")
+    note(f"{cell.group(1)} VDD put on VSS")
+    return text[:head.end()] + f" ( {cell.group(1)} VDD )" + text[head.end():]
+
+
+def lane_order(text):
+    start, end = section(text, "PINS")
+    places = []
+    for name in ("lane_data[0]", "lane_data[1]"):
+        match = re.compile(rf"^    - {re.escape(name)} \+ NET .*?\+ (FIXED|PLACED) (\( -?\d+ -?\d+ \) \S+) ;", re.M | re.S)
+        found = match.search(text, start, end)
+        if found is None:
+            raise SystemExit(f"damage: no pin {name}")
+        places.append(found)
+    first, second = places
+    if first.start() > second.start():
+        first, second = second, first
+    note(f"lane_data[0] and lane_data[1] swap places: {first.group(2)} and {second.group(2)}")
+    return (text[:first.start(2)] + second.group(2) + text[first.end(2):second.start(2)]
+            + first.group(2) + text[second.end(2):])
+
+
+def slvt(text):
+    """Swap just enough LVT cells for SLVT twins to pass the 25% limit by one cell."""
+    start, end = section(text, "COMPONENTS")
+    body = text[start:end]
+    pattern = re.compile(r"^(    - \S+ (?!FILLER|DECAP|TAPCELL)\S+_ASAP7_75t)_(S?L) ", re.M)
+    flavours = [match.group(2) for match in pattern.finditer(body)]
+    wanted = len(flavours) // 4 + 1 - flavours.count("SL")
+    if wanted <= 0:
+        raise SystemExit("damage: the SLVT share is over the limit already")
+    body = re.compile(r"^(    - \S+ (?!FILLER|DECAP|TAPCELL)\S+_ASAP7_75t)_L ", re.M).sub(r"\1_SL ", body, count=wanted)
+    note(f"{wanted} of {flavours.count('L')} LVT cells swapped for their SLVT twins, "
+         f"{flavours.count('SL') + wanted} SLVT of {len(flavours)}")
+    return text[:start] + body + text[end:]
+
+
+def clock_root(text):
+    """Move the clock pin of the out_valid register onto the clock port's own net."""
+    driver = {}
+    for name, start, end, statement in nets(text):
+        for inst, pin in pins_of(statement):
+            driver[(inst, pin)] = name
+    by_net = {name: pins_of(statement) for name, _, _, statement in nets(text)}
+    net = "out_valid"
+    for _ in range(8):
+        sources = [(inst, pin) for inst, pin in by_net[net] if pin in ("Y", "Q", "QN")]
+        if not sources:
+            raise SystemExit(f"damage: no driver on {net}")
+        inst, pin = sources[0]
+        if pin in ("Q", "QN"):
+            break
+        net = driver[(inst, "A")]
+    else:
+        raise SystemExit("damage: no register behind out_valid")
+    leaf = driver[(inst, "CLK")]
+    note(f"{inst} CLK moved from {leaf} to clk")
+    for name, start, end, statement in nets(text):
+        if name == leaf:
+            statement = statement.replace(f" ( {inst} CLK )", "", 1)
+            text = text[:start] + statement + text[end:]
+            break
+    head = re.compile(r"^    - clk \( PIN clk \)", re.M).search(text, *section(text, "NETS"))
+    return text[:head.end()] + f" ( {inst} CLK )" + text[head.end():]
+
+
+def scan_enable(text):
+    match = re.search(r"^\s*\.SE\((\S+?)\),", text, re.M)
+    if match is None:
+        raise SystemExit("damage: no scan enable pin")
+    start = match.start()
+    while not re.match(r" \S", text[start:start + 2]):
+        start = text.rindex("\n", 0, start - 1) + 1
+    flop = text[start:].split()[1]
+    note(f"scan enable of {flop} tied low, was {match.group(1)}")
+    return text[:match.start(1)] + "1'b0" + text[match.end(1):]
+
+
+DAMAGES = {"unroute": unroute, "cut-pin": cut_pin, "split": split, "overlap": overlap, "off-step": off_step,
+           "flip": flip, "notch": notch, "supply": supply, "lane-order": lane_order, "slvt": slvt,
+           "clock-root": clock_root, "scan-enable": scan_enable}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Plant one fault in a built file.")
+    parser.add_argument("damage", choices=sorted(DAMAGES))
+    parser.add_argument("path", nargs="?")
+    parser.add_argument("--out", help="write here and leave the input as it is")
+    options = parser.parse_args()
+    path = options.path or ("build/tpf/6_final.v" if options.damage == "scan-enable" else "build/tpf/6_final.def")
+    text = open(path).read()
+    damaged = DAMAGES[options.damage](text)
+    if damaged == text:
+        sys.exit(f"damage: {options.damage} left {path} as it was")
+    with open(options.out or path, "w") as handle:
+        handle.write(damaged)
+    note(f"wrote {options.out or path}")
+
+
+if __name__ == "__main__":
+    main()
