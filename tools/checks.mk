@@ -9,3 +9,6 @@ CHECKS_RESET_SIM ?= poppy sim -f tools/poppy_reset.f
 # Equivalence check, called by the checks target
 CHECKS_EQUIVALENCE ?= equivalence
 include tools/eqcheck.mk
+
+# Testbench with its probes bound into the RTL
+CHECKS_PROBE_SIM ?= poppy sim --seed 1 --threads 2 --top tpf_tb
