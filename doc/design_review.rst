@@ -7,17 +7,22 @@ and reported the faults that they could show. A second reading of the plan
 later added the cases from R8 on. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench
-(``tb/tpf_tb.sv``, plusargs in ``design.json``).
+(``tb/tpf_tb.sv``, plusargs in ``design.json``). The last column names the
+fault, a patch under ``tests/cases/faults/`` that breaks only the fix, on
+which that test was seen to fail. Every fault but those of R10 fails the
+sign-off bench. Those of R10 fail only the qualified-data check of the
+testbench probes (*Mineral-TPF verification*, probes).
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 7 30 25
+   :widths: 4 30 7 27 20 12
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Fault
    * - R1
      - A full event with all 64 clusters in the output window. A burst with a
        fixed end must know its word count first, and counting by reading the
@@ -29,6 +34,7 @@ that covers it. Test names are runs of the top-level testbench
        take a few cycles and the burst reads only passing clusters.
      - Run ``corners`` (all 64 clusters in the window, then only cluster
        63); ``latency_cycles`` of run ``workload`` (600).
+     - ``review_r1_empty_clusters``: every run fails
    * - R2
      - A marker in the first cycle after a core reset ends was accepted while
        the banks held unknown data, the sweep shared the write port with the
@@ -40,6 +46,8 @@ that covers it. Test names are runs of the top-level testbench
        counted.
      - Run ``core_reset``: markers at R, R + 1, R + 2, R + 30, R + 648,
        R + 649 and R + 650, drop counter read through the ring.
+     - ``review_r2_reset_spacing``: ``core_reset``, ``reset_mix``,
+       ``counter_reset``
    * - R3
      - Windows programmed twice, then a reset of one domain alone. A toggle
        started only by the update strobe has the same reset value as its last
@@ -50,6 +58,8 @@ that covers it. Test names are runs of the top-level testbench
      - Runs ``core_reset`` and ``ring_reset``: windows programmed twice,
        one domain reset alone, next accepted event checked with the
        expected windows.
+     - ``review_r3_update_toggle``: ``core_reset``, ``ring_reset``,
+       ``reset_mix``
    * - R4
      - A second marker at slot 10 of an accepted event and valid words at
        slot 32 and later wrapped the cell-buffer address, overwrote stored
@@ -60,6 +70,7 @@ that covers it. Test names are runs of the top-level testbench
        any accepted slot are ignored.
      - Run ``slots``: a marker at slot 10, a lane valid for 42 cycles at
        full energy, stray words between events and on every idle lane.
+     - ``review_r4_slot_limit``: ``slots``, ``random`` seed 3
    * - R5
      - Lane 0 with 32 cells of cluster 5 (slots 0 to 29 near time 510, slots
        30 and 31 at 1500). Forward registers that load only on a valid cell
@@ -71,6 +82,7 @@ that covers it. Test names are runs of the top-level testbench
        written mean comes from the bank read.
      - Run ``slots``: that case, and back-to-back events with one cluster
        in the last slot of one event and the first slot of the next.
+     - ``review_r5_forward_on_cells``: ``slots`` and nine other runs
    * - R6
      - Lanes split between the notch edges by pin length put 7 of 12 lanes
        under the notch, where the free area per lane is less than half of the
@@ -81,6 +93,7 @@ that covers it. Test names are runs of the top-level testbench
      - Floorplan check (``make check-floorplan``): arm above the notch
        54.6%, the rest 61.8%, on the routed layout; no routing overflow;
        ``runs/first_placement.rst``.
+     - none, the floorplan check is not a bench run
    * - R7
      - The arm above the notch is about 55.5 um tall and two stacked macros
        need 56 um, so the upper banks form one row 85 to 100 um from the pins.
@@ -91,6 +104,7 @@ that covers it. Test names are runs of the top-level testbench
      - Floorplan check in CI (macro rows, orientation, pin sides), and the
        lane paths at placement (about 300 ps of slack from pin to port
        register and on to the front end).
+     - none, as R6
    * - R8
      - In pass 2 a lane replays cluster 5 in slots 0, 1 and 2, all inside the
        window. The slot-2 cell's bank read meets the slot-0 cell's write of
@@ -103,6 +117,7 @@ that covers it. Test names are runs of the top-level testbench
        fails the tests.
      - Run ``replay``: cluster 5 in slots 0, 1 and 2 on every lane, all
        inside both windows.
+     - ``review_r8_colliding_read``: ``replay`` and seven other runs
    * - R9
      - An event with no energy divides 0 by 0 in the fit, and the event time
        was left open.
@@ -112,6 +127,8 @@ that covers it. Test names are runs of the top-level testbench
        event gives.
      - Runs ``replay`` and ``corners``: events with no cells and with only
        zero-energy cells.
+     - ``review_r9_empty_event``: ``replay``, ``corners``,
+       ``counter_reset``
    * - R10
      - A core reset while the counters cross to the ring cleared the
        snapshot or republished it at once, so the ring could sample it while
@@ -122,3 +139,5 @@ that covers it. Test names are runs of the top-level testbench
      - Run ``counter_reset``: four core resets at different ring phases
        during counter transfers, captures every two ring cycles after each,
        every read-out equal to the old or the new pair as a whole.
+     - ``review_r10_counter_holdoff`` and ``review_r10_snapshot_reset``:
+       ``counter_reset`` and ``reset_mix``, with the probes only

@@ -64,6 +64,8 @@ module tpf_tb;
   logic [439:0] core_script [0:CORE_LINES-1];
   logic [63:0]  ring_script [0:RING_LINES-1];
   logic [127:0] expected    [0:OUTPUT_LINES-1];
+  logic [63:0]  plain_ring  [0:RING_LINES-1];
+  logic [127:0] plain_out   [0:OUTPUT_LINES-1];
 
   string   test_name;
   string   case_name;
@@ -98,6 +100,21 @@ module tpf_tb;
   int      last_event_word;
   int      slot_cycles;
   int      latency_cycles;
+
+  // Event counter preload and crossing checks, filled in by the probes
+  // that tpf_tb_probes.sv binds into the RTL's modules. The sign-off bench
+  // leaves that file out, and a flattened netlist has no module to bind to.
+  bit          preload_present;
+  bit          crossing_checks_present;
+  bit          has_preload;
+  bit          expectations_chosen;
+  int          preload_request;
+  int          preload_done;
+  logic [15:0] preload_value;
+  int          window_transfers;
+  int          counter_transfers;
+  int          crossing_failures;
+  int          invariant_failures;
 
   // Set every input and bench variable before the case loads, in one
   // process, because gate-level runs start them from random values.
@@ -138,6 +155,17 @@ module tpf_tb;
     end_cycle = 0;
     output_count = 0;
     loaded = 1'b0;
+    preload_present = 1'b0;
+    crossing_checks_present = 1'b0;
+    has_preload = 1'b0;
+    expectations_chosen = 1'b0;
+    preload_request = 0;
+    preload_done = 0;
+    preload_value = '0;
+    window_transfers = 0;
+    counter_transfers = 0;
+    crossing_failures = 0;
+    invariant_failures = 0;
 
     // load the case
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -156,13 +184,22 @@ module tpf_tb;
     $readmemh({"tests/cases/", case_name, ".ring.hex"}, ring_script);
     $readmemh({"tests/cases/", case_name, ".out.hex"}, expected);
 
-    // find the last cycle and count the expected words
+    // find the last cycle and any preload
     for (int i = 0; i < CORE_LINES; i++) begin
       if (core_script[i][407]) begin
         end_cycle = int'(core_script[i][439:408]);
         break;
       end
+      if (core_script[i][405]) begin
+        has_preload = 1'b1;
+      end
     end
+    if (has_preload) begin
+      $readmemh({"tests/cases/", case_name, "_plain.ring.hex"}, plain_ring);
+      $readmemh({"tests/cases/", case_name, "_plain.out.hex"}, plain_out);
+    end
+
+    // count the expected words
     for (int i = 0; i < OUTPUT_LINES; i++) begin
       if (expected[i][127:96] === 32'hffffffff) begin
         output_count = i;
@@ -287,6 +324,17 @@ module tpf_tb;
         marker_count++;
       end
       core_index++;
+
+      // deposit the event counter, and leave the lanes idle
+      if (flags[5]) begin
+        holding = 1'b0;
+        if (preload_present) begin
+          preload_value = line[15:0];
+          preload_request++;
+          $display("cycle %0d: event counter preloaded with %04h", cycle, line[15:0]);
+        end
+        return;
+      end
     end else if (!holding) begin
       return;
     end
@@ -295,10 +343,48 @@ module tpf_tb;
     lane_data = held_line[383:0];
   endtask
 
+  // Take the results without the preload on a design that cannot take it.
+  // This waits for the first falling edge after time 0, by which the
+  // probes have announced themselves, because a four-state simulator also
+  // sees the clock's first assignment as a falling edge.
+  task automatic choose_expectations();
+    expectations_chosen = 1'b1;
+    if (has_preload && !preload_present) begin
+      $display("note: no event counter preload bound, so the run is checked against the counts from reset");
+      for (int i = 0; i < RING_LINES; i++) begin
+        ring_script[i] = plain_ring[i];
+      end
+      for (int i = 0; i < OUTPUT_LINES; i++) begin
+        expected[i] = plain_out[i];
+      end
+    end else if (has_preload) begin
+      $display("event counter preload on, at the case's quiet cycle");
+    end
+    if (!crossing_checks_present) begin
+      $display("note: no qualified-data checks bound to the ring crossings");
+    end
+  endtask
+
   task automatic finish_run();
     finished = 1'b1;
     if (output_index != output_count) begin
       report_mismatch($sformatf("%0d expected words never reached", output_count - output_index));
+    end
+    if (has_preload && preload_present && preload_done != preload_request) begin
+      report_mismatch($sformatf("%0d of %0d event counter preloads taken", preload_done,
+                                preload_request));
+    end
+    if (crossing_checks_present) begin
+      $display("qualified data held over %0d window and %0d counter transfers, %0d violations",
+               window_transfers, counter_transfers, crossing_failures);
+      if (crossing_failures > 0) begin
+        report_mismatch("qualified data changed while its request was in flight");
+      end else if (window_transfers == 0 || counter_transfers == 0) begin
+        report_mismatch("no window or counter transfer seen");
+      end
+    end
+    if (invariant_failures > 0) begin
+      report_mismatch($sformatf("%0d schedule invariants broken", invariant_failures));
     end
     $display("%0d of %0d events checked, %0d mismatches, ring lines %0d", events_checked,
              events_expected, mismatches, ring_index);
@@ -317,6 +403,9 @@ module tpf_tb;
   // Inputs of cycle n are driven and outputs of cycle n sampled at the
   // falling edge in it.
   always @(negedge clk) begin
+    if (loaded && !expectations_chosen && cycle >= 1) begin
+      choose_expectations();
+    end
     if (loaded && !finished) begin
       if (cycle >= JUDGE_FROM) begin
         check_outputs();
@@ -350,7 +439,7 @@ module tpf_tb;
       ring_rst_n = 1'b1;
     end
 
-    if (loaded && !ring_done) begin
+    if (loaded && expectations_chosen && !ring_done) begin
       line = ring_script[ring_index];
       flags = line[31:24];
       if (line === 64'hffffffffffffffff) begin

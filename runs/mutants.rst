@@ -1,0 +1,133 @@
+Surviving mutants
+=================
+
+The mutant check (``signoff run signoff/tpf.toml --only bench,mutants``) on
+the frozen RTL and the bench of commit cfa4f91 caught 90% of all mutants
+and 80% of the control mutants. It simulates a netlist that Yosys has
+flattened, so a mutant counts as caught only when a run fails at the ports.
+Seven mutants survived:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 375 s
+     pass all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+     pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+=== ======= ===================== =============================================== ==========
+#   Draw    Module, line          Change                                          Verdict
+=== ======= ===================== =============================================== ==========
+4   all     ``tpf_divider``, 103  fit divider only: step 3 reads the divisor of   equivalent
+                                  step 0 instead of step 2
+8   all     ``tpf_clock_gate``,   test enable of lane 6's accumulate gate stuck   equivalent
+            10                    at 1, so the gate is always open
+31  all     ``tpf_sequencer``,    ``parity`` inverted                             equivalent
+            121
+93  control ``tpf_sequencer``,    ``cycle_count == 220`` stuck at 0, so the       equivalent
+            203                   accumulate gates stay open from 221 to 241
+103 control ``tpf_lane``, 205     lane 0's ``stage2_nonzero`` stuck at 1          equivalent
+106 control ``tpf_lane``, 209     lane 8's ``stage1_energy != 0`` stuck at 1      equivalent
+108 control ``tpf_lane``, 198     lane 7's ``stage2_valid`` not cleared at a      equivalent
+                                  pass start
+=== ======= ===================== =============================================== ==========
+
+No input can make any of them visible, because each one depends on a fact
+of the event schedule that holds for every input. The check's prover left
+them undecided after about a minute. They are therefore answered by
+argument, and most arguments are backed by a probe that checks the fact in
+every run with the probes (*Mineral-TPF verification*, probes).
+
+* 4: the fit divides once per event, about 70 cycles after the window
+  search has fixed the selected energy, and that energy changes again only
+  in the next event's search, at least 648 cycles later. The divisor
+  registers of steps 0 and 2 therefore hold the same value whenever a
+  division passes step 3. The fit probe checks that the selected energy
+  holds from the start of each division to its result.
+* 8 and 93: the extra edges load the accumulate stages, the read-data
+  register and the forward registers with idle values. Outside a core reset
+  none of these carries a cell or a reduction read while the gate would be
+  closed, and a pass start clears every stage and forward valid bit, so the
+  first cells of the next pass use none of the idle values. A core reset
+  drops the event and clears the same bits. The lane probe checks the first
+  fact in every lane.
+* 31: every event then uses the other half of the cell buffers, for its
+  writes and its replays alike. An event writes all 32 slots of its half in
+  cycles 2 to 33 and reads them in cycles 120 to 151 and 240 to 271, and the
+  next event is accepted 648 cycles after it at the earliest, so no read
+  meets another event's data. The sequencer probe checks that every read
+  address was written since the event's accept and that no read meets a
+  write.
+* 103 and 106: a zero-energy cell is then written to its bank. It adds 0 to
+  both sums, so it writes back the sums and mean that it read or forwarded,
+  which the lane forms correctly for every cell. Its write can meet the read
+  of the cell two behind, which then takes its sums and its mean from the
+  forward, as after any other write.
+* 108: ``stage2_valid`` then takes ``stage1_valid`` at a pass start, and
+  that is low at every pass start, because a pass's first cell enters the
+  front end in the cycle after the accept or after the replay's pass start.
+  The lane probe checks this in every lane.
+
+The bench was then changed (preload of the event counter, qualified-data
+and schedule probes), and the check was run again on it. The draw depends
+only on the RTL, so the same mutants were drawn and the same seven
+survived. The probes cannot act on the flattened netlist, and the bench
+without them checks the same ports as before.
+
+==================== ===================================== =====================================
+Figure               Bench of cfa4f91                      Changed bench
+==================== ===================================== =====================================
+All mutants          90%, 27 of 30 (2 proved equivalent)   90%, 27 of 30 (2 proved equivalent)
+Control mutants      80%, 16 of 20                         80%, 16 of 20
+Survivors            4, 8, 31, 93, 103, 106, 108           4, 8, 31, 93, 103, 106, 108
+Mutant check time    375 s                                 394 s
+==================== ===================================== =====================================
+
+Probes seen to fail
+-------------------
+
+Each probe was run once on a scratch copy of the project with one signal
+forced for a single cycle, or with a fault of the design review applied.
+Every run failed at the probe, and the same run passed with nothing forced.
+
+================================== ============= ================================================
+Bad input                          Run           Message
+================================== ============= ================================================
+bit 0 of ``window_data`` flipped   core_reset    cycle 3021: window data changed from 07803c0aa
+while its request was in flight                  to 07803c0ab while its request was in flight
+bit 31 of ``counter_snapshot``     core_reset    cycle 3001: counter snapshot changed from
+flipped while in flight                          00030001 to 80030001 while its request was in
+                                                 flight
+``review_r10_counter_holdoff``     counter_reset cycle 17467: counter snapshot changed from
+                                                 0e0a0006 to 00000000 while its request was in
+                                                 flight
+``review_r10_snapshot_reset``      counter_reset cycle 4979: counter snapshot changed from
+                                                 10620006 to 00000000 while its request was in
+                                                 flight
+lane 3's ``accumulate_enable``     workload      cycle 704: lane work at a closed accumulate
+forced low in pass 1                             gate
+lane 3's ``pass_start`` forced     workload      cycle 704: a cell in flight at a pass start
+high in pass 1
+``buffer_read_enable`` forced      workload      cycle 703: cell-buffer read of address 32
+high after an accept                             before its event wrote it
+the selected energy inverted       workload      cycle 1154: the fit's divisor changed during
+during a division                                its division
+================================== ============= ================================================
+
+The window case also ran in the simulator, which went on to the end of the
+run and reported ``qualified data held over 249 window and 320 counter
+transfers, 1 violations`` and ``BENCH FAIL``. The forced change left every
+output word correct, so only the probe saw it.
+
+Not checked
+-----------
+
+The sign-off bench does not compile the probes, because the sign-off
+command fails a bench that reaches inside the design. CI therefore checks
+neither the event counter's wrap nor the qualified-data checks nor the
+schedule invariants, and the two faults of R10 fail only with the probes.
+The probes need a make target and a run in CI before they count there.
+The seven equivalences are argued and probed, not proved.
+
+The gate-level check (``signoff run signoff/tpf.toml --only gatesim``) on
+the changed bench passed all 24 items in 461 s, on the synthesized and the
+final netlist of the build folder. There ``counter_reset`` printed the note
+that no preload is bound and passed against the counts from reset.
