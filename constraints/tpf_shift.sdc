@@ -36,15 +36,29 @@ set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # Scan chains, 0 to 14 on clk and 15 on ring_clk
-# The specification gives the scan ports no budget, and the tester drives and
-# samples them at the shift period: bound each wire to a quarter of it.
-set_max_delay -ignore_clock_latency 2500 -from [get_ports scan_in*]
-# With no budget they have no hold relation to a clock.
-set_false_path -hold -from [get_ports scan_in*]
-# The same bound holds from each chain's last flop to its scan output.
-set_max_delay -ignore_clock_latency 2500 -to [get_ports scan_out*]
-# With no budget they have no hold relation to a clock.
-set_false_path -hold -to [get_ports scan_out*]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+
+# Scan inputs
+# The tester changes scan_in 4.5 to 5.5 ns after the rising edge of the
+# chain's clock at its port, so the first flop's hold is met by half a period
+# and needs no delay cells.
+set_input_delay -clock clk -max 5500 $core_scan_in
+set_input_delay -clock clk -min 4500 $core_scan_in
+set_input_delay -clock ring_clk -max 5500 [get_ports {scan_in[15]}]
+set_input_delay -clock ring_clk -min 4500 [get_ports {scan_in[15]}]
+
+# Scan outputs
+# The tester strobes scan_out 8.5 to 9.5 ns after the rising edge that
+# launched it: valid 1.5 ns before the next edge, held until 0.5 ns before it.
+set_output_delay -clock clk -max 1500 $core_scan_out
+set_output_delay -clock clk -min 500 $core_scan_out
+set_output_delay -clock ring_clk -max 1500 [get_ports {scan_out[15]}]
+set_output_delay -clock ring_clk -min 500 [get_ports {scan_out[15]}]
 
 # Functional ports
 # The tester holds the functional inputs while it shifts, and their budgets

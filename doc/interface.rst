@@ -266,3 +266,21 @@ With ``scan_en`` high, each chain shifts from ``scan_in[i]`` to
 ``clk`` domain and chain 15 in the ``ring_clk`` domain. Both clocks run at
 100 MHz in shift mode. A chain holds at most 800 flops. Every clock gate is
 open while ``scan_en`` is high.
+
+Shift timing is given at the pins. Each time counts from the rising edge of
+the chain's own clock at its port, which has a period of 10 ns and is high
+for the first 5 ns of it.
+
+=================== ============ ==========================================
+Pin                 Time (ns)    Event
+=================== ============ ==========================================
+``scan_in[i]``      4.5 to 5.5   the tester drives the next bit
+``scan_out[i]``     8.5 to 9.5   the tester samples the bit shifted out at
+                                 this edge
+=================== ============ ==========================================
+
+The block takes ``scan_in[i]`` at the next rising edge, so the bit is
+stable for 4.5 ns on either side of that edge. ``scan_out[i]`` changes only
+after a rising edge and is valid over the whole sampling window at every
+corner. The two clocks need no fixed relation to each other while they
+shift.
