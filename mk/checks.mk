@@ -42,10 +42,10 @@ checks_spef = $(or $(wildcard $(CHECKS_SPEF_DIR)/$(1).spef),$(if $(filter %6_fin
 CHECKS_SPEF_SS ?= $(call checks_spef,SS)
 CHECKS_SPEF_FF ?= $(call checks_spef,FF)
 
-.PHONY: checks check-floorplan check-vt clock-report scan-flush reset-check
+.PHONY: checks check-floorplan check-vt clock-report scan-flush reset-check bench-probes check-scan-enable
 
 # Run every check, so that one miss does not hide the others
-CHECKS_ALL := check-floorplan check-vt clock-report scan-flush reset-check $(CHECKS_EQUIVALENCE)
+CHECKS_ALL := check-floorplan check-vt clock-report scan-flush reset-check bench-probes check-scan-enable check-layout $(CHECKS_EQUIVALENCE)
 
 checks:
 	@failed=""; \
@@ -101,3 +101,46 @@ reset-check:
 	  grep -q '^PASS reset_check' $(CHECKS_DIR)/reset/simulation.log && [ $$code = 0 ] || \
 	    { grep -q '^FAIL reset_check' $(CHECKS_DIR)/reset/simulation.log || tail -5 $(CHECKS_DIR)/reset/simulation.log; \
 	      echo "FAIL reset_check: simulator exit $$code"; exit 1; }
+
+# Latest scan_en arrival at every scan flop and clock gate, at SS, against its settle time
+CHECKS_SCAN_ENABLE_SETTLE ?= 2000
+
+check-scan-enable:
+	@mkdir -p $(CHECKS_DIR)/scan_enable
+	@echo "scan enable check: $(CHECKS_FINAL_DEF), parasitics $(CHECKS_SPEF_SS)"
+	@log=$(CHECKS_DIR)/scan_enable/SS.log; \
+	SCAN_ENABLE_SETTLE=$(CHECKS_SCAN_ENABLE_SETTLE) SCAN_ENABLE_LEFS='$(CHECKS_LEFS)' \
+	  SCAN_ENABLE_LIBERTY='$(CHECKS_SLOW_LIBS)' SCAN_ENABLE_DEF=$(CHECKS_FINAL_DEF) SCAN_ENABLE_SDC=$(CHECKS_SDC) \
+	  SCAN_ENABLE_SPEF=$(CHECKS_SPEF_SS) SCAN_ENABLE_REPORT=$(CHECKS_DIR)/scan_enable/arrival.txt \
+	  openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/scan_enable_check.tcl > $$log 2>&1; \
+	code=$$?; \
+	if grep -q '^enable pins' $$log; then sed -n '/^enable pins/,$$p' $$log; else grep '^FAIL scan_enable_check' $$log || tail -5 $$log; fi; \
+	grep -q '^PASS scan_enable_check' $$log && [ $$code = 0 ] || \
+	  { grep -q '^FAIL scan_enable_check' $$log || echo "FAIL scan_enable_check: openroad exit $$code"; exit 1; }
+
+# Every bench run with the probes bound into the RTL: the event counter's
+# wrap after its preload, the held data of the ring crossings and the
+# schedule's invariants
+PROBE_DIR ?= $(CHECKS_DIR)/probes
+PROBE_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+PROBE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+bench-probes:
+	@mkdir -p $(PROBE_DIR)
+	@$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(PROBE_DIR)/files.f
+	@echo tb/tpf_tb_probes.sv >> $(PROBE_DIR)/files.f
+	@$(PYTHON) scripts/kit_models.py --cells $(CHECKS_PLATFORM)/verilog/stdcell --flavour L --flavour SL \
+	  --out $(PROBE_DIR)/cells >> $(PROBE_DIR)/files.f
+	@failed=0; for run in $(PROBE_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ',=' '__'); log=$(PROBE_DIR)/$$name.log; \
+	  $(CHECKS_PROBE_SIM) -f $(PROBE_DIR)/files.f $$(echo $$run | tr ',' ' ') +period_ns=$(PROBE_PERIOD) > $$log 2>&1; code=$$?; \
+	  summary=$$(grep -h '^qualified data held' $$log | tail -1); \
+	  if [ $$code = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && [ -n "$$summary" ] && \
+	     ! grep -q '^note: no event counter preload bound\|^note: no qualified-data checks' $$log; then \
+	    echo "bench probes: $$run passed, $$summary"; \
+	  else \
+	    echo "bench probes: $$run FAILED (exit $$code), see $$log"; grep -h 'BENCH FAIL\|mismatch\|Error\|error' $$log | head -3; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed != 0 ]; then echo "FAIL bench_probes: $$failed runs failed"; exit 1; fi; \
+	echo "PASS bench_probes: every run passed with the probes bound"
