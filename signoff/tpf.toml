@@ -41,6 +41,20 @@ scheme = "qualified"
 from = ["u_ring.window_data", "u_ring.counter_snapshot"]
 reason = "held stable from before the request toggles until the acknowledge returns, and captured only by an enable that follows from the synchronized request"
 
+# tester's shift timing at the scan pins, from the edge of the chain's clock
+# at its port (Mineral-TPF interface, scan)
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [4.5, 5.5]
+against = "pin"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.5, 1.5]
+against = "pin"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -49,3 +63,115 @@ reason = "scan flops are swapped in after the floorplan and chained after a firs
 
 [power]
 workload = "test=workload"
+
+# Faults of the design review's findings, each breaking exactly the handling
+# that its finding added
+# R1: window test and count from the final-mean array
+[[fault]]
+patch = "tests/cases/faults/review_r1_empty_clusters.patch"
+fails = "bench"
+
+# R2: 648-cycle spacing counted from the end of a core reset
+[[fault]]
+patch = "tests/cases/faults/review_r2_reset_spacing.patch"
+fails = "bench"
+
+# R3: free-running window handshake
+[[fault]]
+patch = "tests/cases/faults/review_r3_update_toggle.patch"
+fails = "bench"
+
+# R4: words taken only in slots 0 to 31
+[[fault]]
+patch = "tests/cases/faults/review_r4_slot_limit.patch"
+fails = "bench"
+
+# R5: forward by distance, valid bits cleared at each pass start
+[[fault]]
+patch = "tests/cases/faults/review_r5_forward_on_cells.patch"
+fails = "bench"
+
+# R8: mean from the cell two ahead on a colliding read
+[[fault]]
+patch = "tests/cases/faults/review_r8_colliding_read.patch"
+fails = "bench"
+
+# R9: event time 0 for an event without energy
+[[fault]]
+patch = "tests/cases/faults/review_r9_empty_event.patch"
+fails = "bench"
+
+# R10: snapshot hold-off after a core reset, and the snapshot register kept
+# out of the reset; only the qualified-data checks of the probed bench see
+# them, since a zero-delay simulation shows no torn capture at the ports
+[[fault]]
+patch = "tests/cases/faults/review_r10_counter_holdoff.patch"
+command = "make bench-probes"
+says = "FAIL bench_probes"
+
+[[fault]]
+patch = "tests/cases/faults/review_r10_snapshot_reset.patch"
+command = "make bench-probes"
+says = "FAIL bench_probes"
+
+# Faults of the project's own checks
+# The output stage's pending flags kept out of the core reset
+[[fault]]
+name = "output_pending_unreset"
+patch = "tests/cases/faults/output_pending_unreset.patch"
+command = "make reset-check"
+says = "FAIL reset_check: 1128 unknown control outputs"
+
+# Two lane pins swap places along the notch edge
+[[fault]]
+name = "floorplan_lane_pins_swapped"
+build = "python3 tests/cases/faults/damage.py lane-order build/tpf/6_final.def"
+command = "make check-floorplan"
+says = "first: lane pins in the clustering block's order"
+release = true
+needs = ["build/tpf/6_final.def", "build/tpf/2_floorplan.def"]
+
+# Just enough LVT cells swapped for SLVT to pass the 25% limit by one cell
+[[fault]]
+name = "vt_slvt_over_limit"
+build = "python3 tests/cases/faults/damage.py slvt build/tpf/6_final.def"
+command = "make check-vt"
+says = "FAIL vt_mix: SLVT 25.0%"
+release = true
+needs = ["build/tpf/6_final.def"]
+
+# The out_valid port register clocked from the clock port, ahead of the tree
+[[fault]]
+name = "clock_port_register_on_root"
+build = "python3 tests/cases/faults/damage.py clock-root build/tpf/6_final.def"
+command = "make clock-report"
+says = "FAIL clock_report: SS, port register arrival over 5% of the period"
+release = true
+needs = ["build/tpf/6_final.def", "build/tpf/6_final.spef"]
+
+# One flop of chain 2 with its scan enable tied low
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/cases/faults/damage.py scan-enable build/tpf/6_final.v"
+command = "make scan-flush"
+says = "scan flush: FAIL on 1 chains"
+release = true
+needs = ["build/tpf/6_final.v"]
+
+# One net's wire and via onto one of its pins removed
+[[fault]]
+name = "layout_pin_cut_off"
+build = "python3 tests/cases/faults/damage.py cut-pin build/tpf/5_eco.def"
+command = "make check-layout"
+says = "nets with a pin that the wiring misses 1"
+release = true
+needs = ["build/tpf/5_eco.def"]
+
+# One flop's scan enable cut off the scan_en tree in the final layout
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/cases/faults/cut_scan_enable.py build/tpf/6_final.def"
+command = "make check-scan-enable CHECKS_THREADS=2"
+says = "FAIL scan_enable_check: pins with no arrival"
+release = true
+needs = ["build/tpf/6_final.def", "build/tpf/6_final.spef"]
