@@ -190,6 +190,215 @@ Ring pin to register     about 2.7  5 ns - 2.25 ns, far from binding
 Port registers therefore sit at their pins. Registers on port paths must be
 clocked within 5% of the period of the mean clock arrival.
 
+Constraints
+-----------
+
+The block is timed in two modes, each from its own SDC file:
+``constraints/tpf_func.sdc`` for functional mode and
+``constraints/tpf_shift.sdc`` for scan shift. Both give every clock 20 ps of
+setup and 8 ps of hold uncertainty, drive every input from a
+``BUFx2_ASAP7_75t_L`` and load every port with 4 fF, and derate cells and
+nets by 5% early and late, with 10% on the register-file macro. Clocks are
+propagated once the tree is built.
+
+============ ============ ============= ===========================================
+Mode         Clock        Period        Port timing
+============ ============ ============= ===========================================
+func         ``clk``      694.4 ps      lanes and marker 245 ps in, ``out_*``
+                                        345 ps out, from the mean clock arrival
+func         ``ring_clk`` 5 ns          ``ring_in*`` and ``ring_out*`` 2.25 ns,
+                                        from the mean clock arrival
+shift        both         10 ns         ``scan_in`` 4.5 to 5.5 ns in and
+                                        ``scan_out`` 0.5 to 1.5 ns out, from the
+                                        edge at the chain's clock port
+============ ============ ============= ===========================================
+
+The shift figures are the tester's timing at the pins given in the interface
+document (*Mineral-TPF interface*, section Scan). The scan ports are timed
+against their chain's clock, chains 0 to 14 on ``clk`` and chain 15 on
+``ring_clk``, with setup at SS and hold at FF like every other path. In
+functional mode the scan ports carry nothing and have no budget.
+
+Exceptions
+~~~~~~~~~~
+
+The table lists every exception of both files in file order. The endpoint
+count is that of the timing paths that the exception selects on the final
+layout, from the exception report (``scripts/exception_report.tcl``, run once
+per mode). For case analysis it is the number of pins that the constant
+reaches, which the totals leave out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Covers
+     - Endpoints
+     - Reason
+   * - func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     - 11,984 pins
+     - Functional mode is defined by ``scan_en`` low. It selects the D input
+       of the 11,906 scan flops and leaves the 78 clock gates to their
+       functional enables.
+   * - func
+     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - from ``scan_in*``
+     - 16
+     - The scan inputs have no functional budget. Their wire to the first
+       flop of each chain is bounded to one core period.
+   * - func
+     - ``set_false_path -hold``
+     - from ``scan_in*``
+     - 16
+     - An input with no budget has no clock, so no hold relation. With
+       ``scan_en`` low the first flop does not select ``SI``.
+   * - func
+     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - to ``scan_out*``
+     - 16
+     - The scan outputs have no functional budget. The wire from each
+       chain's last flop is bounded to one core period.
+   * - func
+     - ``set_false_path -hold``
+     - to ``scan_out*``
+     - 16
+     - An output with no budget has no hold relation to a clock.
+   * - func
+     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - from ``rst_n``
+     - 1
+     - The asynchronous core reset reaches only the first stage of its
+       synchronizer. Its wire is bounded to one core period.
+   * - func
+     - ``set_false_path -hold``
+     - from ``rst_n``
+     - 1
+     - An asynchronous input has no hold relation to ``clk``.
+   * - func
+     - ``set_max_delay 5000 -ignore_clock_latency``
+     - from ``ring_rst_n``
+     - 1
+     - The asynchronous ring reset reaches only the first stage of its
+       synchronizer. Its wire is bounded to one ring period.
+   * - func
+     - ``set_false_path -hold``
+     - from ``ring_rst_n``
+     - 1
+     - An asynchronous input has no hold relation to ``ring_clk``.
+   * - func
+     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - from ``clk`` to ``ring_clk``
+     - 34
+     - The clocks are asynchronous. Every bit into the ring goes through a
+       two-flop synchronizer or is held data qualified by one, and the bound
+       of one core period keeps the bits of a word together.
+   * - func
+     - ``set_false_path -hold``
+     - from ``clk`` to ``ring_clk``
+     - 34
+     - Asynchronous clocks have no hold relation.
+   * - func
+     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - from ``ring_clk`` to ``clk``
+     - 38
+     - The same for the window words and the handshake into the core.
+   * - func
+     - ``set_false_path -hold``
+     - from ``ring_clk`` to ``clk``
+     - 38
+     - Asynchronous clocks have no hold relation.
+   * - shift
+     - ``set_case_analysis 1``
+     - ``scan_en``
+     - 11,984 pins
+     - Shift mode is defined by ``scan_en`` high. Every scan flop selects
+       ``SI`` and every clock gate is open.
+   * - shift
+     - ``set_max_delay 10000 -ignore_clock_latency``
+     - from ``lane_*`` and ``ring_in*``
+     - 513
+     - The tester holds the functional inputs while it shifts. Their wires
+       to the port registers are bounded to one shift period.
+   * - shift
+     - ``set_false_path -hold``
+     - from ``lane_*`` and ``ring_in*``
+     - 513
+     - Every endpoint is the D input of a scan flop, which ``scan_en`` high
+       deselects.
+   * - shift
+     - ``set_max_delay 10000 -ignore_clock_latency``
+     - to ``out_*`` and ``ring_out*``
+     - 74
+     - The tester ignores the functional outputs while it shifts. Their wires
+       are bounded to one shift period.
+   * - shift
+     - ``set_false_path -hold``
+     - to ``out_*`` and ``ring_out*``
+     - 74
+     - An output that is not sampled has no hold relation.
+   * - shift
+     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - from ``rst_n``
+     - 1
+     - As in functional mode, so that the layout meets one bound in both
+       modes.
+   * - shift
+     - ``set_false_path -hold``
+     - from ``rst_n``
+     - 1
+     - An asynchronous input has no hold relation to ``clk``.
+   * - shift
+     - ``set_max_delay 5000 -ignore_clock_latency``
+     - from ``ring_rst_n``
+     - 1
+     - As in functional mode.
+   * - shift
+     - ``set_false_path -hold``
+     - from ``ring_rst_n``
+     - 1
+     - An asynchronous input has no hold relation to ``ring_clk``.
+   * - shift
+     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - from ``clk`` to ``ring_clk``
+     - 34
+     - The functional crossings keep their functional bound, so that the
+       layout meets it in either mode.
+   * - shift
+     - ``set_false_path -hold``
+     - from ``clk`` to ``ring_clk``
+     - 34
+     - The clocks run from separate tester channels. Every endpoint is the D
+       input of a scan flop, which ``scan_en`` high deselects, and no chain
+       crosses between the clocks.
+   * - shift
+     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - from ``ring_clk`` to ``clk``
+     - 38
+     - As for the other direction.
+   * - shift
+     - ``set_false_path -hold``
+     - from ``ring_clk`` to ``clk``
+     - 38
+     - As for the other direction.
+
+The two files hold 26 exceptions over 1,534 endpoints (212 in functional
+mode and 1,322 in shift mode). The sign-off exceptions check of the same
+layout counted the same 26 exceptions and 1,534 excepted endpoints, and
+found that each has a reason and matches paths. The scan ports carry no
+exception in shift mode.
+
+No false or multicycle path lies inside one clock, and the block has no
+multicycle path. Every exception either starts or ends at a port that has no
+clock in its mode, or lies between ``clk`` and ``ring_clk``. In shift mode
+the hold exceptions from the functional inputs and between the clocks end
+only on scan flop D inputs (column "ends on" of the exception report), so
+with ``scan_en`` high no value captured through them is used. Both modes
+rest on ``scan_en`` being held constant within each mode (integration
+notes, test).
+
 Floorplan
 ---------
 
@@ -253,16 +462,46 @@ The routed block fills 59.6% of the core.
   bottom pins.
 * Macros stay in R0 or MY, so that the M4 pins on one long side face their
   logic, with a channel beside each pin side for hold buffers.
-* Signals route on M1 to M7. The power grid has M1 and M2 rails and straps on
-  M8 and M9, joined by via stacks. The macros' M4 supply pins join the grid
-  through their own via stacks. The block's supply pins are on M9.
-* The M9 straps are 0.96 um wide, with each net every 3.24 um, so that at
-  least two straps of each net cross every macro. The narrow M8 straps run
-  half a row from the rails. Every stack has arrays of cuts 0.1 um apart,
-  at most seven a layer at the macros, which keeps each pad within the kit's
-  width rules. At the workload's power plus 0.8 mW a macro the worst static
-  drop is 0.70% of the supply, so most of the 3% limit is left for the chip's
-  own grid.
+* Signals route on M1 to M7, and the block's supply pins are on M9.
+
+Power grid
+----------
+
+The grid feeds the rows from M9 through via stacks, and the chip's own grid
+joins the block on its M9 supply pins, which run the whole height of the
+core.
+
+===== =========== ========= ======================= ====================================
+Layer Direction   Width     Pitch of each net       Role
+===== =========== ========= ======================= ====================================
+M1    horizontal  0.018 um  0.54 um (every row edge) rails under the cells' supply pins
+M2    horizontal  0.018 um  0.54 um                 second rail over M1, for the stacks
+M8    horizontal  0.070 um  19.98 um (74 rows)      ties the M9 straps across the rows
+M9    vertical    0.960 um  3.24 um                 straps and supply pins
+===== =========== ========= ======================= ====================================
+
+The two nets alternate, half a pitch apart on each layer. Via stacks join
+M2 to M9 at every crossing of a rail and a strap, with at most five cuts a
+layer 0.1 um apart, so that M3, M5 and M7 keep most of their tracks under
+each strap. The macros' M4 supply pins join M9 through stacks of at most
+seven cuts a layer. At 0.1 um no stack pad up to seven cuts is an even
+multiple of the layer's minimum width, which the kit forbids on M5 and M7.
+The M9 pitch puts at least two straps of each net across the supply pins of
+every macro.
+
+The M8 straps run half a row from the rails, where they clear the rails'
+stacks. In the static analysis of the sign-off run they carry almost none of
+the current. The block draws 267 mA at 0.7 V, all of which passes the V8
+cuts of the stacks, while the M8 wires between stacks carry 0.44 mA summed
+over all of them, and 0.018 mA at most in any one piece. The M9 straps are
+fed along their whole length, so the M8 straps only even out the drop
+between neighbouring straps. A width of 0.07 um keeps 0.08 um from the
+stacks' M8 pads, the spacing that the kit asks for. A wider strap would have
+to step round every stack, for no gain in drop.
+
+At the workload's power plus 0.8 mW a macro, the worst static drop is 0.70%
+of the supply (4.9 mV on VDD), so most of the 3% limit is left for the
+chip's own grid.
 
 Test, scan and power
 --------------------
