@@ -30,10 +30,19 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the notch free of wires on every layer
-# The blockage stands off the notch's edges by a little more than a spacing,
-# so that the lane pins on those edges stay clear of it.
+# The polygonal die brings the database's own blockage of the notch, flush
+# with its edges, and a lane pin that ends on the outline meets it as a short
+# and an end-of-line violation. It is removed on the two pin layers, where
+# the notch blockage stands off the edges by their wide-metal spacing. A pin
+# end on the outline keeps that spacing, and no wire fits outside the outline.
+foreach obstruction [$block getObstructions] {
+  set layer [[[$obstruction getBBox] getTechLayer] getName]
+  if {[$obstruction isSystemReserved] && $layer in [list $pin_layers_horizontal $pin_layers_vertical]} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 lassign $notch_box notch_x0 notch_y0 notch_x1 notch_y1
-set clearance 0.2
+set clearance 0.072
 set tech [ord::get_db_tech]
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {

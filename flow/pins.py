@@ -12,10 +12,6 @@ EDGE_CLEARANCE = 1.0
 # Pins reach this far into the die from its edge, and lie wholly inside it.
 PIN_LENGTH = 0.192
 PIN_WIDTH = {"M4": 0.024, "M5": 0.024}
-# The router counts the notch as a wide obstruction, so pins on its edges stop
-# short of it by their layer's spacing to wide metal (0.072 um, where the
-# end-of-line rule alone asks 0.024).
-NOTCH_INSET = {"M4": 0.072, "M5": 0.072}
 
 
 def read_layers(path):
@@ -90,9 +86,9 @@ def main():
     horizontal = [pin for lane in plan["lower_lanes"] for pin in lane_pins(lane)]
     inward = PIN_LENGTH / 2
     for name, y in spread(vertical, die_height - EDGE_CLEARANCE, notch_y + EDGE_CLEARANCE, side_layer):
-        places.append((name, side_layer, notch_x - NOTCH_INSET[side_layer] - inward, y))
+        places.append((name, side_layer, notch_x - inward, y))
     for name, x in spread(horizontal, notch_x + EDGE_CLEARANCE, die_width - EDGE_CLEARANCE, bottom_layer):
-        places.append((name, bottom_layer, x, notch_y - NOTCH_INSET[bottom_layer] - inward))
+        places.append((name, bottom_layer, x, notch_y - inward))
 
     # Cluster stream on the left edge, beside the fit and output registers
     stream = bits(ports, "out_valid") + bits(ports, "out_data") + bits(ports, "out_last")
