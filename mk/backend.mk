@@ -134,4 +134,7 @@ $(BACKEND_VIEWS)/$(LEVEL)_ss.lib: $(BACKEND_VIEWS)/views.inputs
 $(BACKEND_VIEWS)/$(LEVEL)_ff.lib: $(BACKEND_VIEWS)/$(LEVEL)_ss.lib
 	$(call backend_run,views,views_ff,$(BACKEND_DIR)/6_final.odb,1,FF,0,$(backend_view_env))
 
-$(addprefix $(BACKEND_VIEWS)/$(LEVEL),.lef .spef .v .sdc): $(BACKEND_VIEWS)/$(LEVEL)_ss.lib ;
+$(addprefix $(BACKEND_VIEWS)/$(LEVEL),.lef .spef .v): $(BACKEND_VIEWS)/$(LEVEL)_ss.lib ;
+
+# The fast session gives the constraints their minimum port delays.
+$(BACKEND_VIEWS)/$(LEVEL).sdc: $(BACKEND_VIEWS)/$(LEVEL)_ff.lib ;
