@@ -11,6 +11,7 @@ include mk/flow.mk
 include mk/backend.mk
 include mk/checks.mk
 include mk/signoff.mk
+include mk/views.mk
 
 .PHONY: all
 all: cases finish views

@@ -10,7 +10,7 @@ Views
 -----
 
 ``make finish`` builds the layout and ``make views`` the other hand-off
-views from a clean checkout:
+views from a clean checkout, into ``build/tpf/`` and ``build/tpf/views/``:
 
 ================================= ==================================================
 File                              Use
@@ -28,6 +28,68 @@ File                              Use
 The macro models of ``fakeregfile_64x64`` are typical only, so every figure
 that involves them is an estimate with a 10% derate.
 
+Abstract
+~~~~~~~~
+
+A LEF macro is a rectangle, so the abstract gives the bounding box as its
+size, 208.278 x 130.14 um, and the L in its obstructions. On every layer the
+obstruction is the two rectangles (0, 0)-(208.278, 78.03) and
+(0, 78.03)-(135.378, 130.14), and no obstruction covers the notch from
+(135.378, 78.03) to (208.278, 130.14). The abstract writer blocks the whole
+bounding box, so the view step cuts each of its obstructions down to the L.
+
+The ASAP7 technology LEF defines no OVERLAP layer. Given an abstract whose
+obstructions began with an OVERLAP polygon, OpenROAD's ``read_lef`` reported
+an undefined layer and kept none of the macro's obstructions, so the
+abstract has no OVERLAP shape. A tool that
+reads only the macro's size sees the bounding box, and OpenROAD keeps no
+other outline for a macro, so place the clustering block in the notch by
+its coordinates and keep it fixed.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints stand alone: they source no file, and every port delay is a
+number counted from the edge at the clock port. The block's own constraints
+time the ports from the clock arrival at a register at the mean arrival, so
+the view step adds that register's arrival to each budget, the late arrival
+at SS for the maximum delays and the early one at FF for the minimum delays.
+Use the maximum delays with the SS model and the minimum delays with the FF
+model. Both models and the constraints are written with undriven clock
+ports, so they count the block's clock tree from its clock pins.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make -f Makefile -f mk/views.mk check-views`` reads every view back in the
+tool that would consume it in a chip and prints ``PASS`` or ``FAIL`` for
+each. A missing file, a line that a check cannot parse or a reader that
+stops without its verdict fails. Set ``VIEWS_DIR`` (or ``VIEWS_LEF``,
+``VIEWS_SDC`` and the like, one a file) to check views elsewhere,
+``VIEWS_WORK`` for the logs and ``VIEWS_PIN`` for a command prefix such as
+``taskset -c 13``.
+
+=================== ======== ======================================================
+Target              Tool     What it checks
+=================== ======== ======================================================
+``check-lef``       OpenROAD size and class, no obstruction over the notch, the L
+                             covered on M1 to M9, every signal pin within 1 um of
+                             an edge with no obstruction of its layer between it
+                             and the outline, supply pins on M9
+``check-liberty``   OpenSTA  at SS and FF: every port's direction and width against
+                             the interface, setup and hold arcs of ``lane_*`` and
+                             ``ring_in_*``, clock-to-output arcs of ``out_*`` and
+                             ``ring_out_*`` against their own clock only, and the
+                             port slack of a top that instantiates the block
+``check-sdc``       Python   only plain constraints, no sourced file or inner pin,
+                             clock periods of the limits, a maximum and a minimum
+                             delay on every budgeted port
+``check-netlist``   OpenSTA  the netlist links with its 19 macros, every net with
+                             a load has parasitics, port slack at SS
+``check-pin-order`` OpenROAD the pin order lists exactly the abstract's pins, at
+                             their places and in their order along each edge
+=================== ======== ======================================================
+
 Pins
 ----
 
@@ -39,12 +101,29 @@ to 11 to the right along the horizontal edge. Each lane's pins are
 The output stream is on the left edge. Clocks, resets, ring and scan pins
 are on the bottom edge. Signal pins are on M4 (left and right edges and the
 notch's vertical edge) and M5 (top, bottom and the notch's horizontal edge),
-and the supply pins ``VDD`` and ``VSS`` on M9.
+and the supply pins ``VDD`` and ``VSS`` on M9. Every signal pin is 0.192 um
+long and ends on the outline.
 
-The router treats the notch as an obstruction, so the pins on its two inner
-edges stand 0.072 um back from the edge, the M4 and M5 spacing to wide
-metal. The clustering block's wires must reach 0.072 um into the outline to
-meet them. Every other pin ends on the die's edge.
+Inside the block the notch is blocked on every layer. On M4 and M5 the
+blockage stands 0.072 um, their spacing to wide metal, off the notch's
+edges, and on the other layers it is flush with them. A pin end on the
+outline keeps that spacing, and no wire of the block fits outside the
+outline.
+
+The pin order file has one row a pin, with the columns ``edge``, ``order``,
+``pin``, ``layer``, ``x_um`` and ``y_um``. The place is the pin's centre. An
+edge is named by its two corners, and its pins are numbered from the first
+corner:
+
+=========================================== ====== ================================
+Edge                                        Pins   Contents
+=========================================== ====== ================================
+``(0 0)-(0 130.14)``, left, upward          66     ``out_valid``, ``out_data``,
+                                                   ``out_last``
+``(135.378 130.14)-(135.378 78.03)``, down  166    lanes 0 to 4, then the marker
+``(135.378 78.03)-(208.278 78.03)``, right  231    lanes 5 to 11
+``(208.278 0)-(0 0)``, bottom, leftward     56     clocks, resets, ring and scan
+=========================================== ====== ================================
 
 Clocks and resets
 -----------------
@@ -71,12 +150,50 @@ Port registers are clocked within 5% of the period of the mean arrival of
 ``clk`` at the block's registers. Every port is timed with a
 ``BUFx2_ASAP7_75t_L`` driver and a 4 fF load.
 
+The table below sets the models against the budgets. The delay is the one
+the constraints give at the corner, counted from the clock port. The model
+figure is the worst port's setup or hold time, or its clock-to-output time,
+at that corner. The slack comes from ``make check-liberty`` on a top that
+instantiates the block, and the sign-off slack from ``signoff run
+signoff/tpf.toml --only slack`` on the same layout. That layout was built
+from commit cfa4f91, with the lane pins still 0.072 um inside the notch's
+edges, and its views were written by the present view step.
+
+============= ========= ====== ===================== ====== ========
+Ports         Check     Delay  Model figure          Slack  Sign-off
+============= ========= ====== ===================== ====== ========
+``lane_*``    setup, SS 426.3  setup -9.1            225.1  216.4
+``out_*``     setup, SS 163.7  clock to output 348.4 162.3  170.4
+``ring_in*``  setup, SS 2314.8 setup -463.5          2187.7 2191.4
+``ring_out*`` setup, SS 2185.2 clock to output 247.7 2547.1 2554.1
+``lane_*``    hold, FF  94.6   hold 79.3             13.1   10.3
+``out_*``     hold, FF  -94.6  clock to output 140.8 38.2   37.0
+``ring_in*``  hold, FF  36.0   hold 15.3             18.4   14.5
+``ring_out*`` hold, FF  -36.0  clock to output 102.1 58.1   57.6
+============= ========= ====== ===================== ====== ========
+
+All figures are in ps. The model agrees with the sign-off slack of the same
+ports within 8.7 ps at SS and 3.9 ps at FF. The netlist with its parasitics
+and the same constraints gives 224.9, 162.8, 2192.6 and 2547.4 ps at SS,
+within 0.5 ps of the model. The sign-off run differs from both in its driven
+clock port, its own extraction and its own reference register.
+
 Test
 ----
 
 With ``scan_en`` high, 16 chains shift at 100 MHz on both clocks, chains 0 to
 14 on ``clk`` and chain 15 on ``ring_clk``. Scan chains invert their data,
 because the ASAP7 scan flop has only an inverted output.
+
+Drive ``scan_en`` to its new value at least 2 ns before the first shift edge
+and at least 2 ns before the capture edge, counted from the rising edge of
+the clock at its port. Neither mode times the buffer tree from ``scan_en``
+to the scan flops and clock gates, because both hold the enable constant.
+On the final layout with the sign-off parasitics, ``make check-scan-enable``
+measured a latest arrival of 1.39 ns at SS, which leaves room for the pins'
+own setup time. The check fails if any enable pin is later than 2 ns.
+Outside test, hold ``scan_en`` low, since the functional constraints take it
+as constant.
 
 Power
 -----

@@ -45,7 +45,7 @@ CHECKS_SPEF_FF ?= $(call checks_spef,FF)
 .PHONY: checks check-floorplan check-vt clock-report scan-flush reset-check bench-probes check-scan-enable
 
 # Run every check, so that one miss does not hide the others
-CHECKS_ALL := check-floorplan check-vt clock-report scan-flush reset-check bench-probes check-scan-enable check-layout $(CHECKS_EQUIVALENCE)
+CHECKS_ALL := check-floorplan check-vt clock-report scan-flush reset-check bench-probes check-scan-enable check-layout check-views $(CHECKS_EQUIVALENCE)
 
 checks:
 	@failed=""; \

@@ -175,3 +175,58 @@ command = "make check-scan-enable CHECKS_THREADS=2"
 says = "FAIL scan_enable_check: pins with no arrival"
 release = true
 needs = ["build/tpf/6_final.def", "build/tpf/6_final.spef"]
+
+# Faults of the hand-off view readers
+# The abstract blocks the notch on M4, as the writer's bounding-box obstruction did
+[[fault]]
+name = "views_lef_notch_blocked"
+build = "python3 tests/cases/faults/damage_views.py lef-notch build/tpf/views/tpf.lef"
+command = "make check-lef"
+says = "obstructions over the notch: 1"
+release = true
+needs = ["build/tpf/views/tpf.lef"]
+
+# The SS model loses the setup arc of lane_marker
+[[fault]]
+name = "views_liberty_setup_arc_dropped"
+build = "python3 tests/cases/faults/damage_views.py liberty-arc build/tpf/views/tpf_ss.lib"
+command = "make check-liberty-ss"
+says = "397 bits with setup and hold against clk, 1 missing"
+release = true
+needs = ["build/tpf/views/tpf_ss.lib", "build/tpf/views/tpf.sdc"]
+
+# The hand-off constraints source the sign-off installation's helper again
+[[fault]]
+name = "views_sdc_sources_signoff"
+build = "python3 tests/cases/faults/damage_views.py sdc-source build/tpf/views/tpf.sdc"
+command = "make check-sdc"
+says = "commands that need a sourced file or an inner pin: 1"
+release = true
+needs = ["build/tpf/views/tpf.sdc", "build/tpf/views/tpf.v"]
+
+# The parasitics lose the net of lane_data[0]
+[[fault]]
+name = "views_spef_port_net_dropped"
+build = "python3 tests/cases/faults/damage_views.py spef-net build/tpf/views/tpf.spef"
+command = "make check-netlist"
+says = "loaded nets without parasitics: 1"
+release = true
+needs = ["build/tpf/views/tpf.v", "build/tpf/views/tpf.spef", "build/tpf/views/tpf.sdc"]
+
+# The netlist loses one register-file macro
+[[fault]]
+name = "views_netlist_macro_dropped"
+build = "python3 tests/cases/faults/damage_views.py netlist-macro build/tpf/views/tpf.v"
+command = "make check-netlist"
+says = "fakeregfile_64x64 macros: 18, expected 19"
+release = true
+needs = ["build/tpf/views/tpf.v", "build/tpf/views/tpf.spef", "build/tpf/views/tpf.sdc"]
+
+# Two pins of the left edge swap places in the pin order
+[[fault]]
+name = "views_pin_order_swapped"
+build = "python3 tests/cases/faults/damage_views.py pin-order build/tpf/views/pin_order.csv"
+command = "make check-pin-order"
+says = "first difference at place 2"
+release = true
+needs = ["build/tpf/views/tpf.lef", "build/tpf/views/pin_order.csv"]
