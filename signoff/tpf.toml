@@ -41,19 +41,17 @@ scheme = "qualified"
 from = ["u_ring.window_data", "u_ring.counter_snapshot"]
 reason = "held stable from before the request toggles until the acknowledge returns, and captured only by an enable that follows from the synchronized request"
 
-# tester's shift timing at the scan pins, from the edge of the chain's clock
-# at its port (Mineral-TPF interface, scan)
+# tester's shift timing at the scan pins (Mineral-TPF interface, scan), here
+# from the mean clock arrival: the pin figures less up to 0.5 ns of insertion
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [4.5, 5.5]
-against = "pin"
+input_ns = [4.5, 5.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.5, 1.5]
-against = "pin"
+output_ns = [1.0, 1.5]
 
 [[inserted]]
 hold = { scan_en = 0 }
