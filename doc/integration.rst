@@ -61,7 +61,7 @@ ports, so they count the block's clock tree from its clock pins.
 Checking the views
 ~~~~~~~~~~~~~~~~~~
 
-``make -f Makefile -f mk/views.mk check-views`` reads every view back in the
+``make check-views`` reads every view back in the
 tool that would consume it in a chip and prints ``PASS`` or ``FAIL`` for
 each. A missing file, a line that a check cannot parse or a reader that
 stops without its verdict fails. Set ``VIEWS_DIR`` (or ``VIEWS_LEF``,
@@ -183,7 +183,15 @@ Test
 
 With ``scan_en`` high, 16 chains shift at 100 MHz on both clocks, chains 0 to
 14 on ``clk`` and chain 15 on ``ring_clk``. Scan chains invert their data,
-because the ASAP7 scan flop has only an inverted output.
+because the ASAP7 scan flop has only an inverted output. ``make scan-flush``
+traces each chain's length and polarity on the final netlist and shifts a
+pattern through it. Every flop of the block is on a chain, and every clock
+gate takes its test enable from ``scan_en``.
+
+The tester drives ``scan_in[i]`` 4.5 to 5.5 ns after the rising edge of the
+chain's clock at its port and samples ``scan_out[i]`` 8.5 to 9.5 ns after it
+(*Mineral-TPF interface*, scan). The shift constraints time both against
+that clock, setup at SS and hold at FF, with no exception on the scan ports.
 
 Drive ``scan_en`` to its new value at least 2 ns before the first shift edge
 and at least 2 ns before the capture edge, counted from the rising edge of
@@ -198,5 +206,26 @@ as constant.
 Power
 -----
 
-The supply is fed from the M9 straps. The static IR drop limit of 3% per rail
-is the block's own share. A chip-level grid adds its own drop on top.
+``VDD`` and ``VSS`` are pins on M9, one for each strap, 0.96 um wide and
+1.62 um apart with the nets alternating. Each runs from the bottom of the
+core to its top, or to the notch where it lies under it. Join the chip's
+grid to every strap. The
+specification's power-grid section gives the block's layers.
+
+The static drop limit of 3% per rail is the block's own share, with the
+block fed along its whole M9 straps. The chip's grid and bumps add their own
+drop on top of it. The power figure comes from the workload's activity at
+TT, and each register-file macro counts as 0.8 mW, an estimate, since its
+model has no power data.
+
+Caveats
+-------
+
+* The register-file macro has a typical timing view only. Its delays and
+  checks carry a 10% derate at every corner, so macro timing, power and IR
+  drop are estimates.
+* The abstract gives the bounding box as the macro's size and the L in its
+  obstructions. A tool that reads only the size sees a rectangle.
+* Chip-level routing from the clustering block to the notch pins has not
+  been tried.
+

@@ -44,15 +44,16 @@ check-layout:
 ci: ci-bench bench-probes check-route equivalence ci-early check-floorplan
 
 # the whole sign-off and the project's own checks, outside CI
-# SIGNOFF_FLAGS may add --record or --release.
+# SIGNOFF_FLAGS may add --record.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 signoff: finish views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL)
 	$(MAKE) --no-print-directory checks
 
 # the release bars on the same build, where nothing may be open
 release: finish views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release
 
 # timing and electrical checks alone, between layouts
 signoff-timing: finish
