@@ -45,16 +45,119 @@ also run once on a damaged input and failed, as the last column says.
        ``out_data`` zero when not valid, over 1,396 cycles after both resets
      - ``out_valid`` left out of the reset: 40 unknown outputs, FAIL
    * - Equivalence of the routed netlist
-     - ``eqcheck``
+     - ``equivalence``
      - Equivalent to the RTL with ``scan_en`` held low, in about 35 s
      - ``out_valid`` and ``out_last`` swapped: no answer after 17 minutes,
        which the target reports as FAIL
    * - Flow result
      - ``check-route``
-     - Slack met at every corner, no router violation (routed stage)
-     - A figures file with -3 ps of setup at SS: FAIL; a missing file: FAIL
+     - Slack met at every corner (SS setup +12.4 ps, hold +8.8 ps at FF), no
+       router violation; in the routed DEF every one of the 56,996 signal
+       nets of two or more pins has wiring in one piece that reaches each of
+       its pins, the 19 macros lie inside the L-shaped core without overlap,
+       on the 2.16 um step, with all 3,952 signal pins on M4 tracks, and all
+       221,050 supply pins are on their own net, in 12 s on one thread
+     - A figures file with -3 ps of setup at SS: FAIL; a missing file or
+       pending list: FAIL; eight damaged routed layouts, a truncated DEF and
+       a missing DEF: FAIL, as listed below
+
+The layout check (``check-layout``, which ``check-route`` calls) first ran on
+the routed stage (``5_route.def``) of a build with the same 51,814 cells as
+the sign-off layout of that time. It reads the DEF that ``ROUTED_DEF`` names,
+the change-order stage (``5_eco.def``) unless you give another.
+
+Layout check on damaged layouts
+-------------------------------
+
+Each damaged DEF is a copy of that routed DEF, written by
+``tests/cases/faults/damage.py`` in the mode named in the first column, and
+checked in a scratch copy of the project with the layout check on it
+(``ROUTED_DEF=...``). Every run failed. A moved macro also takes its pins away
+from their wires, so those runs count the 202 nets of that macro as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Damage
+     - Change to the routed DEF
+     - Counts reported
+   * - ``unroute``
+     - Wiring of net ``_000001_`` (4 pins) removed
+     - Unrouted nets 1
+   * - ``cut-pin``
+     - The M2 segment and VIA12 onto one pin of ``_000001_`` removed
+     - Nets with a pin that the wiring misses 1 (1 of 4 pins)
+   * - ``split``
+     - The VIA34 at (40.509, 42.012) of net ``_000007_`` removed
+     - Nets with wiring in pieces 1 (2 pieces)
+   * - ``overlap``
+     - Macro ``gen_cell_buffer[0]`` moved onto ``gen_cell_buffer[1]``
+     - Overlapping macro pairs 1; the wire ordering then stopped on a short
+       (ODB-0390), and the target reported no verdict, FAIL
+   * - ``off-step``
+     - ``gen_cell_buffer[0]`` moved up by 0.096 um, two M4 pitches, to
+       y = 99.456 um
+     - Macros off the step 1, with its pins still on tracks
+   * - ``flip``
+     - ``gen_cell_buffer[0]`` mirrored in place, MY to R180
+     - Macro pins between tracks 208 (all of its signal pins)
+   * - ``notch``
+     - ``gen_cell_buffer[0]`` moved to (155.378, 99.360) um, inside the notch
+     - Macros in the notch 1
+   * - ``supply``
+     - VDD of cell ``_047673_`` added to the VSS net
+     - Supply pins on another net 1
+   * - Truncated
+     - The first 40 MB of the DEF
+     - DEF parser error (ODB-0421), cannot check
+   * - Missing
+     - No file
+     - Cannot read
+
+Damaged builds for the other checks
+-----------------------------------
+
+The same script damaged the final DEF or netlist of a scratch copy of the
+build in place. Each target passed on the clean copy and failed on the
+damaged one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Damage
+     - Outcome
+   * - ``check-floorplan``
+     - ``lane-order``: ``lane_data[0]`` and ``lane_data[1]`` swap places
+     - Lane pins out of order, 1 miss, FAIL
+   * - ``check-vt``
+     - ``slvt``: 7,850 LVT cells swapped for SLVT, one cell over 25%
+     - SLVT 12,954 of 51,814 cells, FAIL
+   * - ``clock-report``
+     - ``clock-root``: the ``out_valid`` register clocked from the ``clk``
+       port's own net
+     - 192.5 ps from the mean at SS and 115.7 ps at FF (limit 34.7 ps), FAIL
+   * - ``scan-flush``
+     - ``scan-enable``: scan enable of one flop of chain 2 tied low
+     - 166 wrong bits of 202 in chain 2, FAIL
+   * - ``reset-check``
+     - The testbench never asserts ``ring_rst_n``
+       (``tests/cases/faults/ring_reset_held_off.patch``)
+     - 190 unknown ``ring_out_data`` values, FAIL
+   * - ``check-layout``
+     - ``cut-pin`` on the change-order stage's DEF
+     - Nets with a pin that the wiring misses 1, FAIL
 
 Not covered: the equivalence checker never returned a clean "not equal" on a
 damaged netlist of this size, only "no answer", which fails. The reset check
 covers both resets from power-up; single-domain resets in mid-traffic are
-covered by the testbench.
+covered by the testbench. The reset fault withholds a whole domain's reset,
+so it shows that the check sees unknown outputs, not that it finds a single
+register left out of the reset.
+
+The layout check judges connectivity from the wire ordering of the database,
+which attaches a pin to a wire that touches its shape; it does not measure
+spacing or width, which the router's own check and the sign-off decks cover.
+It checks that every supply pin is on its net, not that the grid reaches the
+pin. A wire that shorts to another net's pin stops the ordering, so the
+target fails after the macro and supply counts without a verdict line.
