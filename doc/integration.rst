@@ -154,29 +154,27 @@ The table below sets the models against the budgets. The delay is the one
 the constraints give at the corner, counted from the clock port. The model
 figure is the worst port's setup or hold time, or its clock-to-output time,
 at that corner. The slack comes from ``make check-liberty`` on a top that
-instantiates the block, and the sign-off slack from ``signoff run
-signoff/tpf.toml --only slack`` on the same layout. That layout was built
-from commit cfa4f91, with the lane pins still 0.072 um inside the notch's
-edges, and its views were written by the present view step.
+instantiates the block, and the sign-off slack is the worst slack of a path
+through those ports in ``signoff run signoff/tpf.toml`` on the same layout.
+Both are from the release build (closure run record).
 
 ============= ========= ====== ===================== ====== ========
 Ports         Check     Delay  Model figure          Slack  Sign-off
 ============= ========= ====== ===================== ====== ========
-``lane_*``    setup, SS 426.3  setup -9.1            225.1  216.4
-``out_*``     setup, SS 163.7  clock to output 348.4 162.3  170.4
-``ring_in*``  setup, SS 2314.8 setup -463.5          2187.7 2191.4
-``ring_out*`` setup, SS 2185.2 clock to output 247.7 2547.1 2554.1
-``lane_*``    hold, FF  94.6   hold 79.3             13.1   10.3
-``out_*``     hold, FF  -94.6  clock to output 140.8 38.2   37.0
-``ring_in*``  hold, FF  36.0   hold 15.3             18.4   14.5
-``ring_out*`` hold, FF  -36.0  clock to output 102.1 58.1   57.6
+``lane_*``    setup, SS 438.4  setup 0.7             224.7  218.2
+``out_*``     setup, SS 151.6  clock to output 354.0 168.8  179.3
+``ring_in*``  setup, SS 2314.9 setup -483.0          2170.2 2177.7
+``ring_out*`` setup, SS 2185.1 clock to output 295.8 2499.1 2507.4
+``lane_*``    hold, FF  101.6  hold 79.1             20.2   16.6
+``out_*``     hold, FF  -101.6 clock to output 151.1 41.5   40.6
+``ring_in*``  hold, FF  36.1   hold 12.2             21.7   18.6
+``ring_out*`` hold, FF  -36.1  clock to output 101.6 57.5   58.4
 ============= ========= ====== ===================== ====== ========
 
 All figures are in ps. The model agrees with the sign-off slack of the same
-ports within 8.7 ps at SS and 3.9 ps at FF. The netlist with its parasitics
-and the same constraints gives 224.9, 162.8, 2192.6 and 2547.4 ps at SS,
-within 0.5 ps of the model. The sign-off run differs from both in its driven
-clock port, its own extraction and its own reference register.
+ports within 10.5 ps at SS and 3.6 ps at FF. The sign-off run differs from
+the model in its driven clock port, its own extraction and its own
+reference register at the mean arrival.
 
 Test
 ----
@@ -197,8 +195,8 @@ Drive ``scan_en`` to its new value at least 2 ns before the first shift edge
 and at least 2 ns before the capture edge, counted from the rising edge of
 the clock at its port. Neither mode times the buffer tree from ``scan_en``
 to the scan flops and clock gates, because both hold the enable constant.
-On the final layout with the sign-off parasitics, ``make check-scan-enable``
-measured a latest arrival of 1.39 ns at SS, which leaves room for the pins'
+On the release build with the sign-off parasitics, ``make check-scan-enable``
+measured a latest arrival of 1.67 ns at SS, which leaves room for the pins'
 own setup time. The check fails if any enable pin is later than 2 ns.
 Outside test, hold ``scan_en`` low, since the functional constraints take it
 as constant.

@@ -434,7 +434,7 @@ figure lies more than one point from 56%. One point is about 220 um^2, or
 3% of the standard-cell area. A netlist that moves the figure further is a
 change of the design rather than of its implementation, and the outline must
 then be derived again and agreed with chip integration.
-The routed block fills 59.6% of the core.
+The routed release build fills 60.0% of the core.
 
 * The lane pins and the marker sit on the two inner edges of the notch in the
   clustering block's order: from the top of the vertical edge down to the
@@ -490,10 +490,11 @@ The M9 pitch puts at least two straps of each net across the supply pins of
 every macro.
 
 The M8 straps run half a row from the rails, where they clear the rails'
-stacks. In the static analysis of the sign-off run they carry almost none of
-the current. The block draws 267 mA at 0.7 V, all of which passes the V8
-cuts of the stacks, while the M8 wires between stacks carry 0.44 mA summed
-over all of them, and 0.018 mA at most in any one piece. The M9 straps are
+stacks. In the static analysis of the release sign-off run (closure run
+record) they carry almost none of the current. The block draws 268 mA at
+0.7 V, all of which passes the V8 cuts of the stacks, while the M8 wires
+between stacks carry 0.44 mA summed over all of them, and 0.018 mA at most
+in any one piece. The M9 straps are
 fed along their whole length, so the M8 straps only even out the drop
 between neighbouring straps. A width of 0.07 um keeps 0.08 um from the
 stacks' M8 pads, the spacing that the kit asks for. A wider strap would have

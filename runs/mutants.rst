@@ -5,7 +5,9 @@ The mutant check (``signoff run signoff/tpf.toml --only bench,mutants``) on
 the frozen RTL and the bench of commit cfa4f91 caught 90% of all mutants
 and 80% of the control mutants. It simulates a netlist that Yosys has
 flattened, so a mutant counts as caught only when a run fails at the ports.
-Seven mutants survived:
+Seven mutants survived. The sign-off run of the release build (commit
+aac9ebb, closure run record) drew the same seven survivors and the same
+scores.
 
 .. code-block:: text
 

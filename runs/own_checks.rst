@@ -2,69 +2,114 @@ The project's own checks
 ========================
 
 These scripts cover what the sign-off command does not measure. ``make
-checks`` ran them on the finished layout that passed sign-off (flow files of
-commit 7f9e66e, with that run's parasitics), and every one passed. Each was
-also run once on a damaged input and failed, as the last column says.
+checks`` ran them on the release build (commit aac9ebb, empty build folder,
+with that sign-off run's parasitics), and every one passed. Each was also
+run once on a damaged input and failed, as the last column says. The
+``[[fault]]`` entries of ``signoff/tpf.toml`` plant most of these damages
+again under sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Target
-     - Result on the block
+     - Result on the release build
      - Damaged input and outcome
    * - Floorplan and scan
      - ``check-floorplan``
      - L-shaped die 208.28 x 130.14 um, aspect 1.600, notch 35.0% x 40.0%;
-       nothing in the notch; starting utilization 56.0%, routed 59.6% (arm
-       above the notch 55.0%, the rest 61.7%); 19 macros in R0 or MY, 7 in
+       nothing in the notch; starting utilization 56.0%, routed 60.0% (arm
+       above the notch 55.8%, the rest 61.9%); 19 macros in R0 or MY, 7 in
        one row above the notch and 12 in two rows below; 397 lane and marker
-       pins on the notch edges in order (5 lanes vertical, 7 horizontal);
-       wires on M1 to M7; supply pins on M9; 16 chains of 193 to 783 flops,
-       one clock domain each
-     - Every macro turned to R180 or MX: 19 misses, FAIL
+       pins on the notch edges in order, on the outline; wires on M1 to M7;
+       supply pins on M9; 16 chains of 193 to 782 flops, one clock domain
+       each
+     - Every macro turned to R180 or MX: 19 misses, FAIL; two lane pins
+       swapped: FAIL
+   * - Fixed outline
+     - ``floorplan`` (a stop of the stage)
+     - Starting utilization 56.0% on the fixed outline (tolerance one point)
+     - A die 16.2 um wider: 51.3%, the stage stops
    * - Vt mix
      - ``check-vt``
-     - SLVT 9.9% of 51,814 placed cells (limit 25%)
+     - SLVT 7.3% of 52,879 placed cells (limit 25%)
      - Every LVT cell swapped for SLVT: 100.0%, FAIL
    * - Clock tree
      - ``clock-report``
-     - ``clk`` insertion 215.8 to 245.2 ps at SS, skew 29.5 ps, 463 port
-       registers within 5.7 ps of the mean (limit 34.7 ps); at FF 119.0 to
-       143.5 ps, skew 24.6 ps, port registers within 7.3 ps
+     - ``clk`` insertion 234.9 to 255.0 ps at SS, skew 20.1 ps, 463 port
+       registers within 5.0 ps of the mean (limit 34.7 ps); at FF 132.8 to
+       149.8 ps, skew 17.0 ps, port registers within 6.4 ps
      - Marker port register moved onto the clock root: 206 ps from the mean,
        FAIL
    * - Scan flush
      - ``scan-flush``
-     - All 16 chains of the routed netlist shift a pattern out after their
-       traced length and polarity (11,906 flops, 983 cycles)
+     - All 16 chains of the final netlist shift a pattern out after their
+       traced length and polarity (11,906 flops)
      - First scan enable tied low: 197 wrong bits of 201 in chain 2, FAIL
+   * - Scan-enable settling
+     - ``check-scan-enable``
+     - Latest ``scan_en`` arrival 1,674.6 ps at SS over 11,906 scan flops and
+       78 clock gates, against the 2 ns settle time
+     - A settle time of 1 ns: 1,341 late pins, FAIL; one flop's scan enable
+       cut off the tree: a pin with no arrival, FAIL
    * - Four-state reset check
      - ``reset-check``
      - No unknown ``out_valid``, ``out_last`` or ``ring_out_data``, and
        ``out_data`` zero when not valid, over 1,396 cycles after both resets
-     - ``out_valid`` left out of the reset: 40 unknown outputs, FAIL
+     - The output stage's pending flags left out of the reset: 1,128 unknown
+       outputs, FAIL
+   * - Probed bench runs
+     - ``bench-probes``
+     - All 12 runs pass with the event counter preload, the qualified-data
+       checks (94 to 3,048 window and 125 to 4,053 counter transfers a run,
+       no violation) and the schedule invariants
+     - Either fault of finding R10: all 12 runs fail, FAIL
    * - Equivalence of the routed netlist
      - ``equivalence``
-     - Equivalent to the RTL with ``scan_en`` held low, in about 35 s
+     - Equivalent to the RTL with ``scan_en`` held low
      - ``out_valid`` and ``out_last`` swapped: no answer after 17 minutes,
        which the target reports as FAIL
+   * - Hand-off views
+     - ``check-views``
+     - The LEF is the L with a free notch and 521 pins within reach; both
+       Liberty views have every port and arc and meet the budgets; the SDC
+       stands alone; the netlist links its 19 macros and every loaded net
+       has parasitics; the pin order equals the LEF's
+     - Six damaged views, one for each reader: FAIL each (below)
    * - Flow result
-     - ``check-route``
-     - Slack met at every corner (SS setup +12.4 ps, hold +8.8 ps at FF), no
-       router violation; in the routed DEF every one of the 56,996 signal
-       nets of two or more pins has wiring in one piece that reaches each of
-       its pins, the 19 macros lie inside the L-shaped core without overlap,
-       on the 2.16 um step, with all 3,952 signal pins on M4 tracks, and all
-       221,050 supply pins are on their own net, in 12 s on one thread
+     - ``check-route``, ``check-layout``
+     - Slack met at every corner after the change order (SS setup +13.0 ps,
+       hold +8.2 ps at FF, the flow's figures), no router violation; all
+       58,064 signal nets of two or more pins routed in one piece to each
+       pin, the 19 macros inside the L-shaped core without overlap, on the
+       2.16 um step, with all 3,952 signal pins on M4 tracks, and all
+       224,394 supply pins on their own net, in 10 s
      - A figures file with -3 ps of setup at SS: FAIL; a missing file or
        pending list: FAIL; eight damaged routed layouts, a truncated DEF and
        a missing DEF: FAIL, as listed below
 
-The layout check (``check-layout``, which ``check-route`` calls) first ran on
-the routed stage (``5_route.def``) of a build with the same 51,814 cells as
-the sign-off layout of that time. It reads the DEF that ``ROUTED_DEF`` names,
-the change-order stage (``5_eco.def``) unless you give another.
+The layout check first ran on the routed stage (``5_route.def``) of a build
+with the same 51,814 cells as the sign-off layout of that time. It reads the
+DEF that ``ROUTED_DEF`` names, the change-order stage (``5_eco.def``)
+unless you give another.
+
+Hand-off views on damaged views
+-------------------------------
+
+Each damaged view is a copy written by ``tests/cases/faults/damage_views.py``
+and read in a scratch copy of the project. Every reader passed on the clean
+copy and failed on the damaged one.
+
+============================================== ===================== ==========================================================
+Damage                                         Target                Message
+============================================== ===================== ==========================================================
+M4 obstruction over the whole box              ``check-lef``         obstructions over the notch: 1
+``lane_marker`` setup arc removed at SS        ``check-liberty-ss``  397 bits with setup and hold against clk, 1 missing
+``source /opt/signoff/sdc.tcl`` added          ``check-sdc``         commands that need a sourced file or an inner pin: 1
+``lane_data[0]`` net removed from the SPEF     ``check-netlist``     loaded nets without parasitics: 1
+One macro removed from the netlist             ``check-netlist``     fakeregfile_64x64 macros: 18, expected 19
+Two left-edge pins swapped in the pin order    ``check-pin-order``   first difference at place 2
+============================================== ===================== ==========================================================
 
 Layout check on damaged layouts
 -------------------------------
@@ -141,9 +186,9 @@ damaged one.
      - ``scan-enable``: scan enable of one flop of chain 2 tied low
      - 166 wrong bits of 202 in chain 2, FAIL
    * - ``reset-check``
-     - The testbench never asserts ``ring_rst_n``
-       (``tests/cases/faults/ring_reset_held_off.patch``)
-     - 190 unknown ``ring_out_data`` values, FAIL
+     - The output stage's pending flags left out of the core reset
+       (``tests/cases/faults/output_pending_unreset.patch``)
+     - 1,128 unknown ``out_valid`` and ``out_last`` values, FAIL
    * - ``check-layout``
      - ``cut-pin`` on the change-order stage's DEF
      - Nets with a pin that the wiring misses 1, FAIL
@@ -151,9 +196,12 @@ damaged one.
 Not covered: the equivalence checker never returned a clean "not equal" on a
 damaged netlist of this size, only "no answer", which fails. The reset check
 covers both resets from power-up; single-domain resets in mid-traffic are
-covered by the testbench. The reset fault withholds a whole domain's reset,
-so it shows that the check sees unknown outputs, not that it finds a single
-register left out of the reset.
+covered by the testbench. A register without reset that its neighbours
+clear within a few cycles stays invisible to the reset check. Moving
+``out_valid`` into a process without reset, or taking the reset off the
+event cycle count, passed it, because the reset inputs of ``out_valid`` set
+it within a cycle, and the count settles at the first accepted marker before
+any output is due.
 
 The layout check judges connectivity from the wire ordering of the database,
 which attaches a pin to a wire that touches its shape; it does not measure

@@ -98,8 +98,43 @@ standard-cell area without macros, fill and taps.
      - 8,431
      - ``first_signoff.rst``
 
-WNS and hold of the last row are the sign-off command's, on extracted
-parasitics. The other rows give the flow's own figures. The sign-off run on
-the layout of 28c30da read +24.2 ps of setup and +7.0 ps of hold.
-``runs/signoff.csv`` holds the main figures of the passing run, written by
-``signoff run --record``.
+   * - Change order as a stage, fixed outline
+     - ea707ac
+     - GDS
+     - +12.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 51,814
+     - 8,431
+     - ``closure.rst``
+   * - Pins on the outline, scan ports timed
+     - 479f166
+     - GDS, full sign-off: lock miss
+     - +18.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 52,879
+     - 8,512
+     - ``closure.rst``
+   * - Release build, empty build folder
+     - aac9ebb
+     - GDS, full sign-off: PASS
+     - +18.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 52,879
+     - 8,512
+     - ``closure.rst``, ``release.rst``
+
+WNS and hold of the rows with a full sign-off are the sign-off command's, on
+extracted parasitics. The other rows give the flow's own figures. The
+sign-off run on the layout of 28c30da read +24.2 ps of setup and +7.0 ps of
+hold. ``runs/signoff.csv`` holds the main figures written by ``signoff run
+--record`` on the layout of 479f166 (configuration of 6523e29), which the
+release build met within 2%.
