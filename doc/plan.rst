@@ -224,9 +224,10 @@ Exceptions
 
 The table lists every exception of both files in file order. The endpoint
 count is that of the timing paths that the exception selects on the final
-layout, from the exception report (``scripts/exception_report.tcl``, run once
-per mode). For case analysis it is the number of pins that the constant
-reaches, which the totals leave out.
+layout, from the exception report (``make exception-report``, which gave the
+same counts on the release build). For case analysis it is the number of
+pins that the constant reaches, which the totals leave out. The report fails
+on an exception that matches no path.
 
 .. list-table::
    :header-rows: 1

@@ -42,7 +42,7 @@ checks_spef = $(or $(wildcard $(CHECKS_SPEF_DIR)/$(1).spef),$(if $(filter %6_fin
 CHECKS_SPEF_SS ?= $(call checks_spef,SS)
 CHECKS_SPEF_FF ?= $(call checks_spef,FF)
 
-.PHONY: checks check-floorplan check-vt clock-report scan-flush reset-check bench-probes check-scan-enable
+.PHONY: checks check-floorplan check-vt clock-report scan-flush reset-check bench-probes check-scan-enable exception-report
 
 # Run every check, so that one miss does not hide the others
 CHECKS_ALL := check-floorplan check-vt clock-report scan-flush reset-check bench-probes check-scan-enable check-layout check-views $(CHECKS_EQUIVALENCE)
@@ -144,3 +144,16 @@ bench-probes:
 	done; \
 	if [ $$failed != 0 ]; then echo "FAIL bench_probes: $$failed runs failed"; exit 1; fi; \
 	echo "PASS bench_probes: every run passed with the probes bound"
+
+# Endpoints of every timing exception, in each mode, on the final layout
+exception-report:
+	@mkdir -p $(CHECKS_DIR)/exceptions
+	@status=0; for mode in func shift; do \
+	  log=$(CHECKS_DIR)/exceptions/$$mode.log; \
+	  EXCEPTION_MODE=$$mode EXCEPTION_LEFS='$(CHECKS_LEFS)' EXCEPTION_LIBERTY='$(CHECKS_SLOW_LIBS)' \
+	    EXCEPTION_DEF=$(CHECKS_FINAL_DEF) EXCEPTION_SDC=constraints/$(LEVEL)_$$mode.sdc \
+	    openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/exception_report.tcl > $$log 2>&1; code=$$?; \
+	  grep -E "^($$mode |[0-9]+ exceptions|PASS |FAIL )" $$log; \
+	  grep -q '^PASS exception_report' $$log && [ $$code = 0 ] || \
+	    { grep -q '^FAIL exception_report' $$log || { tail -5 $$log; echo "FAIL exception_report: $$mode, exit $$code"; }; status=1; }; \
+	done; exit $$status

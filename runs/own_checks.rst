@@ -69,6 +69,12 @@ again under sign-off.
      - Equivalent to the RTL with ``scan_en`` held low
      - ``out_valid`` and ``out_last`` swapped: no answer after 17 minutes,
        which the target reports as FAIL
+   * - Exception endpoints
+     - ``exception-report``
+     - 13 exceptions in each mode, 212 endpoints under path exceptions in
+       functional mode and 1,322 in shift mode, as the specification's
+       constraints section lists them (a report, not in ``make checks``)
+     - An added shift exception that matches no path: FAIL
    * - Hand-off views
      - ``check-views``
      - The LEF is the L with a free notch and 521 pins within reach; both
