@@ -94,6 +94,7 @@ floorplan and scan check. Other targets:
 | `make checks` | the project's own checks: floorplan and scan, Vt mix, clock report, scan flush, four-state reset check, probed bench runs, scan-enable settling, routed layout, hand-off views, equivalence |
 | `make signoff` | the whole sign-off on the finished layout, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make release` | the sign-off run with the release bars |
+| `make exception-report` | every timing exception with its endpoint count, in each mode |
 
 Each stage saves its database and reruns only when the content of its inputs
 changes. `build/` may be a link to a folder elsewhere.
