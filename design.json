@@ -11,6 +11,7 @@
     "rtl/tpf_sequencer.sv",
     "rtl/tpf_fit.sv",
     "rtl/tpf_output.sv",
+    "rtl/tpf_revision.sv",
     "rtl/tpf_ring.sv",
     "rtl/tpf.sv"
   ],

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements, by
 reviewers who had no part in it. They worked concrete cases through the plan
 and reported the faults that they could show. A second reading of the plan
-later added the cases from R8 on. Each row gives the failing case, its
+later added the cases from R8 on. Row R11 gives the failing case behind the
+revision code of release 1.1. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench
 (``tb/tpf_tb.sv``, plusargs in ``design.json``). The last column names the
@@ -141,3 +142,18 @@ testbench probes (*Mineral-TPF verification*, probes).
        every read-out equal to the old or the new pair as a whole.
      - ``review_r10_counter_holdoff`` and ``review_r10_snapshot_reset``:
        ``counter_reset`` and ``reset_mix``, with the probes only
+   * - R11
+     - A metal-only fix must change the 12-bit revision code that a ring
+       capture reads. If synthesis or the layout tool folds the constant
+       into the capture logic, or drops the unused tie cell of the other
+       polarity, no change of metal and vias alone can flip a bit.
+     - medium
+     - Each bit has its own tie cell, with a spare cell of the other
+       polarity beside it, behind the wrapper ``tpf_revision``. Synthesis
+       keeps both cells and the selected cell's net, and writes no netlist
+       unless each bit keeps both cells and exactly one of them reaches the
+       bit's segment register.
+     - The bench's capture check in every run, bit by bit at its byte and
+       bit place, and the check that synthesis makes of its netlist. No
+       check of the routed netlist looks at the cells yet.
+     - ``revision_code_bit``: every run

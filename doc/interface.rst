@@ -153,8 +153,8 @@ Register ring
 
 The ring segment is ten bytes wide. At a rising edge of ``ring_clk``:
 
-* with ``ring_in_capture`` high, the segment loads the windows and the
-  counter snapshot (table below);
+* with ``ring_in_capture`` high, the segment loads the windows, the
+  revision code and the counter snapshot (table below);
 * otherwise, with ``ring_in_shift`` high, byte 0 loads ``ring_in_data`` and
   byte i loads byte i-1;
 * with ``ring_in_update`` high, the windows load bytes 0 to 5 as they were
@@ -164,22 +164,27 @@ The ring segment is ten bytes wide. At a rising edge of ``ring_clk``:
 ``ring_out_data`` is byte 9. Ten shifts therefore pass a full segment to the
 next node while the segment fills with the bytes shifted in.
 
-====== ============================== ================================
-Byte   Content at capture             Taken at update
-====== ============================== ================================
-0      window2 bits 7:0               window2 bits 7:0
-1      window2 bits 11:8 in bits 3:0  window2 bits 11:8 from bits 3:0
-2      window3 bits 7:0               window3 bits 7:0
-3      window3 bits 11:8 in bits 3:0  window3 bits 11:8 from bits 3:0
-4      output window bits 7:0         output window bits 7:0
-5      output window bits 11:8        output window bits 11:8
-6      event counter bits 7:0         not used
-7      event counter bits 15:8        not used
-8      drop counter bits 7:0          not used
-9      drop counter bits 15:8         not used
-====== ============================== ================================
+====== ================================ ================================
+Byte   Content at capture               Taken at update
+====== ================================ ================================
+0      window2 bits 7:0                 window2 bits 7:0
+1      window2 bits 11:8 in bits 3:0,   window2 bits 11:8 from bits 3:0
+       revision bits 3:0 in bits 7:4
+2      window3 bits 7:0                 window3 bits 7:0
+3      window3 bits 11:8 in bits 3:0,   window3 bits 11:8 from bits 3:0
+       revision bits 7:4 in bits 7:4
+4      output window bits 7:0           output window bits 7:0
+5      output window bits 11:8 in bits  output window bits 11:8 from
+       3:0, revision bits 11:8 in bits  bits 3:0
+       7:4
+6      event counter bits 7:0           not used
+7      event counter bits 15:8          not used
+8      drop counter bits 7:0            not used
+9      drop counter bits 15:8           not used
+====== ================================ ================================
 
-Bits 7:4 of bytes 1, 3 and 5 read as zero and are ignored at update.
+Bits 7:4 of bytes 1, 3 and 5 carry the read-only revision code after a
+capture and are ignored at update.
 
 Registers
 ---------
@@ -192,7 +197,16 @@ window3         12    ring     150     pass-3 clip window
 output window   12    ring     200     output window around the event time
 event counter   16    core     0       accepted markers since core reset, wraps
 drop counter    16    core     0       dropped markers since core reset, wraps
+revision        12    ring     fixed   read-only release code, with the major
+                                       release number less one in bits 11:8,
+                                       the minor release number in bits 7:4
+                                       and the metal revision in bits 3:0
 =============== ===== ======== ======= ==========================================
+
+The revision code tells you which build of the block a chip carries. The
+metal revision is 1 for each all-layer release and goes up by one with each
+metal-only change. Release 1.1 reads 0x011, and a metal-only fix of it would
+read 0x012. Release 1.0 has no code and reads 0.
 
 The windows reach the core by a free-running handshake that repeats while
 both domains run. An accepted event uses the windows that an update set if

@@ -68,9 +68,18 @@ counter_reset        87,872           0.76 s four core resets during counter tra
                                              captures after each, the drop counter's wrap, the
                                              event counter's wrap from a preload
 ring                 2,743            0.03 s programming and read-back, bits 7:4 of the window
-                                             bytes, a capture, shift and update at one edge,
+                                             bytes at an update, the revision code after seven
+                                             captures, a capture, shift and update at one edge,
                                              pass-through
 ==================== ================ ====== ========================================================
+
+Every run checks the revision code (*Mineral-TPF specification*, Revision
+code) in bits 7:4 of bytes 1, 3 and 5 as each captured byte leaves the ring,
+bit by bit, and names the code bit with its byte and bit place on a
+mismatch. The bench takes the code from its own ``REVISION`` and not from
+the ring script, so it follows which captured byte each segment byte holds,
+in both outcomes where the script allows two. A run with a capture fails if
+it never read all three nibbles.
 
 The design review (*Design review*) names the run that covers each of its
 findings, and the fault that shows that run can fail.

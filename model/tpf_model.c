@@ -213,13 +213,14 @@ void tpf_ring_edge(struct tpf_ring *ring, int shift, int capture, int update, ui
   uint8_t before[TPF_RING_BYTES];
   memcpy(before, ring->segment, sizeof before);
 
+  /* bits 7:4 of bytes 1, 3 and 5 carry the revision code, low nibble first */
   if (capture) {
     ring->segment[0] = ring->windows.pass2 & 0xff;
-    ring->segment[1] = (ring->windows.pass2 >> 8) & 0x0f;
+    ring->segment[1] = ((ring->windows.pass2 >> 8) & 0x0f) | (TPF_REVISION & 0x00f) << 4;
     ring->segment[2] = ring->windows.pass3 & 0xff;
-    ring->segment[3] = (ring->windows.pass3 >> 8) & 0x0f;
+    ring->segment[3] = ((ring->windows.pass3 >> 8) & 0x0f) | (TPF_REVISION & 0x0f0);
     ring->segment[4] = ring->windows.output & 0xff;
-    ring->segment[5] = (ring->windows.output >> 8) & 0x0f;
+    ring->segment[5] = ((ring->windows.output >> 8) & 0x0f) | (TPF_REVISION & 0xf00) >> 4;
     ring->segment[6] = event_count & 0xff;
     ring->segment[7] = (event_count >> 8) & 0xff;
     ring->segment[8] = drop_count & 0xff;

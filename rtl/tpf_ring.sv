@@ -21,6 +21,19 @@ module tpf_ring (
   localparam logic [11:0] WINDOW3_RESET       = 12'd150;
   localparam logic [11:0] WINDOW_OUTPUT_RESET = 12'd200;
 
+  // Revision code
+  // 0x011 is release 1.1 before any metal-only change (Mineral-TPF
+  // specification, Revision code).
+  localparam logic [11:0] REVISION = 12'h011;
+
+  logic [11:0] revision;
+
+  tpf_revision #(
+    .CODE (REVISION)
+  ) u_revision (
+    .code (revision)
+  );
+
   // Ring segment
   // The segment registers take the ring inputs directly, so that a strobe
   // acts at the edge that samples it, as the ring protocol requires.
@@ -34,7 +47,7 @@ module tpf_ring (
     if (ring_reset) begin
       segment <= '0;
     end else if (ring_in_capture) begin
-      segment <= {counter_copy, 4'd0, held_window_output, 4'd0, held_window3, 4'd0, held_window2};
+      segment <= {counter_copy, revision[11:8], held_window_output, revision[7:4], held_window3, revision[3:0], held_window2};
     end else if (ring_in_shift) begin
       segment <= {segment[8:0], ring_in_data};
     end

@@ -99,6 +99,11 @@ fails = "bench"
 patch = "tests/cases/faults/review_r9_empty_event.patch"
 fails = "bench"
 
+# R11: revision code bit taken from its spare tie cell
+[[fault]]
+patch = "tests/cases/faults/revision_code_bit.patch"
+fails = "bench"
+
 # R10: snapshot hold-off after a core reset, and the snapshot register kept
 # out of the reset; only the qualified-data checks of the probed bench see
 # them, since a zero-delay simulation shows no torn capture at the ports

@@ -15,6 +15,10 @@ module tpf_tb;
   // The power-up reset is judged from this cycle, once it has acted.
   localparam int JUDGE_FROM = 4;
 
+  // Revision code of this release (Mineral-TPF specification, Revision
+  // code)
+  localparam logic [11:0] REVISION = 12'h011;
+
   // ring_clk rises at 1.3 ns and every 5 ns after, apart from clk
   localparam realtime RING_PHASE = 1.3;
   localparam realtime RING_HALF = 2.5;
@@ -93,6 +97,20 @@ module tpf_tb;
   bit      group_either;
   bit      finished;
 
+  // Revision code at a capture
+  // The bench checks bits 7:4 of captured bytes 1, 3 and 5 against its own
+  // code, not against the script. It therefore follows, for both outcomes
+  // that the script allows, which code nibble each segment byte holds, or
+  // -1 where it holds none.
+  int      code_nibble [0:1][0:9];
+  int      ring_edge;
+  int      reset_line_edge;
+  int      reset_age;
+  int      release_age;
+  int      captures;
+  int      code_checks;
+  bit [2:0] code_nibbles_read;
+
   // figures
   int      marker_cycles [0:MAX_MARKERS-1];
   int      marker_count;
@@ -147,6 +165,18 @@ module tpf_tb;
     match_alternative = 1'b1;
     group_either = 1'b0;
     finished = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < 10; i++) begin
+        code_nibble[c][i] = -1;
+      end
+    end
+    ring_edge = 0;
+    reset_line_edge = -2;
+    reset_age = 0;
+    release_age = 1000;
+    captures = 0;
+    code_checks = 0;
+    code_nibbles_read = '0;
     marker_count = 0;
     marker_taken = 0;
     last_event_word = -1;
@@ -252,6 +282,53 @@ module tpf_tb;
     if (mismatches >= MAX_MISMATCHES) begin
       $display("BENCH FAIL %0d mismatches, stopping at cycle %0d", mismatches, cycle);
       $finish;
+    end
+  endtask
+
+  // Expected ring byte, with bits 7:4 from the code in captured bytes 1, 3
+  // and 5
+  function automatic logic [7:0] ring_expected(input logic [7:0] want, input int nibble);
+    if (nibble < 0) begin
+      return want;
+    end
+    return {REVISION[4*nibble +: 4], want[3:0]};
+  endfunction
+
+  task automatic check_ring_byte(input logic [7:0] want, input int nibble);
+    logic [7:0] full;
+
+    full = ring_expected(want, nibble);
+    if (nibble >= 0) begin
+      code_checks++;
+      code_nibbles_read[nibble] = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        if (ring_out_data[4 + b] !== full[4 + b]) begin
+          report_mismatch($sformatf("ring line %0d, cycle %0d: revision bit %0d in byte %0d bit %0d, expected %b, seen %b",
+                                    ring_index, cycle, 4 * nibble + b, 2 * nibble + 1, 4 + b, full[4 + b],
+                                    ring_out_data[4 + b]));
+        end
+      end
+    end
+    if (ring_out_data[3:0] !== full[3:0] || (nibble < 0 && ring_out_data[7:4] !== full[7:4])) begin
+      report_mismatch($sformatf("ring line %0d, cycle %0d: expected ring_out_data %02h, seen %02h",
+                                ring_index, cycle, full, ring_out_data));
+    end
+  endtask
+
+  // Follow the code nibbles of one outcome over a ring edge
+  task automatic follow_code(input int outcome, input bit shift, input bit capture);
+    if (capture) begin
+      for (int i = 0; i < 10; i++) begin
+        code_nibble[outcome][i] = -1;
+      end
+      code_nibble[outcome][1] = 0;
+      code_nibble[outcome][3] = 1;
+      code_nibble[outcome][5] = 2;
+    end else if (shift) begin
+      for (int i = 9; i > 0; i--) begin
+        code_nibble[outcome][i] = code_nibble[outcome][i - 1];
+      end
+      code_nibble[outcome][0] = -1;
     end
   endtask
 
@@ -386,6 +463,12 @@ module tpf_tb;
     if (invariant_failures > 0) begin
       report_mismatch($sformatf("%0d schedule invariants broken", invariant_failures));
     end
+    $display("revision code %03h checked in %0d captured bytes after %0d captures", REVISION,
+             code_checks, captures);
+    if (captures > 0 && code_nibbles_read != 3'b111) begin
+      report_mismatch($sformatf("revision code not read in full after a capture, nibbles seen %b",
+                                code_nibbles_read));
+    end
     $display("%0d of %0d events checked, %0d mismatches, ring lines %0d", events_checked,
              events_expected, mismatches, ring_index);
     if (test_name == "workload") begin
@@ -435,6 +518,7 @@ module tpf_tb;
     ring_in_capture = 1'b0;
     ring_in_update = 1'b0;
     ring_in_data = '0;
+    ring_edge++;
     if (ring_started) begin
       ring_rst_n = 1'b1;
     end
@@ -449,15 +533,15 @@ module tpf_tb;
         want = line[15:8];
         alternative = line[7:0];
 
-        // check what the last edge left
+        // Check what the last edge left. A byte whose two outcomes differ
+        // only in the code is checked against either column too.
         if (flags[4]) begin
-          if (flags[5]) begin
+          if (flags[5] || code_nibble[0][9] != code_nibble[1][9]) begin
             group_either = 1'b1;
-            match_expected &= ring_out_data === want;
-            match_alternative &= ring_out_data === alternative;
-          end else if (ring_out_data !== want) begin
-            report_mismatch($sformatf("ring line %0d, cycle %0d: expected ring_out_data %02h, seen %02h",
-                                      ring_index, cycle, want, ring_out_data));
+            match_expected &= ring_out_data === ring_expected(want, code_nibble[0][9]);
+            match_alternative &= ring_out_data === ring_expected(alternative, code_nibble[1][9]);
+          end else begin
+            check_ring_byte(want, code_nibble[0][9]);
           end
         end
         if (flags[6]) begin
@@ -472,6 +556,28 @@ module tpf_tb;
           match_expected = 1'b1;
           match_alternative = 1'b1;
           group_either = 1'b0;
+        end
+
+        // Code nibbles after the next edge. A reset clears the segment from
+        // its third line, and the second outcome ignores a strobe in the
+        // first cycle after a reset.
+        if (flags[3]) begin
+          reset_age = reset_line_edge == ring_edge - 1 ? reset_age + 1 : 0;
+          reset_line_edge = ring_edge;
+          if (reset_age >= 2) begin
+            for (int c = 0; c < 2; c++) begin
+              for (int i = 0; i < 10; i++) begin
+                code_nibble[c][i] = -1;
+              end
+            end
+          end
+        end else begin
+          release_age = reset_line_edge < 0 ? 1000 : ring_edge - reset_line_edge - 1;
+          captures += flags[1];
+          follow_code(0, flags[0], flags[1]);
+          if (release_age != 0) begin
+            follow_code(1, flags[0], flags[1]);
+          end
         end
 
         // strobes for the next edge
