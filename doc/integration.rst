@@ -183,8 +183,15 @@ With ``scan_en`` high, 16 chains shift at 100 MHz on both clocks, chains 0 to
 14 on ``clk`` and chain 15 on ``ring_clk``. Scan chains invert their data,
 because the ASAP7 scan flop has only an inverted output. ``make scan-flush``
 traces each chain's length and polarity on the final netlist and shifts a
-pattern through it. Every flop of the block is on a chain, and every clock
-gate takes its test enable from ``scan_en``.
+pattern through it. Every flop of the block's logic is on a chain, and every
+clock gate takes its test enable from ``scan_en``.
+
+The layout also holds 552 spare cells for changes in metal only, among them
+54 scan flops (*Mineral-TPF specification*, Floorplan, Spare cells). They
+are named ``spare_*``, every input of each is tied low by its own tie cell,
+and no output drives a load, so they take no part in shift or capture and
+no chain holds them. A test program that counts the block's flops counts
+them apart.
 
 The tester drives ``scan_in[i]`` 4.5 to 5.5 ns after the rising edge of the
 chain's clock at its port and samples ``scan_out[i]`` 8.5 to 9.5 ns after it

@@ -145,6 +145,41 @@ The RTL is frozen at commit e51c5d0. A later change to it needs a reason
 from a sign-off report, a review or a failing test, and the run record that
 shows it.
 
+Revision code
+~~~~~~~~~~~~~
+
+From release 1.1 a ring capture loads a 12-bit revision code into bits 7:4
+of bytes 1, 3 and 5 (*Mineral-TPF interface*, Register ring), so that you
+can read from the ring which build of the block a chip carries. An update
+ignores these bits. Release 1.0 reads 0 there.
+
+====== ================ ==================================================
+Bits   Field            Value
+====== ================ ==================================================
+11:8   major            major release number less one
+7:4    minor            minor release number
+3:0    metal            1 for each all-layer release, one more with each
+                        metal-only change after it
+====== ================ ==================================================
+
+Release 1.1 therefore reads 0x011, and a metal-only fix of it would read
+0x012.
+
+Each bit is driven by its own tie cell, and a tie cell of the other polarity
+stands beside it with its output left open, so that a metal-only change can
+flip any bit by moving the bit's net to the other cell with metal and vias.
+The cells sit behind the wrapper ``tpf_revision``, as
+``u_ring.u_revision.bit_cell[i].u_high`` (``TIEHIx1_ASAP7_75t_L``) and
+``u_low`` (``TIELOx1_ASAP7_75t_L``) for bit i. Synthesis keeps both cells
+of every bit and the selected cell's net up to the capture logic, and writes
+no netlist when a cell is missing or a bit no longer reaches its segment
+register.
+
+The code is the constant ``REVISION`` in ``tpf_ring``, and the testbench
+and the reference model hold the same value. A metal-only change sets all
+three to the new code, so that the bench and the equivalence check follow
+the changed netlist.
+
 Clocks, resets and modes
 ------------------------
 
@@ -465,6 +500,123 @@ The routed release build fills 60.0% of the core.
   logic, with a channel beside each pin side for hold buffers.
 * Signals route on M1 to M7, and the block's supply pins are on M9.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that you can make a later fix in metal
+and vias only. A patch of this design is built from the kinds of cell that
+the design already uses. The final netlist of release 1.0 counts these
+families, drive strengths and threshold flavours taken together:
+
+========= ======== ========= ======== ========= ========
+Family    Cells    Family    Cells    Family    Cells
+========= ======== ========= ======== ========= ========
+SDFH      11,906   OA332     2,038    NOR2      454
+INV       10,048   AO21      1,097    XNOR2     303
+BUF       8,359    OR2       908      NAND2     258
+FA        3,881    XOR2      883      OAI21     162
+AO32      3,473    OA21      683      AOI21     125
+AND2      3,279                       AO22      33
+========= ======== ========= ======== ========= ========
+
+The spares are the simple gates of that list, the AO22 as a two-way mux
+because the kit has no mux cell, and scan flops like the design's. The full
+adders and the wide AO32 and OA332 cells that synthesis chose for the
+datapath are left out, since a patch of an adder or a select is made of
+XOR2, AND2 and OR2 gates or of AO22 muxes. Every spare has drive x1 or x2,
+since the flow keeps the smaller sizes out of the netlist, and the LVT
+flavour. XOR2 and XNOR2 are taken at x2, which the kit draws smaller than x1.
+
+============ ======================= ====== ==========================================
+Kind         Cell                    Count  Use in a patch
+============ ======================= ====== ==========================================
+Inverter     ``INVx1_ASAP7_75t_L``   54     inversion, a mux's select
+Buffer       ``BUFx2_ASAP7_75t_L``   42     fan-out of a changed net
+NAND2        ``NAND2x1_ASAP7_75t_L`` 54     any function, with the inverters
+NOR2         ``NOR2x1_ASAP7_75t_L``  42     any function, with the inverters
+AND2         ``AND2x2_ASAP7_75t_L``  42     enables and qualifiers
+OR2          ``OR2x2_ASAP7_75t_L``   42     enables and qualifiers
+AOI21        ``AOI21x1_ASAP7_75t_L`` 42     a set or clear term
+OAI21        ``OAI21x1_ASAP7_75t_L`` 42     a set or clear term
+XOR2         ``XOR2x2_ASAP7_75t_L``  42     sums and compares
+XNOR2        ``XNOR2x2_ASAP7_75t_L`` 42     sums and compares
+AO22         ``AO22x1_ASAP7_75t_L``  54     two-way mux, with an inverter on the select
+Scan flop    ``SDFHx1_ASAP7_75t_L``  54     a new register or pipeline stage
+============ ======================= ====== ==========================================
+
+The 552 spares are about 1% of the 52,879 cells that release 1.0 placed,
+enough for a few patches of some tens of gates each. Each spare has its own ``TIELOx1_ASAP7_75t_L`` tie cell beside
+it, counted apart, which holds all its inputs low, the flops' clock, data,
+scan input and shift enable too. A spare's output drives nothing. Spares
+are named ``spare_<cluster>_<kind>_<n>``, their tie cells ``..._tie`` and
+the tie nets ``..._low``. To use a spare, you move its inputs from the tie
+net to the patch's nets in metal, and you lower the plan in the flow's
+settings by that cell, because the spare check fails a spare that drives a
+load or has an input off its tie.
+
+The spares and their ties take 95 um^2. The floorplan adds this area from
+the plan in the flow's settings to the starting utilization that it reports
+and judges, so the one-point tolerance holds with the spares in. On the
+build that brought in the spares, the synthesized netlist started at 56.5%
+with them, and the floorplan check, which counts the taps as laid, gave
+56.4%.
+
+The spares stand in clusters on a staggered lattice over the L. Its lines
+run along the core's edges and the notch's two edges, and between two edges
+they are spread evenly, at most 20 um apart. A cluster sits at every other
+crossing of the lines, alternating from one line to the next, which gives
+42 clusters on the fixed outline:
+
+================== ==================== ============================================
+Figure             Value                Derivation
+================== ==================== ============================================
+x pitch            18.72 and 18.23 um   131.06 um left of the notch in 7 steps,
+                                        72.90 um under it in 4
+y pitch            18.43 and 17.37 um   73.71 um under the notch in 4 steps,
+                                        52.11 um beside it in 3
+Lattice reach      18.6 um              half the sum of the largest pitches
+Cluster            4 rows, 2 to 3 um    each spare with its tie to its left
+Measured reach     20.4 um              register to the nearest spare of a kind,
+                                        at placement and on the routed layout
+Reach limit        25 um                4.6 um left for later legalization
+================== ==================== ============================================
+
+A point of the core lies between four crossings, two of which, on a
+diagonal, carry clusters, so in Manhattan distance it lies within half the
+sum of the local pitches of a cluster. Each cluster holds one spare of
+every kind in four rows centred on its crossing, which adds up to about 2 um.
+Where a macro covers the crossing, the cluster stands in the nearest free
+rows beside the macro, and the macro itself holds no registers. Every
+register of the design therefore has a spare of each kind within about
+20.5 um, and the limit of 25 um leaves room for the later stages to move
+the spares.
+
+The lattice is denser in spares where the lane front ends, the sequencer,
+the fit and the ring sit. After the timing-driven global placement, the flow
+counts for each cluster the registers of those units (``gen_lane*``,
+``u_sequencer``, ``u_fit`` and ``u_ring``) that lie nearest to it. The 12
+clusters with the most get one more inverter, NAND2, AO22 and scan flop
+each, 48 spares in all, so that they hold 16 spares instead of 12.
+
+The flow adds the spares after the timing-driven global placement and before
+the repairs, outside the scan chains, and holds them in place while the
+detailed placement moves the design's cells out of their way. The logic
+spares, the ties and the tie nets are under dont_touch, so that no repair
+resizes, removes, merges or buffers them. The spare flops are not, because
+the tree builder stops on a flop under dont_touch; their clock is tied, so
+the tree never reaches them.
+
+The revision code's 24 tie cells (see Revision code) are kept the same way, each
+with its net under dont_touch, and the placement puts each unused tie beside
+the tie of its bit that is in use.
+
+``make check-spares`` reads the final layout and fails when a spare is lost
+(a kind below its count in the plan), untied (an input off a tie net, or an
+output that drives a load) or too far (a register beyond the reach limit
+from the nearest spare of a kind). It also holds the revision ties to the
+synthesized netlist, each with its cell and its number of loads and with no
+buffer behind it.
+
 Power grid
 ----------
 
@@ -512,5 +664,8 @@ Scan is full, in 16 chains of at most 800 flops, each within one clock
 domain: chains 0 to 14 in ``clk`` and chain 15 in ``ring_clk``. The flops are
 swapped to scan flops after the floorplan and stitched by location after a
 first global placement. Clock gates take their test enable from ``scan_en``.
+The 54 spare flops (Floorplan, Spare cells) are outside the chains, with
+their clock, data, scan input and shift enable tied low, and the scan checks
+count them apart.
 Cells are LVT, with SLVT on at most 25% of them. Static IR drop is held to 3%
 per rail, with 0.8 mW added for each macro.

@@ -49,6 +49,18 @@ def read_settings(path, names=False):
     return settings
 
 
+def read_spare_plan(path):
+    """Take the spare plan's cells and counts, a pair a line inside its braces."""
+    with open(path) as text:
+        match = re.search(r"^set\s+spare_plan\s+\{([^}]*)\}", text.read(), re.M)
+    if not match:
+        sys.exit(f"floorplan: {path} has no spare plan")
+    words = match.group(1).split()
+    if len(words) % 2 or not all(count.isdigit() for count in words[1::2]):
+        sys.exit(f"floorplan: the spare plan of {path} is not pairs of a cell and a count")
+    return [(master, int(count)) for master, count in zip(words[0::2], words[1::2])]
+
+
 def snap(value, step, rounding=round):
     return rounding(value / step - 1e-9) * step
 
@@ -92,6 +104,17 @@ def main():
     print(f"floorplan: {cell_count} cells of {cell_area:.0f} um2 and {scan_area:.0f} um2 more as scan flops, "
           f"{len(macros)} macros of {macro_area:.0f} um2")
 
+    # Add the spare cells that placement adds, each with its tie cell
+    tie_width, tie_height = sizes[settings_names["spare_tie"]]
+    spare_count, spare_area = 0, 0.0
+    for master, count in read_spare_plan(args.settings):
+        if master not in sizes:
+            sys.exit(f"floorplan: no LEF size for the spare cell {master}")
+        width, height = sizes[master]
+        spare_count += count
+        spare_area += count * (width * height + tie_width * tie_height)
+    print(f"floorplan: {spare_count} spare cells of {spare_area:.0f} um2 with their tie cells")
+
     # Find the macros by instance name
     banks, buffers, table = {}, {}, None
     for name in macros:
@@ -124,7 +147,7 @@ def main():
     row_length = core_width * rows - notch_width * notch_height / ROW_HEIGHT
     end_caps = 2 * (rows + len(macros) * macro_height / ROW_HEIGHT)
     tap_area = (end_caps + row_length / (4 * settings["tap_distance"])) * tap_width * tap_height
-    start_area = cell_area + scan_area + tap_area + macro_area
+    start_area = cell_area + scan_area + tap_area + spare_area + macro_area
 
     # Put the core on the fixed outline, the notch a margin inside its corner
     x0, y0 = margin, margin
@@ -135,7 +158,7 @@ def main():
     utilization = start_area / core_area
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, notch {notch_width:.3f} x {notch_height:.3f} um")
     print(f"floorplan: core {core_area:.0f} um2 at {100 * utilization:.1f}% utilization "
-          f"with {tap_area:.0f} um2 of taps")
+          f"with {tap_area:.0f} um2 of taps and the spares")
 
     # Stop on a netlist that no longer fits the frozen outline
     target = settings["start_utilization"]
@@ -244,6 +267,8 @@ def main():
         "core_area": round(core_area, 3),
         "scan_area": round(scan_area, 3),
         "tap_area": round(tap_area, 3),
+        "spare_count": spare_count,
+        "spare_area": round(spare_area, 3),
         "utilization": round(start_area / core_area, 4),
         "die": [round(die_width, 3), round(die_height, 3)],
         "die_polygon": [[round(x, 3), round(y, 3)] for x, y in die_polygon],

@@ -16,6 +16,23 @@ read_sdc constraints/tpf_func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Keep the revision ties as the netlist has them
+# Repair merges, copies and buffers tie cells, and the scan stitch removes
+# those that drive nothing. Each revision bit has such a tie, which a
+# metal-only change of the revision code connects in place of its twin.
+set revision_ties {}
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match $revision_tie_pattern [string map {\\ {}} [$inst getName]]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+  }
+  lappend revision_ties $inst
+}
+puts "place: [llength $revision_ties] revision ties kept under dont_touch"
 
 # Place once for the chain order, then stitch the chains
 global_placement -density $place_density
@@ -23,6 +40,31 @@ source flow/scan_stitch.tcl
 
 # Place for timing on the stitched netlist
 global_placement -timing_driven -density $place_density
+
+# Add the spare cells on their lattice, outside the chains
+source flow/spares.tcl
+
+# Put each revision bit's unused tie beside the one in use
+# Global placement leaves a cell without nets wherever it falls, and a change
+# of the revision code moves the bit's net from one tie to the other.
+set moved 0
+foreach inst $revision_ties {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  set name [$inst getName]
+  set twin [$block findInst [regsub {u_(high|low)$} $name [expr {[string match *u_high $name] ? "u_low" : "u_high"}]]]
+  if {$loads > 0 || $twin eq "NULL"} continue
+  lassign [$twin getLocation] x y
+  $inst setOrient [$twin getOrient]
+  $inst setLocation [expr {$x + [[$twin getMaster] getWidth]}] $y
+  incr moved
+}
+puts "place: $moved unused revision ties moved beside their twins"
 estimate_parasitics -placement
 
 # Repair slew, load and fanout; scan_en, which sits under case analysis, needs
@@ -34,6 +76,9 @@ if {[info commands hook_repair_design] ne ""} {
 }
 detailed_placement
 check_placement -verbose
+
+# Let the spares move again in later legalizations, like the cells around them
+foreach inst $spare_cells { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 
 write_db $results/3_place.odb

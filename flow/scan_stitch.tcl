@@ -123,8 +123,10 @@ dict for {chain order} $chains {
 }
 
 # Remove the tie cells that held scan_out low
+# Ties under dont_touch stay, such as the revision bits' ties, half of which
+# drive nothing until a metal-only change connects them.
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set loads 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

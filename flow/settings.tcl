@@ -105,7 +105,41 @@ set top_cut_pitch 0.114
 # -47 ps; global routing stays free of overflow.
 set place_density 0.78
 
+# Spare cells
+# About 1% of the placed cells, for changes in metal only: one of each kind in
+# every cluster of a staggered lattice over the L, and the further inverters,
+# NAND2, AO22 muxes and flops in the clusters beside the most registers of the
+# lane front ends, sequencer, fit and ring. The plan is laid out for the 42
+# clusters that the pitch gives on the fixed outline.
+set spare_prefix spare
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_plan {
+  INVx1_ASAP7_75t_L    54
+  BUFx2_ASAP7_75t_L    42
+  NAND2x1_ASAP7_75t_L  54
+  NOR2x1_ASAP7_75t_L   42
+  AND2x2_ASAP7_75t_L   42
+  OR2x2_ASAP7_75t_L    42
+  AOI21x1_ASAP7_75t_L  42
+  OAI21x1_ASAP7_75t_L  42
+  XOR2x2_ASAP7_75t_L   42
+  XNOR2x2_ASAP7_75t_L  42
+  AO22x1_ASAP7_75t_L   54
+  SDFHx1_ASAP7_75t_L   54
+}
+set spare_pitch 20.0
+set spare_cluster_rows 4
+set spare_dense_units {gen_lane u_sequencer u_fit u_ring}
+# Largest Manhattan distance from a register to a spare of each kind
+set spare_distance 25.0
+# Revision code ties, a TIEHI and a TIELO for each bit
+set revision_tie_pattern u_ring.u_revision.bit_cell*
+
 # Change order
 # Scripts of later functional or metal-only changes, applied on the routed
-# design ahead of the last timing repair
+# design ahead of the last timing repair, and before the patch that
+# make eco-patch writes into the build folder
 set eco_changes {}
+# At 1 the stage checks that the changes kept every cell in its place and
+# skips its last repair, which adds and resizes cells.
+set eco_metal_only 0

@@ -42,10 +42,11 @@ checks_spef = $(or $(wildcard $(CHECKS_SPEF_DIR)/$(1).spef),$(if $(filter %6_fin
 CHECKS_SPEF_SS ?= $(call checks_spef,SS)
 CHECKS_SPEF_FF ?= $(call checks_spef,FF)
 
-.PHONY: checks check-floorplan check-vt clock-report scan-flush reset-check bench-probes check-scan-enable exception-report
+.PHONY: checks check-floorplan check-vt check-spares clock-report scan-flush reset-check bench-probes check-scan-enable \
+  exception-report
 
 # Run every check, so that one miss does not hide the others
-CHECKS_ALL := check-floorplan check-vt clock-report scan-flush reset-check bench-probes check-scan-enable check-layout check-views $(CHECKS_EQUIVALENCE)
+CHECKS_ALL := check-floorplan check-vt check-spares clock-report scan-flush reset-check bench-probes check-scan-enable check-layout check-views $(CHECKS_EQUIVALENCE)
 
 checks:
 	@failed=""; \
@@ -57,9 +58,19 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECKS_PLACED_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) \
 	  --settings flow/settings.tcl --floorplan $(CHECKS_STAGES)/2_floorplan.def
 
-# SLVT share of the placed cells
+# SLVT share of the placed cells, the spares apart
+CHECKS_SPARE_PREFIX = $(call checks_setting,$$spare_prefix)
+
 check-vt:
-	$(PYTHON) scripts/vt_mix.py $(CHECKS_PLACED_DEF) $(addprefix --lef ,$(CHECKS_LEFS))
+	$(PYTHON) scripts/vt_mix.py $(CHECKS_PLACED_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) --spare-prefix $(CHECKS_SPARE_PREFIX)
+
+# Spare cells of the final layout against their plan, ties and reach, and
+# the revision ties against the synthesized netlist
+check-spares:
+	$(PYTHON) scripts/check_spares.py $(CHECKS_FINAL_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) \
+	  --netlist $(CHECKS_STAGES)/1_synth.v --plan '$(call checks_setting,$$spare_plan)' \
+	  --prefix $(CHECKS_SPARE_PREFIX) --tie $(call checks_setting,$$spare_tie) \
+	  --distance $(call checks_setting,$$spare_distance) --revision '$(call checks_setting,$$revision_tie_pattern)'
 
 # Clock tree figures at the slow and the fast corner, side by side
 checks_clock_env = CLOCK_CORNER=$(1) CLOCK_LIBERTY='$(2)' CLOCK_SPEF=$(3) CLOCK_LEFS='$(CHECKS_LEFS)' \
@@ -85,7 +96,7 @@ clock-report:
 scan-flush:
 	$(checks_netlist)
 	$(PYTHON) scripts/scan_flush --netlist $(CHECKS_NETLIST) $(addprefix --lef ,$(CHECKS_LEFS)) \
-	  --cells $(CHECKS_PLATFORM)/verilog/stdcell --model models/fakeregfile_64x64.sv \
+	  --spare-prefix $(CHECKS_SPARE_PREFIX) --cells $(CHECKS_PLATFORM)/verilog/stdcell --model models/fakeregfile_64x64.sv \
 	  --work $(CHECKS_DIR)/scan_flush --simulate '$(CHECKS_GATE_SIM)'
 
 # No unknown control output after both resets, in a four-state simulation of the RTL

@@ -59,7 +59,7 @@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def &: $(RESULTS)/2_floorplan.
 	@grep -E "scan swap|ERROR" $(REPORTS)/2_floorplan.log || true
 
 # Placement, with the scan chains stitched after a first global placement
-PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
   tools/flow_hooks.tcl
 
 $(RESULTS)/3_place.stamp: $(PLACE_INPUTS) FORCE

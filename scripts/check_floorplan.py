@@ -111,6 +111,14 @@ def core_l(layout, die, notch):
     return (cx0, cy0, cx1, cy1), (cnx, cny)
 
 
+def spare_names(layout, settings):
+    """Spare cells and their ties, which placement adds after the floorplan."""
+    prefix = settings.get("spare_prefix")
+    if not prefix:
+        raise files.ReadError("the settings give no spare_prefix")
+    return {name for name in layout.components if name.startswith(prefix + "_")}
+
+
 def check_utilization(layout, library, die, notch, settings, floorplan_def):
     core, (cnx, cny) = core_l(layout, die, notch)
     units2 = layout.units ** 2
@@ -151,9 +159,13 @@ def check_utilization(layout, library, die, notch, settings, floorplan_def):
                 raise files.ReadError(f"{instance} of the floorplan is a {macro}, which no LEF defines")
             if not (cell["class"].startswith("CORE SPACER") or macro.startswith(("FILLER", "DECAP"))):
                 used += cell["size"][0] * cell["size"][1]
-        figure = 100 * used / core_area
+        spares = spare_names(layout, settings)
+        spare_area = sum(library.macros[layout.components[name][0]]["size"][0]
+                         * library.macros[layout.components[name][0]]["size"][1] for name in spares)
+        figure = 100 * (used + spare_area) / core_area
         result(abs(figure - START_UTILIZATION) <= START_TOLERANCE,
-               f"starting utilization {figure:.1f}% at the floorplan, target {START_UTILIZATION:.0f}%")
+               f"starting utilization {figure:.1f}% at the floorplan with {len(spares)} spare and tie cells "
+               f"of {spare_area:.0f} um2, target {START_UTILIZATION:.0f}%")
     elif start is None:
         result(False, "no starting utilization: neither a setting nor a floorplan")
     return utilization
@@ -334,9 +346,11 @@ def check_settings(settings):
         result(layers and set(layers) <= set(SIGNAL_LAYERS), f"setting {key} {' '.join(layers)}")
 
 
-def check_scan(layout, library):
+def check_scan(layout, library, settings):
     netlist = files.netlist_from_layout(layout)
-    registers = [name for name, cell in netlist.cells.items() if files.is_register(library, cell)]
+    spares = spare_names(layout, settings)
+    spare_flops = sorted(name for name in spares if files.is_register(library, netlist.cells[name]))
+    registers = [name for name, cell in netlist.cells.items() if files.is_register(library, cell) and name not in spares]
     scan = {name for name in registers if files.is_scan_flop(library, netlist.cells[name])}
     plain = [name for name in registers if name not in scan]
     result(not plain, f"{len(scan)} scan flops, {len(plain)} flops without scan {' '.join(plain[:3])}")
@@ -364,6 +378,9 @@ def check_scan(layout, library):
         result(not twice, f"chain {scan_in} shares no flop with another chain")
     missing = scan - on_chain
     result(not missing, f"scan flops on no chain: {len(missing)} {' '.join(sorted(missing)[:3])}")
+    chained = sorted(on_chain.intersection(spare_flops))
+    result(not chained, f"{len(spare_flops)} spare flops counted apart, {len(chained)} of them on a chain "
+                        f"{' '.join(chained[:3])}")
 
 
 def main():
@@ -401,7 +418,7 @@ def main():
         check_layers(layout, library)
         check_settings(settings)
         print("scan")
-        check_scan(layout, library)
+        check_scan(layout, library, settings)
     except (files.ReadError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL check_floorplan: cannot read the design: {error}")
         return 1

@@ -60,9 +60,12 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk 0 [get_ports scan_en]
 
 # collect the enable pins of scan flops and clock gates
-set flop_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+# Spare flops stand outside the chains with SE tied low, so they are counted apart.
+set spare_flops [get_cells -quiet -filter "ref_name =~ SDFH* && full_name =~ spare_*"]
+set flop_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH* && full_name !~ spare_*"] \
+  -filter "lib_pin_name == SE"]
 set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-puts "enable pins: [llength $flop_pins] on scan flops, [llength $gate_pins] on clock gates"
+puts "enable pins: [llength $flop_pins] on scan flops, [llength $gate_pins] on clock gates, [llength $spare_flops] spare flops apart"
 if {[llength $flop_pins] == 0 || [llength $gate_pins] == 0} {
   puts "FAIL scan_enable_check: no scan flop or no clock gate enable found"
   exit 1

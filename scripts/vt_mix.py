@@ -18,6 +18,7 @@ def main():
     parser = argparse.ArgumentParser(description="Share of SLVT cells among the placed standard cells.")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="LEF files, technology first")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells and their ties")
     args = parser.parse_args()
 
     try:
@@ -44,6 +45,9 @@ def main():
             continue
         if cell["class"] in ("CORE SPACER", "CORE WELLTAP") or macro.startswith(("FILLER", "DECAP", "TAPCELL")):
             skipped["fill, decap and tap"] += 1
+            continue
+        if name.startswith(args.spare_prefix + "_"):
+            skipped["spare and tie"] += 1
             continue
         if status not in ("PLACED", "FIXED", "COVER"):
             unknown.append(f"{name} (not placed)")

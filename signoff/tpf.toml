@@ -233,3 +233,12 @@ command = "make check-pin-order"
 says = "first difference at place 2"
 release = true
 needs = ["build/tpf/views/tpf.lef", "build/tpf/views/pin_order.csv"]
+
+# One spare cell's input taken off its tie net
+[[fault]]
+name = "spare_input_untied"
+build = "python3 tests/cases/faults/damage.py spare-untie build/tpf/6_final.def"
+command = "make check-spares"
+says = "spare inputs off a tie net: 1"
+release = true
+needs = ["build/tpf/6_final.def", "build/tpf/1_synth.v"]

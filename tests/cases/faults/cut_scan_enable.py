@@ -9,7 +9,7 @@ path = sys.argv[1]
 with open(path) as source:
     lines = source.readlines()
 
-# drop the first SE connection in the nets
+# drop the first SE connection in the nets, spare flops aside
 in_nets = False
 cut = None
 for number, line in enumerate(lines):
@@ -19,7 +19,7 @@ for number, line in enumerate(lines):
         break
     elif in_nets:
         match = re.search(r"\( (\S+) SE \) ?", line)
-        if match:
+        if match and not match.group(1).startswith("spare_"):
             lines[number] = line[:match.start()] + line[match.end():]
             cut = match.group(1)
             break

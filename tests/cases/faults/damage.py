@@ -189,15 +189,15 @@ def lane_order(text):
 
 
 def slvt(text):
-    """Swap just enough LVT cells for SLVT twins to pass the 25% limit by one cell."""
+    """Swap just enough LVT cells for SLVT twins to pass the 25% limit by one cell, the spares apart."""
     start, end = section(text, "COMPONENTS")
     body = text[start:end]
-    pattern = re.compile(r"^(    - \S+ (?!FILLER|DECAP|TAPCELL)\S+_ASAP7_75t)_(S?L) ", re.M)
+    pattern = re.compile(r"^(    - (?!spare_)\S+ (?!FILLER|DECAP|TAPCELL)\S+_ASAP7_75t)_(S?L) ", re.M)
     flavours = [match.group(2) for match in pattern.finditer(body)]
     wanted = len(flavours) // 4 + 1 - flavours.count("SL")
     if wanted <= 0:
         raise SystemExit("damage: the SLVT share is over the limit already")
-    body = re.compile(r"^(    - \S+ (?!FILLER|DECAP|TAPCELL)\S+_ASAP7_75t)_L ", re.M).sub(r"\1_SL ", body, count=wanted)
+    body = re.compile(r"^(    - (?!spare_)\S+ (?!FILLER|DECAP|TAPCELL)\S+_ASAP7_75t)_L ", re.M).sub(r"\1_SL ", body, count=wanted)
     note(f"{wanted} of {flavours.count('L')} LVT cells swapped for their SLVT twins, "
          f"{flavours.count('SL') + wanted} SLVT of {len(flavours)}")
     return text[:start] + body + text[end:]
@@ -244,9 +244,24 @@ def scan_enable(text):
     return text[:match.start(1)] + "1'b0" + text[match.end(1):]
 
 
+def spare_untie(text):
+    """Take one input of a spare cell off its tie net, as a slip of a metal-only change would."""
+    for name, start, end, statement in nets(text):
+        if not (name.startswith("spare_") and name.endswith("_low")):
+            continue
+        inputs = [(inst, pin) for inst, pin in pins_of(statement) if not inst.endswith("_tie")]
+        if not inputs:
+            continue
+        inst, pin = inputs[0]
+        note(f"{inst} {pin} taken off the tie net {name}")
+        statement = statement.replace(f" ( {inst} {pin} )", "", 1)
+        return text[:start] + statement + text[end:]
+    raise SystemExit("damage: no tie net of a spare cell")
+
+
 DAMAGES = {"unroute": unroute, "cut-pin": cut_pin, "split": split, "overlap": overlap, "off-step": off_step,
            "flip": flip, "notch": notch, "supply": supply, "lane-order": lane_order, "slvt": slvt,
-           "clock-root": clock_root, "scan-enable": scan_enable}
+           "clock-root": clock_root, "scan-enable": scan_enable, "spare-untie": spare_untie}
 
 
 def main():
