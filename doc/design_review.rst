@@ -154,6 +154,7 @@ testbench probes (*Mineral-TPF verification*, probes).
        unless each bit keeps both cells and exactly one of them reaches the
        bit's segment register.
      - The bench's capture check in every run, bit by bit at its byte and
-       bit place, and the check that synthesis makes of its netlist. No
-       check of the routed netlist looks at the cells yet.
+       bit place, the check that synthesis makes of its netlist, and the
+       spare-cell check of the final layout, which counts the 24 cells and
+       the 12 that carry a load.
      - ``revision_code_bit``: every run

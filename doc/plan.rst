@@ -141,9 +141,11 @@ specified in the interface document.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit e51c5d0. A later change to it needs a reason
-from a sign-off report, a review or a failing test, and the run record that
-shows it.
+The RTL was frozen at commit e51c5d0 for release 1.0. A later change to it
+needs a reason from a sign-off report, a review or a failing test, and the
+run record that shows it. Release 1.1 changes it once, for the revision code
+below: without a code that metal alone can change, no metal-only fix could
+be told apart in a chip.
 
 Revision code
 ~~~~~~~~~~~~~

@@ -123,11 +123,14 @@ Not checked
 -----------
 
 The sign-off bench does not compile the probes, because the sign-off
-command fails a bench that reaches inside the design. CI therefore checks
-neither the event counter's wrap nor the qualified-data checks nor the
-schedule invariants, and the two faults of R10 fail only with the probes.
-The probes need a make target and a run in CI before they count there.
-The seven equivalences are argued and probed, not proved.
+command fails a bench that reaches inside the design. The mutant check
+therefore runs without them. The probes run in their own target, ``make
+bench-probes``, which every bench run passes through with the probes bound,
+and which CI (``make ci``) and ``make checks`` both run. The event
+counter's wrap, the qualified-data checks and the schedule invariants are
+therefore checked in CI, and the two faults of R10 fail there through the
+sign-off ``faults`` check, whose command is that target. The seven
+equivalences are argued and probed, not proved.
 
 The gate-level check (``signoff run signoff/tpf.toml --only gatesim``) on
 the changed bench passed all 24 items in 461 s, on the synthesized and the
