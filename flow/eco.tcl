@@ -2,20 +2,53 @@
 
 source $::env(FLOW_DIR)/open.tcl
 
-# Apply the change scripts that the settings list, in order
+# List every cell by master, place and orientation
+# A metal-only change keeps these; a spare flop may take a register's name.
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend places "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  lsort $places
+}
+
+if {$eco_metal_only} {
+  set places_before [cell_places]
+  stage_note "metal-only change order on [llength $places_before] cells"
+}
+
+# Apply the change scripts that the settings list, then the build folder's patch
 # Each routes its own edits, as a metal-only or functional change must keep
 # every untouched wire where the routed stage left it.
-foreach change $eco_changes {
+set changes $eco_changes
+if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
+  lappend changes $::env(ECO_PATCH)
+}
+foreach change $changes {
   stage_note "applying $change"
   source $change
 }
-stage_note "[llength $eco_changes] change scripts applied"
+stage_note "[llength $changes] change scripts applied"
 
-# Repair the last violations on the extracted routes, rerouting what changes
-stage_note "repairing on the extracted routes"
-stage_hook eco_repair
+if {$eco_metal_only} {
+  # Stop on any cell that the changes added, removed, moved or resized
+  set places_after [cell_places]
+  set counts {}
+  foreach place $places_before { dict incr counts $place 1 }
+  foreach place $places_after { dict incr counts $place -1 }
+  set differences [dict filter $counts script {place count} { expr {$count != 0} }]
+  if {[dict size $differences]} {
+    set first [lindex [dict keys $differences] 0]
+    error "the metal-only change order added, removed, moved or resized cells: [dict size $differences] masters at places differ, for example $first"
+  }
+  stage_note "metal-only: all [llength $places_after] cells kept, so the last repair is skipped"
+} else {
+  # Repair the last violations on the extracted routes, rerouting what changes
+  stage_note "repairing on the extracted routes"
+  stage_hook eco_repair
+}
 
-# Count the violations that the repair's routing left
+# Count the violations that the routing left
 set violations [router_violations $::env(REPORT_DIR)/5_eco_drc.rpt]
 
 # Save the stage before extraction, which drops the router's patches

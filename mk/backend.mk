@@ -69,16 +69,23 @@ $(BACKEND_DIR)/5_route.odb: $(BACKEND_DIR)/5_route.inputs
 
 $(BACKEND_DIR)/5_route.def $(BACKEND_DIR)/5_route.v: $(BACKEND_DIR)/5_route.odb ;
 
-# Change order on the routed design: listed change scripts, then the last repair
+# Change order on the routed design: listed change scripts, the build folder's
+# patch, then the last repair
+# With ECO_BASE, the build folder of a finished layout, the stage starts from
+# that layout's final database and not from this folder's routed one, so that
+# a changed RTL is patched onto it and not built anew. The patch is the one
+# that make eco-patch wrote, or writes first where the command names ECO_NETLIST.
 BACKEND_ECO_CHANGES := $(shell printf '%s\n' 'source $(BACKEND_FLOW)/settings.tcl' 'puts [join $$eco_changes]' | tclsh)
+BACKEND_ECO_INPUT ?= $(if $(ECO_BASE),$(ECO_BASE)/$(LEVEL)/6_final.odb,$(BACKEND_DIR)/5_route.odb)
+BACKEND_ECO_PATCH ?= $(if $(ECO_NETLIST),$(BACKEND_DIR)/eco/patch.tcl,$(wildcard $(BACKEND_DIR)/eco/patch.tcl))
 
 eco: $(BACKEND_DIR)/5_eco.odb
 
-$(BACKEND_DIR)/5_eco.inputs: $(BACKEND_DIR)/5_route.odb backend-force
-	$(call backend_stamp,$< $(BACKEND_FLOW)/eco.tcl $(BACKEND_ECO_CHANGES) $(BACKEND_SOURCES),$(call backend_env,$<,1,$(BACKEND_CORNERS),1))
+$(BACKEND_DIR)/5_eco.inputs: $(BACKEND_ECO_INPUT) $(BACKEND_ECO_PATCH) backend-force
+	$(call backend_stamp,$< $(BACKEND_FLOW)/eco.tcl $(BACKEND_ECO_CHANGES) $(BACKEND_ECO_PATCH) $(BACKEND_SOURCES),$(call backend_env,$<,1,$(BACKEND_CORNERS),1))
 
 $(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/5_eco.inputs
-	$(call backend_run,eco,5_eco,$(BACKEND_DIR)/5_route.odb,1,$(BACKEND_CORNERS),1)
+	$(call backend_run,eco,5_eco,$(BACKEND_ECO_INPUT),1,$(BACKEND_CORNERS),1,ECO_PATCH=$(BACKEND_ECO_PATCH))
 
 $(BACKEND_DIR)/5_eco.def $(BACKEND_DIR)/5_eco.v: $(BACKEND_DIR)/5_eco.odb ;
 

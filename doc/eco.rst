@@ -1,0 +1,234 @@
+Functional change orders
+========================
+
+This guide is for you if you must change the function of a finished layout
+without building it again. You change the RTL, synthesize it, and the
+change-order tooling works out how the routed netlist must change to match
+the new netlist. It writes a change script into the build folder, and the
+change-order stage (``make eco``) applies it and routes what it touched.
+
+A change is either metal-only or all-layer. A metal-only change keeps every
+cell where it is and changes only connections, onto spare cells and onto
+logic that the change leaves unused, so that only the metal masks change. An
+all-layer change may add cells in the nearest free sites and removes the
+logic that no longer serves anything.
+
+Making a change
+---------------
+
+Keep the finished layout untouched and make the change in a new build
+folder, here ``FIX``, outside the repository. ``ECO_BASE`` names the build
+folder of the finished layout, and the stage then starts from its final
+database instead of routing the changed RTL anew. Change the RTL in the
+tree, then run::
+
+    make eco BUILD=FIX ECO_BASE=build ECO_NETLIST=FIX/tpf/1_synth.v
+    make finish BUILD=FIX ECO_BASE=build
+
+The first command synthesizes the changed RTL into ``FIX/tpf/``, writes the
+patch and applies it. ``make eco-patch`` with the same variables writes
+the patch alone, so that you can read its report first, and ``make eco``
+without ``ECO_NETLIST`` then applies the patch that it finds in the build
+folder. Give ``ECO_BASE`` to every later command on that folder, or make
+builds the routed layout again from the changed RTL.
+
+================ ================================================================
+Variable         Meaning
+================ ================================================================
+``ECO_NETLIST``  synthesized netlist of the changed RTL, required
+``ECO_BASE``     build folder of the layout to change, without which the patch
+                 is made on this folder's routed layout (``5_route.def``)
+``ECO_MODE``     ``metal`` or ``all``, by default ``metal`` where the settings
+                 ask for a metal-only change
+``ECO_DEF``      layout that the patch is made from, if not the one above
+``ECO_REACH``    farthest distance in um from a changed point to a spare or a
+                 reused cell, 40 by default
+``ECO_DIR``      folder of the patch, ``tpf/eco`` in the build folder
+================ ================================================================
+
+The change-order part of the flow settings holds three entries.
+
+==================== ==============================================================
+Setting              Meaning
+==================== ==============================================================
+``eco_changes``      change scripts written by hand, applied before the patch
+``eco_metal_only``   at 1 the stage checks that every cell keeps its master, place
+                     and orientation, and skips its last timing repair
+``eco_named_ties``   tie cells that a patch takes only under their own name, the
+                     revision code's pairs
+==================== ==============================================================
+
+For a metal-only change, set ``eco_metal_only`` to 1. The patch carries its
+mode and stops when the setting disagrees with it, because the stage's last
+repair adds and resizes cells. The settings are an input of every stage, so
+a build folder that is built from the tree, without ``ECO_BASE``, runs every
+stage again after you change them.
+
+What the tooling reads and writes
+---------------------------------
+
+The tooling reads the layout's DEF for its cells, places, rows and
+connections, the changed netlist, and the Liberty and LEF files that the
+flow settings name. It writes three files into ``ECO_DIR``.
+
+=============== ==================================================================
+File            Content
+=============== ==================================================================
+``patch.tcl``   the change script, in OpenROAD commands and database calls
+``patch.rpt``   changed points, new and deleted registers, cells used by type,
+                pins reconnected, nets rerouted and dead cells
+``patch.log``   the progress of the run
+=============== ==================================================================
+
+A run that stops leaves no ``patch.tcl``, so the stage cannot apply an old
+one by mistake.
+
+How a patch is found
+--------------------
+
+Registers, clock gates and macros keep their names through synthesis and
+layout, so the tooling pairs them by name. The layout's scan flops count as
+the netlist's flops with the scan enable low, and the scan ports are left
+out. Gate and net names differ, and the layout has repair buffers, resized
+cells and inverter pairs, so the tooling compares functions, not structure.
+It gives each register, input port and macro output a random word of 512
+bits, simulates both netlists, and compares each register's next state and
+clock, each macro and clock-gate input, and each output port.
+
+For the points that differ, it first looks for single pins or nets of the
+layout that, given another value, set every point that they reach right, and
+for a net of the changed netlist that has that value. It takes the fix that
+serves the most points with the fewest new cells, nearest the points. What
+such fixes leave it builds by copying the changed netlist's cones. Either way
+it takes an existing net of the layout wherever one carries the needed
+value, and ties a pin that a constant serves to a tie cell.
+
+It then maps each cell that it needs onto a cell that the change leaves
+unused, which keeps the most of its connections, then onto a spare of the
+same function, then, in a metal-only change, onto spare inverters and gates
+of two inputs. In an all-layer change a cell with no such match is new, of
+the changed netlist's type.
+
+Before it writes anything, it simulates the patched netlist on a second
+draw of random words and stops unless every point equals the changed
+netlist's.
+
+Metal-only changes
+------------------
+
+Spares are cells whose names start with the spare prefix of the flow
+settings and that the changed netlist does not have; each has its inputs
+tied to a tie cell beside it. A new register takes the nearest spare flop,
+which the change script renames to the register's RTL name so that
+equivalence proofs pair it. Its clock comes from the clock-tree net of the
+nearest register with the same clock in the layout. Its scan enable and scan
+input stay tied, so it stays outside the scan chains, and the report says
+so.
+
+The change script clears ``dont_touch`` on the spares and tie nets that it
+edits and gives it back afterwards, except on the spares that it used.
+Unused logic stays in place, still connected at its inputs, and the report
+lists it.
+
+Nothing in the tooling times the patch, and the stage skips its timing
+repair, so read the timing of the ``5_eco`` stage after a metal-only change.
+
+All-layer changes
+-----------------
+
+New cells take the nearest free sites, where fill may stand, and the change
+script legalizes them alone with every other cell locked, then fills the
+rows again. It removes the logic that no longer serves anything, and a
+deleted register leaves its scan chain joined across it. The stage's last
+repair then runs on the whole layout. Where the patch leaves one hold path
+under the repair's margin, the repair pads every path under that margin
+again. On the 1.0 trial below it added 768 hold buffers and resized 105
+cells.
+
+Revision code
+-------------
+
+Each bit of the revision code has a TIEHI and a TIELO cell, of which one
+drives the bit. Change the code in the RTL and make a metal-only change. The
+patch then moves each changed bit's load from one cell of its pair to the
+other.
+A tie cell that matches ``eco_named_ties`` is taken only under its own name,
+so the patch stops if the layout has lost the cell that a bit needs.
+
+What it refuses
+---------------
+
+The tooling stops with a line that starts ``FAIL eco_patch:`` and writes no
+script when it cannot follow a change.
+
+================================================ ============================================
+Case                                             Message, in part
+================================================ ============================================
+a register changes its clock                     ``changes its clock, a clock-domain change``
+a clock gate or macro is added or removed        ``which needs the clock tree or the floorplan``
+a new register finds no spare flop (metal)       ``no spare flop for new register``
+the nearest spare flop is too far (metal)        ``no spare flop within 40 um of new register``
+no spare within reach can build a gate (metal)   ``the cone cannot be mapped onto the spare cells``
+a revision bit's cell is not in the layout       ``a revision bit needs both cells of its pair``
+the patched netlist differs on the second draw   ``the patched netlist differs from the changed netlist``
+================================================ ============================================
+
+The change script stops before any edit if the database is not the one that
+the patch was made from, and the stage stops if a metal-only change added,
+removed, moved or resized a cell.
+
+Checking a change
+-----------------
+
+Check the patched layout as the release was checked. ``make equivalence``
+compares its netlist with the changed RTL, and the sign-off command's
+``equiv`` and ``rtl`` checks compare it with the changed netlist and the RTL
+(``-D build=FIX``). A new register outside the scan chains fails the
+floorplan and scan check (``scan flops on no chain``) until the chains are
+stitched again, which takes an all-layer change.
+
+Test inputs
+-----------
+
+``tests/eco/`` holds the inputs that the tooling was tried on.
+
+========================== ==============================================================
+File                       Use
+========================== ==============================================================
+``update_delayed.patch``   delays the window update strobe by one ring clock through a new
+                           flop
+``clock_domain.patch``     moves the window acknowledge register to the ring clock, which
+                           the tooling refuses
+``spare_gates.patch``      takes four bits of a held window from an AND-OR of segment bits,
+                           which needs spare gates of two inputs
+``spares.tcl``             a change script that adds clusters of spares, and the missing
+                           cell of each revision pair, to a copy of a finished layout
+========================== ==============================================================
+
+The patches apply to the 1.0 and the 1.1 RTL. Apply them in a copy of the
+tree, not in the tree itself. These trials were run:
+
+================================ ========= =========================================================
+Layout and change                Mode      Patch
+================================ ========= =========================================================
+1.0, strobe change               all-layer a new flop, an inverter and a tie cell, two pins moved
+1.0 with three clusters from     metal     a spare flop and a spare inverter, seven pins moved
+``spares.tcl``, strobe change
+1.1, revision code 0x011 to      metal     two pins moved, each to the other cell of its pair
+0x012
+1.1, strobe change               metal     a spare flop and a spare inverter, 22 pins moved
+1.1, spare gates                 metal     refused with ``no spare for a two-input AND within 40 um``
+1.1, spare gates, ``ECO_REACH``  metal     51 spare gates of two inputs or one, 144 pins moved
+of 80
+1.1, clock-domain change         all-layer refused with ``register u_ring.window_acknowledge$_DFF_P_
+                                           changes its clock``
+================================ ========= =========================================================
+
+The 1.0 layouts were the release's final layout and one built again from
+the 1.0 commit in an empty build folder, and the 1.1 layout was built the
+same way from the 1.1 RTL and flow, with its spares. Each patched layout had
+no router violation and passed ``make equivalence``. The first four also
+passed the sign-off command's ``equiv`` and ``rtl`` checks, which were not
+run on the fifth. The metal-only strobe change on 1.1 left a hold miss of
+0.8 ps at FF, from the ``ring_in_update`` port to the new flop, which the
+stage does not repair.

@@ -1,0 +1,13 @@
+diff --git a/rtl/tpf_ring.sv b/rtl/tpf_ring.sv
+index 95828cc..947e29b 100644
+--- a/rtl/tpf_ring.sv
++++ b/rtl/tpf_ring.sv
+@@ -116,7 +116,7 @@ module tpf_ring (
+     .q   (window_request_synced)
+   );
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge ring_clk) begin
+     window_acknowledge <= window_request_synced;
+   end
+ 
