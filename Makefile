@@ -12,6 +12,8 @@ include mk/backend.mk
 include mk/checks.mk
 include mk/signoff.mk
 include mk/views.mk
+include mk/eco.mk
+include mk/trial.mk
 
 .PHONY: all
 all: cases finish views

@@ -1,0 +1,30 @@
+# Trial change order in metal only, on a copy of the tree
+
+TRIAL_DIR ?= $(BUILD)/trial
+TRIAL_PATCH ?= tests/eco_trial/trial.patch
+TRIAL_JOBS ?= 8
+TRIAL_CHECKS ?= logic,timing,routing,frozen
+
+.PHONY: eco-trial
+
+# Copy the tree's files, apply the trial change, synthesize it, patch the
+# finished layout in metal only and judge the result against its start
+# The copy takes tracked and untracked files alike, so that a clean clone
+# and a working tree give the same run.
+eco-trial: finish
+	@rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)/tree $(TRIAL_DIR)/build
+	@git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(TRIAL_DIR)/tree
+	@echo "eco trial: applying $(TRIAL_PATCH)"
+	@patch -d $(TRIAL_DIR)/tree -p1 --no-backup-if-mismatch < $(TRIAL_PATCH)
+	@base=$$(realpath $(BUILD)); trial=$$(realpath $(TRIAL_DIR)); start=$$(date +%s); \
+	echo "eco trial: synthesizing the changed RTL"; \
+	$(MAKE) --no-print-directory -C $$trial/tree synth BUILD=$$trial/build > $$trial/synth.log 2>&1 || \
+	  { tail -20 $$trial/synth.log; echo "FAIL eco_trial: synthesis"; exit 1; }; \
+	echo "eco trial: patching $$base/$(LEVEL)/6_final.def"; \
+	$(MAKE) --no-print-directory -C $$trial/tree eco-patch eco finish BUILD=$$trial/build ECO_BASE=$$base \
+	  ECO_NETLIST=$$trial/build/$(LEVEL)/1_synth.v BACKEND_PICTURE=$$trial/layout.png > $$trial/flow.log 2>&1 || \
+	  { tail -20 $$trial/flow.log; echo "FAIL eco_trial: change order"; exit 1; }; \
+	grep -h '^eco patch\|^stage:.*\(metal-only\|applying\|change scripts\)' $$trial/flow.log; \
+	echo "eco trial: patch and layout in $$(( $$(date +%s) - start )) s, report $$trial/build/$(LEVEL)/eco/patch.rpt"; \
+	cd $$trial/tree && $(SIGNOFF) run signoff/tpf.toml -D build=$$trial/build -D start=$$base/$(LEVEL)/6_final.def \
+	  --only $(TRIAL_CHECKS) -j $(TRIAL_JOBS) --out $$trial/signoff
