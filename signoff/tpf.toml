@@ -242,3 +242,12 @@ command = "make check-spares"
 says = "spare inputs off a tie net: 1"
 release = true
 needs = ["build/tpf/6_final.def", "build/tpf/1_synth.v"]
+
+# The change-order tooling refuses a register that changes its clock
+[[fault]]
+name = "eco_clock_domain_change"
+patch = "tests/eco/clock_domain.patch"
+command = "make eco-patch BUILD=build/eco-fault ECO_BASE=build ECO_NETLIST=build/eco-fault/tpf/1_synth.v ECO_MODE=all"
+says = "changes its clock, a clock-domain change that the change order cannot follow"
+release = true
+needs = ["build/tpf/6_final.def"]

@@ -1,3 +1,6 @@
+# deliberate test bug: the window acknowledge moves from the core clock to the
+# ring clock, a change of clock domain that the change-order tooling must refuse
+
 diff --git a/rtl/tpf_ring.sv b/rtl/tpf_ring.sv
 index 95828cc..947e29b 100644
 --- a/rtl/tpf_ring.sv

@@ -1,3 +1,6 @@
+# Test change: four bits of window2 from a mix of segment bits, which maps onto
+# dozens of spare gates
+
 diff --git a/rtl/tpf_ring.sv b/rtl/tpf_ring.sv
 index 95828cc..fb066ef 100644
 --- a/rtl/tpf_ring.sv

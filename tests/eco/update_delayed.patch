@@ -1,3 +1,6 @@
+# Test change: the window update one ring cycle after its strobe, which needs a
+# new flop and a spare inverter on the 1.0 and 1.1 layouts
+
 diff --git a/rtl/tpf_ring.sv b/rtl/tpf_ring.sv
 index c41057e..2687b9b 100644
 --- a/rtl/tpf_ring.sv
