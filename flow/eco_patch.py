@@ -75,6 +75,7 @@ class ChangeOrder:
         self.net_count = 0
         self.cell_count = 0
         self.excluded = set()
+        self.affected = set()
 
     # Names and places
 
@@ -257,10 +258,30 @@ class ChangeOrder:
 
     def lookup(self, value, near):
         """Return the nearest net with a value, a port's own net only where no buffer of it has the value."""
-        candidates = [net for net in self.index.get(value, ()) if net not in self.excluded]
+        candidates = [net for net in self.index.get(value, ())
+                      if net not in self.excluded and net not in self.affected]
         if not candidates:
             return None
         return min(candidates, key=lambda net: (net in self.port_nets, distance(self.net_location(net), near)))
+
+    def mark_affected(self, cell_names):
+        """Add the nets downstream of these cells' outputs, whose values a move or a rewire changes."""
+        model = self.routed_model
+        stack = []
+        for cell_name in cell_names:
+            if cell_name is None or cell_name.startswith("@") or model.kinds.get(cell_name) != "comb":
+                continue
+            cell = model.netlist.cells[cell_name]
+            stack.extend(cell.pins.get(pin) for pin in self.library.master(cell.master).outputs)
+        while stack:
+            net = stack.pop()
+            if net is None or net in self.affected:
+                continue
+            self.affected.add(net)
+            for load, _ in model.loads.get(net, ()):
+                if load is not None and model.kinds.get(load) == "comb":
+                    cell = model.netlist.cells[load]
+                    stack.extend(cell.pins.get(pin) for pin in self.library.master(cell.master).outputs)
 
     # Realization of the changed cones on the routed netlist
 
@@ -299,7 +320,7 @@ class ChangeOrder:
         return net
 
     def realize(self, net, near):
-        if net in self.realized and self.realized[net] not in self.excluded:
+        if net in self.realized and self.realized[net] not in self.excluded and self.realized[net] not in self.affected:
             return self.realized[net]
         model = self.changed_model
         value = self.changed_values.get(net, 0)
@@ -431,7 +452,9 @@ class ChangeOrder:
             else:
                 loads = [(cell_name, pin)]
                 near = self.point_place(cell_name, pin)
-            self.excluded = changed_nets
+            # A net whose loads all move keeps its own value, and may feed the
+            # new logic, which keeps a port's input buffer in the path
+            self.excluded = changed_nets - {pin} if cell_name == "@net" else changed_nets
             target = self.realize(source, near)
             if inverted:
                 target = self.invert(target, near)
@@ -443,6 +466,9 @@ class ChangeOrder:
                     next(gate for gate in self.gates if "@" + gate.name == load).inputs[load_pin] = target
                 else:
                     self.moves[(load, load_pin)] = target
+            # Keep later lookups off the nets that this move changes, or a
+            # later cone could read its own output
+            self.mark_affected(load for load, _ in loads)
             left = self.resimulate()
             where = f"the loads of net {pin}" if cell_name == "@net" else f"{cell_name or 'port'}/{pin}"
             note(f"fix {rounds}: {where} onto the value of {source}"
@@ -507,6 +533,7 @@ class ChangeOrder:
             if changed_net is None:
                 raise EcoError(f"pin {pin} of {changed_name} is open in the changed netlist")
             self.moves[(routed_name, pin)] = self.realize(changed_net, self.center(routed_name))
+            self.mark_affected([routed_name])
 
     # Rectification at single pins
     # A pin of the failing cones is forced to 0 and to 1 in turn. Where each
@@ -874,6 +901,7 @@ class ChangeOrder:
         self.dead = sorted(name for name in before - after if name in self.routed.cells
                            and self.routed_kinds[name] == "comb" and name not in self.spares)
         self.dead_set = set(self.dead)
+        self.mark_affected(self.dead)
         note(f"dead logic: {len(self.dead)} cells that feed only the changed points")
 
     # Mapping onto cells
