@@ -10,8 +10,11 @@ TRIAL_CHECKS ?= logic,timing,routing,frozen
 # Copy the tree's files, apply the trial change, synthesize it, patch the
 # finished layout in metal only and judge the result against its start
 # The copy takes tracked and untracked files alike, so that a clean clone
-# and a working tree give the same run.
-eco-trial: finish
+# and a working tree give the same run. The finished layout is read, never
+# remade here: a make call with other cores would see a changed stage.
+eco-trial:
+	@test -f $(BUILD)/$(LEVEL)/6_final.odb -a -f $(BUILD)/$(LEVEL)/6_final.def || \
+	  { echo "FAIL eco_trial: no finished layout in $(BUILD)/$(LEVEL): run make finish first"; exit 1; }
 	@rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)/tree $(TRIAL_DIR)/build
 	@git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(TRIAL_DIR)/tree
 	@echo "eco trial: applying $(TRIAL_PATCH)"
