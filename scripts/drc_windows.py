@@ -41,6 +41,7 @@ for run in args.runs:
     files = sorted(folder.glob("window*.gds"), key=lambda path: int(path.stem[6:]))
     if not files:
         sys.exit(f"FAIL drc_windows: no window*.gds in {folder}")
+    known = len(drawn)
     for path in files:
         layout = db.Layout()
         layout.read(str(path))
@@ -55,7 +56,7 @@ for run in args.runs:
         column = min(columns - 1, int(box.center().x / step_x))
         line = min(lines - 1, int(box.center().y / step_y))
         drawn.setdefault((column, line), []).append(run)
-    note(f"{run}: {len(files)} windows")
+    note(f"{run}: {len(files)} windows, {len(drawn) - known} of them new, {len(drawn)} drawn so far")
 
 # Sort the die's windows into drawn, undrawn in the core, and in the notch
 in_notch = []
