@@ -156,7 +156,10 @@ figure is the worst port's setup or hold time, or its clock-to-output time,
 at that corner. The slack comes from ``make check-liberty`` on a top that
 instantiates the block, and the sign-off slack is the worst slack of a path
 through those ports in ``signoff run signoff/tpf.toml`` on the same layout.
-Both are from the release build (closure run record).
+Both are from the release 1.0 build (closure run record). The views of
+release 1.1 passed the same checks with model slacks a few picoseconds
+away, for example 224.1 ps of setup at SS and 17.0 ps of hold at FF on
+``lane_*``, and the table was not drawn up again for them.
 
 ============= ========= ====== ===================== ====== ========
 Ports         Check     Delay  Model figure          Slack  Sign-off
@@ -202,9 +205,9 @@ Drive ``scan_en`` to its new value at least 2 ns before the first shift edge
 and at least 2 ns before the capture edge, counted from the rising edge of
 the clock at its port. Neither mode times the buffer tree from ``scan_en``
 to the scan flops and clock gates, because both hold the enable constant.
-On the release build with the sign-off parasitics, ``make check-scan-enable``
-measured a latest arrival of 1.67 ns at SS, which leaves room for the pins'
-own setup time. The check fails if any enable pin is later than 2 ns.
+On the release 1.1 build with the sign-off parasitics, ``make
+check-scan-enable`` measured a latest arrival of 1.13 ns at SS (1.67 ns in
+release 1.0), which leaves room for the pins' own setup time. The check fails if any enable pin is later than 2 ns.
 Outside test, hold ``scan_en`` low, since the functional constraints take it
 as constant.
 

@@ -167,3 +167,138 @@ too (M5.W.2 on the macros' stacks among them) were not judged. LVS traced
 the metal to the cells' pins without device extraction, and the register
 files are black boxes taken as their LEF pins. Macro timing, power and IR
 rest on a typical-only model.
+
+Release 1.1
+-----------
+
+Release 1.1 adds 552 spare cells with their 552 tie cells after the
+timing-driven global placement, and 24 revision-code tie cells in the
+ring. Nothing else of the flow changed. The build from an empty folder at
+commit aaacac8 took 20 minutes with ``make signoff`` and recorded its figures, and the release build at commit
+01f33f6 gave the same final DEF byte for byte (*Release 1.1* run record).
+
+================================= ================= =================
+Figure (sign-off)                 1.0 (aac9ebb)     1.1 (01f33f6)
+================================= ================= =================
+Setup slack, SS, functional       +18.9 ps          +24.2 ps
+Hold slack, FF, both modes        +6.9 ps           +8.2 ps
+Hold into the bank macros, FF     +6.9 ps           +10.0 ps
+Setup slack, SS, shift            +526.8 ps         +526.6 ps
+Placed cells                      52,879            52,898
+Cell area                         8,512 um^2        8,548 um^2
+Synthesized cells                 42,663            42,491
+Exceptions, excepted endpoints    26, 1,534         26, 1,574
+Wire length                       304,066 um        296,089 um
+Power, workload at TT             187.4 mW          187.3 mW
+Static IR drop, VDD               0.70%             0.71%
+================================= ================= =================
+
+The placed cells hardly moved: the 1,104 spare and tie cells stand beside
+1,085 fewer cells of the design, 172 of them from synthesis and the rest
+from the repairs. The 40 more excepted endpoints are all in shift mode:
+``make exception-report`` counts 533 endpoints under the input ports'
+maximum delay and as many under their hold exception, against 513 in 1.0,
+the 20 more being ten A1 and ten A2 gate pins. Their cause was not traced.
+
+Hold margin at the bank macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.0 the worst hold paths at FF ran from a lane's forward registers
+through three cells of the accumulate adder into its bank macro's write
+data, at +6.9 ps. The margin there is set by three figures. The macro's
+typical-only model carries a 10% derate, so it asks for 55 ps of hold,
+and the 8 ps of hold uncertainty come on top. Its write clock hangs on the
+register tree's leaves, while the forward registers sit behind the lane's
+accumulate clock gate, so the macro is clocked about 20 ps after them at
+FF (140.3 against 119.4 ps on the path below). The adder's shortest path
+from the forward register to a write-data bit is about 71 ps with the
+flop's clock to output, which leaves it a few picoseconds short of the
+requirement. The repair on the global routes pads such paths to 10 ps,
+and the change-order stage to 8 ps, both in the flow's own extraction,
+which read the worst hold path 1.3 ps (1.0) and 0.6 ps (1.1) more
+optimistic than sign-off. In 1.0
+the worst path stood just above the change-order stage's margin in the
+flow's view, so it got no buffer and signed off at +6.9 ps. In 1.1 the
+same path fell under the margin after placement moved, got one hold
+buffer, and signs off at +10.0 ps. Hold is therefore where the repair
+margins put it, and the block-level worst is now a flop-to-flop path at
++8.2 ps, above 1.0's figure.
+
+Worst hold path into a bank macro at FF, from OpenSTA on the sign-off
+parasitics with the functional constraints (worst slack of the run 8.2010
+ps, as sign-off's):
+
+.. code-block:: text
+
+   Startpoint: gen_lane[4].u_lane.forward2_time[29]$_DFF_P_
+   Endpoint: gen_lane[4].u_lane.u_bank.u_macro
+      119.4031 ^ gen_lane[4].u_lane.forward2_time[29]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      151.4610 ^ gen_lane[4].u_lane.forward2_time[29]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      168.9342 ^ _049741_/Y (OA222x2_ASAP7_75t_L)
+      177.7906 v _049743_/SN (FAx1_ASAP7_75t_SL)
+      190.3021 v _049744_/Y (AND2x2_ASAP7_75t_L)
+      207.2296 v hold9896/Y (BUFx4_ASAP7_75t_L)
+      207.8291 v gen_lane[4].u_lane.u_bank.u_macro/wdata_in[48] (fakeregfile_64x64)
+      140.3092 ^ gen_lane[4].u_lane.u_bank.u_macro/wclk (fakeregfile_64x64)
+        8.0000  148.3092   clock uncertainty
+       -5.4336  142.8756   clock reconvergence pessimism
+       55.0000  197.8756   library hold time
+                  9.9536   slack (MET)
+
+Report excerpts of 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Worst setup path at SS, functional mode (``timing/func/SS/setup.rpt``):
+
+.. code-block:: text
+
+   Startpoint: gen_lane[1].u_lane.stage2_match1$_DFF_P_
+   Endpoint: gen_lane[1].u_lane.u_bank.u_macro
+      ...
+                                           0.8195   data arrival time
+                                -0.0200    0.8820   clock uncertainty
+                                 0.0167    0.8987   clock reconvergence pessimism
+                                -0.0550    0.8437   library setup time
+                                           0.8437   data required time
+                                           0.0242   slack (MET)
+
+Worst hold path at FF, both modes (``timing/func/FF/hold.rpt``):
+
+.. code-block:: text
+
+   Startpoint: u_reduce.u_divider.step_tag[1][40]$_DFF_P_
+   Endpoint: u_sequencer.sweep_address[0]$_DFFE_PP_
+      ...
+                                           0.1612   data arrival time
+                                 0.0080    0.1508   clock uncertainty
+                                -0.0054    0.1454   clock reconvergence pessimism
+                                 0.0077    0.1530   library hold time
+                                           0.1530   data required time
+                                           0.0082   slack (MET)
+
+Static IR drop (``ir/VDD.log``; VSS 4.86 mV, 0.69%):
+
+.. code-block:: text
+
+   Total power      : 1.87e-01 W
+   Supply voltage   : 7.00e-01 V
+   Worstcase IR drop: 4.98e-03 V
+   Percentage drop  : 0.71 %
+
+Clocks (``report.json``, ``clocks``): clock skew 15.8 ps, port registers
+within 6.9 ps of the mean arrival at SS (limit 34.7 ps), clock slew 38.1 ps
+at TT (limit 60 ps). The own clock report read ``clk`` from 233.0 to 254.6
+ps at SS.
+
+DRC and LVS (``report.json``):
+
+.. code-block:: text
+
+   drc  pass deck: ran 258 rules
+        note: the deck ran on 59 of the die's 294 windows; --seed draws others
+        note: 160741 markers lie in 19 rules that stock blocks break too, and are not judged
+   lvs  pass ports: 0 of 521 ports lack their label on their pin
+        pass shorts: 0 shorts
+        pass opens: 0 of 57867 nets open
+
+Further draws of the DRC windows are in the *DRC windows* run record.

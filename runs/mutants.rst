@@ -83,6 +83,17 @@ Survivors            4, 8, 31, 93, 103, 106, 108           4, 8, 31, 93, 103, 10
 Mutant check time    375 s                                 394 s
 ==================== ===================================== =====================================
 
+Release 1.1 added the module ``tpf_revision`` and the revision code's
+capture in ``tpf_ring``. The mutant check of the 1.1 RTL and bench (commit
+4531671, and again in the release build's sign-off run) drew no mutant in
+the new module and gave the same scores and the same seven survivors:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+     pass all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+     pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
 Probes seen to fail
 -------------------
 

@@ -215,3 +215,63 @@ spacing or width, which the router's own check and the sign-off decks cover.
 It checks that every supply pin is on its net, not that the grid reaches the
 pin. A wire that shorts to another net's pin stops the ordering, so the
 target fails after the macro and supply counts without a verdict line.
+
+Release 1.1
+-----------
+
+``make checks`` ran again on the 1.1 layout, built from an empty folder at
+commit aaacac8 and again at the release commit (*Release 1.1* run record),
+and printed ``checks: all passed`` both times. The spare cells and the
+revision code brought one new check and changed what three others count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Result on the 1.1 build
+     - Damaged input and outcome
+   * - Spare cells
+     - ``check-spares``
+     - 552 spares in the planned mix and 552 tie cells; 0 of 1,308 spare
+       inputs off a tie net, no spare output with a load; every register
+       within 20.4 um of a spare of each kind (limit 25 um); 24 revision
+       ties, 12 of them with loads, as in the synthesized netlist
+     - One spare's input taken off its tie net: ``MISS spare inputs off a
+       tie net: 1 of 1308``, FAIL (fault ``spare_input_untied``); a spare
+       removed, a spare moved 267 um away, a revision tie removed, and a
+       missing synthesized netlist each failed as well
+   * - Revision ties in synthesis
+     - ``synth`` (a stop of the stage)
+     - ``revision tie cells: 24, each bit selected at its segment register``
+     - No keep on the cells: both cells of several bits gone, the stage
+       stops; a capture that takes a constant instead of the code: ``bit 0
+       reaches u_ring.segment[12] from 0 cells``, the stage stops
+   * - Floorplan and scan
+     - ``check-floorplan``
+     - Starting utilization 56.4% with the 1,104 spare and tie cells, routed
+       60.2%; 16 chains of 193 to 782 flops; 54 spare flops counted apart,
+       none on a chain
+     - as for release 1.0
+   * - Vt mix
+     - ``check-vt``
+     - SLVT 9.4% of the 51,794 cells of the design, the spares and ties apart
+     - as for release 1.0; the damage now leaves the spares out of its count
+   * - Scan flush and scan enable
+     - ``scan-flush``, ``check-scan-enable``
+     - 16 chains flushed, 54 spare flops apart; latest ``scan_en`` arrival
+       1,128.1 ps at SS over 11,906 scan flops and 78 clock gates
+     - as for release 1.0; the scan-enable cut now skips the spare flops,
+       whose SE is tied
+   * - Change-order tooling
+     - ``eco-patch``
+     - On an unchanged RTL: ``compared 26856 points: 0 changed``, exit 0
+     - The window acknowledge moved to the ring clock: ``FAIL eco_patch:
+       register u_ring.window_acknowledge$_DFF_P_ changes its clock, a
+       clock-domain change that the change order cannot follow``, no script
+       written (fault ``eco_clock_domain_change``)
+
+The clock report read ``clk`` insertion 233.0 to 254.6 ps at SS (skew 21.6
+ps, port registers within 5.8 ps of their mean) and 132.2 to 149.2 ps at FF
+(port registers within 6.3 ps). All six view readers and the equivalence
+check passed on the 1.1 views and final netlist.

@@ -131,10 +131,56 @@ standard-cell area without macros, fill and taps.
      - 52,879
      - 8,512
      - ``closure.rst``, ``release.rst``
+   * - Spares and revision code, first whole run
+     - 3392bb1
+     - GDS, full sign-off: record miss
+     - +24.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 52,898
+     - 8,548
+     - ``closure.rst``
+   * - Release 1.1 figures recorded, empty build folder
+     - aaacac8
+     - GDS, full sign-off: PASS
+     - +24.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 52,898
+     - 8,548
+     - ``closure.rst``
+   * - Metal-only trial change on that layout
+     - e50cbf1
+     - trial layout; logic, timing, routing, frozen: PASS
+     - +24.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 52,898
+     - 8,548
+     - ``eco_trial.rst``
+   * - Release 1.1 build, empty build folder
+     - 01f33f6
+     - GDS, full sign-off: PASS
+     - +24.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 52,898
+     - 8,548
+     - ``closure.rst``, ``release_1_1.rst``
 
 WNS and hold of the rows with a full sign-off are the sign-off command's, on
 extracted parasitics. The other rows give the flow's own figures. The
 sign-off run on the layout of 28c30da read +24.2 ps of setup and +7.0 ps of
-hold. ``runs/signoff.csv`` holds the main figures written by ``signoff run
---record`` on the layout of 479f166 (configuration of 6523e29), which the
-release build met within 2%.
+hold. For release 1.0, ``runs/signoff.csv`` held the main figures written by
+``signoff run --record`` on the layout of 479f166 (configuration of
+6523e29), which the release build met within 2%. For release 1.1 it holds
+the figures recorded on the build of aaacac8 (commit 8cb6037), which the
+release build of 01f33f6 met.

@@ -1,0 +1,61 @@
+DRC windows
+===========
+
+The sign-off ``drc`` check runs the kit's KLayout deck on a sample of the
+die's windows of about 10 um: 59 of the 294 windows of the 208.278 x
+130.140 um bounding box, drawn afresh for each ``--seed``. The draw favours
+windows that hold more signal wires. To see more of the 1.1 layout, the
+check was run with further seeds, each with its own ``--out``::
+
+    signoff run signoff/tpf.toml --only drc --seed N -j 4 --out build/signoff/drc_seedN
+
+All runs read a development build made after commit 3392bb1 from the same
+flow files, whose final DEF is byte for byte that of the release build of
+commit 01f33f6 (the flow repeats exactly at its thread count), with the GDS
+merged from it by the same script. ``scripts/drc_windows.py`` finds each run's windows
+from the small shapes of its window files and counts the windows that the
+runs drew together::
+
+    $PYTHON_EXE scripts/drc_windows.py build/signoff/tpf build/signoff/drc_seed* \
+      --width 208.278 --height 130.14 --notch-width 72.9 --notch-height 52.11
+
+Draws
+-----
+
+=========== ======== ========== ============= ================ ==========
+Run         Windows  New        Drawn so far  Stock markers,   Deck time
+                                              not judged
+=========== ======== ========== ============= ================ ==========
+default     59       59         59            160,741          876 s
+seed 1      59       37         96            157,336          743 s
+seed 2      59       30         126           149,446          692 s
+seed 3      59       18         144           161,057          680 s
+seed 4      59       13         157           147,482          614 s
+seed 5      59       8          165           157,039          659 s
+seed 6      59       6          171           158,741          655 s
+seed 7      59       5          176           159,959          532 s
+seed 8      59       4          180           154,572          529 s
+seed 9      59       4          184           152,674          363 s
+=========== ======== ========== ============= ================ ==========
+
+Every run passed ``drc`` with 0 markers in the judged rules, so no fix was
+needed. The stock markers lie in the 19 rules that stock blocks break too,
+which sign-off counts and does not judge; they vary with the windows drawn.
+The default draw is the one that every whole sign-off run of this layout
+makes, in the record build and in the release build alike.
+
+Coverage
+--------
+
+Ten draws reached 184 of the 294 windows at least once. The 110 windows
+never drawn are the 35 that lie wholly in the notch, which hold no layout
+of the block, and 75 windows of the core. These lie mostly along the die's
+edges (20 on the bottom and top lines, 23 in the two left columns and the
+right column) and in the band of macros at the notch's lower edge (10 on
+the line from 74.4 to 83.7 um), where few signal wires run, so each new
+draw reaches them rarely: the last four draws added 19 windows, and the
+last two 4 each. Covering
+every window with this draw would take many more runs than this release
+could spend, so the 75 core windows stand as not checked by the sign-off
+deck. The router's own check (0 violations) and the sign-off ``routing``
+and ``lvs`` checks cover the whole die.

@@ -1,0 +1,143 @@
+Metal-only trial change on release 1.1
+======================================
+
+The trial shows that the 1.1 layout takes a functional fix in metal only.
+It changes the RTL in two ways: the revision code reads 0x012, and a ring
+update in the cycle right after a capture is ignored, which needs a new
+flop (``u_ring.capture_previous``) and two gates. The change is the patch
+``tests/eco_trial/trial.patch``, which also sets ``eco_metal_only`` and
+gives the copy's sign-off configuration a ``[frozen]`` table against the
+release layout. It does not land in the RTL.
+
+You repeat the run on a finished build folder with::
+
+    make eco-trial
+
+It copies the tree into ``build/trial/tree``, applies the patch,
+synthesizes the changed RTL into ``build/trial/build``, runs the
+change-order tooling against ``build/tpf/6_final.def``, applies the change
+script in the change-order stage from ``build/tpf/6_final.odb``, finishes
+the layout, and runs sign-off on the copy with ``--only
+logic,timing,routing,frozen``. The run recorded here was made on the
+layout built from an empty folder at commit aaacac8, whose final DEF is
+byte for byte the release build's, with the tooling of commit e50cbf1 and
+the target of commit 37ed798, on seven cores.
+
+Patch
+-----
+
+The tooling compared 26,858 points of the two netlists and found 38
+changed register next states: the 36 held window bits and two revision
+bits. It fixed them in three moves and built the rest from spares
+(``build/trial/build/tpf/eco/patch.rpt``):
+
+.. code-block:: text
+
+   fix 1: the loads of net net3575 onto the value of _019206_, 36 points fixed, 2 left
+   fix 2: _053024_/C1 onto the value of u_ring.u_revision.bit_cell[0].low, 1 points fixed, 1 left
+   fix 3: _053026_/A3 onto the value of u_ring.u_revision.bit_cell[1].high, 1 points fixed, 0 left
+   _053578_ built from 2 spare cells of two inputs or one
+   check: 26858 points of the changed netlist equal on the patched netlist, on a second draw of 512 random bits
+   wrote .../patch.tcl: 28 pins and 0 ports reconnected, 0 cells added, 0 removed, 14 nets rerouted
+
+==================================== ================================================
+Item                                 Trial
+==================================== ================================================
+Spare cells used                     ``spare_07_sdfh_2`` (SDFHx1, the new flop),
+                                     ``spare_07_and2_1`` (AND2x2), ``spare_07_or2_1``
+                                     (OR2x2)
+Revision bits                        bit 0 from ``u_high`` to ``u_low``, bit 1 from
+                                     ``u_low`` to ``u_high``, one pin each
+Pins reconnected                     28 on 14 nets, 3 new nets
+Cells added, removed, moved, resized none (``frozen``: ``base_layers`` unchanged)
+Nets whose wiring differs            15, the 14 of the patch and one neighbour that
+                                     the router moved (``scripts/eco_layers.py``)
+Layers of the changed pieces         M1 115, M2 350, M3 273, M4 108, M5 49, M6 10,
+                                     M7 1
+Run time                             73 s for synthesis, patch, stage and finish;
+                                     10.5 min with the sign-off run
+==================================== ================================================
+
+The new flop takes its D input from an existing net of the capture logic
+(``net1296``), its clock from ``clknet_leaf_2_ring_clk``, the leaf of the
+ring clock that clocks ``u_ring.held_window2[4]``, and keeps SE and SI tied
+low. The spare was renamed to the register's name, so that the equivalence
+checks pair it; the frozen check's netlist figures therefore count one cell
+added and one removed, while ``base_layers`` finds the same masters in the
+same places.
+
+Sign-off
+--------
+
+``signoff run signoff/tpf.toml -D build=... -D start=.../6_final.def --only
+logic,timing,routing,frozen`` in the copy:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    6 of 6 items passed, 47 s
+   PASS  frozen       4 of 4 items passed, 114 s
+   PASS  equiv        6 of 6 items passed, 139 s
+   PASS  electrical   13 of 13 items passed, 143 s
+   PASS  parasitics   3 of 3 items passed, 144 s
+   PASS  corners      11 of 11 items passed, 144 s
+   PASS  slack        36 of 36 items passed, 145 s
+   PASS  crossings    5 of 5 items passed, 191 s
+   PASS  routing      6 of 6 items passed, 303 s
+   PASS  rtl          7 of 7 items passed, 392 s
+   PASS  clocks       16 of 16 items passed, 548 s
+   PASS  exceptions   3 of 3 items passed, 548 s
+   PASS  sdc          21 of 21 items passed, 548 s
+   PASS  constrained  19 of 19 items passed, 549 s
+   SIGNOFF PARTIAL tpf (not signed off): 15 passed
+
+``frozen`` held ``base_layers``, ``pins``, ``pin_order`` and ``outline``
+with 0 changes, and counted 15 nets rerouted. ``equiv`` compared the
+patched netlist with the trial's synthesized netlist, and ``rtl`` with the
+trial RTL, 51 of 38,531 points resting on random cycles as in every run.
+
+Timing before and after
+-----------------------
+
+The block's figures are the release run's and the trial's. The ring
+endpoints come from OpenSTA on the sign-off parasitics of each layout,
+with the functional constraints.
+
+================================================ ============ ============
+Figure                                           Release 1.1  Trial
+================================================ ============ ============
+Setup slack, SS, functional                      +24.2 ps     +24.2 ps
+Hold slack, FF, both modes                       +8.2 ps      +8.2 ps
+Setup slack into the held windows, SS            +2,336.2 ps  +2,285.4 ps
+Hold slack into ``u_ring.capture_previous``, FF  (spare)      +97.2 ps
+================================================ ============ ============
+
+The new flop's hold path starts at ``ring_in_capture`` and runs through the
+port buffer and the hold buffers that the capture logic already had, which
+is why no spare buffer was needed. The tooling itself does not time its
+patch, so a change whose new flop sits on a short path would need spare
+buffers added by hand.
+
+Misses on the way
+-----------------
+
+The first run of the tooling on this change stopped with ``combinational
+loop through 65 cells, for example _053182_``. Its first fix moved the
+loads of the update strobe's buffered net to the new enable, and the gate
+built for that enable then found a net downstream of those loads by its
+value, which closed a loop. The tooling now keeps its lookups off every net
+that a move or a freed cell changes. The second run passed every check but
+``electrical`` (``port_buffers: ring_in_update meets logic with no buffer``),
+because the new gate read the port's own net. A net whose loads all move
+keeps its value, so the tooling now lets it feed the new logic, and the gate
+reads the buffered strobe. Both fixes are in commit e50cbf1, and the
+tooling's self-check passed on all three runs.
+
+Not checked
+-----------
+
+The trial was not run through the bench (its RTL reads 0x012, which the
+bench's capture check refuses), nor through DRC, LVS, power or IR, which
+the trial's list of checks leaves out. The new flop is outside
+the scan chains, so the project's scan check on the trial layout would
+report it as a flop on no chain.
