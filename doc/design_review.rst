@@ -5,7 +5,10 @@ The plan was reviewed before design work against the requirements, by
 reviewers who had no part in it. They worked concrete cases through the plan
 and reported the faults that they could show. A second reading of the plan
 later added the cases from R8 on. Row R11 gives the failing case behind the
-revision code of release 1.1. Each row gives the failing case, its
+revision code of release 1.1. The changes of release 1.1 (revision code,
+spare cells and change-order tooling) were then reviewed in the same way,
+after the release build, which gave rows R12 to R18. Their fixes are in the
+documents, or the row says why there is none. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench
 (``tb/tpf_tb.sv``, plusargs in ``design.json``). The last column names the
@@ -158,3 +161,74 @@ testbench probes (*Mineral-TPF verification*, probes).
        spare-cell check of the final layout, which counts the 24 cells and
        the 12 that carry a load.
      - ``revision_code_bit``: every run
+   * - R12
+     - One spare AND2x2 put 20.4 um from near-critical core endpoints, in
+       OpenSTA on the 1.1 layout at SS, took a bank's write data from
+       +18.9 to -9.7 ps and a lane's product register from +21.3 to -12.5
+       ps. The gate alone costs about 20 ps, and 283 register inputs have
+       less than 50 ps of slack. The tooling does not time its patch.
+     - high
+     - The specification gives the cost of a spare gate and its wire and
+       says that a core-clock patch fits only endpoints with more slack.
+       No timing in the tooling yet, so sign-off on the patched layout
+       decides.
+     - Sign-off ``timing`` of each patched layout, as in the metal-only
+       trial (ring clock, every check passed).
+     - none: not planted
+   * - R13
+     - The k-th nearest XOR2 spare of a register lies at a median of 32 um
+       for k = 4 and 51 um for k = 8, so a patch of eight XOR2 gates is
+       refused at the tooling's 40 um reach. The ring test change of 51
+       gates needed a reach of 80 um.
+     - medium
+     - The specification states the capacity (about four spares of one
+       kind within 40 um) and sends datapath fixes on the core clock to an
+       all-layer change. The mix was not changed for 1.1.
+     - The tooling's refusal ``the cone cannot be mapped onto the spare
+       cells``.
+     - none: not planted
+   * - R14
+     - A spare flop that a fix uses keeps SE and SI tied, so the block is
+       no longer fully scanned, and the scan check reports ``scan flops on
+       no chain``. Rejoining the chain needs only wiring.
+     - high
+     - The guide to change orders says so. The tooling does not stitch the
+       flop yet; that stays open.
+     - ``make check-floorplan`` on a patched layout.
+     - none: not planted
+   * - R15
+     - The guide told you to change the RTL in the tree, so a clean
+       ``make signoff`` then built a new all-layer layout that reads the
+       fix's code, and the release's database no longer rebuilt from the
+       tree.
+     - medium
+     - A change is a patch that ``make eco-trial`` applies to a copy of the
+       tree, with its own ``[frozen]`` table, and the guide says so.
+     - ``make eco-trial``
+     - none: not planted
+   * - R16
+     - The mapping of releases to codes gave no code for an all-layer
+       change order, and nothing stops a patch that keeps 0x011.
+     - medium
+     - The specification now gives the rule for metal-only and all-layer
+       changes. The tooling does not check the code.
+     - The bench's capture check, once the bench holds the new code.
+     - none: not planted
+   * - R17
+     - The code stands in four places (RTL, bench, model, model test), not
+       the three that the specification named, and the trial change set
+       only the RTL, so its bench was not run.
+     - low
+     - The specification names all four.
+     - ``make model-check`` and the bench with the new code.
+     - none: not planted
+   * - R18
+     - The specification gave 1,534 excepted endpoints, where the 1.1
+       layout has 1,574. The 20 more in each shift-mode input exception are
+       the A1 and A2 pins of the ten AO331 capture gates whose third input
+       is a revision bit tied low.
+     - low
+     - The constraints section gives the 1.1 counts and the cause, which
+       makes the count follow the code.
+     - ``make exception-report``
+     - none: not planted

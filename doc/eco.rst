@@ -16,11 +16,23 @@ logic that no longer serves anything.
 Making a change
 ---------------
 
-Keep the finished layout untouched and make the change in a new build
-folder, here ``FIX``, outside the repository. ``ECO_BASE`` names the build
-folder of the finished layout, and the stage then starts from its final
-database instead of routing the changed RTL anew. Change the RTL in the
-tree, then run::
+Keep the released tree and its finished layout untouched, so that make
+still rebuilds the release's database from its commit. Write the change as
+a patch of the RTL and of the settings (``eco_metal_only`` at 1 for a
+metal-only change) with the sign-off configuration's ``[frozen]`` table,
+as ``tests/eco_trial/trial.patch`` does, and let make apply it to a copy of
+the tree::
+
+    make eco-trial TRIAL_PATCH=eco/fix.patch TRIAL_DIR=build/fix
+
+The target copies the tree, applies the patch, synthesizes the changed RTL,
+patches the finished layout of ``build/`` and runs sign-off on the copy
+against that layout. The rest of this section is what the target runs in
+the copy, which you can also run by hand there.
+
+``ECO_BASE`` names the build folder of the finished layout, and the stage
+then starts from its final database instead of routing the changed RTL
+anew. In the copy with the changed RTL, run::
 
     make eco BUILD=FIX ECO_BASE=build ECO_NETLIST=FIX/tpf/1_synth.v
     make finish BUILD=FIX ECO_BASE=build
@@ -132,6 +144,10 @@ lists it.
 
 Nothing in the tooling times the patch, and the stage skips its timing
 repair, so read the timing of the ``5_eco`` stage after a metal-only change.
+A spare gate with its wires costs about 20 to 30 ps at SS (*Mineral-TPF
+specification*, Spare cells), so a core-clock endpoint with less slack than
+that needs an all-layer change. A new flop on a short path may need spare
+buffers for hold, which you add to the patch by hand.
 
 All-layer changes
 -----------------
@@ -149,9 +165,11 @@ Revision code
 -------------
 
 Each bit of the revision code has a TIEHI and a TIELO cell, of which one
-drives the bit. Change the code in the RTL and make a metal-only change. The
-patch then moves each changed bit's load from one cell of its pair to the
-other.
+drives the bit. Every change, metal-only or all-layer, also sets the code
+as the specification's Revision code section asks, in the RTL, the bench
+and the model. For a metal-only change, the patch then moves each changed
+bit's load from one cell of its pair to the other. The tooling does not
+check that the code has changed.
 A tie cell that matches ``eco_named_ties`` is taken only under its own name,
 so the patch stops if the layout has lost the cell that a bit needs.
 
@@ -184,8 +202,11 @@ Check the patched layout as the release was checked. ``make equivalence``
 compares its netlist with the changed RTL, and the sign-off command's
 ``equiv`` and ``rtl`` checks compare it with the changed netlist and the RTL
 (``-D build=FIX``). A new register outside the scan chains fails the
-floorplan and scan check (``scan flops on no chain``) until the chains are
-stitched again, which takes an all-layer change.
+floorplan and scan check (``scan flops on no chain``). Putting it on a
+chain needs only wiring (its scan input from the previous flop's output,
+the next flop's scan input from its own, and its shift enable on
+``scan_en``), which the tooling does not write yet, so today such a fix
+leaves the block short of full scan until a later all-layer release.
 
 Test inputs
 -----------

@@ -165,7 +165,10 @@ Bits   Field            Value
 ====== ================ ==================================================
 
 Release 1.1 therefore reads 0x011, and a metal-only fix of it would read
-0x012.
+0x012, a second one 0x013. A metal-only change never takes a new minor
+number. Every all-layer build of a changed RTL, a change order included,
+takes the next minor number and starts the metal field at 1 again, so an
+all-layer fix of 1.1 reads 0x021.
 
 Each bit is driven by its own tie cell, and a tie cell of the other polarity
 stands beside it with its output left open, so that a metal-only change can
@@ -177,10 +180,11 @@ of every bit and the selected cell's net up to the capture logic, and writes
 no netlist when a cell is missing or a bit no longer reaches its segment
 register.
 
-The code is the constant ``REVISION`` in ``tpf_ring``, and the testbench
-and the reference model hold the same value. A metal-only change sets all
-three to the new code, so that the bench and the equivalence check follow
-the changed netlist.
+The code is the constant ``REVISION`` in ``tpf_ring``. The testbench
+(``REVISION`` in ``tpf_tb``), the reference model (``TPF_REVISION``) and
+the model's own test (the captured bytes and the code that it expects)
+hold the same value. A change sets all four to the new code, so that the
+bench, the model and the equivalence check follow the changed netlist.
 
 Clocks, resets and modes
 ------------------------
@@ -357,15 +361,17 @@ on an exception that matches no path.
    * - shift
      - ``set_max_delay 10000 -ignore_clock_latency``
      - from ``lane_*`` and ``ring_in*``
-     - 513
+     - 533
      - The tester holds the functional inputs while it shifts. Their wires
        to the port registers are bounded to one shift period.
    * - shift
      - ``set_false_path -hold``
      - from ``lane_*`` and ``ring_in*``
-     - 513
-     - Every endpoint is the D input of a scan flop, which ``scan_en`` high
-       deselects.
+     - 533
+     - Every endpoint but 20 is the D input of a scan flop, which
+       ``scan_en`` high deselects. The 20 are the A1 and A2 inputs of the ten
+       AO331 capture gates whose third input is a revision bit tied low,
+       where the constant ends the path.
    * - shift
      - ``set_max_delay 10000 -ignore_clock_latency``
      - to ``out_*`` and ``ring_out*``
@@ -422,10 +428,12 @@ on an exception that matches no path.
      - 38
      - As for the other direction.
 
-The two files hold 26 exceptions over 1,534 endpoints (212 in functional
-mode and 1,322 in shift mode). The sign-off exceptions check of the same
-layout counted the same 26 exceptions and 1,534 excepted endpoints, and
-found that each has a reason and matches paths. The scan ports carry no
+The two files hold 26 exceptions over 1,574 endpoints on the 1.1 layout
+(212 in functional mode and 1,362 in shift mode), 40 more than on 1.0's
+(1,534), all from the revision code's zero bits, so the count follows the
+code. The sign-off exceptions check of the same layout counted the same 26
+exceptions and 1,574 excepted endpoints, and found that each has a reason
+and matches paths. The scan ports carry no
 exception in shift mode.
 
 No false or multicycle path lies inside one clock, and the block has no
@@ -546,8 +554,13 @@ AO22         ``AO22x1_ASAP7_75t_L``  54     two-way mux, with an inverter on the
 Scan flop    ``SDFHx1_ASAP7_75t_L``  54     a new register or pipeline stage
 ============ ======================= ====== ==========================================
 
-The 552 spares are about 1% of the 52,879 cells that release 1.0 placed,
-enough for a few patches of some tens of gates each. Each spare has its own ``TIELOx1_ASAP7_75t_L`` tie cell beside
+The 552 spares are about 1% of the 52,879 cells that release 1.0 placed.
+Since each cluster holds one spare of each kind, a patch finds about four
+spares of one kind within the change-order tooling's 40 um of a point, and
+the sixth to eighth only at 45 to 80 um (Design review, R13). A patch of
+more than a few gates of one kind therefore spreads over several clusters,
+which suits a ring or control fix, and a datapath fix on the core clock
+needs an all-layer change. Each spare has its own ``TIELOx1_ASAP7_75t_L`` tie cell beside
 it, counted apart, which holds all its inputs low, the flops' clock, data,
 scan input and shift enable too. A spare's output drives nothing. Spares
 are named ``spare_<cluster>_<kind>_<n>``, their tie cells ``..._tie`` and
@@ -612,6 +625,14 @@ The revision code's 24 tie cells (see Revision code) are kept the same way, each
 with its net under dont_touch, and the placement puts each unused tie beside
 the tie of its bit that is in use.
 
+A spare gate in a core-clock path costs about 20 ps at SS before its wire,
+and 20 um of wire each way about 10 ps more, so a metal-only patch on the
+core clock fits only endpoints with more slack than that. Several hundred
+register inputs and the banks' write data have less than 50 ps (Design
+review, R12). The ring clock's 5 ns period leaves every ring patch room.
+The change-order tooling does not time its patch, and sign-off on the
+patched layout decides.
+
 ``make check-spares`` reads the final layout and fails when a spare is lost
 (a kind below its count in the plan), untied (an input off a tie net, or an
 output that drives a load) or too far (a register beyond the reach limit
@@ -626,14 +647,14 @@ The grid feeds the rows from M9 through via stacks, and the chip's own grid
 joins the block on its M9 supply pins, which run the whole height of the
 core.
 
-===== =========== ========= ======================= ====================================
-Layer Direction   Width     Pitch of each net       Role
-===== =========== ========= ======================= ====================================
-M1    horizontal  0.018 um  0.54 um (every row edge) rails under the cells' supply pins
-M2    horizontal  0.018 um  0.54 um                 second rail over M1, for the stacks
-M8    horizontal  0.070 um  19.98 um (74 rows)      ties the M9 straps across the rows
-M9    vertical    0.960 um  3.24 um                 straps and supply pins
-===== =========== ========= ======================= ====================================
+===== =========== ========= ========================= ====================================
+Layer Direction   Width     Pitch of each net         Role
+===== =========== ========= ========================= ====================================
+M1    horizontal  0.018 um  0.54 um (every row edge)  rails under the cells' supply pins
+M2    horizontal  0.018 um  0.54 um                   second rail over M1, for the stacks
+M8    horizontal  0.070 um  19.98 um (74 rows)        ties the M9 straps across the rows
+M9    vertical    0.960 um  3.24 um                   straps and supply pins
+===== =========== ========= ========================= ====================================
 
 The two nets alternate, half a pitch apart on each layer. Via stacks join
 M2 to M9 at every crossing of a rail and a strap, with at most five cuts a
