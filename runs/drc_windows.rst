@@ -36,6 +36,7 @@ seed 6      59       6          171           158,741          655 s
 seed 7      59       5          176           159,959          532 s
 seed 8      59       4          180           154,572          529 s
 seed 9      59       4          184           152,674          363 s
+seed 10     59       4          188           158,680          508 s
 =========== ======== ========== ============= ================ ==========
 
 Every run passed ``drc`` with 0 markers in the judged rules, so no fix was
@@ -47,15 +48,14 @@ makes, in the record build and in the release build alike.
 Coverage
 --------
 
-Ten draws reached 184 of the 294 windows at least once. The 110 windows
-never drawn are the 35 that lie wholly in the notch, which hold no layout
-of the block, and 75 windows of the core. These lie mostly along the die's
-edges (20 on the bottom and top lines, 23 in the two left columns and the
-right column) and in the band of macros at the notch's lower edge (10 on
-the line from 74.4 to 83.7 um), where few signal wires run, so each new
-draw reaches them rarely: the last four draws added 19 windows, and the
-last two 4 each. Covering
-every window with this draw would take many more runs than this release
-could spend, so the 75 core windows stand as not checked by the sign-off
+Eleven draws reached 188 of the 294 windows at least once. The 106
+windows never drawn are the 35 that lie wholly in the notch, which hold no
+layout of the block, and 71 windows of the core. These lie mostly along the
+die's edges (19 on the bottom and top lines, 23 in the two left columns and
+the right column, the corners counted in both) and in the band of macros
+at the notch's lower edge (10 on the line from 74.4 to 83.7 um), where few
+signal wires run, so each new draw reaches them rarely: each of the last
+four draws added 4 or 5 windows. Covering every window with this draw would
+take many more runs than this release could spend, so the 71 core windows stand as not checked by the sign-off
 deck. The router's own check (0 violations) and the sign-off ``routing``
 and ``lvs`` checks cover the whole die.

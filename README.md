@@ -10,66 +10,94 @@ L-shaped outline whose notch is left for the clustering block that feeds it.
 
 ![Routed layout of the release build](runs/layout.png)
 
-## Release 1.0
+## Releases
 
-Version 1.0 is commit aac9ebb. From an empty build folder at that commit,
-`make signoff` built the block from synthesis to GDS and the hand-off views,
-and the whole sign-off run ended `SIGNOFF PASS tpf: 30 passed; not
-applicable: frozen, antenna, rebuilt, levels`. Every one of the project's
-own checks passed on the same build (`checks: all passed`), and the release
-bars (`make release`, `signoff run --release`) passed with nothing open and all 22 faults caught, ending the same `SIGNOFF PASS tpf: 30 passed`. The release record is
-`runs/release.rst` and the closure record `runs/closure.rst`. The RTL is
-frozen at commit e51c5d0: a later change needs a reason from a report, a
-review or a failing test.
+| Release | Commit | Verdicts from an empty build folder | Record |
+|---|---|---|---|
+| 1.1 | 01f33f6 | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1* |
+| 1.0 | aac9ebb | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.0* |
+
+Release 1.1 is the all-layer respin that readies the block for fixes in
+metal only. Its function is 1.0's except for one read-only field: a ring
+capture now reads a 12-bit revision code (0x011) in bits 7:4 of bytes 1, 3
+and 5, each bit driven by its own tie cell with a tie cell of the other
+polarity beside it. The layout carries 552 spare cells (inverters,
+buffers, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, XNOR2, AO22 as the
+mux form, and 54 scan flops) with their tie cells, at most 20.4 um from
+every register. The functional change-order tooling (`make eco-patch`,
+*Functional change orders*) patches a routed layout from
+the changed RTL's netlist, onto spares in metal only or onto new cells. A
+trial fix in metal only (revision 0x012 and a new flop with two gates)
+passed sign-off's logic, timing, routing and frozen checks against the 1.1
+layout, with its base layers, pins, pin order and outline unchanged
+(*Metal-only trial change on release 1.1*, `make eco-trial`).
+
+Release 1.0 (commit aac9ebb) stays buildable from its commit. Its RTL was
+frozen at commit e51c5d0, and release 1.1 changes it once, for the revision
+code.
 
 ## Targets and results
 
-Figures come from the release build's sign-off run unless the source column
-names one of the project's own checks (`make checks`, same build).
+Figures come from each release build's sign-off run unless the source
+column names one of the project's own checks (`make checks`, same build).
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock | 1.44 GHz (694.4 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +18.9 ps | sign-off `slack` |
-| Hold | at FF, 8 ps uncertainty, both modes | +6.9 ps | sign-off `slack` |
-| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes, held data checked in every bench run | sign-off `slack`, `crossings`; `make bench-probes` |
-| Scan shift | 100 MHz on both clocks, tester timing at the scan pins | setup +526.8 ps at SS; scan inputs hold +4,359.8 ps and scan outputs +635.8 ps at FF | sign-off `slack` |
-| Scan enable | settles within 2 ns of the shift and capture edges | latest arrival 1,674.6 ps at SS | `make check-scan-enable` |
-| Port budgets | lanes and marker 245 ps in, cluster stream 345 ps out, ring 2.25 ns of 5 ns | met; port registers within 4.6 ps of the mean clock arrival at SS (limit 34.7 ps) | sign-off `sdc`, `slack`, `clocks` |
-| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,534 endpoints, each listed with its reason | sign-off `corners`, `exceptions` |
-| Scan | full scan, chains of at most 800 flops | 16 chains of 193 to 782 flops, all 11,906 flops on a chain, each chain in one clock domain | `make check-floorplan`, `make scan-flush` |
-| Clock gating | clock gates with test enable | 78 gates, test enable on `scan_en` | final netlist |
-| Vt mix | SLVT at most 25% of cells | 7.3% of 52,879 cells | `make check-vt` |
-| Outline | 1.6:1, notch 35% of the width by 40% of the height, fixed at 27,050 to 27,110 um^2 | 208.278 x 130.140 um (27,105 um^2), notch 72.900 x 52.110 um | sign-off `goals`, `make check-floorplan` |
-| Starting utilization | 56% | 56.0% of the L-shaped core (21,863 um^2); 60.0% routed | `make check-floorplan` |
-| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (M1 only inside cells), rails M1 and M2, straps M8 and M9, supply pins on M9 | sign-off `routing`, `make check-floorplan` |
-| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.70% (4.9 mV), worst rail | sign-off `ir` (estimate: typical-only macro model) |
-| Latency | last word at a fixed offset, at most 648 cycles after the first cell | 600 cycles for every event | bench, `latency_cycles` |
-| Throughput | one event per 648 cycles | one event-time word per 648 cycles over 100 full events | bench, `slot_cycles` |
-| Function | bit-exact against the C reference model | 12 bench runs pass on RTL and netlists; coverage 100% of lines and branches; mutants 90% and 80% (control), survivors argued in `runs/mutants.rst` | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Size | at most 104,000 placed cells (twice the 12-lane block's 52,000) and 19 SRAM macros | 52,879 placed cells (42,663 after synthesis) and 19 macros | sign-off `placement`, `size` |
-| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | sign-off `routing`, `drc`, `lvs` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass; the LEF is the L with a free notch and every pin on the outline | `make check-views` |
-| Faults | every design-review finding's test and every own check seen to fail | 10 faults pass in every run, 12 more at a release | sign-off `faults` |
-| Power | | 187.4 mW in the workload, 165.1 mW of it in the macros | sign-off `power` (estimate) |
+| Target | Specification | 1.0 (aac9ebb) | 1.1 (01f33f6) | Source |
+|---|---|---|---|---|
+| Core clock | 1.44 GHz (694.4 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +18.9 ps | setup slack +24.2 ps | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty, both modes | +6.9 ps | +8.2 ps (bank macro inputs +10.0 ps) | sign-off `slack` |
+| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | sign-off `slack`, `crossings`; `make bench-probes` |
+| Scan shift | 100 MHz on both clocks, tester timing at the scan pins | setup +526.8 ps at SS; scan outputs hold +635.8 ps at FF | setup +526.6 ps at SS; scan outputs hold +621.4 ps at FF | sign-off `slack` |
+| Scan enable | settles within 2 ns of the shift and capture edges | latest arrival 1,674.6 ps | latest arrival 1,128.1 ps | `make check-scan-enable` |
+| Port budgets | lanes and marker 245 ps in, cluster stream 345 ps out, ring 2.25 ns of 5 ns | met; port registers within 4.6 ps of the mean clock arrival | met; within 6.9 ps (limit 34.7 ps) | sign-off `sdc`, `slack`, `clocks` |
+| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,534 endpoints | 26 exceptions over 1,574 endpoints, each listed with its reason | sign-off `corners`, `exceptions` |
+| Scan | full scan, chains of at most 800 flops | 16 chains of 193 to 782 flops, all 11,906 flops on a chain | the same; 54 spare flops outside the chains, counted apart | `make check-floorplan`, `make scan-flush` |
+| Clock gating | clock gates with test enable | 78 gates, test enable on `scan_en` | the same | final netlist |
+| Vt mix | SLVT at most 25% of cells | 7.3% of 52,879 cells | 9.4% of the 51,794 cells of the design, spares apart | `make check-vt` |
+| Outline | 1.6:1, notch 35% of the width by 40% of the height, fixed at 27,050 to 27,110 um^2 | 208.278 x 130.140 um (27,105 um^2) | the same | sign-off `goals`, `make check-floorplan` |
+| Starting utilization | 56% | 56.0% of the L-shaped core; 60.0% routed | 56.4% with the spares; 60.2% routed | `make check-floorplan` |
+| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | the same | sign-off `routing`, `make check-floorplan` |
+| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.70% | 0.71% | sign-off `ir` (estimate: typical-only macro model) |
+| Latency | last word at a fixed offset, at most 648 cycles after the first cell | 600 cycles | 600 cycles | bench, `latency_cycles` |
+| Throughput | one event per 648 cycles | one event-time word per 648 cycles | the same | bench, `slot_cycles` |
+| Function | bit-exact against the C reference model | 12 bench runs pass; coverage 100%; mutants 90% and 80% | the same, with the revision code checked at every capture; the same 7 survivors | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Size | at most 104,000 placed cells and 19 SRAM macros | 52,879 placed (42,663 synthesized) | 52,898 placed, 1,104 of them spares and ties (42,491 synthesized) | sign-off `placement`, `size` |
+| Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | `make check-spares` |
+| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 10 further draws, 188 of 294 windows in all | sign-off `routing`, `drc`, `lvs` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | `make check-views` |
+| Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | sign-off `faults` |
+| Power | | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | sign-off `power` (estimate) |
 
-What is closed: every target above, in the sign-off run and the own checks.
-What stays open, none of it judged by the sign-off limits:
+What is closed: every target above, in the sign-off runs and the own checks
+of both releases. What stays open, none of it judged by the sign-off limits:
 
 - The register file has a typical-only model, so macro timing carries a 10%
   derate and the power and IR figures are estimates.
-- The sign-off DRC deck runs on a sample of the die's windows (59 of 294),
-  and the stock markers of 20 rules that stock blocks also break are not
-  judged. LVS traces metal to the cells' pins, with the macros as black
-  boxes.
+- The sign-off DRC deck runs on a sample of the die's windows. On the 1.1
+  layout eleven draws covered 188 of the 294 windows, all with 0 markers in
+  the judged rules (*DRC windows* run record); 71 windows of the core,
+  along the die's edges and in the macro band under the notch, and the 35
+  windows of the empty notch were never drawn. The stock markers of 19 rules that stock blocks also break
+  are not judged. LVS traces metal to the cells' pins, with the macros as
+  black boxes.
 - The seven surviving mutants are argued to be equivalent and checked by
   probes, not proved.
 - The equivalence checker returned "no answer", not "not equal", on damaged
-  netlists; the target fails on it (`runs/own_checks.rst`).
+  netlists; the target fails on it (*The project's own checks*).
+- The change-order tooling does not time its patch, and a spare gate with
+  its wire costs 20 to 30 ps at SS, so a metal-only fix on the core clock
+  fits only endpoints with that much slack; the ring clock leaves room. A
+  patch finds about four spares of one kind within the tooling's 40 um
+  reach. A new flop on a short path would need spare buffers for hold,
+  added by hand. A flop that a metal-only change takes from the spares
+  stays outside the scan chains, and the tooling does not check that a
+  change sets a new revision code (design review, R12 to R18).
 - The floorplan removes a system-reserved notch blockage that OpenROAD itself
-  refuses to remove (`tools/README.rst`).
+  refuses to remove (*Tools*).
 - Chip-level routing to the notch pins has not been tried.
 
-CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit aac9ebb with an empty HOME, in 12 minutes.
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
+HOME at commit 8c75c8e in 8 minutes, after which only documents and run
+records changed; at release 1.0 it passed at aac9ebb in 12 minutes.
 
 ## Using the repository
 
@@ -82,8 +110,8 @@ checks on the RTL, every bench run with its probes (event counter wrap,
 crossing checks), the whole flow at full size through detailed routing and
 the change order with a check of slack, router violations, routing,
 macros and supply pins, the equivalence check of the routed netlist against
-the RTL, the sign-off command's early check on the placed design, and the
-floorplan and scan check. Other targets:
+the RTL, the sign-off command's early check on the placed design, the
+floorplan and scan check, and the spare-cell check. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -91,10 +119,12 @@ floorplan and scan check. Other targets:
 | `make model-check` | the model's own tests |
 | `make synth floorplan place cts route eco finish` | the flow, stage by stage, into `build/tpf/`; `eco` is the change order on the routed design |
 | `make views` | hand-off views into `build/tpf/views/`: LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
-| `make checks` | the project's own checks: floorplan and scan, Vt mix, clock report, scan flush, four-state reset check, probed bench runs, scan-enable settling, routed layout, hand-off views, equivalence |
+| `make checks` | the project's own checks: floorplan and scan, Vt mix, spare cells, clock report, scan flush, four-state reset check, probed bench runs, scan-enable settling, routed layout, hand-off views, equivalence |
 | `make signoff` | the whole sign-off on the finished layout, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make release` | the sign-off run with the release bars |
 | `make exception-report` | every timing exception with its endpoint count, in each mode |
+| `make eco-patch ECO_NETLIST=...` | the change script that patches a routed layout to the changed RTL's netlist (*Functional change orders*) |
+| `make eco-trial` | the metal-only trial change on a copy of the tree, patched onto the finished layout and judged by sign-off |
 
 Each stage saves its database and reruns only when the content of its inputs
 changes. `build/` may be a link to a folder elsewhere.
@@ -113,11 +143,12 @@ and gcc, and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`).
 | `models/` | the project's model of the register-file macro |
 | `model/` | C reference model and case generator |
 | `tests/cases/` | generated stimulus and expected output; `faults/` holds the deliberate faults that sign-off plants |
+| `tests/eco/`, `tests/eco_trial/` | RTL changes that test the change-order tooling, and the metal-only trial change |
 | `tb/` | the self-checking top-level testbench and its probes |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | the flow's stage scripts, floorplan and pin scripts, settings |
+| `flow/` | the flow's stage scripts, floorplan, pin, spare-cell and change-order scripts, settings |
 | `tools/` | everything that names the team's tools |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and record scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, verification plan, design review, integration notes |
+| `doc/` | specification, interface, verification plan, design review, integration notes, change orders |
 | `runs/` | run table and records, pictures |
