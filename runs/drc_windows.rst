@@ -5,7 +5,8 @@ The sign-off ``drc`` check runs the kit's KLayout deck on a sample of the
 die's windows of about 10 um: 59 of the 294 windows of the 208.278 x
 130.140 um bounding box, drawn afresh for each ``--seed``. The draw favours
 windows that hold more signal wires. To see more of the 1.1 layout, the
-check was run with further seeds, each with its own ``--out``::
+check was run with further seeds, each with its own ``--out``, on four to
+seven cores::
 
     signoff run signoff/tpf.toml --only drc --seed N -j 4 --out build/signoff/drc_seedN
 
@@ -37,6 +38,10 @@ seed 7      59       5          176           159,959          532 s
 seed 8      59       4          180           154,572          529 s
 seed 9      59       4          184           152,674          363 s
 seed 10     59       4          188           158,680          508 s
+seed 11     59       5          193           153,690          284 s
+seed 12     59       2          195           158,497          299 s
+seed 13     59       4          199           153,968          304 s
+seed 14     59       1          200           159,714          318 s
 =========== ======== ========== ============= ================ ==========
 
 Every run passed ``drc`` with 0 markers in the judged rules, so no fix was
@@ -48,14 +53,14 @@ makes, in the record build and in the release build alike.
 Coverage
 --------
 
-Eleven draws reached 188 of the 294 windows at least once. The 106
+Fifteen draws reached 200 of the 294 windows at least once. The 94
 windows never drawn are the 35 that lie wholly in the notch, which hold no
-layout of the block, and 71 windows of the core. These lie mostly along the
-die's edges (19 on the bottom and top lines, 23 in the two left columns and
+layout of the block, and 59 windows of the core. These lie mostly along the
+die's edges (17 on the bottom and top lines, 22 in the two left columns and
 the right column, the corners counted in both) and in the band of macros
-at the notch's lower edge (10 on the line from 74.4 to 83.7 um), where few
-signal wires run, so each new draw reaches them rarely: each of the last
-four draws added 4 or 5 windows. Covering every window with this draw would
-take many more runs than this release could spend, so the 71 core windows stand as not checked by the sign-off
-deck. The router's own check (0 violations) and the sign-off ``routing``
+at the notch's lower edge (9 on the line from 74.4 to 83.7 um), where few
+signal wires run, so each new draw reaches them rarely: the last eight
+draws added 1 to 5 windows each. Covering every window with this draw would
+take many more runs than this release could spend, so the 59 core windows
+stand as not checked by the sign-off deck. The router's own check (0 violations) and the sign-off ``routing``
 and ``lvs`` checks cover the whole die.

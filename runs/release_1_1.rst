@@ -94,7 +94,7 @@ What was not run
 ----------------
 
 The sign-off DRC deck ran on the 59 windows of its default draw in both
-runs, and on ten further draws of the same layout, 188 of the die's 294
+runs, and on 14 further draws of the same layout, 200 of the die's 294
 windows in all (*DRC windows* run record). Its 19 stock rules were not
 judged. ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins
 with no device extracted, and the register files were black boxes taken as

@@ -62,7 +62,7 @@ column names one of the project's own checks (`make checks`, same build).
 | Function | bit-exact against the C reference model | 12 bench runs pass; coverage 100%; mutants 90% and 80% | the same, with the revision code checked at every capture; the same 7 survivors | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | Size | at most 104,000 placed cells and 19 SRAM macros | 52,879 placed (42,663 synthesized) | 52,898 placed, 1,104 of them spares and ties (42,491 synthesized) | sign-off `placement`, `size` |
 | Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | `make check-spares` |
-| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 10 further draws, 188 of 294 windows in all | sign-off `routing`, `drc`, `lvs` |
+| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | sign-off `routing`, `drc`, `lvs` |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | `make check-views` |
 | Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | sign-off `faults` |
 | Power | | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | sign-off `power` (estimate) |
@@ -73,8 +73,8 @@ of both releases. What stays open, none of it judged by the sign-off limits:
 - The register file has a typical-only model, so macro timing carries a 10%
   derate and the power and IR figures are estimates.
 - The sign-off DRC deck runs on a sample of the die's windows. On the 1.1
-  layout eleven draws covered 188 of the 294 windows, all with 0 markers in
-  the judged rules (*DRC windows* run record); 71 windows of the core,
+  layout fifteen draws covered 200 of the 294 windows, all with 0 markers
+  in the judged rules (*DRC windows* run record); 59 windows of the core,
   along the die's edges and in the macro band under the notch, and the 35
   windows of the empty notch were never drawn. The stock markers of 19 rules that stock blocks also break
   are not judged. LVS traces metal to the cells' pins, with the macros as
