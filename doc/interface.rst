@@ -72,10 +72,11 @@ A marker in cycle t is accepted when both of these hold:
 * t is at least 648 cycles after cycle R + 2, where R is the first cycle of
   the last core reset in which ``rst_n`` is high.
 
-Every other marker is dropped and counted in the drop counter. A dropped
-marker inside the slots of an accepted event changes nothing else, so the
-words in slots 0 to 31 of the accepted event are still its cells. Valid lane
-words outside the slots of an accepted event are ignored.
+Every other marker is dropped and counted in the drop counter, which stops
+at 0xFFFF (see Registers). A dropped marker inside the slots of an accepted
+event changes nothing else, so the words in slots 0 to 31 of the accepted
+event are still its cells. Valid lane words outside the slots of an accepted
+event are ignored.
 
 An accepted event uses the windows that the core holds in the cycle after
 its marker cycle.
@@ -196,17 +197,31 @@ window2         12    ring     300     pass-2 clip window, 10 ps per count
 window3         12    ring     150     pass-3 clip window
 output window   12    ring     200     output window around the event time
 event counter   16    core     0       accepted markers since core reset, wraps
-drop counter    16    core     0       dropped markers since core reset, wraps
+drop counter    16    core     0       dropped markers since core reset, holds
+                                       at 0xFFFF until a core reset
 revision        12    ring     fixed   read-only release code, with the major
                                        release number less one in bits 11:8,
                                        the minor release number in bits 7:4
                                        and the metal revision in bits 3:0
 =============== ===== ======== ======= ==========================================
 
+The event counter wraps from 0xFFFF to 0, so that the event field of the
+event-time word goes on numbering events. The drop counter does not wrap:
+it stops at 0xFFFF and holds there, while the event counter goes on
+counting, until a core reset clears both. A burst of dropped markers
+between two ring reads (a marker in every cycle drops 65,535 markers in
+about 46 us) therefore never reads as a few drops, and a reading of 0xFFFF
+means 65,535 drops or more since the last core reset, except for a capture
+just after a core reset, which can still give the counts from before it
+(see below). Release 1.1 itself (code 0x011) wraps its drop counter at
+65,536.
+
 The revision code tells you which build of the block a chip carries. The
 metal revision is 1 for each all-layer release and goes up by one with each
-metal-only change. Release 1.1 reads 0x011, and a metal-only fix of it would
-read 0x012. Release 1.0 has no code and reads 0.
+metal-only change. Release 1.1 reads 0x011. This release is release 1.1
+with its first metal-only change, the drop counter's saturation, and reads
+0x012; a second metal-only change of 1.1 would read 0x013. Release 1.0 has
+no code and reads 0.
 
 The windows reach the core by a free-running handshake that repeats while
 both domains run. An accepted event uses the windows that an update set if

@@ -37,7 +37,11 @@ the sign-off bench of the last mutant run (*Surviving mutants* run record).
 For ``random`` the table gives seed 3, and seeds 1 and 2 took 0.22 and
 0.40 s. The 12 runs took 3.0 s together, and the whole bench check 64 s
 with its build. With the probes, ``counter_reset`` took 0.81 s in Verilator
-and 2.0 s in the simulator, each from the command's start.
+and 2.0 s in the simulator, each from the command's start. The drop
+counter's saturation made ``counter_reset`` 1,619 cycles longer; its
+figures are from the bench run of that change, in which Verilator's own
+wall time was 0.55 s for it and 0.42 s for ``workload``, and the simulator
+with the probes took 1.5 s.
 
 ==================== ================ ====== ========================================================
 Run                  Cycles           Time   Covers
@@ -64,9 +68,11 @@ slots                7,400            0.13 s a second marker at slot 10, a lane 
                                              apart
 replay               4,159            0.08 s one cluster in consecutive replay slots on every lane,
                                              events with no cells and with zero-energy cells only
-counter_reset        87,872           0.76 s four core resets during counter transfers with
-                                             captures after each, the drop counter's wrap, the
-                                             event counter's wrap from a preload
+counter_reset        89,491           0.55 s four core resets during counter transfers with
+                                             captures after each, a marker storm that takes the
+                                             drop counter to its saturation at 0xFFFF and a core
+                                             reset that clears it, the event counter's wrap from
+                                             a preload
 ring                 2,743            0.03 s programming and read-back, bits 7:4 of the window
                                              bytes at an update, the revision code after seven
                                              captures, a capture, shift and update at one edge,
@@ -84,21 +90,83 @@ it never read all three nibbles.
 The design review (*Design review*) names the run that covers each of its
 findings, and the fault that shows that run can fail.
 
-Event counter wrap
-~~~~~~~~~~~~~~~~~~
+Counters at their limits
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The drop counter wraps in ``counter_reset`` through its ports, from a marker
-held high for 66,300 cycles. The event counter counts only accepted markers,
-one every 648 cycles, so its wrap would take 42 million cycles. The run
-therefore preloads it. In cycle 85,013, with no marker or reset within 8
-cycles, the bench deposits 0xFFFD into the sequencer's event counter. The
-four events that follow carry the numbers FFFE, FFFF, 0000 and 0001 in their
-event-time words, and each is read back through the ring.
+The drop counter holds at 0xFFFF until a core reset, and the event counter
+wraps (*Mineral-TPF interface*, Registers). ``counter_reset`` checks both
+after its four core resets.
+
+The drop counter reaches its limit through the ports, in a marker storm: a
+marker held high in three stretches, each of which drops 647 markers in
+every 648 cycles and accepts the other. Each read starts 150 cycles after
+its stretch ends, once the counts have settled, so the script allows one
+outcome only and you check the exact counts.
+
+========================== ================ ============= ============================================
+Stretch and read           Markers dropped  Capture reads What it checks
+                           since the reset  (drop, event)
+========================== ================ ============= ============================================
+65,630 cycles held         65,528           FFF8, 0066    the counter counts up to just short of
+                                                          0xFFFF and does not stop early
+200 cycles more            65,728           FFFF, 0066    it stops at 0xFFFF once past 65,540 drops;
+                                                          release 1.1's wrap reads 00C0
+1,400 cycles more          67,125           FFFF, 0069    further drops leave it at 0xFFFF, while the
+                                                          event counter counts the three markers
+                                                          accepted among them; a wrap reads 0635
+a core reset, then markers 3                0003, 0000    the reset clears it, and it counts again
+at R + 2, R + 3 and R + 40                                from 0
+========================== ================ ============= ============================================
+
+A counter that stops at any value below 0xFFFF fails the first read (below
+0xFFF8) or the second (0xFFF8 to 0xFFFE). The generator holds each row to
+its goal: ``require_drops`` in ``model/tpf_cases.c`` counts the markers
+dropped since the last core reset, without the saturation, and ``make
+cases`` fails if a stretch falls short of its count or the counter of its
+value, so a later change of the run cannot lose the saturation unseen.
+``make cases`` prints the four goals with the counts that it reached.
+
+Each check was seen to fail on a scratch copy of the tree with one change
+of the RTL, and the same bench passed on the RTL as it is:
+
+========================================= ============================================================
+RTL in the scratch copy                   Run that fails, first message
+========================================= ============================================================
+release 1.1's drop counter, which wraps   ``counter_reset``: ring line 315, cycle 84213: expected
+                                          ring_out_data ff, seen 00
+drop counter stops at 0xFFFE              ``counter_reset``: ring line 316, cycle 84220: expected
+                                          ring_out_data ff, seen fe
+drop counter stops at 0xFFF7              ``counter_reset``: ring line 304, cycle 83759: expected
+                                          ring_out_data f8, seen f7
+drop counter never counts                 every run that reads a drop, ``counter_reset`` at ring line
+                                          7
+event counter holds at 0xFFFF             ``counter_reset`` with the probes (``make bench-probes``),
+                                          cycle 88543: the event-time word's event field ffff
+                                          instead of 0000; the sign-off bench passes
+========================================= ============================================================
+
+The event counter counts only accepted markers, one every 648 cycles, so
+its wrap would take 42 million cycles. The run therefore preloads it. In
+cycle 86,632, with no marker or reset within 8 cycles, the bench deposits
+0xFFFD into the sequencer's event counter. The four events that follow
+carry the numbers FFFE, FFFF, 0000 and 0001 in their event-time words, and
+each is read back through the ring. The deposit sets only the value; the
+step from 0xFFFF to 0 is the counter's own increment, so an event counter
+that held at 0xFFFF like the drop counter fails the run (table above). The
+wrap is therefore checked on the RTL by ``make bench-probes``, which CI
+runs, and not by the sign-off bench, the mutant check or the gate-level
+runs.
 
 The generator marks the deposit with flag 5 of a core line and writes a
 second set of expected results without it (``counter_reset_plain``). The
 bench uses that set, and prints a note, when no preload probe is bound. The
-wrap of the event counter is then not reached.
+wrap of the event counter is then not reached, and the drop counter's
+saturation is checked as above.
+
+The model's own test (``make model-check``) takes its counters to both
+limits directly: 65,536 and 70,000 drops leave the drop counter at 0xFFFF
+while the event counter counts, a core reset clears it and it counts again,
+and 65,536 accepted markers take the event counter from 0xFFFF to 0.
 
 Probes
 ------

@@ -127,6 +127,18 @@ struct reset_span {
   int64_t release;
 };
 
+/* what a run must reach by a cycle: markers dropped since the last core
+   reset (counted without the drop counter's saturation) and the drop
+   counter's value */
+struct count_goal {
+  int64_t cycle;
+  uint32_t drops_low;
+  uint32_t drops_high;
+  unsigned counter_low;
+  unsigned counter_high;
+  const char *what;
+};
+
 static const char *run_name;
 static const char *run_title;
 static const char *out_folder;
@@ -137,6 +149,7 @@ static int ring_count;
 static int64_t pending_anchor = -1;
 static uint16_t counter_event[MAX_CYCLES];
 static uint16_t counter_drop[MAX_CYCLES];
+static uint32_t drop_tally[MAX_CYCLES];
 static struct reset_span resets[64];
 static int reset_count;
 static struct window_change changes[MAX_CHANGES];
@@ -150,6 +163,8 @@ static int events_checked;
 static int ambiguous_events;
 static int preload_count;
 static int preload_applied;
+static struct count_goal goals[16];
+static int goal_count;
 static const char *case_suffix = "";
 static uint64_t random_state;
 
@@ -205,6 +220,7 @@ static void begin_run(const char *name, const char *title, uint64_t seed)
   events_checked = 0;
   ambiguous_events = 0;
   preload_count = 0;
+  goal_count = 0;
   random_state = seed * 0x9e3779b97f4a7c15ULL + 1;
   run_end = 0;
 
@@ -264,6 +280,25 @@ static void put_preload(int64_t cycle, unsigned value)
   core[cycle].preload = 1;
   core[cycle].preload_value = (uint16_t)value;
   preload_count++;
+}
+
+/* The run must have dropped between drops_low and drops_high markers since
+   the last core reset by the cycle, and the drop counter must then read
+   between counter_low and counter_high. */
+static void require_drops(int64_t cycle, uint32_t drops_low, uint32_t drops_high,
+                          unsigned counter_low, unsigned counter_high, const char *what)
+{
+  check_cycle(cycle);
+  if (goal_count >= (int)(sizeof goals / sizeof goals[0])) {
+    fail("too many count goals");
+  }
+  struct count_goal *goal = &goals[goal_count++];
+  goal->cycle = cycle;
+  goal->drops_low = drops_low;
+  goal->drops_high = drops_high;
+  goal->counter_low = counter_low;
+  goal->counter_high = counter_high;
+  goal->what = what;
 }
 
 static void core_reset(int64_t fall, int64_t release)
@@ -380,6 +415,7 @@ static void ring_reset(int64_t anchor, int cycles)
 static void simulate_core(void)
 {
   struct tpf_core state;
+  uint32_t tally = 0;
   memset(&state, 0, sizeof state);
   tpf_core_reset_start(&state);
 
@@ -390,6 +426,7 @@ static void simulate_core(void)
       resets[reset_count].release = -1;
       reset_count++;
       tpf_core_reset_start(&state);
+      tally = 0;
     }
     if (!now->reset && cycle > 0 && core[cycle - 1].reset) {
       resets[reset_count - 1].release = cycle;
@@ -421,8 +458,11 @@ static void simulate_core(void)
         accepted[accepted_count] = cycle;
         accepted_number[accepted_count] = state.event_count;
         accepted_count++;
+      } else if (outcome == TPF_MARKER_DROPPED) {
+        tally++;
       }
     }
+    drop_tally[cycle] = tally;
     counter_event[cycle] = (uint16_t)state.event_count;
     counter_drop[cycle] = (uint16_t)state.drop_count;
   }
@@ -848,6 +888,24 @@ static void finish_run(int64_t end)
   }
 
   simulate_run(1, ring_flags);
+  for (int i = 0; i < goal_count; i++) {
+    struct count_goal *goal = &goals[i];
+    if (goal->cycle >= run_end) {
+      fail("goal '%s' after the end of the run", goal->what);
+    }
+    uint32_t drops = drop_tally[goal->cycle];
+    unsigned counter = counter_drop[goal->cycle];
+    printf("%-18s %6" PRId64 " %s: %u markers dropped since the core reset, drop counter %04x, "
+           "event counter %04x\n",
+           run_name, goal->cycle, goal->what, drops, counter, counter_event[goal->cycle]);
+    if (drops < goal->drops_low || drops > goal->drops_high || counter < goal->counter_low ||
+        counter > goal->counter_high) {
+      fail("%s: %u drops and drop counter %04x by cycle %" PRId64 ", wanted %u to %u and "
+           "%04x to %04x",
+           goal->what, drops, counter, goal->cycle, goal->drops_low, goal->drops_high,
+           goal->counter_low, goal->counter_high);
+    }
+  }
   write_core();
   write_ring();
   write_output();
@@ -1560,12 +1618,21 @@ static void run_replay(void)
 
 /* Core resets while the counters cross to the ring, with captures in the
    ring cycles after the reset. Each capture gives either the counts from
-   before the reset or those since it. */
+   before the reset or those since it. Then a marker storm takes the drop
+   counter to its saturation at 0xFFFF, and a preload takes the event
+   counter across its wrap. */
+
+/* cycles of the marker held high in the storm's three stretches */
+#define STORM_FIRST 65630
+#define STORM_SECOND 200
+#define STORM_THIRD 1400
+
 static void run_counter_reset(void)
 {
   int64_t cycle = FIRST_RELEASE + 2;
 
-  begin_run("counter_reset", "core reset while the counters cross, captures after it", 23);
+  begin_run("counter_reset",
+            "core reset while the counters cross, drop counter saturation, event counter wrap", 23);
 
   for (int round = 0; round < 4; round++) {
     /* a marker held high builds a drop count of many bits */
@@ -1598,17 +1665,56 @@ static void run_counter_reset(void)
     cycle = ring_free(20);
   }
 
-  /* a marker held long enough for the drop counter to wrap */
-  for (int64_t i = 0; i < 66300; i++) {
+  /* A marker storm: a marker held high drops 647 markers in every 648
+     cycles. The first stretch leaves the drop counter just short of
+     0xFFFF, which a capture reads once the counts have settled. */
+  int64_t quiet = RING_SETTLE + 3 * MARGIN + 10;
+  for (int64_t i = 0; i < STORM_FIRST; i++) {
     put_marker(cycle + i);
   }
-  cycle += 66300 + TPF_OUTPUT_OFFSET + 50;
+  cycle += STORM_FIRST;
+  require_drops(cycle, 65520, 65534, 0xfff0, 0xfffe, "short of saturation");
+  ring_read(cycle + quiet);
+
+  /* The second stretch takes the count past 65,540 drops, and the drop
+     counter reads 0xFFFF. */
+  cycle = ring_free(20);
+  for (int64_t i = 0; i < STORM_SECOND; i++) {
+    put_marker(cycle + i);
+  }
+  cycle += STORM_SECOND;
+  require_drops(cycle, 65540, 70000, 0xffff, 0xffff, "saturated");
+  ring_read(cycle + quiet);
+
+  /* Further drops leave it at 0xFFFF, while the event counter goes on
+     counting the markers accepted among them. */
+  cycle = ring_free(20);
+  for (int64_t i = 0; i < STORM_THIRD; i++) {
+    put_marker(cycle + i);
+  }
+  cycle += STORM_THIRD;
+  require_drops(cycle, 66800, 80000, 0xffff, 0xffff, "after further drops");
+  ring_read(cycle + quiet);
+
+  /* A core reset clears it, and it counts again from 0: three markers
+     dropped after the reset read back as 3. */
+  int64_t fall = ring_free(20);
+  int64_t release = fall + 8;
+  core_reset(fall, release);
+  put_marker(release + 2);
+  put_marker(release + 3);
+  put_marker(release + 40);
+  cycle = release + COUNTER_HOLD + RING_SETTLE + 3 * MARGIN + 100;
+  require_drops(cycle, 3, 3, 3, 3, "after the core reset");
   ring_read(cycle);
 
   /* Preload the event counter three short of its wrap in a quiet cycle,
      because 65,536 accepted events would take 42 million cycles. Four
      events then take it across, each read back through the ring. */
   int64_t marker = ring_free(30);
+  if (marker < release + 2 + TPF_EVENT_SPACING + 20) {
+    marker = release + 2 + TPF_EVENT_SPACING + 20;
+  }
   put_preload(marker - 15, 0xfffd);
   for (int e = 0; e < 4; e++) {
     if (e > 0) {

@@ -183,7 +183,8 @@ void tpf_core_reset_end(struct tpf_core *core, int64_t release_cycle)
 }
 
 /* Markers in cycles R and R+1 meet the synchronized reset and are ignored.
-   The spacing rule then counts from R+2. */
+   The spacing rule then counts from R+2. The event counter wraps, and the
+   drop counter holds at 0xFFFF until a core reset. */
 enum tpf_marker_outcome tpf_core_marker(struct tpf_core *core, int64_t cycle)
 {
   if (core->in_reset || cycle < core->reset_release + 2) {
@@ -191,7 +192,9 @@ enum tpf_marker_outcome tpf_core_marker(struct tpf_core *core, int64_t cycle)
   }
   if (cycle < core->reset_release + 2 + TPF_EVENT_SPACING ||
       (core->have_accepted && cycle < core->last_accepted + TPF_EVENT_SPACING)) {
-    core->drop_count = (core->drop_count + 1) & 0xffff;
+    if (core->drop_count < TPF_DROP_MAX) {
+      core->drop_count++;
+    }
     return TPF_MARKER_DROPPED;
   }
   core->event_count = (core->event_count + 1) & 0xffff;

@@ -13,9 +13,10 @@ enum {
   TPF_EVENT_SPACING = 648,
   TPF_OUTPUT_OFFSET = 600,
   TPF_RING_BYTES = 10,
-  TPF_REVISION = 0x011,
+  TPF_REVISION = 0x012,
   TPF_MEAN_MIN = -2048,
-  TPF_MEAN_MAX = 2047
+  TPF_MEAN_MAX = 2047,
+  TPF_DROP_MAX = 0xffff
 };
 
 struct tpf_windows {

@@ -255,12 +255,75 @@ static void check_acceptance(void)
   expect("64 cluster words", tpf_output_cycle(750, 65, 0), 1286);
 }
 
+/* A marker held high from R + 2 after a release at R = 100 is dropped
+   647 times in each 648 cycles and accepted once, from R + 650 on. After
+   65,535 drops the drop counter holds at 0xFFFF, while the event counter
+   goes on counting, until a core reset clears both. The event counter
+   wraps from 0xFFFF to 0. */
+static void check_counters(void)
+{
+  struct tpf_core core;
+  int64_t cycle;
+  unsigned drops = 0;
+  unsigned accepts = 0;
+  unsigned event_before;
+
+  puts("drop counter saturation");
+  memset(&core, 0, sizeof core);
+  tpf_core_reset_start(&core);
+  tpf_core_reset_end(&core, 100);
+  for (cycle = 102; drops < 65534; cycle++) {
+    if (tpf_core_marker(&core, cycle) == TPF_MARKER_DROPPED) {
+      drops++;
+    } else {
+      accepts++;
+    }
+  }
+  expect("drop count at 65,534 drops", core.drop_count, 0xfffe);
+  expect("event count at 65,534 drops", core.event_count, accepts);
+  expect("drop 65,535", tpf_core_marker(&core, cycle++), TPF_MARKER_DROPPED);
+  expect("drop count at 65,535 drops", core.drop_count, 0xffff);
+  expect("drop 65,536", tpf_core_marker(&core, cycle++), TPF_MARKER_DROPPED);
+  expect("drop count at 65,536 drops", core.drop_count, 0xffff);
+  drops = 65536;
+  event_before = core.event_count;
+  for (; drops < 70000; cycle++) {
+    if (tpf_core_marker(&core, cycle) == TPF_MARKER_DROPPED) {
+      drops++;
+    }
+  }
+  expect("drop count at 70,000 drops", core.drop_count, 0xffff);
+  expect("events accepted while saturated", core.event_count > event_before, 1);
+
+  tpf_core_reset_start(&core);
+  expect("drop count after reset", core.drop_count, 0);
+  tpf_core_reset_end(&core, cycle + 10);
+  expect("first drop after reset", tpf_core_marker(&core, cycle + 12), TPF_MARKER_DROPPED);
+  expect("drop count counts again", core.drop_count, 1);
+
+  puts("event counter wrap");
+  memset(&core, 0, sizeof core);
+  tpf_core_reset_start(&core);
+  tpf_core_reset_end(&core, 100);
+  cycle = 102 + TPF_EVENT_SPACING;
+  for (unsigned e = 0; e < 65535; e++, cycle += TPF_EVENT_SPACING) {
+    tpf_core_marker(&core, cycle);
+  }
+  expect("event count at 65,535 events", core.event_count, 0xffff);
+  expect("event 65,536", tpf_core_marker(&core, cycle), TPF_MARKER_ACCEPTED);
+  expect("event count wraps to 0", core.event_count, 0);
+  cycle += TPF_EVENT_SPACING;
+  expect("event 65,537", tpf_core_marker(&core, cycle), TPF_MARKER_ACCEPTED);
+  expect("event count after the wrap", core.event_count, 1);
+  expect("drop count without drops", core.drop_count, 0);
+}
+
 /* ring segment, and the update that takes the segment from before the
    edge */
 static void check_ring(void)
 {
   struct tpf_ring ring;
-  static const uint8_t captured[TPF_RING_BYTES] = {0x2c, 0x11, 0x96, 0x10, 0xc8,
+  static const uint8_t captured[TPF_RING_BYTES] = {0x2c, 0x21, 0x96, 0x10, 0xc8,
                                                    0x00, 0x34, 0x12, 0xcd, 0xab};
 
   puts("ring segment");
@@ -272,17 +335,17 @@ static void check_ring(void)
   }
   expect("out after capture", tpf_ring_out(&ring), 0xab);
   expect("revision code",
-         ring.segment[1] >> 4 | (ring.segment[3] & 0xf0) | (ring.segment[5] & 0xf0) << 4, 0x011);
+         ring.segment[1] >> 4 | (ring.segment[3] & 0xf0) | (ring.segment[5] & 0xf0) << 4, 0x012);
 
   tpf_ring_edge(&ring, 1, 0, 0, 0x55, 0, 0);
   expect("out after shift", tpf_ring_out(&ring), 0xcd);
   expect("byte 0 after shift", ring.segment[0], 0x55);
 
   /* Capture wins over the shift and loads the old windows, while the
-     update takes bytes 55 2c 11 96 10 c8. */
+     update takes bytes 55 2c 21 96 10 c8. */
   tpf_ring_edge(&ring, 1, 1, 1, 0x77, 1, 2);
   expect("window2", ring.windows.pass2, 0xc55);
-  expect("window3", ring.windows.pass3, 0x611);
+  expect("window3", ring.windows.pass3, 0x621);
   expect("output window", ring.windows.output, 0x810);
   expect("capture with old windows", ring.segment[0], 0x2c);
   expect("event count byte", ring.segment[6], 1);
@@ -312,6 +375,7 @@ int main(void)
   check_full_energy();
   check_output_window();
   check_acceptance();
+  check_counters();
   check_ring();
 
   printf("%d passed, %d failed\n", checks - failures, failures);

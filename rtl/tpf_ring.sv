@@ -22,9 +22,9 @@ module tpf_ring (
   localparam logic [11:0] WINDOW_OUTPUT_RESET = 12'd200;
 
   // Revision code
-  // 0x011 is release 1.1 before any metal-only change (Mineral-TPF
+  // 0x012 is release 1.1 with its first metal-only change (Mineral-TPF
   // specification, Revision code).
-  localparam logic [11:0] REVISION = 12'h011;
+  localparam logic [11:0] REVISION = 12'h012;
 
   logic [11:0] revision;
 

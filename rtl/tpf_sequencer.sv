@@ -80,14 +80,16 @@ module tpf_sequencer (
     end
   end
 
-  // Count accepted and dropped markers
+  // Count accepted and dropped markers: the event counter wraps, the drop
+  // counter saturates
   always_ff @(posedge clk) begin
     if (reset) begin
       event_count <= 16'd0;
       drop_count  <= 16'd0;
     end else if (accept) begin
       event_count <= event_count + 16'd1;
-    end else if (marker) begin
+    end else if (marker && drop_count != 16'hFFFF) begin
+      // The drop counter holds at 0xFFFF until a core reset
       drop_count <= drop_count + 16'd1;
     end
   end

@@ -15,9 +15,9 @@ module tpf_tb;
   // The power-up reset is judged from this cycle, once it has acted.
   localparam int JUDGE_FROM = 4;
 
-  // Revision code of this release (Mineral-TPF specification, Revision
-  // code)
-  localparam logic [11:0] REVISION = 12'h011;
+  // Revision code of this release, release 1.1 with its first metal-only
+  // change (Mineral-TPF specification, Revision code)
+  localparam logic [11:0] REVISION = 12'h012;
 
   // ring_clk rises at 1.3 ns and every 5 ns after, apart from clk
   localparam realtime RING_PHASE = 1.3;
