@@ -16,6 +16,16 @@ logic that no longer serves anything.
 Making a change
 ---------------
 
+A metal-only release names the commit of the release that it changes in
+``RELEASE_BASE_COMMIT`` (``mk/release.mk``). Make then extracts that commit
+into ``build/base/tree`` and builds its finished layout in
+``build/base/build`` with the commit's own make files, synthesizes this
+tree's RTL, writes the patch onto the base layout and finishes the patched
+layout in ``build/tpf``. ``make signoff`` runs all of it from an empty build
+folder, and the sign-off configuration's ``[frozen]`` table compares the
+result with the base layout. The clone must hold the base commit. An empty
+``RELEASE_BASE_COMMIT`` builds this tree's RTL on all layers instead.
+
 Keep the released tree and its finished layout untouched, so that make
 still rebuilds the release's database from its commit. Write the change as
 a patch of the RTL and of the settings (``eco_metal_only`` at 1 for a
@@ -56,6 +66,8 @@ Variable         Meaning
 ``ECO_REACH``    farthest distance in um from a changed point to a spare or a
                  reused cell, 40 by default
 ``ECO_DIR``      folder of the patch, ``tpf/eco`` in the build folder
+``ECO_ODB``      database of the layout for the timing estimate, beside ``ECO_DEF``
+``ECO_SPEF``     parasitics of the layout for the timing estimate, beside ``ECO_DEF``
 ================ ================================================================
 
 The change-order part of the flow settings holds three entries.
@@ -83,14 +95,17 @@ The tooling reads the layout's DEF for its cells, places, rows and
 connections, the changed netlist, and the Liberty and LEF files that the
 flow settings name. It writes three files into ``ECO_DIR``.
 
-=============== ==================================================================
-File            Content
-=============== ==================================================================
-``patch.tcl``   the change script, in OpenROAD commands and database calls
-``patch.rpt``   changed points, new and deleted registers, cells used by type,
-                pins reconnected, nets rerouted and dead cells
-``patch.log``   the progress of the run
-=============== ==================================================================
+======================= ==================================================================
+File                    Content
+======================= ==================================================================
+``patch.tcl``           the change script, in OpenROAD commands and database calls
+``patch.rpt``           changed points, new and deleted registers with their scan chains,
+                        cells used by type, pins reconnected, nets rerouted, dead cells
+                        and the timing estimate
+``patch.log``           the progress of the run
+``estimate.csv``        setup and hold slack of every endpoint that the edits change
+``estimate.log``        the timing session, with the worst changed paths
+======================= ==================================================================
 
 A run that stops leaves no ``patch.tcl``, so the stage cannot apply an old
 one by mistake.
@@ -103,9 +118,14 @@ layout, so the tooling pairs them by name. The layout's scan flops count as
 the netlist's flops with the scan enable low, and the scan ports are left
 out. Gate and net names differ, and the layout has repair buffers, resized
 cells and inverter pairs, so the tooling compares functions, not structure.
-It gives each register, input port and macro output a random word of 512
+It gives each register, input port and macro output a random word of 1,024
 bits, simulates both netlists, and compares each register's next state and
-clock, each macro and clock-gate input, and each output port.
+clock, each macro and clock-gate input, and each output port. Half of each
+word is even, and the other half holds eight groups of 64 bits whose chance
+of a one is 90%, 10%, 95%, 5%, 97%, 3%, 99% and 1%. Without them a change
+that only a rare state shows, such as a 16-bit counter at its top value,
+looks like no change at all. Simulation proves nothing, so run the
+equivalence check on the patched layout (see Checking a change).
 
 For the points that differ, it first looks for single pins or nets of the
 layout that, given another value, set every point that they reach right, and
@@ -118,8 +138,13 @@ value, and ties a pin that a constant serves to a tie cell.
 It then maps each cell that it needs onto a cell that the change leaves
 unused, which keeps the most of its connections, then onto a spare of the
 same function, then, in a metal-only change, onto spare inverters and gates
-of two inputs. In an all-layer change a cell with no such match is new, of
-the changed netlist's type.
+of two inputs. A wide gate becomes a balanced tree of two-input gates, and
+each of them takes the gate itself, its inverted twin behind an inverter or
+its dual on the complements of its inputs, whichever has the nearest spares.
+Where a cell that the change leaves unused still carries a value that the
+patch needs, its output is read and the cell stays as it is. A built gate
+whose output nothing reads is dropped again. In an all-layer change a cell
+with no such match is new, of the changed netlist's type.
 
 Before it writes anything, it simulates the patched netlist on a second
 draw of random words and stops unless every point equals the changed
@@ -129,21 +154,40 @@ Metal-only changes
 ------------------
 
 Spares are cells whose names start with the spare prefix of the flow
-settings and that the changed netlist does not have; each has its inputs
-tied to a tie cell beside it. A new register takes the nearest spare flop,
-which the change script renames to the register's RTL name so that
-equivalence proofs pair it. Its clock comes from the clock-tree net of the
-nearest register with the same clock in the layout. Its scan enable and scan
-input stay tied, so it stays outside the scan chains, and the report says
-so.
+settings and that the changed netlist does not have, with every input on a
+tie cell and no load on their outputs. A spare that an earlier change
+order took keeps its name, and counts as logic. A new register takes the
+nearest spare flop, which the change script renames to the register's RTL
+name so that equivalence proofs pair it. Its clock comes from the
+clock-tree net of the nearest register with the same clock in the layout.
+
+A new register joins the scan chain of its clock in metal. The tooling
+traces every chain from its scan input port through repeaters, takes the
+chain flop nearest the new register (one on the same clock-tree net where
+there is one) and puts the new register ahead of it: the new register's
+scan input takes that flop's scan input net, its scan enable that flop's
+scan enable net, and that flop's scan input moves to the new register's
+output. A chain may hold 800 flops at most. The report names the chain and
+the flop, and the scan check and the scan flush then trace the new order.
 
 The change script clears ``dont_touch`` on the spares and tie nets that it
 edits and gives it back afterwards, except on the spares that it used.
 Unused logic stays in place, still connected at its inputs, and the report
 lists it.
 
-Nothing in the tooling times the patch, and the stage skips its timing
-repair, so read the timing of the ``5_eco`` stage after a metal-only change.
+The stage skips its timing repair after a metal-only change, so the
+tooling estimates the patch's timing before it writes the change script. It
+opens the finished layout with its parasitics, records the setup and hold
+slack of every endpoint, then times the layout on wires estimated from the
+placement before and after it applies the edits, without routing. The
+difference is the delay that the patch adds, spare gates and new wires
+alike, and its added load on the nets that it taps. The report lists each
+changed endpoint with its routed slack, the added delay, the two combined,
+and the slack on estimated wires alone. The run warns of every endpoint
+that the patch slows to less than ``--estimate-margin`` (10 ps by default),
+judged by the lower of the last two figures. Sign-off on the patched layout
+stays the judge.
+
 A spare gate with its wires costs about 20 to 30 ps at SS (*Mineral-TPF
 specification*, Spare cells), so a core-clock endpoint with less slack than
 that needs an all-layer change. A new flop on a short path may need spare
@@ -168,8 +212,11 @@ Each bit of the revision code has a TIEHI and a TIELO cell, of which one
 drives the bit. Every change, metal-only or all-layer, also sets the code
 as the specification's Revision code section asks, in the RTL, the bench
 and the model. For a metal-only change, the patch then moves each changed
-bit's load from one cell of its pair to the other. The tooling does not
-check that the code has changed.
+bit's load from one cell of its pair to the other. The tooling reads the
+code of the layout and of the changed netlist from which cell of each pair
+drives a load, and stops unless a metal-only change steps the metal field
+by one and keeps the others, or an all-layer change takes the next minor
+number with the metal field at 1.
 A tie cell that matches ``eco_named_ties`` is taken only under its own name,
 so the patch stops if the layout has lost the cell that a bit needs.
 
@@ -189,6 +236,10 @@ the nearest spare flop is too far (metal)        ``no spare flop within 40 um of
 no spare within reach can build a gate (metal)   ``the cone cannot be mapped onto the spare cells``
 a revision bit's cell is not in the layout       ``a revision bit needs both cells of its pair``
 the patched netlist differs on the second draw   ``the patched netlist differs from the changed netlist``
+the revision code does not step by the rule      ``the revision code goes from``
+a new register has no chain of its clock         ``no scan chain of clock``
+the nearest chain already holds 800 flops        ``the most is 800``
+the timing estimate does not finish              ``the timing estimate stopped``
 ================================================ ============================================
 
 The change script stops before any edit if the database is not the one that
@@ -201,12 +252,9 @@ Checking a change
 Check the patched layout as the release was checked. ``make equivalence``
 compares its netlist with the changed RTL, and the sign-off command's
 ``equiv`` and ``rtl`` checks compare it with the changed netlist and the RTL
-(``-D build=FIX``). A new register outside the scan chains fails the
-floorplan and scan check (``scan flops on no chain``). Putting it on a
-chain needs only wiring (its scan input from the previous flop's output,
-the next flop's scan input from its own, and its shift enable on
-``scan_en``), which the tooling does not write yet, so today such a fix
-leaves the block short of full scan until a later all-layer release.
+(``-D build=FIX``). ``make check-floorplan`` and ``make scan-flush``
+trace the chains with the new register on them, and ``make check-spares``
+reads the change script for the spares that it took.
 
 Test inputs
 -----------

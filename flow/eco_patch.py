@@ -5,12 +5,14 @@ import fnmatch
 import itertools
 import os
 import re
+import shlex
+import subprocess
 import sys
 from dataclasses import dataclass, field
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_netlist import Cell, EcoError, Library, database_name, read_def, read_verilog, plain  # noqa: E402
-from eco_simulate import MASK, Model  # noqa: E402
+from eco_simulate import MASK, WORD_BITS, Model  # noqa: E402
 from eco_tcl import write_script  # noqa: E402
 
 MAP_SEED = "map"
@@ -76,6 +78,8 @@ class ChangeOrder:
         self.cell_count = 0
         self.excluded = set()
         self.affected = set()
+        self.stitches = []
+        self.stitched = []
 
     # Names and places
 
@@ -137,8 +141,28 @@ class ChangeOrder:
             routed_kinds[name] = kind
         changed_kinds = {name: (self.library.master(cell.master).kind if cell.master != "@assign" else "comb")
                          for name, cell in self.changed.cells.items()}
-        self.spares = {name for name in self.routed.cells if self.is_spare(name)
-                       and routed_kinds[name] not in ("physical",)}
+        # A spare that an earlier change order took keeps its name, so only one
+        # with every input on a tie cell and no load on its outputs is free
+        connections = self.routed.nets()
+        tie_nets = {net for net, pins in connections.items()
+                    if any(cell is not None and routed_kinds.get(cell) == "tie" for cell, pin in pins)}
+
+        def free(name):
+            cell = self.routed.cells[name]
+            master = self.library.master(cell.master)
+            for pin in master.inputs:
+                if pin != master.clock and cell.pins.get(pin) not in tie_nets:
+                    return False
+            for pin in master.outputs:
+                net = cell.pins.get(pin)
+                if net is not None and any(other != name for other, _ in connections.get(net, ())):
+                    return False
+            return True
+        named = {name for name in self.routed.cells if self.is_spare(name) and routed_kinds[name] not in ("physical",)}
+        self.spares = {name for name in named if routed_kinds[name] == "tie" or free(name)}
+        if len(self.spares) != len(named):
+            note(f"spares: {len(named) - len(self.spares)} of {len(named)} taken by an earlier change order, "
+                 "left as logic")
         routed_flops = {name for name, kind in routed_kinds.items() if kind == "flop" and name not in self.spares}
         changed_flops = {name for name, kind in changed_kinds.items() if kind == "flop"}
         self.register_names = {name: name for name in routed_flops & changed_flops}
@@ -257,12 +281,63 @@ class ChangeOrder:
             self.index.setdefault(value, []).append(net)
 
     def lookup(self, value, near):
-        """Return the nearest net with a value, a port's own net only where no buffer of it has the value."""
+        """Return the nearest net with a value, a port's own net only where no buffer of it has the value.
+        A net of dead logic serves where its cells can be kept as they are, which revives them."""
         candidates = [net for net in self.index.get(value, ())
-                      if net not in self.excluded and net not in self.affected]
+                      if net not in self.excluded and (net not in self.affected or self.revivable(net))]
         if not candidates:
             return None
-        return min(candidates, key=lambda net: (net in self.port_nets, distance(self.net_location(net), near)))
+        found = min(candidates, key=lambda net: (net in self.port_nets, distance(self.net_location(net), near)))
+        if found in self.affected:
+            self.revive(found)
+        return found
+
+    def dead_driver(self, net):
+        driver = self.routed_model.drivers.get(net)
+        if driver is None or driver[0] is None or driver[0] not in getattr(self, "dead_set", ()):
+            return None
+        return driver[0]
+
+    def revivable(self, net, seen=None):
+        """Tell whether a net of dead logic can keep its value: its dead fan-in is unused by the patch."""
+        if net not in getattr(self, "dead_nets", ()):
+            return False
+        seen = set() if seen is None else seen
+        name = self.dead_driver(net)
+        if name is None or name in seen:
+            return name is not None
+        if name in getattr(self, "used_cells", ()):
+            return False
+        seen.add(name)
+        cell = self.routed.cells[name]
+        for pin in self.library.master(cell.master).inputs:
+            source = cell.pins.get(pin)
+            if source in self.affected and not self.revivable(source, seen):
+                return False
+        return True
+
+    def revive(self, net):
+        """Keep the dead cells behind a net as they are, off the pools of freed logic."""
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            name = self.dead_driver(current)
+            if name is None:
+                continue
+            self.dead_set.discard(name)
+            if name in self.dead:
+                self.dead.remove(name)
+            for cells in getattr(self, "spare_classes", {}).values():
+                if name in cells:
+                    cells.remove(name)
+            cell = self.routed.cells[name]
+            master = self.library.master(cell.master)
+            for pin in master.outputs:
+                output = cell.pins.get(pin)
+                self.affected.discard(output)
+                self.dead_nets.discard(output)
+            stack.extend(cell.pins.get(pin) for pin in master.inputs)
+            note(f"dead cell {name} kept, as its output serves the patch")
 
     def mark_affected(self, cell_names):
         """Add the nets downstream of these cells' outputs, whose values a move or a rewire changes."""
@@ -901,7 +976,9 @@ class ChangeOrder:
         self.dead = sorted(name for name in before - after if name in self.routed.cells
                            and self.routed_kinds[name] == "comb" and name not in self.spares)
         self.dead_set = set(self.dead)
+        affected_before = set(self.affected)
         self.mark_affected(self.dead)
+        self.dead_nets = self.affected - affected_before
         note(f"dead logic: {len(self.dead)} cells that feed only the changed points")
 
     # Mapping onto cells
@@ -1038,10 +1115,27 @@ class ChangeOrder:
                 continue
             mapped.extend(self.decompose(gate))
         self.gates = mapped
+        self.prune()
         counts = {}
         for gate in self.gates:
             counts[gate.how] = counts.get(gate.how, 0) + 1
         note("cells: " + ", ".join(f"{count} {how}" for how, count in sorted(counts.items())))
+
+    def prune(self):
+        """Drop built gates whose outputs nothing reads, and free their cells."""
+        while True:
+            used = {self.resolve(net) for net in self.moves.values()}
+            for gate in self.gates:
+                used.update(self.resolve(net) for net in gate.inputs.values() if net is not None)
+            unused = [gate for gate in self.gates if gate.kind == "gate"
+                      and not any(self.resolve(net) in used for net in gate.outputs.values())]
+            if not unused:
+                return
+            for gate in unused:
+                self.gates.remove(gate)
+                if gate.cell is not None:
+                    self.used_cells.discard(gate.cell)
+                note(f"{gate.cell or gate.master} dropped: nothing reads its output")
 
     def take(self, gate, choice, how):
         score, name, input_map, output_map = choice
@@ -1146,19 +1240,33 @@ class ChangeOrder:
         if kind == "not":
             return self.build_not(self.build_tree(tree[1], gate, built), gate, built)
         terms = [self.build_tree(term, gate, built) for term in tree[1]]
-        result = terms[0]
-        for term in terms[1:]:
-            result = self.build_pair(kind, result, term, gate, built)
-        return result
+        # Pair the terms level by level, so that a wide gate costs the depth of a balanced tree
+        while len(terms) > 1:
+            paired = [self.build_pair(kind, terms[index], terms[index + 1], gate, built)
+                      for index in range(0, len(terms) - 1, 2)]
+            if len(terms) % 2:
+                paired.append(terms[-1])
+            terms = paired
+        return terms[0]
 
     def build_not(self, net, gate, built):
         found = self.lookup(self.value_of(net) ^ MASK, gate.near)
         if found is not None:
             return found
-        for name, count in (("INV", 1), ("NAND2", 2), ("NOR2", 2)):
-            if self.reachable(name, gate):
-                return self.primitive(name, [net] * count, gate, built)
+        options = [(self.spare_distance(name, gate), name, count) for name, count in (("INV", 1), ("NAND2", 2), ("NOR2", 2))]
+        options = [option for option in options if option[0] is not None]
+        if options:
+            gap, name, count = min(options)
+            return self.primitive(name, [net] * count, gate, built)
         raise self.unmapped(gate, "an inverter")
+
+    def not_cost(self, net, gate):
+        """Distance cost of the complement of a net: nothing where a routed net carries it."""
+        if self.lookup(self.value_of(net) ^ MASK, gate.near) is not None:
+            return 0, 0
+        gaps = [self.spare_distance(name, gate) for name in ("INV", "NAND2", "NOR2")]
+        gaps = [gap for gap in gaps if gap is not None]
+        return (min(gaps), 1) if gaps else None
 
     def build_pair(self, kind, first, second, gate, built):
         one, two = self.value_of(first), self.value_of(second)
@@ -1169,11 +1277,31 @@ class ChangeOrder:
         direct = {"and": "AND2", "or": "OR2", "xor": "XOR2"}[kind]
         inverted = {"and": "NAND2", "or": "NOR2", "xor": "XNOR2"}[kind]
         dual = {"and": "NOR2", "or": "NAND2"}.get(kind)
-        if self.reachable(direct, gate):
-            return self.primitive(direct, [first, second], gate, built)
-        if self.reachable(inverted, gate):
-            return self.build_not(self.primitive(inverted, [first, second], gate, built), gate, built)
-        if dual and self.reachable(dual, gate):
+        # Take the form whose farthest spare lies nearest, at a cost for each
+        # cell more: the gate itself, its inverted twin behind an inverter, or
+        # its dual on the inputs' complements
+        options = []
+        gap = self.spare_distance(direct, gate)
+        if gap is not None:
+            options.append((gap, 0, "direct"))
+        gap = self.spare_distance(inverted, gate)
+        if gap is not None:
+            inverter = min([found for found in (self.spare_distance(name, gate) for name in ("INV", "NAND2", "NOR2"))
+                            if found is not None], default=None)
+            if inverter is not None:
+                options.append((max(gap, inverter) + self.cell_cost, 1, "inverted"))
+        if dual:
+            gap = self.spare_distance(dual, gate)
+            first_cost, second_cost = self.not_cost(first, gate), self.not_cost(second, gate)
+            if gap is not None and first_cost is not None and second_cost is not None:
+                options.append((max(gap, first_cost[0], second_cost[0]) + self.cell_cost * (first_cost[1] + second_cost[1]),
+                                2, "dual"))
+        if options:
+            form = min(options)[2]
+            if form == "direct":
+                return self.primitive(direct, [first, second], gate, built)
+            if form == "inverted":
+                return self.build_not(self.primitive(inverted, [first, second], gate, built), gate, built)
             first_inverted = self.build_not(first, gate, built)
             second_inverted = self.build_not(second, gate, built)
             return self.primitive(dual, [first_inverted, second_inverted], gate, built)
@@ -1186,6 +1314,17 @@ class ChangeOrder:
     def spare_candidates(self, class_name, gate):
         candidates = [name for name in self.spare_classes.get(class_name, []) if name not in self.used_cells]
         return sorted(candidates, key=lambda name: distance(self.center(name), gate.near))
+
+    # Cost of one more cell in a decomposition, as a distance in database units
+    cell_cost = 5000
+
+    def spare_distance(self, class_name, gate):
+        """Distance to the nearest free spare of a class within reach, or None."""
+        candidates = self.spare_candidates(class_name, gate)
+        if not candidates:
+            return None
+        gap = distance(self.center(candidates[0]), gate.near) if gate.near is not None else 0
+        return gap if gap <= self.reach else None
 
     def reachable(self, class_name, gate):
         candidates = self.spare_candidates(class_name, gate)
@@ -1248,6 +1387,7 @@ class ChangeOrder:
                 ports[pin] = (ports[pin][0], self.resolve(net))
             else:
                 cells[cell_name].pins[pin] = self.resolve(net)
+        self.stitch(cells, ports)
         self.removed = []
         if self.mode == "all":
             self.bypass_registers(cells)
@@ -1259,15 +1399,132 @@ class ChangeOrder:
 
     def finish_register(self, gate, cells):
         cell = cells[gate.cell]
-        master = self.library.master(cell.master)
-        if gate.how == "new":
-            for pin in ("SE", "SI"):
-                if pin in master.inputs:
-                    cell.pins[pin] = self.resolve(self.tie(0, gate.near))
-        elif self.arguments.keep_spare_names:
-            return
-        else:
+        if gate.how == "spare" and not self.arguments.keep_spare_names:
             self.renamed[gate.cell] = plain(gate.name)
+        self.stitches.append(gate)
+
+    # Scan chains
+
+    def clock_root(self, net):
+        """Follow a clock net back through buffers, inverters and clock gates to its port."""
+        model = self.routed_model
+        for _ in range(64):
+            driver = model.drivers.get(net)
+            if driver is None:
+                return None
+            if driver[0] is None:
+                return driver[1]
+            cell = self.routed.cells.get(driver[0])
+            if cell is None:
+                return None
+            master = self.library.master(cell.master)
+            pin = "CLK" if "CLK" in master.inputs else (master.inputs[0] if len(master.inputs) == 1 else None)
+            if pin is None:
+                return None
+            net = cell.pins.get(pin)
+        return None
+
+    def trace_chains(self, cells, ports):
+        """Follow each scan input port through repeaters and flops to its scan output."""
+        loads = {}
+        for cell in cells.values():
+            inputs = self.library.master(cell.master).inputs
+            for pin, net in cell.pins.items():
+                if net is not None and pin in inputs:
+                    loads.setdefault(net, []).append((cell.name, pin))
+        outputs = {}
+        for port, (direction, net) in ports.items():
+            if direction == "output" and net is not None:
+                outputs.setdefault(net, []).append(port)
+
+        def step(net):
+            """Find the one scan input or scan output that a net reaches through repeaters."""
+            found = []
+            frontier = [net]
+            seen = set()
+            for _ in range(64):
+                following = []
+                for current in frontier:
+                    if current in seen:
+                        continue
+                    seen.add(current)
+                    found.extend(("port", port) for port in outputs.get(current, ())
+                                 if fnmatch.fnmatchcase(port, self.arguments.scan_out))
+                    for name, pin in loads.get(current, ()):
+                        master = self.library.master(cells[name].master)
+                        if master.kind == "flop" and pin == "SI":
+                            found.append(("flop", name))
+                        elif master.kind == "comb" and len(master.inputs) == 1 and len(master.outputs) == 1:
+                            following.append(cells[name].pins.get(master.outputs[0]))
+                frontier = [net for net in following if net is not None]
+                if not frontier:
+                    break
+            if len(found) != 1:
+                raise EcoError(f"scan net {net} leads to {len(found)} scan inputs or outputs")
+            return found[0]
+
+        chains = {}
+        for port, (direction, net) in sorted(ports.items()):
+            if direction != "input" or not fnmatch.fnmatchcase(port, self.arguments.scan_in):
+                continue
+            flops = []
+            while True:
+                kind, name = step(net)
+                if kind == "port":
+                    break
+                if name in flops or len(flops) > 100000:
+                    raise EcoError(f"scan chain from {port} loops at {name}")
+                flops.append(name)
+                master = self.library.master(cells[name].master)
+                net = cells[name].pins.get(master.outputs[0])
+                if net is None:
+                    raise EcoError(f"scan flop {name} drives nothing")
+            chains[port] = flops
+        if not chains:
+            raise EcoError(f"the layout has no scan input port like {self.arguments.scan_in}")
+        return chains
+
+    def stitch(self, cells, ports):
+        """Put each new register on the nearest chain of its clock, ahead of the chain flop nearest it."""
+        if not self.stitches:
+            return
+        chains = self.trace_chains(cells, ports)
+        chain_of = {flop: port for port, flops in chains.items() for flop in flops}
+        self.stitched = []
+        for gate in self.stitches:
+            cell = cells[gate.cell]
+            master = self.library.master(cell.master)
+            if "SI" not in master.inputs or "SE" not in master.inputs:
+                raise EcoError(f"new register {gate.source} ({cell.master}) has no scan pins")
+            root = self.clock_root(gate.clock_net)
+            place = self.center(gate.cell) if gate.cell in self.routed.cells else gate.near
+            candidates = [name for name in chain_of if name in self.routed.cells and name != gate.cell
+                          and self.clock_root(cells[name].pins.get(self.library.master(cells[name].master).clock)) == root]
+            if not candidates:
+                raise EcoError(f"new register {gate.source}: no scan chain of clock {root} to join")
+            same_leaf = [name for name in candidates
+                         if cells[name].pins.get(self.library.master(cells[name].master).clock) == gate.clock_net]
+            pool = same_leaf or candidates
+            following = min(pool, key=lambda name: (distance(self.center(name), place), name))
+            port = chain_of[following]
+            if len(chains[port]) + 1 > self.arguments.chain_limit:
+                raise EcoError(f"new register {gate.source}: chain {port} already holds {len(chains[port])} flops, "
+                               f"the most is {self.arguments.chain_limit}")
+            output = cell.pins.get(master.outputs[0])
+            if output is None:
+                output = self.fresh_net(0, place)
+                cell.pins[master.outputs[0]] = output
+            cell.pins["SI"] = cells[following].pins["SI"]
+            cell.pins["SE"] = cells[following].pins["SE"]
+            cells[following].pins["SI"] = output
+            position = chains[port].index(following)
+            chains[port].insert(position, gate.cell)
+            for name in chains[port]:
+                chain_of[name] = port
+            self.stitched.append((gate, port, following, len(chains[port]),
+                                  distance(self.center(following), place) / self.routed.units))
+            note(f"scan: {gate.source} joins chain {port} ahead of {following}, "
+                 f"{self.stitched[-1][4]:.1f} um away, chain of {len(chains[port])} flops")
 
     def bypass_registers(self, cells):
         """Remove deleted registers, joining each one's scan input to its output's loads."""
@@ -1327,7 +1584,7 @@ class ChangeOrder:
             raise EcoError(f"the patch leaves {len(loads_without_driver)} loaded nets without a driver, "
                            f"for example {loads_without_driver[0]}")
         note(f"check: {len(expected)} points of the changed netlist equal on the patched netlist, "
-             f"on a second draw of {8 * 64} random bits")
+             f"on a second draw of {WORD_BITS} random bits")
 
     # Placement of new cells
 
@@ -1434,6 +1691,139 @@ class ChangeOrder:
                     break
         return None if best is None else (best[1], best[2])
 
+    # Revision code
+
+    revision_fields = (("major", 8), ("minor", 4), ("metal", 0))
+
+    def revision_code(self, netlist):
+        """Read the revision code from which cell of each named tie pair drives a load."""
+        loads = {}
+        for cell in netlist.cells.values():
+            inputs = self.library.master(cell.master).inputs if cell.master != "@assign" else ("A",)
+            for pin, net in cell.pins.items():
+                if net is not None and pin in inputs:
+                    loads[net] = loads.get(net, 0) + 1
+        for direction, net in netlist.ports.values():
+            if net is not None and direction == "output":
+                loads[net] = loads.get(net, 0) + 1
+        bits = {}
+        for name, cell in netlist.cells.items():
+            if not any(fnmatch.fnmatchcase(name, pattern) for pattern in self.arguments.named_ties):
+                continue
+            found = re.search(r"\[(\d+)\]\.u_(high|low)$", name)
+            if found is None:
+                raise EcoError(f"revision tie {name} names no bit and polarity")
+            master = self.library.master(cell.master)
+            net = cell.pins.get(master.outputs[0]) if master.outputs else None
+            if net is not None and loads.get(net, 0):
+                bit = int(found.group(1))
+                if bit in bits:
+                    raise EcoError(f"both tie cells of revision bit {bit} drive loads")
+                bits[bit] = int(found.group(2) == "high")
+        if not bits:
+            raise EcoError("the netlist has no revision tie pairs, so the revision code cannot be read")
+        missing = sorted(set(range(max(bits) + 1)) - set(bits))
+        if missing:
+            raise EcoError(f"revision bit {missing[0]} has no tie cell that drives it")
+        return sum(value << bit for bit, value in bits.items())
+
+    def check_revision(self):
+        """Stop unless the code steps as the release rule asks: metal + 1, or the next minor at metal 1."""
+        base = self.revision_code(self.routed)
+        new = self.revision_code(self.changed)
+
+        def fields(code):
+            return {name: (code >> shift) & 0xF for name, shift in self.revision_fields}
+        old_fields = fields(base)
+        new_fields = fields(new)
+        if self.mode == "metal":
+            wanted = dict(old_fields, metal=old_fields["metal"] + 1)
+            rule = "a metal-only change steps the metal field by one and keeps the major and minor fields"
+        else:
+            wanted = dict(old_fields, minor=old_fields["minor"] + 1, metal=1)
+            rule = "an all-layer change takes the next minor number with the metal field at 1"
+        expected = sum(wanted[name] << shift for name, shift in self.revision_fields)
+        if new != expected:
+            raise EcoError(f"the revision code goes from 0x{base:03X} to 0x{new:03X}, but {rule}, "
+                           f"so it must read 0x{expected:03X}")
+        self.revision = (base, new)
+        note(f"revision code 0x{base:03X} to 0x{new:03X}, as a {'metal-only' if self.mode == 'metal' else 'all-layer'} "
+             "change asks")
+
+    # Timing estimate
+
+    def estimate_timing(self, edits):
+        """Time the edits without routing on the finished layout, and list the endpoints they would break."""
+        self.timing_estimate = None
+        if not self.arguments.timer:
+            note("timing estimate: not run, no timer given")
+            return
+        folder = os.path.dirname(os.path.abspath(self.arguments.tcl))
+        data = os.path.join(folder, "estimate_edits.tcl")
+        table = os.path.join(folder, "estimate.csv")
+        log = os.path.join(folder, "estimate.log")
+        with open(data, "w") as stream:
+            stream.write(edits)
+        if os.path.exists(table):
+            os.remove(table)
+        environment = dict(os.environ, ESTIMATE_PATCH=data, ESTIMATE_OUT=table)
+        note(f"timing estimate: timing the edits on the layout, log {log}")
+        with open(log, "w") as stream:
+            code = subprocess.call(shlex.split(self.arguments.timer) + [self.arguments.timer_script],
+                                   stdout=stream, stderr=subprocess.STDOUT, env=environment)
+        if code != 0 or not os.path.exists(table):
+            raise EcoError(f"the timing estimate stopped (exit {code}), see {log}")
+        rows = []
+        with open(table) as stream:
+            header = stream.readline().strip().split(",")
+            for line in stream:
+                fields = dict(zip(header, line.strip().split(",")))
+                try:
+                    values = {key: float(value) if value not in ("INF", "-INF", "") else None
+                              for key, value in fields.items() if key != "endpoint"}
+                except ValueError:
+                    raise EcoError(f"the timing estimate wrote a line that cannot be read: {line.strip()}")
+                rows.append((fields["endpoint"], values))
+        estimate = []
+        for name, values in rows:
+            entry = {"endpoint": name}
+            for check in ("setup", "hold"):
+                base, before, after = (values[f"{state}_{check}"] for state in ("base", "before", "after"))
+                added = None if before is None or after is None else before - after
+                projected = None if base is None or added is None else base - added
+                entry[check] = {"base": base, "added": added, "projected": projected, "estimated": after}
+            estimate.append(entry)
+        self.timing_estimate = estimate
+        margin = self.arguments.estimate_margin
+
+        # Judge each endpoint by the lower of the projection from its routed
+        # slack and its slack on estimated wires alone
+        def figure(entry, check):
+            found = [value for value in (entry[check]["projected"], entry[check]["estimated"]) if value is not None]
+            return min(found) if found else None
+        used_up = [(entry["endpoint"], check, figure(entry, check)) for entry in estimate for check in ("setup", "hold")
+                   if figure(entry, check) is not None and figure(entry, check) < margin
+                   and (entry[check]["added"] or 0) > 0]
+        note(f"timing estimate: {len(estimate)} endpoints touched")
+        for check in ("setup", "hold"):
+            changed = [entry for entry in estimate if entry[check]["added"] and abs(entry[check]["added"]) >= 0.05
+                       and figure(entry, check) is not None]
+            if not changed:
+                note(f"timing estimate: no {check} slack changed")
+                continue
+            worst = min(changed, key=lambda entry: figure(entry, check))
+            figures = worst[check]
+            projected = "" if figures["projected"] is None else f"routed {figures['base']:+.1f} ps less the added delay gives {figures['projected']:+.1f} ps, "
+            note(f"timing estimate: worst {check} at {worst['endpoint']}: the patch adds {figures['added']:+.1f} ps; "
+                 f"{projected}estimated wires alone give {figures['estimated']:+.1f} ps")
+        if used_up:
+            names = sorted({name for name, check, value in used_up})
+            note(f"timing estimate: WARNING {len(names)} endpoints would fall under {margin:+.1f} ps of slack, "
+                 f"for example {names[0]}")
+        else:
+            note(f"timing estimate: no endpoint that the patch slows falls under {margin:+.1f} ps of slack")
+        self.estimate_used_up = used_up
+
     # Output
 
     def run(self):
@@ -1448,6 +1838,8 @@ class ChangeOrder:
         self.map_cells()
         cells, ports = self.patched()
         self.check(cells, ports)
+        if self.changed_keys or self.new_registers:
+            self.check_revision()
         self.place_new_cells(cells)
         write_script(self, cells, ports)
 
@@ -1471,6 +1863,12 @@ def main():
     parser.add_argument("--tie-high", default="TIEHIx1_ASAP7_75t_L")
     parser.add_argument("--tie-low", default="TIELOx1_ASAP7_75t_L")
     parser.add_argument("--fill", action="append", default=None, help="fill masters that new cells may replace")
+    parser.add_argument("--timer", default="", help="command that runs the timing estimate script")
+    parser.add_argument("--timer-script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "eco_estimate.tcl"))
+    parser.add_argument("--estimate-margin", type=float, default=10.0, help="slack in ps under which an endpoint is listed")
+    parser.add_argument("--scan-in", default="scan_in*", help="scan input ports, where the chains start")
+    parser.add_argument("--scan-out", default="scan_out*", help="scan output ports, where the chains end")
+    parser.add_argument("--chain-limit", type=int, default=800, help="most flops on one scan chain")
     parser.add_argument("--keep-spare-names", action="store_true", help="leave used spare flops under their names")
     parser.add_argument("--named-ties", action="append", default=[], help="tie cells taken only by name, as the revision pairs")
     parser.add_argument("--rounds", type=int, default=64, help="most single-pin fixes before cones are copied")

@@ -5,12 +5,29 @@ from collections import deque
 
 from eco_netlist import EcoError
 
-WORD_BYTES = 64
-MASK = (1 << (8 * WORD_BYTES)) - 1
+# A word holds 512 even bits and eight groups of 64 biased ones, whose
+# chance of a one is given per group in 1/256. A change that only a rare
+# input shows, such as a counter at its top value, needs the biased groups:
+# with even bits, 16 ones at once come once in 65,536 patterns.
+EVEN_BYTES = 64
+BIASES = (230, 26, 243, 13, 248, 8, 253, 3)
+GROUP_BITS = 64
+WORD_BITS = 8 * EVEN_BYTES + GROUP_BITS * len(BIASES)
+MASK = (1 << WORD_BITS) - 1
 
 
 def random_word(seed, key):
-    return int.from_bytes(hashlib.blake2b(f"{seed}:{key}".encode(), digest_size=WORD_BYTES).digest(), "little")
+    word = int.from_bytes(hashlib.blake2b(f"{seed}:{key}".encode(), digest_size=EVEN_BYTES).digest(), "little")
+    shift = 8 * EVEN_BYTES
+    for group, bias in enumerate(BIASES):
+        chances = hashlib.blake2b(f"{seed}:{key}:{group}".encode(), digest_size=GROUP_BITS).digest()
+        bits = 0
+        for position, chance in enumerate(chances):
+            if chance < bias:
+                bits |= 1 << position
+        word |= bits << shift
+        shift += GROUP_BITS
+    return word
 
 
 class Model:

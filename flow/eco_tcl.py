@@ -8,7 +8,7 @@ from eco_netlist import EcoError, database_name
 FILL_CELLS = [f"{cell}_ASAP7_75t_{flavour}" for flavour in ("L", "SL")
               for cell in ("DECAPx10", "DECAPx6", "DECAPx4", "DECAPx2", "DECAPx1", "FILLER", "FILLERxp5")]
 
-APPLY = r"""
+CHECK = r"""
 if {[info commands stage_note] eq ""} {
   proc stage_note {text} { puts "stage: $text" }
 }
@@ -66,7 +66,9 @@ if {[llength $eco_mismatches]} {
 }
 stage_note "change order: $eco_mode patch, [llength $eco_pin_moves] pins and [llength $eco_port_moves] ports to reconnect, [llength $eco_new_cells] cells to add, [llength $eco_removed_cells] to remove"
 
-# Free the cells and nets that the patch edits from dont_touch, which spares carry
+"""
+
+FREE = r"""# Free the cells and nets that the patch edits from dont_touch, which spares carry
 set eco_freed_cells {}
 set eco_freed_nets {}
 foreach name $eco_edited_cells {
@@ -84,9 +86,9 @@ foreach name [concat $eco_touched_nets $eco_removed_nets] {
   }
 }
 
-global_route -start_incremental
+"""
 
-# Make the nets and cells
+EDIT = r"""# Make the nets and cells
 foreach name $eco_new_nets {
   odb::dbNet_create $eco_block $name
 }
@@ -133,7 +135,9 @@ foreach entry $eco_renamed_cells {
   lassign $entry old new
   [$eco_block findInst $old] rename $new
 }
-foreach entry $eco_removed_cells {
+"""
+
+APPLY = CHECK + FREE + "global_route -start_incremental\n\n" + EDIT + r"""foreach entry $eco_removed_cells {
   odb::dbInst_destroy [$eco_block findInst [lindex $entry 0]]
 }
 foreach name $eco_removed_nets {
@@ -281,7 +285,10 @@ def write_script(order, cells, ports):
         tcl_list("eco_used_spares", used_spares),
         tcl_list("eco_fill_cells", FILL_CELLS),
     ]
-    script = "\n".join(header) + "\n" + APPLY
+    edits = "\n".join(header) + "\n"
+    if getattr(order, "estimate_timing", None) is not None:
+        order.estimate_timing(edits + "set eco_block [ord::get_db_block]\nset eco_db [ord::get_db]\n" + FREE + EDIT)
+    script = edits + APPLY
     write_if_changed(arguments.tcl, script)
     order.note_summary = (len(pin_moves), len(port_moves), len(touched))
     write_report(order, cells, pin_moves + [(cell, pin, "", net) for cell, pin, net in new_pins],
@@ -319,10 +326,16 @@ def write_report(order, cells, pin_moves, port_moves, new_nets, removed_nets, to
     lines.append("New registers")
     if not order.registers:
         lines.append("  none")
+    chains = {gate.source: (port, following, length, gap) for gate, port, following, length, gap in order.stitched}
     for gate in order.registers:
         where = f"spare {gate.cell}" if gate.how == "spare" else f"new {gate.master}"
-        lines.append(f"  {gate.source}: {where}, clock net {gate.clock_net} as register {gate.clock_register}, "
-                     "SE and SI tied low, outside the scan chains")
+        lines.append(f"  {gate.source}: {where}, clock net {gate.clock_net} as register {gate.clock_register}")
+        if gate.source in chains:
+            port, following, length, gap = chains[gate.source]
+            lines.append(f"    scan chain {port}, ahead of {following} ({gap:.1f} um), SE on its enable net, "
+                         f"{length} flops on the chain")
+        else:
+            lines.append("    on no scan chain")
     lines.append("")
     lines.append("Deleted registers")
     if not order.deleted_registers:
@@ -368,6 +381,31 @@ def write_report(order, cells, pin_moves, port_moves, new_nets, removed_nets, to
         for old, new in renamed:
             lines.append(f"  {old} -> {new}")
         lines.append("")
+    estimate = getattr(order, "timing_estimate", None)
+    lines.append("Timing estimate")
+    if estimate is None:
+        lines.append("  not run")
+    else:
+        lines.append(f"  {len(estimate)} endpoints whose slack the patch changes, in ps: routed slack of the layout, "
+                     "delay that the patch adds, the two combined, and the slack on estimated wires alone")
+        for check in ("setup", "hold"):
+            rows = [entry for entry in estimate if entry[check]["added"] is not None and abs(entry[check]["added"]) >= 0.05]
+            rows.sort(key=lambda entry: min(value for value in (entry[check]["projected"], entry[check]["estimated"], 1e9)
+                                            if value is not None))
+            lines.append(f"  {check}: {len(rows)} endpoints changed, the 20 lowest")
+            lines.append(f"    {'endpoint':<52} {'routed':>9} {'added':>9} {'combined':>9} {'estimated':>9}")
+
+            def shown(value):
+                return f"{value:>+9.1f}" if value is not None else f"{'-':>9}"
+            for entry in rows[:20]:
+                figures = entry[check]
+                lines.append(f"    {entry['endpoint']:<52} {shown(figures['base'])} {shown(figures['added'])} "
+                             f"{shown(figures['projected'])} {shown(figures['estimated'])}")
+        used_up = getattr(order, "estimate_used_up", [])
+        lines.append(f"  endpoints that the patch slows under {order.arguments.estimate_margin:+.1f} ps: {len(used_up)}")
+        for name, check, value in used_up[:20]:
+            lines.append(f"    {name} {check} {value:+.1f}")
+    lines.append("")
     lines.append("Pin moves")
     for cell, pin, old, new in pin_moves:
         lines.append(f"  {cell}/{pin}: {old or '(open)'} -> {new or '(open)'}")

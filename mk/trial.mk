@@ -29,5 +29,14 @@ eco-trial:
 	  { tail -20 $$trial/flow.log; echo "FAIL eco_trial: change order"; exit 1; }; \
 	grep -h '^eco patch\|^stage:.*\(metal-only\|applying\|change scripts\)' $$trial/flow.log; \
 	echo "eco trial: patch and layout in $$(( $$(date +%s) - start )) s, report $$trial/build/$(LEVEL)/eco/patch.rpt"; \
-	cd $$trial/tree && $(SIGNOFF) run signoff/tpf.toml -D build=$$trial/build -D start=$$base/$(LEVEL)/6_final.def \
-	  --only $(TRIAL_CHECKS) -j $(TRIAL_JOBS) --out $$trial/signoff
+	status=0; cd $$trial/tree && $(SIGNOFF) run signoff/tpf.toml -D build=$$trial/build -D start=$$base/$(LEVEL)/6_final.def \
+	  --only $(TRIAL_CHECKS) -j $(TRIAL_JOBS) --out $$trial/signoff || status=1; \
+	echo "eco trial: scan chains and scan flush of the patched layout"; \
+	floorplan=$$(ls $$base/$(LEVEL)/2_floorplan.def $$base/base/build/$(LEVEL)/2_floorplan.def 2>/dev/null | head -1); \
+	if [ -z "$$floorplan" ]; then echo "FAIL eco_trial: no floorplan DEF under $$base for the scan check"; status=1; \
+	else $(MAKE) --no-print-directory -C $$trial/tree check-floorplan BUILD=$$trial/build ECO_BASE=$$base \
+	  CHECKS_FLOORPLAN=$$floorplan > $$trial/scan.log 2>&1 || status=1; fi; \
+	grep -h 'scan flops on no chain\|^PASS\|^FAIL' $$trial/scan.log; \
+	$(MAKE) --no-print-directory -C $$trial/tree scan-flush BUILD=$$trial/build ECO_BASE=$$base > $$trial/flush.log 2>&1 || status=1; \
+	grep -h '^scan flush' $$trial/flush.log | tail -3; \
+	exit $$status

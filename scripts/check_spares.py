@@ -5,6 +5,7 @@ import argparse
 import collections
 import fnmatch
 import os
+import re
 import sys
 import time
 
@@ -62,11 +63,13 @@ def parse_plan(words):
     return {master: int(count) for master, count in zip(words[0::2], words[1::2])}
 
 
-def check_mix(layout, plan, spares, ties):
+def check_mix(layout, plan, spares, ties, used):
     mix = collections.Counter(layout.components[name][0] for name in spares)
+    taken = collections.Counter(layout.components[name][0] for name in used)
     note(f"{len(spares)} spare cells and {len(ties)} tie cells, {sum(plan.values())} spare cells planned")
     for master, count in plan.items():
-        result(mix[master] >= count, f"{master}: {mix[master]} of {count} planned")
+        text = f", {taken[master]} more taken by the change" if taken[master] else ""
+        result(mix[master] + taken[master] >= count, f"{master}: {mix[master]} of {count} planned{text}")
     others = sorted(f"{name} ({layout.components[name][0]})" for name in spares if layout.components[name][0] not in plan)
     result(not others, f"spares of cells outside the plan: {len(others)}{listed(others)}")
 
@@ -96,25 +99,42 @@ def check_ties(netlist, library, spares, ties, tie_master):
     result(not foreign, f"spare ties that reach other cells: {len(foreign)}{listed(foreign)}")
 
 
-def check_reach(layout, library, plan, spares, registers, limit):
+def farthest_register(points, places, master):
+    spots = points.get(master, [])
+    if not spots:
+        return None, ""
+    worst, where = 0.0, ""
+    for name, (x, y) in places:
+        distance = min(abs(x - sx) + abs(y - sy) for sx, sy in spots)
+        if distance > worst:
+            worst, where = distance, name
+    return worst, where
+
+
+def check_reach(layout, library, plan, spares, registers, limit, used):
+    """Judge the spare lattice as placed, the spares that a change took included, and report
+    what the free spares alone still reach."""
     points = collections.defaultdict(list)
-    for name in spares:
+    free_points = collections.defaultdict(list)
+    for name in spares | used:
         points[layout.components[name][0]].append(centre(layout, library, name))
-    places = [(name, centre(layout, library, name)) for name in registers]
+        if name not in used:
+            free_points[layout.components[name][0]].append(centre(layout, library, name))
+    places = [(name, centre(layout, library, name)) for name in registers if name not in used]
     note(f"{len(places)} registers of the design, spare reach limit {limit:.1f} um")
     farthest = 0.0
     for master in plan:
-        spots = points.get(master, [])
-        if not spots:
+        worst, where = farthest_register(points, places, master)
+        if worst is None:
             result(False, f"{master}: no spare to reach")
             continue
-        worst, where = 0.0, ""
-        for name, (x, y) in places:
-            distance = min(abs(x - sx) + abs(y - sy) for sx, sy in spots)
-            if distance > worst:
-                worst, where = distance, name
         farthest = max(farthest, worst)
         result(worst <= limit, f"{master}: farthest register {worst:.1f} um from a spare ({where})")
+    if used:
+        for master in sorted({layout.components[name][0] for name in used}):
+            worst, where = farthest_register(free_points, places, master)
+            text = "no free spare left" if worst is None else f"farthest register {worst:.1f} um from a free spare ({where})"
+            note(f"{master}: after the change, {text}")
     return farthest
 
 
@@ -147,6 +167,20 @@ def check_revision(layout, library, netlist, reference, pattern):
     return len(found)
 
 
+def read_patch(path):
+    """Spares that a change script takes, by their names in the layout after it."""
+    with open(path) as stream:
+        text = stream.read()
+    lists = {}
+    for name in ("eco_used_spares", "eco_renamed_cells"):
+        found = re.search(r"^set %s \{\n(.*?)^\}" % name, text, re.M | re.S)
+        if found is None:
+            raise files.ReadError(f"{path} has no list {name}")
+        lists[name] = [re.findall(r"\{([^{}\s]*)\}", line) for line in found.group(1).splitlines() if line.strip()]
+    renamed = {row[0]: row[1] for row in lists["eco_renamed_cells"] if len(row) == 2}
+    return {renamed.get(row[0], row[0]) for row in lists["eco_used_spares"] if row}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the spare cells of a layout to their plan, ties and reach.")
     parser.add_argument("def_file")
@@ -157,6 +191,7 @@ def main():
     parser.add_argument("--tie", required=True, help="tie cell of the spares")
     parser.add_argument("--distance", type=float, required=True, help="largest register-to-spare distance in um")
     parser.add_argument("--revision", required=True, help="name pattern of the revision ties")
+    parser.add_argument("--patch", help="change script of a metal-only change, whose spares are logic now")
     args = parser.parse_args()
 
     try:
@@ -177,16 +212,23 @@ def main():
         prefix = args.prefix + "_"
         ours = [name for name in layout.components if name.startswith(prefix)]
         ties = {name for name in ours if layout.components[name][0] == args.tie}
-        spares = {name for name in ours if name not in ties}
+        used = read_patch(args.patch) if args.patch else set()
+        missing = sorted(name for name in used if name not in layout.components)
+        if missing:
+            raise files.ReadError(f"the change script takes {missing[0]}, which the layout lacks")
+        spares = {name for name in ours if name not in ties and name not in used}
         registers = [name for name, (master, *_) in layout.components.items()
                      if name not in spares and files.is_register(library, master)]
+        if args.patch:
+            note(f"{len(used)} spares taken by the change script {os.path.basename(args.patch)}, counted "
+                 "against the plan and left out of the tie and reach checks")
 
         print("mix")
-        check_mix(layout, plan, spares, ties)
+        check_mix(layout, plan, spares, ties, used)
         print("ties")
         check_ties(netlist, library, spares, ties, args.tie)
         print("reach")
-        farthest = check_reach(layout, library, plan, spares, registers, args.distance)
+        farthest = check_reach(layout, library, plan, spares, registers, args.distance, used)
         print("revision ties")
         revision = check_revision(layout, library, netlist, reference, args.revision)
     except (files.ReadError, ValueError, KeyError, IndexError) as error:
