@@ -6,6 +6,7 @@ BUILD ?= build
 LEVEL := tpf
 
 include tools/tools.mk
+include mk/release.mk
 include mk/verify.mk
 include mk/flow.mk
 include mk/backend.mk

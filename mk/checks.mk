@@ -43,10 +43,11 @@ CHECKS_SPEF_SS ?= $(call checks_spef,SS)
 CHECKS_SPEF_FF ?= $(call checks_spef,FF)
 
 .PHONY: checks check-floorplan check-vt check-spares clock-report scan-flush reset-check bench-probes check-scan-enable \
-  exception-report
+  exception-report check-masks
 
 # Run every check, so that one miss does not hide the others
-CHECKS_ALL := check-floorplan check-vt check-spares clock-report scan-flush reset-check bench-probes check-scan-enable check-layout check-views $(CHECKS_EQUIVALENCE)
+CHECKS_ALL := check-floorplan check-vt check-spares clock-report scan-flush reset-check bench-probes check-scan-enable check-layout check-views $(CHECKS_EQUIVALENCE) \
+  $(if $(ECO_BASE),check-masks)
 
 checks:
 	@failed=""; \
@@ -54,9 +55,13 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks: failed$$failed"; exit 1; fi; echo "checks: all passed"
 
 # Floorplan, pins, layers and scan chains of the placed design
+# A metal-only release keeps its base release's floorplan.
+CHECKS_FLOORPLAN ?= $(firstword $(wildcard $(CHECKS_STAGES)/2_floorplan.def $(if $(ECO_BASE),$(ECO_BASE)/$(LEVEL)/2_floorplan.def)) \
+  $(CHECKS_STAGES)/2_floorplan.def)
+
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECKS_PLACED_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) \
-	  --settings flow/settings.tcl --floorplan $(CHECKS_STAGES)/2_floorplan.def
+	  --settings flow/settings.tcl --floorplan $(CHECKS_FLOORPLAN)
 
 # SLVT share of the placed cells, the spares apart
 CHECKS_SPARE_PREFIX = $(call checks_setting,$$spare_prefix)
@@ -70,7 +75,8 @@ check-spares:
 	$(PYTHON) scripts/check_spares.py $(CHECKS_FINAL_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) \
 	  --netlist $(CHECKS_STAGES)/1_synth.v --plan '$(call checks_setting,$$spare_plan)' \
 	  --prefix $(CHECKS_SPARE_PREFIX) --tie $(call checks_setting,$$spare_tie) \
-	  --distance $(call checks_setting,$$spare_distance) --revision '$(call checks_setting,$$revision_tie_pattern)'
+	  --distance $(call checks_setting,$$spare_distance) --revision '$(call checks_setting,$$revision_tie_pattern)' \
+	  $(if $(wildcard $(CHECKS_STAGES)/eco/patch.tcl),--patch $(CHECKS_STAGES)/eco/patch.tcl)
 
 # Clock tree figures at the slow and the fast corner, side by side
 checks_clock_env = CLOCK_CORNER=$(1) CLOCK_LIBERTY='$(2)' CLOCK_SPEF=$(3) CLOCK_LEFS='$(CHECKS_LEFS)' \
@@ -168,3 +174,20 @@ exception-report:
 	  grep -q '^PASS exception_report' $$log && [ $$code = 0 ] || \
 	    { grep -q '^FAIL exception_report' $$log || { tail -5 $$log; echo "FAIL exception_report: $$mode, exit $$code"; }; status=1; }; \
 	done; exit $$status
+
+# Masks that a change of the base layout remakes: metal and via layers that
+# differ are listed, a base layer or cell instance that differs fails
+CHECKS_MASKS_BASE ?= $(if $(ECO_BASE),$(ECO_BASE)/$(LEVEL)/6_final.gds)
+CHECKS_MASKS_NEW ?= $(BUILD)/$(LEVEL)/6_final.gds
+CHECKS_MASKS_THREADS ?= 3
+
+check-masks:
+	@if [ -z "$(CHECKS_MASKS_BASE)" ]; then \
+	  echo "FAIL check_masks: no base layout: give ECO_BASE, the build folder of the release that this layout changes"; exit 1; fi
+	@mkdir -p $(CHECKS_DIR)/masks
+	@log=$(CHECKS_DIR)/masks/check.log; rm -f $$log.exit; \
+	{ $(PYTHON) scripts/check_masks.py $(CHECKS_MASKS_BASE) $(CHECKS_MASKS_NEW) --platform $(CHECKS_PLATFORM) \
+	    --out $(CHECKS_DIR)/masks --threads $(CHECKS_MASKS_THREADS); echo $$? > $$log.exit; } 2>&1 | tee $$log; \
+	code=$$(cat $$log.exit 2>/dev/null); \
+	grep -q '^PASS check_masks' $$log && [ "$$code" = 0 ] || \
+	  { grep -q '^FAIL check_masks' $$log || echo "FAIL check_masks: stopped with exit $${code:-unknown}, see $$log"; exit 1; }

@@ -14,8 +14,12 @@ ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
 
 # constraints and taps on the placed design
-ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/tpf/3_place.def --out $(SIGNOFF_OUT)/ci-early
+# A metal-only release places nothing of its own, so its patched layout,
+# with the base release's placement, stands in.
+EARLY_DEF ?= $(if $(ECO_BASE),$(BUILD)/$(LEVEL)/5_eco.def,$(BUILD)/$(LEVEL)/3_place.def)
+
+ci-early: $(EARLY_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/ci-early
 
 # Routed layout that the layout check reads, and where it keeps its log
 ROUTED_STAGE ?= 5_eco

@@ -10,7 +10,7 @@ import xml.etree.ElementTree as tree
 import klayout.db as db
 
 SITE = 0.054
-KEPT = ("VIA", "FILLER", "DECAP", "TAPCELL", "fakeregfile")
+NOT_LOGIC = ("VIA", "FILLER", "DECAP", "TAPCELL", "fakeregfile")
 
 
 def note(text):
@@ -34,7 +34,7 @@ def layer(platform, wanted):
 def logic_cell(top):
     """Return the logic cell instance with the first name, fill, taps, vias and macros apart."""
     found = [(instance.property(1), instance) for instance in top.each_inst()
-             if instance.property(1) and not instance.cell.name.startswith(KEPT)]
+             if instance.property(1) and not instance.cell.name.startswith(NOT_LOGIC)]
     if not found:
         sys.exit("damage: no named logic cell in the top cell")
     return min(found, key=lambda pair: pair[0])

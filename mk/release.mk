@@ -1,0 +1,40 @@
+# Base layout of a metal-only release
+
+# A metal-only release patches the finished layout of the release that it
+# changes. Make builds that layout again from the release's commit, in a
+# tree and build folder of their own, so that its stages never see this
+# tree's files. Empty RELEASE_BASE_COMMIT builds this tree's RTL on all layers.
+RELEASE_BASE_COMMIT ?= 01f33f6
+RELEASE_BASE_DIR ?= $(BUILD)/base
+
+ifneq ($(RELEASE_BASE_COMMIT),)
+ECO_BASE ?= $(RELEASE_BASE_DIR)/build
+ECO_NETLIST ?= $(BUILD)/$(LEVEL)/1_synth.v
+RELEASE_BASE_LAYOUT := $(addprefix $(RELEASE_BASE_DIR)/build/$(LEVEL)/6_final,.odb .def .spef .gds)
+
+.PHONY: release-base
+
+release-base: $(RELEASE_BASE_LAYOUT)
+
+# Extract the base release's files once for each commit
+$(RELEASE_BASE_DIR)/tree.commit: backend-force
+	@mkdir -p $(@D)
+	@git cat-file -e $(RELEASE_BASE_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "FAIL release_base: commit $(RELEASE_BASE_COMMIT) is not in this clone, so its layout cannot be built"; exit 1; }
+	@echo "$$(git rev-parse $(RELEASE_BASE_COMMIT)^{commit})" > $@.new
+	@if cmp -s $@.new $@ && test -f $(RELEASE_BASE_DIR)/tree/Makefile; then rm -f $@.new; else \
+	  echo "release base: extracting commit $(RELEASE_BASE_COMMIT) into $(RELEASE_BASE_DIR)/tree"; \
+	  rm -rf $(RELEASE_BASE_DIR)/tree && mkdir -p $(RELEASE_BASE_DIR)/tree && \
+	  git archive $(RELEASE_BASE_COMMIT) | tar -x -C $(RELEASE_BASE_DIR)/tree && mv -f $@.new $@; fi
+
+# Build the base release's finished layout with its own make files
+# The command line of this make is kept from the inner one, whose variables
+# would otherwise follow this tree's.
+$(RELEASE_BASE_LAYOUT) &: $(RELEASE_BASE_DIR)/tree.commit
+	@echo "release base: building the layout of commit $(RELEASE_BASE_COMMIT) in $(RELEASE_BASE_DIR)/build"
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR)/tree finish \
+	  BUILD=$(abspath $(RELEASE_BASE_DIR))/build PIN_CPUS=$(PIN_CPUS) > $(RELEASE_BASE_DIR)/build.log 2>&1 || \
+	  { tail -20 $(RELEASE_BASE_DIR)/build.log; echo "FAIL release_base: the base layout did not build"; exit 1; }
+	@grep -h '^backend: \|^stage: .* wrote' $(RELEASE_BASE_DIR)/build.log | tail -3
+	@sha256sum $(RELEASE_BASE_DIR)/build/$(LEVEL)/6_final.def
+endif
