@@ -37,4 +37,18 @@ $(RELEASE_BASE_LAYOUT) &: $(RELEASE_BASE_DIR)/tree.commit
 	  { tail -20 $(RELEASE_BASE_DIR)/build.log; echo "FAIL release_base: the base layout did not build"; exit 1; }
 	@grep -h '^backend: \|^stage: .* wrote' $(RELEASE_BASE_DIR)/build.log | tail -3
 	@sha256sum $(RELEASE_BASE_DIR)/build/$(LEVEL)/6_final.def
+
+# Compare the abstract and the pin order with the base release's own views
+.PHONY: compare-base-views
+
+compare-base-views: $(RELEASE_BASE_LAYOUT) $(BUILD)/$(LEVEL)/views/$(LEVEL).lef $(BUILD)/$(LEVEL)/views/pin_order.csv
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR)/tree views \
+	  BUILD=$(abspath $(RELEASE_BASE_DIR))/build PIN_CPUS=$(PIN_CPUS) > $(RELEASE_BASE_DIR)/views.log 2>&1 || \
+	  { tail -20 $(RELEASE_BASE_DIR)/views.log; echo "FAIL compare_base_views: the base views did not build"; exit 1; }
+	@status=0; for file in $(LEVEL).lef pin_order.csv; do \
+	  if cmp -s $(RELEASE_BASE_DIR)/build/$(LEVEL)/views/$$file $(BUILD)/$(LEVEL)/views/$$file; then \
+	    echo "compare base views: $$file is the base release's, $$(sha256sum < $(BUILD)/$(LEVEL)/views/$$file | cut -c1-16)"; \
+	  else echo "compare base views: $$file differs from the base release's"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS compare_base_views"; else echo "FAIL compare_base_views"; exit 1; fi
 endif
