@@ -7,8 +7,11 @@ and reported the faults that they could show. A second reading of the plan
 later added the cases from R8 on. Row R11 gives the failing case behind the
 revision code of release 1.1. The changes of release 1.1 (revision code,
 spare cells and change-order tooling) were then reviewed in the same way,
-after the release build, which gave rows R12 to R18. Their fixes are in the
-documents, or the row says why there is none. Each row gives the failing case, its
+after the release build, which gave rows R12 to R18. The first metal-only
+change of release 1.1 (a saturating drop counter, code 0x012) was reviewed
+from its RTL change, its patch and the patch's timing before the release
+build, which gave rows R19 to R23. Fixes are in the documents, the
+tooling or the checks, or the row says why there is none. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench
 (``tb/tpf_tb.sv``, plusargs in ``design.json``). The last column names the
@@ -170,10 +173,11 @@ testbench probes (*Mineral-TPF verification*, probes).
      - high
      - The specification gives the cost of a spare gate and its wire and
        says that a core-clock patch fits only endpoints with more slack.
-       No timing in the tooling yet, so sign-off on the patched layout
-       decides.
-     - Sign-off ``timing`` of each patched layout, as in the metal-only
-       trial (ring clock, every check passed).
+       The tooling now times its edits on the finished layout before it
+       writes the change script, and lists every endpoint that the patch
+       slows under 10 ps of slack. Sign-off on the patched layout decides.
+     - The patch report's timing estimate, and sign-off ``timing`` of each
+       patched layout (release 1.1.2 and its metal-only trial).
      - none: not planted
    * - R13
      - The k-th nearest XOR2 spare of a register lies at a median of 32 um
@@ -192,9 +196,11 @@ testbench probes (*Mineral-TPF verification*, probes).
        no longer fully scanned, and the scan check reports ``scan flops on
        no chain``. Rejoining the chain needs only wiring.
      - high
-     - The guide to change orders says so. The tooling does not stitch the
-       flop yet; that stays open.
-     - ``make check-floorplan`` on a patched layout.
+     - The tooling puts each new register on the nearest chain of its
+       clock in metal, ahead of the chain flop nearest it, with that flop's
+       scan enable net, and stops where the chain would pass 800 flops.
+     - ``make eco-trial`` on the release 1.1.2 layout: the trial's new flop
+       joins chain 15, and its scan check and scan flush pass.
      - none: not planted
    * - R15
      - The guide told you to change the RTL in the tree, so a clean
@@ -211,9 +217,12 @@ testbench probes (*Mineral-TPF verification*, probes).
        change order, and nothing stops a patch that keeps 0x011.
      - medium
      - The specification now gives the rule for metal-only and all-layer
-       changes. The tooling does not check the code.
-     - The bench's capture check, once the bench holds the new code.
-     - none: not planted
+       changes. The tooling reads both codes from the revision ties and
+       stops unless the change steps the code by that rule.
+     - The bench's capture check with the new code, and the tooling's
+       refusal ``the revision code goes from``.
+     - ``eco_revision_not_stepped`` (release fault: the code left at
+       0x011)
    * - R17
      - The code stands in four places (RTL, bench, model, model test), not
        the three that the specification named, and the trial change set
@@ -231,4 +240,61 @@ testbench probes (*Mineral-TPF verification*, probes).
      - The constraints section gives the 1.1 counts and the cause, which
        makes the count follow the code.
      - ``make exception-report``
+     - none: not planted
+   * - R19
+     - A metal-only patch takes the only AND2, OR2 or NOR2 spare of its
+       cluster, so the spare check then finds registers 36 um from the
+       nearest free spare of that kind, over the 25 um reach limit, and
+       fails the release.
+     - high
+     - The reach limit holds for the spare lattice as placed. The check
+       reads the change script, judges the reach with the spares that it
+       took still counted, and reports the reach of the free spares alone.
+       The specification says that each metal-only change uses up part of
+       the lattice until the next all-layer release.
+     - ``make check-spares`` on the release 1.1.2 layout.
+     - ``spare_input_untied`` still fails it
+   * - R20
+     - The first patch of the fix used ten spares where six serve. One
+       built inverter drove nothing, and three spares rebuilt the value of
+       the hold-off gate whose loads the patch moved, although that gate
+       was still in place and unchanged.
+     - medium
+     - The tooling drops built gates whose outputs nothing reads, and reads
+       the output of logic that the change leaves unused where it carries
+       the needed value, keeping that logic as it is.
+     - The patch report of release 1.1.2 (six spares).
+     - none: not planted
+   * - R21
+     - The far spares of that patch loaded the marker and ready flops'
+       outputs with about 40 um of wire each, which cost 342 endpoints
+       outside the counter 36 to 46 ps of setup slack.
+     - medium
+     - The fix of R20 removes those taps. The timing estimate lists every
+       endpoint that a patch changes, so such a cost shows before the
+       layout is built.
+     - The patch report's timing estimate (30 endpoints changed).
+     - none: not planted
+   * - R22
+     - The patch makes the drop counter the block's worst setup path, and
+       the tooling's first estimate headline (+12.2 ps) was about 7 ps
+       more optimistic than the flow's extraction of the routed patch
+       (+5.4 ps).
+     - medium
+     - The estimate now gives both the routed slack less the added delay
+       and the slack on estimated wires alone, judges by the lower, and
+       warns under 10 ps. The release record compares it with sign-off.
+     - Sign-off ``timing`` of the release 1.1.2 layout, and the
+       comparison in its run record.
+     - none: not planted
+   * - R23
+     - A capture just after a core reset from a saturated drop counter
+       reads 0xFFFF while the counter itself is already 0, since the ring
+       keeps the snapshot taken before the reset through the hold-off.
+     - low
+     - The interface's counter paragraph now points to the hold-off after
+       a core reset, in which a capture can still give the counts from
+       before it. The design is unchanged.
+     - The hold-off itself is covered by R10's runs; a capture inside it
+       after a saturated count is not run as such.
      - none: not planted

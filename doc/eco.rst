@@ -261,20 +261,22 @@ Test inputs
 
 ``tests/eco/`` holds the inputs that the tooling was tried on.
 
-========================== ==============================================================
-File                       Use
-========================== ==============================================================
-``update_delayed.patch``   delays the window update strobe by one ring clock through a new
-                           flop
-``clock_domain.patch``     moves the window acknowledge register to the ring clock, which
-                           the tooling refuses
-``spare_gates.patch``      takes four bits of a held window from an AND-OR of segment bits,
-                           which needs spare gates of two inputs
-``spares.tcl``             a change script that adds clusters of spares, and the missing
-                           cell of each revision pair, to a copy of a finished layout
-========================== ==============================================================
+============================== ==============================================================
+File                           Use
+============================== ==============================================================
+``update_delayed.patch``       delays the window update strobe by one ring clock through a new
+                               flop
+``clock_domain.patch``         moves the window acknowledge register to the ring clock, which
+                               the tooling refuses
+``spare_gates.patch``          takes four bits of a held window from an AND-OR of segment bits,
+                               which needs spare gates of two inputs
+``revision_unchanged.patch``   leaves the code of release 1.1.2's RTL at 0x011, which the
+                               tooling refuses on the 1.1 layout
+``spares.tcl``                 a change script that adds clusters of spares, and the missing
+                               cell of each revision pair, to a copy of a finished layout
+============================== ==============================================================
 
-The patches apply to the 1.0 and the 1.1 RTL. Apply them in a copy of the
+The patches apply to the 1.0, 1.1 and 1.1.2 RTL. Apply them in a copy of the
 tree, not in the tree itself. These trials were run:
 
 ================================ ========= =========================================================
@@ -291,11 +293,18 @@ Layout and change                Mode      Patch
 of 80
 1.1, clock-domain change         all-layer refused with ``register u_ring.window_acknowledge$_DFF_P_
                                            changes its clock``
+1.1, drop counter saturation and metal     six spare gates of two inputs, two revision pins, 38 pins
+revision 0x012 (release 1.1.2)             moved, 23 nets rerouted
+1.1.2, revision 0x013 and the    metal     a spare flop stitched into chain 15, an inverter, a NAND2
+strobe change (second trial)               and an OR2, 32 pins moved
+1.1, release 1.1.2's RTL with    metal     refused with ``the revision code goes from``, from
+the code left at 0x011                     0x011 to 0x011
 ================================ ========= =========================================================
 
 The 1.0 layouts were the release's final layout and one built again from
 the 1.0 commit in an empty build folder, and the 1.1 layout was built the
-same way from the 1.1 RTL and flow, with its spares. Each patched layout had
+same way from the 1.1 RTL and flow, with its spares. The last three rows
+ran with the timing estimate, the scan stitching and the revision rule. Each patched layout had
 no router violation and passed ``make equivalence``. The first four also
 passed the sign-off command's ``equiv`` and ``rtl`` checks, which were not
 run on the fifth. The metal-only strobe change on 1.1 left a hold miss of

@@ -6,6 +6,40 @@ macro on ASAP7 with an L-shaped outline whose notch, at the top-right corner,
 is left for the clustering block that feeds it. The ports and their behaviour
 are specified in the interface document (*Mineral-TPF interface*).
 
+Release 1.1.2
+-------------
+
+Release 1.1.2 is release 1.1 changed in metal only (*Mineral-TPF
+specification*, Release 1.1.2): the drop counter holds at 0xFFFF until a
+core reset, and a ring capture reads the revision code 0x012. Every cell,
+pin and edge of the outline is where release 1.1 has it, so a chip that
+carries 1.1 takes 1.1.2 by new metal masks alone. ``make check-masks``
+compares the two GDS files layer by layer. On the release build these
+masks differ, and no other layer does:
+
+======== ========== ============ ============== ===============
+Layer    GDS layer  Shapes added Shapes removed XOR area, um^2
+======== ========== ============ ============== ===============
+M2       20/0       55           62             0.424
+V1       21/0       36           36             0.023
+V2       25/0       77           77             0.050
+M3       30/0       73           53             1.149
+V3       35/0       78           43             0.052
+M4       40/0       62           24             3.530
+V4       45/0       72           10             0.047
+M5       50/0       46           4              2.476
+V5       55/0       33           2              0.027
+M6       60/0       24           3              3.262
+V6       65/0       20           4              0.025
+M7       70/0       8            2              1.752
+======== ========== ============ ============== ===============
+
+M1, V7 and up, the supply straps, the pins and every layer of the cells
+are unchanged, and no cell instance moved. The abstract is the same file as
+1.1's, and the pin order the same list. The netlist, the parasitics and the
+timing models are new, since six spare gates now carry logic and 23 nets
+were routed again. Take all of the views from the 1.1.2 build.
+
 Views
 -----
 
@@ -194,7 +228,10 @@ The layout also holds 552 spare cells for changes in metal only, among them
 are named ``spare_*``, every input of each is tied low by its own tie cell,
 and no output drives a load, so they take no part in shift or capture and
 no chain holds them. A test program that counts the block's flops counts
-them apart.
+them apart. Release 1.1.2 takes six spare gates into the drop counter's
+logic and no spare flop, so its chains are 1.1's. A later change that takes
+a spare flop puts it on the nearest chain of its clock, and the chain
+lengths in its run record then apply.
 
 The tester drives ``scan_in[i]`` 4.5 to 5.5 ns after the rising edge of the
 chain's clock at its port and samples ``scan_out[i]`` 8.5 to 9.5 ns after it

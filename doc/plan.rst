@@ -145,7 +145,9 @@ The RTL was frozen at commit e51c5d0 for release 1.0. A later change to it
 needs a reason from a sign-off report, a review or a failing test, and the
 run record that shows it. Release 1.1 changes it once, for the revision code
 below: without a code that metal alone can change, no metal-only fix could
-be told apart in a chip.
+be told apart in a chip. Release 1.1.2 changes it again, for the drop
+counter's saturation and its code 0x012, and is built in metal only on
+release 1.1's layout (see Release 1.1.2).
 
 Revision code
 ~~~~~~~~~~~~~
@@ -164,11 +166,12 @@ Bits   Field            Value
                         metal-only change after it
 ====== ================ ==================================================
 
-Release 1.1 therefore reads 0x011, and a metal-only fix of it would read
-0x012, a second one 0x013. A metal-only change never takes a new minor
-number. Every all-layer build of a changed RTL, a change order included,
-takes the next minor number and starts the metal field at 1 again, so an
-all-layer fix of 1.1 reads 0x021.
+Release 1.1 therefore reads 0x011, and its first metal-only change, which
+makes the drop counter hold at 0xFFFF instead of wrapping (*Mineral-TPF
+interface*, Registers), reads 0x012; a second one would read 0x013. A
+metal-only change never takes a new minor number. Every all-layer build of a
+changed RTL, a change order included, takes the next minor number and starts
+the metal field at 1 again, so an all-layer fix of 1.1 reads 0x021.
 
 Each bit is driven by its own tie cell, and a tie cell of the other polarity
 stands beside it with its output left open, so that a metal-only change can
@@ -185,6 +188,30 @@ The code is the constant ``REVISION`` in ``tpf_ring``. The testbench
 the model's own test (the captured bytes and the code that it expects)
 hold the same value. A change sets all four to the new code, so that the
 bench, the model and the equivalence check follow the changed netlist.
+
+Release 1.1.2
+~~~~~~~~~~~~~
+
+Release 1.1.2 is release 1.1 with its first metal-only change. The drop
+counter holds at 0xFFFF until a core reset instead of wrapping
+(*Mineral-TPF interface*, Registers), and the revision code reads 0x012. A
+release that changes only metal is named after the release that it
+changes, with its metal field added.
+
+Its layout is release 1.1's with the masks above the cells changed: every
+cell keeps its master, place and orientation, and the pins, their order
+and the outline stay as they were. Make builds release 1.1's finished
+layout again from that release's commit (01f33f6), synthesizes this tree's
+RTL, and the change-order tooling patches the 1.1 layout onto its spare
+cells and revision ties (*Functional change orders*). The sign-off
+configuration's ``[frozen]`` table holds the result to the 1.1 layout's
+base layers, pins, pin order and outline, and ``make check-masks`` lists
+the masks that differ.
+
+Built on all layers, the same RTL would be a new placement and routing and
+would read 0x021 by the rule above. That build is not this release, and
+the tree builds it only with ``RELEASE_BASE_COMMIT`` empty, after the code
+is set to 0x021.
 
 Clocks, resets and modes
 ------------------------
@@ -361,17 +388,17 @@ on an exception that matches no path.
    * - shift
      - ``set_max_delay 10000 -ignore_clock_latency``
      - from ``lane_*`` and ``ring_in*``
-     - 533
+     - 532
      - The tester holds the functional inputs while it shifts. Their wires
        to the port registers are bounded to one shift period.
    * - shift
      - ``set_false_path -hold``
      - from ``lane_*`` and ``ring_in*``
-     - 533
-     - Every endpoint but 20 is the D input of a scan flop, which
-       ``scan_en`` high deselects. The 20 are the A1 and A2 inputs of the ten
-       AO331 capture gates whose third input is a revision bit tied low,
-       where the constant ends the path.
+     - 532
+     - Every endpoint but 19 is the D input of a scan flop, which
+       ``scan_en`` high deselects. The 19 are inputs of the ring segment's
+       capture gates that a revision bit tied low blocks, where the path
+       ends without a check (below).
    * - shift
      - ``set_max_delay 10000 -ignore_clock_latency``
      - to ``out_*`` and ``ring_out*``
@@ -428,19 +455,36 @@ on an exception that matches no path.
      - 38
      - As for the other direction.
 
-The two files hold 26 exceptions over 1,574 endpoints on the 1.1 layout
-(212 in functional mode and 1,362 in shift mode), 40 more than on 1.0's
-(1,534), all from the revision code's zero bits, so the count follows the
-code. The sign-off exceptions check of the same layout counted the same 26
-exceptions and 1,574 excepted endpoints, and found that each has a reason
-and matches paths. The scan ports carry no
-exception in shift mode.
+The two files hold 26 exceptions over 1,572 endpoints on the 1.1.2 layout
+(212 in functional mode and 1,360 in shift mode), against 1,574 on 1.1's
+and 1,534 on 1.0's. The sign-off exceptions check counts the same
+endpoints, and finds that each exception has a reason and matches paths.
+The scan ports carry no exception in shift mode.
+
+The difference lies in the ring segment's capture gates. Each bit of the
+revision code enters the segment through a capture gate (an AO331 or AO332
+cell) that selects the held window, the shifted segment or the code. Where
+the bit is tied low, the tie's constant disables every timing arc out of
+the gate's inputs that ``ring_in_capture`` drives, so a path from that
+port ends at those inputs with no check, and the report counts them as
+endpoints. They belong under the two input exceptions of shift mode
+because they are reached only from a ring input port, like the segment
+flops behind them: in functional mode such a path is unconstrained, and in
+shift mode the tester holds the ring inputs, so the bound of one shift
+period and the absent hold relation are all that applies to them. The flops
+themselves are reached through the gates' other inputs and are counted
+among the D endpoints. The number of blocked inputs follows the code. Code
+0x011 blocks 20 (the A1 and A2 inputs of ten AO331 gates), and code 0x012
+blocks 19 (A1 9, A2 9, and the C2 input of the AO332 gate of segment bit
+12, since bit 0 is now tied low). Release 1.0 captured a constant 0 there,
+which synthesis folded away, so its count had none.
 
 No false or multicycle path lies inside one clock, and the block has no
 multicycle path. Every exception either starts or ends at a port that has no
 clock in its mode, or lies between ``clk`` and ``ring_clk``. In shift mode
 the hold exceptions from the functional inputs and between the clocks end
-only on scan flop D inputs (column "ends on" of the exception report), so
+on scan flop D inputs (column "ends on" of the exception report), apart
+from the blocked capture-gate inputs above, which have no check at all, so
 with ``scan_en`` high no value captured through them is used. Both modes
 rest on ``scan_en`` being held constant within each mode (integration
 notes, test).
@@ -565,9 +609,10 @@ it, counted apart, which holds all its inputs low, the flops' clock, data,
 scan input and shift enable too. A spare's output drives nothing. Spares
 are named ``spare_<cluster>_<kind>_<n>``, their tie cells ``..._tie`` and
 the tie nets ``..._low``. To use a spare, you move its inputs from the tie
-net to the patch's nets in metal, and you lower the plan in the flow's
-settings by that cell, because the spare check fails a spare that drives a
-load or has an input off its tie.
+net to the patch's nets in metal. The spare check reads the change script
+for the spares that it took, so the plan in the flow's settings stays as
+laid. A spare flop that a change takes joins the nearest scan chain of its
+clock, in metal too (*Functional change orders*, Metal-only changes).
 
 The spares and their ties take 95 um^2. The floorplan adds this area from
 the plan in the flow's settings to the starting utilization that it reports
@@ -630,8 +675,9 @@ and 20 um of wire each way about 10 ps more, so a metal-only patch on the
 core clock fits only endpoints with more slack than that. Several hundred
 register inputs and the banks' write data have less than 50 ps (Design
 review, R12). The ring clock's 5 ns period leaves every ring patch room.
-The change-order tooling does not time its patch, and sign-off on the
-patched layout decides.
+The change-order tooling estimates the delay that its patch adds at every
+endpoint that it touches before it writes the change script, and sign-off
+on the patched layout decides.
 
 ``make check-spares`` reads the final layout and fails when a spare is lost
 (a kind below its count in the plan), untied (an input off a tie net, or an
@@ -639,6 +685,15 @@ output that drives a load) or too far (a register beyond the reach limit
 from the nearest spare of a kind). It also holds the revision ties to the
 synthesized netlist, each with its cell and its number of loads and with no
 buffer behind it.
+
+A metal-only change uses the lattice up. A cluster holds one AND2, OR2 and
+NOR2, so once a patch takes one, some registers lie farther than 25 um from
+a free spare of that kind (36.6 um after release 1.1.2's patch, Design
+review, R19). After a change the check therefore counts the spares that the
+change script took as logic, judges the reach of the lattice as placed with
+them still counted, which finds a spare that was lost or moved, and reports
+the reach of the free spares alone. The next all-layer release lays the
+lattice out in full again.
 
 Power grid
 ----------

@@ -227,3 +227,95 @@ sequencer            a cell-buffer read only at an address written since the
 fit                  the selected energy unchanged from the start of the event
                      time's division until its result
 ==================== ============================================================
+
+Mask changes
+------------
+
+A metal-only release keeps the base layers of the release that it changes,
+so only its metal and via masks are made again. ``make check-masks``
+compares the final GDS of the build folder with the base release's GDS and
+lists the masks that differ::
+
+    make check-masks ECO_BASE=build/base/build
+
+The base is ``$(ECO_BASE)/tpf/6_final.gds`` and the new layout
+``$(BUILD)/tpf/6_final.gds``. You can name other files with
+``CHECKS_MASKS_BASE`` and ``CHECKS_MASKS_NEW``. With no base the target
+fails, and ``make checks`` runs it whenever ``ECO_BASE`` is set. The check
+runs on 3 threads (``CHECKS_MASKS_THREADS``).
+
+Each layer of the GDS is classed by its name in the ASAP7 platform's
+KLayout layer properties, which the check reads at run time. The die area
+layer, which the properties leave unnamed, takes its name from the LEF/DEF
+layer map of the platform's KLayout technology. A layer that neither file
+knows fails the check.
+
+============ ============================================================ =================
+Class        Layers                                                       If it differs
+============ ============================================================ =================
+base         well, fin, Gate, Dummy, GCut, Active, Nselect, Pselect,       fails
+             LIG, LISD, V0, SDT, SLVT, LVT, SRAMVT, BOUNDARY, die area
+             and every other layer that is not a metal or via layer
+metal        M1 to M9, every datatype                                     listed
+via          V1 to V9                                                     listed
+============ ============================================================ =================
+
+The top cell's instances are paired by instance name and compared by
+master, place, orientation and mirroring. A cell instance that is added,
+removed, moved, turned, mirrored or given another master fails the check,
+fill, taps and decaps included. Instances of cells that draw metal and vias
+only are the router's vias, and their changes show in the geometry. The
+register-file macros have no layout in the GDS, so only their instances
+are compared.
+
+Every layer is then compared as flattened geometry, by a hierarchical XOR
+in KLayout. Where the XOR is not empty, its pieces are split into area that
+only the new layout has (shapes added) and area that only the base has
+(shapes removed), counted as merged polygons. A wire moved off its old
+place therefore counts as one shape added and one removed. Texts are not
+compared, because they make no mask. The pins and their order are judged
+by the sign-off command's ``frozen`` check.
+
+The check writes its results into ``build/checks/masks/``:
+
+================== ==============================================================
+File               Content
+================== ==============================================================
+``check.log``      the run's progress and its verdict
+``masks.csv``      each layer that differs, with its class, shapes added and
+                   removed and XOR area in um^2
+``shapes.csv``     the bounding box of each changed shape, at most 10,000 a layer
+                   and change
+``instances.csv``  each cell instance that differs, with its master and place in
+                   both layouts
+================== ==============================================================
+
+A passing run ends with the masks to remake, for example::
+
+    PASS check_masks: no base layer or cell instance differs, 1 mask to remake (M3) from the layers M3 drawing 30/0, in 55 s
+
+``tests/cases/faults/damage_gds.py`` edits a copy of a final GDS:
+``move-cell`` moves the logic cell with the first name by one site,
+``poly-shape`` adds a 0.2 um square on Gate over it, and ``move-wire``
+moves one M3 wire of the top cell by two sites. These runs compared the
+1.1 layout, built from the 1.1 commit, with itself and with edited copies,
+each on 3 cores:
+
+====================================== ======================================================== ======
+New layout                             Verdict                                                  Time
+====================================== ======================================================== ======
+the 1.1 GDS itself                     PASS, no layer differs                                   49 s
+one M3 wire moved (``move-wire``)      PASS, M3 drawing 30/0: 1 shape added, 1 removed,         56 s
+                                       0.0072 um^2
+one via instance added                 PASS, M3, V3 and M4 listed                               71 s
+one inverter moved (``move-cell``)     FAIL, ``cell instances differ: 1 moved``, and 13 base    74 s
+                                       layers differ
+a poly square added (``poly-shape``)   FAIL, ``base layers differ: Gate drawing 7/0``           51 s
+a shape on layer 123/0                 FAIL, ``layers not in the layer map: 123/0``             56 s
+a file that is not a GDS               FAIL, ``cannot read``                                    2 s
+====================================== ======================================================== ======
+
+With an empty ``ECO_BASE`` the target failed at once with ``FAIL
+check_masks: no base layout``. On the release 1.1.2 layout against 1.1's
+it passed with 12 masks to remake, M2 to M7 and V1 to V6, in 140 to 153 s
+(*Release 1.1.2* run record).

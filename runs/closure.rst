@@ -198,7 +198,16 @@ The placed cells hardly moved: the 1,104 spare and tie cells stand beside
 from the repairs. The 40 more excepted endpoints are all in shift mode:
 ``make exception-report`` counts 533 endpoints under the input ports'
 maximum delay and as many under their hold exception, against 513 in 1.0,
-the 20 more being ten A1 and ten A2 gate pins. Their cause was not traced.
+the 20 more being ten A1 and ten A2 gate pins. Their cause was traced
+later, on the same layout: they are the inputs of the ten AO331 capture
+gates of the ring segment whose third input is a revision bit tied low.
+The tie's constant disables every timing arc out of the inputs that
+``ring_in_capture`` drives, so a path from that port ends there with no
+check, and OpenSTA counts the pin as an endpoint (``report_checks -to
+_053101_/A1`` gives an internal path endpoint under the exception's 10 ns
+bound). With ``set_case_analysis 1`` on the ten tied inputs the count falls
+to 513, all D pins. The specification's Constraints section states why they
+belong under the exception, and their count follows the code.
 
 Hold margin at the bank macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,3 +311,14 @@ DRC and LVS (``report.json``):
         pass opens: 0 of 57867 nets open
 
 Further draws of the DRC windows are in the *DRC windows* run record.
+
+Release 1.1.2
+-------------
+
+Release 1.1.2 changes the 1.1 layout in metal only, so nothing was repaired
+and nothing could be: the change-order stage skips its repair, and the
+patch's timing is what its spare gates and wires give. The patch took the
+block's worst setup slack from +24.2 to +11.9 ps, on the drop counter's
+bit 1, and left hold at +8.2 ps. The cause, the tooling's estimate against
+sign-off and the variant that was tried and dropped are in the *Release
+1.1.2* run record.

@@ -1,5 +1,85 @@
-Metal-only trial change on release 1.1
-======================================
+Metal-only trial changes
+========================
+
+Each trial shows that a finished layout takes a functional fix in metal
+only. A trial changes the RTL in a copy of the tree, with the patch in
+``tests/eco_trial/trial.patch``, and never lands in the RTL. You repeat the
+current one on a finished build folder with::
+
+    make eco-trial
+
+Second trial, on release 1.1.2
+------------------------------
+
+The trial patch now starts from the release 1.1.2 tree: the revision code
+reads 0x013, and a ring update in the cycle right after a capture is
+ignored, which needs a new flop (``u_ring.capture_previous``) and two
+gates, as in the first trial. It ran on the release 1.1.2 layout of the
+build that the release record's figures come from, with the tooling of
+commit e228d3b and the targets of commit 6de5e0a, on seven cores, in 86 s
+for synthesis, patch, stage and finish and 10.5 min with its sign-off run.
+
+The tooling found 37 changed next states (the 36 held window bits and
+revision bit 0) and one new register:
+
+.. code-block:: text
+
+   fix 1: the loads of net net3575 onto the value of _019199_, 36 points fixed, 1 left
+   fix 2: _053024_/C1 onto the value of u_ring.u_revision.bit_cell[0].high, 1 points fixed, 0 left
+   _053538_ built from 3 spare cells of two inputs or one
+   spares: 6 of 1104 taken by an earlier change order, left as logic
+   scan: u_ring.capture_previous$_SDFF_PP0_ joins chain scan_in[15] ahead of u_ring.held_window2[4]$_DFFE_PP_, 6.5 um away, chain of 194 flops
+   check: 26858 points of the changed netlist equal on the patched netlist, on a second draw of 1024 random bits
+   revision code 0x012 to 0x013, as a metal-only change asks
+   timing estimate: no endpoint that the patch slows falls under +10.0 ps of slack
+
+==================================== ================================================
+Item                                 Trial on 1.1.2
+==================================== ================================================
+Spare cells used                     SDFHx1 (the new flop), INVx1, NAND2x1, OR2x2
+Revision bits                        bit 0 from ``u_low`` to ``u_high``
+Scan                                 the new flop on chain 15 ahead of
+                                     ``u_ring.held_window2[4]``, 194 flops
+Pins reconnected                     32 on 16 nets, 4 new nets
+Cells added, removed, moved, resized none (``frozen``: ``base_layers`` unchanged)
+Layers of the changed pieces (DEF)   M1 135, M2 442, M3 351, M4 131, M5 57, M6 14,
+                                     M7 2
+==================================== ================================================
+
+The six spares taken earlier are the gates of 1.1.2's patch, which the
+trial leaves as logic. Its sign-off run (``--only logic,timing,routing,frozen``) passed
+all 15 checks (``SIGNOFF PARTIAL tpf (not signed off): 15 passed``), with
+setup +11.9 ps and hold +8.2 ps, the release's. Then the trial ran the
+scan check and the scan flush on its own layout:
+
+.. code-block:: text
+
+   ok    scan flops on no chain: 0
+   PASS check_floorplan: 6_final.def, utilization 60.2%, 16 chains
+   scan flush: chain 15 length 194, 788 bits checked, 0 wrong
+   scan flush: PASS on 16 chains
+
+From OpenSTA on the trial's sign-off parasitics:
+
+================================================ ============ ============
+Figure                                           Release      Trial
+                                                 1.1.2
+================================================ ============ ============
+Setup slack into the held windows, SS            +2,336.0 ps  +2,278.3 ps
+Hold into ``u_ring.capture_previous`` D, FF      (spare)      +96.3 ps
+Hold into its SI, FF, the chain's path           (spare)      +21.0 ps
+Hold into ``u_ring.held_window2[4]`` SI, FF,     +35.2 ps     +18.5 ps
+shift, now from the new flop                     (worst of
+                                                 the windows)
+================================================ ============ ============
+
+The tooling's estimate listed 243 changed endpoints, none slowed under its
+10 ps margin, and put the worst changed hold at
+``u_ring.held_window2[1]`` SI, +11.8 ps, against +12.0 ps in sign-off's
+parasitics. The trial was not run through the bench, DRC, LVS, power or IR.
+
+First trial, on release 1.1
+---------------------------
 
 The trial shows that the 1.1 layout takes a functional fix in metal only.
 It changes the RTL in two ways: the revision code reads 0x012, and a ring
@@ -24,7 +104,7 @@ byte for byte the release build's, with the tooling of commit e50cbf1 and
 the target of commit 37ed798, on seven cores.
 
 Patch
------
+~~~~~
 
 The tooling compared 26,858 points of the two netlists and found 38
 changed register next states: the 36 held window bits and two revision
@@ -67,7 +147,7 @@ added and one removed, while ``base_layers`` finds the same masters in the
 same places.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/tpf.toml -D build=... -D start=.../6_final.def --only
 logic,timing,routing,frozen`` in the copy:
@@ -97,7 +177,7 @@ patched netlist with the trial's synthesized netlist, and ``rtl`` with the
 trial RTL, 51 of 38,531 points resting on random cycles as in every run.
 
 Timing before and after
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The block's figures are the release run's and the trial's. The ring
 endpoints come from OpenSTA on the sign-off parasitics of each layout,
@@ -119,7 +199,7 @@ patch, so a change whose new flop sits on a short path would need spare
 buffers added by hand.
 
 Misses on the way
------------------
+~~~~~~~~~~~~~~~~~
 
 The first run of the tooling on this change stopped with ``combinational
 loop through 65 cells, for example _053182_``. Its first fix moved the
@@ -134,7 +214,7 @@ reads the buffered strobe. Both fixes are in commit e50cbf1, and the
 tooling's self-check passed on all three runs.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The trial was not run through the bench (its RTL reads 0x012, which the
 bench's capture check refuses), nor through DRC, LVS, power or IR, which

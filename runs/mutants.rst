@@ -147,3 +147,20 @@ The gate-level check (``signoff run signoff/tpf.toml --only gatesim``) on
 the changed bench passed all 24 items in 461 s, on the synthesized and the
 final netlist of the build folder. There ``counter_reset`` printed the note
 that no preload is bound and passed against the counts from reset.
+
+Release 1.1.2
+-------------
+
+The drop counter's saturation shifted the draw by one mutant. The sign-off
+runs of the release 1.1.2 build caught 93% of all mutants (28 of 30, 2
+proved equivalent) and 80% of the control mutants (16 of 20). Mutant 24
+stuck the new condition ``marker && drop_count != 16'hFFFF`` at 1 and was
+caught by run ``ring``. Mutant 31 of release 1.1 (``parity`` inverted) is
+no longer drawn, so six of the seven survivors above remain (4, 8, 93, 103,
+106, 108), with the same arguments; mutant 93 now sits at line 205 of
+``tpf_sequencer``. No mutant in the saturation logic survived, and five
+changes made by hand to it (the 1.1 counter that wraps, counters that stop
+at 0xFFFE or 0xFFF7, a counter that never counts, an event counter held at
+0xFFFF) each failed ``counter_reset``, the last one only in the run with
+the probes (*Mineral-TPF verification*, Counters at their limits). The higher score comes from the new draw, not from a
+stronger bench.

@@ -275,3 +275,58 @@ The clock report read ``clk`` insertion 233.0 to 254.6 ps at SS (skew 21.6
 ps, port registers within 5.8 ps of their mean) and 132.2 to 149.2 ps at FF
 (port registers within 6.3 ps). All six view readers and the equivalence
 check passed on the 1.1 views and final netlist.
+
+Release 1.1.2
+-------------
+
+``make checks`` ran on the 1.1.2 layout, built from release 1.1's commit
+and patched in metal only (*Release 1.1.2* run record), and printed
+``checks: all passed``. Two checks are new, and the spare check now reads
+the change script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Result on the 1.1.2 build
+     - Damaged input and outcome
+   * - Mask changes
+     - ``check-masks``
+     - No base layer or cell instance differs; 12 masks to remake, M2 to
+       M7 and V1 to V6 (``build/checks/masks/masks.csv``), 140 to 153 s
+     - One logic cell moved by a site: ``FAIL check_masks: cell instances
+       differ: 1 moved`` (fault ``masks_cell_moved``); a square on the gate
+       layer: ``base layers differ: Gate drawing 7/0``; a shape on a layer
+       that the map lacks, an unreadable file and a missing base layout
+       each failed too. An M3 wire moved and a via added passed, listing
+       those layers.
+   * - Abstract and pin order against the base release
+     - ``compare-base-views``
+     - ``tpf.lef`` and ``pin_order.csv`` byte for byte release 1.1's
+     - A copy of the LEF with one pin renamed: ``tpf.lef differs from the
+       base release's``, ``FAIL compare_base_views``
+   * - Spare cells
+     - ``check-spares``
+     - 546 free spares and 552 ties; the six spares that the change script
+       took count against the plan and as logic; the lattice as placed
+       within 20.4 um of every register; the free spares alone: AND2 36.6
+       um, NOR2 35.9 um, OR2 35.9 um, NAND2 20.2 um; 24 revision ties as in
+       the synthesized netlist
+     - as for release 1.1 (fault ``spare_input_untied``); before the check
+       judged the lattice with the taken spares counted, a patched layout
+       failed its reach rule with the free spares 35 to 37 um away
+       (Design review, R19)
+   * - Change-order tooling
+     - ``eco-patch``
+     - 0x011 to 0x012, ``as a metal-only change asks``
+     - The release RTL with the code left at 0x011: ``FAIL eco_patch: the
+       revision code goes from 0x011 to 0x011, but a metal-only change
+       steps the metal field by one and keeps the major and minor fields,
+       so it must read 0x012`` (fault ``eco_revision_not_stepped``)
+
+The floorplan and scan check read the base build's floorplan DEF and found
+the 16 chains of 193 to 782 flops and 60.2% utilization of 1.1; the scan
+flush, the scan-enable check (latest arrival 1,128.1 ps), the Vt mix (SLVT
+9.4%), the clock report, the layout check, the six view readers and the
+equivalence check passed as on 1.1.
