@@ -26,12 +26,15 @@ folder, and the sign-off configuration's ``[frozen]`` table compares the
 result with the base layout. The clone must hold the base commit. An empty
 ``RELEASE_BASE_COMMIT`` builds this tree's RTL on all layers instead.
 
-Keep the released tree and its finished layout untouched, so that make
-still rebuilds the release's database from its commit. Write the change as
-a patch of the RTL and of the settings (``eco_metal_only`` at 1 for a
-metal-only change) with the sign-off configuration's ``[frozen]`` table,
-as ``tests/eco_trial/trial.patch`` does, and let make apply it to a copy of
-the tree::
+Release 1.1.2 is made that way: its tree holds the fixed RTL with its new
+code, ``eco_metal_only`` at 1, the base commit and the ``[frozen]`` table,
+and its own build never places or routes the fixed RTL.
+
+To try a change first, keep the tree and its finished layout untouched.
+Write the change as a patch of the RTL, and of the settings and the
+sign-off configuration's ``[frozen]`` table where the tree does not hold
+them yet, as ``tests/eco_trial/trial.patch`` does for the RTL, and let make
+apply it to a copy of the tree::
 
     make eco-trial TRIAL_PATCH=eco/fix.patch TRIAL_DIR=build/fix
 

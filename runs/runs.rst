@@ -175,6 +175,52 @@ standard-cell area without macros, fill and taps.
      - 52,898
      - 8,548
      - ``closure.rst``, ``release_1_1.rst``
+   * - Drop counter fix in metal only on the 1.1 layout, first patch (ten
+       spares)
+     - 42f1a1b and the fix
+     - change order and finish, flow figures
+     - +5.4
+     - 0
+     - +8.8
+     - n/a
+     - 0
+     - 52,898
+     - 8,548
+     - ``release_1_1_2.rst``, design review R20 to R22
+   * - Release 1.1.2 layout, six spares, full sign-off
+     - 6de5e0a
+     - GDS, full sign-off: PASS but the record check (before recording)
+     - +11.9
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - 52,898
+     - 8,548
+     - ``release_1_1_2.rst``
+   * - Second metal-only trial change on that layout (0x013)
+     - 6de5e0a
+     - trial layout; logic, timing, routing, frozen, scan check and scan
+       flush: PASS
+     - +11.9
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - 52,898
+     - 8,548
+     - ``eco_trial.rst``
+   * - Release 1.1.2 build, empty build folder
+     - e3af0fc
+     - GDS, full sign-off: PASS
+     - +11.9
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - 52,898
+     - 8,548
+     - ``release_1_1_2.rst``
 
 WNS and hold of the rows with a full sign-off are the sign-off command's, on
 extracted parasitics. The other rows give the flow's own figures. The
@@ -183,4 +229,6 @@ hold. For release 1.0, ``runs/signoff.csv`` held the main figures written by
 ``signoff run --record`` on the layout of 479f166 (configuration of
 6523e29), which the release build met within 2%. For release 1.1 it holds
 the figures recorded on the build of aaacac8 (commit 8cb6037), which the
-release build of 01f33f6 met.
+release build of 01f33f6 met. For release 1.1.2 it holds the figures
+recorded at c561113 on a build of the release's files (commit 60c7b94),
+which the release build of e3af0fc met.
