@@ -14,90 +14,129 @@ L-shaped outline whose notch is left for the clustering block that feeds it.
 
 | Release | Commit | Verdicts from an empty build folder | Record |
 |---|---|---|---|
+| 1.1.2 | e3af0fc | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1.2* |
 | 1.1 | 01f33f6 | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1* |
 | 1.0 | aac9ebb | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.0* |
 
+Release 1.1.2 is release 1.1 changed in metal only. Its drop counter holds
+at 0xFFFF until a core reset instead of wrapping at 65,536, so a marker
+storm between two ring reads no longer reads as a few drops, and a ring
+capture reads the revision code 0x012. Every cell keeps its master, place
+and orientation, and the pins, their order and the outline are 1.1's; 12
+masks differ, M2 to M7 and V1 to V6 (*Mineral-TPF specification*, Release
+1.1.2; integration notes). Make builds it in three steps from committed
+files: it extracts release 1.1's commit (01f33f6) into `build/base/tree`
+and builds that layout there with its own make files, synthesizes this
+tree's RTL, and the change-order tooling writes the change script in the
+build (`build/tpf/eco/patch.tcl`, with its report and timing estimate) and
+applies it to the 1.1 layout. The script is regenerated in every build,
+not committed: its generator is `flow/eco_patch.py` and its inputs are the
+base layout and the synthesized netlist. The patch takes six spare gates
+and moves two revision-code loads to the other tie of their pair, rerouting
+23 nets. The base layout came out byte for byte the same as a build of the
+1.1 tree on this machine (*Release 1.1.2* run record).
+
+Built on all layers, the same RTL would be placed and routed anew, would
+read 0x021 by the specification's release rule, and would carry the fix in
+new logic rather than spare gates. That build is not this release; the tree
+makes it only with `RELEASE_BASE_COMMIT` empty and the code set to 0x021.
+
+The change-order tooling now estimates the delay that its patch adds at
+every endpoint that it touches before it writes the change script (the
+estimate lay 2 to 5 ps under sign-off on the drop counter), puts a spare
+flop that a patch takes on the nearest scan chain of its clock, and refuses
+a change whose revision code does not step by the rule (*Functional change
+orders*). A second metal-only trial on the 1.1.2 layout, code 0x013 with a
+new flop, put that flop on chain 15 and passed its sign-off checks, the
+scan check and the scan flush (`make eco-trial`, *Metal-only trial
+changes*).
+
 Release 1.1 is the all-layer respin that readies the block for fixes in
 metal only. Its function is 1.0's except for one read-only field: a ring
-capture now reads a 12-bit revision code (0x011) in bits 7:4 of bytes 1, 3
-and 5, each bit driven by its own tie cell with a tie cell of the other
+capture reads a 12-bit revision code (0x011) in bits 7:4 of bytes 1, 3 and
+5, each bit driven by its own tie cell with a tie cell of the other
 polarity beside it. The layout carries 552 spare cells (inverters,
 buffers, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, XNOR2, AO22 as the
 mux form, and 54 scan flops) with their tie cells, at most 20.4 um from
-every register. The functional change-order tooling (`make eco-patch`,
-*Functional change orders*) patches a routed layout from
-the changed RTL's netlist, onto spares in metal only or onto new cells. A
-trial fix in metal only (revision 0x012 and a new flop with two gates)
-passed sign-off's logic, timing, routing and frozen checks against the 1.1
-layout, with its base layers, pins, pin order and outline unchanged
-(*Metal-only trial change on release 1.1*, `make eco-trial`).
+every register, and the functional change-order tooling (`make eco-patch`,
+*Functional change orders*).
 
-Release 1.0 (commit aac9ebb) stays buildable from its commit. Its RTL was
-frozen at commit e51c5d0, and release 1.1 changes it once, for the revision
-code.
+Releases 1.1 and 1.0 stay buildable from their commits. The RTL was frozen
+at commit e51c5d0 for 1.0; release 1.1 changed it for the revision code,
+and release 1.1.2 for the drop counter and its code.
 
 ## Targets and results
 
 Figures come from each release build's sign-off run unless the source
 column names one of the project's own checks (`make checks`, same build).
 
-| Target | Specification | 1.0 (aac9ebb) | 1.1 (01f33f6) | Source |
-|---|---|---|---|---|
-| Core clock | 1.44 GHz (694.4 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +18.9 ps | setup slack +24.2 ps | sign-off `slack` |
-| Hold | at FF, 8 ps uncertainty, both modes | +6.9 ps | +8.2 ps (bank macro inputs +10.0 ps) | sign-off `slack` |
-| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | sign-off `slack`, `crossings`; `make bench-probes` |
-| Scan shift | 100 MHz on both clocks, tester timing at the scan pins | setup +526.8 ps at SS; scan outputs hold +635.8 ps at FF | setup +526.6 ps at SS; scan outputs hold +621.4 ps at FF | sign-off `slack` |
-| Scan enable | settles within 2 ns of the shift and capture edges | latest arrival 1,674.6 ps | latest arrival 1,128.1 ps | `make check-scan-enable` |
-| Port budgets | lanes and marker 245 ps in, cluster stream 345 ps out, ring 2.25 ns of 5 ns | met; port registers within 4.6 ps of the mean clock arrival | met; within 6.9 ps (limit 34.7 ps) | sign-off `sdc`, `slack`, `clocks` |
-| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,534 endpoints | 26 exceptions over 1,574 endpoints, each listed with its reason | sign-off `corners`, `exceptions` |
-| Scan | full scan, chains of at most 800 flops | 16 chains of 193 to 782 flops, all 11,906 flops on a chain | the same; 54 spare flops outside the chains, counted apart | `make check-floorplan`, `make scan-flush` |
-| Clock gating | clock gates with test enable | 78 gates, test enable on `scan_en` | the same | final netlist |
-| Vt mix | SLVT at most 25% of cells | 7.3% of 52,879 cells | 9.4% of the 51,794 cells of the design, spares apart | `make check-vt` |
-| Outline | 1.6:1, notch 35% of the width by 40% of the height, fixed at 27,050 to 27,110 um^2 | 208.278 x 130.140 um (27,105 um^2) | the same | sign-off `goals`, `make check-floorplan` |
-| Starting utilization | 56% | 56.0% of the L-shaped core; 60.0% routed | 56.4% with the spares; 60.2% routed | `make check-floorplan` |
-| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | the same | sign-off `routing`, `make check-floorplan` |
-| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.70% | 0.71% | sign-off `ir` (estimate: typical-only macro model) |
-| Latency | last word at a fixed offset, at most 648 cycles after the first cell | 600 cycles | 600 cycles | bench, `latency_cycles` |
-| Throughput | one event per 648 cycles | one event-time word per 648 cycles | the same | bench, `slot_cycles` |
-| Function | bit-exact against the C reference model | 12 bench runs pass; coverage 100%; mutants 90% and 80% | the same, with the revision code checked at every capture; the same 7 survivors | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Size | at most 104,000 placed cells and 19 SRAM macros | 52,879 placed (42,663 synthesized) | 52,898 placed, 1,104 of them spares and ties (42,491 synthesized) | sign-off `placement`, `size` |
-| Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | `make check-spares` |
-| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | sign-off `routing`, `drc`, `lvs` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | `make check-views` |
-| Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | sign-off `faults` |
-| Power | | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | sign-off `power` (estimate) |
+| Target | Specification | 1.0 (aac9ebb) | 1.1 (01f33f6) | 1.1.2 (e3af0fc) | Source |
+|---|---|---|---|---|---|
+| Core clock | 1.44 GHz (694.4 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +18.9 ps | setup slack +24.2 ps | setup slack +11.9 ps, on the drop counter that the patch changed | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty, both modes | +6.9 ps | +8.2 ps (bank macro inputs +10.0 ps) | +8.2 ps (bank macro inputs +10.0 ps) | sign-off `slack` |
+| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | sign-off `slack`, `crossings`; `make bench-probes` |
+| Scan shift | 100 MHz on both clocks, tester timing at the scan pins | setup +526.8 ps at SS; scan outputs hold +635.8 ps at FF | setup +526.6 ps at SS; scan outputs hold +621.4 ps at FF | setup +526.5 ps at SS; scan outputs hold +621.5 ps at FF | sign-off `slack` |
+| Scan enable | settles within 2 ns of the shift and capture edges | latest arrival 1,674.6 ps | latest arrival 1,128.1 ps | latest arrival 1,128.1 ps | `make check-scan-enable` |
+| Port budgets | lanes and marker 245 ps in, cluster stream 345 ps out, ring 2.25 ns of 5 ns | met; port registers within 4.6 ps of the mean clock arrival | met; within 6.9 ps (limit 34.7 ps) | met; within 6.9 ps | sign-off `sdc`, `slack`, `clocks` |
+| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,534 endpoints | 26 exceptions over 1,574 endpoints, each listed with its reason | 26 exceptions over 1,572 endpoints, each listed with its reason | sign-off `corners`, `exceptions` |
+| Scan | full scan, chains of at most 800 flops | 16 chains of 193 to 782 flops, all 11,906 flops on a chain | the same; 54 spare flops outside the chains, counted apart | the same chains; the patch takes no spare flop | `make check-floorplan`, `make scan-flush` |
+| Clock gating | clock gates with test enable | 78 gates, test enable on `scan_en` | the same | the same | final netlist |
+| Vt mix | SLVT at most 25% of cells | 7.3% of 52,879 cells | 9.4% of the 51,794 cells of the design, spares apart | 9.4% of the 51,794 cells of the design | `make check-vt` |
+| Outline | 1.6:1, notch 35% of the width by 40% of the height, fixed at 27,050 to 27,110 um^2 | 208.278 x 130.140 um (27,105 um^2) | the same | the same, frozen against 1.1 | sign-off `goals`, `make check-floorplan` |
+| Starting utilization | 56% | 56.0% of the L-shaped core; 60.0% routed | 56.4% with the spares; 60.2% routed | 1.1's placement; 60.2% routed | `make check-floorplan` |
+| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | the same | the same; 12 masks differ from 1.1 (M2 to M7, V1 to V6), no base layer | sign-off `routing`, `make check-floorplan` |
+| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.70% | 0.71% | 0.71% | sign-off `ir` (estimate: typical-only macro model) |
+| Latency | last word at a fixed offset, at most 648 cycles after the first cell | 600 cycles | 600 cycles | 600 cycles | bench, `latency_cycles` |
+| Throughput | one event per 648 cycles | one event-time word per 648 cycles | the same | the same | bench, `slot_cycles` |
+| Function | bit-exact against the C reference model | 12 bench runs pass; coverage 100%; mutants 90% and 80% | the same, with the revision code checked at every capture; the same 7 survivors | the same, with the drop counter held at 0xFFFF past 65,540 drops; coverage 100%; mutants 93% and 80%, 6 survivors | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Size | at most 104,000 placed cells and 19 SRAM macros | 52,879 placed (42,663 synthesized) | 52,898 placed, 1,104 of them spares and ties (42,491 synthesized) | 52,898 placed, none added, removed, moved or resized (42,889 synthesized) | sign-off `placement`, `size` |
+| Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | 546 free spares; the lattice as placed within 20.4 um, the free AND2, OR2 and NOR2 within 36.6 um | `make check-spares` |
+| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; `frozen` keeps base layers, pins, pin order and outline | sign-off `routing`, `drc`, `lvs` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | all six readers pass; LEF and pin order byte for byte 1.1's | `make check-views` |
+| Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | sign-off `faults` |
+| Power | | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | sign-off `power` (estimate) | | 187.3 mW, 165.1 mW in the macros
 
 What is closed: every target above, in the sign-off runs and the own checks
-of both releases. What stays open, none of it judged by the sign-off limits:
+of all three releases. What stays open, none of it judged by the sign-off
+limits:
 
+- The fix's patch makes the drop counter the block's worst setup path,
+  +11.9 ps at SS against 1.1's +24.2 ps. Its all-ones test reuses the end
+  of the counter's own ripple carry, and one spare OR2 drives the 18 loads
+  of the old enable net. A second OR2 sharing those loads made it worse in
+  the tooling's estimate (-5.5 ps), and a balanced all-ones test would need
+  more spares near the counter than the lattice holds.
+- Each metal-only change uses up spares. After 1.1.2 the free AND2, OR2 and
+  NOR2 spares lie up to 36.6 um from some registers, over the 25 um that
+  the lattice gives; the lattice as placed is still judged.
 - The register file has a typical-only model, so macro timing carries a 10%
   derate and the power and IR figures are estimates.
 - The sign-off DRC deck runs on a sample of the die's windows. On the 1.1
   layout fifteen draws covered 200 of the 294 windows, all with 0 markers
   in the judged rules (*DRC windows* run record); 59 windows of the core,
   along the die's edges and in the macro band under the notch, and the 35
-  windows of the empty notch were never drawn. The stock markers of 19 rules that stock blocks also break
-  are not judged. LVS traces metal to the cells' pins, with the macros as
-  black boxes.
-- The seven surviving mutants are argued to be equivalent and checked by
-  probes, not proved.
+  windows of the empty notch were never drawn. The 1.1.2 runs drew the
+  default 59 windows only. The stock markers of 19 rules that stock blocks
+  also break are not judged. LVS traces metal to the cells' pins, with the
+  macros as black boxes.
+- The seven surviving mutants of 1.1 are argued to be equivalent and checked
+  by probes, not proved; 1.1.2's draw has six of them.
 - The equivalence checker returned "no answer", not "not equal", on damaged
   netlists; the target fails on it (*The project's own checks*).
-- The change-order tooling does not time its patch, and a spare gate with
-  its wire costs 20 to 30 ps at SS, so a metal-only fix on the core clock
-  fits only endpoints with that much slack; the ring clock leaves room. A
-  patch finds about four spares of one kind within the tooling's 40 um
-  reach. A new flop on a short path would need spare buffers for hold,
-  added by hand. A flop that a metal-only change takes from the spares
-  stays outside the scan chains, and the tooling does not check that a
-  change sets a new revision code (design review, R12 to R18).
+- The change-order tooling finds its patch by simulation with biased random
+  words, not by proof, so the equivalence check of the patched layout stays
+  the judge. A spare gate with its wire costs 20 to 30 ps at SS, a patch
+  finds about four spares of one kind within the 40 um reach, and a new
+  flop on a short path would need spare buffers for hold, added by hand.
 - The floorplan removes a system-reserved notch blockage that OpenROAD itself
   refuses to remove (*Tools*).
 - Chip-level routing to the notch pins has not been tried.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
-HOME at commit 8c75c8e in 8 minutes, after which only documents and run
-records changed; at release 1.0 it passed at aac9ebb in 12 minutes.
+HOME at the release 1.1.2 commit e3af0fc in 9.5 minutes, building release
+1.1's layout from its commit and patching it; later commits change only
+documents, run records and a record script. At release 1.1 it passed at
+8c75c8e in 8 minutes, and at release 1.0 at aac9ebb in 12 minutes.
 
 ## Using the repository
 
@@ -107,24 +146,28 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the RTL, every bench run with its probes (event counter wrap,
-crossing checks), the whole flow at full size through detailed routing and
-the change order with a check of slack, router violations, routing,
-macros and supply pins, the equivalence check of the routed netlist against
-the RTL, the sign-off command's early check on the placed design, the
-floorplan and scan check, and the spare-cell check. Other targets:
+crossing checks), release 1.1's whole flow at full size from its commit and
+this release's change order on it, with a check of slack, router
+violations, routing, macros and supply pins, the equivalence check of the
+patched netlist against the RTL, the sign-off command's early check on the
+patched layout, the floorplan and scan check, and the spare-cell check.
+The clone must hold release 1.1's commit, as a full clone does. Other
+targets:
 
 | Target | What it does |
 |---|---|
 | `make cases` | builds the C reference model and regenerates `tests/cases/` |
 | `make model-check` | the model's own tests |
-| `make synth floorplan place cts route eco finish` | the flow, stage by stage, into `build/tpf/`; `eco` is the change order on the routed design |
+| `make release-base` | release 1.1's finished layout, built from its commit in `build/base/` |
+| `make synth eco finish` | this release: synthesis of the RTL, the change order on the base layout, the final database and GDS, into `build/tpf/` |
+| `make synth floorplan place cts route eco finish RELEASE_BASE_COMMIT=` | the flow on all layers, stage by stage, for an all-layer release |
 | `make views` | hand-off views into `build/tpf/views/`: LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
-| `make checks` | the project's own checks: floorplan and scan, Vt mix, spare cells, clock report, scan flush, four-state reset check, probed bench runs, scan-enable settling, routed layout, hand-off views, equivalence |
+| `make checks` | the project's own checks: floorplan and scan, Vt mix, spare cells, clock report, scan flush, four-state reset check, probed bench runs, scan-enable settling, routed layout, hand-off views, equivalence, and for a metal-only release the mask change list (`check-masks`) and the abstract and pin order against the base release's (`compare-base-views`) |
 | `make signoff` | the whole sign-off on the finished layout, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make release` | the sign-off run with the release bars |
 | `make exception-report` | every timing exception with its endpoint count, in each mode |
 | `make eco-patch ECO_NETLIST=...` | the change script that patches a routed layout to the changed RTL's netlist (*Functional change orders*) |
-| `make eco-trial` | the metal-only trial change on a copy of the tree, patched onto the finished layout and judged by sign-off |
+| `make eco-trial` | a second metal-only trial change (0x013) on a copy of the tree, patched onto the finished layout and judged by sign-off, the scan check and the scan flush |
 
 Each stage saves its database and reruns only when the content of its inputs
 changes. `build/` may be a link to a folder elsewhere.
