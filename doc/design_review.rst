@@ -16,9 +16,10 @@ severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench
 (``tb/tpf_tb.sv``, plusargs in ``design.json``). The last column names the
 fault, a patch under ``tests/cases/faults/`` that breaks only the fix, on
-which that test was seen to fail. Every fault but those of R10 fails the
-sign-off bench. Those of R10 fail only the qualified-data check of the
-testbench probes (*Mineral-TPF verification*, probes).
+which that test was seen to fail. Every fault fails the sign-off bench.
+Those of R10 also fail the qualified-data check of the testbench probes
+(*Mineral-TPF verification*, probes), which until release 1.1.2 was the
+only check that saw them.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +148,7 @@ testbench probes (*Mineral-TPF verification*, probes).
        during counter transfers, captures every two ring cycles after each,
        every read-out equal to the old or the new pair as a whole.
      - ``review_r10_counter_holdoff`` and ``review_r10_snapshot_reset``:
-       ``counter_reset`` and ``reset_mix``, with the probes only
+       ``counter_reset``, and with the probes every run
    * - R11
      - A metal-only fix must change the 12-bit revision code that a ring
        capture reads. If synthesis or the layout tool folds the constant
@@ -295,6 +296,6 @@ testbench probes (*Mineral-TPF verification*, probes).
      - The interface's counter paragraph now points to the hold-off after
        a core reset, in which a capture can still give the counts from
        before it. The design is unchanged.
-     - The hold-off itself is covered by R10's runs; a capture inside it
-       after a saturated count is not run as such.
+     - Run ``counter_reset``: a capture inside the hold-off after a core
+       reset from saturation reads 0xFFFF, a later one the new counts.
      - none: not planted

@@ -71,8 +71,9 @@ replay               4,159            0.08 s one cluster in consecutive replay s
 counter_reset        89,491           0.55 s four core resets during counter transfers with
                                              captures after each, a marker storm that takes the
                                              drop counter to its saturation at 0xFFFF and a core
-                                             reset that clears it, the event counter's wrap from
-                                             a preload
+                                             reset that clears it, a capture in that reset's
+                                             hold-off that still reads 0xFFFF, the event
+                                             counter's wrap from a preload
 ring                 2,743            0.03 s programming and read-back, bits 7:4 of the window
                                              bytes at an update, the revision code after seven
                                              captures, a capture, shift and update at one edge,
@@ -103,6 +104,19 @@ every 648 cycles and accepts the other. Each read starts 150 cycles after
 its stretch ends, once the counts have settled, so the script allows one
 outcome only and you check the exact counts.
 
+A core reset then ends in cycle 85,977 (R), and two captures follow it. The
+first samples in cycle 86,011 (R + 34), inside the hold-off, when the
+counter already holds 2. It must still give the counts from before the
+reset (*Design review*, R23). The second samples in cycle 86,284, after
+the hold-off and the transfer, and gives the counts since the reset. The
+generator reads the hold-off (*Mineral-TPF interface*, Registers) as a time
+in which the core publishes no counts, from the fall of a core reset until
+64 cycles after its end, and ends that time 8 cycles early as its margin.
+When the counts were steady before the fall, a capture up to 48 cycles
+after the reset ends therefore has one outcome, the counts from before the
+reset. The same rule holds the first three or four captures after each of
+the four earlier core resets to the counts from before the reset.
+
 ========================== ================ ============= ============================================
 Stretch and read           Markers dropped  Capture reads What it checks
                            since the reset  (drop, event)
@@ -114,8 +128,12 @@ Stretch and read           Markers dropped  Capture reads What it checks
 1,400 cycles more          67,125           FFFF, 0069    further drops leave it at 0xFFFF, while the
                                                           event counter counts the three markers
                                                           accepted among them; a wrap reads 0635
-a core reset, then markers 3                0003, 0000    the reset clears it, and it counts again
-at R + 2, R + 3 and R + 40                                from 0
+read at R + 34             2                FFFF, 0069    after a core reset and markers at R + 2 and
+                                                          R + 3, a capture inside the hold-off still
+                                                          gives the counts from before the reset
+read at R + 307            3                0003, 0000    with a third marker at R + 40, the reset
+                                                          has cleared the counter, and it counts
+                                                          again from 0
 ========================== ================ ============= ============================================
 
 A counter that stops at any value below 0xFFFF fails the first read (below
@@ -124,7 +142,12 @@ its goal: ``require_drops`` in ``model/tpf_cases.c`` counts the markers
 dropped since the last core reset, without the saturation, and ``make
 cases`` fails if a stretch falls short of its count or the counter of its
 value, so a later change of the run cannot lose the saturation unseen.
-``make cases`` prints the four goals with the counts that it reached.
+``require_capture`` holds a capture to one outcome and to a drop count.
+``make cases`` fails if the capture in the hold-off gives two outcomes or a
+drop count other than 0xFFFF, or if the capture after it does not give 3.
+It prints the four count goals and the two capture goals with what they
+reached. With the capture anchored 100 cycles after the reset instead,
+``make cases`` failed with ``capture at ring line 338 gives 2 outcomes``.
 
 Each check was seen to fail on a scratch copy of the tree with one change
 of the RTL, and the same bench passed on the RTL as it is:
@@ -140,6 +163,13 @@ drop counter stops at 0xFFF7              ``counter_reset``: ring line 304, cycl
                                           ring_out_data f8, seen f7
 drop counter never counts                 every run that reads a drop, ``counter_reset`` at ring line
                                           7
+no hold-off after a core reset (R10)      ``counter_reset``: ring line 23, cycle 5020: expected
+                                          ring_out_data 10, seen 00, and at the capture in the
+                                          hold-off, ring line 339, cycle 86014: expected
+                                          ring_out_data ff, seen 00
+snapshot cleared by a core reset (R10)    ``counter_reset``: ring line 19, cycle 4991: expected
+                                          ring_out_data 10, seen 00. The run stops at 20
+                                          mismatches, before the capture in the hold-off.
 event counter holds at 0xFFFF             ``counter_reset`` with the probes (``make bench-probes``),
                                           cycle 88543: the event-time word's event field ffff
                                           instead of 0000; the sign-off bench passes
@@ -209,8 +239,11 @@ acknowledge. A core reset clears ``counter_request`` while its old value may
 still be in the ring's synchronizer, so without the stages a snapshot
 published at once after the reset would pass. Both faults of finding R10
 fail ``make bench-probes`` (every run starts with a core reset, so all 12
-fail), and neither fails the bench without the probes, because a zero-delay
-simulation shows no torn capture at the ports.
+fail). Since release 1.1.2 they also fail the bench without the probes, in
+``counter_reset``, whose captures just after each core reset must read the
+counts from before it (see Counters at their limits); before, a zero-delay
+simulation showed no torn capture at the ports, and only the probes saw
+them.
 
 Schedule invariants
 ~~~~~~~~~~~~~~~~~~~

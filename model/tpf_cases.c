@@ -108,6 +108,10 @@ struct ring_line {
   uint8_t expected;
   uint8_t alternative;
   int no_check;
+  int64_t edge;
+  int outcomes;
+  unsigned drop;
+  unsigned event;
 };
 
 struct window_change {
@@ -139,6 +143,15 @@ struct count_goal {
   const char *what;
 };
 
+/* what a capture must read: one outcome only, with the drop counter in a
+   range */
+struct capture_goal {
+  int line;
+  unsigned counter_low;
+  unsigned counter_high;
+  const char *what;
+};
+
 static const char *run_name;
 static const char *run_title;
 static const char *out_folder;
@@ -165,6 +178,8 @@ static int preload_count;
 static int preload_applied;
 static struct count_goal goals[16];
 static int goal_count;
+static struct capture_goal capture_goals[8];
+static int capture_goal_count;
 static const char *case_suffix = "";
 static uint64_t random_state;
 
@@ -221,6 +236,7 @@ static void begin_run(const char *name, const char *title, uint64_t seed)
   ambiguous_events = 0;
   preload_count = 0;
   goal_count = 0;
+  capture_goal_count = 0;
   random_state = seed * 0x9e3779b97f4a7c15ULL + 1;
   run_end = 0;
 
@@ -296,6 +312,24 @@ static void require_drops(int64_t cycle, uint32_t drops_low, uint32_t drops_high
   goal->cycle = cycle;
   goal->drops_low = drops_low;
   goal->drops_high = drops_high;
+  goal->counter_low = counter_low;
+  goal->counter_high = counter_high;
+  goal->what = what;
+}
+
+/* The capture of the given ring line must give one outcome only, and the
+   drop counter in it must read between counter_low and counter_high. */
+static void require_capture(int line, unsigned counter_low, unsigned counter_high,
+                            const char *what)
+{
+  if (line < 0 || line >= ring_count || !(ring[line].flags & RING_CAPTURE)) {
+    fail("goal '%s' names ring line %d, which does not capture", what, line);
+  }
+  if (capture_goal_count >= (int)(sizeof capture_goals / sizeof capture_goals[0])) {
+    fail("too many capture goals");
+  }
+  struct capture_goal *goal = &capture_goals[capture_goal_count++];
+  goal->line = line;
   goal->counter_low = counter_low;
   goal->counter_high = counter_high;
   goal->what = what;
@@ -392,15 +426,17 @@ static void ring_program(int64_t anchor, struct tpf_windows windows, unsigned hi
   ring_line(0, 0);
 }
 
-/* capture, then shift the whole segment out */
-static void ring_read(int64_t anchor)
+/* capture, then shift the whole segment out, and give the capture's line */
+static int ring_read(int64_t anchor)
 {
+  int capture = ring_count;
   ring_anchor(anchor);
   ring_line(RING_CAPTURE, 0);
   for (int i = 0; i < TPF_RING_BYTES; i++) {
     ring_line(RING_SHIFT, (uint8_t)(0x11 * i));
   }
   ring_line(0, 0);
+  return capture;
 }
 
 static void ring_reset(int64_t anchor, int cycles)
@@ -468,6 +504,21 @@ static void simulate_core(void)
   }
 }
 
+/* From the fall of a core reset until its hold-off ends the core publishes
+   no counts, so a capture never gives the counts of those cycles. The end
+   is taken a margin early. */
+static int counts_withheld(int64_t cycle)
+{
+  for (int i = 0; i < reset_count; i++) {
+    int64_t release = resets[i].release < 0 ? run_end : resets[i].release;
+    if (resets[i].fall > 0 && cycle >= resets[i].fall &&
+        cycle < release + COUNTER_HOLD - MARGIN) {
+      return 1;
+    }
+  }
+  return 0;
+}
+
 /* counter values that a capture sampled at the edge in the given cycle may
    give */
 static int capture_counts(int64_t edge, unsigned values[2][2])
@@ -499,6 +550,9 @@ static int capture_counts(int64_t edge, unsigned values[2][2])
   }
 
   for (int64_t cycle = low; cycle <= high; cycle++) {
+    if (counts_withheld(cycle)) {
+      continue;
+    }
     int known = 0;
     for (int i = 0; i < count; i++) {
       if (values[i][0] == counter_event[cycle] && values[i][1] == counter_drop[cycle]) {
@@ -606,6 +660,10 @@ static void simulate_ring(void)
       values[0][0] = values[0][1] = 0;
       if (line->flags & RING_CAPTURE) {
         count = capture_counts(edge, values);
+        line->edge = edge;
+        line->outcomes = count;
+        line->event = values[0][0];
+        line->drop = values[0][1];
       }
       int second = count - 1;
       struct tpf_windows old_windows = either[0].windows;
@@ -903,6 +961,20 @@ static void finish_run(int64_t end)
       fail("%s: %u drops and drop counter %04x by cycle %" PRId64 ", wanted %u to %u and "
            "%04x to %04x",
            goal->what, drops, counter, goal->cycle, goal->drops_low, goal->drops_high,
+           goal->counter_low, goal->counter_high);
+    }
+  }
+  for (int i = 0; i < capture_goal_count; i++) {
+    struct capture_goal *goal = &capture_goals[i];
+    struct ring_line *line = &ring[goal->line];
+    printf("%-18s %6" PRId64 " %s: capture at ring line %d, %d outcome%s, drop counter %04x, "
+           "event counter %04x\n",
+           run_name, line->edge, goal->what, goal->line, line->outcomes,
+           line->outcomes == 1 ? "" : "s", line->drop, line->event);
+    if (line->outcomes != 1 || line->drop < goal->counter_low || line->drop > goal->counter_high) {
+      fail("%s: capture at ring line %d gives %d outcome%s and drop counter %04x, wanted one "
+           "outcome and %04x to %04x",
+           goal->what, goal->line, line->outcomes, line->outcomes == 1 ? "" : "s", line->drop,
            goal->counter_low, goal->counter_high);
     }
   }
@@ -1617,10 +1689,10 @@ static void run_replay(void)
 }
 
 /* Core resets while the counters cross to the ring, with captures in the
-   ring cycles after the reset. Each capture gives either the counts from
-   before the reset or those since it. Then a marker storm takes the drop
-   counter to its saturation at 0xFFFF, and a preload takes the event
-   counter across its wrap. */
+   ring cycles after the reset. A capture in the hold-off gives the counts
+   from before the reset, and a later one either those or the counts since
+   it. Then a marker storm takes the drop counter to its saturation at
+   0xFFFF, and a preload takes the event counter across its wrap. */
 
 /* cycles of the marker held high in the storm's three stretches */
 #define STORM_FIRST 65630
@@ -1696,17 +1768,20 @@ static void run_counter_reset(void)
   require_drops(cycle, 66800, 80000, 0xffff, 0xffff, "after further drops");
   ring_read(cycle + quiet);
 
-  /* A core reset clears it, and it counts again from 0: three markers
-     dropped after the reset read back as 3. */
+  /* A core reset clears it, and it counts again from 0. A capture inside
+     the hold-off still reads 0xFFFF from before the reset, when the
+     counter already holds 2. Once the hold-off and the transfer are over,
+     the three markers dropped after the reset read back as 3. */
   int64_t fall = ring_free(20);
   int64_t release = fall + 8;
   core_reset(fall, release);
   put_marker(release + 2);
   put_marker(release + 3);
   put_marker(release + 40);
+  require_capture(ring_read(release + 28), 0xffff, 0xffff, "inside the hold-off");
   cycle = release + COUNTER_HOLD + RING_SETTLE + 3 * MARGIN + 100;
   require_drops(cycle, 3, 3, 3, 3, "after the core reset");
-  ring_read(cycle);
+  require_capture(ring_read(cycle), 3, 3, "after the hold-off");
 
   /* Preload the event counter three short of its wrap in a quiet cycle,
      because 65,536 accepted events would take 42 million cycles. Four

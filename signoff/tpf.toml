@@ -113,17 +113,15 @@ patch = "tests/cases/faults/revision_code_bit.patch"
 fails = "bench"
 
 # R10: snapshot hold-off after a core reset, and the snapshot register kept
-# out of the reset; only the qualified-data checks of the probed bench see
-# them, since a zero-delay simulation shows no torn capture at the ports
+# out of the reset; counter_reset's captures just after each core reset
+# must read the counts from before it
 [[fault]]
 patch = "tests/cases/faults/review_r10_counter_holdoff.patch"
-command = "make bench-probes"
-says = "FAIL bench_probes"
+fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/review_r10_snapshot_reset.patch"
-command = "make bench-probes"
-says = "FAIL bench_probes"
+fails = "bench"
 
 # Faults of the project's own checks
 # The output stage's pending flags kept out of the core reset
