@@ -298,4 +298,4 @@ only check that saw them.
        before it. The design is unchanged.
      - Run ``counter_reset``: a capture inside the hold-off after a core
        reset from saturation reads 0xFFFF, a later one the new counts.
-     - none: not planted
+     - ``review_r10_counter_holdoff`` fails at that capture too

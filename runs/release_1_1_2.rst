@@ -1,7 +1,7 @@
 Release 1.1.2
 =============
 
-Release 1.1.2 of the block is commit e3af0fc. It is release 1.1 changed in
+Release 1.1.2 of the block is commit 84a24f6. It is release 1.1 changed in
 metal only: the drop counter holds at 0xFFFF until a core reset instead of
 wrapping, and a ring capture reads the revision code 0x012
 (*Mineral-TPF specification*, Release 1.1.2). The build folder was emptied,
@@ -11,6 +11,11 @@ and on that commit two runs were made in turn on eight cores:
 
    make signoff     # base layout from 01f33f6, change order, views, sign-off, own checks
    make release     # the sign-off run again, with the release bars
+
+A first pair of runs at commit e3af0fc gave the same verdicts and the same
+final DEF. Commit 84a24f6 adds the bench case of design review row R23 and
+changes nothing that the layout reads, so it became the release, and both
+runs were made again from an empty folder on it.
 
 ``make signoff`` extracted commit 01f33f6 into ``build/base/tree``, built
 release 1.1's finished layout there with that commit's own make files,
@@ -49,9 +54,9 @@ Verdicts
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 136 s
-   PASS  frozen       4 of 4 items passed, 162 s
-   PASS  faults       11 of 11 items passed, 72 s
+   PASS  slack        36 of 36 items passed, 143 s
+   PASS  frozen       4 of 4 items passed, 156 s
+   PASS  faults       11 of 11 items passed, 88 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS tpf: 31 passed; not applicable: antenna, rebuilt, levels
    PASS check_masks: no base layer or cell instance differs, 12 masks to remake (M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7), ...
@@ -63,9 +68,9 @@ Verdicts
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 146 s
-   PASS  frozen       4 of 4 items passed, 182 s
-   PASS  faults       27 of 27 items passed, 414 s
+   PASS  slack        36 of 36 items passed, 124 s
+   PASS  frozen       4 of 4 items passed, 134 s
+   PASS  faults       27 of 27 items passed, 367 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS tpf: 31 passed; not applicable: antenna, rebuilt, levels
 
@@ -328,11 +333,11 @@ Run times
 ============================== ===========
 Step                           Wall time
 ============================== ===========
-Base layout from 01f33f6       2.3 min
+Base layout from 01f33f6       2.5 min
 Synthesis, patch and finish    1.3 min
-Sign-off run                   13.8 min
-Own checks                     5.4 min
-Sign-off run with release bars 20.3 min
+Sign-off run                   14.2 min
+Own checks                     5.0 min
+Sign-off run with release bars 18.0 min
 ============================== ===========
 
 What was not run
@@ -344,5 +349,4 @@ no LVS deck, so LVS traced the metal to the cells' pins with no device
 extracted, and the register files were black boxes taken as their LEF pins.
 The kit has no antenna rules. Macro timing, power and IR drop rest on a
 typical-only model with a 10% derate. The tooling's estimate was compared
-with sign-off at SS only. A capture inside the hold-off after a core reset
-from a saturated count is not run as such (Design review, R23).
+with sign-off at SS only.

@@ -211,7 +211,7 @@ standard-cell area without macros, fill and taps.
      - 8,548
      - ``eco_trial.rst``
    * - Release 1.1.2 build, empty build folder
-     - e3af0fc
+     - 84a24f6
      - GDS, full sign-off: PASS
      - +11.9
      - 0
@@ -231,4 +231,4 @@ hold. For release 1.0, ``runs/signoff.csv`` held the main figures written by
 the figures recorded on the build of aaacac8 (commit 8cb6037), which the
 release build of 01f33f6 met. For release 1.1.2 it holds the figures
 recorded at c561113 on a build of the release's files (commit 60c7b94),
-which the release build of e3af0fc met.
+which the release builds of e3af0fc and 84a24f6 met.

@@ -14,7 +14,7 @@ L-shaped outline whose notch is left for the clustering block that feeds it.
 
 | Release | Commit | Verdicts from an empty build folder | Record |
 |---|---|---|---|
-| 1.1.2 | e3af0fc | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1.2* |
+| 1.1.2 | 84a24f6 | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1.2* |
 | 1.1 | 01f33f6 | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1* |
 | 1.0 | aac9ebb | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.0* |
 
@@ -70,7 +70,7 @@ and release 1.1.2 for the drop counter and its code.
 Figures come from each release build's sign-off run unless the source
 column names one of the project's own checks (`make checks`, same build).
 
-| Target | Specification | 1.0 (aac9ebb) | 1.1 (01f33f6) | 1.1.2 (e3af0fc) | Source |
+| Target | Specification | 1.0 (aac9ebb) | 1.1 (01f33f6) | 1.1.2 (84a24f6) | Source |
 |---|---|---|---|---|---|
 | Core clock | 1.44 GHz (694.4 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +18.9 ps | setup slack +24.2 ps | setup slack +11.9 ps, on the drop counter that the patch changed | sign-off `slack` |
 | Hold | at FF, 8 ps uncertainty, both modes | +6.9 ps | +8.2 ps (bank macro inputs +10.0 ps) | +8.2 ps (bank macro inputs +10.0 ps) | sign-off `slack` |
@@ -91,7 +91,7 @@ column names one of the project's own checks (`make checks`, same build).
 | Function | bit-exact against the C reference model | 12 bench runs pass; coverage 100%; mutants 90% and 80% | the same, with the revision code checked at every capture; the same 7 survivors | the same, with the drop counter held at 0xFFFF past 65,540 drops; coverage 100%; mutants 93% and 80%, 6 survivors | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | Size | at most 104,000 placed cells and 19 SRAM macros | 52,879 placed (42,663 synthesized) | 52,898 placed, 1,104 of them spares and ties (42,491 synthesized) | 52,898 placed, none added, removed, moved or resized (42,889 synthesized) | sign-off `placement`, `size` |
 | Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | 546 free spares; the lattice as placed within 20.4 um, the free AND2, OR2 and NOR2 within 36.6 um | `make check-spares` |
-| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; `frozen` keeps base layers, pins, pin order and outline | sign-off `routing`, `drc`, `lvs` |
+| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; DRC on 5 further draws, 11 of the 13 windows of the patch; `frozen` keeps base layers, pins, pin order and outline | sign-off `routing`, `drc`, `lvs`, `frozen` |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | all six readers pass; LEF and pin order byte for byte 1.1's | `make check-views` |
 | Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | sign-off `faults` |
 | Power | | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | sign-off `power` (estimate) | | 187.3 mW, 165.1 mW in the macros
@@ -115,10 +115,12 @@ limits:
   layout fifteen draws covered 200 of the 294 windows, all with 0 markers
   in the judged rules (*DRC windows* run record); 59 windows of the core,
   along the die's edges and in the macro band under the notch, and the 35
-  windows of the empty notch were never drawn. The 1.1.2 runs drew the
-  default 59 windows only. The stock markers of 19 rules that stock blocks
-  also break are not judged. LVS traces metal to the cells' pins, with the
-  macros as black boxes.
+  windows of the empty notch were never drawn. On the 1.1.2 layout six
+  draws reached 11 of the 13 windows that hold a shape of the patch, all
+  with 0 judged markers; two windows of the patch's wiring near the
+  sequencer were never drawn (*DRC windows* run record). The stock markers
+  of the rules that stock blocks also break are not judged. LVS traces
+  metal to the cells' pins, with the macros as black boxes.
 - The seven surviving mutants of 1.1 are argued to be equivalent and checked
   by probes, not proved; 1.1.2's draw has six of them.
 - The equivalence checker returned "no answer", not "not equal", on damaged
@@ -133,9 +135,9 @@ limits:
 - Chip-level routing to the notch pins has not been tried.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
-HOME at the release 1.1.2 commit e3af0fc in 9.5 minutes, building release
-1.1's layout from its commit and patching it; later commits change only
-documents, run records and a record script. At release 1.1 it passed at
+HOME at the release 1.1.2 commit 84a24f6 in 8.6 minutes (and at e3af0fc in
+9.5), building release 1.1's layout from its commit and patching it; later
+commits change only documents and run records. At release 1.1 it passed at
 8c75c8e in 8 minutes, and at release 1.0 at aac9ebb in 12 minutes.
 
 ## Using the repository
