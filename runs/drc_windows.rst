@@ -72,9 +72,10 @@ A metal-only change redraws only the masks that it changes, so on the 1.1.2
 layout the draws were aimed at the windows that hold a changed shape. The
 mask check lists 905 changed shapes (``build/checks/masks/shapes.csv``),
 which touch 13 windows, all in the core around the sequencer (columns 3 to 7
-and lines 2 to 5, from 29.8 to 79.3 um in x and 18.6 to 55.8 um in y). Six
-draws ran, on three or four cores each, on the layout of the release build of commit e3af0fc, whose final
-DEF is byte for byte that of 84a24f6:
+and lines 2 to 5, from 29.8 to 79.3 um in x and 18.6 to 55.8 um in y).
+Twelve draws ran, on three or four cores each, the first six on the layout
+of the release build of commit e3af0fc and the others on that of 84a24f6,
+whose final DEFs are byte for byte the same:
 
 =========== ======== ============= ================ ==========
 Run         Windows  Changed       Stock markers,   Deck time
@@ -87,19 +88,26 @@ seed 2      59       8             149,449          420 s
 seed 3      59       11            161,076          471 s
 seed 4      59       11            147,500          551 s
 seed 5      59       11            157,048          590 s
+seed 6      59       12            158,751          511 s
+seed 7      59       12            159,980          513 s
+seed 8      59       12            154,576          500 s
+seed 9      59       12            152,675          436 s
+seed 10     59       12            158,681          452 s
+seed 11     59       12            153,689          436 s
 =========== ======== ============= ================ ==========
 
 Every run passed ``drc`` with 0 markers in the judged rules. Together the
-six draws reached 165 of the 294 windows, and 11 of the 13 windows with a
-changed shape. The windows of column 5, lines 2 and 4 (49.6 to 59.5 um in
-x, 18.6 to 27.9 um and 37.2 to 46.5 um in y), which hold pieces of the
-patch's wiring on M2 to M7 and on M4 to M6, were not drawn, so the deck has
-not seen every changed shape. The router reported 0 violations after the patch, and the
+twelve draws reached 193 of the 294 windows, and 12 of the 13 windows with
+a changed shape. The window of column 5, line 2 (49.6 to 59.5 um in x,
+18.6 to 27.9 um in y), which holds the spare cluster that gave most of the
+patch's gates and pieces of its wiring on M2 to M7, was never drawn, so the
+deck has not seen every changed shape. The last six draws added one window
+of the patch between them, and no more were run. The router reported 0 violations after the patch, and the
 sign-off ``routing`` and ``lvs`` checks cover the whole die.
 
-Seeds 4 and 5 drew windows at the notch's lower edge (x 193 to 196 um, y
-75.6 to 75.9 um) with stock markers of a 20th rule, GATE.S.1, on the gate
-layer of the cells there. The gate layer is a base layer, which the mask
+Seeds 4, 5, 9 and 11 drew windows below the notch (x 180.1 to 201.5 um,
+y 58.8 to 75.9 um) with 275 stock markers of a 20th rule, GATE.S.1, on the
+gate layer of the cells there. The gate layer is a base layer, which the mask
 check and the sign-off ``frozen`` check find unchanged from 1.1, so these
 markers come from the cells as placed in 1.1, in windows that the 1.1 draws
 did not reach. Sign-off counts them with the stock markers and does not

@@ -91,7 +91,7 @@ column names one of the project's own checks (`make checks`, same build).
 | Function | bit-exact against the C reference model | 12 bench runs pass; coverage 100%; mutants 90% and 80% | the same, with the revision code checked at every capture; the same 7 survivors | the same, with the drop counter held at 0xFFFF past 65,540 drops; coverage 100%; mutants 93% and 80%, 6 survivors | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | Size | at most 104,000 placed cells and 19 SRAM macros | 52,879 placed (42,663 synthesized) | 52,898 placed, 1,104 of them spares and ties (42,491 synthesized) | 52,898 placed, none added, removed, moved or resized (42,889 synthesized) | sign-off `placement`, `size` |
 | Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | 546 free spares; the lattice as placed within 20.4 um, the free AND2, OR2 and NOR2 within 36.6 um | `make check-spares` |
-| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; DRC on 5 further draws, 11 of the 13 windows of the patch; `frozen` keeps base layers, pins, pin order and outline | sign-off `routing`, `drc`, `lvs`, `frozen` |
+| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; DRC on 11 further draws, 12 of the 13 windows of the patch; `frozen` keeps base layers, pins, pin order and outline | sign-off `routing`, `drc`, `lvs`, `frozen` |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | all six readers pass; LEF and pin order byte for byte 1.1's | `make check-views` |
 | Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | sign-off `faults` |
 | Power | | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | sign-off `power` (estimate) | | 187.3 mW, 165.1 mW in the macros
@@ -115,10 +115,10 @@ limits:
   layout fifteen draws covered 200 of the 294 windows, all with 0 markers
   in the judged rules (*DRC windows* run record); 59 windows of the core,
   along the die's edges and in the macro band under the notch, and the 35
-  windows of the empty notch were never drawn. On the 1.1.2 layout six
-  draws reached 11 of the 13 windows that hold a shape of the patch, all
-  with 0 judged markers; two windows of the patch's wiring near the
-  sequencer were never drawn (*DRC windows* run record). The stock markers
+  windows of the empty notch were never drawn. On the 1.1.2 layout twelve
+  draws reached 12 of the 13 windows that hold a shape of the patch, all
+  with 0 judged markers; the window of the spare cluster that gave most of
+  the patch's gates was never drawn (*DRC windows* run record). The stock markers
   of the rules that stock blocks also break are not judged. LVS traces
   metal to the cells' pins, with the macros as black boxes.
 - The seven surviving mutants of 1.1 are argued to be equivalent and checked
