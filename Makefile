@@ -15,6 +15,7 @@ include mk/signoff.mk
 include mk/views.mk
 include mk/eco.mk
 include mk/trial.mk
+include mk/power.mk
 
 .PHONY: all
 all: cases finish views

@@ -260,8 +260,11 @@ specification's power-grid section gives the block's layers.
 The static drop limit of 3% per rail is the block's own share, with the
 block fed along its whole M9 straps. The chip's grid and bumps add their own
 drop on top of it. The power figure comes from the workload's activity at
-TT, and each register-file macro counts as 0.8 mW, an estimate, since its
-model has no power data.
+TT. The register file's model charges 1.345 pJ for every edge at each of
+its two clock pins, and the limits add 0.8 mW for each register file, an
+estimate of the SRAM load that the model leaves out. Release 1.1.2 draws
+187.3 mW, 147.3 mW of it at the register files' clock pins, which run in
+every cycle (*Mineral-TPF specification*, Power).
 
 Caveats
 -------
