@@ -213,8 +213,8 @@ Revision code
 
 Each bit of the revision code has a TIEHI and a TIELO cell, of which one
 drives the bit. Every change, metal-only or all-layer, also sets the code
-as the specification's Revision code section asks, in the RTL, the bench
-and the model. For a metal-only change, the patch then moves each changed
+as the specification's Revision code section asks, in the RTL and the
+model, and the bench takes it from the cases that the model writes. For a metal-only change, the patch then moves each changed
 bit's load from one cell of its pair to the other. The tooling reads the
 code of the layout and of the changed netlist from which cell of each pair
 drives a load, and stops unless a metal-only change steps the metal field

@@ -183,11 +183,15 @@ of every bit and the selected cell's net up to the capture logic, and writes
 no netlist when a cell is missing or a bit no longer reaches its segment
 register.
 
-The code is the constant ``REVISION`` in ``tpf_ring``. The testbench
-(``REVISION`` in ``tpf_tb``), the reference model (``TPF_REVISION``) and
-the model's own test (the captured bytes and the code that it expects)
-hold the same value. A change sets all four to the new code, so that the
-bench, the model and the equivalence check follow the changed netlist.
+The code is the constant ``REVISION`` in ``tpf_ring``. The reference model
+(``TPF_REVISION``) and the model's own test (the captured bytes and the code
+that it expects) hold the same value. The testbench holds none: ``make
+cases`` writes the model's code into ``tests/cases/revision.hex`` beside the
+cases, and the bench checks every capture against that file and fails
+without it. A change sets the RTL's and the model's code and runs ``make
+cases``, so that the bench, the model and the equivalence check follow the
+changed netlist, and ``make cases-check`` (in CI) fails while the committed
+cases differ from what the model gives.
 
 Release 1.1.2
 ~~~~~~~~~~~~~

@@ -7,7 +7,8 @@ document (*Mineral-TPF interface*) and defines every result bit. For each
 run the case generator (``make cases``) builds a scenario, runs the model on
 it and writes three files into ``tests/cases/``: the core inputs of every
 active cycle, the ring script with the expected ring read-out, and every
-expected output word with its cycle. The bench only replays and compares, so
+expected output word with its cycle. It also writes the model's revision
+code into ``tests/cases/revision.hex``. The bench only replays and compares, so
 a change of behaviour always starts in the model.
 
 Checking against the model
@@ -83,10 +84,51 @@ ring                 2,743            0.03 s programming and read-back, bits 7:4
 Every run checks the revision code (*Mineral-TPF specification*, Revision
 code) in bits 7:4 of bytes 1, 3 and 5 as each captured byte leaves the ring,
 bit by bit, and names the code bit with its byte and bit place on a
-mismatch. The bench takes the code from its own ``REVISION`` and not from
-the ring script, so it follows which captured byte each segment byte holds,
-in both outcomes where the script allows two. A run with a capture fails if
-it never read all three nibbles.
+mismatch. The code that the bench expects is the model's: ``make cases``
+writes ``TPF_REVISION`` into ``tests/cases/revision.hex`` beside the cases,
+and the bench reads it before the run starts and prints it (``revision code
+012 expected, from tests/cases/revision.hex``). The bench follows which
+captured byte each segment byte holds, in both outcomes where the script
+allows two, and checks the code nibble there against the file rather than
+against the ring script's byte. A run with a capture fails if it never read
+all three nibbles.
+
+The file holds one line of three hex digits, with comment lines that start
+with ``//``. The bench fails before its first cycle when the file is
+missing, when a line is anything else, or when it holds no code or more
+than one. These runs of the sign-off bench's build (run ``ring``, release
+1.1.2's RTL, code 0x012) show each case:
+
+=================================== ===========================================================
+``tests/cases/revision.hex``        Last lines of the run
+=================================== ===========================================================
+as ``make cases`` writes it (012)   ``revision code 012 checked in 21 captured bytes after 7
+                                    captures``, ``BENCH PASS``
+013                                 ``MISMATCH ring line 15, cycle 272: revision bit 0 in byte
+                                    1 bit 4, expected 1, seen 0``, 7 mismatches, ``BENCH FAIL``
+missing                             ``BENCH FAIL revision code: cannot read
+                                    tests/cases/revision.hex (make cases writes it)``
+``0x12``                            ``BENCH FAIL revision code: tests/cases/revision.hex line 2
+                                    is not three hex digits: '0x12'``
+``zzz``                             the same message for ``'zzz'``
+two lines of 012                    ``BENCH FAIL revision code: tests/cases/revision.hex holds
+                                    2 codes, expected one``
+a comment line alone                the same message with 0 codes
+=================================== ===========================================================
+
+Two of them are sign-off faults, planted in every sign-off run: the case
+file patched to 0x013 (``tests/cases/faults/revision_case_013.patch``) and
+the file removed (``revision_case_missing``). ``make cases-check``, which CI
+runs, regenerates every case file into the build folder and fails when a
+committed one differs from it or is no longer written, so the file cannot
+fall behind the model: with the file set to 013 it failed with ``FAIL
+cases_check: differ from the model: revision.hex``, and with a stray
+``old.hex`` in the folder with ``not written by it: old.hex``.
+
+The bench also needs ``+period_ns``: the sign-off command adds the first
+clock's period from ``design.json`` to every run, and ``make bench-probes``
+and ``make port-duty`` take the same figure from there. Without it the
+bench fails with ``BENCH FAIL no clock period: give +period_ns=NS``.
 
 The design review (*Design review*) names the run that covers each of its
 findings, and the fault that shows that run can fail.
@@ -260,6 +302,72 @@ sequencer            a cell-buffer read only at an address written since the
 fit                  the selected energy unchanged from the start of the event
                      time's division until its result
 ==================== ============================================================
+
+What the bench depends on
+-------------------------
+
+A later release, an all-layer respin, a clock-gating or power change or
+another core clock period, must pass this bench unchanged. ``tb/`` therefore
+names no release, no revision code and no figure that such a change may
+move: the code comes from the model's case files, the core clock's period
+from ``+period_ns``, and every cycle number from the cases. The slot and
+latency figures that the workload prints are measured at the ports. The
+ring clock (rising 1.3 ns after time 0, then every 5 ns) is the
+interface's 200 MHz ring clock (*Mineral-TPF interface*), not a figure of
+the core.
+
+What the bench and its probes need of the design, and which a later
+release must therefore keep by name:
+
+* ``tb/tpf_tb.sv`` instantiates the top ``tpf`` as ``dut`` and reaches only
+  its ports: ``clk``, ``rst_n``, ``lane_valid``, ``lane_data``,
+  ``lane_marker``, ``out_valid``, ``out_data``, ``out_last``, ``ring_clk``,
+  ``ring_rst_n``, ``ring_in_data``, ``ring_in_shift``, ``ring_in_capture``,
+  ``ring_in_update``, ``ring_out_data``, ``scan_en``, ``scan_in`` and
+  ``scan_out``, at the widths of 12 lanes and 16 chains. It reads the case
+  files ``tests/cases/RUN.core.hex``, ``RUN.ring.hex``, ``RUN.out.hex``
+  (with ``RUN_plain.*`` for a run with a preload) and
+  ``tests/cases/revision.hex``. It compiles with the register file's
+  simulation model ``models/fakeregfile_64x64.sv``, whose read that meets a
+  write returns the inverted word.
+* ``tb/tpf_tb_probes.sv`` (``make bench-probes``) binds into four modules
+  and reads or writes these of their signals:
+
+  ==================== ================================ ==========================================
+  Module               Probe                            Signals
+  ==================== ================================ ==========================================
+  ``tpf_sequencer``    ``tpf_tb_preload``               ``event_count`` (written: the preload)
+  ``tpf_sequencer``    ``tpf_tb_sequencer_checks``      ``clk``, ``reset``, ``accept``,
+                                                        ``buffer_write_enable``,
+                                                        ``buffer_write_address``,
+                                                        ``buffer_read_enable``,
+                                                        ``buffer_read_address``
+  ``tpf_ring``         ``tpf_tb_crossing_checks``       ``ring_clk``, ``clk``, ``window_request``,
+                                                        ``window_acknowledge``, ``window_data``,
+                                                        ``counter_request``,
+                                                        ``counter_acknowledge``,
+                                                        ``counter_snapshot``, and ``stage1`` and
+                                                        ``stage2`` of ``u_window_request_sync``,
+                                                        ``u_window_acknowledge_sync``,
+                                                        ``u_counter_request_sync`` and
+                                                        ``u_counter_acknowledge_sync``
+  ``tpf_lane``         ``tpf_tb_lane_checks``           ``clk``, ``reset``, ``accumulate_enable``,
+                                                        ``pass_start``, ``cell_valid``,
+                                                        ``stage1_valid``, ``stage2_valid``,
+                                                        ``reduce_read``
+  ``tpf_fit``          ``tpf_tb_fit_checks``            ``clk``, ``reset``, ``total_ready``,
+                                                        ``time_valid``, ``best_energy``
+  ==================== ================================ ==========================================
+
+* ``tb/tpf_tb_port_duty.sv`` (``make port-duty``, Power section of the
+  specification) binds ``tpf_tb_port_duty`` into the register-file wrapper
+  ``tpf_sram_64x64`` and reads its ``clk``, ``read_enable`` and
+  ``write_enable``.
+
+The sign-off configuration's crossing schemes also name ``u_ring.window_request``,
+``u_ring.window_acknowledge``, ``u_ring.counter_request``,
+``u_ring.counter_acknowledge``, ``u_ring.window_data`` and
+``u_ring.counter_snapshot``; they are not part of the bench.
 
 Mask changes
 ------------

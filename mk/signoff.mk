@@ -45,7 +45,7 @@ check-layout:
 	@test "$$(cat $(ROUTED_LOG).rc)" = 0 && grep -q '^PASS check_layout' $(ROUTED_LOG) || \
 	  { grep -q '^FAIL check_layout' $(ROUTED_LOG) || { tail -5 $(ROUTED_LOG); echo "FAIL check_layout: stopped without a verdict"; }; exit 1; }
 
-ci: ci-bench bench-probes check-route equivalence ci-early check-floorplan check-spares
+ci: cases-check ci-bench bench-probes check-route equivalence ci-early check-floorplan check-spares
 
 # the whole sign-off and the project's own checks, outside CI
 # SIGNOFF_FLAGS may add --record.

@@ -112,6 +112,17 @@ fails = "bench"
 patch = "tests/cases/faults/revision_code_bit.patch"
 fails = "bench"
 
+# The bench's expected revision code is the model's, from the case files:
+# case files that expect 0x013 on this RTL, and no revision file at all
+[[fault]]
+patch = "tests/cases/faults/revision_case_013.patch"
+fails = "bench"
+
+[[fault]]
+name = "revision_case_missing"
+build = "rm tests/cases/revision.hex"
+fails = "bench"
+
 # R10: snapshot hold-off after a core reset, and the snapshot register kept
 # out of the reset; counter_reset's captures just after each core reset
 # must read the counts from before it

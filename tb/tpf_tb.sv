@@ -15,9 +15,9 @@ module tpf_tb;
   // The power-up reset is judged from this cycle, once it has acted.
   localparam int JUDGE_FROM = 4;
 
-  // Revision code of this release, release 1.1 with its first metal-only
-  // change (Mineral-TPF specification, Revision code)
-  localparam logic [11:0] REVISION = 12'h012;
+  // The expected revision code (Mineral-TPF specification, Revision code)
+  // is the model's: make cases writes it into this file beside the cases.
+  localparam string REVISION_FILE = "tests/cases/revision.hex";
 
   // ring_clk rises at 1.3 ns and every 5 ns after, apart from clk
   localparam realtime RING_PHASE = 1.3;
@@ -98,10 +98,12 @@ module tpf_tb;
   bit      finished;
 
   // Revision code at a capture
-  // The bench checks bits 7:4 of captured bytes 1, 3 and 5 against its own
-  // code, not against the script. It therefore follows, for both outcomes
+  // The bench checks bits 7:4 of captured bytes 1, 3 and 5 against the
+  // model's code from REVISION_FILE, not against the script. It therefore follows, for both outcomes
   // that the script allows, which code nibble each segment byte holds, or
   // -1 where it holds none.
+  logic [11:0] revision;
+  bit      setup_ok;
   int      code_nibble [0:1][0:9];
   int      ring_edge;
   int      reset_line_edge;
@@ -205,69 +207,78 @@ module tpf_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       case_name = $sformatf("%s_%0d", test_name, seed);
     end
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.6944;
-    end
-    half_period = period_ns / 2.0;
-
-    $readmemh({"tests/cases/", case_name, ".core.hex"}, core_script);
-    $readmemh({"tests/cases/", case_name, ".ring.hex"}, ring_script);
-    $readmemh({"tests/cases/", case_name, ".out.hex"}, expected);
-
-    // find the last cycle and any preload
-    for (int i = 0; i < CORE_LINES; i++) begin
-      if (core_script[i][407]) begin
-        end_cycle = int'(core_script[i][439:408]);
-        break;
-      end
-      if (core_script[i][405]) begin
-        has_preload = 1'b1;
-      end
-    end
-    if (has_preload) begin
-      $readmemh({"tests/cases/", case_name, "_plain.ring.hex"}, plain_ring);
-      $readmemh({"tests/cases/", case_name, "_plain.out.hex"}, plain_out);
+    setup_ok = 1'b1;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("BENCH FAIL no clock period: give +period_ns=NS");
+      setup_ok = 1'b0;
+    end else begin
+      half_period = period_ns / 2.0;
+      load_revision();
     end
 
-    // count the expected words
-    for (int i = 0; i < OUTPUT_LINES; i++) begin
-      if (expected[i][127:96] === 32'hffffffff) begin
-        output_count = i;
-        break;
-      end
-      if (expected[i][64] && !expected[i][65]) begin
-        events_expected++;
-      end
-    end
-    if (end_cycle == 0 || output_count == 0) begin
-      $display("BENCH FAIL case %s is missing or has no end", case_name);
+    // nothing runs after a failed setup
+    if (!setup_ok) begin
       $finish;
-    end
-    $display("case %s: %0d cycles at %0.4f ns, %0d output words, %0d events", case_name,
-             end_cycle, period_ns, output_count, events_expected);
-    loaded = 1'b1;
+    end else begin
+      $readmemh({"tests/cases/", case_name, ".core.hex"}, core_script);
+      $readmemh({"tests/cases/", case_name, ".ring.hex"}, ring_script);
+      $readmemh({"tests/cases/", case_name, ".out.hex"}, expected);
 
-    // clocks and the watchdog
-    fork
-      forever begin
-        #(half_period) clk = ~clk;
-      end
-      begin
-        #(RING_PHASE);
-        forever begin
-          ring_clk = 1'b1;
-          #(RING_HALF);
-          ring_clk = 1'b0;
-          #(RING_HALF);
+      // find the last cycle and any preload
+      for (int i = 0; i < CORE_LINES; i++) begin
+        if (core_script[i][407]) begin
+          end_cycle = int'(core_script[i][439:408]);
+          break;
+        end
+        if (core_script[i][405]) begin
+          has_preload = 1'b1;
         end
       end
-      begin
-        #((end_cycle + 5000) * period_ns);
-        $display("BENCH FAIL watchdog: cycle %0d of %0d, ring line %0d", cycle, end_cycle,
-                 ring_index);
+      if (has_preload) begin
+        $readmemh({"tests/cases/", case_name, "_plain.ring.hex"}, plain_ring);
+        $readmemh({"tests/cases/", case_name, "_plain.out.hex"}, plain_out);
+      end
+
+      // count the expected words
+      for (int i = 0; i < OUTPUT_LINES; i++) begin
+        if (expected[i][127:96] === 32'hffffffff) begin
+          output_count = i;
+          break;
+        end
+        if (expected[i][64] && !expected[i][65]) begin
+          events_expected++;
+        end
+      end
+      if (end_cycle == 0 || output_count == 0) begin
+        $display("BENCH FAIL case %s is missing or has no end", case_name);
         $finish;
       end
-    join_none
+      $display("case %s: %0d cycles at %0.4f ns, %0d output words, %0d events", case_name,
+               end_cycle, period_ns, output_count, events_expected);
+      loaded = 1'b1;
+
+      // clocks and the watchdog
+      fork
+        forever begin
+          #(half_period) clk = ~clk;
+        end
+        begin
+          #(RING_PHASE);
+          forever begin
+            ring_clk = 1'b1;
+            #(RING_HALF);
+            ring_clk = 1'b0;
+            #(RING_HALF);
+          end
+        end
+        begin
+          #((end_cycle + 5000) * period_ns);
+          $display("BENCH FAIL watchdog: cycle %0d of %0d, ring line %0d", cycle, end_cycle,
+                   ring_index);
+          $finish;
+        end
+      join_none
+    end
   end
 
   always @(posedge clk) begin
@@ -275,6 +286,78 @@ module tpf_tb;
       cycle = cycle + 1;
     end
   end
+
+  // Read the model's revision code: one line of three hex digits, with
+  // comment lines starting with "//". A missing file, an unreadable line
+  // or a count of codes other than one fails the run before it starts.
+  task automatic load_revision();
+    int    file;
+    int    codes;
+    int    number;
+    string line;
+    int    last;
+    int    digit;
+    byte   c;
+
+    revision = 'x;
+    file = $fopen(REVISION_FILE, "r");
+    if (file == 0) begin
+      $display("BENCH FAIL revision code: cannot read %s (make cases writes it)", REVISION_FILE);
+      setup_ok = 1'b0;
+      return;
+    end
+    codes = 0;
+    number = 0;
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0) begin
+        break;
+      end
+      number++;
+      last = line.len();
+      while (last > 0 && (line.getc(last - 1) == "\n" || line.getc(last - 1) == "\r" ||
+                          line.getc(last - 1) == " " || line.getc(last - 1) == "\t")) begin
+        last--;
+      end
+      line = line.substr(0, last - 1);
+      if (last == 0 || (last >= 2 && line.substr(0, 1) == "//")) begin
+        continue;
+      end
+      if (last != 3) begin
+        $display("BENCH FAIL revision code: %s line %0d is not three hex digits: '%s'",
+                 REVISION_FILE, number, line);
+        $fclose(file);
+        setup_ok = 1'b0;
+        return;
+      end
+      for (int i = 0; i < 3; i++) begin
+        c = line.getc(i);
+        if (c >= "0" && c <= "9") begin
+          digit = c - "0";
+        end else if (c >= "a" && c <= "f") begin
+          digit = c - "a" + 10;
+        end else if (c >= "A" && c <= "F") begin
+          digit = c - "A" + 10;
+        end else begin
+          $display("BENCH FAIL revision code: %s line %0d is not three hex digits: '%s'",
+                   REVISION_FILE, number, line);
+          $fclose(file);
+          setup_ok = 1'b0;
+          return;
+        end
+        revision[11 - 4 * i -: 4] = 4'(digit);
+      end
+      codes++;
+    end
+    $fclose(file);
+    if (codes != 1) begin
+      $display("BENCH FAIL revision code: %s holds %0d codes, expected one", REVISION_FILE, codes);
+      revision = 'x;
+      setup_ok = 1'b0;
+      return;
+    end
+    $display("revision code %03h expected, from %s", revision, REVISION_FILE);
+  endtask
 
   task automatic report_mismatch(input string what);
     mismatches++;
@@ -291,7 +374,7 @@ module tpf_tb;
     if (nibble < 0) begin
       return want;
     end
-    return {REVISION[4*nibble +: 4], want[3:0]};
+    return {revision[4*nibble +: 4], want[3:0]};
   endfunction
 
   task automatic check_ring_byte(input logic [7:0] want, input int nibble);
@@ -463,7 +546,7 @@ module tpf_tb;
     if (invariant_failures > 0) begin
       report_mismatch($sformatf("%0d schedule invariants broken", invariant_failures));
     end
-    $display("revision code %03h checked in %0d captured bytes after %0d captures", REVISION,
+    $display("revision code %03h checked in %0d captured bytes after %0d captures", revision,
              code_checks, captures);
     if (captures > 0 && code_nibbles_read != 3'b111) begin
       report_mismatch($sformatf("revision code not read in full after a capture, nibbles seen %b",
