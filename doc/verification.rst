@@ -312,7 +312,8 @@ names no release, no revision code and no figure that such a change may
 move: the code comes from the model's case files, the core clock's period
 from ``+period_ns``, and every cycle number from the cases. The slot and
 latency figures that the workload prints are measured at the ports. The
-ring clock (rising 1.3 ns after time 0, then every 5 ns) is the
+outputs are judged from cycle 4 because each reset acts within three cycles
+of its clock (*Mineral-TPF interface*, Resets). The ring clock (rising 1.3 ns after time 0, then every 5 ns) is the
 interface's 200 MHz ring clock (*Mineral-TPF interface*), not a figure of
 the core.
 

@@ -65,6 +65,36 @@ Releases 1.1 and 1.0 stay buildable from their commits. The RTL was frozen
 at commit e51c5d0 for 1.0; release 1.1 changed it for the revision code,
 and release 1.1.2 for the drop counter and its code.
 
+## Since release 1.1.2
+
+These commits change no layout, RTL or flow of release 1.1.2, which stays
+the release.
+
+- The bench holds no release constant. The revision code that it expects at
+  every capture is the model's, written by `make cases` into
+  `tests/cases/revision.hex`; the bench fails without that file, on an
+  unreadable one and on a code that the design does not read, and it needs
+  the core clock's period as `+period_ns` (*Mineral-TPF verification*,
+  which also lists every module and signal that the bench and its probes
+  reach). Sign-off plants two new faults, the file set to 0x013 and the file
+  removed, and `make cases-check` (in CI) fails while the committed cases
+  differ from the model's. `make signoff` from an empty build folder at
+  ab3d664 (22 min on 8 cores) ended `SIGNOFF PASS tpf: 30 passed` (the lock
+  check is not applicable in a clone outside the project's own checkout;
+  `signoff lock` passes in it) with bench 16 of 16, gatesim 24 of 24,
+  coverage 100% of lines and branches, mutants 93% and 80%, faults 13 of 13
+  and record 17 of 17, then `checks: all passed`; its final DEF is the
+  release's, byte for byte. The fault with the file at 0x013 fails
+  `workload` with `MISMATCH ring line 27, cycle 488: revision bit 0 in byte
+  1 bit 4, expected 1, seen 0`.
+- The power of release 1.1.2 by cause: 147.3 mW of its 187.3 mW is at the
+  register files' clock pins, which run in every cycle; 102.5 mW of that
+  falls in cycles in which the port is neither read nor written (port duty
+  of the workload: banks 44% read, 42% write; cell buffers 10% and 5%;
+  result table 24% and 20%). Registers draw 12.9 mW, the clock tree 6.1 mW,
+  combinational cells 3.3 mW (*Mineral-TPF specification*, Power; *Power of
+  release 1.1.2* run record; `make power-report`).
+
 ## Targets and results
 
 Figures come from each release build's sign-off run unless the source
@@ -94,7 +124,7 @@ column names one of the project's own checks (`make checks`, same build).
 | Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; DRC on 11 further draws, 12 of the 13 windows of the patch; `frozen` keeps base layers, pins, pin order and outline | sign-off `routing`, `drc`, `lvs`, `frozen` |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | all six readers pass; LEF and pin order byte for byte 1.1's | `make check-views` |
 | Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | sign-off `faults` |
-| Power | | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | sign-off `power` (estimate) | | 187.3 mW, 165.1 mW in the macros
+| Power | no limit; the sustained workload at TT, with 0.8 mW added for each register file | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | 187.3 mW, 165.1 mW in the macros: 147.3 mW at their clock pins, 102.5 mW of that in cycles without an access to the port (*Power of release 1.1.2*) | sign-off `power` (estimate); `make power-report` |
 
 What is closed: every target above, in the sign-off runs and the own checks
 of all three releases. What stays open, none of it judged by the sign-off
@@ -135,10 +165,12 @@ limits:
 - Chip-level routing to the notch pins has not been tried.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
-HOME at the release 1.1.2 commit 84a24f6 in 8.6 minutes (and at e3af0fc in
-9.5), building release 1.1's layout from its commit and patching it; later
-commits change only documents and run records. At release 1.1 it passed at
-8c75c8e in 8 minutes, and at release 1.0 at aac9ebb in 12 minutes.
+HOME at ab3d664, with the case check and the release-independent bench, in
+8.4 minutes; the commit after it changes only documents. At the release
+1.1.2 commit 84a24f6 it passed in 8.6 minutes (and at e3af0fc in 9.5),
+building release 1.1's layout from its commit and patching it. At release
+1.1 it passed at 8c75c8e in 8 minutes, and at release 1.0 at aac9ebb in 12
+minutes.
 
 ## Using the repository
 
@@ -146,10 +178,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, every bench run with its probes (event counter wrap,
-crossing checks), release 1.1's whole flow at full size from its commit and
-this release's change order on it, with a check of slack, router
+It checks that the committed cases are the model's, runs the sign-off
+command's lock, design, bench, coverage and mutant checks on the RTL, every
+bench run with its probes (event counter wrap, crossing checks), release
+1.1's whole flow at full size from its commit and this release's change
+order on it, with a check of slack, router
 violations, routing, macros and supply pins, the equivalence check of the
 patched netlist against the RTL, the sign-off command's early check on the
 patched layout, the floorplan and scan check, and the spare-cell check.
@@ -160,6 +193,9 @@ targets:
 |---|---|
 | `make cases` | builds the C reference model and regenerates `tests/cases/` |
 | `make model-check` | the model's own tests |
+| `make cases-check` | regenerates every case file into the build folder and fails where a committed one differs |
+| `make power-run` | the sign-off power check alone, into `build/signoff/power` |
+| `make power-report` | the power of that run by cause, with the register files' port duty of the workload (`make port-duty`), into `build/checks/power/` |
 | `make release-base` | release 1.1's finished layout, built from its commit in `build/base/` |
 | `make synth eco finish` | this release: synthesis of the RTL, the change order on the base layout, the final database and GDS, into `build/tpf/` |
 | `make synth floorplan place cts route eco finish RELEASE_BASE_COMMIT=` | the flow on all layers, stage by stage, for an all-layer release |
