@@ -223,7 +223,10 @@ not add up to the run's figures or a register file has no port count. On
 an instance table without the row of one accumulator bank it stopped with
 ``FAIL power_by_cause: the table's internal power 155.110 mW is not the
 run's 162.863 mW``, and on a port-duty log without that bank's line with
-``port counts of 18 register files, expected 19``.
+``port counts of 18 register files, expected 19``. ``make port-duty`` with
+no clock period given to the bench (``PROBE_PERIOD=``) failed with ``FAIL
+port_duty: exit 0, 19 register files counted``, since the run ended with
+``BENCH FAIL no clock period`` and not with ``BENCH PASS``.
 
 What was not done
 -----------------
