@@ -130,14 +130,14 @@ result table, 102.52 mW in all of the 147.29 mW at the clock pins.
 Clock tree
 ----------
 
-=========== ====================== ====== ========= ========= ======= =======
-Domain      Cells                  Count  Internal  Switching Leakage Total
-=========== ====================== ====== ========= ========= ======= =======
-``clk``     tree buffers           411    1.945     4.054     0.002   6.001
-``ring_clk`` tree buffers          6      0.007     0.014     0.000   0.021
-``clk``     clock gates            78     0.054     0.011     0.000   0.065
-all                                495                                6.088
-=========== ====================== ====== ========= ========= ======= =======
+============ ================ ====== ========= ========= ======= =======
+Domain       Cells            Count  Internal  Switching Leakage Total
+============ ================ ====== ========= ========= ======= =======
+``clk``      tree buffers     411    1.945     4.054     0.002   6.001
+``ring_clk`` tree buffers     6      0.007     0.014     0.000   0.021
+``clk``      clock gates      78     0.054     0.011     0.000   0.065
+all                           495                                6.088
+============ ================ ====== ========= ========= ======= =======
 
 The tree drives the 38 register-file clock pins and 11,906 flops; the 54
 spare flops have their clock tied low.
