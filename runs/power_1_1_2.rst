@@ -150,29 +150,29 @@ gate or a clock port. An ungated register holds by a multiplexer where its
 own output returns to its D input within four cells, and loads at each edge
 otherwise.
 
-==================== ================================ ===== ======= ========= ======= =======
-Unit                 Clock                            Count Internal Switching Leakage Total
-==================== ================================ ===== ======= ========= ======= =======
-lanes                behind a clock gate              4,236 4.230   0.494     0.012   4.736
-lanes                ``clk``, loads each edge         864   1.631   0.032     0.003   1.667
-reduce               behind a clock gate              2,048 1.808   0.194     0.006   2.008
-reduce               ``clk``, holds by a mux          10    0.019   0.000     0.000   0.019
-reduce               ``clk``, loads each edge         10    0.017   0.000     0.000   0.018
-sequencer            ``clk``, holds by a mux          114   0.213   0.006     0.000   0.219
-sequencer            ``clk``, loads each edge         11    0.020   0.000     0.000   0.021
-fit                  behind a clock gate              2,304 0.318   0.058     0.007   0.383
-fit                  ``clk``, holds by a mux          397   0.675   0.002     0.001   0.678
-fit                  ``clk``, loads each edge         1,420 2.502   0.035     0.004   2.541
-output               ``clk``, holds by a mux          141   0.245   0.000     0.000   0.246
-output               ``clk``, loads each edge         74    0.155   0.001     0.002   0.157
-ring                 ``clk``, holds by a mux          77    0.139   0.000     0.000   0.140
-ring                 ``clk``, loads each edge         5     0.009   0.000     0.000   0.009
-ring                 ``ring_clk``, holds by a mux     186   0.047   0.000     0.000   0.047
-ring                 ``ring_clk``, loads each edge    5     0.002   0.000     0.000   0.002
-reset synchronizers  ``clk``, loads each edge         2     0.004   0.000     0.000   0.004
-reset synchronizers  ``ring_clk``, loads each edge    2     0.001   0.000     0.000   0.001
-spare cells          clock tied off                   54    0.000   0.000     0.000   0.000
-==================== ================================ ===== ======= ========= ======= =======
+=================== ============================= ===== ======== ========= ======= =====
+Unit                Clock                         Count Internal Switching Leakage Total
+=================== ============================= ===== ======== ========= ======= =====
+lanes               behind a clock gate           4,236 4.230    0.494     0.012   4.736
+lanes               ``clk``, loads each edge      864   1.631    0.032     0.003   1.667
+reduce              behind a clock gate           2,048 1.808    0.194     0.006   2.008
+reduce              ``clk``, holds by a mux       10    0.019    0.000     0.000   0.019
+reduce              ``clk``, loads each edge      10    0.017    0.000     0.000   0.018
+sequencer           ``clk``, holds by a mux       114   0.213    0.006     0.000   0.219
+sequencer           ``clk``, loads each edge      11    0.020    0.000     0.000   0.021
+fit                 behind a clock gate           2,304 0.318    0.058     0.007   0.383
+fit                 ``clk``, holds by a mux       397   0.675    0.002     0.001   0.678
+fit                 ``clk``, loads each edge      1,420 2.502    0.035     0.004   2.541
+output              ``clk``, holds by a mux       141   0.245    0.000     0.000   0.246
+output              ``clk``, loads each edge      74    0.155    0.001     0.002   0.157
+ring                ``clk``, holds by a mux       77    0.139    0.000     0.000   0.140
+ring                ``clk``, loads each edge      5     0.009    0.000     0.000   0.009
+ring                ``ring_clk``, holds by a mux  186   0.047    0.000     0.000   0.047
+ring                ``ring_clk``, loads each edge 5     0.002    0.000     0.000   0.002
+reset synchronizers ``clk``, loads each edge      2     0.004    0.000     0.000   0.004
+reset synchronizers ``ring_clk``, loads each edge 2     0.001    0.000     0.000   0.001
+spare cells         clock tied off                54    0.000    0.000     0.000   0.000
+=================== ============================= ===== ======== ========= ======= =====
 
 On ``clk``, 739 ungated registers that hold by a multiplexer draw 1.301 mW
 and 2,386 that load at each edge 4.415 mW; the 8,588 registers behind clock
