@@ -141,6 +141,7 @@ module tpf #(
   for (genvar K = 0; K < LANES / 2; K++) begin : gen_cell_buffer
     tpf_cell_buffer u_cell_buffer (
       .clk             (clk),
+      .scan_en         (scan_en),
       .write_enable    (buffer_write_enable),
       .write_address   (buffer_write_address),
       .write_data_low  (buffer_write_data[2*K]),

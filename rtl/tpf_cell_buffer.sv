@@ -2,6 +2,7 @@
 
 module tpf_cell_buffer (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        write_enable,
   input  logic [5:0]  write_address,
@@ -19,6 +20,7 @@ module tpf_cell_buffer (
   // Store both lanes' words of a slot in one macro word
   tpf_sram_64x64 u_sram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_word),

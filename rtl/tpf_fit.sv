@@ -92,6 +92,7 @@ module tpf_fit (
 
   tpf_sram_64x64 u_result_table (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (memory_read_enable),
     .read_address  (memory_read_address),
     .read_data     (memory_read_data),

@@ -224,6 +224,7 @@ module tpf_lane (
 
   tpf_sram_64x64 u_bank (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (bank_read_enable),
     .read_address  (bank_read_address),
     .read_data     (bank_read_data),
