@@ -335,7 +335,7 @@ static void check_ring(void)
   }
   expect("out after capture", tpf_ring_out(&ring), 0xab);
   expect("revision code",
-         ring.segment[1] >> 4 | (ring.segment[3] & 0xf0) | (ring.segment[5] & 0xf0) << 4, 0x012);
+         ring.segment[1] >> 4 | (ring.segment[3] & 0xf0) | (ring.segment[5] & 0xf0) << 4, 0x021);
 
   tpf_ring_edge(&ring, 1, 0, 0, 0x55, 0, 0);
   expect("out after shift", tpf_ring_out(&ring), 0xcd);

@@ -24,7 +24,7 @@ module tpf_ring (
   // Revision code
   // 0x012 is release 1.1 with its first metal-only change (Mineral-TPF
   // specification, Revision code).
-  localparam logic [11:0] REVISION = 12'h012;
+  localparam logic [11:0] REVISION = 12'h021;
 
   logic [11:0] revision;
 
