@@ -142,7 +142,7 @@ set revision_tie_pattern u_ring.u_revision.bit_cell*
 set eco_changes {}
 # At 1 the stage checks that the changes kept every cell in its place and
 # skips its last repair, which adds and resizes cells.
-set eco_metal_only 1
+set eco_metal_only 0
 # Tie cells that a patch takes only by name, such as the revision code's
 # pairs: it stops where the layout has lost the one that it needs.
 set eco_named_ties {u_ring.u_revision.bit_cell*}

@@ -47,7 +47,7 @@ CHECKS_SPEF_FF ?= $(call checks_spef,FF)
 
 # Run every check, so that one miss does not hide the others
 CHECKS_ALL := check-floorplan check-vt check-spares clock-report scan-flush reset-check bench-probes check-scan-enable check-layout check-views $(CHECKS_EQUIVALENCE) \
-  $(if $(ECO_BASE),check-masks compare-base-views)
+  $(if $(RELEASE_BASE_LAYOUT),compare-base-views) $(if $(ECO_BASE),check-masks)
 
 checks:
 	@failed=""; \

@@ -1,15 +1,25 @@
-# Base layout of a metal-only release
+# Base layout of a release
 
-# A metal-only release patches the finished layout of the release that it
-# changes. Make builds that layout again from the release's commit, in a
-# tree and build folder of their own, so that its stages never see this
-# tree's files. Empty RELEASE_BASE_COMMIT builds this tree's RTL on all layers.
-RELEASE_BASE_COMMIT ?= 01f33f6
+# Every release after 1.0 is built against the finished layout of the
+# release before it, which make builds again from that release's commit, in
+# a tree and build folder of their own, so that its stages never see this
+# tree's files. A metal-only release (RELEASE_KIND = metal) patches that
+# layout. An all-layer release (all) places and routes this tree's RTL anew
+# and keeps the base layout's pins, their order and the outline, which
+# sign-off judges against it. Empty RELEASE_BASE_COMMIT builds no base.
+RELEASE_BASE_COMMIT ?= 84a24f6
+RELEASE_KIND ?= all
 RELEASE_BASE_DIR ?= $(BUILD)/base
 
+ifneq ($(filter-out metal all,$(RELEASE_KIND)),)
+$(error RELEASE_KIND is metal or all, not '$(RELEASE_KIND)')
+endif
+
 ifneq ($(RELEASE_BASE_COMMIT),)
+ifeq ($(RELEASE_KIND),metal)
 ECO_BASE ?= $(RELEASE_BASE_DIR)/build
 ECO_NETLIST ?= $(BUILD)/$(LEVEL)/1_synth.v
+endif
 RELEASE_BASE_LAYOUT := $(addprefix $(RELEASE_BASE_DIR)/build/$(LEVEL)/6_final,.odb .def .spef .gds)
 
 .PHONY: release-base
@@ -29,23 +39,31 @@ $(RELEASE_BASE_DIR)/tree.commit: backend-force
 
 # Build the base release's finished layout with its own make files
 # The command line of this make is kept from the inner one, whose variables
-# would otherwise follow this tree's.
+# would otherwise follow this tree's. The extracted tree has no repository of
+# its own, so a base that is itself built on an older release's layout reads
+# that release's files from this clone's.
+RELEASE_GIT_DIR := $(abspath $(shell git rev-parse --git-common-dir 2>/dev/null))
+
 $(RELEASE_BASE_LAYOUT) &: $(RELEASE_BASE_DIR)/tree.commit
 	@echo "release base: building the layout of commit $(RELEASE_BASE_COMMIT) in $(RELEASE_BASE_DIR)/build"
-	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR)/tree finish \
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(RELEASE_GIT_DIR) $(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR)/tree finish \
 	  BUILD=$(abspath $(RELEASE_BASE_DIR))/build PIN_CPUS=$(PIN_CPUS) > $(RELEASE_BASE_DIR)/build.log 2>&1 || \
 	  { tail -20 $(RELEASE_BASE_DIR)/build.log; echo "FAIL release_base: the base layout did not build"; exit 1; }
 	@grep -h '^backend: \|^stage: .* wrote' $(RELEASE_BASE_DIR)/build.log | tail -3
 	@sha256sum $(RELEASE_BASE_DIR)/build/$(LEVEL)/6_final.def
 
-# Compare the abstract and the pin order with the base release's own views
+# Compare the pin order, and for a metal-only release the abstract too,
+# with the base release's own views
+# An all-layer release keeps its pins but routes anew, so its abstract's
+# obstructions may differ.
 .PHONY: compare-base-views
+RELEASE_BASE_VIEWS ?= pin_order.csv $(if $(filter metal,$(RELEASE_KIND)),$(LEVEL).lef)
 
 compare-base-views: $(RELEASE_BASE_LAYOUT) $(BUILD)/$(LEVEL)/views/$(LEVEL).lef $(BUILD)/$(LEVEL)/views/pin_order.csv
-	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR)/tree views \
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(RELEASE_GIT_DIR) $(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR)/tree views \
 	  BUILD=$(abspath $(RELEASE_BASE_DIR))/build PIN_CPUS=$(PIN_CPUS) > $(RELEASE_BASE_DIR)/views.log 2>&1 || \
 	  { tail -20 $(RELEASE_BASE_DIR)/views.log; echo "FAIL compare_base_views: the base views did not build"; exit 1; }
-	@status=0; for file in $(LEVEL).lef pin_order.csv; do \
+	@status=0; for file in $(RELEASE_BASE_VIEWS); do \
 	  if cmp -s $(RELEASE_BASE_DIR)/build/$(LEVEL)/views/$$file $(BUILD)/$(LEVEL)/views/$$file; then \
 	    echo "compare base views: $$file is the base release's, $$(sha256sum < $(BUILD)/$(LEVEL)/views/$$file | cut -c1-16)"; \
 	  else echo "compare base views: $$file differs from the base release's"; status=1; fi; \

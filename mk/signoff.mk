@@ -51,12 +51,12 @@ ci: cases-check ci-bench bench-probes check-route equivalence ci-early check-flo
 # SIGNOFF_FLAGS may add --record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-signoff: finish views
+signoff: finish views $(RELEASE_BASE_LAYOUT)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL)
 	$(MAKE) --no-print-directory checks
 
 # the release bars on the same build, where nothing may be open
-release: finish views
+release: finish views $(RELEASE_BASE_LAYOUT)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release
 
 # timing and electrical checks alone, between layouts

@@ -2,7 +2,8 @@ include = "signoff/tpf.limits.toml"
 design = "design.json"
 
 # build folder, so that a trial layout can be judged with -D build=FOLDER,
-# and the finished layout of release 1.1 that this metal-only release changes
+# and the finished layout of release 1.1.2, whose pins, pin order and
+# outline this all-layer release keeps
 [vars]
 build = "build"
 start = "$build/base/build/tpf/6_final.def"
@@ -64,11 +65,17 @@ reason = "scan flops are swapped in after the floorplan and chained after a firs
 [power]
 workload = "test=workload"
 
-# metal-only change on the release 1.1 layout, which make builds again from
-# that release's commit
+# all-layer release on release 1.1.2's outline and pins, whose layout make
+# builds again from that release's commit
 [frozen]
 start = "$start"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+keep = ["pins", "pin_order", "outline"]
+
+# power of the sustained workload at TT, the limits' 0.8 mW per register
+# file included (Mineral-TPF specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 95
 
 # Faults of the design review's findings, each breaking exactly the handling
 # that its finding added
@@ -196,16 +203,6 @@ says = "FAIL scan_enable_check: pins with no arrival"
 release = true
 needs = ["build/tpf/6_final.def", "build/tpf/6_final.spef"]
 
-# One logic cell of the final GDS moved by a site, which a metal-only
-# release must not do
-[[fault]]
-name = "masks_cell_moved"
-build = "python3 tests/cases/faults/damage_gds.py move-cell build/tpf/6_final.gds"
-command = "make check-masks"
-says = "FAIL check_masks: cell instances differ: 1 moved"
-release = true
-needs = ["build/tpf/6_final.gds", "build/base/build/tpf/6_final.gds"]
-
 # Faults of the hand-off view readers
 # The abstract blocks the notch on M4, as the writer's bounding-box obstruction did
 [[fault]]
@@ -279,12 +276,12 @@ says = "changes its clock, a clock-domain change that the change order cannot fo
 release = true
 needs = ["build/tpf/6_final.def", "build/tpf/6_final.odb", "build/tpf/6_final.spef"]
 
-# The change-order tooling refuses a metal-only change that leaves the
-# revision code as it was
+# The change-order tooling refuses a metal-only change of this layout that
+# leaves the revision code as it was
 [[fault]]
 name = "eco_revision_not_stepped"
 patch = "tests/eco/revision_unchanged.patch"
-command = "make eco-patch BUILD=build/eco-fault ECO_BASE=build/base/build ECO_NETLIST=build/eco-fault/tpf/1_synth.v ECO_MODE=metal"
-says = "the revision code goes from 0x011 to 0x011"
+command = "make eco-patch BUILD=build/eco-fault ECO_BASE=build ECO_NETLIST=build/eco-fault/tpf/1_synth.v ECO_MODE=metal"
+says = "the revision code goes from 0x021 to 0x021"
 release = true
-needs = ["build/base/build/tpf/6_final.def", "build/base/build/tpf/6_final.odb", "build/base/build/tpf/6_final.spef"]
+needs = ["build/tpf/6_final.def", "build/tpf/6_final.odb", "build/tpf/6_final.spef"]
