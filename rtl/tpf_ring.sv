@@ -22,8 +22,8 @@ module tpf_ring (
   localparam logic [11:0] WINDOW_OUTPUT_RESET = 12'd200;
 
   // Revision code
-  // 0x012 is release 1.1 with its first metal-only change (Mineral-TPF
-  // specification, Revision code).
+  // 0x021 is release 1.2, built on all layers (Mineral-TPF specification,
+  // Revision code).
   localparam logic [11:0] REVISION = 12'h021;
 
   logic [11:0] revision;
