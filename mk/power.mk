@@ -4,6 +4,8 @@
 POWER_DIR ?= $(CHECKS_DIR)/power
 POWER_RUN ?= $(SIGNOFF_OUT)/power
 POWER_JOBS ?= 8
+# Summary of the release before, for the table by cause beside it
+POWER_BEFORE ?= runs/power_1_1_2/summary.txt
 POWER_LIBS ?= $(foreach kind,AO INVBUF OA SIMPLE,$(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_LVT_TT_nldm_2*.lib.gz) \
   $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_SLVT_TT_nldm_2*.lib.gz)) \
   $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
@@ -34,4 +36,5 @@ power-report: port-duty
 	@test -f $(POWER_RUN)/report.json || { echo "FAIL power_by_cause: no power run in $(POWER_RUN) (make power-run)"; exit 1; }
 	$(PYTHON) scripts/power_by_cause.py --run $(POWER_RUN) --netlist $(BUILD)/$(LEVEL)/6_final.v \
 	  $(addprefix --lef ,$(CHECKS_LEFS)) $(addprefix --liberty ,$(POWER_LIBS)) \
-	  --limits signoff/tpf.limits.toml --duty $(POWER_DIR)/port_duty.log --out $(POWER_DIR)
+	  --limits signoff/tpf.limits.toml --duty $(POWER_DIR)/port_duty.log --out $(POWER_DIR) \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE))

@@ -172,6 +172,50 @@ def read_duty(path, expected):
     return duty
 
 
+def read_causes(path):
+    """Power by cause from an earlier summary of this script: its cause
+    lines, or for a summary written before they were, its own tables."""
+    causes = {}
+    figures = {}
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    for line in lines:
+        words = line.split()
+        if line.startswith("cause ") and len(words) == 3:
+            causes[words[1]] = float(words[2])
+        elif line.startswith("figure ") and len(words) == 3:
+            figures[words[1]] = float(words[2])
+    if causes:
+        return causes
+    try:
+        macro_all = next(line.split() for line in lines if re.match(r"^  all\s+\d+\s", line))
+        idle = next(line for line in lines if line.startswith("  clock-pin power in idle cycles:"))
+        held = next(line for line in lines if line.startswith("  on clk, ungated, holds by a mux:"))
+        loaded = next(line for line in lines if line.startswith("  on clk, ungated, loads each edge:"))
+        gated = next(line for line in lines if line.startswith("  behind clock gates:"))
+    except StopIteration:
+        raise Fail(f"{path}: neither cause lines nor the tables that give them")
+    last_mw = lambda line: float(re.findall(r"([\d.]+) mW", line)[-1 if "idle" not in line else 0])
+    values = [float(word) for word in macro_all[2:]]
+    for name in ("power_mw", "sequential_power_mw", "clock_power_mw", "combinational_power_mw"):
+        if name not in figures:
+            raise Fail(f"{path}: no figure {name}")
+    causes.update({
+        "register-file_clock_pins": values[0],
+        "of_which_in_cycles_without_an_access": float(re.search(r"all ([\d.]+) mW", idle).group(1)),
+        "register-file_allowance": values[4],
+        "register-file_leakage_other_pins_output_switching": values[1] + values[2] + values[3],
+        "registers": figures["sequential_power_mw"],
+        "behind_clock_gates": last_mw(gated),
+        "ungated_holding_by_a_mux": last_mw(held),
+        "ungated_loading_each_edge": last_mw(loaded),
+        "clock_tree_and_clock_gates": figures["clock_power_mw"],
+        "combinational_cells": figures["combinational_power_mw"],
+        "all": figures["power_mw"],
+    })
+    return causes
+
+
 def clock_source(netlist, directions, instance, pin):
     """Follow a register's clock pin back, through buffers and inverters, to
     a clock gate or a port."""
@@ -230,6 +274,7 @@ def main():
     parser.add_argument("--limits", required=True, help="locked limits, for the per-macro allowance")
     parser.add_argument("--duty", required=True, help="log of make port-duty")
     parser.add_argument("--out", required=True, help="folder for the tables")
+    parser.add_argument("--before", help="summary of an earlier run, for the table by cause beside it")
     args = parser.parse_args()
     try:
         return run(args)
@@ -334,8 +379,10 @@ def run(args):
     macro_rows = []
     kind_sum = collections.OrderedDict((kind, [0, 0.0, 0.0, 0.0, 0.0, 0.0]) for kind, _ in MACRO_KINDS)
     per_macro_clock = {}
+    row_cell = {}
     for name, row in sorted(macros.items()):
         cell = row[0]
+        row_cell[name] = cell
         kind = next((k for k, pattern in MACRO_KINDS if pattern.search(name)), None)
         if kind is None:
             raise Fail(f"register file {name} is of no known kind")
@@ -383,8 +430,13 @@ def run(args):
         if name not in duty:
             raise Fail(f"no port duty for {name}")
         edges, reads, writes, both, unknown = duty[name]
-        half = per_macro_clock[name] / 2
-        idle_mw = mw(half * (1 - reads / edges) + half * (1 - writes / edges))
+        # edges at a clock pin beyond those of the port's accesses: every
+        # edge where the pin's clock is not gated, none where it is
+        idle_w = 0.0
+        for pin, accesses in (("rclk", reads), ("wclk", writes)):
+            pin_energy = energy[(row_cell[name], pin)]["rise"][0] * 1e-12
+            idle_w += max(0.0, activity[f"{name}.{pin}"][0] - clock_rate * accesses / edges) * pin_energy
+        idle_mw = mw(idle_w)
         idle_by_kind[kind] += idle_mw
         # the run's own duty of the enable nets, for comparison
         enable = {}
@@ -419,8 +471,10 @@ def run(args):
     leaf_macro_loads = 2 * len(macros)
     tree_total = sum(entry[4] for entry in tree.values())
     clocked = sum(1 for name in sequential if not unit_of(name) == "spare cells")
-    say(f"  all {tree_total:.3f} mW; the tree drives {leaf_macro_loads} register-file clock pins and "
-        f"{clocked} registers (spare flops apart)")
+    gated_pins = sum(1 for name in macros for pin in ("rclk", "wclk")
+                     if clock_source(netlist, directions, name, pin)[0] == "gate")
+    say(f"  all {tree_total:.3f} mW; the tree drives {leaf_macro_loads} register-file clock pins, "
+        f"{gated_pins} of them through a clock gate, and {clocked} registers (spare flops apart)")
 
     # index pins by instance once
     pins_of = collections.defaultdict(list)
@@ -593,6 +647,36 @@ def run(args):
         ", ".join(f"{flavour} {count} cells {leak:.4f} mW" for flavour, (count, leak) in flavour_sum.items()))
     say(f"  SLVT cells over the same cells in LVT (Liberty cell leakage at TT): {slvt_extra:.4f} mW"
         + (f"; {unmatched} SLVT cells without an LVT twin left out" if unmatched else ""))
+
+    # 9. power by cause, beside an earlier run's where one is given
+    ungated = {kind: sum(v[4] for (u, how), v in registers.items() if how == f"on clk, {kind}")
+               for kind in ("holds by a mux", "loads each edge")}
+    causes = collections.OrderedDict((
+        ("register-file clock pins", sums[1]),
+        ("  of which in cycles without an access", sum(idle_by_kind.values())),
+        ("register-file allowance", sums[5]),
+        ("register-file leakage, other pins, output switching", sums[2] + sums[3] + sums[4]),
+        ("registers", figures["sequential_power_mw"]),
+        ("  behind clock gates", sum(v[4] for (u, h), v in registers.items() if h.startswith("behind"))),
+        ("  ungated, holding by a mux", ungated["holds by a mux"]),
+        ("  ungated, loading each edge", ungated["loads each edge"]),
+        ("clock tree and clock gates", figures["clock_power_mw"]),
+        ("combinational cells", figures["combinational_power_mw"]),
+        ("all", figures["power_mw"]),
+    ))
+    say()
+    for name, value in causes.items():
+        say(f"cause {name.strip().replace(' ', '_').replace(',', '')} {value:.3f}")
+    if args.before:
+        before = read_causes(args.before)
+        missing = [name for name in causes if name.strip().replace(" ", "_").replace(",", "") not in before]
+        if missing:
+            raise Fail(f"{args.before}: no figure for {missing[0].strip()}")
+        say()
+        say(f"by cause against {args.before}: cause, before, now, change mW")
+        for name, value in causes.items():
+            old = before[name.strip().replace(" ", "_").replace(",", "")]
+            say(f"  {name:52s} {old:8.3f} {value:8.3f} {value - old:+8.3f}")
 
     # tables
     os.makedirs(args.out, exist_ok=True)
