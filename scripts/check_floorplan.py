@@ -25,6 +25,10 @@ EDGE_TOLERANCE = 0.1
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_PIN_LAYER = "M9"
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
+# Each register-file clock pin is driven by a clock gate of its own that
+# stands beside the macro: gap from the gate's cell to the macro's outline
+MACRO_CLOCK_PINS = ("rclk", "wclk")
+GATE_GAP = 5.0
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
 
 failures = []
@@ -187,6 +191,56 @@ def check_macros(layout, library, notch, expected):
     upper_rows, lower_rows = macro_rows(upper), macro_rows(lower)
     result(upper_rows <= 1, f"{len(upper)} macros in {upper_rows} row above the notch, at most 1")
     result(lower_rows <= 2, f"{len(lower)} macros in {lower_rows} rows below it, at most 2")
+
+
+def check_macro_gates(layout, library):
+    """Each register-file clock pin on a clock gate of its own, through
+    clock buffers that drive nothing else, and that gate beside the macro."""
+    pin_net = {}
+    for net, (connections, use) in layout.nets.items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+
+    def driver_of(net, load):
+        others = [(instance, pin) for instance, pin in layout.nets[net][0] if (instance, pin) != load]
+        return others[0] if len(others) == 1 else (None, len(others))
+
+    gaps = []
+    buffers = 0
+    for name, (macro, status, x, y, orient) in sorted(layout.components.items()):
+        if not library.macros.get(macro, {}).get("class", "").startswith("BLOCK"):
+            continue
+        box = files.component_box(layout, library, name)
+        for pin in MACRO_CLOCK_PINS:
+            load = (name, pin)
+            net = pin_net.get(load)
+            gate = None
+            while net is not None:
+                instance, other = driver_of(net, load)
+                cell = layout.components.get(instance, (None,))[0]
+                pins = library.macros.get(cell, {}).get("pins", {})
+                if other == "GCLK" and "GCLK" in pins:
+                    gate = instance
+                    break
+                if other == "Y" and set(pins) - {"VDD", "VSS"} == {"A", "Y"}:
+                    buffers += 1
+                    load = (instance, "A")
+                    net = pin_net.get(load)
+                    continue
+                break
+            if gate is None:
+                result(False, f"macro {name} pin {pin}: no clock gate of its own drives it")
+                continue
+            gate_box = files.component_box(layout, library, gate)
+            gap = max(box[0] - gate_box[2], gate_box[0] - box[2], box[1] - gate_box[3], gate_box[1] - box[3], 0)
+            gaps.append((micron(gap, layout.units), name, pin, gate))
+    if not gaps:
+        result(False, "no register-file clock pin behind a clock gate")
+        return
+    worst = max(gaps)
+    result(worst[0] <= GATE_GAP, f"{len(gaps)} register-file clock pins, each on a clock gate of its own "
+                                 f"({buffers} clock buffers between), farthest gate {worst[0]:.2f} um from its "
+                                 f"macro ({worst[3]}), at most {GATE_GAP} um")
 
 
 def macro_rows(boxes):
@@ -412,6 +466,7 @@ def main():
         utilization = check_utilization(layout, library, die, notch, settings, args.floorplan)
         print("macros")
         check_macros(layout, library, notch, args.macros)
+        check_macro_gates(layout, library)
         print("pins")
         check_pins(layout, die, notch)
         print("layers")

@@ -158,6 +158,15 @@ says = "first: lane pins in the clustering block's order"
 release = true
 needs = ["build/tpf/6_final.def", "build/tpf/2_floorplan.def"]
 
+# One register file's read clock gate moved 20 um off its macro
+[[fault]]
+name = "floorplan_gate_off_macro"
+build = "python3 tests/cases/faults/damage.py gate-far build/tpf/6_final.def"
+command = "make check-floorplan"
+says = "from its macro (gen_cell_buffer[0].u_cell_buffer.u_sram.u_read_gate.u_cell), at most 5.0 um"
+release = true
+needs = ["build/tpf/6_final.def", "build/tpf/2_floorplan.def"]
+
 # Just enough LVT cells swapped for SLVT to pass the 25% limit by one cell
 [[fault]]
 name = "vt_slvt_over_limit"

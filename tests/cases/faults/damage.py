@@ -259,9 +259,19 @@ def spare_untie(text):
     raise SystemExit("damage: no tie net of a spare cell")
 
 
+def gate_far(text):
+    """Move the first register file's read clock gate 20 um off its macro."""
+    gates = [match for match in components(text) if match.group(1).endswith(".u_read_gate.u_cell")]
+    if not gates:
+        raise SystemExit("damage: no register-file clock gate")
+    moved = gates[0]
+    return replace_component(text, moved, int(moved.group(4)) + 20000, moved.group(5), moved.group(6))
+
+
 DAMAGES = {"unroute": unroute, "cut-pin": cut_pin, "split": split, "overlap": overlap, "off-step": off_step,
            "flip": flip, "notch": notch, "supply": supply, "lane-order": lane_order, "slvt": slvt,
-           "clock-root": clock_root, "scan-enable": scan_enable, "spare-untie": spare_untie}
+           "clock-root": clock_root, "scan-enable": scan_enable, "spare-untie": spare_untie,
+           "gate-far": gate_far}
 
 
 def main():
