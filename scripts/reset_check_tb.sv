@@ -39,6 +39,8 @@ module reset_check_tb;
   int nonzero = 0;
   int checked = 0;
   int words = 0;
+  int gates_open = 0;
+  int gates_unknown = 0;
 
   tpf dut (
     .clk             (clk),
@@ -60,6 +62,21 @@ module reset_check_tb;
     .scan_in         ('0),
     .scan_out        (scan_out)
   );
+
+  // Collect the register files' port enables, which open their clock gates
+  localparam int GATES = 2 * (LANES + LANES / 2 + 1);
+  logic [GATES-1:0] gate_enables;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : bank_gate
+    assign gate_enables[2*lane]     = dut.gen_lane[lane].u_lane.u_bank.read_enable;
+    assign gate_enables[2*lane + 1] = dut.gen_lane[lane].u_lane.u_bank.write_enable;
+  end
+  for (genvar pair = 0; pair < LANES / 2; pair++) begin : buffer_gate
+    assign gate_enables[2*(LANES + pair)]     = dut.gen_cell_buffer[pair].u_cell_buffer.u_sram.read_enable;
+    assign gate_enables[2*(LANES + pair) + 1] = dut.gen_cell_buffer[pair].u_cell_buffer.u_sram.write_enable;
+  end
+  assign gate_enables[GATES-2] = dut.u_fit.u_result_table.read_enable;
+  assign gate_enables[GATES-1] = dut.u_fit.u_result_table.write_enable;
 
   // clocks
   always #(CORE_HALF) clk = ~clk;
@@ -106,6 +123,20 @@ module reset_check_tb;
     end
   end
 
+  // Check the register-file clock gates: closed while the core reset
+  // holds, once it has acted, and never opened by an unknown enable
+  always @(negedge clk) begin
+    if (core_cycle > ACTED_CYCLES) begin
+      if ($isunknown(gate_enables)) begin
+        if (gates_unknown < 5) $display("reset check: cycle %0d register-file gate enables %b", core_cycle, gate_enables);
+        gates_unknown++;
+      end else if (core_cycle <= CORE_RESET_CYCLES && gate_enables != '0) begin
+        if (gates_open < 5) $display("reset check: cycle %0d register-file gate open in reset, enables %b", core_cycle, gate_enables);
+        gates_open++;
+      end
+    end
+  end
+
   // check the ring output once the ring reset has acted
   always @(negedge ring_clk) begin
     if (ring_cycle > ACTED_CYCLES && $isunknown(ring_out_data)) begin
@@ -119,12 +150,14 @@ module reset_check_tb;
              CORE_RESET_CYCLES, RING_RESET_CYCLES);
     wait (core_cycle == RUN_CYCLES);
     $display("reset check: %0d core cycles checked, %0d output words seen", checked, words);
-    if (unknown != 0 || nonzero != 0 || checked == 0) begin
-      $display("FAIL reset_check: %0d unknown control outputs, %0d cycles of out_data not zero while not valid",
-               unknown, nonzero);
+    $display("reset check: %0d register-file clock gates, %0d cycles with one open in reset, %0d with an unknown enable",
+             GATES, gates_open, gates_unknown);
+    if (unknown != 0 || nonzero != 0 || checked == 0 || gates_open != 0 || gates_unknown != 0) begin
+      $display("FAIL reset_check: %0d unknown control outputs, %0d cycles of out_data not zero while not valid, %0d cycles with a register-file gate open in reset or on an unknown enable",
+               unknown, nonzero, gates_open + gates_unknown);
       $error("reset check failed");
     end else begin
-      $display("PASS reset_check: no unknown control output in %0d cycles after both resets acted", checked);
+      $display("PASS reset_check: no unknown control output in %0d cycles after both resets acted, every register-file clock gate closed in reset", checked);
     end
     $finish;
   end

@@ -149,6 +149,13 @@ patch = "tests/cases/faults/output_pending_unreset.patch"
 command = "make reset-check"
 says = "FAIL reset_check: 1128 unknown control outputs"
 
+# The banks' read clock gates open through a core reset
+[[fault]]
+name = "reset_bank_read_gate_open"
+patch = "tests/cases/faults/bank_read_gate_open_in_reset.patch"
+command = "make reset-check"
+says = "37 cycles with a register-file gate open in reset"
+
 # Two lane pins swap places along the notch edge
 [[fault]]
 name = "floorplan_lane_pins_swapped"
