@@ -485,13 +485,35 @@ module tpf_fit (
   // Divide by the selected energy
   logic               time_valid;
   logic signed [11:0] time_quotient;
+  logic               divide_busy;
+  logic               divide_clock;
+
+  // Run the divider's clock from the weighted time to its quotient
+  // The gate stays open through the edge after the quotient, which clears
+  // the divider's output valid.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      divide_busy <= 1'b0;
+    end else if (total_ready) begin
+      divide_busy <= 1'b1;
+    end else if (time_valid) begin
+      divide_busy <= 1'b0;
+    end
+  end
+
+  tpf_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (total_ready | divide_busy | reset),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clock)
+  );
 
   tpf_divider #(
     .NUMERATOR_WIDTH   (35),
     .DENOMINATOR_WIDTH (23),
     .TAG_WIDTH         (1)
   ) u_divider (
-    .clk         (clk),
+    .clk         (divide_clock),
     .reset       (reset),
     .in_valid    (total_ready),
     .numerator   (total),
