@@ -23,6 +23,9 @@ module tpf_fit (
 );
 
   // Register the result stream
+  // The data of each stage below loads only through a clock gate opened by
+  // the valid that its stage takes, and is read only with that valid.
+  logic        stream_clock;
   logic        stream_valid;
   logic [1:0]  stream_pass;
   logic [5:0]  stream_cluster;
@@ -39,7 +42,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock) begin
     stream_pass    <= result_pass;
     stream_cluster <= result_cluster;
     stream_mean    <= result_mean;
@@ -50,6 +60,7 @@ module tpf_fit (
   assign stream_third = stream_valid & (stream_pass == 2'd3);
 
   // Follow each pass-3 result while its pass-1 energy is read
+  logic        lookup_clock;
   logic        lookup_valid;
   logic [5:0]  lookup_cluster;
   logic [11:0] lookup_mean;
@@ -62,7 +73,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (stream_third),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
     lookup_cluster <= stream_cluster;
     lookup_mean    <= stream_mean;
   end
@@ -131,6 +149,7 @@ module tpf_fit (
   end
 
   // Histogram read stage
+  logic        add_clock;
   logic        add_valid;
   logic        add_write;
   logic        add_last;
@@ -145,7 +164,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (add_clock)
+  );
+
+  always_ff @(posedge add_clock) begin
     add_write  <= lookup_nonzero;
     add_last   <= lookup_last;
     add_bin    <= {~lookup_mean[11], lookup_mean[10:6]};
@@ -153,6 +179,7 @@ module tpf_fit (
   end
 
   // Histogram write stage
+  logic        write_clock;
   logic        write_enable;
   logic        write_last;
   logic [5:0]  write_bin;
@@ -179,8 +206,15 @@ module tpf_fit (
     end
   end
 
+  tpf_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (add_valid & add_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
   // Take the sum being written when consecutive clusters hit one bin
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clock) begin
     write_bin    <= add_bin;
     write_energy <= add_energy;
     write_old    <= add_forward ? write_sum : add_stored;
@@ -242,6 +276,7 @@ module tpf_fit (
     assign group_read[j] = bin_used[{search_group, 2'(j)}] ? histogram[{search_group, 2'(j)}] : '0;
   end
 
+  logic        bins_clock;
   logic        bins_valid;
   logic        bins_top;
   logic        bins_bottom;
@@ -256,8 +291,15 @@ module tpf_fit (
     end
   end
 
+  tpf_clock_gate u_bins_gate (
+    .clk         (clk),
+    .enable      (search_active),
+    .test_enable (scan_en),
+    .gated_clk   (bins_clock)
+  );
+
   // The two bins above the group are the lowest two of the group before it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bins_clock) begin
     bins_top      <= search_group == 4'd15;
     bins_bottom   <= search_group == 4'd0;
     bins_group    <= search_group;
@@ -272,6 +314,7 @@ module tpf_fit (
   // Sum the four windows
   // The top group has no windows at 62 and 63, which are set to zero so
   // that they never win.
+  logic        sums_clock;
   logic        sums_valid;
   logic        sums_top;
   logic        sums_bottom;
@@ -286,7 +329,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (bins_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sums_clock)
+  );
+
+  always_ff @(posedge sums_clock) begin
     sums_top      <= bins_top;
     sums_bottom   <= bins_bottom;
     sums_group    <= bins_group;
@@ -297,6 +347,7 @@ module tpf_fit (
   end
 
   // Pick the better of each pair, the lower on a tie
+  logic        pairs_clock;
   logic        pairs_valid;
   logic        pairs_top;
   logic        pairs_bottom;
@@ -312,7 +363,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_pairs_gate (
+    .clk         (clk),
+    .enable      (sums_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pairs_clock)
+  );
+
+  always_ff @(posedge pairs_clock) begin
     pairs_top      <= sums_top;
     pairs_bottom   <= sums_bottom;
     pairs_group    <= sums_group;
@@ -323,6 +381,7 @@ module tpf_fit (
   end
 
   // Pick the best window of the group
+  logic        group_clock;
   logic        group_valid;
   logic        group_top;
   logic [5:0]  group_bin;
@@ -339,7 +398,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (pairs_valid),
+    .test_enable (scan_en),
+    .gated_clk   (group_clock)
+  );
+
+  always_ff @(posedge group_clock) begin
     group_top   <= pairs_top;
     group_bin   <= {pairs_group, group_upper, group_upper ? pairs_upper[1] : pairs_upper[0]};
     group_value <= group_upper ? pairs_value[1] : pairs_value[0];
@@ -393,6 +459,7 @@ module tpf_fit (
   end
 
   // Register the cluster word
+  logic        cluster_clock;
   logic        cluster_valid;
   logic        cluster_last;
   logic [22:0] cluster_energy;
@@ -409,7 +476,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_cluster_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cluster_clock)
+  );
+
+  always_ff @(posedge cluster_clock) begin
     cluster_energy <= memory_read_data[40:18];
     cluster_mean   <= memory_read_data[17:6];
   end
@@ -417,6 +491,7 @@ module tpf_fit (
   // Multiply by the two halves of the mean and test the bin
   assign cluster_offset = {~cluster_mean[11], cluster_mean[10:6]} - best_bin;
 
+  logic               partial_clock;
   logic               partial_valid;
   logic               partial_last;
   logic               partial_selected;
@@ -433,13 +508,21 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (cluster_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
     partial_selected <= cluster_offset < 6'd3;
     partial_high     <= $signed({1'b0, cluster_energy}) * $signed(cluster_mean[11:6]);
     partial_low      <= cluster_energy * cluster_mean[5:0];
   end
 
   // Join the halves of the selected product
+  logic               product_clock;
   logic               product_valid;
   logic               product_last;
   logic signed [34:0] product;
@@ -454,7 +537,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     if (partial_selected) begin
       product <= (35'(partial_high) <<< 6) + 35'(partial_low);
     end else begin
