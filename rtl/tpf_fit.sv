@@ -188,6 +188,7 @@ module tpf_fit (
   logic [22:0] write_sum;
 
   logic [22:0] histogram [64];
+  logic        used_clock;
   logic [63:0] bin_used;
   logic        add_forward;
   logic [22:0] add_stored;
@@ -221,10 +222,17 @@ module tpf_fit (
   end
 
   // Mark bins in use, cleared for every event
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_used_gate (
+    .clk         (clk),
+    .enable      (reset | event_start | write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (used_clock)
+  );
+
+  always_ff @(posedge used_clock) begin
     if (reset || event_start) begin
       bin_used <= '0;
-    end else if (write_enable) begin
+    end else begin
       bin_used[write_bin] <= 1'b1;
     end
   end
@@ -412,11 +420,21 @@ module tpf_fit (
   end
 
   // Keep the best window so far
+  // The gate opens on the group's valid alone and the comparison stays a
+  // load multiplexer, which keeps the 23-bit compare off the gate's enable.
+  logic        best_clock;
   logic [5:0]  best_bin;
   logic [22:0] best_energy;
 
-  always_ff @(posedge clk) begin
-    if (group_valid && (group_top || group_value >= best_energy)) begin
+  tpf_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (group_valid),
+    .test_enable (scan_en),
+    .gated_clk   (best_clock)
+  );
+
+  always_ff @(posedge best_clock) begin
+    if (group_top || group_value >= best_energy) begin
       best_bin    <= group_bin;
       best_energy <= group_value;
     end
@@ -554,6 +572,7 @@ module tpf_fit (
 
   // Accumulate the weighted time
   logic               total_ready;
+  logic               total_clock;
   logic signed [34:0] total;
 
   always_ff @(posedge clk) begin
@@ -564,10 +583,17 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (sweep_start | product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
     if (sweep_start) begin
       total <= '0;
-    end else if (product_valid) begin
+    end else begin
       total <= total + product;
     end
   end
@@ -616,6 +642,7 @@ module tpf_fit (
   );
 
   // Form the window limits
+  logic               limits_clock;
   logic               limits_valid;
   logic signed [11:0] event_time;
   logic signed [13:0] window_low;
@@ -629,15 +656,21 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (time_valid) begin
-      event_time  <= time_quotient;
-      window_low  <= 14'(time_quotient) - $signed({2'b00, window_output});
-      window_high <= 14'(time_quotient) + $signed({2'b00, window_output});
-    end
+  tpf_clock_gate u_limits_gate (
+    .clk         (clk),
+    .enable      (time_valid),
+    .test_enable (scan_en),
+    .gated_clk   (limits_clock)
+  );
+
+  always_ff @(posedge limits_clock) begin
+    event_time  <= time_quotient;
+    window_low  <= 14'(time_quotient) - $signed({2'b00, window_output});
+    window_high <= 14'(time_quotient) + $signed({2'b00, window_output});
   end
 
   // Test every cluster against the window
+  logic        tests_clock;
   logic        tests_valid;
   logic [63:0] tests_pass;
 
@@ -649,15 +682,20 @@ module tpf_fit (
     end
   end
 
+  tpf_clock_gate u_tests_gate (
+    .clk         (clk),
+    .enable      (limits_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tests_clock)
+  );
+
   for (genvar c = 0; c < 64; c++) begin : gen_test
     logic signed [13:0] mean;
 
     assign mean = 14'($signed(final_entry[c][11:0]));
 
-    always_ff @(posedge clk) begin
-      if (limits_valid) begin
-        tests_pass[c] <= final_entry[c][12] & (mean >= window_low) & (mean <= window_high);
-      end
+    always_ff @(posedge tests_clock) begin
+      tests_pass[c] <= final_entry[c][12] & (mean >= window_low) & (mean <= window_high);
     end
   end
 
@@ -672,6 +710,8 @@ module tpf_fit (
   end
 
   // Hand the burst to the output stage
+  logic burst_clock;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       burst_ready <= 1'b0;
@@ -680,12 +720,17 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tests_valid) begin
-      burst_mask  <= tests_pass;
-      burst_count <= pass_count;
-      event_word  <= {event_number, pass_count, best_bin, best_energy, event_time};
-    end
+  tpf_clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (tests_valid),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clock)
+  );
+
+  always_ff @(posedge burst_clock) begin
+    burst_mask  <= tests_pass;
+    burst_count <= pass_count;
+    event_word  <= {event_number, pass_count, best_bin, best_energy, event_time};
   end
 
 endmodule
