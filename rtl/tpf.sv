@@ -184,6 +184,7 @@ module tpf #(
   tpf_sequencer u_sequencer (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
     .lane_marker          (lane_marker),
     .window2              (window2),
     .window3              (window3),

@@ -3,6 +3,7 @@
 module tpf_sequencer (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        lane_marker,
   input  logic [11:0] window2,
@@ -52,6 +53,9 @@ module tpf_sequencer (
   logic        pass_restart;
   logic [11:0] event_window2;
   logic [11:0] event_window3;
+  logic        clip_load;
+  logic        count_clock;
+  logic        window_clock;
 
   // Register the marker port
   always_ff @(posedge clk) begin
@@ -82,7 +86,14 @@ module tpf_sequencer (
 
   // Count accepted and dropped markers: the event counter wraps, the drop
   // counter saturates
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (marker | reset),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (reset) begin
       event_count <= 16'd0;
       drop_count  <= 16'd0;
@@ -111,8 +122,18 @@ module tpf_sequencer (
 
   assign event_cycle = accept ? 10'd1 : cycle_count;
 
-  // Latch the windows of the event
-  always_ff @(posedge clk) begin
+  // Latch the windows of the event, and the clip window of each pass
+  // One gate serves both loads, so each register keeps its own load enable.
+  assign clip_load = cycle_count == 10'd119 || cycle_count == 10'd239;
+
+  tpf_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (accept | clip_load),
+    .test_enable (scan_en),
+    .gated_clk   (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
     if (accept) begin
       event_window2 <= window2;
       event_window3 <= window3;
@@ -188,7 +209,7 @@ module tpf_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clock) begin
     if (cycle_count == 10'd119) begin
       clip_window <= event_window2;
     end else if (cycle_count == 10'd239) begin
