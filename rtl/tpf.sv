@@ -238,6 +238,7 @@ module tpf #(
   tpf_output u_output (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .event_cycle        (event_cycle),
     .burst_ready        (burst_ready),
     .burst_mask         (burst_mask),

@@ -3,6 +3,7 @@
 module tpf_output (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [9:0]  event_cycle,
   input  logic        burst_ready,
   input  logic [63:0] burst_mask,
@@ -31,6 +32,8 @@ module tpf_output (
   logic [63:0] held_word;
   logic        picking;
   logic        send_word;
+  logic        word_clock;
+  logic        remaining_clock;
 
   assign picking   = reading | (burst_pending & (event_cycle == start_cycle));
   assign send_word = word_pending & (event_cycle == WORD_CYCLE);
@@ -51,11 +54,16 @@ module tpf_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (burst_ready) begin
-      start_cycle <= LAST_PICK - 10'(burst_count);
-      held_word   <= event_word;
-    end
+  tpf_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (burst_ready),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    start_cycle <= LAST_PICK - 10'(burst_count);
+    held_word   <= event_word;
   end
 
   // Pick the lowest passing cluster
@@ -71,7 +79,17 @@ module tpf_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Open the gate from the burst until its last pick
+  // The gate takes the pending and reading flags, not the pick itself, which
+  // keeps the event-cycle compare off the gate's enable.
+  tpf_clock_gate u_remaining_gate (
+    .clk         (clk),
+    .enable      (burst_ready | burst_pending | reading),
+    .test_enable (scan_en),
+    .gated_clk   (remaining_clock)
+  );
+
+  always_ff @(posedge remaining_clock) begin
     if (burst_ready) begin
       remaining <= burst_mask;
     end else if (picking) begin
