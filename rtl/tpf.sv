@@ -263,6 +263,7 @@ module tpf #(
     .ring_out_data   (ring_out_data),
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .window2         (window2),
     .window3         (window3),
     .window_output   (ring_window_output),

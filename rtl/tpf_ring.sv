@@ -10,6 +10,7 @@ module tpf_ring (
   output logic [7:0]  ring_out_data,
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   output logic [11:0] window2,
   output logic [11:0] window3,
   output logic [11:0] window_output,
@@ -109,6 +110,7 @@ module tpf_ring (
   // reset, so after a core reset only a new toggle loads the windows.
   logic window_request_synced;
   logic window_take;
+  logic window_clock;
 
   tpf_sync u_window_request_sync (
     .clk (clk),
@@ -122,12 +124,19 @@ module tpf_ring (
 
   assign window_take = window_request_synced != window_acknowledge;
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_take | reset),
+    .test_enable (scan_en),
+    .gated_clk   (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
     if (reset) begin
       window2       <= WINDOW2_RESET;
       window3       <= WINDOW3_RESET;
       window_output <= WINDOW_OUTPUT_RESET;
-    end else if (window_take) begin
+    end else begin
       window2       <= window_data[11:0];
       window3       <= window_data[23:12];
       window_output <= window_data[35:24];
@@ -145,6 +154,7 @@ module tpf_ring (
   logic [6:0]  counter_holdoff;
   logic        counter_publish;
   logic [31:0] counter_snapshot;
+  logic        snapshot_clock;
 
   tpf_sync u_counter_acknowledge_sync (
     .clk (clk),
@@ -174,10 +184,15 @@ module tpf_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (counter_publish) begin
-      counter_snapshot <= {drop_count, event_count};
-    end
+  tpf_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (counter_publish),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    counter_snapshot <= {drop_count, event_count};
   end
 
   // Counter handshake, ring side
