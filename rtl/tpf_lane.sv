@@ -30,6 +30,7 @@ module tpf_lane (
 );
 
   logic accumulate_clk;
+  logic cell_clk;
 
   logic        port_valid;
   logic [31:0] port_data;
@@ -134,8 +135,18 @@ module tpf_lane (
     end
   end
 
+  // Gate the cell word outside capture and replay slots
+  // The word is read only after such a slot, by the cell buffer's write or
+  // as a valid cell, so between them it holds instead of taking the port.
+  tpf_clock_gate u_cell_gate (
+    .clk         (clk),
+    .enable      (capture | replay),
+    .test_enable (scan_en),
+    .gated_clk   (cell_clk)
+  );
+
   // A slot without a cell carries a zero word, which the cell buffer stores
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cell_clk) begin
     if (replay) begin
       cell_data <= replay_data;
     end else if (port_valid) begin
