@@ -184,6 +184,7 @@ module tpf #(
   tpf_sequencer u_sequencer (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
     .lane_marker          (lane_marker),
     .window2              (window2),
     .window3              (window3),
@@ -237,6 +238,7 @@ module tpf #(
   tpf_output u_output (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .event_cycle        (event_cycle),
     .burst_ready        (burst_ready),
     .burst_mask         (burst_mask),
@@ -261,6 +263,7 @@ module tpf #(
     .ring_out_data   (ring_out_data),
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .window2         (window2),
     .window3         (window3),
     .window_output   (ring_window_output),

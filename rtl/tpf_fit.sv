@@ -23,6 +23,9 @@ module tpf_fit (
 );
 
   // Register the result stream
+  // The data of each stage below loads only through a clock gate opened by
+  // the valid that its stage takes, and is read only with that valid.
+  logic        stream_clock;
   logic        stream_valid;
   logic [1:0]  stream_pass;
   logic [5:0]  stream_cluster;
@@ -39,7 +42,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock) begin
     stream_pass    <= result_pass;
     stream_cluster <= result_cluster;
     stream_mean    <= result_mean;
@@ -50,6 +60,7 @@ module tpf_fit (
   assign stream_third = stream_valid & (stream_pass == 2'd3);
 
   // Follow each pass-3 result while its pass-1 energy is read
+  logic        lookup_clock;
   logic        lookup_valid;
   logic [5:0]  lookup_cluster;
   logic [11:0] lookup_mean;
@@ -62,7 +73,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (stream_third),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
     lookup_cluster <= stream_cluster;
     lookup_mean    <= stream_mean;
   end
@@ -131,6 +149,7 @@ module tpf_fit (
   end
 
   // Histogram read stage
+  logic        add_clock;
   logic        add_valid;
   logic        add_write;
   logic        add_last;
@@ -145,7 +164,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (add_clock)
+  );
+
+  always_ff @(posedge add_clock) begin
     add_write  <= lookup_nonzero;
     add_last   <= lookup_last;
     add_bin    <= {~lookup_mean[11], lookup_mean[10:6]};
@@ -153,6 +179,7 @@ module tpf_fit (
   end
 
   // Histogram write stage
+  logic        write_clock;
   logic        write_enable;
   logic        write_last;
   logic [5:0]  write_bin;
@@ -161,6 +188,7 @@ module tpf_fit (
   logic [22:0] write_sum;
 
   logic [22:0] histogram [64];
+  logic        used_clock;
   logic [63:0] bin_used;
   logic        add_forward;
   logic [22:0] add_stored;
@@ -179,18 +207,32 @@ module tpf_fit (
     end
   end
 
+  tpf_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (add_valid & add_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
   // Take the sum being written when consecutive clusters hit one bin
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clock) begin
     write_bin    <= add_bin;
     write_energy <= add_energy;
     write_old    <= add_forward ? write_sum : add_stored;
   end
 
   // Mark bins in use, cleared for every event
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_used_gate (
+    .clk         (clk),
+    .enable      (reset | event_start | write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (used_clock)
+  );
+
+  always_ff @(posedge used_clock) begin
     if (reset || event_start) begin
       bin_used <= '0;
-    end else if (write_enable) begin
+    end else begin
       bin_used[write_bin] <= 1'b1;
     end
   end
@@ -242,6 +284,7 @@ module tpf_fit (
     assign group_read[j] = bin_used[{search_group, 2'(j)}] ? histogram[{search_group, 2'(j)}] : '0;
   end
 
+  logic        bins_clock;
   logic        bins_valid;
   logic        bins_top;
   logic        bins_bottom;
@@ -256,8 +299,15 @@ module tpf_fit (
     end
   end
 
+  tpf_clock_gate u_bins_gate (
+    .clk         (clk),
+    .enable      (search_active),
+    .test_enable (scan_en),
+    .gated_clk   (bins_clock)
+  );
+
   // The two bins above the group are the lowest two of the group before it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bins_clock) begin
     bins_top      <= search_group == 4'd15;
     bins_bottom   <= search_group == 4'd0;
     bins_group    <= search_group;
@@ -272,6 +322,7 @@ module tpf_fit (
   // Sum the four windows
   // The top group has no windows at 62 and 63, which are set to zero so
   // that they never win.
+  logic        sums_clock;
   logic        sums_valid;
   logic        sums_top;
   logic        sums_bottom;
@@ -286,7 +337,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (bins_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sums_clock)
+  );
+
+  always_ff @(posedge sums_clock) begin
     sums_top      <= bins_top;
     sums_bottom   <= bins_bottom;
     sums_group    <= bins_group;
@@ -297,6 +355,7 @@ module tpf_fit (
   end
 
   // Pick the better of each pair, the lower on a tie
+  logic        pairs_clock;
   logic        pairs_valid;
   logic        pairs_top;
   logic        pairs_bottom;
@@ -312,7 +371,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_pairs_gate (
+    .clk         (clk),
+    .enable      (sums_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pairs_clock)
+  );
+
+  always_ff @(posedge pairs_clock) begin
     pairs_top      <= sums_top;
     pairs_bottom   <= sums_bottom;
     pairs_group    <= sums_group;
@@ -323,6 +389,7 @@ module tpf_fit (
   end
 
   // Pick the best window of the group
+  logic        group_clock;
   logic        group_valid;
   logic        group_top;
   logic [5:0]  group_bin;
@@ -339,18 +406,35 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (pairs_valid),
+    .test_enable (scan_en),
+    .gated_clk   (group_clock)
+  );
+
+  always_ff @(posedge group_clock) begin
     group_top   <= pairs_top;
     group_bin   <= {pairs_group, group_upper, group_upper ? pairs_upper[1] : pairs_upper[0]};
     group_value <= group_upper ? pairs_value[1] : pairs_value[0];
   end
 
   // Keep the best window so far
+  // The gate opens on the group's valid alone and the comparison stays a
+  // load multiplexer, which keeps the 23-bit compare off the gate's enable.
+  logic        best_clock;
   logic [5:0]  best_bin;
   logic [22:0] best_energy;
 
-  always_ff @(posedge clk) begin
-    if (group_valid && (group_top || group_value >= best_energy)) begin
+  tpf_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (group_valid),
+    .test_enable (scan_en),
+    .gated_clk   (best_clock)
+  );
+
+  always_ff @(posedge best_clock) begin
+    if (group_top || group_value >= best_energy) begin
       best_bin    <= group_bin;
       best_energy <= group_value;
     end
@@ -393,6 +477,7 @@ module tpf_fit (
   end
 
   // Register the cluster word
+  logic        cluster_clock;
   logic        cluster_valid;
   logic        cluster_last;
   logic [22:0] cluster_energy;
@@ -409,7 +494,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_cluster_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cluster_clock)
+  );
+
+  always_ff @(posedge cluster_clock) begin
     cluster_energy <= memory_read_data[40:18];
     cluster_mean   <= memory_read_data[17:6];
   end
@@ -417,6 +509,7 @@ module tpf_fit (
   // Multiply by the two halves of the mean and test the bin
   assign cluster_offset = {~cluster_mean[11], cluster_mean[10:6]} - best_bin;
 
+  logic               partial_clock;
   logic               partial_valid;
   logic               partial_last;
   logic               partial_selected;
@@ -433,13 +526,21 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (cluster_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
     partial_selected <= cluster_offset < 6'd3;
     partial_high     <= $signed({1'b0, cluster_energy}) * $signed(cluster_mean[11:6]);
     partial_low      <= cluster_energy * cluster_mean[5:0];
   end
 
   // Join the halves of the selected product
+  logic               product_clock;
   logic               product_valid;
   logic               product_last;
   logic signed [34:0] product;
@@ -454,7 +555,14 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     if (partial_selected) begin
       product <= (35'(partial_high) <<< 6) + 35'(partial_low);
     end else begin
@@ -464,6 +572,7 @@ module tpf_fit (
 
   // Accumulate the weighted time
   logic               total_ready;
+  logic               total_clock;
   logic signed [34:0] total;
 
   always_ff @(posedge clk) begin
@@ -474,10 +583,17 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpf_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (sweep_start | product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
     if (sweep_start) begin
       total <= '0;
-    end else if (product_valid) begin
+    end else begin
       total <= total + product;
     end
   end
@@ -485,13 +601,35 @@ module tpf_fit (
   // Divide by the selected energy
   logic               time_valid;
   logic signed [11:0] time_quotient;
+  logic               divide_busy;
+  logic               divide_clock;
+
+  // Run the divider's clock from the weighted time to its quotient
+  // The gate stays open through the edge after the quotient, which clears
+  // the divider's output valid.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      divide_busy <= 1'b0;
+    end else if (total_ready) begin
+      divide_busy <= 1'b1;
+    end else if (time_valid) begin
+      divide_busy <= 1'b0;
+    end
+  end
+
+  tpf_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (total_ready | divide_busy | reset),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clock)
+  );
 
   tpf_divider #(
     .NUMERATOR_WIDTH   (35),
     .DENOMINATOR_WIDTH (23),
     .TAG_WIDTH         (1)
   ) u_divider (
-    .clk         (clk),
+    .clk         (divide_clock),
     .reset       (reset),
     .in_valid    (total_ready),
     .numerator   (total),
@@ -504,6 +642,7 @@ module tpf_fit (
   );
 
   // Form the window limits
+  logic               limits_clock;
   logic               limits_valid;
   logic signed [11:0] event_time;
   logic signed [13:0] window_low;
@@ -517,15 +656,21 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (time_valid) begin
-      event_time  <= time_quotient;
-      window_low  <= 14'(time_quotient) - $signed({2'b00, window_output});
-      window_high <= 14'(time_quotient) + $signed({2'b00, window_output});
-    end
+  tpf_clock_gate u_limits_gate (
+    .clk         (clk),
+    .enable      (time_valid),
+    .test_enable (scan_en),
+    .gated_clk   (limits_clock)
+  );
+
+  always_ff @(posedge limits_clock) begin
+    event_time  <= time_quotient;
+    window_low  <= 14'(time_quotient) - $signed({2'b00, window_output});
+    window_high <= 14'(time_quotient) + $signed({2'b00, window_output});
   end
 
   // Test every cluster against the window
+  logic        tests_clock;
   logic        tests_valid;
   logic [63:0] tests_pass;
 
@@ -537,15 +682,20 @@ module tpf_fit (
     end
   end
 
+  tpf_clock_gate u_tests_gate (
+    .clk         (clk),
+    .enable      (limits_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tests_clock)
+  );
+
   for (genvar c = 0; c < 64; c++) begin : gen_test
     logic signed [13:0] mean;
 
     assign mean = 14'($signed(final_entry[c][11:0]));
 
-    always_ff @(posedge clk) begin
-      if (limits_valid) begin
-        tests_pass[c] <= final_entry[c][12] & (mean >= window_low) & (mean <= window_high);
-      end
+    always_ff @(posedge tests_clock) begin
+      tests_pass[c] <= final_entry[c][12] & (mean >= window_low) & (mean <= window_high);
     end
   end
 
@@ -560,6 +710,8 @@ module tpf_fit (
   end
 
   // Hand the burst to the output stage
+  logic burst_clock;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       burst_ready <= 1'b0;
@@ -568,12 +720,17 @@ module tpf_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tests_valid) begin
-      burst_mask  <= tests_pass;
-      burst_count <= pass_count;
-      event_word  <= {event_number, pass_count, best_bin, best_energy, event_time};
-    end
+  tpf_clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (tests_valid),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clock)
+  );
+
+  always_ff @(posedge burst_clock) begin
+    burst_mask  <= tests_pass;
+    burst_count <= pass_count;
+    event_word  <= {event_number, pass_count, best_bin, best_energy, event_time};
   end
 
 endmodule
