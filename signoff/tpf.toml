@@ -120,9 +120,9 @@ patch = "tests/cases/faults/revision_code_bit.patch"
 fails = "bench"
 
 # The bench's expected revision code is the model's, from the case files:
-# case files that expect 0x013 on this RTL, and no revision file at all
+# case files that expect 0x022 on this RTL, and no revision file at all
 [[fault]]
-patch = "tests/cases/faults/revision_case_013.patch"
+patch = "tests/cases/faults/revision_case_022.patch"
 fails = "bench"
 
 [[fault]]
