@@ -10,7 +10,11 @@ spare cells and change-order tooling) were then reviewed in the same way,
 after the release build, which gave rows R12 to R18. The first metal-only
 change of release 1.1 (a saturating drop counter, code 0x012) was reviewed
 from its RTL change, its patch and the patch's timing before the release
-build, which gave rows R19 to R23. Fixes are in the documents, the
+build, which gave rows R19 to R23. The clock gates of release 1.2 were
+worked through for each behaviour that the specification fixes (where the
+gates sit, their enables, reset, scan shift, and a read and a write of one
+address at one edge) before its release build, which gave rows R24 to R28.
+Fixes are in the documents, the
 tooling or the checks, or the row says why there is none. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench
@@ -222,8 +226,8 @@ only check that saw them.
        stops unless the change steps the code by that rule.
      - The bench's capture check with the new code, and the tooling's
        refusal ``the revision code goes from``.
-     - ``eco_revision_not_stepped`` (release fault: the code left at
-       0x011)
+     - ``eco_revision_not_stepped`` (release fault: from release 1.2 a
+       metal-only change of the 1.2 layout that leaves the code at 0x021)
    * - R17
      - The code stands in four places (RTL, bench, model, model test), not
        the three that the specification named, and the trial change set
@@ -299,3 +303,57 @@ only check that saw them.
      - Run ``counter_reset``: a capture inside the hold-off after a core
        reset from saturation reads 0xFFFF, a later one the new counts.
      - ``review_r10_counter_holdoff`` fails at that capture too
+   * - R24
+     - A register-file clock gate placed away from its macro, or one gate
+       shared by both ports, puts the gated clock on a long wire whose
+       delay the tree does not balance against the macro's inputs.
+     - medium
+     - One gate for each clock pin, inside the wrapper, placed beside the
+       macro. The floorplan check holds each of the 38 pins to a gate of
+       its own within 5 um of the macro.
+     - ``make check-floorplan`` on the release build; sign-off ``slack``
+       and ``clocks`` in both modes.
+     - ``floorplan_gate_off_macro`` (release fault: a read gate 20 um off)
+   * - R25
+     - A gate opened by anything but its own port's enable loses
+       accesses: a read clock gated by the write enable drops every read
+       of a cycle without a write, and an enable a cycle late drops the
+       first access of every run of them.
+     - high
+     - Each gate opens on the very net that drives its port's enable pin
+       on the macro (Clock gates).
+     - Every bench run, since every bank, cell-buffer and result-table
+       access passes through the gates.
+     - ``regfile_read_gate_write_enable``, ``regfile_enable_late``
+   * - R26
+     - A gate open in reset, or on an unknown enable, clocks a macro while
+       its address and data are unknown.
+     - medium
+     - The enables are decoded from control state that the core reset
+       clears, so every register-file gate is closed while the reset
+       holds.
+     - ``make reset-check``: the 38 enables low through the reset and
+       known after it; runs ``core_reset`` and ``reset_mix``.
+     - ``reset_bank_read_gate_open`` (the banks read through reset, 37
+       cycles open)
+   * - R27
+     - In scan shift the port enables come from flops that are shifting,
+       so the macros' clocks would start and stop at random, and the shift
+       mode would time only some of the macro pins.
+     - low
+     - Each gate's test enable is ``scan_en``, which opens it for the
+       whole of shift, as in release 1.1.2 where the clocks ran freely.
+     - Sign-off ``slack`` in mode ``shift``; ``make check-scan-enable``
+       times ``scan_en`` to every clock gate.
+     - none: not planted
+   * - R28
+     - A read and a write of one address at one edge meet at two gated
+       clocks instead of one clock net, and the kit defines no read data
+       for that edge.
+     - low
+     - The design never reads an address that it writes at the same
+       edge (R8). Both gates of a macro sit side by side on one leaf of
+       the tree, so their edges arrive together.
+     - Every bench run: the macro model returns the stored word inverted
+       on such a read.
+     - ``review_r8_colliding_read`` still fails the bench

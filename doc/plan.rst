@@ -52,8 +52,9 @@ Sequencer             ``tpf_sequencer``     1       none
 ===================== ===================== ======= ==========================================
 
 With 12 lanes this gives 19 macros, all ``fakeregfile_64x64`` (1R1W, 64 words
-of 64 bits, 8.36 x 28 um) behind the wrapper ``tpf_sram_64x64``. Both macro
-clocks are tied to ``clk``. The kit gives no defined read data when a read
+of 64 bits, 8.36 x 28 um) behind the wrapper ``tpf_sram_64x64``. Each
+macro's read and write clocks come from ``clk`` through a clock gate of
+their own (Clock gates). The kit gives no defined read data when a read
 meets a write of the same address at one edge, and the design never uses
 such a read. The project's model of the macro returns the stored word
 inverted in that case, so that a design which relied on it fails its tests.
@@ -147,7 +148,9 @@ run record that shows it. Release 1.1 changes it once, for the revision code
 below: without a code that metal alone can change, no metal-only fix could
 be told apart in a chip. Release 1.1.2 changes it again, for the drop
 counter's saturation and its code 0x012, and is built in metal only on
-release 1.1's layout (see Release 1.1.2).
+release 1.1's layout (see Release 1.1.2). Release 1.2 changes it for power,
+with clock gates on the register files' ports and on most registers that
+were clocked in every cycle, and reads 0x021 (see Release 1.2).
 
 Revision code
 ~~~~~~~~~~~~~
@@ -171,7 +174,8 @@ makes the drop counter hold at 0xFFFF instead of wrapping (*Mineral-TPF
 interface*, Registers), reads 0x012; a second one would read 0x013. A
 metal-only change never takes a new minor number. Every all-layer build of a
 changed RTL, a change order included, takes the next minor number and starts
-the metal field at 1 again, so an all-layer fix of 1.1 reads 0x021.
+the metal field at 1 again, so release 1.2, the all-layer build after 1.1.2,
+reads 0x021, and its first metal-only change would read 0x022.
 
 Each bit is driven by its own tie cell, and a tie cell of the other polarity
 stands beside it with its output left open, so that a metal-only change can
@@ -212,10 +216,25 @@ configuration's ``[frozen]`` table holds the result to the 1.1 layout's
 base layers, pins, pin order and outline, and ``make check-masks`` lists
 the masks that differ.
 
-Built on all layers, the same RTL would be a new placement and routing and
-would read 0x021 by the rule above. That build is not this release, and
-the tree builds it only with ``RELEASE_BASE_COMMIT`` empty, after the code
-is set to 0x021.
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is built on all layers, so that the block draws less power on
+the same outline and pins (see Power). Its function at the ports is
+release 1.1.2's, and a ring capture reads 0x021. The drop counter's
+saturation is now ordinary logic, synthesized, placed and routed with the
+rest, and no spare cell carries logic. The RTL adds clock gates (see Clock
+gates) and changes nothing else of the function.
+
+The outline, the pins and their order are release 1.1.2's. Make builds
+release 1.1.2's finished layout again from its commit (84a24f6), which
+builds release 1.1's from 01f33f6 on its way, and the sign-off
+configuration's ``[frozen]`` table holds the new layout to that layout's
+pins, pin order and outline. The cells, their wiring and every mask are
+new, the spare cells are laid out anew (Floorplan, Spare cells), and the
+revision code is again drawn from tie-cell pairs. ``RELEASE_KIND`` is
+``all`` for such a release and ``metal`` for a change in metal only, which
+patches the base layout instead (*Functional change orders*).
 
 Clocks, resets and modes
 ------------------------
@@ -241,6 +260,128 @@ acknowledge has caught up, so a reset of either domain alone is followed by
 a full transfer within a few cycles. The core withholds its counter
 snapshot for 64 cycles after a core reset, so that a request still in the
 ring's synchronizer samples stable data.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is the kit's integrated clock gate ``ICGx2_ASAP7_75t_L``
+behind ``tpf_clock_gate``. It latches its enable while the clock is low and
+passes the clock's next high phase only where the enable was high, so the
+registers behind it see an edge exactly in the cycles that their enable
+selects. Each gate's test enable is ``scan_en``, which opens every gate
+throughout scan shift. The block has @GATES@ gates. Release 1.1.2 had 78,
+on the lanes' accumulate stages, the reduction, the histogram bins and the
+final means. Release 1.2 adds 38 on the register files' clocks and 36 on
+registers that were clocked in every cycle.
+
+Register files
+^^^^^^^^^^^^^^
+
+The wrapper ``tpf_sram_64x64`` gates each port's clock by that port's own
+enable. The macro acts at a clock edge only where the port is enabled, and
+the read port keeps its output from the last enabled edge either way, so
+the gate leaves the port's function as it was and removes the edges of the
+idle cycles, which drew most of the block's power in release 1.1.2 (see
+Power).
+
+================ ======== ========================================== ============
+Gate             Drives   Enable                                     Test enable
+================ ======== ========================================== ============
+``u_read_gate``  ``rclk`` ``read_enable``, the net on ``ren_in``     ``scan_en``
+``u_write_gate`` ``wclk`` ``write_enable``, the net on ``wen_in``    ``scan_en``
+================ ======== ========================================== ============
+
+The wrapper gains the input ``scan_en``. Its other ports and the macro's
+connections are release 1.1.2's.
+
+* Placement. The placer puts both gates beside the macro's clock pins, and
+  the tree builder adds one buffer between each gate and its pin. ``make
+  check-floorplan`` fails unless each of the 38 clock pins hangs on a gate
+  of its own, through buffers that drive nothing else, and each gate lies
+  within 5 um of its macro's outline (@GATE_GAP@ um at most on the release
+  build).
+* Reset. The enables are decoded from the control state of the lanes, the
+  reduction, the sequencer, the fit and the output stage, which a core
+  reset clears, so every register-file gate is closed while the core reset
+  holds and opens again at the first access after it. ``make reset-check``
+  holds the 38 enables low through the reset and known after it.
+* Scan shift. ``scan_en`` opens both gates, so each macro is clocked at
+  every shift edge, as in release 1.1.2. No macro is on a chain, and what
+  the macros store during shift is not used.
+* A read and a write of one address at one edge. Both gates open at that
+  edge, and the two pins' edges arrive within @PIN_SKEW@ ps of each other at
+  SS. The kit defines no read data in that case and the design never uses
+  such a read (Units, and the design review's R8), so the gates change
+  nothing there. The project's macro model returns the stored word
+  inverted, so a design that relied on such a read would fail the bench.
+* Timing. Sign-off times each gate's enable for setup and hold at the
+  gate's clock pin, and each macro input against the gated clock at the
+  macro pin, in both modes. On the release build the worst setup slack of
+  a register-file gate's enable is @GATE_SETUP@ ps at SS and the worst hold
+  slack @GATE_HOLD@ ps at FF.
+
+Registers
+^^^^^^^^^
+
+Registers that held their value through a multiplexer or loaded at every
+edge go behind a gate where an enable exists that is a register output or
+a short decode of registers. A gate's enable must settle before the gate's
+clock pin, which the tree reaches ahead of the flops, so no gate opens on a
+signal computed from register-file read data in the same cycle. Where a
+synchronous reset applies, the reset is part of the enable.
+
+========== ======================================= ========= ================================
+Unit       Registers                               Count     Enable
+========== ======================================= ========= ================================
+lanes      ``cell_data``, 12 gates                 384       ``capture | replay``
+fit        divider ``u_divider``                   818       ``total_ready | divide_busy |
+                                                             reset``
+fit        pipeline data, result stream to product 599       the stage before's valid
+                                                             (11 gates)
+fit        bins in use, best window, weighted-time 367       each group's load enable
+           sum, window limits, cluster tests and             (6 gates)
+           the burst
+sequencer  ``event_count``, ``drop_count``         32        ``marker | reset``
+sequencer  event windows, clip window              48        ``accept | clip_load``
+output     ``held_word``, ``start_cycle``          74        ``burst_ready``
+output     ``remaining``                           64        ``burst_ready | burst_pending |
+                                                             reading``
+ring       core-side windows                       36        ``window_take | reset``
+ring       ``counter_snapshot``                    32        ``counter_publish``
+========== ======================================= ========= ================================
+
+The sequencer, output and ring registers and the fit's load-enabled groups
+keep exactly their values of release 1.1.2. The lanes' cell words, the
+fit's pipeline stages and the divider now hold their values in cycles in
+which nothing reads them, where they followed their inputs before. The
+divider's new flag ``divide_busy`` is set by ``total_ready`` and cleared
+when the quotient is taken, so that its gate also passes the edge that
+clears the divider's output valid.
+
+These registers on ``clk`` stay ungated, 672 in all:
+
+================================ ====== =====================================================
+Group                            Count  Reason
+================================ ====== =====================================================
+lane and output port registers   462    They must be clocked within 5% of the period of the
+                                        mean clock arrival (Timing budget). ``port_data``
+                                        follows the port at every edge.
+core reset and handshake         6      A synchronizer samples at every edge.
+synchronizers
+valid and control flags          116    Read in every cycle: the lanes' cell, stage and
+                                        forward flags, the fit's stage valids, the output's,
+                                        ring's and sequencer's flags.
+small counters and control       88     Groups of 5 to 20 registers, most counting in nearly
+                                        every cycle (``holdoff``, ``cycle_count``, the sweep
+                                        and search state, the reduction's control), where a
+                                        gate saves less than it costs. The output's
+                                        ``table_read_address`` has no enable but the late
+                                        pick decode.
+================================ ====== =====================================================
+
+The 191 registers and 2 reset synchronizer flops of ``ring_clk`` stay
+ungated as well. The ring clock runs at 200 MHz and its registers drew
+0.05 mW in release 1.1.2.
 
 Timing budget
 -------------

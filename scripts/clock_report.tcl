@@ -145,6 +145,44 @@ foreach {clock patterns} $port_groups {
   }
 }
 
+# Report each register file's gated read and write clocks
+# A read and a write of one address at one edge meet at two gated pins,
+# so their arrivals are listed against each other and the registers' mean.
+set macro_pairs 0
+set pair_skew 0.0
+set pair_worst ""
+set macro_arrivals {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_64x64"] {
+  set name [get_full_name $cell]
+  set read_pin [get_pins -quiet $name/rclk]
+  set write_pin [get_pins -quiet $name/wclk]
+  if {$read_pin eq "" || $write_pin eq ""} {
+    puts "FAIL clock_report: register file $name has no rclk or wclk pin"
+    exit 1
+  }
+  set read_arrival [get_property $read_pin arrival_max_rise]
+  set write_arrival [get_property $write_pin arrival_max_rise]
+  if {$read_arrival eq "" || $write_arrival eq "" || $read_arrival eq "INF" || $write_arrival eq "INF"} {
+    puts "FAIL clock_report: register file $name has a clock pin with no arrival"
+    exit 1
+  }
+  set read_arrival [expr {$read_arrival / $unit * 1e-12}]
+  set write_arrival [expr {$write_arrival / $unit * 1e-12}]
+  lappend macro_arrivals $read_arrival $write_arrival
+  incr macro_pairs
+  if {abs($read_arrival - $write_arrival) >= $pair_skew} {
+    set pair_skew [expr {abs($read_arrival - $write_arrival)}]
+    set pair_worst $name
+  }
+}
+if {$macro_pairs == 0} {
+  puts "FAIL clock_report: no register file in the layout"
+  exit 1
+}
+set macro_sorted [lsort -real $macro_arrivals]
+puts [format "register files: %d, clock pins from %.1f to %.1f ps, read and write clocks of one macro at most %.1f ps apart (%s)" \
+  $macro_pairs [lindex $macro_sorted 0] [lindex $macro_sorted end] $pair_skew $pair_worst]
+
 # pairwise skew as the timer reports it
 # It counts clock gates' enable checks and the setup uncertainty, which the
 # table above leaves out.
