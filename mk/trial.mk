@@ -19,6 +19,13 @@ eco-trial:
 	@git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(TRIAL_DIR)/tree
 	@echo "eco trial: applying $(TRIAL_PATCH)"
 	@patch -d $(TRIAL_DIR)/tree -p1 --no-backup-if-mismatch < $(TRIAL_PATCH)
+	@# Judge the copy as a change in metal only, whatever kind this release is
+	@sed -i 's/^set eco_metal_only 0$$/set eco_metal_only 1/' $(TRIAL_DIR)/tree/flow/settings.tcl
+	@grep -q '^keep = \[.*"base_layers"' $(TRIAL_DIR)/tree/signoff/tpf.toml || \
+	  sed -i 's/^keep = \[/keep = ["base_layers", /' $(TRIAL_DIR)/tree/signoff/tpf.toml
+	@grep -q '^set eco_metal_only 1$$' $(TRIAL_DIR)/tree/flow/settings.tcl && \
+	  grep -q '^keep = \[.*"base_layers"' $(TRIAL_DIR)/tree/signoff/tpf.toml || \
+	  { echo "FAIL eco_trial: the copy could not be set to a metal-only change"; exit 1; }
 	@base=$$(realpath $(BUILD)); trial=$$(realpath $(TRIAL_DIR)); start=$$(date +%s); \
 	echo "eco trial: synthesizing the changed RTL"; \
 	$(MAKE) --no-print-directory -C $$trial/tree synth BUILD=$$trial/build > $$trial/synth.log 2>&1 || \
