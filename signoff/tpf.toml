@@ -141,6 +141,18 @@ fails = "bench"
 patch = "tests/cases/faults/review_r10_snapshot_reset.patch"
 fails = "bench"
 
+# Register files' clock gates, each port's gate on the other port's enable
+# or opened one edge late
+# Read clock gated by the write enable
+[[fault]]
+patch = "tests/cases/faults/regfile_read_gate_write_enable.patch"
+fails = "bench"
+
+# Read enable registered before its gate
+[[fault]]
+patch = "tests/cases/faults/regfile_enable_late.patch"
+fails = "bench"
+
 # Faults of the project's own checks
 # The output stage's pending flags kept out of the core reset
 [[fault]]
