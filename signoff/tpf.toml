@@ -153,6 +153,16 @@ fails = "bench"
 patch = "tests/cases/faults/regfile_enable_late.patch"
 fails = "bench"
 
+# Write clock gated by the read enable
+[[fault]]
+patch = "tests/cases/faults/regfile_write_gate_read_enable.patch"
+fails = "bench"
+
+# Write enable registered before its gate
+[[fault]]
+patch = "tests/cases/faults/regfile_write_enable_late.patch"
+fails = "bench"
+
 # Faults of the project's own checks
 # The output stage's pending flags kept out of the core reset
 [[fault]]
