@@ -164,3 +164,39 @@ at 0xFFFE or 0xFFF7, a counter that never counts, an event counter held at
 0xFFFF) each failed ``counter_reset``, the last one only in the run with
 the probes (*Mineral-TPF verification*, Counters at their limits). The higher score comes from the new draw, not from a
 stronger bench.
+
+Release 1.2
+-----------
+
+The register files' clock gates moved the draw once more. The check on
+the RTL of commit e238c61, whose read and write clocks are gated by each
+port's own enable, gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 251 s
+     pass all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+     pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+Two mutants fell in the new logic, and run ``ring`` caught both. Mutant 7
+inverted the clock at the read gate of lane 7's bank. Mutant 9 stuck the
+write enable at the macro of cell buffer 1 at 1. Its write clock still
+pulses only on a write, so nothing is written wrongly; the run failed
+because the model returns the inverted word for a read whose address equals
+the write address while the write enable is high, as it then was at every
+read. Mutant 8 of release 1.1.2 (the test enable of lane 6's accumulate
+gate) is no longer drawn, so five of the six survivors remain (4, 93, 103,
+106, 108), with the arguments above and none in the clock gates. Coverage
+stayed at 100% of lines (662) and branches (256). As in 1.1.2, the higher
+score comes from the draw.
+
+Four sign-off faults plant the gate errors that the bench sees, and each
+fails all 12 runs: the read clock gated by the write enable, the write
+clock gated by the read enable, and either port's enable registered before
+its gate. Five changes made by hand passed all 12 runs: both test enables
+tied low or tied high, both gate enables tied high, both gates enabled by
+either port's enable, and the clock gate as a plain AND without its latch.
+The first four change only power or scan shift, since the bench holds
+``scan_en`` low and the macro checks each port's enable itself; the
+glitches of the last are a matter of timing, which the zero-delay bench
+does not judge.
