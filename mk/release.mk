@@ -52,12 +52,11 @@ $(RELEASE_BASE_LAYOUT) &: $(RELEASE_BASE_DIR)/tree.commit
 	@grep -h '^backend: \|^stage: .* wrote' $(RELEASE_BASE_DIR)/build.log | tail -3
 	@sha256sum $(RELEASE_BASE_DIR)/build/$(LEVEL)/6_final.def
 
-# Compare the pin order, and for a metal-only release the abstract too,
-# with the base release's own views
-# An all-layer release keeps its pins but routes anew, so its abstract's
-# obstructions may differ.
+# Compare the abstract and the pin order with the base release's own views
+# The abstract blocks the whole L on every layer, so an all-layer release
+# that keeps the pins and outline keeps the same file.
 .PHONY: compare-base-views
-RELEASE_BASE_VIEWS ?= pin_order.csv $(if $(filter metal,$(RELEASE_KIND)),$(LEVEL).lef)
+RELEASE_BASE_VIEWS ?= $(LEVEL).lef pin_order.csv
 
 compare-base-views: $(RELEASE_BASE_LAYOUT) $(BUILD)/$(LEVEL)/views/$(LEVEL).lef $(BUILD)/$(LEVEL)/views/pin_order.csv
 	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(RELEASE_GIT_DIR) $(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR)/tree views \
