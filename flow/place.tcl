@@ -44,6 +44,40 @@ global_placement -timing_driven -density $place_density
 # Add the spare cells on their lattice, outside the chains
 source flow/spares.tcl
 
+# Put each register file's clock gates beside its clock pins
+# The timing-driven placement pulls a gate toward its enable logic, up to
+# 7 um off the macro, and the tree leaves the wire from gate to pin to the
+# placer. Each gate goes just outside the macro's halo, level with its pin;
+# the detailed placement then finds it a legal site there.
+set units [$block getDbUnitsPerMicron]
+set gate_gap [expr {round(($macro_halo + 0.1) * $units)}]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set macro_box [$inst getBBox]
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "place: $pin of [$inst getName] is on no net" }
+    set gate ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[$other getMTerm] getName] eq "GCLK"} { set gate [$other getInst] }
+    }
+    if {$gate eq ""} { error "place: $pin of [$inst getName] is driven by no clock gate" }
+    set pin_box [$iterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set width [[$gate getMaster] getWidth]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+      set x [expr {[$macro_box xMin] - $gate_gap - $width}]
+    } else {
+      set x [expr {[$macro_box xMax] + $gate_gap}]
+    }
+    $gate setLocation $x $pin_y
+    incr gates_moved
+  }
+}
+puts "place: $gates_moved register-file clock gates moved beside their clock pins"
+
 # Put each revision bit's unused tie beside the one in use
 # Global placement leaves a cell without nets wherever it falls, and a change
 # of the revision code moves the bit's net from one tie to the other.
