@@ -900,74 +900,69 @@ Power is the sign-off command's figure for the final netlist with its
 extracted parasitics, at TT, on the activity of the sustained workload
 (run ``workload``: 100 full events at the 648-cycle spacing, 65,751 core
 cycles in 45.6 us), with the register file's Liberty model and an
-allowance of 0.8 mW for each register file from the limits. There is no
-power limit; the figure is an estimate, since the register file has a
-typical-only model and the activity leaves out glitches.
+allowance of 0.8 mW for each register file from the limits. The figure is
+an estimate, since the register file has a typical-only model and the
+activity leaves out glitches.
 
-Release 1.1.2 draws 187.3 mW (run ``--only power`` on the release layout,
-*Power of release 1.1.2* run record):
+The budget is 95 mW on that figure. The sign-off configuration carries it
+as a goal on ``power_mw``, so a run over it fails. Release 1.2 draws
+78.7 mW, against 187.3 mW in release 1.1.2 (*Power of release 1.2* run
+record, table from ``make power-report``):
 
-============================================ ========= =======
-Consumer                                     mW        Share
-============================================ ========= =======
-register-file clock pins, 38 of them         147.3     78.6%
-register-file allowance, 19 x 0.8 mW         15.2      8.1%
-register-file leakage and other pins         2.6       1.4%
-registers, 11,906 scan flops in use          12.9      6.9%
-clock tree: 417 buffers and 78 clock gates   6.1       3.2%
-combinational cells                          3.3       1.8%
-all                                          187.3
-============================================ ========= =======
+===================================================== ======= ======= =======
+Consumer, mW                                          1.1.2   1.2     Change
+===================================================== ======= ======= =======
+register-file clock pins, 38 of them                  147.3   44.8    -102.5
+of which in cycles without an access to the port      102.5   0.0     -102.5
+register-file allowance, 19 x 0.8 mW                  15.2    15.2    0
+register-file leakage, other pins, output switching   2.6     2.6     0
+registers                                             12.9    8.6     -4.3
+of which behind clock gates                           7.1     7.3     +0.1
+of which ungated, holding by a multiplexer            1.3     0.1     -1.2
+of which ungated, loading at every edge               4.4     1.1     -3.3
+clock tree and clock gates                            6.1     4.3     -1.8
+combinational cells                                   3.3     3.3     0
+all                                                   187.3   78.7    -108.6
+===================================================== ======= ======= =======
 
 The register file's model charges 1.345 pJ on every edge of each of its two
-clock pins, whether or not the port is enabled, and the wrapper
-``tpf_sram_64x64`` ties both ports' clocks to ``clk``. Each register file
-therefore draws 7.75 mW at its clock pins in every cycle, while the
-workload reads or writes it in far fewer (port duty, counted at each core
-clock edge of the run):
+clock pins. Until release 1.1.2 both pins ran from ``clk`` in every cycle,
+7.75 mW a register file, while the workload reads or writes each port in
+far fewer cycles (port duty, counted at each core clock edge of the run):
 
-==================== ===== ============ ============= ===========================
-Register files       Count Read duty    Write duty    Clock-pin power in cycles
-                                                      without that port's access
-==================== ===== ============ ============= ===========================
-accumulator banks    12    43.8%        41.5 to 41.8% 53.3 mW
-cell buffers         6     9.7%         4.9%          43.1 mW
-result table         1     23.6%        19.5%         6.1 mW
-all                  19                               102.5 mW
-==================== ===== ============ ============= ===========================
+==================== ===== ============ ============= =================
+Register files       Count Read duty    Write duty    Clock pins in 1.2
+==================== ===== ============ ============= =================
+accumulator banks    12    43.8%        41.5 to 41.8% 39.7 mW
+cell buffers         6     9.7%         4.9%          3.4 mW
+result table         1     23.6%        19.5%         1.7 mW
+==================== ===== ============ ============= =================
 
-The avoidable consumers, with their cost by these figures:
+What each change of release 1.2 recovered:
 
-* Register-file ports clocked in idle cycles: 102.5 mW, 55% of the block.
-  Each port's clock runs in every cycle although its enable is low in most
-  of them. A clock gate on each port's clock, opened by that port's enable,
-  would remove these edges; the 78 clock gates of the design draw
-  0.065 mW together, so the gates' own cost is small. It moves the
-  register files' clock pins behind a gate, which the clock tree and the
-  macro timing must then allow for.
-* Registers clocked in every cycle without a gate: 3,125 of the flops on
-  ``clk`` draw 5.7 mW. 739 of them hold their value through a multiplexer
-  from their own output (1.3 mW), so a clock gate on their enable would
-  save what they draw while holding. The other 2,386 load at every edge
-  (4.4 mW; 1,420 in the fit and 864 in the lanes), so gating them needs a
-  valid qualifier that the RTL does not have yet. The 8,588 flops behind
-  the lanes', the reduction's and the fit's clock gates draw 7.1 mW.
-* Clock-tree buffering: 6.1 mW, 4.1 mW of it the switching of the clock
-  nets, which carry the 38 register-file clock pins and 11,906 flops. Gated
-  register-file ports and flops would stop part of it behind their gates.
-* SLVT leakage: the 4,851 SLVT cells leak 0.051 mW at TT, 0.046 mW more
-  than the same cells in LVT would (the kit's Liberty cell leakage); the
-  48,047 LVT cells leak 0.070 mW. Small at TT.
-* Hold and repair buffers: 5,369 hold buffers draw 0.56 mW and 1,870
-  repair buffers 0.29 mW.
+* Register-file clock gates (Clock gates): 102.5 mW, every edge of a cycle
+  without an access. Each pin now draws only at the port's accesses, so
+  the 44.8 mW left follows the workload's port duty.
+* Register clock gates: 4.3 mW of the registers. 2,454 registers moved
+  behind 36 new gates, and the 672 left ungated on ``clk`` draw 1.3 mW
+  (Clock gates, Registers).
+* Clock tree: 1.8 mW, since the clock nets behind the new gates switch only
+  in the cycles that their enables select. The 152 gates draw 0.17 mW.
+* Combinational cells: unchanged in sum. The macro clocks now arrive one
+  gate and one buffer later, so their inputs need more hold delay: 7,329
+  hold buffers draw 0.62 mW, against 5,369 and 0.56 mW before. The 7,807
+  SLVT cells leak 0.065 mW more than the same cells in LVT would.
 
 The allowance (15.2 mW) and the register files' own leakage (2.4 mW) are
-fixed by the macro and its model, not by the design.
+fixed by the macro and its model, and the clock pins' 44.8 mW by the
+workload's accesses, so 62.5 mW of the 78.7 mW lies in the register files
+whatever the logic does.
 
 ``make power-report`` remakes these tables from a power run (``make
 power-run``, the sign-off power check alone in ``build/signoff/power``) and
 the port duty of the workload (``make port-duty``, which binds a counter
-into each register-file wrapper; *Mineral-TPF verification*). It fails
-when the run's instance table does not add up to the run's own internal,
-switching, leakage and group figures, and when a register file has no port
-count.
+into each register-file wrapper; *Mineral-TPF verification*), and sets the
+table by cause beside the summary of release 1.1.2's run
+(``runs/power_1_1_2/summary.txt``). It fails when the run's instance table
+does not add up to the run's own internal, switching, leakage and group
+figures, and when a register file has no port count.

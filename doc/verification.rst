@@ -117,8 +117,9 @@ a comment line alone                the same message with 0 codes
 =================================== ===========================================================
 
 Two of them are sign-off faults, planted in every sign-off run: the case
-file patched to 0x013 (``tests/cases/faults/revision_case_013.patch``) and
-the file removed (``revision_case_missing``). ``make cases-check``, which CI
+file patched to another code and the file removed
+(``revision_case_missing``). From release 1.2, whose RTL reads 0x021, the
+patched file reads 0x022 (``tests/cases/faults/revision_case_022.patch``). ``make cases-check``, which CI
 runs, regenerates every case file into the build folder and fails when a
 committed one differs from it or is no longer written, so the file cannot
 fall behind the model: with the file set to 013 it failed with ``FAIL
@@ -363,7 +364,9 @@ release must therefore keep by name:
 * ``tb/tpf_tb_port_duty.sv`` (``make port-duty``, Power section of the
   specification) binds ``tpf_tb_port_duty`` into the register-file wrapper
   ``tpf_sram_64x64`` and reads its ``clk``, ``read_enable`` and
-  ``write_enable``.
+  ``write_enable``. From release 1.2 the wrapper also has the input
+  ``scan_en`` for its two clock gates, which the probe does not read; it
+  still counts the port's accesses at the edges of the ungated ``clk``.
 
 The sign-off configuration's crossing schemes also name ``u_ring.window_request``,
 ``u_ring.window_acknowledge``, ``u_ring.counter_request``,
