@@ -15,6 +15,7 @@ import argparse
 import collections
 import csv
 import gzip
+import hashlib
 import json
 import os
 import re
@@ -329,8 +330,15 @@ def run(args):
     macros = {name: row for name, row in rows.items() if row[0] in allowance}
     added = sum(allowance[row[0]] for row in macros.values())
     inputs = report.get("inputs", {})
+    # the run's input that is the final DEF beside the netlist, found by its
+    # digest, and not the base release's that a frozen check also reads
+    own_def = os.path.join(os.path.dirname(args.netlist), "6_final.def")
+    with open(own_def, "rb") as stream:
+        own_digest = hashlib.sha256(stream.read()).hexdigest()
     layout = next((f"{name} sha256 {digest[:16]}" for name, digest in sorted(inputs.items())
-                   if name.endswith("6_final.def")), "no final DEF among the run's inputs")
+                   if digest == own_digest), None)
+    if layout is None:
+        raise Fail(f"the run did not read {own_def} (sha256 {own_digest[:16]}), the layout of the netlist")
     say(f"run {args.run}: {items.get('total', '')}; {layout}")
     for name in ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
                  "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw"):
