@@ -324,7 +324,9 @@ only check that saw them.
        on the macro (Clock gates).
      - Every bench run, since every bank, cell-buffer and result-table
        access passes through the gates.
-     - ``regfile_read_gate_write_enable``, ``regfile_enable_late``
+     - ``regfile_read_gate_write_enable``, ``regfile_enable_late``,
+       ``regfile_write_gate_read_enable``, ``regfile_write_enable_late``:
+       every run fails
    * - R26
      - A gate open in reset, or on an unknown enable, clocks a macro while
        its address and data are unknown.
@@ -352,8 +354,9 @@ only check that saw them.
        for that edge.
      - low
      - The design never reads an address that it writes at the same
-       edge (R8). Both gates of a macro sit side by side on one leaf of
-       the tree, so their edges arrive together.
+       edge (R8). Both gates of a macro sit side by side beside it, and
+       their edges reach the two pins within 11.0 ps of each other at SS
+       on the release build.
      - Every bench run: the macro model returns the stored word inverted
-       on such a read.
+       on such a read. ``make clock-report`` lists the two pins' arrivals.
      - ``review_r8_colliding_read`` still fails the bench

@@ -16,19 +16,31 @@ logic that no longer serves anything.
 Making a change
 ---------------
 
-A metal-only release names the commit of the release that it changes in
-``RELEASE_BASE_COMMIT`` (``mk/release.mk``). Make then extracts that commit
+A metal-only release sets ``RELEASE_KIND`` to ``metal`` and names the
+commit of the release that it changes in ``RELEASE_BASE_COMMIT``
+(``mk/release.mk``). Make then extracts that commit
 into ``build/base/tree`` and builds its finished layout in
 ``build/base/build`` with the commit's own make files, synthesizes this
 tree's RTL, writes the patch onto the base layout and finishes the patched
 layout in ``build/tpf``. ``make signoff`` runs all of it from an empty build
 folder, and the sign-off configuration's ``[frozen]`` table compares the
-result with the base layout. The clone must hold the base commit. An empty
-``RELEASE_BASE_COMMIT`` builds this tree's RTL on all layers instead.
+result with the base layout. The clone must hold the base commit.
 
 Release 1.1.2 is made that way: its tree holds the fixed RTL with its new
 code, ``eco_metal_only`` at 1, the base commit and the ``[frozen]`` table,
 and its own build never places or routes the fixed RTL.
+
+An all-layer release (``RELEASE_KIND`` = ``all``, ``eco_metal_only`` at 0)
+places and routes this tree's RTL anew, and the change-order stage then
+runs only its last repair. Make still builds the base release's layout
+from ``RELEASE_BASE_COMMIT``, so that the ``[frozen]`` table can hold the
+new layout to the base's pins, pin order and outline. Release 1.2 is made
+that way on release 1.1.2's layout (commit 84a24f6). A first metal-only
+change of release 1.2 sets ``RELEASE_KIND`` to ``metal``,
+``RELEASE_BASE_COMMIT`` to 1.2's commit, ``eco_metal_only`` to 1 and the
+``[frozen]`` table's ``keep`` to the base layers as well, and reads 0x022.
+The metal-only trial (``make eco-trial``) sets the last two in its copy of
+the tree.
 
 To try a change first, keep the tree and its finished layout untouched.
 Write the change as a patch of the RTL, and of the settings and the
@@ -302,6 +314,8 @@ revision 0x012 (release 1.1.2)             moved, 23 nets rerouted
 strobe change (second trial)               and an OR2, 32 pins moved
 1.1, release 1.1.2's RTL with    metal     refused with ``the revision code goes from``, from
 the code left at 0x011                     0x011 to 0x011
+1.2, revision 0x022 and the      metal     a spare flop stitched into chain 15, an AND2 and an OR2,
+strobe change (trial)                      15 pins moved, 16 nets rerouted
 ================================ ========= =========================================================
 
 The 1.0 layouts were the release's final layout and one built again from
@@ -312,4 +326,9 @@ no router violation and passed ``make equivalence``. The first four also
 passed the sign-off command's ``equiv`` and ``rtl`` checks, which were not
 run on the fifth. The metal-only strobe change on 1.1 left a hold miss of
 0.8 ps at FF, from the ``ring_in_update`` port to the new flop, which the
-stage does not repair.
+stage does not repair. The trial on release 1.2's layout (``make
+eco-trial`` on a build of commit fe61989, whose final DEF is the release
+build's) kept the base layers, pins, pin order and outline in sign-off's
+``frozen`` check, passed its timing (setup +23.6 ps, hold +7.2 ps), routing
+and logic checks, and its scan check and scan flush, with chain 15 at 194
+flops.

@@ -6,6 +6,31 @@ macro on ASAP7 with an L-shaped outline whose notch, at the top-right corner,
 is left for the clustering block that feeds it. The ports and their behaviour
 are specified in the interface document (*Mineral-TPF interface*).
 
+Release 1.2
+-----------
+
+Release 1.2 is built on all layers to cut the block's power from 187.3 mW
+to 78.5 mW on the sustained workload (*Mineral-TPF specification*, Power),
+by clock gates on the register files' ports and on most of the registers
+that were clocked in every cycle. Its function at the ports is release
+1.1.2's, and a ring capture reads the revision code 0x021. For you:
+
+* The outline, the pins and their order are release 1.1.2's. Sign-off's
+  ``frozen`` check holds them to the 1.1.2 layout, which make rebuilds from
+  its commit, and ``make compare-base-views`` finds the abstract
+  (``tpf.lef``) and the pin order (``pin_order.csv``) byte for byte 1.1.2's.
+  A floorplan made for 1.1.2 takes 1.2 unchanged.
+* Every cell was placed and every net routed anew, so every mask is new. A
+  chip that carries 1.1.2 takes 1.2 only with a full mask set.
+* The netlist, the parasitics and both timing models are new. The port
+  budgets and the constraints are unchanged, and the models meet them with
+  slacks close to 1.1.2's (Port timing).
+* The scan chains are re-stitched on the new placement: still 16 chains,
+  of 193 to 782 flops, with 11,907 flops in all (one more, a busy flag of
+  the fit's divider). Every one of the block's 152 clock gates, 38 of them
+  on register-file clocks, takes its test enable from ``scan_en``, so the
+  register files are clocked throughout shift as before.
+
 Release 1.1.2
 -------------
 
@@ -37,8 +62,8 @@ M7       70/0       8            2              1.752
 M1, V7 and up, the supply straps, the pins and every layer of the cells
 are unchanged, and no cell instance moved. The abstract is the same file as
 1.1's, and the pin order the same list. The netlist, the parasitics and the
-timing models are new, since six spare gates now carry logic and 23 nets
-were routed again. Take all of the views from the 1.1.2 build.
+timing models were new, since six spare gates carried logic and 23 nets
+were routed again. Take all of the views of a release from its own build.
 
 Views
 -----
@@ -193,7 +218,18 @@ through those ports in ``signoff run signoff/tpf.toml`` on the same layout.
 Both are from the release 1.0 build (closure run record). The views of
 release 1.1 passed the same checks with model slacks a few picoseconds
 away, for example 224.1 ps of setup at SS and 17.0 ps of hold at FF on
-``lane_*``, and the table was not drawn up again for them.
+``lane_*``, and the table was not drawn up again for them. Those of
+release 1.2 gave these model slacks in ``make check-views`` (*Release 1.2*
+run record):
+
+============= ================ ================
+Ports         Setup at SS, ps  Hold at FF, ps
+============= ================ ================
+``lane_*``    228.8            16.1
+``out_*``     167.7            41.1
+``ring_in*``  2242.4           18.3
+``ring_out*`` 2540.8           60.8
+============= ================ ================
 
 ============= ========= ====== ===================== ====== ========
 Ports         Check     Delay  Model figure          Slack  Sign-off
@@ -228,10 +264,9 @@ The layout also holds 552 spare cells for changes in metal only, among them
 are named ``spare_*``, every input of each is tied low by its own tie cell,
 and no output drives a load, so they take no part in shift or capture and
 no chain holds them. A test program that counts the block's flops counts
-them apart. Release 1.1.2 takes six spare gates into the drop counter's
-logic and no spare flop, so its chains are 1.1's. A later change that takes
-a spare flop puts it on the nearest chain of its clock, and the chain
-lengths in its run record then apply.
+them apart. Release 1.2 lays the spares out anew and uses none of them. A
+later change that takes a spare flop puts it on the nearest chain of its
+clock, and the chain lengths in its run record then apply.
 
 The tester drives ``scan_in[i]`` 4.5 to 5.5 ns after the rising edge of the
 chain's clock at its port and samples ``scan_out[i]`` 8.5 to 9.5 ns after it
@@ -242,9 +277,10 @@ Drive ``scan_en`` to its new value at least 2 ns before the first shift edge
 and at least 2 ns before the capture edge, counted from the rising edge of
 the clock at its port. Neither mode times the buffer tree from ``scan_en``
 to the scan flops and clock gates, because both hold the enable constant.
-On the release 1.1 build with the sign-off parasitics, ``make
-check-scan-enable`` measured a latest arrival of 1.13 ns at SS (1.67 ns in
-release 1.0), which leaves room for the pins' own setup time. The check fails if any enable pin is later than 2 ns.
+On the release 1.2 build with the sign-off parasitics, ``make
+check-scan-enable`` measured a latest arrival of 1.27 ns at SS over 12,059
+enable pins (1.13 ns in release 1.1, 1.67 ns in release 1.0), which leaves
+room for the pins' own setup time. The check fails if any enable pin is later than 2 ns.
 Outside test, hold ``scan_en`` low, since the functional constraints take it
 as constant.
 
@@ -262,9 +298,10 @@ block fed along its whole M9 straps. The chip's grid and bumps add their own
 drop on top of it. The power figure comes from the workload's activity at
 TT. The register file's model charges 1.345 pJ for every edge at each of
 its two clock pins, and the limits add 0.8 mW for each register file, an
-estimate of the SRAM load that the model leaves out. Release 1.1.2 draws
-187.3 mW, 147.3 mW of it at the register files' clock pins, which run in
-every cycle (*Mineral-TPF specification*, Power).
+estimate of the SRAM load that the model leaves out. Release 1.2 draws
+78.5 mW, against 187.3 mW in release 1.1.2, because the register files'
+clock pins now switch only at their ports' accesses
+(*Mineral-TPF specification*, Power).
 
 Caveats
 -------

@@ -218,10 +218,11 @@ just after a core reset, which can still give the counts from before it
 
 The revision code tells you which build of the block a chip carries. The
 metal revision is 1 for each all-layer release and goes up by one with each
-metal-only change. Release 1.1 reads 0x011. This release is release 1.1
-with its first metal-only change, the drop counter's saturation, and reads
-0x012; a second metal-only change of 1.1 would read 0x013. Release 1.0 has
-no code and reads 0.
+metal-only change. Release 1.1 reads 0x011, and release 1.1.2, its first
+metal-only change (the drop counter's saturation), reads 0x012. This
+release, 1.2, is built on all layers with the same function and reads
+0x021; its first metal-only change would read 0x022. Release 1.0 has no
+code and reads 0.
 
 The windows reach the core by a free-running handshake that repeats while
 both domains run. An accepted event uses the windows that an update set if

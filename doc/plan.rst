@@ -269,7 +269,7 @@ behind ``tpf_clock_gate``. It latches its enable while the clock is low and
 passes the clock's next high phase only where the enable was high, so the
 registers behind it see an edge exactly in the cycles that their enable
 selects. Each gate's test enable is ``scan_en``, which opens every gate
-throughout scan shift. The block has @GATES@ gates. Release 1.1.2 had 78,
+throughout scan shift. The block has 152 gates. Release 1.1.2 had 78,
 on the lanes' accumulate stages, the reduction, the histogram bins and the
 final means. Release 1.2 adds 38 on the register files' clocks and 36 on
 registers that were clocked in every cycle.
@@ -294,11 +294,13 @@ Gate             Drives   Enable                                     Test enable
 The wrapper gains the input ``scan_en``. Its other ports and the macro's
 connections are release 1.1.2's.
 
-* Placement. The placer puts both gates beside the macro's clock pins, and
-  the tree builder adds one buffer between each gate and its pin. ``make
+* Placement. After the timing-driven placement the flow moves both gates
+  just outside the macro's halo, level with its clock pins, and the
+  detailed placement finds them legal sites there. The tree builder adds
+  one buffer between each gate and its pin. ``make
   check-floorplan`` fails unless each of the 38 clock pins hangs on a gate
   of its own, through buffers that drive nothing else, and each gate lies
-  within 5 um of its macro's outline (@GATE_GAP@ um at most on the release
+  within 5 um of its macro's outline (2.00 um at most on the release
   build).
 * Reset. The enables are decoded from the control state of the lanes, the
   reduction, the sequencer, the fit and the output stage, which a core
@@ -309,16 +311,18 @@ connections are release 1.1.2's.
   every shift edge, as in release 1.1.2. No macro is on a chain, and what
   the macros store during shift is not used.
 * A read and a write of one address at one edge. Both gates open at that
-  edge, and the two pins' edges arrive within @PIN_SKEW@ ps of each other at
-  SS. The kit defines no read data in that case and the design never uses
-  such a read (Units, and the design review's R8), so the gates change
-  nothing there. The project's macro model returns the stored word
+  edge, and the two pins' edges arrive within 11.0 ps of each other at
+  SS (``make clock-report``). The kit defines no read data in that case,
+  and the design never uses such a read (Units, and *Design review*, R8),
+  so the gates change nothing there. The project's macro model returns the stored word
   inverted, so a design that relied on such a read would fail the bench.
 * Timing. Sign-off times each gate's enable for setup and hold at the
   gate's clock pin, and each macro input against the gated clock at the
   macro pin, in both modes. On the release build the worst setup slack of
-  a register-file gate's enable is @GATE_SETUP@ ps at SS and the worst hold
-  slack @GATE_HOLD@ ps at FF.
+  a register-file gate's enable is 43.1 ps at SS and the worst hold slack
+  66.6 ps at FF. The gated macros' inputs have 23.8 ps of setup slack at SS
+  and 7.2 ps of hold slack at FF, the block's worst hold path, since their
+  clock now arrives one gate and one buffer later.
 
 Registers
 ^^^^^^^^^
@@ -453,9 +457,9 @@ on an exception that matches no path.
    * - func
      - ``set_case_analysis 0``
      - ``scan_en``
-     - 11,984 pins
+     - 12,059 pins
      - Functional mode is defined by ``scan_en`` low. It selects the D input
-       of the 11,906 scan flops and leaves the 78 clock gates to their
+       of the 11,907 scan flops and leaves the 152 clock gates to their
        functional enables.
    * - func
      - ``set_max_delay 694.4 -ignore_clock_latency``
@@ -527,21 +531,21 @@ on an exception that matches no path.
    * - shift
      - ``set_case_analysis 1``
      - ``scan_en``
-     - 11,984 pins
+     - 12,059 pins
      - Shift mode is defined by ``scan_en`` high. Every scan flop selects
        ``SI`` and every clock gate is open.
    * - shift
      - ``set_max_delay 10000 -ignore_clock_latency``
      - from ``lane_*`` and ``ring_in*``
-     - 532
+     - 533
      - The tester holds the functional inputs while it shifts. Their wires
        to the port registers are bounded to one shift period.
    * - shift
      - ``set_false_path -hold``
      - from ``lane_*`` and ``ring_in*``
-     - 532
-     - Every endpoint but 19 is the D input of a scan flop, which
-       ``scan_en`` high deselects. The 19 are inputs of the ring segment's
+     - 533
+     - Every endpoint but 20 is the D input of a scan flop, which
+       ``scan_en`` high deselects. The 20 are inputs of the ring segment's
        capture gates that a revision bit tied low blocks, where the path
        ends without a check (below).
    * - shift
@@ -600,9 +604,9 @@ on an exception that matches no path.
      - 38
      - As for the other direction.
 
-The two files hold 26 exceptions over 1,572 endpoints on the 1.1.2 layout
-(212 in functional mode and 1,360 in shift mode), against 1,574 on 1.1's
-and 1,534 on 1.0's. The sign-off exceptions check counts the same
+The two files hold 26 exceptions over 1,574 endpoints on the 1.2 layout
+(212 in functional mode and 1,362 in shift mode), against 1,572 on 1.1.2's,
+1,574 on 1.1's and 1,534 on 1.0's. The sign-off exceptions check counts the same
 endpoints, and finds that each exception has a reason and matches paths.
 The scan ports carry no exception in shift mode.
 
@@ -619,9 +623,10 @@ shift mode the tester holds the ring inputs, so the bound of one shift
 period and the absent hold relation are all that applies to them. The flops
 themselves are reached through the gates' other inputs and are counted
 among the D endpoints. The number of blocked inputs follows the code. Code
-0x011 blocks 20 (the A1 and A2 inputs of ten AO331 gates), and code 0x012
+0x011 blocks 20 (the A1 and A2 inputs of ten AO331 gates), code 0x012
 blocks 19 (A1 9, A2 9, and the C2 input of the AO332 gate of segment bit
-12, since bit 0 is now tied low). Release 1.0 captured a constant 0 there,
+12, since bit 0 is then tied low), and code 0x021, whose bits 0 and 5 are
+high, blocks 20 again (A1 10 and A2 10). Release 1.0 captured a constant 0 there,
 which synthesis folded away, so its count had none.
 
 No false or multicycle path lies inside one clock, and the block has no
@@ -781,8 +786,8 @@ y pitch            18.43 and 17.37 um   73.71 um under the notch in 4 steps,
                                         52.11 um beside it in 3
 Lattice reach      18.6 um              half the sum of the largest pitches
 Cluster            4 rows, 2 to 3 um    each spare with its tie to its left
-Measured reach     20.4 um              register to the nearest spare of a kind,
-                                        at placement and on the routed layout
+Measured reach     20.4 and 21.3 um     register to the nearest spare of a kind
+                                        on the routed layout, releases 1.1 and 1.2
 Reach limit        25 um                4.6 um left for later legalization
 ================== ==================== ============================================
 
@@ -793,8 +798,8 @@ every kind in four rows centred on its crossing, which adds up to about 2 um.
 Where a macro covers the crossing, the cluster stands in the nearest free
 rows beside the macro, and the macro itself holds no registers. Every
 register of the design therefore has a spare of each kind within about
-20.5 um, and the limit of 25 um leaves room for the later stages to move
-the spares.
+20.5 um, 21.3 um as measured on release 1.2, and the limit of 25 um leaves
+room for the later stages to move the spares.
 
 The lattice is denser in spares where the lane front ends, the sequencer,
 the fit and the ring sit. After the timing-driven global placement, the flow
@@ -837,8 +842,9 @@ a free spare of that kind (36.6 um after release 1.1.2's patch, Design
 review, R19). After a change the check therefore counts the spares that the
 change script took as logic, judges the reach of the lattice as placed with
 them still counted, which finds a spare that was lost or moved, and reports
-the reach of the free spares alone. The next all-layer release lays the
-lattice out in full again.
+the reach of the free spares alone. An all-layer release lays the lattice
+out in full again: on release 1.2 every register lies within 21.3 um of a
+spare of each kind, and no spare carries logic.
 
 Power grid
 ----------
@@ -906,7 +912,7 @@ activity leaves out glitches.
 
 The budget is 95 mW on that figure. The sign-off configuration carries it
 as a goal on ``power_mw``, so a run over it fails. Release 1.2 draws
-78.7 mW, against 187.3 mW in release 1.1.2 (*Power of release 1.2* run
+78.5 mW, against 187.3 mW in release 1.1.2 (*Power of release 1.2* run
 record, table from ``make power-report``):
 
 ===================================================== ======= ======= =======
@@ -920,9 +926,9 @@ registers                                             12.9    8.6     -4.3
 of which behind clock gates                           7.1     7.3     +0.1
 of which ungated, holding by a multiplexer            1.3     0.1     -1.2
 of which ungated, loading at every edge               4.4     1.1     -3.3
-clock tree and clock gates                            6.1     4.3     -1.8
-combinational cells                                   3.3     3.3     0
-all                                                   187.3   78.7    -108.6
+clock tree and clock gates                            6.1     4.2     -1.9
+combinational cells                                   3.3     3.1     -0.2
+all                                                   187.3   78.5    -108.9
 ===================================================== ======= ======= =======
 
 The register file's model charges 1.345 pJ on every edge of each of its two
@@ -946,16 +952,17 @@ What each change of release 1.2 recovered:
 * Register clock gates: 4.3 mW of the registers. 2,454 registers moved
   behind 36 new gates, and the 672 left ungated on ``clk`` draw 1.3 mW
   (Clock gates, Registers).
-* Clock tree: 1.8 mW, since the clock nets behind the new gates switch only
+* Clock tree: 1.9 mW, since the clock nets behind the new gates switch only
   in the cycles that their enables select. The 152 gates draw 0.17 mW.
-* Combinational cells: unchanged in sum. The macro clocks now arrive one
-  gate and one buffer later, so their inputs need more hold delay: 7,329
-  hold buffers draw 0.62 mW, against 5,369 and 0.56 mW before. The 7,807
-  SLVT cells leak 0.065 mW more than the same cells in LVT would.
+* Combinational cells: 0.2 mW, mostly in the fit, whose pipeline data no
+  longer follow their inputs between events. The macro clocks now arrive
+  one gate and one buffer later, so their inputs need more hold delay:
+  6,253 hold buffers draw 0.51 mW, against 5,369 and 0.56 mW before. The
+  4,553 SLVT cells leak 0.039 mW more than the same cells in LVT would.
 
 The allowance (15.2 mW) and the register files' own leakage (2.4 mW) are
 fixed by the macro and its model, and the clock pins' 44.8 mW by the
-workload's accesses, so 62.5 mW of the 78.7 mW lies in the register files
+workload's accesses, so 62.5 mW of the 78.5 mW lies in the register files
 whatever the logic does.
 
 ``make power-report`` remakes these tables from a power run (``make

@@ -304,6 +304,46 @@ fit                  the selected energy unchanged from the start of the event
                      time's division until its result
 ==================== ============================================================
 
+Register-file clock gates
+-------------------------
+
+Every read and write of the 19 register files passes through the port's
+clock gate (*Mineral-TPF specification*, Clock gates), so every run
+exercises the gates: a read whose gate stays shut leaves the last word on
+the read data, a write whose gate stays shut stores nothing, and either
+shows at the outputs. Four faults, planted in every sign-off run, break
+one gate each way. Each fails all 12 runs; the table gives the first
+failing line of ``workload`` in the sign-off run of the release build:
+
+=================================== ==================================== ==================================================
+Fault                               Change                               First failing line of ``workload``
+=================================== ==================================== ==================================================
+``regfile_read_gate_write_enable``  read clock gated by the write enable ``MISMATCH cycle 1278: expected valid 0 last 0 data
+                                                                         0000000000000000, seen valid 1 last 0 data
+                                                                         000000000000003f``
+``regfile_enable_late``             read enable registered ahead of its  ``MISMATCH cycle 1282: expected valid 1 last 0 data
+                                    gate, one edge late                  000000022df185c0, seen valid 0 last 0 data
+                                                                         0000000000000000``
+``regfile_write_gate_read_enable``  write clock gated by the read enable the same line
+``regfile_write_enable_late``       write enable registered ahead of its the same line
+                                    gate, one edge late
+=================================== ==================================== ==================================================
+
+Some changes of the gates pass every run, and the bench cannot see them.
+Each was tried on a scratch copy of the tree: the test enables tied low or
+high (the bench holds ``scan_en`` low), both gates held open or opened by
+either port's enable (power only: the sign-off power figure and ``make
+port-duty`` show them), and a gate without its latch (a glitch on the
+gated clock is timing, which the zero-delay runs do not model). Sign-off
+times each gate's enable against its clock in both modes, ``make
+check-scan-enable`` reaches every gate's test enable, and the power goal
+of 95 mW fails a layout whose gates stay open.
+
+The four-state reset check (``make reset-check``) holds the 38 enables low
+while the core reset holds and known after it. The fault
+``reset_bank_read_gate_open``, whose banks read through a core reset,
+fails it with ``37 cycles with a register-file gate open in reset``.
+
 What the bench depends on
 -------------------------
 

@@ -8,6 +8,40 @@ current one on a finished build folder with::
 
     make eco-trial
 
+Trial on release 1.2
+--------------------
+
+Release 1.2 is built on all layers, so its tree is set for an all-layer
+change (``eco_metal_only`` at 0, ``[frozen]`` keeping only the pins, their
+order and the outline). ``make eco-trial`` now sets its copy of the tree to
+a metal-only change, with the base layers frozen too, and stops if it
+cannot. The trial patch reads 0x022, the first metal-only code of 1.2, with
+the same strobe change. It ran on a build of commit fe61989, whose final
+DEF is the release build's byte for byte (sha256 15a45dbb...), on seven
+cores, in 66 s for synthesis, patch, stage and finish and 9.1 min with its
+sign-off run and scan checks:
+
+.. code-block:: text
+
+   eco patch: registers: 11907 matched, 1 new, 0 deleted, 54 spare flops
+   eco patch: compared 27082 points: 38 changed (38 next)
+   eco patch: cells: 3 spare
+   eco patch: scan: u_ring.capture_previous$_SDFF_PP0_ joins chain scan_in[15] ahead of u_ring_reset_sync.stage2$_DFF_P_, 28.8 um away, chain of 194 flops
+   eco patch: revision code 0x021 to 0x022, as a metal-only change asks
+   eco patch: timing estimate: no endpoint that the patch slows falls under +10.0 ps of slack
+   eco patch: wrote .../eco/patch.tcl: 15 pins and 0 ports reconnected, 0 cells added, 0 removed, 16 nets rerouted
+   PASS  frozen       4 of 4 items passed, 90 s
+   PASS  slack        36 of 36 items passed, 120 s
+   PASS  routing      6 of 6 items passed, 268 s
+   PASS  rtl          7 of 7 items passed, 382 s
+   PASS check_floorplan: 6_final.def, utilization 60.3%, 16 chains
+   scan flush: PASS on 16 chains
+
+The patch took a spare flop, an AND2 and an OR2 from the new lattice, and
+its sign-off checks (logic, timing, routing and frozen, 15 of them) all
+passed, with setup +23.6 ps and hold +7.2 ps as on the layout it changed.
+As before, the trial was not run through the bench, DRC, LVS, power or IR.
+
 Second trial, on release 1.1.2
 ------------------------------
 

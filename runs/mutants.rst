@@ -168,35 +168,59 @@ stronger bench.
 Release 1.2
 -----------
 
-The register files' clock gates moved the draw once more. The check on
-the RTL of commit e238c61, whose read and write clocks are gated by each
-port's own enable, gave:
+The clock gates of release 1.2 moved the draw again. The sign-off run of
+the release build (*Release 1.2* run record) gave:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 251 s
+   PASS  mutants      2 of 2 items passed, 762 s
      pass all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
-     pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+     pass control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
 
-Two mutants fell in the new logic, and run ``ring`` caught both. Mutant 7
-inverted the clock at the read gate of lane 7's bank. Mutant 9 stuck the
-write enable at the macro of cell buffer 1 at 1. Its write clock still
-pulses only on a write, so nothing is written wrongly; the run failed
-because the model returns the inverted word for a read whose address equals
-the write address while the write enable is high, as it then was at every
-read. Mutant 8 of release 1.1.2 (the test enable of lane 6's accumulate
-gate) is no longer drawn, so five of the six survivors remain (4, 93, 103,
-106, 108), with the arguments above and none in the clock gates. Coverage
-stayed at 100% of lines (662) and branches (256). As in 1.1.2, the higher
-score comes from the draw.
+Six mutants survive: 4, 93, 104, 106 and 108 are the survivors 4, 93, 103,
+106 and 108 above (104 is lane 0's ``stage2_nonzero`` stuck at 1, now at
+line 216 of ``tpf_lane``), with the same arguments. Mutant 8 is no longer
+drawn. One survivor is new, in the new logic:
+
+=== ======= ===================== =============================================== ==========
+#   Draw    Module, line          Change                                          Verdict
+=== ======= ===================== =============================================== ==========
+102 control ``tpf_lane``, 143     ``replay`` stuck at 1 in the enable of lane 3's power only
+                                  cell-word gate, so the gate is always open
+=== ======= ===================== =============================================== ==========
+
+* 102: with the gate open, lane 3's cell word loads in every cycle again,
+  as in release 1.1.2, where the gate holds it outside capture and replay
+  slots. The word is read only in the cycle after such a slot: by the cell
+  buffer's write, which the sequencer issues only after a capture slot,
+  and by the first product stage together with ``cell_valid``. In every
+  other cycle ``cell_valid`` is low, the bank reads only for a reduction,
+  whose address does not come from the cell word, and the stage and
+  forward valid bits keep the idle word out of every bank write, as for 8
+  and 93. The mutant therefore changes only the lane's power. It is argued,
+  not proved, and the control score falls from 80% to 75% by it, under the
+  80% of release 1.1.2. No case can catch it, since nothing at the ports
+  depends on it.
+
+Two intermediate runs on the way to the release tell how the draw moved.
+On the RTL of commit e238c61, with only the register files' gates, the
+check caught 96.7% and 80%. Two mutants fell in the new logic there, and
+run ``ring`` caught both: mutant 7 inverted the clock at the read gate of
+lane 7's bank, and mutant 9 stuck the write enable at the macro of cell
+buffer 1 at 1. Its write clock still pulses only on a write, so nothing is
+written wrongly; the run failed because the model returns the inverted word
+for a read whose address equals the write address while the write enable
+is high. The register gates then moved the draw to the one above. Coverage
+is 100% of lines (664) and branches (247) in the release run.
 
 Four sign-off faults plant the gate errors that the bench sees, and each
 fails all 12 runs: the read clock gated by the write enable, the write
 clock gated by the read enable, and either port's enable registered before
-its gate. Five changes made by hand passed all 12 runs: both test enables
-tied low or tied high, both gate enables tied high, both gates enabled by
-either port's enable, and the clock gate as a plain AND without its latch.
-The first four change only power or scan shift, since the bench holds
-``scan_en`` low and the macro checks each port's enable itself; the
-glitches of the last are a matter of timing, which the zero-delay bench
-does not judge.
+its gate. Five changes made by hand, on the RTL of commit e238c61, passed
+all 12 runs: both test enables tied low or tied high, both gate enables
+tied high, both gates enabled by either port's enable, and the clock gate
+as a plain AND without its latch. The first four change only power or scan
+shift, since the bench holds ``scan_en`` low and the macro checks each
+port's enable itself; the glitches of the last are a matter of timing,
+which the zero-delay bench does not judge (*Mineral-TPF verification*,
+Register-file clock gates).
