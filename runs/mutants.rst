@@ -173,7 +173,7 @@ the release build (*Release 1.2* run record) gave:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 762 s
+   PASS  mutants      2 of 2 items passed, 692 s
      pass all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
      pass control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
 

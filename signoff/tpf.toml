@@ -214,7 +214,8 @@ says = "FAIL clock_report: SS, port register arrival over 5% of the period"
 release = true
 needs = ["build/tpf/6_final.def", "build/tpf/6_final.spef"]
 
-# One flop of chain 2 with its scan enable tied low
+# One scan flop with its scan enable tied low (the first in the netlist;
+# a clock gate's SE, which the scan flush does not reach, is passed over)
 [[fault]]
 name = "scan_enable_tied_low"
 build = "python3 tests/cases/faults/damage.py scan-enable build/tpf/6_final.v"

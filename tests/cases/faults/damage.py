@@ -233,15 +233,18 @@ def clock_root(text):
 
 
 def scan_enable(text):
-    match = re.search(r"^\s*\.SE\((\S+?)\),", text, re.M)
-    if match is None:
-        raise SystemExit("damage: no scan enable pin")
-    start = match.start()
-    while not re.match(r" \S", text[start:start + 2]):
-        start = text.rindex("\n", 0, start - 1) + 1
-    flop = text[start:].split()[1]
-    note(f"scan enable of {flop} tied low, was {match.group(1)}")
-    return text[:match.start(1)] + "1'b0" + text[match.end(1):]
+    """Tie the scan enable of the netlist's first scan flop low; clock gates
+    have an SE pin too, which a scan flush does not see."""
+    for match in re.finditer(r"^\s*\.SE\((\S+?)\),", text, re.M):
+        start = match.start()
+        while not re.match(r" \S", text[start:start + 2]):
+            start = text.rindex("\n", 0, start - 1) + 1
+        cell, flop = text[start:].split()[:2]
+        if not cell.startswith("SDF"):
+            continue
+        note(f"scan enable of {flop} ({cell}) tied low, was {match.group(1)}")
+        return text[:match.start(1)] + "1'b0" + text[match.end(1):]
+    raise SystemExit("damage: no scan flop with a scan enable pin")
 
 
 def spare_untie(text):
