@@ -335,9 +335,15 @@ high (the bench holds ``scan_en`` low), both gates held open or opened by
 either port's enable (power only: the sign-off power figure and ``make
 port-duty`` show them), and a gate without its latch (a glitch on the
 gated clock is timing, which the zero-delay runs do not model). Sign-off
-times each gate's enable against its clock in both modes, ``make
-check-scan-enable`` reaches every gate's test enable, and the power goal
-of 95 mW fails a layout whose gates stay open.
+times each gate's enable against its clock in both modes, and the power
+goal of 95 mW fails a layout whose gates stay open. ``make
+check-scan-enable`` times ``scan_en`` to every gate's test enable: with the
+``SE`` pin of the first cell buffer's read gate taken off its net in a copy
+of the release build's final DEF, it failed with ``pins with no arrival:
+1, first gen_cell_buffer[0].u_cell_buffer.u_sram.u_read_gate.u_cell/SE``.
+The scan flush cannot see such a gate, since no flop stands behind it; the
+scan-enable fault, which ties the first scan flop's ``SE`` low in the
+netlist, therefore passes over clock gates.
 
 The four-state reset check (``make reset-check``) holds the 38 enables low
 while the core reset holds and known after it. The fault
