@@ -221,6 +221,64 @@ standard-cell area without macros, fill and taps.
      - 52,898
      - 8,548
      - ``release_1_1_2.rst``
+   * - Release 1.2, register-file clock gates alone, on all layers
+     - e238c61, change stage with its last repair
+     - GDS, power check: 84.0 mW
+     - +16.2
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 53,197
+     - 8,549
+     - ``release_1_2.rst``
+   * - Release 1.2, with the register clock gates
+     - 19787fa
+     - GDS, full sign-off: PASS but the record check (before recording);
+       own checks: the floorplan check's gate reach failed (6.87 um)
+     - +15.3
+     - 0
+     - +9.3
+     - n/a
+     - 0
+     - 54,839
+     - 8,697
+     - ``release_1_2.rst``
+   * - Release 1.2, gates placed beside their macros
+     - fe61989
+     - GDS, full sign-off: PASS but the record check (before recording);
+       own checks: all passed
+     - +23.6
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 53,672
+     - 8,575
+     - ``release_1_2.rst``
+   * - Metal-only trial change on that layout (0x022)
+     - fe61989
+     - trial layout; logic, timing, routing, frozen, scan check and scan
+       flush: PASS
+     - +23.6
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 53,672
+     - 8,575
+     - ``eco_trial.rst``, *Functional change orders*
+   * - Release 1.2 build, empty build folder
+     - 682787b
+     - GDS, full sign-off: PASS
+     - +23.6
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 53,672
+     - 8,575
+     - ``release_1_2.rst``
 
 WNS and hold of the rows with a full sign-off are the sign-off command's, on
 extracted parasitics. The other rows give the flow's own figures. The
@@ -231,4 +289,7 @@ hold. For release 1.0, ``runs/signoff.csv`` held the main figures written by
 the figures recorded on the build of aaacac8 (commit 8cb6037), which the
 release build of 01f33f6 met. For release 1.1.2 it holds the figures
 recorded at c561113 on a build of the release's files (commit 60c7b94),
-which the release builds of e3af0fc and 84a24f6 met.
+which the release builds of e3af0fc and 84a24f6 met. For release 1.2 it
+holds the figures recorded by the release build's own ``make signoff``
+(``SIGNOFF_FLAGS=--record``), which its ``make release`` met. The first
+1.2 row gives the flow's figures, the others the sign-off command's.

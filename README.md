@@ -14,9 +14,30 @@ L-shaped outline whose notch is left for the clustering block that feeds it.
 
 | Release | Commit | Verdicts from an empty build folder | Record |
 |---|---|---|---|
+| 1.2 | 682787b | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.2* |
 | 1.1.2 | 84a24f6 | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1.2* |
 | 1.1 | 01f33f6 | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1* |
 | 1.0 | aac9ebb | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.0* |
+
+Release 1.2 is built on all layers to cut the block's power. Each register
+file's read and write clocks are gated by that port's own enable, and
+2,454 registers that were clocked in every cycle sit behind 36 new clock
+gates, so the block draws 78.5 mW on the sustained workload at TT, against
+187.3 mW for 1.1.2 and within the budget of 95 mW, which the sign-off
+configuration carries as a goal. Its function at the ports is 1.1.2's,
+and a ring capture reads 0x021. The drop counter's saturation is now
+ordinary logic with 111.1 ps of setup slack at SS, and the block's worst
+setup path has 23.6 ps. The outline, the pins and their order are
+1.1.2's: make rebuilds the 1.1.2 layout from its commit (84a24f6) inside
+the build, sign-off's `frozen` check holds the new layout to it, and the
+abstract and pin order come out byte for byte 1.1.2's. The spare lattice
+is laid out anew, every register within 21.3 um of a spare of each kind,
+and the revision code is again drawn from tie-cell pairs (*Mineral-TPF
+specification*, Release 1.2, Clock gates and Power; *Release 1.2* and
+*Power of release 1.2* run records). A metal-only trial on the 1.2 layout,
+code 0x022 with a new flop, took three spares of the new lattice and passed
+its sign-off checks, the scan check and the scan flush (`make eco-trial`,
+*Metal-only trial changes*).
 
 Release 1.1.2 is release 1.1 changed in metal only. Its drop counter holds
 at 0xFFFF until a core reset instead of wrapping at 65,536, so a marker
@@ -36,10 +57,7 @@ and moves two revision-code loads to the other tie of their pair, rerouting
 23 nets. The base layout came out byte for byte the same as a build of the
 1.1 tree on this machine (*Release 1.1.2* run record).
 
-Built on all layers, the same RTL would be placed and routed anew, would
-read 0x021 by the specification's release rule, and would carry the fix in
-new logic rather than spare gates. That build is not this release; the tree
-makes it only with `RELEASE_BASE_COMMIT` empty and the code set to 0x021.
+Release 1.2 is the all-layer build of the same fix that followed it.
 
 The change-order tooling now estimates the delay that its patch adds at
 every endpoint that it touches before it writes the change script (the
@@ -61,14 +79,17 @@ mux form, and 54 scan flops) with their tie cells, at most 20.4 um from
 every register, and the functional change-order tooling (`make eco-patch`,
 *Functional change orders*).
 
-Releases 1.1 and 1.0 stay buildable from their commits. The RTL was frozen
-at commit e51c5d0 for 1.0; release 1.1 changed it for the revision code,
-and release 1.1.2 for the drop counter and its code.
+Releases 1.1.2, 1.1 and 1.0 stay buildable from their commits: check the
+commit out in a full clone and run its `make signoff`, which for 1.1.2
+builds 1.1's layout from 01f33f6 first. The RTL was frozen at commit
+e51c5d0 for 1.0; release 1.1 changed it for the revision code, release
+1.1.2 for the drop counter and its code, and release 1.2 for the clock
+gates and its code.
 
-## Since release 1.1.2
+## Between releases 1.1.2 and 1.2
 
-These commits change no layout, RTL or flow of release 1.1.2, which stays
-the release.
+These commits changed no layout, RTL or flow of release 1.1.2, which stayed
+the release until 1.2.
 
 - The bench holds no release constant. The revision code that it expects at
   every capture is the model's, written by `make cases` into
@@ -100,45 +121,49 @@ the release.
 Figures come from each release build's sign-off run unless the source
 column names one of the project's own checks (`make checks`, same build).
 
-| Target | Specification | 1.0 (aac9ebb) | 1.1 (01f33f6) | 1.1.2 (84a24f6) | Source |
-|---|---|---|---|---|---|
-| Core clock | 1.44 GHz (694.4 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +18.9 ps | setup slack +24.2 ps | setup slack +11.9 ps, on the drop counter that the patch changed | sign-off `slack` |
-| Hold | at FF, 8 ps uncertainty, both modes | +6.9 ps | +8.2 ps (bank macro inputs +10.0 ps) | +8.2 ps (bank macro inputs +10.0 ps) | sign-off `slack` |
-| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | sign-off `slack`, `crossings`; `make bench-probes` |
-| Scan shift | 100 MHz on both clocks, tester timing at the scan pins | setup +526.8 ps at SS; scan outputs hold +635.8 ps at FF | setup +526.6 ps at SS; scan outputs hold +621.4 ps at FF | setup +526.5 ps at SS; scan outputs hold +621.5 ps at FF | sign-off `slack` |
-| Scan enable | settles within 2 ns of the shift and capture edges | latest arrival 1,674.6 ps | latest arrival 1,128.1 ps | latest arrival 1,128.1 ps | `make check-scan-enable` |
-| Port budgets | lanes and marker 245 ps in, cluster stream 345 ps out, ring 2.25 ns of 5 ns | met; port registers within 4.6 ps of the mean clock arrival | met; within 6.9 ps (limit 34.7 ps) | met; within 6.9 ps | sign-off `sdc`, `slack`, `clocks` |
-| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,534 endpoints | 26 exceptions over 1,574 endpoints, each listed with its reason | 26 exceptions over 1,572 endpoints, each listed with its reason | sign-off `corners`, `exceptions` |
-| Scan | full scan, chains of at most 800 flops | 16 chains of 193 to 782 flops, all 11,906 flops on a chain | the same; 54 spare flops outside the chains, counted apart | the same chains; the patch takes no spare flop | `make check-floorplan`, `make scan-flush` |
-| Clock gating | clock gates with test enable | 78 gates, test enable on `scan_en` | the same | the same | final netlist |
-| Vt mix | SLVT at most 25% of cells | 7.3% of 52,879 cells | 9.4% of the 51,794 cells of the design, spares apart | 9.4% of the 51,794 cells of the design | `make check-vt` |
-| Outline | 1.6:1, notch 35% of the width by 40% of the height, fixed at 27,050 to 27,110 um^2 | 208.278 x 130.140 um (27,105 um^2) | the same | the same, frozen against 1.1 | sign-off `goals`, `make check-floorplan` |
-| Starting utilization | 56% | 56.0% of the L-shaped core; 60.0% routed | 56.4% with the spares; 60.2% routed | 1.1's placement; 60.2% routed | `make check-floorplan` |
-| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | the same | the same; 12 masks differ from 1.1 (M2 to M7, V1 to V6), no base layer | sign-off `routing`, `make check-floorplan` |
-| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.70% | 0.71% | 0.71% | sign-off `ir` (estimate: typical-only macro model) |
-| Latency | last word at a fixed offset, at most 648 cycles after the first cell | 600 cycles | 600 cycles | 600 cycles | bench, `latency_cycles` |
-| Throughput | one event per 648 cycles | one event-time word per 648 cycles | the same | the same | bench, `slot_cycles` |
-| Function | bit-exact against the C reference model | 12 bench runs pass; coverage 100%; mutants 90% and 80% | the same, with the revision code checked at every capture; the same 7 survivors | the same, with the drop counter held at 0xFFFF past 65,540 drops; coverage 100%; mutants 93% and 80%, 6 survivors | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Size | at most 104,000 placed cells and 19 SRAM macros | 52,879 placed (42,663 synthesized) | 52,898 placed, 1,104 of them spares and ties (42,491 synthesized) | 52,898 placed, none added, removed, moved or resized (42,889 synthesized) | sign-off `placement`, `size` |
-| Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | 546 free spares; the lattice as placed within 20.4 um, the free AND2, OR2 and NOR2 within 36.6 um | `make check-spares` |
-| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; DRC on 11 further draws, 12 of the 13 windows of the patch; `frozen` keeps base layers, pins, pin order and outline | sign-off `routing`, `drc`, `lvs`, `frozen` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | all six readers pass; LEF and pin order byte for byte 1.1's | `make check-views` |
-| Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | sign-off `faults` |
-| Power | no limit; the sustained workload at TT, with 0.8 mW added for each register file | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | 187.3 mW, 165.1 mW in the macros: 147.3 mW at their clock pins, 102.5 mW of that in cycles without an access to the port (*Power of release 1.1.2*) | sign-off `power` (estimate); `make power-report` |
+| Target | Specification | 1.0 (aac9ebb) | 1.1 (01f33f6) | 1.1.2 (84a24f6) | 1.2 (682787b) | Source |
+|---|---|---|---|---|---|---|
+| Core clock | 1.44 GHz (694.4 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +18.9 ps | setup slack +24.2 ps | setup slack +11.9 ps, on the drop counter that the patch changed | setup slack +23.6 ps, on a lane's product stage; the drop counter +111.1 ps; register-file gate enables +43.1 ps | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty, both modes | +6.9 ps | +8.2 ps (bank macro inputs +10.0 ps) | +8.2 ps (bank macro inputs +10.0 ps) | +7.2 ps, on a gated bank macro input; clock-gate enables +65.7 ps | sign-off `slack` |
+| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | sign-off `slack`, `crossings`; `make bench-probes` |
+| Scan shift | 100 MHz on both clocks, tester timing at the scan pins | setup +526.8 ps at SS; scan outputs hold +635.8 ps at FF | setup +526.6 ps at SS; scan outputs hold +621.4 ps at FF | setup +526.5 ps at SS; scan outputs hold +621.5 ps at FF | setup +552.9 ps at SS; scan outputs hold +631.8 ps at FF | sign-off `slack` |
+| Scan enable | settles within 2 ns of the shift and capture edges | latest arrival 1,674.6 ps | latest arrival 1,128.1 ps | latest arrival 1,128.1 ps | latest arrival 1,265.1 ps over 12,059 pins | `make check-scan-enable` |
+| Port budgets | lanes and marker 245 ps in, cluster stream 345 ps out, ring 2.25 ns of 5 ns | met; port registers within 4.6 ps of the mean clock arrival | met; within 6.9 ps (limit 34.7 ps) | met; within 6.9 ps | met; within 6.6 ps | sign-off `sdc`, `slack`, `clocks` |
+| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,534 endpoints | 26 exceptions over 1,574 endpoints, each listed with its reason | 26 exceptions over 1,572 endpoints, each listed with its reason | 26 exceptions over 1,574 endpoints, each listed with its reason | sign-off `corners`, `exceptions` |
+| Scan | full scan, chains of at most 800 flops | 16 chains of 193 to 782 flops, all 11,906 flops on a chain | the same; 54 spare flops outside the chains, counted apart | the same chains; the patch takes no spare flop | 16 chains of 193 to 782 flops, all 11,907 flops on a chain; spare flops apart | `make check-floorplan`, `make scan-flush` |
+| Clock gating | clock gates with test enable | 78 gates, test enable on `scan_en` | the same | the same | 152 gates, 38 of them on register-file clocks and 36 more on registers, test enable on `scan_en` | final netlist |
+| Vt mix | SLVT at most 25% of cells | 7.3% of 52,879 cells | 9.4% of the 51,794 cells of the design, spares apart | 9.4% of the 51,794 cells of the design | 8.7% of the 52,568 cells of the design, spares apart | `make check-vt` |
+| Outline | 1.6:1, notch 35% of the width by 40% of the height, fixed at 27,050 to 27,110 um^2 | 208.278 x 130.140 um (27,105 um^2) | the same | the same, frozen against 1.1 | the same, frozen against 1.1.2 | sign-off `goals`, `make check-floorplan` |
+| Starting utilization | 56% | 56.0% of the L-shaped core; 60.0% routed | 56.4% with the spares; 60.2% routed | 1.1's placement; 60.2% routed | 56.3% with the spares; 60.3% routed | `make check-floorplan` |
+| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | the same | the same; 12 masks differ from 1.1 (M2 to M7, V1 to V6), no base layer | the same; every mask new | sign-off `routing`, `make check-floorplan` |
+| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.70% | 0.71% | 0.71% | 0.39% | sign-off `ir` (estimate: typical-only macro model) |
+| Latency | last word at a fixed offset, at most 648 cycles after the first cell | 600 cycles | 600 cycles | 600 cycles | 600 cycles | bench, `latency_cycles` |
+| Throughput | one event per 648 cycles | one event-time word per 648 cycles | the same | the same | the same | bench, `slot_cycles` |
+| Function | bit-exact against the C reference model | 12 bench runs pass; coverage 100%; mutants 90% and 80% | the same, with the revision code checked at every capture; the same 7 survivors | the same, with the drop counter held at 0xFFFF past 65,540 drops; coverage 100%; mutants 93% and 80%, 6 survivors | the same; coverage 100%; mutants 97% and 75%, 6 survivors, one of them new and changing power only | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Size | at most 104,000 placed cells and 19 SRAM macros | 52,879 placed (42,663 synthesized) | 52,898 placed, 1,104 of them spares and ties (42,491 synthesized) | 52,898 placed, none added, removed, moved or resized (42,889 synthesized) | 53,672 placed (42,456 synthesized) | sign-off `placement`, `size` |
+| Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | 546 free spares; the lattice as placed within 20.4 um, the free AND2, OR2 and NOR2 within 36.6 um | 552 spares and 552 tie cells laid out anew, farthest register 21.3 um; none used | `make check-spares` |
+| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; DRC on 11 further draws, 12 of the 13 windows of the patch; `frozen` keeps base layers, pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules, LVS clean; DRC on 6 further draws, 171 of 294 windows in all; `frozen` keeps pins, pin order and outline | sign-off `routing`, `drc`, `lvs`, `frozen` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | all six readers pass; LEF and pin order byte for byte 1.1's | all six readers pass; LEF and pin order byte for byte 1.1.2's | `make check-views` |
+| Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | 18 in every run, 16 more at a release | sign-off `faults` |
+| Power | the sustained workload at TT, with 0.8 mW added for each register file; at most 95 mW from release 1.2 | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | 187.3 mW, 165.1 mW in the macros: 147.3 mW at their clock pins, 102.5 mW of that in cycles without an access to the port (*Power of release 1.1.2*) | 78.5 mW, budget 95 mW; 62.5 mW in the macros, 44.8 mW of it at their clock pins in cycles with an access (*Power of release 1.2*) | sign-off `power` (estimate); `make power-report` |
 
 What is closed: every target above, in the sign-off runs and the own checks
-of all three releases. What stays open, none of it judged by the sign-off
-limits:
+of all four releases, but one. Release 1.2's control mutants score 75%
+against 1.1.2's 80%: of the 20 drawn, one more survives, and it lies in the
+new logic, a lane's cell-word gate held open, which changes only power and
+which no case can catch (*Surviving mutants*). What stays open, none of it
+judged by the sign-off limits:
 
-- The fix's patch makes the drop counter the block's worst setup path,
-  +11.9 ps at SS against 1.1's +24.2 ps. Its all-ones test reuses the end
-  of the counter's own ripple carry, and one spare OR2 drives the 18 loads
-  of the old enable net. A second OR2 sharing those loads made it worse in
-  the tooling's estimate (-5.5 ps), and a balanced all-ones test would need
-  more spares near the counter than the lattice holds.
-- Each metal-only change uses up spares. After 1.1.2 the free AND2, OR2 and
-  NOR2 spares lie up to 36.6 um from some registers, over the 25 um that
-  the lattice gives; the lattice as placed is still judged.
+- Release 1.2's worst hold path, +7.2 ps at FF, ends on a gated bank macro
+  input, whose clock now arrives one gate and one buffer later than a
+  flop's (1.1.2: +8.2 ps). Its worst setup path has +23.6 ps at SS.
+- 672 registers on `clk` stay ungated and draw 1.3 mW: the port
+  registers, the synchronizers, flags read in every cycle and small
+  counters (*Mineral-TPF specification*, Clock gates). The power figure
+  leaves out glitches.
+- A metal-only change of 1.2 uses up spares, as 1.1.2's did of 1.1's
+  lattice: after 1.1.2 the free AND2, OR2 and NOR2 lay up to 36.6 um from
+  some registers. Release 1.2 laid the lattice out anew.
 - The register file has a typical-only model, so macro timing carries a 10%
   derate and the power and IR figures are estimates.
 - The sign-off DRC deck runs on a sample of the die's windows. On the 1.1
@@ -148,11 +173,15 @@ limits:
   windows of the empty notch were never drawn. On the 1.1.2 layout twelve
   draws reached 12 of the 13 windows that hold a shape of the patch, all
   with 0 judged markers; the window of the spare cluster that gave most of
-  the patch's gates was never drawn (*DRC windows* run record). The stock markers
-  of the rules that stock blocks also break are not judged. LVS traces
-  metal to the cells' pins, with the macros as black boxes.
+  the patch's gates was never drawn (*DRC windows* run record). On the 1.2
+  layout seven draws covered 171 of the 294 windows, all with 0 judged
+  markers; 88 windows of the core were never drawn (*Release 1.2* run
+  record). The stock markers of the rules that stock blocks also
+  break are not judged. LVS traces metal to the cells' pins, with the
+  macros as black boxes.
 - The seven surviving mutants of 1.1 are argued to be equivalent and checked
-  by probes, not proved; 1.1.2's draw has six of them.
+  by probes, not proved; 1.1.2's draw has six of them, and 1.2's five of
+  them and the new one above.
 - The equivalence checker returned "no answer", not "not equal", on damaged
   netlists; the target fails on it (*The project's own checks*).
 - The change-order tooling finds its patch by simulation with biased random
@@ -180,14 +209,14 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks that the committed cases are the model's, runs the sign-off
 command's lock, design, bench, coverage and mutant checks on the RTL, every
-bench run with its probes (event counter wrap, crossing checks), release
-1.1's whole flow at full size from its commit and this release's change
-order on it, with a check of slack, router
+bench run with its probes (event counter wrap, crossing checks), this
+release's whole flow at full size, with a check of slack, router
 violations, routing, macros and supply pins, the equivalence check of the
-patched netlist against the RTL, the sign-off command's early check on the
-patched layout, the floorplan and scan check, and the spare-cell check.
-The clone must hold release 1.1's commit, as a full clone does. Other
-targets:
+final netlist against the RTL, the sign-off command's early check on the
+placed layout, the floorplan and scan check, and the spare-cell check.
+`make signoff` and `make release` also build release 1.1.2's layout from
+its commit, which builds release 1.1's from its own, so the clone must hold
+commits 84a24f6 and 01f33f6, as a full clone does. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -196,16 +225,16 @@ targets:
 | `make cases-check` | regenerates every case file into the build folder and fails where a committed one differs |
 | `make power-run` | the sign-off power check alone, into `build/signoff/power` |
 | `make power-report` | the power of that run by cause, with the register files' port duty of the workload (`make port-duty`), into `build/checks/power/` |
-| `make release-base` | release 1.1's finished layout, built from its commit in `build/base/` |
-| `make synth eco finish` | this release: synthesis of the RTL, the change order on the base layout, the final database and GDS, into `build/tpf/` |
-| `make synth floorplan place cts route eco finish RELEASE_BASE_COMMIT=` | the flow on all layers, stage by stage, for an all-layer release |
+| `make release-base` | release 1.1.2's finished layout, built from its commit in `build/base/`, whose pins, pin order and outline this release keeps |
+| `make synth floorplan place cts route eco finish` | this release on all layers, stage by stage: synthesis, floorplan, placement with the spares, clock tree, routing, the last repair, the final database and GDS, into `build/tpf/` |
+| `make synth eco finish RELEASE_KIND=metal RELEASE_BASE_COMMIT=C` | a metal-only release of the layout of commit C, with `eco_metal_only` set to 1 in the flow's settings: that layout built from its commit, and the change order of this tree's RTL on it (*Functional change orders*) |
 | `make views` | hand-off views into `build/tpf/views/`: LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
-| `make checks` | the project's own checks: floorplan and scan, Vt mix, spare cells, clock report, scan flush, four-state reset check, probed bench runs, scan-enable settling, routed layout, hand-off views, equivalence, and for a metal-only release the mask change list (`check-masks`) and the abstract and pin order against the base release's (`compare-base-views`) |
+| `make checks` | the project's own checks: floorplan and scan, Vt mix, spare cells, clock report, scan flush, four-state reset check, probed bench runs, scan-enable settling, routed layout, hand-off views, equivalence, the abstract and pin order against the base release's (`compare-base-views`), and for a metal-only release the mask change list (`check-masks`) |
 | `make signoff` | the whole sign-off on the finished layout, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make release` | the sign-off run with the release bars |
 | `make exception-report` | every timing exception with its endpoint count, in each mode |
 | `make eco-patch ECO_NETLIST=...` | the change script that patches a routed layout to the changed RTL's netlist (*Functional change orders*) |
-| `make eco-trial` | a second metal-only trial change (0x013) on a copy of the tree, patched onto the finished layout and judged by sign-off, the scan check and the scan flush |
+| `make eco-trial` | a metal-only trial change (0x022) on a copy of the tree, patched onto the finished layout and judged by sign-off, the scan check and the scan flush |
 
 Each stage saves its database and reruns only when the content of its inputs
 changes. `build/` may be a link to a folder elsewhere.
