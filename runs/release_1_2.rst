@@ -89,24 +89,24 @@ anew. ``goals`` holds power to the budget (``power_mw`` 78.474, at most
 Timing
 ------
 
-========================================== =============== ===============
-Figure (sign-off)                          1.1.2           1.2
-========================================== =============== ===============
-Setup slack, SS, functional                +11.9 ps        +23.6 ps
-Drop counter, setup at SS                  +11.9 ps        +111.1 ps
-Hold slack, FF, both modes                 +8.2 ps         +7.2 ps
-Gated bank macro inputs, setup SS / hold FF                +23.8 / +7.2 ps
-Clock-gate enables, setup SS / hold FF                     +43.1 / +65.7 ps
-Setup slack, SS, shift                     +526.5 ps       +552.9 ps
-Scan outputs hold, FF, shift               +621.5 ps       +631.8 ps
-Clock skew and port skew, SS               15.8, 6.9 ps    22.2, 8.4 ps
-Clock slew at TT                           38.1 ps         41.7 ps
-Static IR drop, VDD                        0.71%           0.39%
-Power, workload at TT                      187.3 mW        78.5 mW
-Wire length                                296,349 um      295,906 um
-Placed cells, synthesized cells            52,898, 42,889  53,672, 42,456
-Exceptions, excepted endpoints             26, 1,572       26, 1,574
-========================================== =============== ===============
+============================================ ================ ================
+Figure (sign-off)                            1.1.2            1.2
+============================================ ================ ================
+Setup slack, SS, functional                  +11.9 ps         +23.6 ps
+Drop counter, setup at SS                    +11.9 ps         +111.1 ps
+Hold slack, FF, both modes                   +8.2 ps          +7.2 ps
+Bank macro inputs, setup SS and hold FF      +24.2, +10.0 ps  +23.8, +7.2 ps
+Clock-gate enables, setup SS and hold FF     not read         +43.1, +65.7 ps
+Setup slack, SS, shift                       +526.5 ps        +552.9 ps
+Scan outputs hold, FF, shift                 +621.5 ps        +631.8 ps
+Clock skew and port skew, SS                 15.8, 6.9 ps     22.2, 8.4 ps
+Clock slew at TT                             38.1 ps          41.7 ps
+Static IR drop, VDD                          0.71%            0.39%
+Power, workload at TT                        187.3 mW         78.5 mW
+Wire length                                  296,349 um       295,906 um
+Placed cells, synthesized cells              52,898, 42,889   53,672, 42,456
+Exceptions, excepted endpoints               26, 1,572        26, 1,574
+============================================ ================ ================
 
 The worst setup path runs from lane 5's cell word to its first product
 stage (``gen_lane[5].u_lane.cell_data[25]`` to
