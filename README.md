@@ -194,8 +194,10 @@ judged by the sign-off limits:
 - Chip-level routing to the notch pins has not been tried.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
-HOME at ab3d664, with the case check and the release-independent bench, in
-8.4 minutes; the commit after it changes only documents. At the release
+HOME at 861ea20, release 1.2's tree with its records, in 7.1 minutes,
+building this release's layout on all layers at full size; the commits
+after it change only documents. At ab3d664 it passed with the case check
+and the release-independent bench, in 8.4 minutes. At the release
 1.1.2 commit 84a24f6 it passed in 8.6 minutes (and at e3af0fc in 9.5),
 building release 1.1's layout from its commit and patching it. At release
 1.1 it passed at 8c75c8e in 8 minutes, and at release 1.0 at aac9ebb in 12
