@@ -57,7 +57,8 @@ and moves two revision-code loads to the other tie of their pair, rerouting
 23 nets. The base layout came out byte for byte the same as a build of the
 1.1 tree on this machine (*Release 1.1.2* run record).
 
-Release 1.2 is the all-layer build of the same fix that followed it.
+Release 1.2, which followed, carries the same fix in logic built on all
+layers.
 
 The change-order tooling now estimates the delay that its patch adds at
 every endpoint that it touches before it writes the change script (the
