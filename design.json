@@ -17,7 +17,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.6944, "target_ns": 0.6944},
+    {"port": "clk", "period_ns": 0.625, "target_ns": 0.625},
     {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -31,6 +31,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=sustained",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
@@ -39,7 +40,6 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=slots",
-      "+test=replay",
       "+test=counter_reset",
       "+test=ring"
     ]

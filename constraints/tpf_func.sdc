@@ -1,7 +1,7 @@
 # Mineral-TPF functional mode
 
 # Core clock
-create_clock -name clk -period 694.4 [get_ports clk]
+create_clock -name clk -period 625.0 [get_ports clk]
 
 # Register ring clock
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
@@ -58,18 +58,18 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
 # Scan ports
 # The scan ports carry nothing while scan_en is low, and the specification
 # gives them no functional budget: bound their wires to one core period.
-set_max_delay -ignore_clock_latency 694.4 -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 625.0 -from [get_ports scan_in*]
 # With no budget they have no hold relation to a clock.
 set_false_path -hold -from [get_ports scan_in*]
 # The same bound holds from each chain's last flop to its scan output.
-set_max_delay -ignore_clock_latency 694.4 -to [get_ports scan_out*]
+set_max_delay -ignore_clock_latency 625.0 -to [get_ports scan_out*]
 # With no budget they have no hold relation to a clock.
 set_false_path -hold -to [get_ports scan_out*]
 
 # Resets
 # rst_n is asynchronous and reaches only the first stage of the core reset
 # synchronizer: bound its wire to one core period.
-set_max_delay -ignore_clock_latency 694.4 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 625.0 -from [get_ports rst_n]
 # An asynchronous input has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n likewise reaches only the ring reset synchronizer: bound it to
@@ -82,10 +82,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The clocks are asynchronous, and every bit into ring_clk goes through a
 # synchronizer or is held data qualified by one: bound each path to one core
 # period so that the bits of a word arrive together.
-set_max_delay -ignore_clock_latency 694.4 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 625.0 -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same holds for the window words and handshake into clk.
-set_max_delay -ignore_clock_latency 694.4 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 625.0 -from [get_clocks ring_clk] -to [get_clocks clk]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

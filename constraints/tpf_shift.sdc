@@ -74,7 +74,7 @@ set_false_path -hold -to [get_ports {out_* ring_out*}]
 # Resets
 # rst_n is asynchronous and reaches only the first stage of the core reset
 # synchronizer: bound its wire to one functional core period.
-set_max_delay -ignore_clock_latency 694.4 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 625.0 -from [get_ports rst_n]
 # An asynchronous input has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n likewise reaches only the ring reset synchronizer: bound it to
@@ -86,10 +86,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Crossings between clk and ring_clk
 # No chain crosses domains, and the functional crossings keep their bound of
 # one functional core period, so that the layout meets it in either mode.
-set_max_delay -ignore_clock_latency 694.4 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 625.0 -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks run from separate tester channels and have no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound holds for the paths into clk.
-set_max_delay -ignore_clock_latency 694.4 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 625.0 -from [get_clocks ring_clk] -to [get_clocks clk]
 # The clocks run from separate tester channels and have no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

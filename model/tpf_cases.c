@@ -61,8 +61,9 @@
 #define MAX_WORDS 40000
 #define MAX_CHANGES 1024
 
-/* bench clocks, in ns; the bench rounds the half period to 1 ps */
-#define CORE_PERIOD 0.694
+/* bench clocks, in ns; the core period is the design's, given on the
+   command line, and the bench rounds its half to 1 ps */
+static double CORE_PERIOD;
 #define RING_PERIOD 5.0
 #define RING_PHASE 1.3
 
@@ -70,8 +71,12 @@
    this margin. */
 #define MARGIN 8
 
-/* 16 ring_clk cycles, in core cycles */
-#define RING_SETTLE 116
+/* 16 ring_clk cycles, in core cycles (116 at 0.694 ns, 128 at 0.626 ns) */
+static int64_t RING_SETTLE;
+
+/* Lead of a window program that ends just over 16 ring_clk cycles before
+   its marker: 154 ns, in core cycles (222 at 0.694 ns, 247 at 0.626 ns) */
+static int64_t PROGRAM_LEAD;
 
 /* core cycles that a core reset withholds the counts */
 #define COUNTER_HOLD 64
@@ -168,6 +173,13 @@ static int reset_count;
 static struct window_change changes[MAX_CHANGES];
 static int change_count;
 static struct output_word words[MAX_WORDS];
+
+/* Figures of the run as the bench takes them from the port: the longest
+   gap between two event-time words, and the longest time from an accepted
+   marker to its event-time word, in core cycles */
+static int64_t run_slot_cycles;
+static int64_t run_latency_cycles;
+static int64_t run_last_event_word;
 static int word_count;
 static int64_t accepted[MAX_EVENTS];
 static unsigned accepted_number[MAX_EVENTS];
@@ -791,6 +803,15 @@ static void simulate_events(void)
         sent = 0;
       }
       add_output(cycle, flags, result.words[i]);
+      if (flags == 1) {
+        if (run_last_event_word >= 0 && cycle - run_last_event_word > run_slot_cycles) {
+          run_slot_cycles = cycle - run_last_event_word;
+        }
+        run_last_event_word = cycle;
+        if (cycle - marker > run_latency_cycles) {
+          run_latency_cycles = cycle - marker;
+        }
+      }
     }
     if (sent) {
       events_checked++;
@@ -928,6 +949,9 @@ static void simulate_run(int with_preload, const unsigned *ring_flags)
   accepted_count = 0;
   events_checked = 0;
   ambiguous_events = 0;
+  run_slot_cycles = 0;
+  run_latency_cycles = 0;
+  run_last_event_word = -1;
   simulate_core();
   simulate_ring();
   simulate_events();
@@ -999,9 +1023,9 @@ static void finish_run(int64_t end)
   write_ring();
   write_output();
   printf("%-18s %6" PRId64 " cycles, %3d accepted, %3d checked in full, %2d crossing windows, "
-         "%5d words, %4d ring lines\n",
+         "%5d words, %4d ring lines, slot %" PRId64 ", latency %" PRId64 "\n",
          run_name, run_end, accepted_count, events_checked, ambiguous_events, word_count,
-         ring_count);
+         ring_count, run_slot_cycles, run_latency_cycles);
 }
 
 /* event content */
@@ -1107,6 +1131,31 @@ static void run_workload(void)
   finish_run(last + 900);
 }
 
+/* 100 full events at the spacing of an 18-chip backend at 1.6 GHz, one event
+   every 720 cycles */
+static void run_sustained(void)
+{
+  struct event_style style = {1, 100, 0, 150, 12, 0, 2, 20, 0};
+  const int64_t spacing = 720;
+  int64_t first = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + 40;
+
+  begin_run("sustained", "100 full events at the 720-cycle spacing", 37);
+  ring_program(200, windows_of(280, 140, 220), 0);
+  ring_read(420);
+  for (int e = 0; e < 100; e++) {
+    int64_t marker = first + (int64_t)e * spacing;
+    style.clusters = uniform(12, 64);
+    put_marker(marker);
+    random_event(marker, &style);
+    if (e % 25 == 12) {
+      ring_read(marker + 250);
+    }
+  }
+  int64_t last = first + 99 * spacing;
+  ring_read(last + 700);
+  finish_run(last + 900);
+}
+
 /* Events with random gaps, spacings, clipping windows and stray words.
    The windows change through the ring between events. */
 static void run_random(int seed)
@@ -1144,13 +1193,13 @@ static void run_random(int seed)
       windows.pass2 = kind == 0 ? 0 : (kind == 1 ? 4095 : (unsigned)uniform(0, 900));
       windows.pass3 = kind == 2 ? 0 : (unsigned)uniform(0, 600);
       windows.output = kind == 3 ? 4095 : (unsigned)uniform(0, 1200);
-      int64_t anchor = chance(40) ? marker - 222 : previous + uniform(20, 150);
+      int64_t anchor = chance(40) ? marker - PROGRAM_LEAD : previous + uniform(20, 150);
       if (anchor < ring_free(5)) {
         anchor = ring_free(5);
       }
-      if (anchor < marker - 222) {
+      if (anchor < marker - PROGRAM_LEAD) {
         ring_program(anchor, windows, chance(30) ? 0xf0 : 0);
-      } else if (anchor == marker - 222) {
+      } else if (anchor == marker - PROGRAM_LEAD) {
         ring_program(anchor, windows, 0);
       }
     }
@@ -1210,7 +1259,7 @@ static void run_reset_mix(void)
       windows.pass2 = (unsigned)uniform(0, 900);
       windows.pass3 = (unsigned)uniform(0, 600);
       windows.output = (unsigned)uniform(0, 1500);
-      int64_t anchor = marker - 222 - uniform(0, 20);
+      int64_t anchor = marker - PROGRAM_LEAD - uniform(0, 20);
       ring_program(anchor < ring_free(5) ? ring_free(5) : anchor, windows, 0);
     }
 
@@ -1578,11 +1627,54 @@ static void run_ring_reset(void)
 }
 
 /* the marker and slot cases of the plan review */
+/* Replay events from the marker given: the same cluster in consecutive
+   replay slots, and events without energy. Returns the last marker. */
+static int64_t replay_events(int64_t marker)
+{
+  /* cluster 5 in slots 0, 1 and 2, all inside the windows */
+  put_marker(marker);
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    put_cell(marker, lane, 0, 5, (unsigned)(900 + lane), 250 + lane);
+    put_cell(marker, lane, 1, 5, (unsigned)(700 + lane), 260 - lane);
+    put_cell(marker, lane, 2, 5, (unsigned)(1100 + lane * 3), 240);
+    put_cell(marker, lane, 3, 6, 100, 240);
+  }
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  for (int slot = 0; slot < 3; slot++) {
+    put_cell(marker, 0, slot, 5, 5000, -400 + slot * 30);
+  }
+  for (int slot = 0; slot < 32; slot++) {
+    put_cell(marker, 1, slot, (unsigned)(slot / 4), (unsigned)(50 + slot), -400 + slot);
+    put_cell(marker, 2, slot, (unsigned)(slot / 2), (unsigned)(60 + slot), -390 + slot);
+    put_cell(marker, 3, slot, 5, 10, -420 + slot * 3);
+  }
+
+  /* events without energy */
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  for (int slot = 0; slot < 32; slot++) {
+    put_cell(marker, slot % TPF_LANES, slot, 5, 0, 100);
+  }
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+
+  /* a bank read in every cycle of pass 2 on one cluster */
+  marker += TPF_EVENT_SPACING;
+  put_marker(marker);
+  for (int lane = 0; lane < TPF_LANES; lane++) {
+    for (int slot = 0; slot < 32; slot++) {
+      put_cell(marker, lane, slot, 5, (unsigned)(200 + slot * lane), -100 + slot * 3 - lane);
+    }
+  }
+  return marker;
+}
+
 static void run_slots(void)
 {
   int64_t marker = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + 3;
 
-  begin_run("slots", "second marker at slot 10, long lanes, stray words, forwarding", 17);
+  begin_run("slots", "second marker at slot 10, long lanes, stray words, forwarding, replay", 17);
 
   /* a second marker at slot 10, a lane valid for 42 cycles, and stray words */
   put_marker(marker);
@@ -1655,55 +1747,15 @@ static void run_slots(void)
     put_cell(marker, slot % TPF_LANES, slot, 60, 12000, slot * 20 - 300);
   }
   ring_read(marker + 700);
+
+  /* The replay events follow in the same run, since the bench has twelve
+     runs at most and the sustained case takes one. */
+  marker = replay_events(marker + 900 + 7);
+  ring_read(marker + 700);
   finish_run(marker + 900);
 }
 
 /* the replay and counter-crossing cases of the second review */
-static void run_replay(void)
-{
-  int64_t marker = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + 7;
-
-  begin_run("replay", "same cluster in consecutive replay slots, events without energy", 19);
-
-  /* cluster 5 in slots 0, 1 and 2, all inside the windows */
-  put_marker(marker);
-  for (int lane = 0; lane < TPF_LANES; lane++) {
-    put_cell(marker, lane, 0, 5, (unsigned)(900 + lane), 250 + lane);
-    put_cell(marker, lane, 1, 5, (unsigned)(700 + lane), 260 - lane);
-    put_cell(marker, lane, 2, 5, (unsigned)(1100 + lane * 3), 240);
-    put_cell(marker, lane, 3, 6, 100, 240);
-  }
-  marker += TPF_EVENT_SPACING;
-  put_marker(marker);
-  for (int slot = 0; slot < 3; slot++) {
-    put_cell(marker, 0, slot, 5, 5000, -400 + slot * 30);
-  }
-  for (int slot = 0; slot < 32; slot++) {
-    put_cell(marker, 1, slot, (unsigned)(slot / 4), (unsigned)(50 + slot), -400 + slot);
-    put_cell(marker, 2, slot, (unsigned)(slot / 2), (unsigned)(60 + slot), -390 + slot);
-    put_cell(marker, 3, slot, 5, 10, -420 + slot * 3);
-  }
-
-  /* events without energy */
-  marker += TPF_EVENT_SPACING;
-  put_marker(marker);
-  for (int slot = 0; slot < 32; slot++) {
-    put_cell(marker, slot % TPF_LANES, slot, 5, 0, 100);
-  }
-  marker += TPF_EVENT_SPACING;
-  put_marker(marker);
-
-  /* a bank read in every cycle of pass 2 on one cluster */
-  marker += TPF_EVENT_SPACING;
-  put_marker(marker);
-  for (int lane = 0; lane < TPF_LANES; lane++) {
-    for (int slot = 0; slot < 32; slot++) {
-      put_cell(marker, lane, slot, 5, (unsigned)(200 + slot * lane), -100 + slot * 3 - lane);
-    }
-  }
-  ring_read(marker + 700);
-  finish_run(marker + 900);
-}
 
 /* Core resets while the counters cross to the ring, with captures in the
    ring cycles after the reset. A capture in the hold-off gives the counts
@@ -1890,17 +1942,28 @@ static void run_ring_access(void)
 
 int main(int argc, char **argv)
 {
-  if (argc != 2) {
-    fprintf(stderr, "usage: tpf_cases FOLDER\n");
+  if (argc != 3) {
+    fprintf(stderr, "usage: tpf_cases FOLDER CORE_PERIOD_NS\n");
     return 2;
   }
   out_folder = argv[1];
+  char *period_end;
+  double period = strtod(argv[2], &period_end);
+  if (*period_end != '\0' || period < 0.2 || period > 2.0) {
+    fprintf(stderr, "tpf_cases: core period '%s' ns is not a number between 0.2 and 2\n", argv[2]);
+    return 2;
+  }
+  /* the bench's clock: each half period rounded to 1 ps */
+  CORE_PERIOD = 2.0 * round(period * 1000.0 / 2.0) / 1000.0;
+  RING_SETTLE = (int64_t)ceil(16 * RING_PERIOD / CORE_PERIOD);
+  PROGRAM_LEAD = (int64_t)ceil(154.0 / CORE_PERIOD);
   core = calloc(MAX_CYCLES, sizeof(struct core_cycle));
   if (!core) {
     return 1;
   }
 
   run_workload();
+  run_sustained();
   for (int seed = 1; seed <= 3; seed++) {
     run_random(seed);
   }
@@ -1909,7 +1972,6 @@ int main(int argc, char **argv)
   run_core_reset();
   run_ring_reset();
   run_slots();
-  run_replay();
   run_counter_reset();
   run_ring_access();
   write_revision();

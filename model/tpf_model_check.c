@@ -323,7 +323,7 @@ static void check_counters(void)
 static void check_ring(void)
 {
   struct tpf_ring ring;
-  static const uint8_t captured[TPF_RING_BYTES] = {0x2c, 0x21, 0x96, 0x10, 0xc8,
+  static const uint8_t captured[TPF_RING_BYTES] = {0x2c, 0x11, 0x96, 0x30, 0xc8,
                                                    0x00, 0x34, 0x12, 0xcd, 0xab};
 
   puts("ring segment");
@@ -335,18 +335,18 @@ static void check_ring(void)
   }
   expect("out after capture", tpf_ring_out(&ring), 0xab);
   expect("revision code",
-         ring.segment[1] >> 4 | (ring.segment[3] & 0xf0) | (ring.segment[5] & 0xf0) << 4, 0x021);
+         ring.segment[1] >> 4 | (ring.segment[3] & 0xf0) | (ring.segment[5] & 0xf0) << 4, 0x031);
 
   tpf_ring_edge(&ring, 1, 0, 0, 0x55, 0, 0);
   expect("out after shift", tpf_ring_out(&ring), 0xcd);
   expect("byte 0 after shift", ring.segment[0], 0x55);
 
   /* Capture wins over the shift and loads the old windows, while the
-     update takes bytes 55 2c 21 96 10 c8. */
+     update takes bytes 55 2c 11 96 30 c8. */
   tpf_ring_edge(&ring, 1, 1, 1, 0x77, 1, 2);
   expect("window2", ring.windows.pass2, 0xc55);
-  expect("window3", ring.windows.pass3, 0x621);
-  expect("output window", ring.windows.output, 0x810);
+  expect("window3", ring.windows.pass3, 0x611);
+  expect("output window", ring.windows.output, 0x830);
   expect("capture with old windows", ring.segment[0], 0x2c);
   expect("event count byte", ring.segment[6], 1);
   expect("drop count byte", ring.segment[8], 2);

@@ -23,9 +23,9 @@ module tpf_ring (
   localparam logic [11:0] WINDOW_OUTPUT_RESET = 12'd200;
 
   // Revision code
-  // 0x021 is release 1.2, built on all layers (Mineral-TPF specification,
-  // Revision code).
-  localparam logic [11:0] REVISION = 12'h021;
+  // 0x031 is release 1.3, the 1.6 GHz grade, built on all layers
+  // (Mineral-TPF specification, Revision code).
+  localparam logic [11:0] REVISION = 12'h031;
 
   logic [11:0] revision;
 
