@@ -78,6 +78,29 @@ check-spares:
 	  --distance $(call checks_setting,$$spare_distance) --revision '$(call checks_setting,$$revision_tie_pattern)' \
 	  $(if $(wildcard $(CHECKS_STAGES)/eco/patch.tcl),--patch $(CHECKS_STAGES)/eco/patch.tcl)
 
+# Setup at SS and hold at FF by path class, a report for the run records:
+# every clk endpoint under CLASS_SETUP_MAX or CLASS_HOLD_MAX ps, sorted into
+# the specification's path classes (Timing budget)
+CLASS_SETUP_MAX ?= 30
+CLASS_HOLD_MAX ?= 20
+checks_class_env = CLASS_CORNER=$(1) CLASS_DELAY=$(2) CLASS_SLACK_MAX=$(3) CLASS_LIBERTY='$(4)' CLASS_SPEF=$(5) \
+  CLASS_LEFS='$(CHECKS_LEFS)' CLASS_DEF=$(CHECKS_FINAL_DEF) CLASS_SDC=$(CHECKS_SDC) CLASS_RC=$(CHECKS_PLATFORM)/setRC.tcl
+
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(CHECKS_DIR)/classes
+	@echo "timing classes: $(CHECKS_FINAL_DEF), parasitics $(CHECKS_SPEF_SS) and $(CHECKS_SPEF_FF)"
+	@$(call checks_class_env,SS,max,$(CLASS_SETUP_MAX),$(CHECKS_SLOW_LIBS),$(CHECKS_SPEF_SS)) openroad -exit -no_init \
+	  -threads $$(( $(CHECKS_THREADS) / 2 )) scripts/timing_classes.tcl > $(CHECKS_DIR)/classes/SS.log 2>&1 & \
+	$(call checks_class_env,FF,min,$(CLASS_HOLD_MAX),$(CHECKS_FAST_LIBS),$(CHECKS_SPEF_FF)) openroad -exit -no_init \
+	  -threads $$(( $(CHECKS_THREADS) / 2 )) scripts/timing_classes.tcl > $(CHECKS_DIR)/classes/FF.log 2>&1; \
+	wait; status=0; \
+	for corner in SS FF; do \
+	  log=$(CHECKS_DIR)/classes/$$corner.log; \
+	  if grep -q '^PASS timing_classes' $$log; then sed -n '/^timing classes:/,$$p' $$log; \
+	  else status=1; grep '^FAIL timing_classes' $$log || { tail -5 $$log; echo "FAIL timing_classes: $$corner did not finish"; }; fi; \
+	done; exit $$status
+
 # Clock tree figures at the slow and the fast corner, side by side
 checks_clock_env = CLOCK_CORNER=$(1) CLOCK_LIBERTY='$(2)' CLOCK_SPEF=$(3) CLOCK_LEFS='$(CHECKS_LEFS)' \
   CLOCK_DEF=$(CHECKS_FINAL_DEF) CLOCK_SDC=$(CHECKS_SDC) CLOCK_RC=$(CHECKS_PLATFORM)/setRC.tcl

@@ -66,8 +66,8 @@ check-liberty-ff:
 
 # Constraints: no sourced file, every port delay a number
 check-sdc:
-	$(call views_run,sdc,$(VIEWS_SDC) $(VIEWS_NETLIST) $(VIEWS_LIMITS),$(PYTHON) scripts/check_view_sdc.py \
-	  $(VIEWS_SDC) --netlist $(VIEWS_NETLIST) --limits $(VIEWS_LIMITS))
+	$(call views_run,sdc,$(VIEWS_SDC) $(VIEWS_NETLIST) $(VIEWS_LIMITS) design.json,$(PYTHON) scripts/check_view_sdc.py \
+	  $(VIEWS_SDC) --netlist $(VIEWS_NETLIST) --limits $(VIEWS_LIMITS) --design design.json)
 
 # Netlist with its parasitics: macros, annotation and port timing
 check-netlist:

@@ -2,6 +2,7 @@
 # Hand-off constraints check
 
 import argparse
+import json
 import re
 import sys
 import tomllib
@@ -72,11 +73,14 @@ def main():
     parser.add_argument("sdc")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--design", required=True)
     options = parser.parse_args()
     print(f"view sdc: reading {options.sdc}")
 
     with open(options.limits, "rb") as handle:
         limits = tomllib.load(handle)
+    with open(options.design) as handle:
+        design_clocks = {clock["port"]: clock["period_ns"] for clock in json.load(handle)["clocks"]}
     ports = read_ports(options.netlist)
     if not ports["input"] or not ports["output"]:
         fail(f"no ports declared in {options.netlist}")
@@ -115,13 +119,18 @@ def main():
     result(not unknown, f"commands that are not plain constraints: {len(unknown)} {'; '.join(unknown[:2])}")
     result(not foreign, f"commands that need a sourced file or an inner pin: {len(foreign)} {'; '.join(foreign[:2])}")
 
-    # Check the clock periods against the limits
+    # Check the clock periods: the release's own, from the design description,
+    # and no longer than the limits' longest period
     for clock in limits["timing"]["clock"]:
         if clock["name"] == "*" or "func" not in clock["modes"]:
             continue
         period = clocks.get(clock["name"])
-        result(period is not None and abs(period - 1000 * clock["period_ns"]) < 0.05,
-               f"clock {clock['name']} period {period} ps, limits {1000 * clock['period_ns']:g} ps")
+        design = design_clocks.get(clock["name"])
+        if design is None:
+            fail(f"clock {clock['name']} of the limits is not in {options.design}")
+        result(period is not None and abs(period - 1000 * design) < 0.05 and design <= clock["period_ns"],
+               f"clock {clock['name']} period {period} ps, the release's {1000 * design:g} ps, "
+               f"limits at most {1000 * clock['period_ns']:g} ps")
 
     # Check that every budgeted port has a maximum and a minimum delay as a number
     # Within a group the delays must be one number, the budget moved by the
