@@ -14,6 +14,9 @@ build, which gave rows R19 to R23. The clock gates of release 1.2 were
 worked through for each behaviour that the specification fixes (where the
 gates sit, their enables, reset, scan shift, and a read and a write of one
 address at one edge) before its release build, which gave rows R24 to R28.
+The 1.6 GHz grade of release 1.3 was worked through for what a shorter
+period changes at the ports and in the cases before its release build,
+which gave rows R29 to R31.
 Fixes are in the documents, the
 tooling or the checks, or the row says why there is none. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
@@ -360,3 +363,42 @@ only check that saw them.
      - Every bench run: the macro model returns the stored word inverted
        on such a read. ``make clock-report`` lists the two pins' arrivals.
      - ``review_r8_colliding_read`` still fails the bench
+   * - R29
+     - The ring's transfers take a fixed time in ns, so at 625.0 ps they
+       take more core cycles: cases written for 694.4 ps put the window
+       programs and counter reads at core cycles that no longer match the
+       ring's, and an event could meet windows still in flight.
+     - medium
+     - The case generator takes the core period from the design
+       description, as the bench does, and its ring settle time and
+       window-program lead follow the clock ratio; it refuses a case whose
+       event depends on windows still crossing.
+     - ``make cases-check`` in CI; every run with ring lines.
+     - ``cases_for_694_ps`` (cases for 694.4 ps fail the cases check; the
+       bench's margins let them pass)
+   * - R30
+     - The port budgets are fixed in ns, so at 625.0 ps a lane's input
+       leaves about 320 ps to its port register instead of 390, and the
+       cluster stream about 230 ps from its register instead of 300; port
+       registers clocked away from the mean arrival lose that margin.
+     - medium
+     - The budgets stay as the interface states them; the port registers
+       stay at their pins and within 5% of the period (31.3 ps) of the mean
+       clock arrival (Timing budget).
+     - Sign-off ``sdc``, ``slack`` and ``clocks``; ``make check-views``
+       times the ports of the views at 625.0 ps.
+     - none: not planted; sign-off's own ``clocks`` faults cover the
+       arrival
+   * - R31
+     - An 18-chip backend at 1.6 GHz sends an event every 720 cycles, a
+       spacing that no run of release 1.2 held for long: a schedule that
+       drifted with the spacing would show only there.
+     - low
+     - The schedule is fixed from the marker (Event schedule), so any
+       spacing of 648 cycles or more is served alike.
+     - Run ``sustained``: 100 full events at the 720-cycle spacing, slot
+       720 and latency 600 cycles, checked at every cycle.
+     - none planted for the spacing itself; the run fails under
+       ``review_r1_empty_clusters``, ``review_r5_forward_on_cells``,
+       ``review_r8_colliding_read`` and the four register-file gate faults
+       in the sign-off run, and passes under ``review_r2_reset_spacing``

@@ -6,6 +6,35 @@ macro on ASAP7 with an L-shaped outline whose notch, at the top-right corner,
 is left for the clustering block that feeds it. The ports and their behaviour
 are specified in the interface document (*Mineral-TPF interface*).
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.6 GHz speed grade: release 1.2 closed at a core clock
+of 625.0 ps on all layers, for a backend that runs the core at 40 times the
+40 MHz bunch clock. Its function at the ports, the 648-cycle slot and the
+600-cycle latency are release 1.2's, and a ring capture reads 0x031. For
+you:
+
+* Drive ``clk`` at up to 1.6 GHz (625.0 ps). The latency of 600 cycles then
+  ends 375.0 ns after the first cell (416.7 ns at 1.44 GHz), and an 18-chip
+  backend at 1.6 GHz sends an event every 720 cycles, which the slot covers.
+  Release 1.2 (682787b) stays the 1.44 GHz grade.
+* The port budgets are unchanged and stay in ns as the interface states
+  them: lanes and marker 245 ps in and the cluster stream 345 ps out, from
+  the mean clock arrival; ring ports 2.25 ns of the 5 ns ring period; scan
+  shift at 100 MHz with the tester timing of release 1.2. At the shorter
+  period the block keeps less time inside, not you at the ports.
+* The timing views (Liberty at SS and FF, the view SDC, the netlist with
+  its parasitics) are written at 625.0 ps: the view SDC's ``clk`` has that
+  period, and its maximum delays on the scan, reset and crossing paths are
+  one core period of 625.0 ps. Time the block at the period of your chip's
+  grade; the views of release 1.2 stay those of the 1.44 GHz grade.
+* The outline, the pins and their order are release 1.2's. Sign-off's
+  ``frozen`` check holds them to the 1.2 layout, which make rebuilds from
+  its commit, and ``make compare-base-views`` finds the abstract
+  (``tpf.lef``) and the pin order (``pin_order.csv``) byte for byte 1.2's.
+* Every cell was placed and every net routed anew, so every mask is new.
+
 Release 1.2
 -----------
 
@@ -187,7 +216,8 @@ Edge                                        Pins   Contents
 Clocks and resets
 -----------------
 
-Drive ``clk`` at 1.44 GHz and ``ring_clk`` at 200 MHz, asynchronous to each
+Drive ``clk`` at 1.6 GHz (release 1.3; 1.44 GHz for release 1.2 and
+earlier) and ``ring_clk`` at 200 MHz, asynchronous to each
 other. Both must run during a reset of either domain, which lasts at least
 four cycles of its own clock. ``rst_n`` and ``ring_rst_n`` are asynchronous
 and are synchronized inside. After a core reset the block accepts no marker

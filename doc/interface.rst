@@ -23,7 +23,7 @@ Ports
 =================== ===== ============= ========== ==========================================
 Port                Dir   Width         Clock      Use
 =================== ===== ============= ========== ==========================================
-``clk``             in    1                        core clock, 1.44 GHz (694.4 ps)
+``clk``             in    1                        core clock, 1.6 GHz (625.0 ps)
 ``rst_n``           in    1             async      core reset, active low
 ``lane_valid``      in    LANES         clk        one bit per lane
 ``lane_data``       in    32 x LANES    clk        lane words, lane 0 in bits 31:0
@@ -219,10 +219,11 @@ just after a core reset, which can still give the counts from before it
 The revision code tells you which build of the block a chip carries. The
 metal revision is 1 for each all-layer release and goes up by one with each
 metal-only change. Release 1.1 reads 0x011, and release 1.1.2, its first
-metal-only change (the drop counter's saturation), reads 0x012. This
-release, 1.2, is built on all layers with the same function and reads
-0x021; its first metal-only change would read 0x022. Release 1.0 has no
-code and reads 0.
+metal-only change (the drop counter's saturation), reads 0x012. Release
+1.2, built on all layers with the same function, reads 0x021. This
+release, 1.3, the 1.6 GHz grade built on all layers with the same
+function, reads 0x031; its first metal-only change would read 0x032.
+Release 1.0 has no code and reads 0.
 
 The windows reach the core by a free-running handshake that repeats while
 both domains run. An accepted event uses the windows that an update set if

@@ -5,7 +5,10 @@ Mineral-TPF is the timing-based pileup rejection filter of an endcap
 calorimeter trigger processor. The backend time-multiplexes events over 18
 chips, so each chip sees every 18th event and has a slot of 648 core cycles
 for it (18 bunch crossings at 40 MHz, with the core clock at 36 times that,
-1.44 GHz). For each event the block computes an energy-weighted mean time for
+1.44 GHz). Release 1.3 is a faster speed grade of the same block for a
+backend that runs the core at 40 times the bunch clock, 1.6 GHz: the slot
+and every cycle count stay as they are, and an 18-chip backend at that
+clock sends an event every 720 cycles (see Release 1.3). For each event the block computes an energy-weighted mean time for
 each of its 64 clusters in three passes, clips early and late cells around
 that mean, fits an event time from a histogram of cluster energy, and sends
 the clusters that lie near the event time.
@@ -108,7 +111,10 @@ Event schedule
 
 Cycle 0 is the marker cycle at the port. The event-time word leaves in cycle
 600, a fixed offset that leaves 48 cycles of the 648-cycle slot for pipeline
-stages added in closure. One event's work ends before the next accepted
+stages added in closure. At the 625.0 ps of release 1.3 the slot lasts
+405.0 ns and the word leaves 375.0 ns after the marker cycle (at 694.4 ps of
+release 1.2: 450.0 ns and 416.7 ns). Release 1.3 adds no stage, so the
+table holds for both grades. One event's work ends before the next accepted
 marker can arrive, so events never share a bank, cell-buffer half, result
 table or divider.
 
@@ -150,7 +156,9 @@ be told apart in a chip. Release 1.1.2 changes it again, for the drop
 counter's saturation and its code 0x012, and is built in metal only on
 release 1.1's layout (see Release 1.1.2). Release 1.2 changes it for power,
 with clock gates on the register files' ports and on most registers that
-were clocked in every cycle, and reads 0x021 (see Release 1.2).
+were clocked in every cycle, and reads 0x021 (see Release 1.2). Release 1.3
+changes only its revision code, 0x031: the path reports at the shorter
+period called for no change of the logic (see Release 1.3).
 
 Revision code
 ~~~~~~~~~~~~~
@@ -175,7 +183,9 @@ interface*, Registers), reads 0x012; a second one would read 0x013. A
 metal-only change never takes a new minor number. Every all-layer build of a
 changed RTL, a change order included, takes the next minor number and starts
 the metal field at 1 again, so release 1.2, the all-layer build after 1.1.2,
-reads 0x021, and its first metal-only change would read 0x022.
+reads 0x021, and its first metal-only change would read 0x022. Release 1.3,
+the all-layer build after 1.2, reads 0x031, and its first metal-only change
+would read 0x032.
 
 Each bit is driven by its own tie cell, and a tie cell of the other polarity
 stands beside it with its output left open, so that a metal-only change can
@@ -236,13 +246,41 @@ revision code is again drawn from tie-cell pairs. ``RELEASE_KIND`` is
 ``all`` for such a release and ``metal`` for a change in metal only, which
 patches the base layout instead (*Functional change orders*).
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is release 1.2 closed at a core clock of 625.0 ps (1.6 GHz) on
+all layers, for a backend that runs the core at 40 times the 40 MHz bunch
+clock. Its function at the ports, its 648-cycle slot and its 600-cycle
+latency are release 1.2's; the latency then ends 375.0 ns after the first
+cell instead of 416.7 ns. An 18-chip backend at 1.6 GHz sends an event every
+720 cycles, which the slot covers with 72 cycles to spare. A ring capture
+reads 0x031. Release 1.2 (682787b) stays the 1.44 GHz grade.
+
+The RTL is release 1.2's but for the revision code. Timed at 625 ps, the
+1.2 layout missed at 1,134 endpoints in every path class of the lanes, the
+reduction, the divider and the fit, by up to 45.8 ps at SS, since its logic
+had been mapped, sized and repaired for 694.4 ps with 8.7% SLVT. The same
+RTL synthesized, placed, clocked and repaired for 625 ps met it with 18.0%
+SLVT, so no stage was split or retimed and the Event schedule is
+unchanged (*Release 1.3* run record).
+
+The outline, the pins and their order are release 1.2's. Make builds
+release 1.2's finished layout again from its commit (682787b), and the
+sign-off configuration's ``[frozen]`` table holds the new layout to that
+layout's pins, pin order and outline. The cells, their wiring and every mask
+are new, the spare cells are laid out anew, and the revision code is again
+drawn from tie-cell pairs. The sign-off configuration carries the period as
+a goal on sign-off's figure of ``clk``'s period (``period_clk_ns`` at most
+0.625), beside the power goal of 95 mW.
+
 Clocks, resets and modes
 ------------------------
 
 ============ ============ ========== ======= ======================================
 Clock        Port         Period     Mode    Notes
 ============ ============ ========== ======= ======================================
-``clk``      ``clk``      694.4 ps   func    core, SS 0.63 V 100 C with 5% OCV
+``clk``      ``clk``      625.0 ps   func    core, SS 0.63 V 100 C with 5% OCV
 ``ring_clk`` ``ring_clk`` 5 ns       func    register ring, asynchronous to ``clk``
 both         both         10 ns      shift   scan shift with ``scan_en`` high
 ============ ============ ========== ======= ======================================
@@ -391,21 +429,25 @@ Timing budget
 -------------
 
 At SS with 5% OCV on cells and nets and 20 ps of setup uncertainty, a
-register-to-register stage has about 550 ps for logic and wire after the scan
-flop's clock-to-output and setup. The macro's Liberty is typical only, so its
+register-to-register stage of release 1.3 has about 480 ps for logic and
+wire after the scan flop's clock-to-output and setup, against about 550 ps
+at release 1.2's 694.4 ps. The macro's Liberty is typical only, so its
 timing carries a 10% derate: read data 240 ps after the clock, setup and hold
 55 ps.
 
 ======================== ========== ============================================
 Path                     Budget     Derivation
 ======================== ========== ============================================
-Lane pin to register     about 390  694.4 - 245 input delay - 20 - setup
-Register to out pin      about 300  694.4 - 345 output delay - 20 - clock-to-Q
+Lane pin to register     about 320  625.0 - 245 input delay - 20 - setup
+Register to out pin      about 230  625.0 - 345 output delay - 20 - clock-to-Q
 Ring pin to register     about 2.7  5 ns - 2.25 ns, far from binding
 ======================== ========== ============================================
 
 Port registers therefore sit at their pins. Registers on port paths must be
-clocked within 5% of the period of the mean clock arrival.
+clocked within 5% of the period of the mean clock arrival, 31.3 ps at
+625.0 ps. The port budgets stay in ns as the interface states them, so the
+shorter period takes its 69.4 ps from the logic on either side of the port
+registers, not from the budgets.
 
 Constraints
 -----------
@@ -421,7 +463,7 @@ propagated once the tree is built.
 ============ ============ ============= ===========================================
 Mode         Clock        Period        Port timing
 ============ ============ ============= ===========================================
-func         ``clk``      694.4 ps      lanes and marker 245 ps in, ``out_*``
+func         ``clk``      625.0 ps      lanes and marker 245 ps in, ``out_*``
                                         345 ps out, from the mean clock arrival
 func         ``ring_clk`` 5 ns          ``ring_in*`` and ``ring_out*`` 2.25 ns,
                                         from the mean clock arrival
@@ -462,7 +504,7 @@ on an exception that matches no path.
        of the 11,907 scan flops and leaves the 152 clock gates to their
        functional enables.
    * - func
-     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - ``set_max_delay 625.0 -ignore_clock_latency``
      - from ``scan_in*``
      - 16
      - The scan inputs have no functional budget. Their wire to the first
@@ -474,7 +516,7 @@ on an exception that matches no path.
      - An input with no budget has no clock, so no hold relation. With
        ``scan_en`` low the first flop does not select ``SI``.
    * - func
-     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - ``set_max_delay 625.0 -ignore_clock_latency``
      - to ``scan_out*``
      - 16
      - The scan outputs have no functional budget. The wire from each
@@ -485,7 +527,7 @@ on an exception that matches no path.
      - 16
      - An output with no budget has no hold relation to a clock.
    * - func
-     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - ``set_max_delay 625.0 -ignore_clock_latency``
      - from ``rst_n``
      - 1
      - The asynchronous core reset reaches only the first stage of its
@@ -507,7 +549,7 @@ on an exception that matches no path.
      - 1
      - An asynchronous input has no hold relation to ``ring_clk``.
    * - func
-     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - ``set_max_delay 625.0 -ignore_clock_latency``
      - from ``clk`` to ``ring_clk``
      - 34
      - The clocks are asynchronous. Every bit into the ring goes through a
@@ -519,7 +561,7 @@ on an exception that matches no path.
      - 34
      - Asynchronous clocks have no hold relation.
    * - func
-     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - ``set_max_delay 625.0 -ignore_clock_latency``
      - from ``ring_clk`` to ``clk``
      - 38
      - The same for the window words and the handshake into the core.
@@ -560,7 +602,7 @@ on an exception that matches no path.
      - 74
      - An output that is not sampled has no hold relation.
    * - shift
-     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - ``set_max_delay 625.0 -ignore_clock_latency``
      - from ``rst_n``
      - 1
      - As in functional mode, so that the layout meets one bound in both
@@ -581,7 +623,7 @@ on an exception that matches no path.
      - 1
      - An asynchronous input has no hold relation to ``ring_clk``.
    * - shift
-     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - ``set_max_delay 625.0 -ignore_clock_latency``
      - from ``clk`` to ``ring_clk``
      - 34
      - The functional crossings keep their functional bound, so that the
@@ -594,7 +636,7 @@ on an exception that matches no path.
        input of a scan flop, which ``scan_en`` high deselects, and no chain
        crosses between the clocks.
    * - shift
-     - ``set_max_delay 694.4 -ignore_clock_latency``
+     - ``set_max_delay 625.0 -ignore_clock_latency``
      - from ``ring_clk`` to ``clk``
      - 38
      - As for the other direction.

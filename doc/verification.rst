@@ -49,6 +49,8 @@ Run                  Cycles           Time   Covers
 ==================== ================ ====== ========================================================
 workload             65,752           0.68 s 100 full events at the 648-cycle spacing, which give
                                              the ``slot_cycles`` and ``latency_cycles`` figures
+sustained            72,880           (new)  100 full events at the 720-cycle spacing of an
+                                             18-chip backend at 1.6 GHz (from release 1.3)
 random, seeds 1 to 3 17,550 to 17,798 0.20 s random events, gaps, spacings and windows, dropped
                                              markers and stray words, windows changed through the
                                              ring between events
@@ -63,12 +65,13 @@ core_reset           7,205            0.08 s markers at R to R + 650 after a cor
                                              the ring
 ring_reset           4,077            0.05 s a ring reset alone in mid-traffic, strobes during and
                                              just after it, reset windows reaching the next event
-slots                7,400            0.13 s a second marker at slot 10, a lane valid for 42
+slots                10,899           (new)  a second marker at slot 10, a lane valid for 42
                                              cycles, stray words in every idle cycle, forwarding
                                              across passes and events, markers 647 and 648 cycles
-                                             apart
-replay               4,159            0.08 s one cluster in consecutive replay slots on every lane,
-                                             events with no cells and with zero-energy cells only
+                                             apart; then the events of the former run
+                                             ``replay``: one cluster in consecutive replay slots
+                                             on every lane, events with no cells and with
+                                             zero-energy cells only
 counter_reset        89,491           0.55 s four core resets during counter transfers with
                                              captures after each, a marker storm that takes the
                                              drop counter to its saturation at 0xFFFF and a core
@@ -80,6 +83,17 @@ ring                 2,743            0.03 s programming and read-back, bits 7:4
                                              captures, a capture, shift and update at one edge,
                                              pass-through
 ==================== ================ ====== ========================================================
+
+The table's times and cycle counts are release 1.2's but for the two runs
+marked new. Release 1.3 needed a run for the sustained case, and the bench
+takes twelve at most, so the events of ``replay`` follow those of
+``slots`` in one run, 907 cycles after the last of them, with the same
+cells, markers and ring reads; no stimulus or check was dropped. The
+cycle counts are those at 0.626 ns, the bench's period for 625.0 ps; ring
+lines take more core cycles at the shorter period. ``make cases`` prints
+each run's slot and latency as the model gives them and the bench checks at
+every cycle: ``sustained`` 720 and 600, ``workload`` 648 and 600, the same
+as the workload's ``FIGURE`` lines in the sign-off bench.
 
 Every run checks the revision code (*Mineral-TPF specification*, Revision
 code) in bits 7:4 of bytes 1, 3 and 5 as each captured byte leaves the ring,
@@ -118,8 +132,8 @@ a comment line alone                the same message with 0 codes
 
 Two of them are sign-off faults, planted in every sign-off run: the case
 file patched to another code and the file removed
-(``revision_case_missing``). From release 1.2, whose RTL reads 0x021, the
-patched file reads 0x022 (``tests/cases/faults/revision_case_022.patch``). ``make cases-check``, which CI
+(``revision_case_missing``). From release 1.3, whose RTL reads 0x031, the
+patched file reads 0x032 (``tests/cases/faults/revision_case_032.patch``). ``make cases-check``, which CI
 runs, regenerates every case file into the build folder and fails when a
 committed one differs from it or is no longer written, so the file cannot
 fall behind the model: with the file set to 013 it failed with ``FAIL
@@ -130,6 +144,19 @@ The bench also needs ``+period_ns``: the sign-off command adds the first
 clock's period from ``design.json`` to every run, and ``make bench-probes``
 and ``make port-duty`` take the same figure from there. Without it the
 bench fails with ``BENCH FAIL no clock period: give +period_ns=NS``.
+
+The case generator takes the same period (``make cases`` passes it from
+``design.json``) and rounds its half to 1 ps as the bench does, so the cases
+of release 1.3 are written for 0.626 ns: the ring's transfers, 16 ring
+cycles to settle (128 core cycles, 116 at 0.694 ns) and the window
+programs' lead before a marker (247 core cycles, 222 before) follow the
+clock ratio. At 0.6944 ns the generator writes release 1.2's cases again
+byte for byte. The cases written for 0.6944 ns also passed all twelve runs
+of the bench at 0.625 ns (RTL, one try), since the generator keeps its
+margins on ring timing, so the bench alone does not see a case set for
+the wrong period. ``make cases-check`` does: the sign-off fault
+``cases_for_694_ps`` writes the cases for 0.6944 ns and the check fails with
+``FAIL cases_check: differ from the model: counter_reset.core.hex ...``.
 
 The design review (*Design review*) names the run that covers each of its
 findings, and the fault that shows that run can fail.

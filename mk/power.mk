@@ -5,7 +5,7 @@ POWER_DIR ?= $(CHECKS_DIR)/power
 POWER_RUN ?= $(SIGNOFF_OUT)/power
 POWER_JOBS ?= 8
 # Summary of the release before, for the table by cause beside it
-POWER_BEFORE ?= runs/power_1_1_2/summary.txt
+POWER_BEFORE ?= runs/power_1_2/summary.txt
 POWER_LIBS ?= $(foreach kind,AO INVBUF OA SIMPLE,$(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_LVT_TT_nldm_2*.lib.gz) \
   $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_SLVT_TT_nldm_2*.lib.gz)) \
   $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \

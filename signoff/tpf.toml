@@ -136,6 +136,15 @@ name = "revision_case_missing"
 build = "rm tests/cases/revision.hex"
 fails = "bench"
 
+# The cases follow the core period: cases written for release 1.2's
+# 694.4 ps differ from the model's at 625.0 ps, which the cases check sees
+# (the bench's margins on ring timing let them pass)
+[[fault]]
+name = "cases_for_694_ps"
+build = "make cases CASES_PERIOD=0.6944"
+command = "make cases-check"
+says = "differ from the model:"
+
 # R10: snapshot hold-off after a core reset, and the snapshot register kept
 # out of the reset; counter_reset's captures just after each core reset
 # must read the counts from before it
