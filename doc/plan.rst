@@ -1007,6 +1007,27 @@ fixed by the macro and its model, and the clock pins' 44.8 mW by the
 workload's accesses, so 62.5 mW of the 78.5 mW lies in the register files
 whatever the logic does.
 
+Release 1.3 runs the same workload at 1.6 GHz (41.2 us at the bench's
+0.626 ns) and draws 85.2 mW, within the budget; every switching figure
+scales by the clock ratio of 1.109 (*Power of release 1.3* run record):
+
+===================================================== ======= ======= =======
+Consumer, mW                                          1.2     1.3     Change
+===================================================== ======= ======= =======
+register-file clock pins, 38 of them                  44.8    49.6    +4.9
+register-file allowance, 19 x 0.8 mW                  15.2    15.2    0
+register-file leakage, other pins, output switching   2.6     2.6     0
+registers                                             8.6     9.5     +0.9
+clock tree and clock gates                            4.2     4.5     +0.3
+combinational cells                                   3.1     3.8     +0.6
+all                                                   78.5    85.2    +6.7
+===================================================== ======= ======= =======
+
+The combinational cells rise 0.3 mW beyond the ratio, with the logic mapped
+and repaired for 625 ps: 6,607 hold buffers and 18.0% SLVT cells. The
+workload's energy falls from 3,580.9 to 3,507.1 nJ, since the allowance and
+leakage act for a shorter time.
+
 ``make power-report`` remakes these tables from a power run (``make
 power-run``, the sign-off power check alone in ``build/signoff/power``) and
 the port duty of the workload (``make port-duty``, which binds a counter

@@ -224,3 +224,38 @@ shift, since the bench holds ``scan_en`` low and the macro checks each
 port's enable itself; the glitches of the last are a matter of timing,
 which the zero-delay bench does not judge (*Mineral-TPF verification*,
 Register-file clock gates).
+
+Release 1.3
+-----------
+
+Release 1.3 changes only the revision code, so the mutants fall in the
+logic of release 1.2. The sign-off run that recorded the figures of
+release 1.3 (*Release 1.3* run record) gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1702 s
+     pass all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+     pass control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+The six survivors are release 1.2's, at the same lines, with the same
+arguments: 4 (``tpf_divider``, 103), 93 (``tpf_sequencer``, 226), 102,
+104, 106 and 108 (``tpf_lane``, 143, 216, 220 and 209). No survivor lies in
+changed logic, so none needed a new case. Mutant 102, ``replay`` stuck at 1
+in a lane's cell-word gate enable, was given to the project's equivalence
+checker: the RTL against the mutant's synthesized netlist, the mutation in
+all twelve lanes, in mode ``twoway`` after four cycles of both resets,
+``scan_en`` held low, macros compared at their pins. It answered
+
+.. code-block:: text
+
+   Found difference for PO: gen_cell_buffer[0].u_cell_buffer.u_sram.u_macro.wdata_in[60] (index 0)
+   diagnosis: points that differ, with registers paired by name or behaviour (384): ...
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+The 384 points are the cell words, which the open gate loads in every cycle
+and which drive the cell buffers' write data; the checker treats a
+macro's input pins as outputs and compares them in every cycle, with or
+without a write. That is the change that the argument for 102 allows, and
+the checker cannot decide whether the block's ports differ with the macros
+as boxes. Mutant 102 therefore stays argued, not proved, and listed.
