@@ -280,6 +280,52 @@ standard-cell area without macros, fill and taps.
      - 8,575
      - ``release_1_2.rst``
 
+   * - Release 1.2's layout timed at 625 ps (rebuilt from its commit)
+     - 682787b
+     - sign-off ``slack`` alone with release 1.3's constraints: 1,134 of
+       25,427 endpoints miss
+     - -45.8
+     - -17,270
+     - +7.2
+     - n/a
+     - 0
+     - 53,672
+     - 8,575
+     - ``release_1_3.rst``
+   * - Release 1.3 attempt: 1.2's RTL synthesized and laid out for 625 ps
+     - 3bbce71 (its constraints, with 1.2's revision code)
+     - GDS; sign-off ``slack`` and ``electrical``: PASS
+     - +14.1
+     - 0
+     - +7.5
+     - n/a
+     - 0
+     - 55,024
+     - 8,773
+     - ``release_1_3.rst``
+   * - Release 1.3, recorded build
+     - 3410fc7 (flow and RTL of 3bbce71)
+     - GDS, full sign-off: PASS, the figures recorded; own checks: all
+       passed
+     - +17.0
+     - 0
+     - +7.1
+     - n/a
+     - 0
+     - 54,540
+     - 8,715
+     - ``release_1_3.rst``
+   * - Release 1.3 build, empty build folder
+     - 3410fc7
+     - GDS, full sign-off and release bars: PASS; own checks: all passed
+     - +17.0
+     - 0
+     - +7.1
+     - n/a
+     - 0
+     - 54,540
+     - 8,715
+     - ``release_1_3.rst``
 WNS and hold of the rows with a full sign-off are the sign-off command's, on
 extracted parasitics. The other rows give the flow's own figures. The
 sign-off run on the layout of 28c30da read +24.2 ps of setup and +7.0 ps of
@@ -292,4 +338,7 @@ recorded at c561113 on a build of the release's files (commit 60c7b94),
 which the release builds of e3af0fc and 84a24f6 met. For release 1.2 it
 holds the figures recorded by the release build's own ``make signoff``
 (``SIGNOFF_FLAGS=--record``), which its ``make release`` met. The first
-1.2 row gives the flow's figures, the others the sign-off command's.
+1.2 row gives the flow's figures, the others the sign-off command's. For
+release 1.3 it holds the figures recorded on the development build of the
+release tree, committed in 3410fc7, which the release build of that commit
+met.

@@ -5,8 +5,9 @@ calorimeter trigger processor. It takes the trigger cells of every 18th event
 on 12 lanes, computes an energy-weighted mean time for each of 64 clusters in
 three clipping passes, fits an event time from a histogram of cluster energy,
 and sends the clusters that lie near it, one event per 648 cycles. The block
-is hardened flat on ASAP7 at 1.44 GHz with 19 register-file macros, on an
-L-shaped outline whose notch is left for the clustering block that feeds it.
+is hardened flat on ASAP7 with 19 register-file macros, on an L-shaped
+outline whose notch is left for the clustering block that feeds it: at
+1.6 GHz from release 1.3, and at 1.44 GHz in release 1.2 and before.
 
 ![Routed layout of the release build](runs/layout.png)
 
@@ -14,10 +15,32 @@ L-shaped outline whose notch is left for the clustering block that feeds it.
 
 | Release | Commit | Verdicts from an empty build folder | Record |
 |---|---|---|---|
+| 1.3 | 3410fc7 | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.3* |
 | 1.2 | 682787b | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.2* |
 | 1.1.2 | 84a24f6 | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1.2* |
 | 1.1 | 01f33f6 | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1* |
 | 1.0 | aac9ebb | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.0* |
+
+Release 1.3 is the 1.6 GHz speed grade: release 1.2 closed at a core
+clock of 625.0 ps on all layers, for a backend that runs the core at 40
+times the 40 MHz bunch clock. Its function at the ports, the 648-cycle slot
+and the 600-cycle latency are 1.2's; the latency then ends 375.0 ns after
+the first cell, against 416.7 ns at 1.44 GHz, and an 18-chip backend at
+1.6 GHz sends an event every 720 cycles, which a new bench run holds for
+100 events. A ring capture reads 0x031, the only change of the RTL.
+Timed at 625 ps, the 1.2 layout missed at 1,134 endpoints, by up to
+45.8 ps, in every path class of the lanes, the reduction, the divider and
+the fit; the path reports put it down to logic mapped and repaired for
+694.4 ps, and the same RTL synthesized, placed and repaired for 625 ps met
+it at the first attempt: setup +17.0 ps at SS, hold +7.1 ps at FF, 18.0%
+SLVT, 85.2 mW on the workload at TT (budget 95 mW). The outline, the pins
+and their order are 1.2's: make rebuilds the 1.2 layout from its commit
+inside the build, `frozen` holds the new layout to it, and the abstract and
+pin order come out byte for byte 1.2's. The sign-off configuration carries
+the period as a goal on `clk`'s period figure (`period_clk_ns` at most
+0.625) beside the power goal; the limits' 694.4 ps is a longest period
+(*Mineral-TPF specification*, Release 1.3; *Release 1.3* and *Power of
+release 1.3* run records).
 
 Release 1.2 is built on all layers to cut the block's power. Each register
 file's read and write clocks are gated by that port's own enable, and
@@ -80,12 +103,14 @@ mux form, and 54 scan flops) with their tie cells, at most 20.4 um from
 every register, and the functional change-order tooling (`make eco-patch`,
 *Functional change orders*).
 
-Releases 1.1.2, 1.1 and 1.0 stay buildable from their commits: check the
-commit out in a full clone and run its `make signoff`, which for 1.1.2
-builds 1.1's layout from 01f33f6 first. The RTL was frozen at commit
+Releases 1.2, 1.1.2, 1.1 and 1.0 stay buildable from their commits: check
+the commit out in a full clone and run its `make signoff`, which for 1.2
+builds 1.1.2's layout from 84a24f6 first and for 1.1.2 builds 1.1's from
+01f33f6; release 1.3's own build rebuilt the 1.2 layout from 682787b byte
+for byte. The RTL was frozen at commit
 e51c5d0 for 1.0; release 1.1 changed it for the revision code, release
 1.1.2 for the drop counter and its code, and release 1.2 for the clock
-gates and its code.
+gates and its code, and release 1.3 for its code alone.
 
 ## Between releases 1.1.2 and 1.2
 
@@ -122,42 +147,48 @@ the release until 1.2.
 Figures come from each release build's sign-off run unless the source
 column names one of the project's own checks (`make checks`, same build).
 
-| Target | Specification | 1.0 (aac9ebb) | 1.1 (01f33f6) | 1.1.2 (84a24f6) | 1.2 (682787b) | Source |
-|---|---|---|---|---|---|---|
-| Core clock | 1.44 GHz (694.4 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +18.9 ps | setup slack +24.2 ps | setup slack +11.9 ps, on the drop counter that the patch changed | setup slack +23.6 ps, on a lane's product stage; the drop counter +111.1 ps; register-file gate enables +43.1 ps | sign-off `slack` |
-| Hold | at FF, 8 ps uncertainty, both modes | +6.9 ps | +8.2 ps (bank macro inputs +10.0 ps) | +8.2 ps (bank macro inputs +10.0 ps) | +7.2 ps, on a gated bank macro input; clock-gate enables +65.7 ps | sign-off `slack` |
-| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | sign-off `slack`, `crossings`; `make bench-probes` |
-| Scan shift | 100 MHz on both clocks, tester timing at the scan pins | setup +526.8 ps at SS; scan outputs hold +635.8 ps at FF | setup +526.6 ps at SS; scan outputs hold +621.4 ps at FF | setup +526.5 ps at SS; scan outputs hold +621.5 ps at FF | setup +552.9 ps at SS; scan outputs hold +631.8 ps at FF | sign-off `slack` |
-| Scan enable | settles within 2 ns of the shift and capture edges | latest arrival 1,674.6 ps | latest arrival 1,128.1 ps | latest arrival 1,128.1 ps | latest arrival 1,265.1 ps over 12,059 pins | `make check-scan-enable` |
-| Port budgets | lanes and marker 245 ps in, cluster stream 345 ps out, ring 2.25 ns of 5 ns | met; port registers within 4.6 ps of the mean clock arrival | met; within 6.9 ps (limit 34.7 ps) | met; within 6.9 ps | met; within 6.6 ps | sign-off `sdc`, `slack`, `clocks` |
-| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,534 endpoints | 26 exceptions over 1,574 endpoints, each listed with its reason | 26 exceptions over 1,572 endpoints, each listed with its reason | 26 exceptions over 1,574 endpoints, each listed with its reason | sign-off `corners`, `exceptions` |
-| Scan | full scan, chains of at most 800 flops | 16 chains of 193 to 782 flops, all 11,906 flops on a chain | the same; 54 spare flops outside the chains, counted apart | the same chains; the patch takes no spare flop | 16 chains of 193 to 782 flops, all 11,907 flops on a chain; spare flops apart | `make check-floorplan`, `make scan-flush` |
-| Clock gating | clock gates with test enable | 78 gates, test enable on `scan_en` | the same | the same | 152 gates, 38 of them on register-file clocks and 36 more on registers, test enable on `scan_en` | final netlist |
-| Vt mix | SLVT at most 25% of cells | 7.3% of 52,879 cells | 9.4% of the 51,794 cells of the design, spares apart | 9.4% of the 51,794 cells of the design | 8.7% of the 52,568 cells of the design, spares apart | `make check-vt` |
-| Outline | 1.6:1, notch 35% of the width by 40% of the height, fixed at 27,050 to 27,110 um^2 | 208.278 x 130.140 um (27,105 um^2) | the same | the same, frozen against 1.1 | the same, frozen against 1.1.2 | sign-off `goals`, `make check-floorplan` |
-| Starting utilization | 56% | 56.0% of the L-shaped core; 60.0% routed | 56.4% with the spares; 60.2% routed | 1.1's placement; 60.2% routed | 56.3% with the spares; 60.3% routed | `make check-floorplan` |
-| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | the same | the same; 12 masks differ from 1.1 (M2 to M7, V1 to V6), no base layer | the same; every mask new | sign-off `routing`, `make check-floorplan` |
-| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.70% | 0.71% | 0.71% | 0.39% | sign-off `ir` (estimate: typical-only macro model) |
-| Latency | last word at a fixed offset, at most 648 cycles after the first cell | 600 cycles | 600 cycles | 600 cycles | 600 cycles | bench, `latency_cycles` |
-| Throughput | one event per 648 cycles | one event-time word per 648 cycles | the same | the same | the same | bench, `slot_cycles` |
-| Function | bit-exact against the C reference model | 12 bench runs pass; coverage 100%; mutants 90% and 80% | the same, with the revision code checked at every capture; the same 7 survivors | the same, with the drop counter held at 0xFFFF past 65,540 drops; coverage 100%; mutants 93% and 80%, 6 survivors | the same; coverage 100%; mutants 97% and 75%, 6 survivors, one of them new and changing power only | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Size | at most 104,000 placed cells and 19 SRAM macros | 52,879 placed (42,663 synthesized) | 52,898 placed, 1,104 of them spares and ties (42,491 synthesized) | 52,898 placed, none added, removed, moved or resized (42,889 synthesized) | 53,672 placed (42,456 synthesized) | sign-off `placement`, `size` |
-| Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | 546 free spares; the lattice as placed within 20.4 um, the free AND2, OR2 and NOR2 within 36.6 um | 552 spares and 552 tie cells laid out anew, farthest register 21.3 um; none used | `make check-spares` |
-| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; DRC on 11 further draws, 12 of the 13 windows of the patch; `frozen` keeps base layers, pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules, LVS clean; DRC on 6 further draws, 171 of 294 windows in all; `frozen` keeps pins, pin order and outline | sign-off `routing`, `drc`, `lvs`, `frozen` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | all six readers pass; LEF and pin order byte for byte 1.1's | all six readers pass; LEF and pin order byte for byte 1.1.2's | `make check-views` |
-| Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | 18 in every run, 16 more at a release | sign-off `faults` |
-| Power | the sustained workload at TT, with 0.8 mW added for each register file; at most 95 mW from release 1.2 | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | 187.3 mW, 165.1 mW in the macros: 147.3 mW at their clock pins, 102.5 mW of that in cycles without an access to the port (*Power of release 1.1.2*) | 78.5 mW, budget 95 mW; 62.5 mW in the macros, 44.8 mW of it at their clock pins in cycles with an access (*Power of release 1.2*) | sign-off `power` (estimate); `make power-report` |
+| Target | Specification | 1.0 (aac9ebb) | 1.1 (01f33f6) | 1.1.2 (84a24f6) | 1.2 (682787b) | 1.3 (3410fc7) | Source |
+|---|---|---|---|---|---| --- |---|
+| Core clock | 1.44 GHz (694.4 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty; 1.6 GHz (625.0 ps) from 1.3 | setup slack +18.9 ps | setup slack +24.2 ps | setup slack +11.9 ps, on the drop counter that the patch changed | setup slack +23.6 ps, on a lane's product stage; the drop counter +111.1 ps; register-file gate enables +43.1 ps | 625.0 ps (1.6 GHz) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty: setup slack +17.0 ps, on a lane's accumulate loop into its bank; clock-gate enables +40.0 ps; `period_clk_ns` 0.625 | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty, both modes | +6.9 ps | +8.2 ps (bank macro inputs +10.0 ps) | +8.2 ps (bank macro inputs +10.0 ps) | +7.2 ps, on a gated bank macro input; clock-gate enables +65.7 ps | +7.1 ps, on a gated bank macro input; clock-gate enables +70.7 ps | sign-off `slack` |
+| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | sign-off `slack`, `crossings`; `make bench-probes` |
+| Scan shift | 100 MHz on both clocks, tester timing at the scan pins | setup +526.8 ps at SS; scan outputs hold +635.8 ps at FF | setup +526.6 ps at SS; scan outputs hold +621.4 ps at FF | setup +526.5 ps at SS; scan outputs hold +621.5 ps at FF | setup +552.9 ps at SS; scan outputs hold +631.8 ps at FF | setup +480.9 ps at SS (a ring-to-core crossing bound to one core period); scan outputs hold +630.6 ps at FF | sign-off `slack` |
+| Scan enable | settles within 2 ns of the shift and capture edges | latest arrival 1,674.6 ps | latest arrival 1,128.1 ps | latest arrival 1,128.1 ps | latest arrival 1,265.1 ps over 12,059 pins | latest arrival 1,406.6 ps over 12,059 pins | `make check-scan-enable` |
+| Port budgets | lanes and marker 245 ps in, cluster stream 345 ps out, ring 2.25 ns of 5 ns | met; port registers within 4.6 ps of the mean clock arrival | met; within 6.9 ps (limit 34.7 ps) | met; within 6.9 ps | met; within 6.6 ps | met at 625.0 ps; port registers within 5.3 ps at SS and 6.9 ps at FF (limit 31.3 ps) | sign-off `sdc`, `slack`, `clocks` |
+| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,534 endpoints | 26 exceptions over 1,574 endpoints, each listed with its reason | 26 exceptions over 1,572 endpoints, each listed with its reason | 26 exceptions over 1,574 endpoints, each listed with its reason | 26 exceptions over 1,570 endpoints, each listed with its reason | sign-off `corners`, `exceptions` |
+| Scan | full scan, chains of at most 800 flops | 16 chains of 193 to 782 flops, all 11,906 flops on a chain | the same; 54 spare flops outside the chains, counted apart | the same chains; the patch takes no spare flop | 16 chains of 193 to 782 flops, all 11,907 flops on a chain; spare flops apart | 16 chains of 193 to 782 flops, all 11,907 flops on a chain; spare flops apart | `make check-floorplan`, `make scan-flush` |
+| Clock gating | clock gates with test enable | 78 gates, test enable on `scan_en` | the same | the same | 152 gates, 38 of them on register-file clocks and 36 more on registers, test enable on `scan_en` | the 152 gates of 1.2, test enable on `scan_en` | final netlist |
+| Vt mix | SLVT at most 25% of cells | 7.3% of 52,879 cells | 9.4% of the 51,794 cells of the design, spares apart | 9.4% of the 51,794 cells of the design | 8.7% of the 52,568 cells of the design, spares apart | 18.0% of the 53,436 cells of the design, spares apart | `make check-vt` |
+| Outline | 1.6:1, notch 35% of the width by 40% of the height, fixed at 27,050 to 27,110 um^2 | 208.278 x 130.140 um (27,105 um^2) | the same | the same, frozen against 1.1 | the same, frozen against 1.1.2 | the same, frozen against 1.2 | sign-off `goals`, `make check-floorplan` |
+| Starting utilization | 56% | 56.0% of the L-shaped core; 60.0% routed | 56.4% with the spares; 60.2% routed | 1.1's placement; 60.2% routed | 56.3% with the spares; 60.3% routed | 56.9% with the spares; 60.9% routed | `make check-floorplan` |
+| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | the same | the same; 12 masks differ from 1.1 (M2 to M7, V1 to V6), no base layer | the same; every mask new | the same; every mask new | sign-off `routing`, `make check-floorplan` |
+| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.70% | 0.71% | 0.71% | 0.39% | 0.45% | sign-off `ir` (estimate: typical-only macro model) |
+| Latency | last word at a fixed offset, at most 648 cycles after the first cell | 600 cycles | 600 cycles | 600 cycles | 600 cycles | 600 cycles, 375.0 ns at 1.6 GHz | bench, `latency_cycles` |
+| Throughput | one event per 648 cycles | one event-time word per 648 cycles | the same | the same | the same | one event-time word per 648 cycles; 100 events at the 720-cycle spacing in run `sustained` | bench, `slot_cycles` |
+| Function | bit-exact against the C reference model | 12 bench runs pass; coverage 100%; mutants 90% and 80% | the same, with the revision code checked at every capture; the same 7 survivors | the same, with the drop counter held at 0xFFFF past 65,540 drops; coverage 100%; mutants 93% and 80%, 6 survivors | the same; coverage 100%; mutants 97% and 75%, 6 survivors, one of them new and changing power only | the same, with the sustained run; coverage 100%; mutants 97% and 75%, the same six survivors | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Size | at most 104,000 placed cells and 19 SRAM macros | 52,879 placed (42,663 synthesized) | 52,898 placed, 1,104 of them spares and ties (42,491 synthesized) | 52,898 placed, none added, removed, moved or resized (42,889 synthesized) | 53,672 placed (42,456 synthesized) | 54,540 placed (43,256 synthesized) | sign-off `placement`, `size` |
+| Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | 546 free spares; the lattice as placed within 20.4 um, the free AND2, OR2 and NOR2 within 36.6 um | 552 spares and 552 tie cells laid out anew, farthest register 21.3 um; none used | 552 spares and 552 tie cells laid out anew, farthest register 20.4 um; none used | `make check-spares` |
+| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; DRC on 11 further draws, 12 of the 13 windows of the patch; `frozen` keeps base layers, pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules, LVS clean; DRC on 6 further draws, 171 of 294 windows in all; `frozen` keeps pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules, LVS clean; `frozen` keeps pins, pin order and outline | sign-off `routing`, `drc`, `lvs`, `frozen` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | all six readers pass; LEF and pin order byte for byte 1.1's | all six readers pass; LEF and pin order byte for byte 1.1.2's | all six readers pass at 625.0 ps; LEF and pin order byte for byte 1.2's | `make check-views` |
+| Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | 18 in every run, 16 more at a release | 19 in every run, 16 more at a release | sign-off `faults` |
+| Power | the sustained workload at TT, with 0.8 mW added for each register file; at most 95 mW from release 1.2 | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | 187.3 mW, 165.1 mW in the macros: 147.3 mW at their clock pins, 102.5 mW of that in cycles without an access to the port (*Power of release 1.1.2*) | 78.5 mW, budget 95 mW; 62.5 mW in the macros, 44.8 mW of it at their clock pins in cycles with an access (*Power of release 1.2*) | 85.2 mW at 1.6 GHz, budget 95 mW; 67.4 mW in the macros, 49.6 mW of it at their clock pins (*Power of release 1.3*) | sign-off `power` (estimate); `make power-report` |
 
 What is closed: every target above, in the sign-off runs and the own checks
-of all four releases, but one. Release 1.2's control mutants score 75%
-against 1.1.2's 80%: of the 20 drawn, one more survives, and it lies in the
-new logic, a lane's cell-word gate held open, which changes only power and
-which no case can catch (*Surviving mutants*). What stays open, none of it
+of all five releases, but one. The control mutants of releases 1.2 and 1.3
+score 75% against 1.1.2's 80%: of the 20 drawn, one more survives, and it
+lies in logic of 1.2, a lane's cell-word gate held open, which changes only
+power and which no case can catch (*Surviving mutants*). Given to the
+equivalence checker for release 1.3, that mutant came out not equivalent at
+the cell buffers' write-data pins, which the checker compares as outputs;
+whether the ports differ it cannot decide with the macros as boxes, so the
+mutant stays argued (*Release 1.3* run record). What stays open, none of it
 judged by the sign-off limits:
 
-- Release 1.2's worst hold path, +7.2 ps at FF, ends on a gated bank macro
-  input, whose clock now arrives one gate and one buffer later than a
-  flop's (1.1.2: +8.2 ps). Its worst setup path has +23.6 ps at SS.
+- Release 1.3's worst hold path, +7.1 ps at FF, ends on a gated bank macro
+  input, as in 1.2 (+7.2 ps). Its worst setup path, +17.0 ps at SS, is the
+  lanes' accumulate loop into the bank write data, which the specification
+  fixes at one cycle after the registered bank read; the next grade would
+  start there.
 - 672 registers on `clk` stay ungated and draw 1.3 mW: the port
   registers, the synchronizers, flags read in every cycle and small
   counters (*Mineral-TPF specification*, Clock gates). The power figure
@@ -177,12 +208,14 @@ judged by the sign-off limits:
   the patch's gates was never drawn (*DRC windows* run record). On the 1.2
   layout seven draws covered 171 of the 294 windows, all with 0 judged
   markers; 88 windows of the core were never drawn (*Release 1.2* run
-  record). The stock markers of the rules that stock blocks also
+  record). On the 1.3 layout seven draws covered 174 of the 294 windows,
+  all with 0 judged markers; the 85 windows of the core never drawn are
+  listed in the *Release 1.3* run record. The stock markers of the rules that stock blocks also
   break are not judged. LVS traces metal to the cells' pins, with the
   macros as black boxes.
 - The seven surviving mutants of 1.1 are argued to be equivalent and checked
-  by probes, not proved; 1.1.2's draw has six of them, and 1.2's five of
-  them and the new one above.
+  by probes, not proved; 1.1.2's draw has six of them, and 1.2's and
+  1.3's five of them and the new one above.
 - The equivalence checker returned "no answer", not "not equal", on damaged
   netlists; the target fails on it (*The project's own checks*).
 - The change-order tooling finds its patch by simulation with biased random
@@ -193,6 +226,17 @@ judged by the sign-off limits:
 - The floorplan removes a system-reserved notch blockage that OpenROAD itself
   refuses to remove (*Tools*).
 - Chip-level routing to the notch pins has not been tried.
+- No metal-only trial was run on the 1.3 layout; the trial patch steps the
+  code to 0x032 (`make eco-trial`), and the last trial passed on 1.2's.
+- The bench at 625 ps also passes the cases written for 694.4 ps, since
+  the case generator keeps margins on ring timing; only `make cases-check`
+  (in CI) sees a case set for the wrong period (*Mineral-TPF
+  verification*).
+
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
+HOME at 3410fc7, release 1.3's commit, in 23.1 minutes, building the 1.3
+layout at full size; that run was pinned to seven other cores
+(`PIN_CPUS=8-14`) while the release build and DRC draws ran beside it.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
 HOME at 861ea20, release 1.2's tree with its records, in 7.1 minutes,
@@ -217,9 +261,10 @@ release's whole flow at full size, with a check of slack, router
 violations, routing, macros and supply pins, the equivalence check of the
 final netlist against the RTL, the sign-off command's early check on the
 placed layout, the floorplan and scan check, and the spare-cell check.
-`make signoff` and `make release` also build release 1.1.2's layout from
-its commit, which builds release 1.1's from its own, so the clone must hold
-commits 84a24f6 and 01f33f6, as a full clone does. Other targets:
+`make signoff` and `make release` also build release 1.2's layout from
+its commit (682787b), so the clone must hold it, as a full clone does; the
+commits of the earlier releases build theirs in turn (1.2 needs 84a24f6,
+which needs 01f33f6). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -228,7 +273,8 @@ commits 84a24f6 and 01f33f6, as a full clone does. Other targets:
 | `make cases-check` | regenerates every case file into the build folder and fails where a committed one differs |
 | `make power-run` | the sign-off power check alone, into `build/signoff/power` |
 | `make power-report` | the power of that run by cause, with the register files' port duty of the workload (`make port-duty`), into `build/checks/power/` |
-| `make release-base` | release 1.1.2's finished layout, built from its commit in `build/base/`, whose pins, pin order and outline this release keeps |
+| `make release-base` | release 1.2's finished layout, built from its commit in `build/base/`, whose pins, pin order and outline this release keeps |
+| `make timing-classes` | setup at SS and hold at FF of the finished layout by the specification's path classes, into `build/checks/classes/` |
 | `make synth floorplan place cts route eco finish` | this release on all layers, stage by stage: synthesis, floorplan, placement with the spares, clock tree, routing, the last repair, the final database and GDS, into `build/tpf/` |
 | `make synth eco finish RELEASE_KIND=metal RELEASE_BASE_COMMIT=C` | a metal-only release of the layout of commit C, with `eco_metal_only` set to 1 in the flow's settings: that layout built from its commit, and the change order of this tree's RTL on it (*Functional change orders*) |
 | `make views` | hand-off views into `build/tpf/views/`: LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
@@ -237,7 +283,7 @@ commits 84a24f6 and 01f33f6, as a full clone does. Other targets:
 | `make release` | the sign-off run with the release bars |
 | `make exception-report` | every timing exception with its endpoint count, in each mode |
 | `make eco-patch ECO_NETLIST=...` | the change script that patches a routed layout to the changed RTL's netlist (*Functional change orders*) |
-| `make eco-trial` | a metal-only trial change (0x022) on a copy of the tree, patched onto the finished layout and judged by sign-off, the scan check and the scan flush |
+| `make eco-trial` | a metal-only trial change (0x032 from 1.3; last run for 1.2 at 0x022) on a copy of the tree, patched onto the finished layout and judged by sign-off, the scan check and the scan flush |
 
 Each stage saves its database and reruns only when the content of its inputs
 changes. `build/` may be a link to a folder elsewhere.
