@@ -326,6 +326,7 @@ standard-cell area without macros, fill and taps.
      - 54,540
      - 8,715
      - ``release_1_3.rst``
+
 WNS and hold of the rows with a full sign-off are the sign-off command's, on
 extracted parasitics. The other rows give the flow's own figures. The
 sign-off run on the layout of 28c30da read +24.2 ps of setup and +7.0 ps of
