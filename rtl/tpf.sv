@@ -1,8 +1,14 @@
 // Mineral-TPF pileup rejection filter
 
 module tpf #(
-  parameter int LANES  = 12,
-  parameter int CHAINS = 16
+  parameter int          LANES       = 12,
+  parameter int          CHAINS      = 16,
+  // Lanes on the vertical edge of the notch, in the clustering block's pin
+  // order; the floorplan and pin scripts read this value too.
+  parameter int          UPPER_LANES = 5,
+  // 0x031 is release 1.3, the 1.6 GHz grade, built on all layers
+  // (Mineral-TPF specification, Revision code).
+  parameter logic [11:0] REVISION    = 12'h031
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -27,10 +33,6 @@ module tpf #(
   input  logic [CHAINS-1:0]     scan_in,
   output logic [CHAINS-1:0]     scan_out
 );
-
-  // The upper group takes the lanes on the vertical edge of the notch, in
-  // proportion to its length (5 of 12).
-  localparam int UPPER_LANES = (LANES * 5 + 6) / 12;
 
   logic core_rst_n_synced;
   logic ring_rst_n_synced;
@@ -253,7 +255,9 @@ module tpf #(
   );
 
   // Run the register ring
-  tpf_ring u_ring (
+  tpf_ring #(
+    .REVISION (REVISION)
+  ) u_ring (
     .ring_clk        (ring_clk),
     .ring_reset      (ring_reset),
     .ring_in_data    (ring_in_data),

@@ -1,6 +1,8 @@
 // Register ring and its crossings
 
-module tpf_ring (
+module tpf_ring #(
+  parameter logic [11:0] REVISION = 12'h031
+) (
   input  logic        ring_clk,
   input  logic        ring_reset,
   input  logic [7:0]  ring_in_data,
@@ -22,11 +24,7 @@ module tpf_ring (
   localparam logic [11:0] WINDOW3_RESET       = 12'd150;
   localparam logic [11:0] WINDOW_OUTPUT_RESET = 12'd200;
 
-  // Revision code
-  // 0x031 is release 1.3, the 1.6 GHz grade, built on all layers
-  // (Mineral-TPF specification, Revision code).
-  localparam logic [11:0] REVISION = 12'h031;
-
+  // Revision code, from the top's parameter
   logic [11:0] revision;
 
   tpf_revision #(
