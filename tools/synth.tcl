@@ -1,10 +1,11 @@
-# Synthesis of tpf with gatesyn
+# Synthesis with gatesyn
 #
 # Run from the repository root as
-#   gatesyn tools/synth.tcl NETLIST STAGES SDC SOURCES..
-# Libraries, cells kept out and the thread count come from flow/settings.tcl.
+#   FLOW_SETTINGS=SETTINGS gatesyn tools/synth.tcl NETLIST STAGES SDC SOURCES..
+# The top, libraries, cells kept out and the thread count come from the
+# level's settings.
 
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 lassign $argv netlist stages sdc
 set sources [lrange $argv 3 end]
 
@@ -20,14 +21,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read and link the design
-read_rtl -top tpf {*}$sources
-link_design tpf
+read_rtl -top $design_top {*}$sources
+link_design $design_top
 
 # Keep both tie cells of every revision bit, and the selected cell's net up
 # to the segment's capture logic. Without this the spare cells go as unread
 # and no metal-only change could flip a bit.
-set_dont_touch [get_cells {u_ring.u_revision.*}]
-set_dont_touch [get_nets {u_ring.u_revision.*}]
+set_dont_touch [get_cells "${core_prefix}u_ring.u_revision.*"]
+set_dont_touch [get_nets "${core_prefix}u_ring.u_revision.*"]
 
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc
@@ -42,10 +43,10 @@ set revision_faults {}
 for {set bit 0} {$bit < 12} {incr bit} {
   set byte [lindex {1 3 5} [expr {$bit / 4}]]
   set place [expr {$byte * 8 + 4 + $bit % 4}]
-  set register "u_ring.segment\[$place\]"
+  set register "${core_prefix}u_ring.segment\[$place\]"
   set reaching 0
   foreach name {u_high u_low} {
-    set cell [get_cells -quiet "u_ring.u_revision.bit_cell\[$bit\].$name"]
+    set cell [get_cells -quiet "${core_prefix}u_ring.u_revision.bit_cell\[$bit\].$name"]
     if {[llength $cell] != 1} {
       lappend revision_faults "bit $bit has no $name"
       continue
