@@ -3,8 +3,9 @@
 .DEFAULT_GOAL := all
 
 BUILD ?= build
-LEVEL := tpf
+LEVEL ?= tpf
 
+include mk/levels.mk
 include tools/tools.mk
 include mk/release.mk
 include mk/verify.mk

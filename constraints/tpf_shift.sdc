@@ -35,10 +35,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
-# Scan chains, 0 to 14 on clk and 15 on ring_clk
+# Scan chains, the last on ring_clk and the others on clk
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set ring_scan_in [get_ports "scan_in\[$ring_chain\]"]
+set ring_scan_out [get_ports "scan_out\[$ring_chain\]"]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -49,16 +52,16 @@ for {set chain 0} {$chain < 15} {incr chain} {
 # and needs no delay cells.
 set_input_delay -clock clk -max 5500 $core_scan_in
 set_input_delay -clock clk -min 4500 $core_scan_in
-set_input_delay -clock ring_clk -max 5500 [get_ports {scan_in[15]}]
-set_input_delay -clock ring_clk -min 4500 [get_ports {scan_in[15]}]
+set_input_delay -clock ring_clk -max 5500 $ring_scan_in
+set_input_delay -clock ring_clk -min 4500 $ring_scan_in
 
 # Scan outputs
 # The tester strobes scan_out 8.5 to 9.5 ns after the rising edge that
 # launched it: valid 1.5 ns before the next edge, held until 0.5 ns before it.
 set_output_delay -clock clk -max 1500 $core_scan_out
 set_output_delay -clock clk -min 500 $core_scan_out
-set_output_delay -clock ring_clk -max 1500 [get_ports {scan_out[15]}]
-set_output_delay -clock ring_clk -min 500 [get_ports {scan_out[15]}]
+set_output_delay -clock ring_clk -max 1500 $ring_scan_out
+set_output_delay -clock ring_clk -min 500 $ring_scan_out
 
 # Functional ports
 # The tester holds the functional inputs while it shifts, and their budgets

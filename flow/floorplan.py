@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of tpf on its fixed outline."""
+"""Floorplan of a level on its fixed outline."""
 
 import argparse
 import json
@@ -37,28 +37,91 @@ def read_instances(netlist):
     return found
 
 
+def settings_text(path):
+    """Return the Tcl settings with each file that they source put in its place."""
+    lines = []
+    with open(path) as text:
+        for line in text:
+            match = re.match(r"^source\s+(\S+)\s*$", line)
+            lines.append(settings_text(match.group(1)) if match else line)
+    return "".join(lines)
+
+
 def read_settings(path, names=False):
     """Take the plain numbers, or the plain words, that the Tcl settings set."""
     settings = {}
     value = re.compile(r"^set\s+(\w+)\s+([A-Za-z_][A-Za-z0-9_]*)\s*$" if names else r"^set\s+(\w+)\s+(-?[0-9.]+)\s*$")
-    with open(path) as text:
-        for line in text:
-            match = value.match(line)
-            if match:
-                settings[match.group(1)] = match.group(2) if names else float(match.group(2))
+    for line in settings_text(path).splitlines():
+        match = value.match(line)
+        if match:
+            settings[match.group(1)] = match.group(2) if names else float(match.group(2))
     return settings
 
 
 def read_spare_plan(path):
     """Take the spare plan's cells and counts, a pair a line inside its braces."""
-    with open(path) as text:
-        match = re.search(r"^set\s+spare_plan\s+\{([^}]*)\}", text.read(), re.M)
-    if not match:
+    plans = re.findall(r"^set\s+spare_plan\s+\{([^}]*)\}", settings_text(path), re.M)
+    if not plans:
         sys.exit(f"floorplan: {path} has no spare plan")
-    words = match.group(1).split()
+    words = plans[-1].split()
     if len(words) % 2 or not all(count.isdigit() for count in words[1::2]):
         sys.exit(f"floorplan: the spare plan of {path} is not pairs of a cell and a count")
     return [(master, int(count)) for master, count in zip(words[0::2], words[1::2])]
+
+
+def read_upper_lanes(path):
+    """Take the lane split that the level's top RTL gives as UPPER_LANES."""
+    with open(path) as text:
+        values = re.findall(r"\bUPPER_LANES\s*(?:=|\()\s*(\d+)", text.read())
+    if len(values) != 1:
+        sys.exit(f"floorplan: {path} sets UPPER_LANES {len(values)} times, not once")
+    return int(values[0])
+
+
+def netlist_areas(instances, sizes, macro):
+    """Sum the cell and macro area, each flop at the size of its scan twin,
+    which replaces it right after the floorplan."""
+    cell_area = 0.0
+    scan_area = 0.0
+    cell_count = 0
+    macros = {}
+    for master, name in instances:
+        if master == macro:
+            macros[name] = master
+        elif master in sizes:
+            width, height = sizes[master]
+            cell_area += width * height
+            cell_count += 1
+            if match := re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(L|SL)", master):
+                twin = sizes[f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"]
+                scan_area += twin[0] * twin[1] - width * height
+        else:
+            sys.exit(f"floorplan: no LEF size for {master} ({name})")
+    return cell_area, scan_area, cell_count, macros
+
+
+def spare_areas(plan, sizes, tie):
+    """Count the spare cells that placement adds, and their area with a tie cell each."""
+    tie_width, tie_height = sizes[tie]
+    spare_count, spare_area = 0, 0.0
+    for master, count in plan:
+        if master not in sizes:
+            sys.exit(f"floorplan: no LEF size for the spare cell {master}")
+        width, height = sizes[master]
+        spare_count += count
+        spare_area += count * (width * height + tie_width * tie_height)
+    return spare_count, spare_area
+
+
+def taps_area(core_width, core_height, notch_width, notch_height, macro_heights, tap_distance, tap_size):
+    """Estimate the taps: an end cap at both ends of every row and of every
+    piece that a macro cuts off, and one tap every fourth tap distance along
+    the rows."""
+    rows = core_height / ROW_HEIGHT
+    row_length = core_width * rows - notch_width * notch_height / ROW_HEIGHT
+    end_caps = 2 * (rows + macro_heights / ROW_HEIGHT)
+    tap_width, tap_height = tap_size
+    return (end_caps + row_length / (4 * tap_distance)) * tap_width * tap_height
 
 
 def snap(value, step, rounding=round):
@@ -71,6 +134,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--macro", required=True)
     parser.add_argument("--settings", required=True, help="the flow's Tcl settings")
+    parser.add_argument("--rtl", required=True, help="the level's top RTL, which sets UPPER_LANES")
+    parser.add_argument("--level", default="tpf", help="the level, for the title of the Tcl")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
@@ -80,49 +145,23 @@ def main():
     sizes = read_lef_sizes(args.lef)
     instances = read_instances(args.netlist)
 
-    # Sum the cell and macro area, each flop at the size of its scan twin,
-    # which replaces it right after the floorplan
-    cell_area = 0.0
-    scan_area = 0.0
-    cell_count = 0
-    macros = {}
-    for master, name in instances:
-        if master == args.macro:
-            macros[name] = master
-        elif master in sizes:
-            width, height = sizes[master]
-            cell_area += width * height
-            cell_count += 1
-            if match := re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(L|SL)", master):
-                twin = sizes[f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"]
-                scan_area += twin[0] * twin[1] - width * height
-        else:
-            sys.exit(f"floorplan: no LEF size for {master} ({name})")
+    cell_area, scan_area, cell_count, macros = netlist_areas(instances, sizes, args.macro)
     macro_width, macro_height = sizes[args.macro]
     macro_area = len(macros) * macro_width * macro_height
-    tap_width, tap_height = sizes[settings_names["tap_cell"]]
     print(f"floorplan: {cell_count} cells of {cell_area:.0f} um2 and {scan_area:.0f} um2 more as scan flops, "
           f"{len(macros)} macros of {macro_area:.0f} um2")
 
-    # Add the spare cells that placement adds, each with its tie cell
-    tie_width, tie_height = sizes[settings_names["spare_tie"]]
-    spare_count, spare_area = 0, 0.0
-    for master, count in read_spare_plan(args.settings):
-        if master not in sizes:
-            sys.exit(f"floorplan: no LEF size for the spare cell {master}")
-        width, height = sizes[master]
-        spare_count += count
-        spare_area += count * (width * height + tie_width * tie_height)
+    spare_count, spare_area = spare_areas(read_spare_plan(args.settings), sizes, settings_names["spare_tie"])
     print(f"floorplan: {spare_count} spare cells of {spare_area:.0f} um2 with their tie cells")
 
-    # Find the macros by instance name
+    # Find the macros by instance name, below the wrapper of a derivative
     banks, buffers, table = {}, {}, None
     for name in macros:
-        if match := re.fullmatch(r"gen_lane\[(\d+)\]\.u_lane\.u_bank\.u_macro", name):
+        if match := re.fullmatch(r"(?:\w+\.)?gen_lane\[(\d+)\]\.u_lane\.u_bank\.u_macro", name):
             banks[int(match.group(1))] = name
-        elif match := re.fullmatch(r"gen_cell_buffer\[(\d+)\]\.u_cell_buffer\.u_sram\.u_macro", name):
+        elif match := re.fullmatch(r"(?:\w+\.)?gen_cell_buffer\[(\d+)\]\.u_cell_buffer\.u_sram\.u_macro", name):
             buffers[int(match.group(1))] = name
-        elif name == "u_fit.u_result_table.u_macro":
+        elif re.fullmatch(r"(?:\w+\.)?u_fit\.u_result_table\.u_macro", name):
             table = name
         else:
             sys.exit(f"floorplan: macro {name} has no place in the floorplan")
@@ -130,8 +169,7 @@ def main():
     if sorted(banks) != list(range(lanes)) or sorted(buffers) != list(range(lanes // 2)) or table is None:
         sys.exit("floorplan: the macros do not match the lanes")
 
-    # Taps: an end cap at both ends of every row and of every piece that a
-    # macro cuts off, and one tap every fourth tap distance along the rows
+    # Check the outline against the grid, and add the taps
     die_width = settings["die_width"]
     die_height = settings["die_height"]
     notch_width = settings["notch_width"]
@@ -143,10 +181,8 @@ def main():
                               (notch_width, SITE_WIDTH, "notch width"), (notch_height, ROW_HEIGHT, "notch height")):
         if abs(value / step - round(value / step)) > 1e-6:
             sys.exit(f"floorplan: the {name} of {value:.3f} um is off the grid of {step} um")
-    rows = core_height / ROW_HEIGHT
-    row_length = core_width * rows - notch_width * notch_height / ROW_HEIGHT
-    end_caps = 2 * (rows + len(macros) * macro_height / ROW_HEIGHT)
-    tap_area = (end_caps + row_length / (4 * settings["tap_distance"])) * tap_width * tap_height
+    tap_area = taps_area(core_width, core_height, notch_width, notch_height, len(macros) * macro_height,
+                         settings["tap_distance"], sizes[settings_names["tap_cell"]])
     start_area = cell_area + scan_area + tap_area + spare_area + macro_area
 
     # Put the core on the fixed outline, the notch a margin inside its corner
@@ -172,10 +208,10 @@ def main():
                    (notch_x + margin, die_height), (0, die_height)]
     core_polygon = [(x0, y0), (x1, y0), (x1, notch_y), (notch_x, notch_y), (notch_x, y1), (x0, y1)]
 
-    # Split the lanes between the notch edges by the edges' lengths
-    vertical_edge = die_height - (notch_y + margin)
-    horizontal_edge = die_width - (notch_x + margin)
-    upper_lanes = round(lanes * vertical_edge / (vertical_edge + horizontal_edge))
+    # Split the lanes between the notch edges as the RTL groups them
+    upper_lanes = read_upper_lanes(args.rtl)
+    if not 0 < upper_lanes < lanes:
+        sys.exit(f"floorplan: UPPER_LANES {upper_lanes} does not split {lanes} lanes")
     upper = list(range(upper_lanes))
     lower = list(range(upper_lanes, lanes))
 
@@ -215,17 +251,24 @@ def main():
 
     # Lower group: columns of two macros under the notch, and one row along the
     # bottom edge left of the inner corner; the group reaches left until its
-    # free area per lane is the upper group's
+    # free area per lane is the upper group's. With one macro row under the
+    # notch, the bottom row runs on under it to the right edge.
     lower_region = len(lower) * free_per_lane + len(lower_chain) * macro_width * macro_height
     lower_left = snap(max(x0, x1 - lower_region / (notch_y - y0)), SITE_WIDTH)
     column_pitch = macro_width + settings["column_gap"]
-    columns = min(int((x1 - notch_x) // column_pitch), len(lower_chain) // 2)
+    if settings["notch_macro_rows"] >= 2:
+        columns = min(int((x1 - notch_x) // column_pitch), len(lower_chain) // 2)
+        row_right = notch_x
+    else:
+        columns = 0
+        row_right = x1
     single = len(lower_chain) - 2 * columns
-    row_pitch = (notch_x - lower_left) / max(single, 1)
+    row_pitch = (row_right - lower_left) / max(single, 1)
     for index, (kind, number, name) in enumerate(lower_chain[:single]):
         x = snap(lower_left + index * row_pitch + (row_pitch - macro_width) / 2, SITE_WIDTH)
         # Pins face the inner corner, where the root of the adder tree sits.
-        placements.append({"name": name, "kind": kind, "number": number, "x": x, "y": y0, "orient": "MY", "group": "lower"})
+        orient = "MY" if x + macro_width / 2 < notch_x else "R0"
+        placements.append({"name": name, "kind": kind, "number": number, "x": x, "y": y0, "orient": orient, "group": "lower"})
     stack_y = snap(y0 + macro_height, macro_step, math.ceil)
     under_pitch = (x1 - notch_x) / max(columns, 1)
     for column in range(columns):
@@ -285,7 +328,7 @@ def main():
 
     # Write the Tcl for the layout tool
     with open(args.tcl, "w") as out:
-        out.write("# Floorplan figures of tpf\n\n")
+        out.write(f"# Floorplan figures of {args.level}\n\n")
         out.write("set die_polygon {%s}\n" % " ".join(f"{x:.3f} {y:.3f}" for x, y in die_polygon))
         out.write("set core_polygon {%s}\n" % " ".join(f"{x:.3f} {y:.3f}" for x, y in core_polygon))
         out.write("set notch_box {%s}\n" % " ".join(f"{v:.3f}" for v in plan["notch"]))

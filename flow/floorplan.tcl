@@ -1,6 +1,6 @@
-# Floorplan of tpf
+# Floorplan
 
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 set results $::env(RESULTS_DIR)
 set_thread_count $::env(THREADS)
 
@@ -10,8 +10,8 @@ foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
 foreach lib $slow_libs { read_liberty $lib }
 read_verilog $results/1_synth.v
-link_design tpf
-read_sdc constraints/tpf_func.sdc
+link_design $design_top
+read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 
 # Make the L-shaped die and core, with rows in the L only

@@ -1,6 +1,6 @@
-# Layout picture of tpf
+# Layout picture
 
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef

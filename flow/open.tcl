@@ -1,6 +1,6 @@
 # Back-end session set-up
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 source $::env(FLOW_DIR)/report.tcl
 set build $::env(STAGE_DIR)
 set sdc_func $::env(SDC_FUNC)

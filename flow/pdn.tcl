@@ -1,4 +1,4 @@
-# Power grid of tpf
+# Power grid
 
 # Join every supply pin to its net
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

@@ -1,6 +1,6 @@
 # Layout picture
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Pin placement of tpf, from the floorplan and the netlist's ports."""
+"""Pin placement of a level, from the floorplan and the netlist's ports."""
 
 import argparse
 import json
 import re
 import sys
+
+from floorplan import settings_text
 
 # Routing tracks of the pin layers: offset and pitch across the pin
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
@@ -16,11 +18,10 @@ PIN_WIDTH = {"M4": 0.024, "M5": 0.024}
 
 def read_layers(path):
     layers = {}
-    with open(path) as text:
-        for line in text:
-            match = re.match(r"^set\s+pin_layers_(horizontal|vertical)\s+(M\d+)\s*$", line)
-            if match:
-                layers[match.group(1)] = match.group(2)
+    for line in settings_text(path).splitlines():
+        match = re.match(r"^set\s+pin_layers_(horizontal|vertical)\s+(M\d+)\s*$", line)
+        if match:
+            layers[match.group(1)] = match.group(2)
     return layers["horizontal"], layers["vertical"]
 
 
@@ -64,6 +65,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--settings", required=True, help="the flow's Tcl settings")
+    parser.add_argument("--level", default="tpf", help="the level, for the title of the Tcl")
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
     # Pins on vertical edges stick out on a horizontal layer, and the other way round.
@@ -138,7 +140,7 @@ def main():
         sys.exit(f"pins: no place for {sorted(missing)[:8]}")
 
     with open(args.tcl, "w") as out:
-        out.write("# Pin places of tpf\n\n")
+        out.write(f"# Pin places of {args.level}\n\n")
         for name, layer, x, y in places:
             # Pins on a horizontal layer stick out sideways, the others upright.
             size = (PIN_LENGTH, PIN_WIDTH[layer]) if layer == side_layer else (PIN_WIDTH[layer], PIN_LENGTH)

@@ -1,6 +1,6 @@
-# Placement of tpf
+# Placement
 
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set_thread_count $::env(THREADS)
@@ -12,7 +12,7 @@ foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
 foreach lib $slow_libs { read_liberty $lib }
 read_db $results/2_floorplan.odb
-read_sdc constraints/tpf_func.sdc
+read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -133,7 +133,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # front ends beside the banks
 report_checks -path_delay max -from [get_ports {lane_*}] -sort_by_slack -group_path_count 24 -format end \
   -digits 1 > $reports/3_place_lanes.rpt
-report_checks -path_delay max -from [get_cells gen_lane*.port_*] -sort_by_slack -group_path_count 24 -format end \
+report_checks -path_delay max -from [get_cells ${core_prefix}gen_lane*.port_*] -sort_by_slack -group_path_count 24 -format end \
   -digits 1 >> $reports/3_place_lanes.rpt
 
 # Estimate congestion from a global route

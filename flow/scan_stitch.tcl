@@ -1,9 +1,15 @@
-# Scan chain stitching of tpf
+# Scan chain stitching
 
 set block [ord::get_db_block]
-set core_chains 15
-set ring_chain 15
 set chain_limit 800
+
+# Give the last chain to ring_clk and the others to clk, one a scan port
+set chain_count 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*} [$bterm getName]]} { incr chain_count }
+}
+set core_chains [expr {$chain_count - 1}]
+set ring_chain $core_chains
 
 # Find the clock domain of a flop by tracing its clock net to a port
 proc clock_domain {inst} {

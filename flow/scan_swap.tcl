@@ -1,4 +1,4 @@
-# Scan flop swap of tpf
+# Scan flop swap
 
 # Replace every flop by the scan flop of its size and threshold, under the
 # same name and nets, with its shift enable on scan_en. The scan inputs stay

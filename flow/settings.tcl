@@ -1,5 +1,12 @@
 # Mineral-TPF flow settings
 
+# Design
+# A level's settings file may source this one and set its own values after
+# it; the scripts' readers take the last value of each name.
+set design_top tpf
+set core_prefix ""
+set func_sdc constraints/tpf_func.sdc
+
 # Platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -51,6 +58,8 @@ set macro_halo 0.54
 # macros' M4 pins, 0.108 um above their origin and 0.096 um apart, then lie on
 # tracks, which the router needs to reach them.
 set macro_y_step 2.16
+# Macro rows under the notch: two stacked macros in each column
+set notch_macro_rows 2
 set port_room 8.0
 set column_gap 8.0
 set tap_cell TAPCELL_ASAP7_75t_L

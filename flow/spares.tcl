@@ -1,4 +1,4 @@
-# Spare cells of tpf
+# Spare cells
 
 set block [ord::get_db_block]
 set db [ord::get_db]

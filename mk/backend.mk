@@ -9,8 +9,8 @@ BACKEND_REPORTS ?= $(BACKEND_DIR)/reports
 BACKEND_LOGS ?= $(BACKEND_DIR)/logs
 BACKEND_VIEWS ?= $(BACKEND_DIR)/views
 BACKEND_FLOW ?= flow
-BACKEND_SDC_FUNC ?= constraints/$(LEVEL)_func.sdc
-BACKEND_SDC_SHIFT ?= constraints/$(LEVEL)_shift.sdc
+BACKEND_SDC_FUNC ?= constraints/tpf_func.sdc
+BACKEND_SDC_SHIFT ?= constraints/tpf_shift.sdc
 BACKEND_CORNERS ?= SS TT FF
 BACKEND_PICTURE ?= runs/layout.png
 BACKEND_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -19,11 +19,11 @@ BACKEND_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 BACKEND_PORT_GROUPS ?= clk {lane_*} {out_*} ring_clk {ring_in*} {ring_out*}
 
 # Files that every stage reads
-BACKEND_SOURCES := $(BACKEND_FLOW)/settings.tcl $(BACKEND_FLOW)/open.tcl $(BACKEND_FLOW)/report.tcl \
+BACKEND_SOURCES := $(BACKEND_FLOW)/settings.tcl $(SETTINGS) $(BACKEND_FLOW)/open.tcl $(BACKEND_FLOW)/report.tcl \
   $(BACKEND_SDC_FUNC) $(BACKEND_SDC_SHIFT) $(BACKEND_HOOKS) tools/backend.mk
 
 # Session settings of a stage: input database, tree built, corners, shift mode
-backend_env = FLOW_DIR=$(BACKEND_FLOW) STAGE_DIR=$(BACKEND_DIR) REPORT_DIR=$(BACKEND_REPORTS) \
+backend_env = FLOW_DIR=$(BACKEND_FLOW) FLOW_SETTINGS=$(SETTINGS) STAGE_DIR=$(BACKEND_DIR) REPORT_DIR=$(BACKEND_REPORTS) \
   SDC_FUNC=$(BACKEND_SDC_FUNC) SDC_SHIFT=$(BACKEND_SDC_SHIFT) STAGE_HOOKS=$(BACKEND_HOOKS) \
   PORT_GROUPS='$(BACKEND_PORT_GROUPS)' STAGE_INPUT=$(1) CLOCK_TREE_BUILT=$(2) \
   STAGE_CORNERS='$(3)' STAGE_SHIFT=$(4)
@@ -75,7 +75,7 @@ $(BACKEND_DIR)/5_route.def $(BACKEND_DIR)/5_route.v: $(BACKEND_DIR)/5_route.odb 
 # that layout's final database and not from this folder's routed one, so that
 # a changed RTL is patched onto it and not built anew. The patch is the one
 # that make eco-patch wrote, or writes first where the command names ECO_NETLIST.
-BACKEND_ECO_CHANGES := $(shell printf '%s\n' 'source $(BACKEND_FLOW)/settings.tcl' 'puts [join $$eco_changes]' | tclsh)
+BACKEND_ECO_CHANGES := $(shell printf '%s\n' 'source $(SETTINGS)' 'puts [join $$eco_changes]' | tclsh)
 BACKEND_ECO_INPUT ?= $(if $(ECO_BASE),$(ECO_BASE)/$(LEVEL)/6_final.odb,$(BACKEND_DIR)/5_route.odb)
 BACKEND_ECO_PATCH ?= $(if $(ECO_NETLIST),$(BACKEND_DIR)/eco/patch.tcl,$(wildcard $(BACKEND_DIR)/eco/patch.tcl))
 
@@ -110,7 +110,7 @@ $(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.def $(BACKEND_FLOW)/gds_merge
 $(BACKEND_PICTURE): $(BACKEND_DIR)/6_final.def $(BACKEND_FLOW)/picture.tcl
 	@echo "backend: drawing $@"
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ FLOW_DIR=$(BACKEND_FLOW) \
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ FLOW_DIR=$(BACKEND_FLOW) FLOW_SETTINGS=$(SETTINGS) \
 	  openroad -no_splash -exit $(BACKEND_FLOW)/picture.tcl > $(BACKEND_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(BACKEND_LOGS)/picture.log; exit 1; }
 

@@ -13,7 +13,7 @@ ECO_SPEF ?= $(patsubst %.def,%.spef,$(ECO_DEF))
 ECO_ESTIMATE_ENV = $(call backend_env,$(ECO_ODB),1,SS FF,1) REPORT_DIR=$(ECO_DIR)/estimate ESTIMATE_SPEF=$(ECO_SPEF)
 
 # Views of the flow's settings
-eco_setting = $(shell printf '%s\n' 'source $(BACKEND_FLOW)/settings.tcl' 'puts [join [list $(1)]]' | tclsh)
+eco_setting = $(shell printf '%s\n' 'source $(SETTINGS)' 'puts [join [list $(1)]]' | tclsh)
 ECO_MODE ?= $(if $(filter 1,$(call eco_setting,$$eco_metal_only)),metal,all)
 ECO_LIBERTY ?= $(call eco_setting,{*}$$slow_libs)
 ECO_LEFS ?= $(call eco_setting,{*}$$cell_lefs $$macro_lef)

@@ -1,7 +1,7 @@
 # Sign-off runs and the CI sequence
 
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/tpf.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-bench ci-early check-route check-layout signoff release signoff-timing lock-check
@@ -45,19 +45,53 @@ check-layout:
 	@test "$$(cat $(ROUTED_LOG).rc)" = 0 && grep -q '^PASS check_layout' $(ROUTED_LOG) || \
 	  { grep -q '^FAIL check_layout' $(ROUTED_LOG) || { tail -5 $(ROUTED_LOG); echo "FAIL check_layout: stopped without a verdict"; }; exit 1; }
 
-ci: cases-check ci-bench bench-probes check-route equivalence ci-early check-floorplan check-spares
+# CI of one level
+CI_LEVEL := ci-bench bench-probes check-route equivalence ci-early check-floorplan check-spares
+
+# Without LEVEL on the command line, ci, signoff and release take every
+# level: CI runs the levels side by side on their own cores, and sign-off
+# runs one level after the other, since each run alone takes most of the
+# memory.
+ifeq ($(origin LEVEL),command line)
+ci: cases-check $(CI_LEVEL)
+else
+.PHONY: $(addprefix ci-level-,$(LEVELS))
+ci: cases-check
+	@$(MAKE) --no-print-directory -j $(words $(LEVELS)) -Otarget $(addprefix ci-level-,$(LEVELS))
+
+$(addprefix ci-level-,$(LEVELS)): ci-level-%:
+	@echo "ci: level $*"
+	@$(MAKE) --no-print-directory LEVEL=$* $(CI_LEVEL)
+endif
 
 # the whole sign-off and the project's own checks, outside CI
 # SIGNOFF_FLAGS may add --record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
+# The release run of tpf keeps its folder name of the earlier releases
+RELEASE_OUT := $(if $(filter tpf,$(LEVEL)),release,release-$(LEVEL))
+ifeq ($(origin LEVEL),command line)
 signoff: finish views $(RELEASE_BASE_LAYOUT)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL)
 	$(MAKE) --no-print-directory checks
 
 # the release bars on the same build, where nothing may be open
 release: finish views $(RELEASE_BASE_LAYOUT)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/$(RELEASE_OUT)
+else
+.PHONY: layouts $(addprefix layout-,$(LEVELS))
+layouts: $(addprefix layout-,$(LEVELS))
+
+# Build both layouts and their views side by side first
+$(addprefix layout-,$(LEVELS)): layout-%:
+	@$(MAKE) --no-print-directory LEVEL=$* finish views $(if $(filter tpf,$*),$(RELEASE_BASE_LAYOUT))
+
+signoff release:
+	@$(MAKE) --no-print-directory -j $(words $(LEVELS)) layouts
+	@failed=""; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level $@ || failed="$$failed $$level"; done; \
+	if [ -n "$$failed" ]; then echo "$@: failed at$$failed"; exit 1; fi; echo "$@: every level passed"
+endif
 
 # timing and electrical checks alone, between layouts
 signoff-timing: finish
