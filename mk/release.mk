@@ -69,3 +69,34 @@ compare-base-views: $(RELEASE_BASE_LAYOUT) $(BUILD)/$(LEVEL)/views/$(LEVEL).lef 
 	done; \
 	if [ $$status = 0 ]; then echo "PASS compare_base_views"; else echo "FAIL compare_base_views"; exit 1; fi
 endif
+
+# Rebuild check of the released 12-lane layout
+# The scripts that the levels share must leave release 1.3's layout as it
+# was: its commit is built in a tree of its own, and this tree's final DEF,
+# netlist, abstract and pin order must equal its files byte for byte, and
+# the GDS, whose header carries the time of the run, layer by layer.
+.PHONY: compare-release
+RELEASE_SAME_COMMIT ?= 3410fc7
+RELEASE_SAME_DIR ?= $(BUILD)/released
+RELEASE_SAME_FILES ?= 6_final.def 6_final.v views/$(LEVEL).lef views/pin_order.csv
+
+compare-release: finish views
+	@git cat-file -e $(RELEASE_SAME_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "FAIL compare_release: commit $(RELEASE_SAME_COMMIT) is not in this clone"; exit 1; }
+	@echo "compare release: building commit $(RELEASE_SAME_COMMIT) in $(RELEASE_SAME_DIR)"
+	@rm -rf $(RELEASE_SAME_DIR) && mkdir -p $(RELEASE_SAME_DIR)/tree && \
+	  git archive $(RELEASE_SAME_COMMIT) | tar -x -C $(RELEASE_SAME_DIR)/tree
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(RELEASE_GIT_DIR) $(MAKE) --no-print-directory -C $(RELEASE_SAME_DIR)/tree \
+	  finish views BUILD=$(abspath $(RELEASE_SAME_DIR))/build PIN_CPUS=$(PIN_CPUS) > $(RELEASE_SAME_DIR)/build.log 2>&1 || \
+	  { tail -20 $(RELEASE_SAME_DIR)/build.log; echo "FAIL compare_release: the released layout did not build"; exit 1; }
+	@status=0; for file in $(RELEASE_SAME_FILES); do \
+	  if cmp -s $(RELEASE_SAME_DIR)/build/$(LEVEL)/$$file $(BUILD)/$(LEVEL)/$$file; then \
+	    echo "compare release: $$file is the release's, sha256 $$(sha256sum < $(BUILD)/$(LEVEL)/$$file | cut -c1-16)"; \
+	  else echo "compare release: $$file differs from the release's"; status=1; fi; \
+	done; \
+	$(PYTHON) scripts/check_masks.py $(RELEASE_SAME_DIR)/build/$(LEVEL)/6_final.gds $(BUILD)/$(LEVEL)/6_final.gds \
+	  --platform $(FLOW_HOME)/platforms/asap7 --out $(RELEASE_SAME_DIR)/masks --threads 4 > $(RELEASE_SAME_DIR)/masks.log 2>&1; \
+	if grep -q '^PASS check_masks: no layer differs' $(RELEASE_SAME_DIR)/masks.log; then \
+	  echo "compare release: 6_final.gds equals the release's on every layer"; \
+	else tail -3 $(RELEASE_SAME_DIR)/masks.log; echo "compare release: 6_final.gds differs from the release's"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "PASS compare_release: commit $(RELEASE_SAME_COMMIT)"; else echo "FAIL compare_release"; exit 1; fi
