@@ -27,6 +27,7 @@
     "files": ["models/fakeregfile_64x64.sv", "tb/tpf_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "defines": {"TPF_TOP": "tpf", "TPF_LANES": 12, "TPF_CHAINS": 16, "TPF_CASES": "\"tests/cases\""},
     "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [

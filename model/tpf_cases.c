@@ -15,6 +15,8 @@
  *   [395:384] lane_valid
  *   [383:0]   lane_data, lane 0 in bits 31:0; on a preload line bits 15:0
  *             hold the counter value and the lanes are driven to zero
+ * The fields hold 12 lanes, the most that the block takes, whatever the
+ * build's lane count, and the lanes beyond it read zero.
  *
  * NAME.ring.hex, one line for each ring_clk cycle of the ring script,
  * 16 hex digits:
@@ -61,6 +63,13 @@
 #define MAX_WORDS 40000
 #define MAX_CHANGES 1024
 
+/* lane fields of a core line */
+#define CASE_LANES 12
+
+#if TPF_LANES > CASE_LANES
+#error "the core lines hold 12 lanes at most"
+#endif
+
 /* bench clocks, in ns; the core period is the design's, given on the
    command line, and the bench rounds its half to 1 ps */
 static double CORE_PERIOD;
@@ -83,6 +92,10 @@ static int64_t PROGRAM_LEAD;
 
 /* first cycle with rst_n high after power-up */
 #define FIRST_RELEASE 10
+
+/* The 12-lane block keeps the cases of its release 1.3 byte for byte, so
+   scenarios added after that release are written for other builds only. */
+#define RELEASED_CASES (TPF_LANES == 12)
 
 enum {
   RING_SHIFT = 1,
@@ -270,11 +283,26 @@ static void check_cycle(int64_t cycle)
   }
 }
 
+static void check_lane(int lane)
+{
+  if (lane < 0 || lane >= TPF_LANES) {
+    fail("lane %d of %d", lane, TPF_LANES);
+  }
+}
+
+/* Directed cases name lanes of the 12-lane block. A build with fewer
+   lanes wraps such a lane number around its own lanes. */
+static int wrap_lane(int lane)
+{
+  return lane % TPF_LANES;
+}
+
 static void put_cell(int64_t marker, int lane, int slot, unsigned cluster, unsigned energy,
                      int time)
 {
   int64_t cycle = marker + slot;
   check_cycle(cycle);
+  check_lane(lane);
   core[cycle].valid |= (uint16_t)(1u << lane);
   core[cycle].data[lane] = tpf_lane_word(cluster, energy, time);
 }
@@ -282,6 +310,7 @@ static void put_cell(int64_t marker, int lane, int slot, unsigned cluster, unsig
 static void put_word(int64_t cycle, int lane, uint32_t word)
 {
   check_cycle(cycle);
+  check_lane(lane);
   core[cycle].valid |= (uint16_t)(1u << lane);
   core[cycle].data[lane] = word;
 }
@@ -289,6 +318,7 @@ static void put_word(int64_t cycle, int lane, uint32_t word)
 static void put_garbage(int64_t cycle, int lane, uint32_t word)
 {
   check_cycle(cycle);
+  check_lane(lane);
   if (!(core[cycle].valid & (1u << lane))) {
     core[cycle].data[lane] = word;
   }
@@ -876,8 +906,8 @@ static void write_core(void)
       if (now->marker || now->valid || data || reset_change) {
         fail("preload in cycle %" PRId64 " meets other inputs", cycle);
       }
-      fprintf(file, "%08" PRIx64 "%02x%04x%088x%08x\n", (uint64_t)cycle, 32 | (now->reset ? 0 : 4),
-              0, 0, now->preload_value);
+      fprintf(file, "%08" PRIx64 "%02x%04x%0*x%08x\n", (uint64_t)cycle, 32 | (now->reset ? 0 : 4),
+              0, 8 * (CASE_LANES - 1), 0, now->preload_value);
       continue;
     }
 
@@ -889,8 +919,8 @@ static void write_core(void)
     unsigned flags = now->marker | (reset_change ? 2 : 0) | (now->reset ? 0 : 4) |
                      (now->accepted ? 8 : 0) | (last > cycle ? 16 : 0);
     fprintf(file, "%08" PRIx64 "%02x%04x", (uint64_t)cycle, flags, now->valid);
-    for (int lane = TPF_LANES - 1; lane >= 0; lane--) {
-      fprintf(file, "%08x", now->data[lane]);
+    for (int lane = CASE_LANES - 1; lane >= 0; lane--) {
+      fprintf(file, "%08x", lane < TPF_LANES ? now->data[lane] : 0);
     }
     fprintf(file, "\n");
 
@@ -902,13 +932,14 @@ static void write_core(void)
         busy |= core[last + 1].data[lane] != 0;
       }
       if (!busy) {
-        fprintf(file, "%08" PRIx64 "%02x%0100x\n", (uint64_t)(last + 1), now->reset ? 0 : 4, 0);
+        fprintf(file, "%08" PRIx64 "%02x%0*x\n", (uint64_t)(last + 1), now->reset ? 0 : 4,
+                4 + 8 * CASE_LANES, 0);
       }
     }
     cycle = last;
   }
-  fprintf(file, "%08" PRIx64 "%02x%0100x\n", (uint64_t)run_end, 0x80 | 4, 0);
-  fprintf(file, "ffffffff%0102x\n", 0);
+  fprintf(file, "%08" PRIx64 "%02x%0*x\n", (uint64_t)run_end, 0x80 | 4, 4 + 8 * CASE_LANES, 0);
+  fprintf(file, "ffffffff%0*x\n", 6 + 8 * CASE_LANES, 0);
   fclose(file);
 }
 
@@ -1369,8 +1400,8 @@ static void run_corners(void)
   put_cell(marker, 4, 5, 3, 1, -4);
   put_cell(marker, 5, 6, 4, 2, 7);
   put_cell(marker, 5, 7, 4, 2, 8);
-  put_cell(marker, 6, 9, 5, 5, -100);
-  put_cell(marker, 7, 9, 5, 5, -101);
+  put_cell(marker, wrap_lane(6), 9, 5, 5, -100);
+  put_cell(marker, wrap_lane(7), 9, 5, 5, -101);
   NEXT_EVENT();
   put_cell(marker, 0, 0, 10, 500, -1);
   put_cell(marker, 1, 0, 11, 500, -2);
@@ -1394,7 +1425,7 @@ static void run_corners(void)
   put_cell(marker, 3, 0, 40, 7, 10);
   put_cell(marker, 4, 0, 41, 7, 200);
   put_cell(marker, 5, 0, 42, 7, 400);
-  put_cell(marker, 6, 0, 43, 7, 600);
+  put_cell(marker, wrap_lane(6), 0, 43, 7, 600);
 
   /* clusters emptied by clipping in pass 2 and in pass 3 */
   NEXT_EVENT();
@@ -1623,6 +1654,31 @@ static void run_ring_reset(void)
   put_marker(marker);
   random_event(marker, &style);
   ring_read(marker + 300);
+
+  /* A core reset inside a long ring reset, and the first event after it
+     accepted while the ring is still in reset. No window transfer reaches
+     the core after its reset, so the event runs under the core's own reset
+     windows, and the cell at 250 lies outside window 3 (150) of mean 2
+     (63). */
+  if (!RELEASED_CASES) {
+    int64_t start = ring_free(20) > marker + 700 ? ring_free(20) : marker + 700;
+    int64_t fall = start + RING_SETTLE;
+    int64_t release = fall + 10;
+    marker = release + 2 + TPF_EVENT_SPACING;
+    ring_reset(start, (int)ceil((marker + 2 * MARGIN - start) * CORE_PERIOD / RING_PERIOD) + 1);
+    if (ring_last_cycle() < marker + 2 * MARGIN) {
+      fail("ring reset ends before its event's marker");
+    }
+    core_reset(fall, release);
+    put_marker(marker);
+    for (int lane = 0; lane < TPF_LANES; lane++) {
+      put_cell(marker, lane, 0, 5, 1000, 0);
+      put_cell(marker, lane, 1, 5, 1000, 0);
+      put_cell(marker, lane, 2, 5, 1000, 0);
+      put_cell(marker, lane, 3, 5, 1000, 250);
+    }
+    ring_read(marker + 300);
+  }
   finish_run(marker + 800);
 }
 

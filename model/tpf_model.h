@@ -5,15 +5,30 @@
 
 #include <stdint.h>
 
+/* Lane count and revision code of the build. The 12-lane block is the
+   default, and the six-lane derivative builds with -DTPF_LANES=6
+   -DTPF_REVISION=0x101. */
+#ifndef TPF_LANES
+#define TPF_LANES 12
+#endif
+#ifndef TPF_REVISION
+#define TPF_REVISION 0x031
+#endif
+
+#if TPF_LANES < 6 || TPF_LANES > 12 || TPF_LANES % 2 != 0
+#error "TPF_LANES must be an even count from 6 to 12, since the cell buffers pair the lanes"
+#endif
+#if TPF_REVISION < 0 || TPF_REVISION > 0xfff
+#error "TPF_REVISION must fit its 12 bits"
+#endif
+
 enum {
-  TPF_LANES = 12,
   TPF_SLOTS = 32,
   TPF_CLUSTERS = 64,
   TPF_BINS = 64,
   TPF_EVENT_SPACING = 648,
   TPF_OUTPUT_OFFSET = 600,
   TPF_RING_BYTES = 10,
-  TPF_REVISION = 0x031,
   TPF_MEAN_MIN = -2048,
   TPF_MEAN_MAX = 2047,
   TPF_DROP_MAX = 0xffff

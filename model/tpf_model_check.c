@@ -6,6 +6,25 @@
 
 #include "tpf_model.h"
 
+/* Figures that follow the build: the energy of full lanes, the revision
+   code, and bytes 3 and 5 of a capture of the reset windows, whose bits
+   7:4 carry the code */
+#if TPF_LANES == 12
+#define FULL_ENERGY 6291072
+#define FULL_WORD 0x17ffa01ffffULL
+#define EXPECTED_REVISION 0x031
+#define CAPTURED_BYTE_3 0x30
+#define CAPTURED_BYTE_5 0x00
+#elif TPF_LANES == 6
+#define FULL_ENERGY 3145536
+#define FULL_WORD 0xbffd01ffffULL
+#define EXPECTED_REVISION 0x101
+#define CAPTURED_BYTE_3 0x00
+#define CAPTURED_BYTE_5 0x10
+#else
+#error "no expected figures for this lane count"
+#endif
+
 static int checks;
 static int failures;
 
@@ -183,7 +202,8 @@ static void check_empty_event(void)
 }
 
 /* Full lanes of 16383 at 2047 in cluster 63: E = 384 * 16383 = 6291072
-   in 23 bits, and bin 63 is reached by k = 61. */
+   in 23 bits on 12 lanes, 192 * 16383 = 3145536 on six, and bin 63 is
+   reached by k = 61. */
 static void check_full_energy(void)
 {
   struct tpf_event event;
@@ -197,11 +217,11 @@ static void check_full_energy(void)
     }
   }
   tpf_compute(&event, &result);
-  expect("energy", result.energy[63], 6291072);
+  expect("energy", result.energy[63], FULL_ENERGY);
   expect("mean3", result.mean[3][63], 2047);
   expect("bin", result.bin, 61);
   expect("event time", result.event_time, 2047);
-  expect("word 0", (int64_t)result.words[0], (int64_t)0x17ffa01ffffULL);
+  expect("word 0", (int64_t)result.words[0], (int64_t)FULL_WORD);
 }
 
 /* output window edges */
@@ -323,8 +343,8 @@ static void check_counters(void)
 static void check_ring(void)
 {
   struct tpf_ring ring;
-  static const uint8_t captured[TPF_RING_BYTES] = {0x2c, 0x11, 0x96, 0x30, 0xc8,
-                                                   0x00, 0x34, 0x12, 0xcd, 0xab};
+  static const uint8_t captured[TPF_RING_BYTES] = {0x2c, 0x11, 0x96, CAPTURED_BYTE_3, 0xc8,
+                                                   CAPTURED_BYTE_5, 0x34, 0x12, 0xcd, 0xab};
 
   puts("ring segment");
   tpf_ring_reset(&ring);
@@ -335,18 +355,20 @@ static void check_ring(void)
   }
   expect("out after capture", tpf_ring_out(&ring), 0xab);
   expect("revision code",
-         ring.segment[1] >> 4 | (ring.segment[3] & 0xf0) | (ring.segment[5] & 0xf0) << 4, 0x031);
+         ring.segment[1] >> 4 | (ring.segment[3] & 0xf0) | (ring.segment[5] & 0xf0) << 4,
+         EXPECTED_REVISION);
 
   tpf_ring_edge(&ring, 1, 0, 0, 0x55, 0, 0);
   expect("out after shift", tpf_ring_out(&ring), 0xcd);
   expect("byte 0 after shift", ring.segment[0], 0x55);
 
   /* Capture wins over the shift and loads the old windows, while the
-     update takes bytes 55 2c 11 96 30 c8. */
+     update takes bytes 55 2c 11 96, captured byte 3 and c8 (30 for code
+     0x031). */
   tpf_ring_edge(&ring, 1, 1, 1, 0x77, 1, 2);
   expect("window2", ring.windows.pass2, 0xc55);
   expect("window3", ring.windows.pass3, 0x611);
-  expect("output window", ring.windows.output, 0x830);
+  expect("output window", ring.windows.output, 0x800 | CAPTURED_BYTE_3);
   expect("capture with old windows", ring.segment[0], 0x2c);
   expect("event count byte", ring.segment[6], 1);
   expect("drop count byte", ring.segment[8], 2);
@@ -365,6 +387,7 @@ static void check_ring(void)
 
 int main(void)
 {
+  printf("model of %d lanes, revision code %03x\n", TPF_LANES, (unsigned)TPF_REVISION);
   check_rounding();
   check_words();
   check_cluster_five();

@@ -4,8 +4,8 @@
 
 module tpf_tb;
 
-  localparam int LANES = 12;
-  localparam int CHAINS = 16;
+  localparam int LANES = `TPF_LANES;
+  localparam int CHAINS = `TPF_CHAINS;
   localparam int CORE_LINES = 16384;
   localparam int RING_LINES = 4096;
   localparam int OUTPUT_LINES = 8192;
@@ -17,7 +17,7 @@ module tpf_tb;
 
   // The expected revision code (Mineral-TPF specification, Revision code)
   // is the model's: make cases writes it into this file beside the cases.
-  localparam string REVISION_FILE = "tests/cases/revision.hex";
+  localparam string REVISION_FILE = {`TPF_CASES, "/revision.hex"};
 
   // ring_clk rises at 1.3 ns and every 5 ns after, apart from clk
   localparam realtime RING_PHASE = 1.3;
@@ -43,7 +43,7 @@ module tpf_tb;
   logic [CHAINS-1:0]     scan_in;
   logic [CHAINS-1:0]     scan_out;
 
-  tpf dut (
+  `TPF_TOP dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .lane_valid      (lane_valid),
@@ -220,9 +220,9 @@ module tpf_tb;
     if (!setup_ok) begin
       $finish;
     end else begin
-      $readmemh({"tests/cases/", case_name, ".core.hex"}, core_script);
-      $readmemh({"tests/cases/", case_name, ".ring.hex"}, ring_script);
-      $readmemh({"tests/cases/", case_name, ".out.hex"}, expected);
+      $readmemh({`TPF_CASES, "/", case_name, ".core.hex"}, core_script);
+      $readmemh({`TPF_CASES, "/", case_name, ".ring.hex"}, ring_script);
+      $readmemh({`TPF_CASES, "/", case_name, ".out.hex"}, expected);
 
       // find the last cycle and any preload
       for (int i = 0; i < CORE_LINES; i++) begin
@@ -235,8 +235,8 @@ module tpf_tb;
         end
       end
       if (has_preload) begin
-        $readmemh({"tests/cases/", case_name, "_plain.ring.hex"}, plain_ring);
-        $readmemh({"tests/cases/", case_name, "_plain.out.hex"}, plain_out);
+        $readmemh({`TPF_CASES, "/", case_name, "_plain.ring.hex"}, plain_ring);
+        $readmemh({`TPF_CASES, "/", case_name, "_plain.out.hex"}, plain_out);
       end
 
       // count the expected words
@@ -499,8 +499,8 @@ module tpf_tb;
       return;
     end
     lane_marker = held_line[400];
-    lane_valid = held_line[395:384];
-    lane_data = held_line[383:0];
+    lane_valid = held_line[384 +: LANES];
+    lane_data = held_line[0 +: 32*LANES];
   endtask
 
   // Take the results without the preload on a design that cannot take it.

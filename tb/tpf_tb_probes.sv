@@ -4,7 +4,9 @@
 
 // Event counter preload
 // Bound into the sequencer, it deposits the bench's value into the event
-// counter, so that a short run reaches the counter's wrap.
+// counter, so that a short run reaches the counter's wrap. The counter is
+// named by its path from the bench, through the tpf instance that TPF_CORE
+// gives (dut, or dut.u_tpf inside the six-lane wrapper).
 module tpf_tb_preload;
 
   // Announce after the bench has cleared its flags at time 0
@@ -15,7 +17,7 @@ module tpf_tb_preload;
 
   always @(tpf_tb.preload_request) begin
     if (tpf_tb.preload_request > 0) begin
-      tpf_sequencer.event_count = tpf_tb.preload_value;
+      tpf_tb.`TPF_CORE.u_sequencer.event_count = tpf_tb.preload_value;
       tpf_tb.preload_done = tpf_tb.preload_request;
     end
   end
