@@ -12,3 +12,6 @@ include tools/eqcheck.mk
 
 # Testbench with its probes bound into the RTL
 CHECKS_PROBE_SIM ?= poppy sim --seed 1 --threads 2 --top tpf_tb
+
+# The simulator's option that defines a macro, for the benches' file lists
+CHECKS_SIM_DEFINE ?= +define+

@@ -1,7 +1,7 @@
 # Equivalence of the flow's last netlist with the RTL
 
 EQCHECK_DIR ?= $(CHECKS_DIR)/eqcheck
-EQCHECK_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQCHECK_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 EQCHECK_STAGES ?= $(CHECKS_STAGES)/1_synth_stages
 EQCHECK_SCAN_PORTS ?= scan_out
 
