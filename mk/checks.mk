@@ -5,17 +5,36 @@ include tools/checks.mk
 endif
 
 PYTHON ?= python3
-CHECKS_DIR ?= $(BUILD)/checks
+# tpf keeps the folder of the earlier releases, and every other level has
+# one of its own inside it
+CHECKS_DIR ?= $(BUILD)/checks$(if $(filter-out tpf,$(LEVEL)),/$(LEVEL))
 CHECKS_STAGES ?= $(BUILD)/$(LEVEL)
 CHECKS_THREADS ?= 4
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-CHECKS_SDC ?= constraints/$(LEVEL)_func.sdc
+# Both levels share the constraints
+CHECKS_SDC ?= constraints/tpf_func.sdc
 
-# Views of the flow's settings
-checks_setting = $(shell printf '%s\n' 'source flow/settings.tcl' 'puts [join [list $(1)]]' | tclsh)
+# Views of the level's settings
+CHECKS_SETTINGS ?= $(SETTINGS)
+checks_setting = $(shell printf '%s\n' 'source $(CHECKS_SETTINGS)' 'puts [join [list $(1)]]' | tclsh)
+CHECKS_TOP = $(call checks_setting,$$design_top)
+CHECKS_CORE_PREFIX = $(call checks_setting,$$core_prefix)
 CHECKS_LEFS ?= $(call checks_setting,$$tech_lef {*}$$cell_lefs $$macro_lef)
 CHECKS_SLOW_LIBS ?= $(call checks_setting,{*}$$slow_libs)
 CHECKS_FAST_LIBS ?= $(subst _SS_,_FF_,$(CHECKS_SLOW_LIBS))
+
+# Lanes and scan chains of the level, from its design description, and its
+# register files: a bank for each lane, a cell buffer for each pair of lanes
+# and the result table
+checks_define = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["defines"]["$(1)"])')
+CHECKS_LANES ?= $(call checks_define,TPF_LANES)
+CHECKS_CHAINS ?= $(call checks_define,TPF_CHAINS)
+CHECKS_MACROS ?= $(shell echo $$(( $(CHECKS_LANES) + $(CHECKS_LANES) / 2 + 1 )))
+
+# Benches on the RTL reach the tpf instance through the level's wrapper
+CHECKS_BENCH_CORE ?= dut$(if $(CHECKS_CORE_PREFIX),.$(patsubst %.,%,$(CHECKS_CORE_PREFIX)))
+checks_bench_files = $(PYTHON) scripts/bench_files.py $(DESIGN_JSON) --define-option '$(CHECKS_SIM_DEFINE)' \
+  --define TPF_CORE=$(CHECKS_BENCH_CORE)
 
 # Newest layout and netlist of the flow
 checks_newest = $(or $(lastword $(wildcard $(addprefix $(CHECKS_STAGES)/,$(1)))),$(CHECKS_STAGES)/$(firstword $(1)))
@@ -61,7 +80,8 @@ CHECKS_FLOORPLAN ?= $(firstword $(wildcard $(CHECKS_STAGES)/2_floorplan.def $(if
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECKS_PLACED_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) \
-	  --settings flow/settings.tcl --floorplan $(CHECKS_FLOORPLAN)
+	  --settings $(CHECKS_SETTINGS) --floorplan $(CHECKS_FLOORPLAN) --rtl $(TOP_RTL) \
+	  --lanes $(CHECKS_LANES) --chains $(CHECKS_CHAINS) --macros $(CHECKS_MACROS)
 
 # SLVT share of the placed cells, the spares apart
 CHECKS_SPARE_PREFIX = $(call checks_setting,$$spare_prefix)
@@ -73,7 +93,7 @@ check-vt:
 # the revision ties against the synthesized netlist
 check-spares:
 	$(PYTHON) scripts/check_spares.py $(CHECKS_FINAL_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) \
-	  --netlist $(CHECKS_STAGES)/1_synth.v --plan '$(call checks_setting,$$spare_plan)' \
+	  --netlist $(CHECKS_STAGES)/1_synth.v --top $(CHECKS_TOP) --plan '$(call checks_setting,$$spare_plan)' \
 	  --prefix $(CHECKS_SPARE_PREFIX) --tie $(call checks_setting,$$spare_tie) \
 	  --distance $(call checks_setting,$$spare_distance) --revision '$(call checks_setting,$$revision_tie_pattern)' \
 	  $(if $(wildcard $(CHECKS_STAGES)/eco/patch.tcl),--patch $(CHECKS_STAGES)/eco/patch.tcl)
@@ -84,7 +104,7 @@ check-spares:
 CLASS_SETUP_MAX ?= 30
 CLASS_HOLD_MAX ?= 20
 checks_class_env = CLASS_CORNER=$(1) CLASS_DELAY=$(2) CLASS_SLACK_MAX=$(3) CLASS_LIBERTY='$(4)' CLASS_SPEF=$(5) \
-  CLASS_LEFS='$(CHECKS_LEFS)' CLASS_DEF=$(CHECKS_FINAL_DEF) CLASS_SDC=$(CHECKS_SDC) CLASS_RC=$(CHECKS_PLATFORM)/setRC.tcl
+  CLASS_PREFIX='$(CHECKS_CORE_PREFIX)' CLASS_LEFS='$(CHECKS_LEFS)' CLASS_DEF=$(CHECKS_FINAL_DEF) CLASS_SDC=$(CHECKS_SDC) CLASS_RC=$(CHECKS_PLATFORM)/setRC.tcl
 
 .PHONY: timing-classes
 timing-classes:
@@ -124,16 +144,15 @@ clock-report:
 # Shift through every chain of the newest netlist
 scan-flush:
 	$(checks_netlist)
-	$(PYTHON) scripts/scan_flush --netlist $(CHECKS_NETLIST) $(addprefix --lef ,$(CHECKS_LEFS)) \
+	$(PYTHON) scripts/scan_flush --netlist $(CHECKS_NETLIST) --top $(CHECKS_TOP) --chains $(CHECKS_CHAINS) \
+	  $(addprefix --lef ,$(CHECKS_LEFS)) \
 	  --spare-prefix $(CHECKS_SPARE_PREFIX) --cells $(CHECKS_PLATFORM)/verilog/stdcell --model models/fakeregfile_64x64.sv \
 	  --work $(CHECKS_DIR)/scan_flush --simulate '$(CHECKS_GATE_SIM)'
 
 # No unknown control output after both resets, in a four-state simulation of the RTL
 reset-check:
 	@mkdir -p $(CHECKS_DIR)/reset
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(CHECKS_DIR)/reset/files.f
-	@echo models/fakeregfile_64x64.sv >> $(CHECKS_DIR)/reset/files.f
-	@echo scripts/reset_check_tb.sv >> $(CHECKS_DIR)/reset/files.f
+	@$(checks_bench_files) models/fakeregfile_64x64.sv scripts/reset_check_tb.sv > $(CHECKS_DIR)/reset/files.f
 	@$(PYTHON) scripts/kit_models.py --cells $(CHECKS_PLATFORM)/verilog/stdcell --flavour L --flavour SL \
 	  --out $(CHECKS_DIR)/reset/cells >> $(CHECKS_DIR)/reset/files.f
 	@$(CHECKS_RESET_SIM) -f $(CHECKS_DIR)/reset/files.f > $(CHECKS_DIR)/reset/simulation.log 2>&1; \
@@ -162,13 +181,12 @@ check-scan-enable:
 # wrap after its preload, the held data of the ring crossings and the
 # schedule's invariants
 PROBE_DIR ?= $(CHECKS_DIR)/probes
-PROBE_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
-PROBE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+PROBE_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+PROBE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 bench-probes:
 	@mkdir -p $(PROBE_DIR)
-	@$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(PROBE_DIR)/files.f
-	@echo tb/tpf_tb_probes.sv >> $(PROBE_DIR)/files.f
+	@$(checks_bench_files) --bench tb/tpf_tb_probes.sv > $(PROBE_DIR)/files.f
 	@$(PYTHON) scripts/kit_models.py --cells $(CHECKS_PLATFORM)/verilog/stdcell --flavour L --flavour SL \
 	  --out $(PROBE_DIR)/cells >> $(PROBE_DIR)/files.f
 	@failed=0; for run in $(PROBE_RUNS); do \
@@ -191,7 +209,7 @@ exception-report:
 	@status=0; for mode in func shift; do \
 	  log=$(CHECKS_DIR)/exceptions/$$mode.log; \
 	  EXCEPTION_MODE=$$mode EXCEPTION_LEFS='$(CHECKS_LEFS)' EXCEPTION_LIBERTY='$(CHECKS_SLOW_LIBS)' \
-	    EXCEPTION_DEF=$(CHECKS_FINAL_DEF) EXCEPTION_SDC=constraints/$(LEVEL)_$$mode.sdc \
+	    EXCEPTION_DEF=$(CHECKS_FINAL_DEF) EXCEPTION_SDC=constraints/tpf_$$mode.sdc \
 	    openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/exception_report.tcl > $$log 2>&1; code=$$?; \
 	  grep -E "^($$mode |[0-9]+ exceptions|PASS |FAIL )" $$log; \
 	  grep -q '^PASS exception_report' $$log && [ $$code = 0 ] || \

@@ -24,7 +24,7 @@ ci-early: $(EARLY_DEF)
 # Routed layout that the layout check reads, and where it keeps its log
 ROUTED_STAGE ?= 5_eco
 ROUTED_DEF ?= $(BUILD)/$(LEVEL)/$(ROUTED_STAGE).def
-ROUTED_LOG ?= $(BUILD)/checks/layout/$(basename $(notdir $(ROUTED_DEF))).log
+ROUTED_LOG ?= $(CHECKS_DIR)/layout/$(basename $(notdir $(ROUTED_DEF))).log
 ROUTED_MACRO_STEP = $(call checks_setting,$$macro_y_step)
 ROUTED_CORE_MARGIN = $(call checks_setting,$$core_margin)
 

@@ -10,9 +10,13 @@ VIEWS_SPEF ?= $(VIEWS_DIR)/$(LEVEL).spef
 VIEWS_SDC ?= $(VIEWS_DIR)/$(LEVEL).sdc
 VIEWS_PIN_ORDER ?= $(VIEWS_DIR)/pin_order.csv
 VIEWS_LIMITS ?= signoff/$(LEVEL).limits.toml
-VIEWS_SETTINGS ?= flow/settings.tcl
-VIEWS_WORK ?= $(BUILD)/checks/views
-VIEWS_MACROS ?= 19
+VIEWS_SETTINGS ?= $(SETTINGS)
+VIEWS_DESIGN_JSON ?= $(DESIGN_JSON)
+VIEWS_WORK ?= $(or $(CHECKS_DIR),$(BUILD)/checks)/views
+# The level's lanes, scan chains and register files, as the project checks count them
+VIEWS_LANES ?= $(CHECKS_LANES)
+VIEWS_CHAINS ?= $(CHECKS_CHAINS)
+VIEWS_MACROS ?= $(CHECKS_MACROS)
 # Command prefix of every reader, for example taskset -c 13
 VIEWS_PIN ?=
 
@@ -58,16 +62,16 @@ check-liberty: check-liberty-ss check-liberty-ff
 
 check-liberty-ss:
 	$(call views_run,liberty_ss,$(VIEWS_LIB_SS) $(VIEWS_SDC),$(views_env) VIEWS_CORNER=SS VIEWS_LIB=$(VIEWS_LIB_SS) \
-	  VIEWS_SDC=$(VIEWS_SDC) $(VIEWS_STA) scripts/check_liberty.tcl)
+	  VIEWS_SDC=$(VIEWS_SDC) VIEWS_LANES=$(VIEWS_LANES) VIEWS_CHAINS=$(VIEWS_CHAINS) $(VIEWS_STA) scripts/check_liberty.tcl)
 
 check-liberty-ff:
 	$(call views_run,liberty_ff,$(VIEWS_LIB_FF) $(VIEWS_SDC),$(views_env) VIEWS_CORNER=FF VIEWS_LIB=$(VIEWS_LIB_FF) \
-	  VIEWS_SDC=$(VIEWS_SDC) $(VIEWS_STA) scripts/check_liberty.tcl)
+	  VIEWS_SDC=$(VIEWS_SDC) VIEWS_LANES=$(VIEWS_LANES) VIEWS_CHAINS=$(VIEWS_CHAINS) $(VIEWS_STA) scripts/check_liberty.tcl)
 
 # Constraints: no sourced file, every port delay a number
 check-sdc:
-	$(call views_run,sdc,$(VIEWS_SDC) $(VIEWS_NETLIST) $(VIEWS_LIMITS) design.json,$(PYTHON) scripts/check_view_sdc.py \
-	  $(VIEWS_SDC) --netlist $(VIEWS_NETLIST) --limits $(VIEWS_LIMITS) --design design.json)
+	$(call views_run,sdc,$(VIEWS_SDC) $(VIEWS_NETLIST) $(VIEWS_LIMITS) $(VIEWS_DESIGN_JSON),$(PYTHON) scripts/check_view_sdc.py \
+	  $(VIEWS_SDC) --netlist $(VIEWS_NETLIST) --limits $(VIEWS_LIMITS) --design $(VIEWS_DESIGN_JSON))
 
 # Netlist with its parasitics: macros, annotation and port timing
 check-netlist:

@@ -16,8 +16,6 @@ NOTCH_HEIGHT = 0.40
 SHAPE_TOLERANCE = 0.01
 START_UTILIZATION = 56.0
 START_TOLERANCE = 1.0
-LANES = 12
-CHAINS = 16
 CHAIN_LIMIT = 800
 # A pin may stand back from its edge by a wide-metal spacing, which keeps it
 # clear of the outline for the router.
@@ -32,6 +30,9 @@ GATE_GAP = 5.0
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
 
 failures = []
+# lane and scan chain counts of the level, from the command line
+LANES = 0
+CHAINS = 0
 
 
 def result(ok, text):
@@ -175,7 +176,7 @@ def check_utilization(layout, library, die, notch, settings, floorplan_def):
     return utilization
 
 
-def check_macros(layout, library, notch, expected):
+def check_macros(layout, library, notch, expected, lower_limit):
     core, (cnx, cny) = core_l(layout, files.die_box(layout), notch)
     upper, lower = [], []
     for name, (macro, status, x, y, orient) in layout.components.items():
@@ -190,7 +191,7 @@ def check_macros(layout, library, notch, expected):
     result(count == expected, f"{count} macros, planned {expected}")
     upper_rows, lower_rows = macro_rows(upper), macro_rows(lower)
     result(upper_rows <= 1, f"{len(upper)} macros in {upper_rows} row above the notch, at most 1")
-    result(lower_rows <= 2, f"{len(lower)} macros in {lower_rows} rows below it, at most 2")
+    result(lower_rows <= lower_limit, f"{len(lower)} macros in {lower_rows} rows below it, at most {lower_limit}")
 
 
 def check_macro_gates(layout, library):
@@ -298,7 +299,7 @@ def lane_order():
     return order
 
 
-def check_pins(layout, die, notch):
+def check_pins(layout, die, notch, upper_lanes, rtl):
     sides = {}
     for name, pin in layout.pins.items():
         supply = pin["use"] in ("POWER", "GROUND")
@@ -353,6 +354,38 @@ def check_pins(layout, die, notch):
     share = LANES * vertical_length / (vertical_length + horizontal_length)
     result(abs(upper - share) <= 1,
            f"{upper} lanes on the vertical edge and {LANES - upper} on the horizontal, {share:.1f} by length")
+    check_lane_split(sides, upper_lanes, rtl)
+
+
+def check_lane_split(sides, upper_lanes, rtl):
+    """Hold each lane to its edge of the notch by the top RTL's split, the marker below the upper lanes."""
+    misplaced = []
+    for lane in range(LANES):
+        wanted = "notch_vertical" if lane < upper_lanes else "notch_horizontal"
+        names = [f"lane_valid[{lane}]"] + [f"lane_data[{32 * lane + bit}]" for bit in range(32)]
+        edges = sorted({sides.get(name, ("missing",))[0] for name in names})
+        if edges != [wanted]:
+            misplaced.append(f"lane {lane} ({' '.join(edges)})")
+    marker = sides.get("lane_marker", ("missing",))[0]
+    if marker != "notch_vertical":
+        misplaced.append(f"lane_marker ({marker})")
+    result(not misplaced, f"lane split UPPER_LANES {upper_lanes} of {os.path.basename(rtl)}: lanes 0 to "
+                          f"{upper_lanes - 1} and lane_marker down the notch's vertical edge, {upper_lanes} to "
+                          f"{LANES - 1} along its horizontal edge, {len(misplaced)} elsewhere "
+                          f"{' '.join(misplaced[:3])}")
+
+
+def read_upper_lanes(path):
+    """Take the lane split that the level's top RTL sets as UPPER_LANES."""
+    with open(path) as handle:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", handle.read(), flags=re.S)
+    values = re.findall(r"\bUPPER_LANES\s*(?:=|\()\s*(\d+)", text)
+    if len(values) != 1:
+        raise files.ReadError(f"{path} sets UPPER_LANES {len(values)} times, not once")
+    upper_lanes = int(values[0])
+    if not 0 < upper_lanes < LANES:
+        raise files.ReadError(f"{path} sets UPPER_LANES {upper_lanes}, not 1 to {LANES - 1}")
+    return upper_lanes
 
 
 def check_layers(layout, library):
@@ -443,10 +476,16 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files, technology first")
     parser.add_argument("--settings", help="the flow's settings")
     parser.add_argument("--floorplan", help="the floorplan's DEF, for the starting utilization")
-    parser.add_argument("--macros", type=int, default=19, help="planned macro count")
+    parser.add_argument("--macros", type=int, required=True, help="planned macro count")
+    parser.add_argument("--lanes", type=int, required=True, help="lane count of the level")
+    parser.add_argument("--chains", type=int, required=True, help="planned scan chain count")
+    parser.add_argument("--rtl", required=True, help="the level's top RTL, which sets the lane split")
     args = parser.parse_args()
 
+    global LANES, CHAINS
+    LANES, CHAINS = args.lanes, args.chains
     try:
+        upper_lanes = read_upper_lanes(args.rtl)
         print(f"reading {len(args.lef)} LEF files")
         library = files.read_lef(args.lef)
         settings = files.read_settings(args.settings) if args.settings else {}
@@ -465,16 +504,19 @@ def main():
         print("utilization")
         utilization = check_utilization(layout, library, die, notch, settings, args.floorplan)
         print("macros")
-        check_macros(layout, library, notch, args.macros)
+        rows = settings.get("notch_macro_rows")
+        if rows is None:
+            raise files.ReadError("the settings give no notch_macro_rows")
+        check_macros(layout, library, notch, args.macros, int(rows))
         check_macro_gates(layout, library)
         print("pins")
-        check_pins(layout, die, notch)
+        check_pins(layout, die, notch, upper_lanes, args.rtl)
         print("layers")
         check_layers(layout, library)
         check_settings(settings)
         print("scan")
         check_scan(layout, library, settings)
-    except (files.ReadError, ValueError, KeyError, IndexError) as error:
+    except (files.ReadError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL check_floorplan: cannot read the design: {error}")
         return 1
 

@@ -11,9 +11,16 @@ proc fail {text} {
   exit 1
 }
 
+# Take the level's lane and chain counts
+foreach name {VIEWS_LANES VIEWS_CHAINS} {
+  if {![info exists ::env($name)] || ![string is integer -strict $::env($name)] || $::env($name) <= 0} {
+    fail "$name is not a positive count"
+  }
+}
+set lanes $::env(VIEWS_LANES)
+set chains $::env(VIEWS_CHAINS)
+
 # Ports of the interface: name, direction and width, 0 for a single bit
-set lanes 12
-set chains 16
 set interface [list \
   clk input 0 rst_n input 0 lane_valid input $lanes lane_data input [expr {32 * $lanes}] lane_marker input 0 \
   out_valid output 0 out_data output 64 out_last output 0 \

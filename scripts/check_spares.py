@@ -186,6 +186,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="LEF files, technology first")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist, for the revision ties")
+    parser.add_argument("--top", required=True, help="top module of the synthesized netlist")
     parser.add_argument("--plan", required=True, help="the settings' spare plan: cell and count pairs")
     parser.add_argument("--prefix", required=True, help="name prefix of the spare cells")
     parser.add_argument("--tie", required=True, help="tie cell of the spares")
@@ -207,7 +208,7 @@ def main():
                 raise files.ReadError(f"{args.def_file} has no {section} section")
         netlist = files.netlist_from_layout(layout)
         note(f"reading {args.netlist}")
-        reference = files.read_verilog(args.netlist, "tpf")
+        reference = files.read_verilog(args.netlist, args.top)
 
         prefix = args.prefix + "_"
         ours = [name for name in layout.components if name.startswith(prefix)]

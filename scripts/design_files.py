@@ -583,20 +583,33 @@ def expand_bits(tokens, widths):
 
 # flow settings
 
-def read_settings(path):
-    """Collect 'set NAME value' and 'export NAME = value' lines of the flow's settings."""
-    settings = {}
+def settings_lines(path):
+    """Yield the settings' lines, with the lines of each file that they source in its place."""
     with open_text(path) as handle:
         for line in handle:
-            line = line.split("#", 1)[0].strip()
-            match = re.match(r"(?:export\s+)?(\w+)\s*[:?+]?=\s*(.*)$", line)
-            if not match:
-                match = re.match(r"set\s+(?:::env\()?(\w+)\)?\s+(.*)$", line)
+            match = re.match(r"\s*source\s+(\S+)\s*$", line)
             if match:
-                value = match.group(2).strip()
-                if value.startswith("{") and value.endswith("}") or value.startswith('"') and value.endswith('"'):
-                    value = value[1:-1]
-                settings[match.group(1)] = value
+                yield from settings_lines(match.group(1))
+            else:
+                yield line
+
+
+def read_settings(path):
+    """Collect 'set NAME value' and 'export NAME = value' lines of the flow's settings.
+
+    A level's settings source the shared ones and set their own values after
+    them, so the last value of each name counts."""
+    settings = {}
+    for line in settings_lines(path):
+        line = line.split("#", 1)[0].strip()
+        match = re.match(r"(?:export\s+)?(\w+)\s*[:?+]?=\s*(.*)$", line)
+        if not match:
+            match = re.match(r"set\s+(?:::env\()?(\w+)\)?\s+(.*)$", line)
+        if match:
+            value = match.group(2).strip()
+            if value.startswith("{") and value.endswith("}") or value.startswith('"') and value.endswith('"'):
+                value = value[1:-1]
+            settings[match.group(1)] = value
     return settings
 
 

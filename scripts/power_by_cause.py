@@ -25,22 +25,25 @@ import tomllib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import design_files as files
 
-MACRO_KINDS = (
-    ("accumulator banks", re.compile(r"^gen_lane\[\d+\]\.u_lane\.u_bank\.u_macro$")),
-    ("cell buffers", re.compile(r"^gen_cell_buffer\[\d+\]\.u_cell_buffer\.u_sram\.u_macro$")),
-    ("result table", re.compile(r"^u_fit\.u_result_table\.u_macro$")),
+# Register files and units by their names below the core prefix, which
+# name_patterns puts in front; the spare cells stand at the top
+MACRO_KIND_NAMES = (
+    ("accumulator banks", r"gen_lane\[\d+\]\.u_lane\.u_bank\.u_macro$"),
+    ("cell buffers", r"gen_cell_buffer\[\d+\]\.u_cell_buffer\.u_sram\.u_macro$"),
+    ("result table", r"u_fit\.u_result_table\.u_macro$"),
 )
-UNITS = (
-    ("lanes", re.compile(r"^gen_lane\[\d+\]\.")),
-    ("cell buffers", re.compile(r"^gen_cell_buffer\[\d+\]\.")),
-    ("reduce", re.compile(r"^u_reduce\.")),
-    ("sequencer", re.compile(r"^u_sequencer\.")),
-    ("fit", re.compile(r"^u_fit\.")),
-    ("output", re.compile(r"^u_output\.")),
-    ("ring", re.compile(r"^u_ring\.")),
-    ("reset synchronizers", re.compile(r"^u_(core|ring)_reset_sync\.")),
-    ("spare cells", re.compile(r"^spare_")),
+UNIT_NAMES = (
+    ("lanes", r"gen_lane\[\d+\]\."),
+    ("cell buffers", r"gen_cell_buffer\[\d+\]\."),
+    ("reduce", r"u_reduce\."),
+    ("sequencer", r"u_sequencer\."),
+    ("fit", r"u_fit\."),
+    ("output", r"u_output\."),
+    ("ring", r"u_ring\."),
+    ("reset synchronizers", r"u_(core|ring)_reset_sync\."),
 )
+MACRO_KINDS = ()
+UNITS = ()
 FLOW_BUFFERS = (("hold buffers", "hold"), ("repair buffers", "rebuffer"), ("input buffers", "input"),
                 ("output buffers", "output"), ("resizer copies", "remap"))
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
@@ -49,6 +52,14 @@ MW = 1e3
 
 class Fail(Exception):
     pass
+
+
+def name_patterns(prefix):
+    global MACRO_KINDS, UNITS
+    core = "^" + re.escape(prefix)
+    MACRO_KINDS = tuple((kind, re.compile(core + pattern)) for kind, pattern in MACRO_KIND_NAMES)
+    UNITS = tuple((unit, re.compile(core + pattern)) for unit, pattern in UNIT_NAMES) + (
+        ("spare cells", re.compile(r"^spare_")),)
 
 
 def unit_of(name):
@@ -270,6 +281,8 @@ def main():
     parser = argparse.ArgumentParser(description="Group a sign-off power run by cause.")
     parser.add_argument("--run", required=True, help="folder of the sign-off run (its --out)")
     parser.add_argument("--netlist", required=True, help="final netlist of the layout that the run judged")
+    parser.add_argument("--top", required=True, help="top module of the netlist")
+    parser.add_argument("--prefix", required=True, help="core prefix of the level, empty for tpf")
     parser.add_argument("--lef", action="append", default=[], help="LEF files, technology first")
     parser.add_argument("--liberty", action="append", default=[], help="TT Liberty files")
     parser.add_argument("--limits", required=True, help="locked limits, for the per-macro allowance")
@@ -285,6 +298,7 @@ def main():
 
 
 def run(args):
+    name_patterns(args.prefix)
     report_path = os.path.join(args.run, "report.json")
     with open(report_path) as stream:
         report = json.load(stream)
@@ -308,7 +322,7 @@ def run(args):
     library = files.read_lef(args.lef)
     directions = {(cell, pin): data["direction"] for cell, macro in library.macros.items()
                   for pin, data in macro["pins"].items()}
-    netlist = files.read_verilog(args.netlist, "tpf")
+    netlist = files.read_verilog(args.netlist, args.top)
     split_buses(netlist)
     leakage, energy = read_liberty(args.liberty)
 

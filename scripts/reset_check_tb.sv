@@ -4,8 +4,11 @@
 
 module reset_check_tb;
 
-  localparam int LANES = 12;
-  localparam int CHAINS = 16;
+  // The level's top, its lane and chain counts, and the tpf instance inside
+  // it come from the file list: TPF_TOP, TPF_LANES, TPF_CHAINS and TPF_CORE
+  // (dut, or dut.u_tpf in a wrapper).
+  localparam int LANES = `TPF_LANES;
+  localparam int CHAINS = `TPF_CHAINS;
   localparam realtime CORE_HALF = 0.3472;
   localparam realtime RING_HALF = 2.5;
 
@@ -42,7 +45,7 @@ module reset_check_tb;
   int gates_open = 0;
   int gates_unknown = 0;
 
-  tpf dut (
+  `TPF_TOP dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .lane_valid      (lane_valid),
@@ -68,15 +71,15 @@ module reset_check_tb;
   logic [GATES-1:0] gate_enables;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : bank_gate
-    assign gate_enables[2*lane]     = dut.gen_lane[lane].u_lane.u_bank.read_enable;
-    assign gate_enables[2*lane + 1] = dut.gen_lane[lane].u_lane.u_bank.write_enable;
+    assign gate_enables[2*lane]     = `TPF_CORE.gen_lane[lane].u_lane.u_bank.read_enable;
+    assign gate_enables[2*lane + 1] = `TPF_CORE.gen_lane[lane].u_lane.u_bank.write_enable;
   end
   for (genvar pair = 0; pair < LANES / 2; pair++) begin : buffer_gate
-    assign gate_enables[2*(LANES + pair)]     = dut.gen_cell_buffer[pair].u_cell_buffer.u_sram.read_enable;
-    assign gate_enables[2*(LANES + pair) + 1] = dut.gen_cell_buffer[pair].u_cell_buffer.u_sram.write_enable;
+    assign gate_enables[2*(LANES + pair)]     = `TPF_CORE.gen_cell_buffer[pair].u_cell_buffer.u_sram.read_enable;
+    assign gate_enables[2*(LANES + pair) + 1] = `TPF_CORE.gen_cell_buffer[pair].u_cell_buffer.u_sram.write_enable;
   end
-  assign gate_enables[GATES-2] = dut.u_fit.u_result_table.read_enable;
-  assign gate_enables[GATES-1] = dut.u_fit.u_result_table.write_enable;
+  assign gate_enables[GATES-2] = `TPF_CORE.u_fit.u_result_table.read_enable;
+  assign gate_enables[GATES-1] = `TPF_CORE.u_fit.u_result_table.write_enable;
 
   // clocks
   always #(CORE_HALF) clk = ~clk;

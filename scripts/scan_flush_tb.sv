@@ -4,10 +4,9 @@
 
 module scan_flush_tb;
 
-  // CHAINS, LENGTH, INVERTED and CYCLES, traced from the netlist
+  // CHAINS, LENGTH, INVERTED and CYCLES, traced from the netlist, and its
+  // top as SCAN_FLUSH_TOP
   `include "chains.svh"
-
-  localparam int LANES = 12;
 
   logic clk = 1'b0;
   logic scan_en = 1'b1;
@@ -19,7 +18,7 @@ module scan_flush_tb;
   int missed [CHAINS];
   int failures = 0;
 
-  tpf dut (
+  `SCAN_FLUSH_TOP dut (
     .clk             (clk),
     .rst_n           (1'b0),
     .lane_valid      ('0),

@@ -7,7 +7,8 @@
 # endpoints under the bound and under zero, and the worst path's ends.
 # Environment: CLASS_LEFS, CLASS_LIBERTY, CLASS_DEF, CLASS_SDC, CLASS_SPEF
 # (a file, or 'none' to estimate from placement with CLASS_RC), CLASS_CORNER
-# (a label), CLASS_DELAY (max or min), CLASS_SLACK_MAX (ps).
+# (a label), CLASS_DELAY (max or min), CLASS_SLACK_MAX (ps), CLASS_PREFIX
+# (the level's core prefix, which may be empty).
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -72,6 +73,21 @@ set classes {
   fit {u_fit.*} {u_fit.*}
   rest {*} {*}
 }
+
+# Put the core prefix of a wrapper level, empty for tpf, before every
+# instance pattern that does not start with a wildcard
+if {![info exists ::env(CLASS_PREFIX)]} {
+  puts "FAIL timing_classes: CLASS_PREFIX is not set"
+  exit 1
+}
+set prefix $::env(CLASS_PREFIX)
+set classes [concat {*}[lmap {class starts ends} $classes {
+  if {$class ne "ports"} {
+    set starts [lmap pattern $starts {expr {[string match {\**} $pattern] ? $pattern : "$prefix$pattern"}}]
+    set ends [lmap pattern $ends {expr {[string match {\**} $pattern] ? $pattern : "$prefix$pattern"}}]
+  }
+  list $class $starts $ends
+}]]
 
 proc matches {name patterns} {
   foreach pattern $patterns {

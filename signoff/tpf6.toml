@@ -176,3 +176,176 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/regfile_write_enable_late.patch"
 fails = "bench"
+
+# Faults of the project's own checks
+# The output stage's pending flags kept out of the core reset
+[[fault]]
+name = "output_pending_unreset"
+patch = "tests/cases/faults/output_pending_unreset.patch"
+command = "make reset-check LEVEL=tpf6"
+says = "FAIL reset_check: 1128 unknown control outputs"
+
+# The banks' read clock gates open through a core reset
+[[fault]]
+name = "reset_bank_read_gate_open"
+patch = "tests/cases/faults/bank_read_gate_open_in_reset.patch"
+command = "make reset-check LEVEL=tpf6"
+says = "37 cycles with a register-file gate open in reset"
+
+# Two lane pins swap places along the notch edge
+[[fault]]
+name = "floorplan_lane_pins_swapped"
+build = "python3 tests/cases/faults/damage.py lane-order build/tpf6/6_final.def"
+command = "make check-floorplan LEVEL=tpf6"
+says = "first: lane pins in the clustering block's order"
+release = true
+needs = ["build/tpf6/6_final.def", "build/tpf6/2_floorplan.def"]
+
+# Lane 2 moved onto the notch's vertical edge, a 3/3 split against the
+# top RTL's UPPER_LANES of 2
+[[fault]]
+name = "floorplan_lane_split"
+build = "python3 tests/cases/faults/damage.py lane-split build/tpf6/6_final.def"
+command = "make check-floorplan LEVEL=tpf6"
+says = "first: lane split UPPER_LANES 2 of tpf6.sv: lanes 0 to 1 and lane_marker down the notch's vertical edge, 2 to 5 along its horizontal edge, 1 elsewhere lane 2 (notch_vertical)"
+release = true
+needs = ["build/tpf6/6_final.def", "build/tpf6/2_floorplan.def"]
+
+# One register file's read clock gate moved 20 um off its macro
+[[fault]]
+name = "floorplan_gate_off_macro"
+build = "python3 tests/cases/faults/damage.py gate-far build/tpf6/6_final.def"
+command = "make check-floorplan LEVEL=tpf6"
+says = "from its macro (u_tpf.gen_cell_buffer[0].u_cell_buffer.u_sram.u_read_gate.u_cell), at most 5.0 um"
+release = true
+needs = ["build/tpf6/6_final.def", "build/tpf6/2_floorplan.def"]
+
+# Just enough LVT cells swapped for SLVT to pass the 25% limit by one cell
+[[fault]]
+name = "vt_slvt_over_limit"
+build = "python3 tests/cases/faults/damage.py slvt build/tpf6/6_final.def"
+command = "make check-vt LEVEL=tpf6"
+says = "FAIL vt_mix: SLVT 25.0%"
+release = true
+needs = ["build/tpf6/6_final.def"]
+
+# The out_valid port register clocked from the clock port, ahead of the tree
+[[fault]]
+name = "clock_port_register_on_root"
+build = "python3 tests/cases/faults/damage.py clock-root build/tpf6/6_final.def"
+command = "make clock-report LEVEL=tpf6"
+says = "FAIL clock_report: SS, port register arrival over 5% of the period"
+release = true
+needs = ["build/tpf6/6_final.def", "build/tpf6/6_final.spef"]
+
+# One scan flop with its scan enable tied low (the first in the netlist;
+# a clock gate's SE, which the scan flush does not reach, and the spare
+# flops are passed over)
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/cases/faults/damage.py scan-enable build/tpf6/6_final.v"
+command = "make scan-flush LEVEL=tpf6"
+says = "scan flush: FAIL on 1 chains"
+release = true
+needs = ["build/tpf6/6_final.v"]
+
+# One net's wire and via onto one of its pins removed
+[[fault]]
+name = "layout_pin_cut_off"
+build = "python3 tests/cases/faults/damage.py cut-pin build/tpf6/5_eco.def"
+command = "make check-layout LEVEL=tpf6"
+says = "nets with a pin that the wiring misses 1"
+release = true
+needs = ["build/tpf6/5_eco.def"]
+
+# One flop's scan enable cut off the scan_en tree in the final layout
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/cases/faults/cut_scan_enable.py build/tpf6/6_final.def"
+command = "make check-scan-enable LEVEL=tpf6 CHECKS_THREADS=2"
+says = "FAIL scan_enable_check: pins with no arrival"
+release = true
+needs = ["build/tpf6/6_final.def", "build/tpf6/6_final.spef"]
+
+# Faults of the hand-off view readers
+# The abstract blocks the notch on M4, as the writer's bounding-box obstruction did
+[[fault]]
+name = "views_lef_notch_blocked"
+build = "python3 tests/cases/faults/damage_views.py lef-notch build/tpf6/views/tpf6.lef"
+command = "make check-lef LEVEL=tpf6"
+says = "obstructions over the notch: 1"
+release = true
+needs = ["build/tpf6/views/tpf6.lef"]
+
+# The SS model loses the setup arc of lane_marker
+[[fault]]
+name = "views_liberty_setup_arc_dropped"
+build = "python3 tests/cases/faults/damage_views.py liberty-arc build/tpf6/views/tpf6_ss.lib"
+command = "make check-liberty-ss LEVEL=tpf6"
+says = "199 bits with setup and hold against clk, 1 missing"
+release = true
+needs = ["build/tpf6/views/tpf6_ss.lib", "build/tpf6/views/tpf6.sdc"]
+
+# The hand-off constraints source the sign-off installation's helper again
+[[fault]]
+name = "views_sdc_sources_signoff"
+build = "python3 tests/cases/faults/damage_views.py sdc-source build/tpf6/views/tpf6.sdc"
+command = "make check-sdc LEVEL=tpf6"
+says = "commands that need a sourced file or an inner pin: 1"
+release = true
+needs = ["build/tpf6/views/tpf6.sdc", "build/tpf6/views/tpf6.v"]
+
+# The parasitics lose the net of lane_data[0]
+[[fault]]
+name = "views_spef_port_net_dropped"
+build = "python3 tests/cases/faults/damage_views.py spef-net build/tpf6/views/tpf6.spef"
+command = "make check-netlist LEVEL=tpf6"
+says = "loaded nets without parasitics: 1"
+release = true
+needs = ["build/tpf6/views/tpf6.v", "build/tpf6/views/tpf6.spef", "build/tpf6/views/tpf6.sdc"]
+
+# The netlist loses one register-file macro
+[[fault]]
+name = "views_netlist_macro_dropped"
+build = "python3 tests/cases/faults/damage_views.py netlist-macro build/tpf6/views/tpf6.v"
+command = "make check-netlist LEVEL=tpf6"
+says = "fakeregfile_64x64 macros: 9, expected 10"
+release = true
+needs = ["build/tpf6/views/tpf6.v", "build/tpf6/views/tpf6.spef", "build/tpf6/views/tpf6.sdc"]
+
+# Two pins of the left edge swap places in the pin order
+[[fault]]
+name = "views_pin_order_swapped"
+build = "python3 tests/cases/faults/damage_views.py pin-order build/tpf6/views/pin_order.csv"
+command = "make check-pin-order LEVEL=tpf6"
+says = "first difference at place 2"
+release = true
+needs = ["build/tpf6/views/tpf6.lef", "build/tpf6/views/pin_order.csv"]
+
+# One spare cell's input taken off its tie net
+[[fault]]
+name = "spare_input_untied"
+build = "python3 tests/cases/faults/damage.py spare-untie build/tpf6/6_final.def"
+command = "make check-spares LEVEL=tpf6"
+says = "spare inputs off a tie net: 1"
+release = true
+needs = ["build/tpf6/6_final.def", "build/tpf6/1_synth.v"]
+
+# The change-order tooling refuses a register that changes its clock
+[[fault]]
+name = "eco_clock_domain_change"
+patch = "tests/eco/clock_domain.patch"
+command = "make eco-patch LEVEL=tpf6 BUILD=build/eco-fault ECO_BASE=build ECO_NETLIST=build/eco-fault/tpf6/1_synth.v ECO_MODE=all"
+says = "changes its clock, a clock-domain change that the change order cannot follow"
+release = true
+needs = ["build/tpf6/6_final.def", "build/tpf6/6_final.odb", "build/tpf6/6_final.spef"]
+
+# The change-order tooling refuses a metal-only change of this layout that
+# leaves the revision code as it was
+[[fault]]
+name = "eco_revision_not_stepped"
+patch = "tests/eco/revision_unchanged.patch"
+command = "make eco-patch LEVEL=tpf6 BUILD=build/eco-fault ECO_BASE=build ECO_NETLIST=build/eco-fault/tpf6/1_synth.v ECO_MODE=metal"
+says = "the revision code goes from 0x101 to 0x101"
+release = true
+needs = ["build/tpf6/6_final.def", "build/tpf6/6_final.odb", "build/tpf6/6_final.spef"]

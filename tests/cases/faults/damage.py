@@ -148,15 +148,21 @@ def flip(text):
     return replace_component(text, moved, moved.group(4), moved.group(5), mirror[moved.group(6)])
 
 
-def notch(text):
+def notch_corner(text):
+    """The die's inner corner, where the notch starts."""
     points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", re.search(r"DIEAREA (.*);", text).group(1))]
     x0, y0 = min(x for x, _ in points), min(y for _, y in points)
     x1, y1 = max(x for x, _ in points), max(y for _, y in points)
     inner = [(x, y) for x, y in points if x0 < x < x1 and y0 < y < y1]
     if len(inner) != 1:
         raise SystemExit("damage: the die has no notch")
+    return inner[0]
+
+
+def notch(text):
+    corner = notch_corner(text)
     moved = macros(text)[0]
-    x, y = inner[0][0] + 20000, (inner[0][1] // 2160 + 10) * 2160
+    x, y = corner[0] + 20000, (corner[1] // 2160 + 10) * 2160
     return replace_component(text, moved, x, y, "N")
 
 
@@ -234,13 +240,14 @@ def clock_root(text):
 
 def scan_enable(text):
     """Tie the scan enable of the netlist's first scan flop low; clock gates
-    have an SE pin too, which a scan flush does not see."""
+    have an SE pin too, which a scan flush does not see, and the spare flops'
+    SE is tied low already."""
     for match in re.finditer(r"^\s*\.SE\((\S+?)\),", text, re.M):
         start = match.start()
         while not re.match(r" \S", text[start:start + 2]):
             start = text.rindex("\n", 0, start - 1) + 1
         cell, flop = text[start:].split()[:2]
-        if not cell.startswith("SDF"):
+        if not cell.startswith("SDF") or flop.startswith("spare_"):
             continue
         note(f"scan enable of {flop} ({cell}) tied low, was {match.group(1)}")
         return text[:match.start(1)] + "1'b0" + text[match.end(1):]
@@ -271,10 +278,47 @@ def gate_far(text):
     return replace_component(text, moved, int(moved.group(4)) + 20000, moved.group(5), moved.group(6))
 
 
+def lane_split(text):
+    """Move the first lane of the notch's horizontal edge onto its vertical edge, below the lanes there
+    and above the marker, and space that edge's pins evenly again: one lane more on the vertical edge."""
+    notch_x, notch_y = notch_corner(text)
+
+    # Find the lane pins on the vertical edge, top to bottom
+    start, end = section(text, "PINS")
+    pattern = re.compile(r"^    - (lane_\S+) \+ NET .*?\n(        \+ LAYER .*?)\n        \+ (FIXED|PLACED) "
+                         r"\( (-?\d+) (-?\d+) \) (\S+) ;$", re.M | re.S)
+    pins = {match.group(1): match for match in pattern.finditer(text, start, end)}
+    vertical = sorted((name for name, match in pins.items()
+                       if abs(int(match.group(4)) - notch_x) < 1000 and int(match.group(5)) > notch_y),
+                      key=lambda name: -int(pins[name].group(5)))
+    lanes = sorted(int(re.search(r"\d+", name).group()) for name in pins if name.startswith("lane_valid["))
+    lower = [lane for lane in lanes if f"lane_valid[{lane}]" not in vertical]
+    if not vertical or vertical[-1] != "lane_marker" or not lower:
+        raise SystemExit("damage: no marker at the foot of the vertical edge, or no lane on the horizontal edge")
+    moved = lower[0]
+    names = [f"lane_valid[{moved}]"] + [f"lane_data[{32 * moved + bit}]" for bit in range(32)]
+    order = vertical[:-1] + names + ["lane_marker"]
+
+    # Space the pins on the M4 pitch from the top pin down to the marker
+    top = int(pins[vertical[0]].group(5))
+    pitch = (top - int(pins["lane_marker"].group(5))) // (len(order) - 1) // 48 * 48
+    shape = pins[vertical[0]].group(2)
+    x = pins[vertical[0]].group(4)
+    edits = []
+    for place, name in enumerate(order):
+        match = pins[name]
+        edits.append((match.start(2), match.end(6), f"{shape}\n        + {match.group(3)} ( {x} {top - place * pitch} ) N"))
+    for begin, finish, replacement in sorted(edits, reverse=True):
+        text = text[:begin] + replacement + text[finish:]
+    note(f"lane {moved} moved to the notch's vertical edge: {len(order)} pins there at a {pitch} dbu pitch, "
+         f"lanes 0 to {moved} above lane_marker")
+    return text
+
+
 DAMAGES = {"unroute": unroute, "cut-pin": cut_pin, "split": split, "overlap": overlap, "off-step": off_step,
            "flip": flip, "notch": notch, "supply": supply, "lane-order": lane_order, "slvt": slvt,
            "clock-root": clock_root, "scan-enable": scan_enable, "spare-untie": spare_untie,
-           "gate-far": gate_far}
+           "gate-far": gate_far, "lane-split": lane_split}
 
 
 def main():
