@@ -3,6 +3,8 @@
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := $(BUILD)/signoff
+# Output folders of the short runs, one set for each level
+SIGNOFF_LEVEL_TAG := $(if $(filter tpf,$(LEVEL)),,-$(LEVEL))
 
 .PHONY: ci ci-bench ci-early check-route check-layout signoff release signoff-timing lock-check
 
@@ -11,7 +13,7 @@ lock-check:
 
 # lock, design, bench, coverage and mutants on the RTL
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench$(SIGNOFF_LEVEL_TAG)
 
 # constraints and taps on the placed design
 # A metal-only release places nothing of its own, so its patched layout,
@@ -19,7 +21,7 @@ ci-bench:
 EARLY_DEF ?= $(if $(ECO_BASE),$(BUILD)/$(LEVEL)/5_eco.def,$(BUILD)/$(LEVEL)/3_place.def)
 
 ci-early: $(EARLY_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/ci-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/ci-early$(SIGNOFF_LEVEL_TAG)
 
 # Routed layout that the layout check reads, and where it keeps its log
 ROUTED_STAGE ?= 5_eco
@@ -61,7 +63,7 @@ ci: cases-check
 
 $(addprefix ci-level-,$(LEVELS)): ci-level-%:
 	@echo "ci: level $*"
-	@$(MAKE) --no-print-directory LEVEL=$* $(CI_LEVEL)
+	@$(MAKE) --no-print-directory -j1 LEVEL=$* $(CI_LEVEL)
 endif
 
 # the whole sign-off and the project's own checks, outside CI
@@ -84,7 +86,7 @@ layouts: $(addprefix layout-,$(LEVELS))
 
 # Build both layouts and their views side by side first
 $(addprefix layout-,$(LEVELS)): layout-%:
-	@$(MAKE) --no-print-directory LEVEL=$* finish views $(if $(filter tpf,$*),$(RELEASE_BASE_LAYOUT))
+	@$(MAKE) --no-print-directory -j1 LEVEL=$* finish views $(if $(filter tpf,$*),$(RELEASE_BASE_LAYOUT))
 
 signoff release:
 	@$(MAKE) --no-print-directory -j $(words $(LEVELS)) layouts
@@ -95,4 +97,4 @@ endif
 
 # timing and electrical checks alone, between layouts
 signoff-timing: finish
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)/timing
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)/timing$(SIGNOFF_LEVEL_TAG)
