@@ -16,12 +16,17 @@ gates sit, their enables, reset, scan shift, and a read and a write of one
 address at one edge) before its release build, which gave rows R24 to R28.
 The 1.6 GHz grade of release 1.3 was worked through for what a shorter
 period changes at the ports and in the cases before its release build,
-which gave rows R29 to R31.
+which gave rows R29 to R31. The six-lane derivative's section of the
+specification was then reviewed by one reviewer with no part in it, by
+reading and arithmetic. Of the five findings, D1 to D5, four are fixed in
+that section and one was already handled by the bench as built. Rows R32 to
+R37 give the other changes made for the derivative.
 Fixes are in the documents, the
 tooling or the checks, or the row says why there is none. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench
-(``tb/tpf_tb.sv``, plusargs in ``design.json``). The last column names the
+(``tb/tpf_tb.sv``, plusargs in ``design.json`` and, for the derivative,
+``designs/tpf6.json``). The last column names the
 fault, a patch under ``tests/cases/faults/`` that breaks only the fix, on
 which that test was seen to fail. Every fault fails the sign-off bench.
 Those of R10 also fail the qualified-data check of the testbench probes
@@ -402,3 +407,152 @@ only check that saw them.
        ``review_r1_empty_clusters``, ``review_r5_forward_on_cells``,
        ``review_r8_colliding_read`` and the four register-file gate faults
        in the sign-off run, and passes under ``review_r2_reset_spacing``
+   * - D1
+     - The notch's vertical edge is 0.40 H long and its horizontal edge
+       0.56 H, so six lanes split by edge length come to exactly 2.5 and
+       3.5. The plan rounded the split, and the result then depends on the
+       rounding function: half to even gives 2, half up gives 3. A 3/3
+       split puts lane 2 on the vertical edge apart from lane 3, whose cell
+       buffer it shares, against the six-lane clustering block's pin order.
+     - high
+     - The split is the clustering block's pin order: lanes 0 and 1 down the
+       vertical edge, the marker at the inner corner, lanes 2 to 5 along the
+       horizontal edge. It is the constant ``UPPER_LANES``, written once in
+       the level's top RTL (5 in ``rtl/tpf.sv``, 2 in ``rtl/tpf6.sv``), from
+       which the RTL groups the reduction and the floorplan and pin scripts
+       place macros and pins.
+     - ``make check-floorplan`` at both lane counts holds every lane's
+       placed pins to its edge by ``UPPER_LANES``.
+     - ``damage.py lane-split`` (a 3/3 pin placement, lane 2 moved to the
+       vertical edge): ``make check-floorplan`` fails
+   * - D2
+     - A wrapper that set only ``LANES`` would keep the ring's code at
+       0x031, so a six-lane chip would read as release 1.3 of the 12-lane
+       block, and a metal-only change of the derivative would step the
+       12-lane block's code.
+     - medium
+     - ``tpf`` takes the code and the split as parameters, and ``tpf6``
+       sets them. The derivative reads 0x101, with 1 in bits 11:8, which no
+       12-lane release reads.
+     - The bench's capture check in every run of the derivative, against
+       the code 101 that the six-lane model writes into
+       ``tests/cases/tpf6/revision.hex``.
+     - ``tpf6_revision_code_bit`` (the wrapper's bit 0 from its spare tie,
+       reads 0x100) and ``tpf6_revision_case_102`` (case files expecting
+       0x102): every run with a ring capture fails
+   * - D3
+     - The plan sized the outline from an estimate scaled from the 12-lane
+       block, about 29,000 synthesized and 37,000 placed cells, at about
+       166 x 104 um. The first synthesis, 11% larger with 32,159 cells,
+       would start that outline near 60%, outside the floorplan's one
+       point, and an outline cannot change once chip integration has
+       planned around it.
+     - medium
+     - The outline is derived from the first synthesis by the 12-lane
+       block's rule with ``flow/outline.py``, 171.936 x 107.460 um at 55.8%,
+       and frozen in the level's settings.
+     - Sign-off goal ``die_area_um2`` from 18,439 to 18,513; the
+       floorplan's stop beyond one point of 56%, and ``make
+       check-floorplan`` (56.4% with the spares).
+     - none: not planted
+   * - D4
+     - The plan held the 12-lane rebuild of this tree to release 1.3's
+       layout byte for byte. The GDS file carries the time of its run in
+       its headers, so no two builds of one layout match, and the check
+       would fail on every rebuild.
+     - low
+     - The final DEF, the netlist, the LEF and the pin order are held byte
+       for byte, and the GDS in geometry.
+     - The final DEF's digest against release 1.3's (sha256
+       1606ea2143188c27...); ``make compare-base-views`` for the LEF and the
+       pin order; sign-off ``drc`` and ``lvs``, which find the GDS's wires,
+       vias, pins and cells equal to the database's.
+     - none: not planted
+   * - D5
+     - A bench that instantiates ``tpf`` with six lanes runs on the RTL,
+       but the derivative's netlist holds only ``tpf6`` to instantiate, and
+       sign-off refuses a bench that overrides the design's parameters.
+     - medium
+     - Already handled by the bench as built. Its top module, lane count,
+       chain count and case folder are set by the bench's defines in each
+       design description (``design.json``, ``designs/tpf6.json``), and
+       the six-lane cases come from the model built for six lanes into
+       ``tests/cases/tpf6/``.
+     - The sign-off bench of each level: all 12 runs, with the level's top
+       found once as ``dut``.
+     - none: not planted
+   * - R32
+     - The shift-mode constraints timed chains 0 to 14 on ``clk`` and chain
+       15 on ``ring_clk``. With the derivative's 13 chains they would name
+       ports that do not exist and time the ring chain, chain 12, on
+       ``clk``.
+     - medium
+     - ``constraints/tpf_shift.sdc``, which both levels use, counts the
+       scan ports and times the last chain on ``ring_clk`` and the others
+       on ``clk``.
+     - Sign-off ``sdc``, ``constrained`` and ``slack`` in mode ``shift`` on
+       the first derivative layout, and the 12-lane rebuild (R37).
+     - none: not planted
+   * - R33
+     - The scan stitch made 15 chains on ``clk`` and chain 15 on
+       ``ring_clk`` whatever the ports, so it would stitch 16 chains onto
+       the derivative's 13 scan ports.
+     - medium
+     - ``flow/scan_stitch.tcl`` takes the chain count from the scan ports
+       and gives the last chain to ``ring_clk``.
+     - The derivative's stitch (12 chains of 753 to 755 flops on ``clk``
+       and 193 on ``ring_clk``, all 9,239 flops); ``make check-floorplan``
+       and ``make scan-flush`` on the derivative (13 chains of 193 to 755
+       flops shift their pattern out).
+     - none: not planted
+   * - R34
+     - The floorplan found macros by their names at the top level, split
+       the lanes by edge length (D1) and stacked two macro rows under the
+       notch, so it stopped on the derivative's macros below ``u_tpf``, and
+       its area under the notch holds one row only.
+     - medium
+     - ``flow/floorplan.py`` finds macros below a wrapper, takes the split
+       from the level's top RTL and places ``notch_macro_rows`` rows under
+       the notch, the bottom row running on to the right edge when that is
+       1.
+     - ``make check-floorplan`` at both lane counts (macro rows, pins by
+       ``UPPER_LANES``); the derivative's floorplan; the 12-lane rebuild
+       (R37).
+     - ``damage.py lane-split``, as D1
+   * - R35
+     - A second, full copy of the flow settings for the derivative would
+       let the two levels drift apart in more than their outlines.
+     - low
+     - ``flow/settings_tpf6.tcl`` sources the 12-lane settings and sets
+       only the outline, the spares and the names below the wrapper. The
+       scripts' readers follow the source and take the last value of each
+       name.
+     - The derivative's floorplan, which reads its outline and its 504
+       spares through the sourced file; ``make check-spares`` on the
+       derivative (504 spares, every register within 23.2 um of each kind);
+       the 12-lane rebuild (R37).
+     - none: not planted
+   * - R36
+     - The build folder, the design description and the sign-off
+       configuration were fixed to ``tpf``, so a derivative build would
+       overwrite the 12-lane one.
+     - medium
+     - ``make LEVEL=tpf6`` builds the derivative in ``build/tpf6/`` from its
+       own design description, settings, top RTL and sign-off
+       configuration. ``make ci``, ``signoff`` and ``release`` run every
+       level unless ``LEVEL`` is given.
+     - The first derivative layout, built beside the 12-lane one, and its
+       sign-off run of the layout and timing groups
+       (``build/signoff/tpf6-layout``): 19 checks passed.
+     - none: not planted
+   * - R37
+     - Every change above touches files that the 12-lane build reads, and
+       the 12-lane block's ``frozen`` check holds only its pins, pin order
+       and outline, so a change could move its cells unseen.
+     - medium
+     - The 12-lane block is rebuilt from this tree and held to release
+       1.3's at every stage.
+     - The 12-lane rebuild: synthesized netlist, floorplan and placement
+       equal to a build of 8cd2143, final DEF sha256 1606ea2143188c27...,
+       release 1.3's digest at its commit.
+     - none: not planted

@@ -4,7 +4,9 @@ Integration notes
 This note is for you if you place ``tpf`` in a chip. The block is a hard
 macro on ASAP7 with an L-shaped outline whose notch, at the top-right corner,
 is left for the clustering block that feeds it. The ports and their behaviour
-are specified in the interface document (*Mineral-TPF interface*).
+are specified in the interface document (*Mineral-TPF interface*). The
+six-lane derivative ``tpf6`` is a separate hard macro, described at the end
+of this note (Six-lane derivative).
 
 Release 1.3
 -----------
@@ -332,6 +334,67 @@ estimate of the SRAM load that the model leaves out. Release 1.2 draws
 78.5 mW, against 187.3 mW in release 1.1.2, because the register files'
 clock pins now switch only at their ports' accesses
 (*Mineral-TPF specification*, Power).
+
+Six-lane derivative
+-------------------
+
+The six-lane derivative ``tpf6`` is the block built with six lanes for the
+six-lane clustering block (*Mineral-TPF specification*, Six-lane
+derivative). It is a first release, with a new outline and new pins, and
+this note holds for it with the differences below.
+
+* Its clocks, port budgets, shift timing and ``scan_en`` settling are those
+  of release 1.3 (Clocks and resets, Port timing, Test). Drive ``clk`` at up
+  to 1.6 GHz. The latency is 600 cycles, and an 18-chip backend at 1.6 GHz
+  sends an event every 720 cycles.
+* It has 13 scan chains, chains 0 to 11 on ``clk`` and chain 12 on
+  ``ring_clk``, and 504 spare cells with their tie cells, which take no
+  part in shift.
+* A ring capture reads the revision code 0x101.
+* Its power budget is 55 mW on the workload at TT. The sign-off run of
+  the first layout gives 46.7 mW and a worst static drop of 0.37% of
+  the supply.
+
+``make finish LEVEL=tpf6`` builds the layout and ``make views LEVEL=tpf6``
+the other hand-off views, into ``build/tpf6/`` and ``build/tpf6/views/``:
+
+================================== ==================================================
+File                               Use
+================================== ==================================================
+``build/tpf6/6_final.gds``         layout, merged with the standard cells
+``build/tpf6/views/tpf6.lef``      abstract with the L outline, pins and obstructions
+``build/tpf6/views/tpf6_ss.lib``   timing model at SS, 0.63 V, 100 C
+``build/tpf6/views/tpf6_ff.lib``   timing model at FF
+``build/tpf6/views/tpf6.v``        final netlist
+``build/tpf6/views/tpf6.spef``     extracted parasitics
+``build/tpf6/views/tpf6.sdc``      the block's functional constraints
+``build/tpf6/views/pin_order.csv`` pin order on each edge
+================================== ==================================================
+
+``make check-views LEVEL=tpf6`` reads them back as for the 12-lane block
+(Checking the views), with 6 lanes, 13 chains and 10 macros. On the first
+layout all six readers pass.
+
+The abstract gives the bounding box, 171.936 x 107.46 um, as its size. On
+every layer the obstruction is the two rectangles (0, 0)-(171.936, 64.53)
+and (0, 64.53)-(111.78, 107.46), and the notch from (111.78, 64.53) to
+(171.936, 107.46) is free.
+
+The lane pins follow the six-lane clustering block's pin order: lanes 0
+and 1 from the top of the notch's vertical edge down to the inner corner,
+the marker at the corner, and lanes 2 to 5 to the right along the
+horizontal edge. Pins, layers and the pin order file are otherwise as for
+the 12-lane block (Pins):
+
+=============================================== ====== ================================
+Edge                                            Pins   Contents
+=============================================== ====== ================================
+``(0 0)-(0 107.46)``, left, upward              66     ``out_valid``, ``out_data``,
+                                                       ``out_last``
+``(111.78 107.46)-(111.78 64.53)``, down        67     lanes 0 and 1, then the marker
+``(111.78 64.53)-(171.936 64.53)``, right       132    lanes 2 to 5
+``(171.936 0)-(0 0)``, bottom, leftward         50     clocks, resets, ring and scan
+=============================================== ====== ================================
 
 Caveats
 -------

@@ -10,12 +10,16 @@ document and defines every result bit.
 Parameters
 ----------
 
-========== ======= ===================================================
-Parameter  Value   Meaning
-========== ======= ===================================================
-``LANES``  12      lanes, even, accepted range 6 to 12
-``CHAINS`` 16      scan chains, each at most 800 flops
-========== ======= ===================================================
+=============== ======= ===================================================
+Parameter       Value   Meaning
+=============== ======= ===================================================
+``LANES``       12      lanes, even, accepted range 6 to 12
+``CHAINS``      16      scan chains, each at most 800 flops
+``UPPER_LANES`` 5       lanes whose pins lie on the notch's vertical edge
+``REVISION``    0x031   revision code that a ring capture reads (Registers)
+=============== ======= ===================================================
+
+The six-lane derivative ``tpf6`` sets other values (Six-lane derivative).
 
 Ports
 -----
@@ -223,7 +227,7 @@ metal-only change (the drop counter's saturation), reads 0x012. Release
 1.2, built on all layers with the same function, reads 0x021. This
 release, 1.3, the 1.6 GHz grade built on all layers with the same
 function, reads 0x031; its first metal-only change would read 0x032.
-Release 1.0 has no code and reads 0.
+Release 1.0 has no code and reads 0. The six-lane derivative reads 0x101.
 
 The windows reach the core by a free-running handshake that repeats while
 both domains run. An accepted event uses the windows that an update set if
@@ -315,3 +319,46 @@ stable for 4.5 ns on either side of that edge. ``scan_out[i]`` changes only
 after a rising edge and is valid over the whole sampling window at every
 corner. The two clocks need no fixed relation to each other while they
 shift.
+
+Six-lane derivative
+-------------------
+
+The six-lane derivative ``tpf6`` is ``tpf`` with six lanes behind a wrapper
+without logic. This document holds for it with these parameters:
+
+=============== ======= ===================================================
+Parameter       Value   Meaning
+=============== ======= ===================================================
+``LANES``       6       lanes
+``CHAINS``      13      scan chains, each at most 800 flops
+``UPPER_LANES`` 2       lanes 0 and 1 on the notch's vertical edge
+``REVISION``    0x101   revision code of its first all-layer release
+=============== ======= ===================================================
+
+Its ports are those of the Ports table, with these widths:
+
+=================== ===== ====== ========== ==========================================
+Port                Dir   Width  Clock      Use
+=================== ===== ====== ========== ==========================================
+``lane_valid``      in    6      clk        one bit per lane
+``lane_data``       in    192    clk        lane words, lane 0 in bits 31:0
+``scan_in``         in    13                scan chain inputs
+``scan_out``        out   13                scan chain outputs
+=================== ===== ====== ========== ==========================================
+
+Chains 0 to 11 are in the ``clk`` domain and chain 12 in the ``ring_clk``
+domain, with the shift timing of section Scan. The clocks, events, results,
+output and register ring are as above, and so is the latency of 600 cycles.
+
+The register map is the 12-lane block's. A ring capture reads the revision
+code 0x101, in which bits 11:8 hold 1 for the six-lane derivative and bits
+7:4 and 3:0 count its releases and metal-only changes. Its first
+metal-only change would read 0x102.
+
+The lane pins lie on the notch's two inner edges in the six-lane
+clustering block's pin order: lanes 0 and 1 from the top of the vertical
+edge down, ``lane_marker`` at the inner corner, and lanes 2 to 5 to the
+right along the horizontal edge. Each lane's pins are ``lane_valid[L]``
+followed by ``lane_data[32L]`` to ``lane_data[32L+31]``. The output stream
+is on the left edge, and the clocks, resets, ring and scan pins are on the
+bottom edge (*Integration notes*, Six-lane derivative).

@@ -16,7 +16,8 @@ the clusters that lie near the event time.
 The block is hardened flat on ASAP7 as level ``tpf``. What is seen at its
 ports and registers is defined in the interface document (*Mineral-TPF
 interface*). This document gives the structure behind it, the floorplan, the
-clocking and the budgets.
+clocking and the budgets. A six-lane derivative of the same RTL is hardened
+beside it as level ``tpf6`` (see Six-lane derivative).
 
 Data flow
 ---------
@@ -54,8 +55,9 @@ Register ring         ``tpf_ring``          1       none
 Sequencer             ``tpf_sequencer``     1       none
 ===================== ===================== ======= ==========================================
 
-With 12 lanes this gives 19 macros, all ``fakeregfile_64x64`` (1R1W, 64 words
-of 64 bits, 8.36 x 28 um) behind the wrapper ``tpf_sram_64x64``. Each
+With 12 lanes this gives 19 macros (1.5 x LANES + 1), all
+``fakeregfile_64x64`` (1R1W, 64 words of 64 bits, 8.36 x 28 um) behind the
+wrapper ``tpf_sram_64x64``. Each
 macro's read and write clocks come from ``clk`` through a clock gate of
 their own (Clock gates). The kit gives no defined read data when a read
 meets a write of the same address at one edge, and the design never uses
@@ -63,6 +65,13 @@ such a read. The project's model of the macro returns the stored word
 inverted in that case, so that a design which relied on it fails its tests.
 Clock gates sit behind ``tpf_clock_gate`` and synchronizers behind
 ``tpf_sync``.
+
+Besides ``LANES`` and ``CHAINS``, ``tpf`` takes two parameters that a
+derivative sets in its wrapper: ``UPPER_LANES``, the number of lanes whose
+pins lie on the notch's vertical edge (5), and ``REVISION``, the revision
+code (0x031). Their defaults are release 1.3's. The six-lane derivative
+``tpf6`` sets them to 2 and 0x101, with 6 lanes, 13 chains and 10 macros
+(see Six-lane derivative).
 
 Word widths
 ~~~~~~~~~~~
@@ -171,7 +180,8 @@ ignores these bits. Release 1.0 reads 0 there.
 ====== ================ ==================================================
 Bits   Field            Value
 ====== ================ ==================================================
-11:8   major            major release number less one
+11:8   major            major release number less one, or 1 for the
+                        six-lane derivative
 7:4    minor            minor release number
 3:0    metal            1 for each all-layer release, one more with each
                         metal-only change after it
@@ -185,7 +195,10 @@ changed RTL, a change order included, takes the next minor number and starts
 the metal field at 1 again, so release 1.2, the all-layer build after 1.1.2,
 reads 0x021, and its first metal-only change would read 0x022. Release 1.3,
 the all-layer build after 1.2, reads 0x031, and its first metal-only change
-would read 0x032.
+would read 0x032. The six-lane derivative counts its releases in the same
+way under major field 1 and reads 0x101 (see Six-lane derivative). That code is what
+the rule above would give a 12-lane release 2.0, so a major release 2 of the
+12-lane block will need another code.
 
 Each bit is driven by its own tie cell, and a tie cell of the other polarity
 stands beside it with its output left open, so that a metal-only change can
@@ -197,7 +210,9 @@ of every bit and the selected cell's net up to the capture logic, and writes
 no netlist when a cell is missing or a bit no longer reaches its segment
 register.
 
-The code is the constant ``REVISION`` in ``tpf_ring``. The reference model
+The code is the parameter ``REVISION`` of ``tpf``, which ``tpf_ring``
+passes to its ties. Its default is the 12-lane block's code, and a
+derivative's wrapper sets its own (0x101 in ``tpf6``). The reference model
 (``TPF_REVISION``) and the model's own test (the captured bytes and the code
 that it expects) hold the same value. The testbench holds none: ``make
 cases`` writes the model's code into ``tests/cases/revision.hex`` beside the
@@ -724,7 +739,8 @@ The routed release build fills 60.0% of the core.
   ``lane_valid[L]`` followed by ``lane_data[32L]`` to ``lane_data[32L+31]``,
   and the marker sits at the inner corner. The lanes are split between the
   edges in proportion to their lengths, 5 on the vertical edge and 7 on the
-  horizontal one. This order is handed off as the pin order.
+  horizontal one, a split that ``UPPER_LANES`` fixes in the RTL (see
+  Six-lane derivative). This order is handed off as the pin order.
 * ``out_*`` is on the left edge, and ``clk``, ``rst_n``, ``ring_*`` and
   ``scan_*`` are on the bottom edge.
 * The arm beside the notch is about 55 um tall and holds one row of macros,
@@ -1036,3 +1052,222 @@ table by cause beside the summary of release 1.1.2's run
 (``runs/power_1_1_2/summary.txt``). It fails when the run's instance table
 does not add up to the run's own internal, switching, leakage and group
 figures, and when a register file has no port count.
+
+Six-lane derivative
+-------------------
+
+The six-lane derivative is the block built for the six-lane clustering
+block, as level ``tpf6``. ``rtl/tpf6.sv`` is a wrapper without logic. It
+instantiates ``tpf`` as ``u_tpf`` with ``LANES`` 6, ``CHAINS`` 13,
+``UPPER_LANES`` 2 and ``REVISION`` 0x101. Its ports are the 12-lane block's
+with six lanes and 13 scan chains, and its clocks, modes and port budgets
+are those of release 1.3 (Clocks, resets and modes, and Timing budget). Its
+register map is the 12-lane block's with a revision code for the
+derivative (*Mineral-TPF interface*, Six-lane derivative).
+
+It has six lane front ends with their six accumulator banks, three cell
+buffers and the result table, 10 macros in all. The reduction adds six partial
+sums for each cluster. Their totals need 22 and 34 bits (6 x 32 x 16383 <
+2^22, and 6 x 32 x 2^25 < 2^33, signed), which the 23- and 35-bit datapath
+holds. The sequencer, the divider, the fit, the output stage and the ring
+are unchanged.
+
+The two new parameters leave the 12-lane block as it was. Built from this
+tree, its synthesized netlist, floorplan, placement and final DEF are
+release 1.3's byte for byte (final DEF sha256 1606ea2143188c27...). The
+GDS is held to release 1.3's in geometry only, because the file's headers
+carry the time of the run (Design review, D4).
+
+``make LEVEL=tpf6`` builds the derivative in ``build/tpf6/``, beside the
+12-lane build. Its flow settings, ``flow/settings_tpf6.tcl``, source the
+12-lane ones and set the outline, the spares and the names below the
+wrapper. Its sign-off configuration is ``signoff/tpf6.toml`` with the
+limits in ``signoff/tpf6.limits.toml``.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of the 12-lane block (Floorplan): 1.6:1, a notch of
+35% of the width by 40% of the height, and 56% starting utilization of
+cells, scan growth, taps and macros over the L-shaped core, with a core
+margin of 2.16 um, one macro step. ``flow/outline.py`` applies the rule to
+the derivative's first synthesis (``make synth LEVEL=tpf6``). That netlist
+has 32,159 cells, which are 32,149 standard cells of 5,093 um^2 and the 10
+macros, and 9,239 registers. With 674 um^2 of growth to scan flops,
+99 um^2 of taps and 2,341 um^2 of macros, it gives these figures:
+
+===================== ==================== =================================
+Figure                Value                Derivation
+===================== ==================== =================================
+Die                   171.936 x 107.460 um 1.600:1, 18,476.2 um^2
+Notch                 60.156 x 42.930 um   35.0% x 39.9% of the die
+Core margin           2.16 um              one macro step
+L-shaped core         14,705 um^2          3,104 sites x 382 rows less the
+                                           notch's 1,114 x 159
+Starting utilization  55.8%                cells, scan growth, taps and
+                                           macros over the core
+===================== ==================== =================================
+
+Before synthesis the size was estimated from the 12-lane block's placed
+cells by unit: about 2,100 for each lane, 260 for each cell buffer, 7,000
+for the reduction, of which about 60% scales with the lanes, 14,800 for the
+fit and 3,700 for the rest. For six lanes this gave about 37,000 placed
+cells and 29,000 synthesized, and an outline of about 166 x 104 um with a
+58 x 42 um notch. The first synthesis came out 11% larger and would have
+started that outline near 60%, outside the floorplan's one point, so the
+outline was derived from the netlist instead (Design review, D3). The
+planned size is twice the estimate, a ceiling of 74,000 placed cells.
+
+The outline is frozen in ``flow/settings_tpf6.tcl`` for chip integration,
+and the sign-off configuration carries its area as a goal
+(``die_area_um2`` from 18,439 to 18,513, within 0.2%). With its 504 spare
+cells the floorplan starts at 56.4%.
+
+Pins and pin order
+~~~~~~~~~~~~~~~~~~
+
+The lane pins follow the six-lane clustering block's pin order. Lanes 0
+and 1 run down the notch's vertical edge from its top, the marker sits at
+the inner corner, and lanes 2 to 5 run right along the horizontal edge. The
+two lanes of each cell buffer therefore lie in one group. Each lane's pins
+are ``lane_valid[L]`` followed by ``lane_data[32L]`` to
+``lane_data[32L+31]``. ``out_*`` is on the left edge, and ``clk``,
+``rst_n``, ``ring_*`` and ``scan_*`` are on the bottom edge, on the layers
+of the 12-lane block.
+
+The notch's vertical edge is 0.40 H long and its horizontal edge 0.56 H,
+so a split by length gives six lanes exactly 2.5 to 3.5, and a rounded
+split would depend on the rounding function (Design review, D1). The split
+is the constant ``UPPER_LANES`` instead, written once in the level's top
+RTL (5 in ``rtl/tpf.sv``, 2 in ``rtl/tpf6.sv``). The RTL groups the
+reduction by it, and the floorplan (``flow/floorplan.py --rtl``) and the
+pin script read it from that file. ``make check-floorplan`` holds the
+placed pins of every lane to its edge by that value, at both lane counts.
+The pin order is handed off with the views (*Integration notes*, Six-lane
+derivative).
+
+Six-lane floorplan
+~~~~~~~~~~~~~~~~~~
+
+``flow/floorplan.py`` lays the derivative out by the rules of the 12-lane
+block (``build/tpf6/2_floorplan_plan.json`` and ``.tcl``), with one change. The
+area under the notch is about 62 um tall, and two macro rows (56 um) would
+leave no room there for the core margins, the halos and the port registers
+of four lanes. One macro row therefore stands under the notch
+(``notch_macro_rows`` 1 in the level's settings).
+
+* The upper group, lanes 0 and 1, has bank 0, cell buffer 0 and bank 1 in
+  one row at the core's top edge, in orientation MY. The row runs left from
+  the notch's vertical edge, with bank 1 nearest it.
+* The lower group, lanes 2 to 5, has bank 2, cell buffer 1, banks 3 and 4,
+  cell buffer 2 and bank 5 in one row along the bottom edge, from x =
+  16.5 um to the right edge. Their pins face the inner corner, so the
+  macros left of it are in MY and those under the notch in R0.
+* Each group's region is sized by its lane count, which leaves 1,956 um^2
+  of free area for each lane in both groups.
+* The result table stands at the left end of the bottom row, with the fit
+  and the output stage toward the left edge. The root adder and the
+  divider lie toward the inner corner.
+
+The routed layout is pictured in ``runs/layout_tpf6.png``.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+Scan is full, in 13 chains of at most 800 flops. Chains 0 to 11 are in
+``clk`` and chain 12, the last, in ``ring_clk`` with its 193 flops. The
+count follows from the flops. It is the number of 800-flop chains that the
+flops on ``clk`` need, plus the ring chain, which gives 13 here (9,046 flops
+on ``clk``) and 16 for ``tpf`` (11,714). On the first layout the chains on
+``clk`` hold 753 to 755 flops. The clock gates of releases 1.2 and 1.3 are
+kept, with their test enable on ``scan_en``.
+
+The lattice rule of the 12-lane block (Spare cells) gives 38 clusters on
+the new outline, from 11 by 8 lines at most 20 um apart. The plan holds 504
+spares, 38 of each kind and 50 of the inverter, NAND2, AO22 and scan flop.
+The 12 extra spares of each of these four kinds go to the 12 clusters
+beside the most registers of the lanes, the sequencer, the fit and the
+ring. Each spare has its own tie cell. The revision code's 24 tie cells
+are kept as in the 12-lane block, below the wrapper as
+``u_tpf.u_ring.u_revision.bit_cell[i]``. On the first layout
+every register lies within 23.2 um of a spare of each kind (``make
+check-spares``).
+
+Schedule and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The reduction keeps its stages, and the sequencer, divider, fit and output
+stage are unchanged, so the Event schedule holds as it stands.
+The slot is 648 cycles and the event-time word leaves in cycle 600, 375.0 ns
+after the marker cycle at 1.6 GHz. At that clock an 18-chip backend sends an
+event every 720 cycles. The bench runs ``workload`` (100 full events at the
+648-cycle spacing) and ``sustained`` (100 full events at 720 cycles), and
+judges each against the spacing of its events. The sign-off figures come
+from ``workload``.
+
+Power budget
+~~~~~~~~~~~~
+
+The derivative's power was estimated from release 1.3's by cause (*Power
+of release 1.3* run record), with 10 of the 19 register files and half the
+lanes. The register files' figures scale with their count, and the logic
+with the synthesized cells (32,149 against release 1.3's 43,256), which
+gives about 48 mW:
+
+=================================================== ======= =========
+Consumer, mW                                        1.3     six lanes
+=================================================== ======= =========
+register-file clock pins                            49.6    25.8
+of which banks (12 and 6)                           44.0    22.0
+of which cell buffers (6 and 3)                     3.8     1.9
+of which the result table                           1.9     1.9
+register-file allowance, 0.8 mW each                15.2    8.0
+register-file leakage, other pins, output switching 2.6     1.4
+registers, clock tree and combinational cells       17.8    13.2
+all                                                 85.2    48.4
+=================================================== ======= =========
+
+The budget is 55 mW on the workload at TT and 1.6 GHz, carried as the goal
+``power_mw`` at most 55 in the derivative's sign-off configuration. SLVT
+cells are held to at most 25%, and static IR drop to at most 3% per rail
+with 0.8 mW for each macro. Signals route on M1 to M7, and the power grid
+on M8 and M9 is that of the 12-lane block (Power grid).
+
+Six-lane revision code
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative reads 0x101. Bits 11:8 hold 1, which marks the six-lane
+derivative, and bits 7:4 and 3:0 count its releases and metal-only changes
+by the rule of the 12-lane block (Revision code). Its first all-layer release
+reads 0x101, and its first metal-only change would read 0x102. No 12-lane
+release reads 0x101, since those read 0 in bits 11:8.
+
+A wrapper that set only ``LANES`` would have read release 1.3's 0x031
+(Design review, D2), so ``tpf`` takes the code as a parameter and ``tpf6``
+sets it. Each bit is drawn from a tie-cell pair as in the 12-lane block.
+``make cases`` also builds the reference model for six lanes
+(``TPF_LANES`` 6, ``TPF_REVISION`` 0x101), which writes the six-lane cases
+and the code that the bench expects into ``tests/cases/tpf6/``.
+
+First layout
+~~~~~~~~~~~~
+
+The first derivative layout passed all 19 checks of the sign-off layout and
+timing groups (``signoff run --only``, ``build/signoff/tpf6-layout/``).
+Power, IR drop, the bench, coverage and mutants were not part of that run,
+and their figures come from the full sign-off run.
+
+=========================== ====================================================
+Figure                      First derivative layout
+=========================== ====================================================
+Setup slack at SS           +17.9 ps at 625.0 ps, in the fit
+Hold slack at FF            +8.3 ps, at a scan input in the fit's histogram
+Placed cells                40,131, of 74,000 planned
+Scan shift at SS            setup +475.9 ps
+Layout                      0 router violations, 0 DRC markers in the judged
+                            rules on 40 of the 198 windows, LVS clean
+Power on the workload at TT 46.7 mW, budget 55 mW
+SLVT share                  15.2% of 39,123 cells, spares apart
+Static IR drop              0.37% on VDD, 0.35% on VSS
+Coverage and mutants        lines and branches 100%, mutants 76.7% and 85%
+=========================== ====================================================

@@ -2,14 +2,17 @@ Mineral-TPF verification
 ========================
 
 The block is checked by one self-checking testbench, ``tb/tpf_tb.sv``,
-against the C reference model in ``model/``. The model follows the interface
-document (*Mineral-TPF interface*) and defines every result bit. For each
-run the case generator (``make cases``) builds a scenario, runs the model on
-it and writes three files into ``tests/cases/``: the core inputs of every
-active cycle, the ring script with the expected ring read-out, and every
-expected output word with its cycle. It also writes the model's revision
-code into ``tests/cases/revision.hex``. The bench only replays and compares, so
-a change of behaviour always starts in the model.
+against the C reference model in ``model/``. The same bench and model also
+judge the six-lane derivative ``tpf6`` (see Six-lane derivative). The model
+follows the interface document (*Mineral-TPF interface*) and defines every
+result bit. For each run the case generator (``make cases``) builds a
+scenario, runs the model on it and writes three files into the level's case
+folder (``tests/cases/`` for ``tpf``, ``tests/cases/tpf6/`` for ``tpf6``):
+the core inputs of every active cycle, the ring script with the expected
+ring read-out, and every expected output word with its cycle. It also
+writes the model's revision code into ``revision.hex`` in that folder. The
+bench only replays and compares, so a change of behaviour always starts in
+the model.
 
 Checking against the model
 --------------------------
@@ -32,17 +35,18 @@ last scripted cycle. Each run prints its progress every ten events.
 Runs
 ----
 
-The runs are listed in ``design.json``, which the sign-off command reads.
-It accepts at most 12. Times are the simulation's wall time on one core in
-the sign-off bench of the last mutant run (*Surviving mutants* run record).
-For ``random`` the table gives seed 3, and seeds 1 and 2 took 0.22 and
-0.40 s. The 12 runs took 3.0 s together, and the whole bench check 64 s
-with its build. With the probes, ``counter_reset`` took 0.81 s in Verilator
-and 2.0 s in the simulator, each from the command's start. The drop
-counter's saturation made ``counter_reset`` 1,619 cycles longer; its
-figures are from the bench run of that change, in which Verilator's own
-wall time was 0.55 s for it and 0.42 s for ``workload``, and the simulator
-with the probes took 1.5 s.
+The runs are listed in the level's design description (``design.json``, or
+``designs/tpf6.json`` with the same twelve), which the sign-off command
+reads. It accepts at most 12. The table is the 12-lane block's. Times are
+the simulation's wall time on one core in the sign-off bench of the last
+mutant run (*Surviving mutants* run record). For ``random`` the table gives
+seed 3, and seeds 1 and 2 took 0.22 and 0.40 s. The 12 runs took 3.0 s
+together, and the whole bench check 64 s with its build. With the probes,
+``counter_reset`` took 0.81 s in Verilator and 2.0 s in the simulator, each
+from the command's start. The drop counter's saturation made
+``counter_reset`` 1,619 cycles longer; its figures are from the bench run of
+that change, in which Verilator's own wall time was 0.55 s for it and 0.42 s
+for ``workload``, and the simulator with the probes took 1.5 s.
 
 ==================== ================ ====== ========================================================
 Run                  Cycles           Time   Covers
@@ -99,13 +103,14 @@ Every run checks the revision code (*Mineral-TPF specification*, Revision
 code) in bits 7:4 of bytes 1, 3 and 5 as each captured byte leaves the ring,
 bit by bit, and names the code bit with its byte and bit place on a
 mismatch. The code that the bench expects is the model's: ``make cases``
-writes ``TPF_REVISION`` into ``tests/cases/revision.hex`` beside the cases,
-and the bench reads it before the run starts and prints it (``revision code
-012 expected, from tests/cases/revision.hex``). The bench follows which
-captured byte each segment byte holds, in both outcomes where the script
-allows two, and checks the code nibble there against the file rather than
-against the ring script's byte. A run with a capture fails if it never read
-all three nibbles.
+writes ``TPF_REVISION`` into ``revision.hex`` beside the cases (031 in
+``tests/cases/revision.hex``, 101 in ``tests/cases/tpf6/revision.hex``), and
+the bench reads it before the run starts and prints it (``revision code 012
+expected, from tests/cases/revision.hex`` in release 1.1.2). The bench
+follows which captured byte each segment byte holds, in both outcomes where
+the script allows two, and checks the code nibble there against the file
+rather than against the ring script's byte. A run with a capture fails if it
+never read all three nibbles.
 
 The file holds one line of three hex digits, with comment lines that start
 with ``//``. The bench fails before its first cycle when the file is
@@ -133,28 +138,31 @@ a comment line alone                the same message with 0 codes
 Two of them are sign-off faults, planted in every sign-off run: the case
 file patched to another code and the file removed
 (``revision_case_missing``). From release 1.3, whose RTL reads 0x031, the
-patched file reads 0x032 (``tests/cases/faults/revision_case_032.patch``). ``make cases-check``, which CI
-runs, regenerates every case file into the build folder and fails when a
-committed one differs from it or is no longer written, so the file cannot
-fall behind the model: with the file set to 013 it failed with ``FAIL
-cases_check: differ from the model: revision.hex``, and with a stray
-``old.hex`` in the folder with ``not written by it: old.hex``.
+patched file reads 0x032 (``tests/cases/faults/revision_case_032.patch``).
+``make cases-check``, which CI runs, regenerates the case files of both
+folders into the build folder, prints a PASS or FAIL line for each folder,
+and fails when a committed file differs from the model's or is no longer
+written, so the file cannot fall behind the model: with the file set to 013
+it failed with ``FAIL cases_check: differ from the model: revision.hex``,
+and with a stray ``old.hex`` in the folder with ``not written by it:
+old.hex``.
 
 The bench also needs ``+period_ns``: the sign-off command adds the first
-clock's period from ``design.json`` to every run, and ``make bench-probes``
-and ``make port-duty`` take the same figure from there. Without it the
-bench fails with ``BENCH FAIL no clock period: give +period_ns=NS``.
+clock's period from the level's design description to every run, and ``make
+bench-probes`` and ``make port-duty`` take the same figure from there.
+Without it the bench fails with ``BENCH FAIL no clock period: give
++period_ns=NS``.
 
-The case generator takes the same period (``make cases`` passes it from
-``design.json``) and rounds its half to 1 ps as the bench does, so the cases
-of release 1.3 are written for 0.626 ns: the ring's transfers, 16 ring
-cycles to settle (128 core cycles, 116 at 0.694 ns) and the window
-programs' lead before a marker (247 core cycles, 222 before) follow the
-clock ratio. At 0.6944 ns the generator writes release 1.2's cases again
-byte for byte. The cases written for 0.6944 ns also passed all twelve runs
-of the bench at 0.625 ns (RTL, one try), since the generator keeps its
-margins on ring timing, so the bench alone does not see a case set for
-the wrong period. ``make cases-check`` does: the sign-off fault
+The case generator takes the same period (``make cases`` passes each folder
+the period of its level's design description) and rounds its half to 1 ps as
+the bench does, so the cases of release 1.3 are written for 0.626 ns: the
+ring's transfers, 16 ring cycles to settle (128 core cycles, 116 at 0.694
+ns) and the window programs' lead before a marker (247 core cycles, 222
+before) follow the clock ratio. At 0.6944 ns the generator writes release
+1.2's cases again byte for byte. The cases written for 0.6944 ns also passed
+all twelve runs of the bench at 0.625 ns (RTL, one try), since the generator
+keeps its margins on ring timing, so the bench alone does not see a case set
+for the wrong period. ``make cases-check`` does: the sign-off fault
 ``cases_for_694_ps`` writes the cases for 0.6944 ns and the check fails with
 ``FAIL cases_check: differ from the model: counter_reset.core.hex ...``.
 
@@ -276,7 +284,8 @@ sign-off bench does not compile it, because the sign-off command fails a
 bench that reaches inside the design, and the mutant check and gate-level
 runs simulate flattened netlists that have no module to bind to. ``make
 bench-probes`` runs all 12 runs in the simulator with the file added after
-the bench files, and CI runs it too. It fails a run that does not end with
+the bench files, and CI runs it too. ``make LEVEL=tpf6 bench-probes`` runs
+them on the derivative. It fails a run that does not end with
 ``BENCH PASS``, that reports no qualified-data summary, or that says a probe
 was not bound. On the frozen RTL all 12 runs passed in 11 s. The
 probes add:
@@ -334,13 +343,14 @@ fit                  the selected energy unchanged from the start of the event
 Register-file clock gates
 -------------------------
 
-Every read and write of the 19 register files passes through the port's
-clock gate (*Mineral-TPF specification*, Clock gates), so every run
-exercises the gates: a read whose gate stays shut leaves the last word on
-the read data, a write whose gate stays shut stores nothing, and either
-shows at the outputs. Four faults, planted in every sign-off run, break
-one gate each way. Each fails all 12 runs; the table gives the first
-failing line of ``workload`` in the sign-off run of the release build:
+Every read and write of the register files (19 in ``tpf``, 10 in ``tpf6``)
+passes through the port's clock gate (*Mineral-TPF specification*, Clock
+gates), so every run exercises the gates: a read whose gate stays shut
+leaves the last word on the read data, a write whose gate stays shut stores
+nothing, and either shows at the outputs. Four faults, planted in every
+sign-off run, break one gate each way. Each fails all 12 runs; the table
+gives the first failing line of ``workload`` in the sign-off run of the
+release build:
 
 =================================== ==================================== ==================================================
 Fault                               Change                               First failing line of ``workload``
@@ -372,10 +382,10 @@ The scan flush cannot see such a gate, since no flop stands behind it; the
 scan-enable fault, which ties the first scan flop's ``SE`` low in the
 netlist, therefore passes over clock gates.
 
-The four-state reset check (``make reset-check``) holds the 38 enables low
-while the core reset holds and known after it. The fault
-``reset_bank_read_gate_open``, whose banks read through a core reset,
-fails it with ``37 cycles with a register-file gate open in reset``.
+The four-state reset check (``make reset-check``) holds the 38 enables (20
+in ``tpf6``) low while the core reset holds and known after it. The fault
+``reset_bank_read_gate_open``, whose banks read through a core reset, fails
+it with ``37 cycles with a register-file gate open in reset``.
 
 What the bench depends on
 -------------------------
@@ -384,27 +394,31 @@ A later release, an all-layer respin, a clock-gating or power change or
 another core clock period, must pass this bench unchanged. ``tb/`` therefore
 names no release, no revision code and no figure that such a change may
 move: the code comes from the model's case files, the core clock's period
-from ``+period_ns``, and every cycle number from the cases. The slot and
-latency figures that the workload prints are measured at the ports. The
-outputs are judged from cycle 4 because each reset acts within three cycles
-of its clock (*Mineral-TPF interface*, Resets). The ring clock (rising 1.3 ns after time 0, then every 5 ns) is the
-interface's 200 MHz ring clock (*Mineral-TPF interface*), not a figure of
-the core.
+from ``+period_ns``, and every cycle number from the cases. Nor does it name
+a level. The top, the lane and chain counts and the case folder are defines
+of the design description (see Six-lane derivative). The slot and latency
+figures that the workload prints are measured at the ports. The outputs are
+judged from cycle 4 because each reset acts within three cycles of its clock
+(*Mineral-TPF interface*, Resets). The ring clock (rising 1.3 ns after time
+0, then every 5 ns) is the interface's 200 MHz ring clock (*Mineral-TPF
+interface*), not a figure of the core.
 
 What the bench and its probes need of the design, and which a later
 release must therefore keep by name:
 
-* ``tb/tpf_tb.sv`` instantiates the top ``tpf`` as ``dut`` and reaches only
-  its ports: ``clk``, ``rst_n``, ``lane_valid``, ``lane_data``,
-  ``lane_marker``, ``out_valid``, ``out_data``, ``out_last``, ``ring_clk``,
-  ``ring_rst_n``, ``ring_in_data``, ``ring_in_shift``, ``ring_in_capture``,
+* ``tb/tpf_tb.sv`` instantiates the level's top (``TPF_TOP``, ``tpf`` or
+  ``tpf6``) as ``dut`` and reaches only its ports: ``clk``, ``rst_n``,
+  ``lane_valid``, ``lane_data``, ``lane_marker``, ``out_valid``,
+  ``out_data``, ``out_last``, ``ring_clk``, ``ring_rst_n``,
+  ``ring_in_data``, ``ring_in_shift``, ``ring_in_capture``,
   ``ring_in_update``, ``ring_out_data``, ``scan_en``, ``scan_in`` and
-  ``scan_out``, at the widths of 12 lanes and 16 chains. It reads the case
-  files ``tests/cases/RUN.core.hex``, ``RUN.ring.hex``, ``RUN.out.hex``
-  (with ``RUN_plain.*`` for a run with a preload) and
-  ``tests/cases/revision.hex``. It compiles with the register file's
-  simulation model ``models/fakeregfile_64x64.sv``, whose read that meets a
-  write returns the inverted word.
+  ``scan_out``, at the widths that ``TPF_LANES`` and ``TPF_CHAINS`` give (12
+  lanes and 16 chains, or 6 and 13). It reads the case files
+  ``RUN.core.hex``, ``RUN.ring.hex``, ``RUN.out.hex`` (with ``RUN_plain.*``
+  for a run with a preload) and ``revision.hex`` from the folder that
+  ``TPF_CASES`` names. It compiles with the register file's simulation model
+  ``models/fakeregfile_64x64.sv``, whose read that meets a write returns the
+  inverted word.
 * ``tb/tpf_tb_probes.sv`` (``make bench-probes``) binds into four modules
   and reads or writes these of their signals:
 
@@ -434,6 +448,13 @@ release must therefore keep by name:
                                                         ``time_valid``, ``best_energy``
   ==================== ================================ ==========================================
 
+  The preload is bound into ``tpf_sequencer`` but writes ``event_count`` by
+  its path from the bench, ``tpf_tb.dut.u_sequencer`` in ``tpf`` and
+  ``tpf_tb.dut.u_tpf.u_sequencer`` in ``tpf6``. Make gives that path as the
+  define ``TPF_CORE`` (``dut`` or ``dut.u_tpf``) in the file lists of the
+  probe and port-duty benches, and the preload's deposit is its only use
+  there. The other probes reach their signals through the module that they
+  are bound into.
 * ``tb/tpf_tb_port_duty.sv`` (``make port-duty``, Power section of the
   specification) binds ``tpf_tb_port_duty`` into the register-file wrapper
   ``tpf_sram_64x64`` and reads its ``clk``, ``read_enable`` and
@@ -444,7 +465,8 @@ release must therefore keep by name:
 The sign-off configuration's crossing schemes also name ``u_ring.window_request``,
 ``u_ring.window_acknowledge``, ``u_ring.counter_request``,
 ``u_ring.counter_acknowledge``, ``u_ring.window_data`` and
-``u_ring.counter_snapshot``; they are not part of the bench.
+``u_ring.counter_snapshot``, below ``u_tpf.`` in ``signoff/tpf6.toml``.
+They are not part of the bench.
 
 Mask changes
 ------------
@@ -537,3 +559,216 @@ With an empty ``ECO_BASE`` the target failed at once with ``FAIL
 check_masks: no base layout``. On the release 1.1.2 layout against 1.1's
 it passed with 12 masks to remake, M2 to M7 and V1 to V6, in 140 to 153 s
 (*Release 1.1.2* run record).
+
+Six-lane derivative
+-------------------
+
+The six-lane derivative ``tpf6`` is ``tpf`` behind a wrapper without logic
+(``rtl/tpf6.sv``), instantiated as ``u_tpf`` with ``LANES`` 6, ``CHAINS``
+13, ``UPPER_LANES`` 2 and ``REVISION`` 0x101 (*Mineral-TPF specification*,
+Six-lane derivative). It is judged by the bench, the model, the probes and
+the checks of this document, run for its level.
+
+One bench for both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench takes its top module, lane count, chain count and case folder
+from the defines in the ``bench`` entry of the level's design description.
+Compilation stops when one of them is missing.
+
+============== ================= ====================== ==============================================
+Define         ``design.json``   ``designs/tpf6.json``  What it sets in the bench
+============== ================= ====================== ==============================================
+``TPF_TOP``    ``tpf``           ``tpf6``               the module instantiated as ``dut``
+``TPF_LANES``  12                6                      ``LANES``, the widths of ``lane_valid`` and
+                                                        ``lane_data``
+``TPF_CHAINS`` 16                13                     ``CHAINS``, the widths of ``scan_in`` and
+                                                        ``scan_out``
+``TPF_CASES``  ``"tests/cases"`` ``"tests/cases/tpf6"`` the folder of the case files and of
+                                                        ``revision.hex``
+============== ================= ====================== ==============================================
+
+``scripts/bench_files.py`` writes the file lists of the benches that make
+runs on the RTL, with the level's defines and ``TPF_CORE`` (What the bench
+depends on). With the 12-lane values the bench judges what release 1.3's
+bench judged. Its diff against the bench of commit 3410fc7 only moves
+constants into defines: ``LANES``, ``CHAINS``, the module name of ``dut``,
+the paths of the revision file and the case files, which follow the case
+folder, and the lane slices of a core line, which are now
+``held_line[384 +: LANES]`` for ``lane_valid`` and
+``held_line[0 +: 32*LANES]`` for ``lane_data``. The sign-off command
+refuses a bench that overrides the design's parameters, so the level is
+chosen by its top module (*Design review*, D5). In the derivative's
+sign-off run it found ``tpf6`` once, as ``tpf_tb.dut``.
+
+Six-lane cases
+~~~~~~~~~~~~~~
+
+The model builds for either lane count. ``TPF_LANES`` and ``TPF_REVISION``
+are compile-time settings with the defaults 12 and 0x031, and the six-lane
+model is built with ``-DTPF_LANES=6 -DTPF_REVISION=0x101``. An odd lane
+count, or one outside 6 to 12, stops the build. ``make model-check`` runs
+the model's test at both lane counts, and 121 checks passed at each.
+``make cases`` writes ``tests/cases/`` with the 12-lane model, unchanged
+byte for byte, and ``tests/cases/tpf6/`` with the six-lane one (39 files,
+``revision.hex`` holding 101). The six-lane cases differ in three ways:
+
+* A core line keeps the 12-lane layout of 110 hex digits at both lane
+  counts, and the lanes that the build lacks read zero.
+* The directed cells that ``corners`` puts on lanes 6 and 7 wrap onto the
+  build's lanes.
+* ``ring_reset`` ends with a scenario that only the six-lane cases hold: a
+  core reset inside a long ring reset, and an event accepted while the ring
+  is still in reset. No window transfer reaches the core after its reset,
+  so the event runs under the core side's reset windows, and a cell at time
+  250 falls outside window 3 (150) around its cluster's mean. The scenario
+  catches mutant 1 of the six-lane draw, which changes that reset value of
+  window 3 to 1174. The 12-lane cases must stay release 1.3's, so the
+  generator writes the scenario only when ``TPF_LANES`` is not 12, and the
+  six-lane ``ring_reset`` runs 5,571 cycles against 4,083.
+
+The six-lane cases take the period of ``designs/tpf6.json``. A
+``CASES_PERIOD`` given on make's command line sets the period of both
+folders unless ``CASES6_PERIOD`` is given as well, so the fault
+``cases_for_694_ps`` writes both for 0.6944 ns. ``make cases-check``
+prints one line for each folder and names a six-lane file with its folder.
+With a changed committed ``tpf6/workload.out.hex`` it failed with ``FAIL
+cases_check: differ from the model: tpf6/workload.out.hex; not written by
+it: none (make cases)``.
+
+Runs and sign-off figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``designs/tpf6.json`` lists the twelve runs of ``design.json``.
+``workload`` (100 events at the 648-cycle spacing) and ``sustained`` (100
+events at 720 cycles) are each judged against the spacing of their
+events, and the sign-off figures ``bench_slot_cycles`` and
+``bench_latency_cycles`` come from ``workload``. The full sign-off run of
+the first derivative layout (``signoff run signoff/tpf6.toml`` at commit
+5c3844c, ``build/signoff/tpf6-full/report.json``) gave these results:
+
+============ ==================================================================
+Check        Result
+============ ==================================================================
+``bench``    12 of 12 runs pass (16 items) at 0.626 ns, with
+             ``bench_slot_cycles`` 648 and ``bench_latency_cycles`` 600
+``gatesim``  all 12 runs pass on the synthesized and the final netlist, each
+             from three random starts and from all ones (24 items)
+``coverage`` lines 100% (664 of 664), branches 100% (247 of 247)
+``mutants``  76.7% (23 of 30, bar 85%), FAIL, and control 85% (17 of 20, bar
+             70%)
+``faults``   18 of 18 seen to fail (Faults at six lanes)
+============ ==================================================================
+
+The run ends FAIL on the mutant bar, and the figure stands in
+``signoff/pending`` as ``tpf6:mutants:all``. The derivative's names lie
+below ``u_tpf``, so its draw shares no mutant with the 12-lane block's. The
+*Surviving mutants* run record (Six-lane derivative) gives each survivor
+and its argument. The run's record check found no row for ``tpf6`` in
+``runs/signoff.csv``, since the derivative's figures have not been
+recorded.
+
+On the same tree the 12-lane block's bench passes all twelve runs, its
+coverage is 100% of lines and branches, and its mutants score 96.7% (29 of
+30, 2 more proved equivalent) and 75% (15 of 20), release 1.3's figures
+with its six survivors (sign-off run of the bench, coverage and mutant
+checks, ``build/signoff/tpf-mut``).
+
+Faults at six lanes
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/tpf6.toml`` plants the design review's faults, the register-file
+gate faults and ``cases_for_694_ps`` of the 12-lane configuration, with the
+derivative's revision faults in place of 0x031's. The sign-off run above
+planted the 18 that it then held, and each failed:
+
+================================== ============================================ =============================
+Fault                              Change                                       Caught by
+================================== ============================================ =============================
+``review_r1_empty_clusters``,      the fixes of findings R1, R5 and R8 undone   ``workload``, 20 mismatches
+``review_r5_forward_on_cells``,
+``review_r8_colliding_read``
+``review_r2_reset_spacing``,       the fixes of R2 and R3 undone                ``reset_mix``
+``review_r3_update_toggle``
+``review_r4_slot_limit``           the fix of R4 undone                         ``random``, seed 2
+``review_r9_empty_event``          the fix of R9 undone                         ``corners``
+``review_r10_counter_holdoff``,    the two fixes of R10 undone                  ``counter_reset``
+``review_r10_snapshot_reset``
+the four register-file gate        as in Register-file clock gates              ``workload``, 20 mismatches
+faults                                                                          stopping at cycles 1,298 to
+                                                                                1,933
+``tpf6_revision_code_bit``         the wrapper's bit 0 from its spare tie,      ``workload``, against 101
+                                   reading 0x100
+``tpf6_revision_case_102``         case files expecting 0x102                   ``workload``
+``tpf6_revision_case_100``         case files expecting 0x100                   ``workload``
+``revision_case_missing``          ``rm tests/cases/tpf6/revision.hex``         ``workload``, ``BENCH FAIL
+                                                                                revision code: cannot read
+                                                                                tests/cases/tpf6/revision.hex
+                                                                                (make cases writes it)``
+``cases_for_694_ps``               ``make cases CASES_PERIOD=0.6944``           ``make cases-check``, ``differ
+                                                                                from the model:``
+================================== ============================================ =============================
+
+Since commit 8dfa833 the configuration also carries the 19 faults of the
+project's checks at six lanes. They are the 18 of the 12-lane
+configuration, with the derivative's paths and messages, and
+``floorplan_lane_split`` (see Checks of each level). Two of them, both on
+the reset check, are planted in every sign-off run and 17 only at a
+release, so a sign-off run of the derivative plants 20 faults, and 17 more
+at a release. Each of the 19 was seen to fail by its command when it was
+added, but no sign-off run has planted them yet.
+
+Checks of each level
+~~~~~~~~~~~~~~~~~~~~
+
+The project's checks run for one level at a time. ``make checks`` judges
+``tpf`` into ``build/checks/``, as before, and ``make LEVEL=tpf6 checks``
+judges the derivative into ``build/checks/tpf6/``. Each check takes the lane
+and chain counts from the level's design description, the register-file
+count from the lanes (1.5 x ``LANES`` + 1), and the names below the wrapper
+from the core prefix in the level's settings (``u_tpf.`` for ``tpf6``). On
+the 12-lane build of this tree each check gives release 1.3's verdict.
+
+``make check-floorplan`` holds the placed lane pins to ``UPPER_LANES`` of
+the level's top RTL, ``rtl/$(LEVEL).sv`` (*Design review*, D1). Lanes 0 to
+``UPPER_LANES`` - 1 and ``lane_marker`` must lie on the notch's vertical
+edge, and the other lanes on its horizontal edge. The check of the split by
+edge length stays, but it passes a 3/3 split at six lanes, whose lengths
+give 2.5. The damage ``damage.py lane-split`` (the sign-off fault
+``floorplan_lane_split`` of ``tpf6``) moves the first lane of the horizontal
+edge onto the vertical edge, and the check fails with ``first: lane split
+UPPER_LANES 2 of tpf6.sv: lanes 0 to 1 and lane_marker down the notch's
+vertical edge, 2 to 5 along its horizontal edge, 1 elsewhere lane 2
+(notch_vertical)`` on ``tpf6`` and with ``1 elsewhere lane 5`` on ``tpf``.
+The limit of macro rows under the notch is ``notch_macro_rows`` of the
+level's settings, 2 for ``tpf`` and 1 for ``tpf6``.
+
+Two other checks changed. ``damage.py scan-enable`` passes over spare
+flops, whose scan enable is tied already, since the derivative's netlist
+lists a spare flop first. ``make scan-flush`` also fails when the number
+of scan inputs in the netlist differs from the level's chain count. The
+verdicts of both levels are recorded in *The project's own checks*
+(Six-lane derivative).
+
+Rebuild of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The levels share the RTL, the scripts and most settings, so the 12-lane
+build of this tree is held to release 1.3. ``make compare-release`` (level
+``tpf`` only) extracts release 1.3's commit, 3410fc7, into a separate
+tree under ``build/released/`` and builds its layout and views there. It
+then compares this tree's final DEF, netlist, LEF and pin order with the
+release's byte for byte, and the GDS layer by layer with the mask check
+(``scripts/check_masks.py``), since the GDS header carries the time of the
+run (*Design review*, D4). At commit 9292cf5 it passed:
+
+======================= ======================= ==============================
+File                    sha256, first 16 digits Against release 1.3
+======================= ======================= ==============================
+``6_final.def``         1606ea2143188c27        the same bytes
+``6_final.v``           f9ce312b8ed7af5e        the same bytes
+``views/tpf.lef``       3fbfb44ba7388d66        the same bytes
+``views/pin_order.csv`` 83c41436d4e75878        the same bytes
+``6_final.gds``                                 only the header differs, no
+                                                layer
+======================= ======================= ==============================

@@ -259,3 +259,91 @@ macro's input pins as outputs and compares them in every cycle, with or
 without a write. That is the change that the argument for 102 allows, and
 the checker cannot decide whether the block's ports differ with the macros
 as boxes. Mutant 102 therefore stays argued, not proved, and listed.
+
+Six-lane derivative
+-------------------
+
+The derivative's names all lie below its wrapper (``u_tpf.``), so its draw
+is new and shares no mutant with the 12-lane block's. The full sign-off run
+of its first layout (``signoff run signoff/tpf6.toml``, commit 5c3844c, the
+tree of the derivative's release with the bench of 9d29bc2) gave:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 709 s
+     fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+     pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+A first draw on the bench without the six-lane ``ring_reset`` scenario
+caught 22 of 30. Mutant 1, the core side's reset value of the pass-3 window
+changed from 150 to 1174, shows only for an event that is accepted while
+the ring stays in reset after a core reset. The six-lane cases now hold
+that scenario at the end of ``ring_reset``, which catches it (``MISMATCH
+cycle 5322``). The frozen 12-lane cases do not carry it.
+
+The other survivors are argued equivalent at the ports. The proof from an
+all-zero start settled none of them. Five reached its frame limit
+undecided, and two were found to differ in its model: the clock inversion
+by a combinational check, which cannot follow a clock, and the open
+best-window gate in the first frame after the all-zero start.
+
+=== ======= ===================== =============================================== ==========
+#   Draw    Module, line          Change                                          Verdict
+=== ======= ===================== =============================================== ==========
+3   all     ``tpf_lane``, 216     lane 1's ``stage2_nonzero`` stuck at 1          equivalent
+4   all     ``tpf_divider``, 169  reduction divider: one bit of the saturate-up   equivalent
+                                  test for a positive 2047 stuck at 0
+5   all     ``tpf_clock_gate``,   the clock of bin 32's gate inverted             equivalent
+            10
+6   all     ``tpf_reduce``, 87    ``busy`` stuck at 1, the pipeline's gate open   equivalent
+13  all     ``tpf_sequencer``,    no pass start at the replays                    equivalent
+            186
+19  all     ``tpf_fit``, 401      ``group_valid`` stuck at 1, the best-window     equivalent
+                                  gate open
+21  all     ``tpf_divider``       reduction divider: the reset of step 1's valid  equivalent
+                                  written to step 9
+93  control ``tpf_ring``, 214     the counter copy follows the snapshot in every  equivalent
+                                  ring cycle
+94  control ``tpf_output``, 41    ``word_pending`` inverted                       equivalent
+97  control ``tpf_sequencer``,    a core reset does not close the lanes'          equivalent
+            223                   accumulate gates
+=== ======= ===================== =============================================== ==========
+
+* 3: a valid cell of zero energy writes back the sums and mean that it read,
+  plus nothing. A cell two behind reads them from the forward, and the
+  reduction's write-back clears the sums at every pass, so every later read
+  is the same. This is release 1.3's survivor 104 in another lane.
+* 4: only a mean of at least 2047.5 saturates up, and no energy-weighted
+  mean of times of at most 2047 reaches it.
+* 5: the bin's register takes the same ``write_sum`` half a cycle early.
+  The only reader in the next cycle is the adder's forward of
+  ``write_sum``, and the window search reads the bins many cycles later.
+  In silicon this would be a half-cycle path, which zero-delay simulation
+  does not model.
+* 6: the pipeline carries idle data, whose valid bits, on the ungated
+  clock, stay low. It changes only power.
+* 13: every lane's valid bits have been low since the last cell of pass 1,
+  which the lane probe checks, so the pass start at a replay clears
+  nothing. This is release 1.3's survivor 108 in another form.
+* 19: the window registers behind the group gate hold after the last
+  group, which is the bottom one, so the open best-window gate reloads the
+  best window only where the last group's energy equals it, and then with
+  the same bin, since ties already go to the lower bin. The next event's
+  first group starts the comparison afresh.
+* 21: a stale valid in step 1 leaves the divider 11 cycles after a core
+  reset. That falls inside the 64-cycle bank sweep, whose write wins the
+  banks' port, and the result carries pass 0, which the fit ignores.
+* 93: the counts reach the ring copy at most one ring cycle early, inside
+  the interface's allowance for a counter capture.
+* 94: the flag toggles in every cycle, but ``burst_ready`` comes at a fixed
+  event cycle, so its phase at cycle 599 never changes.
+* 97: the accumulate gates stay open through a core reset, which changes
+  only power, as release 1.3's survivor 93 does.
+
+No survivor lies in code that the derivative changed (the parameters, the
+wrapper and the lane split). The figure of 76.7% stands in
+``signoff/pending`` as ``tpf6:mutants:all``, so the derivative's sign-off
+run ends open, not passed, until a proof or a test settles these
+survivors. The 12-lane block's draw on the same tree is release 1.3's:
+96.7% (29 of 30, 2 proved equivalent) and 75% (15 of 20), with the same
+six survivors.

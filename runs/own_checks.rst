@@ -330,3 +330,92 @@ the 16 chains of 193 to 782 flops and 60.2% utilization of 1.1; the scan
 flush, the scan-enable check (latest arrival 1,128.1 ps), the Vt mix (SLVT
 9.4%), the clock report, the layout check, the six view readers and the
 equivalence check passed as on 1.1.
+
+Six-lane derivative
+-------------------
+
+The checks now run for one level at a time. ``make checks`` judges the
+12-lane block ``tpf`` into ``build/checks/`` as before, and ``make
+LEVEL=tpf6 checks`` judges the six-lane derivative into
+``build/checks/tpf6/``, with the lanes, chains and register files of the
+level's design description and the names below its wrapper
+(*Mineral-TPF verification*, Six-lane derivative). One check is new, for
+the design review's finding D1 (*Design review*). ``check-floorplan`` holds
+the placed lane pins to ``UPPER_LANES`` of the level's top RTL
+(``rtl/tpf.sv`` or ``rtl/tpf6.sv``). Lanes 0 to ``UPPER_LANES`` - 1 and
+``lane_marker`` must lie down the notch's vertical edge, and the others
+along its horizontal edge.
+
+At commit 8dfa833, ``make LEVEL=tpf6 checks`` ran on the first ``tpf6``
+layout (final DEF sha256 b46e1a9145fda14b...) in 3 min 22 s on 3 cores,
+and all checks passed::
+
+    PASS check_floorplan: 6_final.def, utilization 60.8%, 13 chains
+    PASS vt_mix: SLVT 15.2% of 39123 cells on 6_final.def, limit 25%
+    PASS check_spares: 6_final.def, 504 spares and 504 ties, every register within 23.2 um of a spare of each kind (limit 25.0 um), 24 revision ties
+    PASS clock_report: SS and FF, port register arrival within 5% of the period on every clock
+    PASS scan_flush: 6_final.v, 13 chains of 193 to 755 flops shift their pattern out after their length, 50 spare flops apart
+    PASS reset_check: no unknown control output in 1396 cycles after both resets acted, every register-file clock gate closed in reset
+    PASS bench_probes: every run passed with the probes bound
+    PASS scan_enable_check: 9361 enable pins settle within 2000.0 ps, worst 1195.4 ps
+    PASS check_layout: 5_eco.def
+    PASS equivalence: 6_final.v equals the RTL with scan_en low
+
+The six view readers passed (``lef``, ``liberty`` at SS and FF,
+``view_sdc``, ``netlist_spef`` with 10 macros, ``pin_order`` with 315
+pins). Of the reports outside ``make checks``, the exception report passed
+in both modes and the timing classes at SS and FF, the port-duty bench
+counted 10 register files on the workload, and the power report gave
+46.69 mW against release 1.3's 85.21 mW. On the 12-lane build of the same
+tree each check gave release 1.3's verdict. Both builds had no sign-off
+run in their folders, so the timing checks read the flow's own extraction
+of the final layout, which puts ``scan_en`` on the 12-lane build at
+1,425.4 ps where release 1.3's sign-off parasitics gave 1,406.6 ps:
+
+============================ ================================== =====================================
+Check                        ``tpf``, 12-lane build of the tree ``tpf6``, first layout
+============================ ================================== =====================================
+Floorplan and scan           60.9% routed, 16 chains            60.8% routed, 13 chains, lanes 0 and
+                                                                1 on the vertical edge, one macro row
+                                                                under the notch
+Vt mix                       SLVT 18.0% of 53,436 cells         SLVT 15.2% of 39,123 cells
+Spare cells                  552 spares, registers within 20.4  504 spares, registers within 23.2 um
+                             um of a spare of each kind         of a spare of each kind
+Scan flush                   16 chains of 193 to 782 flops      13 chains of 193 to 755 flops
+Scan-enable settling         worst 1,425.4 ps                   worst 1,195.4 ps over 9,361 pins
+Hand-off views               19 macros in the netlist           10 macros, 315 pins in the pin order
+Equivalence                  equal to the RTL, ``scan_en`` low  equal to the RTL, ``scan_en`` low
+============================ ================================== =====================================
+
+The lane-split check and the limit of macro rows were seen to fail on
+damaged layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Damage
+     - Outcome
+   * - ``damage.py lane-split`` on ``tpf6``: lane 2, the first of the
+       horizontal edge, moved onto the vertical edge, a 3/3 split
+     - ``first: lane split UPPER_LANES 2 of tpf6.sv: lanes 0 to 1 and
+       lane_marker down the notch's vertical edge, 2 to 5 along its
+       horizontal edge, 1 elsewhere lane 2 (notch_vertical)``, FAIL. The
+       check of the split by edge length passes this placement.
+   * - The same damage on ``tpf``, lane 5 moved
+     - ``1 elsewhere lane 5``, FAIL
+   * - A macro stacked under the notch of ``tpf6``, whose settings allow
+       one row there (``notch_macro_rows``)
+     - ``7 macros in 2 rows below it, at most 1``, FAIL
+
+``signoff/tpf6.toml`` plants the lane split as ``floorplan_lane_split``,
+beside the 18 faults of these checks that the 12-lane configuration
+carries, each with the derivative's paths and messages. Two other changes
+came with the derivative. The ``scan-enable`` damage now passes over spare
+flops, since the ``tpf6`` netlist lists a spare flop first and its scan
+enable is tied already. The scan flush now also fails when the netlist's
+scan-input count differs from the plan.
+
+``compare-base-views`` and ``check-masks`` did not run, since ``tpf6`` is
+a first release with no base layout. The 19 faults of the checks
+at six lanes were each seen to fail by their commands, but no sign-off run
+of the derivative has planted them yet.
