@@ -152,6 +152,7 @@ set macro_pairs 0
 set pair_skew 0.0
 set pair_worst ""
 set macro_arrivals {}
+set macro_lines {}
 foreach cell [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_64x64"] {
   set name [get_full_name $cell]
   set read_pin [get_pins -quiet $name/rclk]
@@ -169,6 +170,7 @@ foreach cell [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_64
   set read_arrival [expr {$read_arrival / $unit * 1e-12}]
   set write_arrival [expr {$write_arrival / $unit * 1e-12}]
   lappend macro_arrivals $read_arrival $write_arrival
+  lappend macro_lines [format "  %-58s read %6.1f ps, write %6.1f ps" $name $read_arrival $write_arrival]
   incr macro_pairs
   if {abs($read_arrival - $write_arrival) >= $pair_skew} {
     set pair_skew [expr {abs($read_arrival - $write_arrival)}]
@@ -182,6 +184,7 @@ if {$macro_pairs == 0} {
 set macro_sorted [lsort -real $macro_arrivals]
 puts [format "register files: %d, clock pins from %.1f to %.1f ps, read and write clocks of one macro at most %.1f ps apart (%s)" \
   $macro_pairs [lindex $macro_sorted 0] [lindex $macro_sorted end] $pair_skew $pair_worst]
+puts [join [lsort $macro_lines] "\n"]
 
 # pairwise skew as the timer reports it
 # It counts clock gates' enable checks and the setup uncertainty, which the
