@@ -59,7 +59,7 @@ ci: cases-check $(CI_LEVEL)
 else
 .PHONY: $(addprefix ci-level-,$(LEVELS))
 ci: cases-check
-	@$(MAKE) --no-print-directory -j $(words $(LEVELS)) -Otarget $(addprefix ci-level-,$(LEVELS))
+	@$(MAKE) --no-print-directory -j $(words $(LEVELS)) -Orecurse $(addprefix ci-level-,$(LEVELS))
 
 $(addprefix ci-level-,$(LEVELS)): ci-level-%:
 	@echo "ci: level $*"
