@@ -326,6 +326,50 @@ standard-cell area without macros, fill and taps.
      - 54,540
      - 8,715
      - ``release_1_3.rst``
+   * - Six-lane derivative, first placement
+     - d2e4642
+     - placement
+     - -0.7
+     - -0.7
+     - +5.5
+     - 1
+     - n/a
+     - n/a
+     - n/a
+     - ``tpf6_1_0.rst``
+   * - Six-lane derivative, first layout
+     - d2e4642
+     - GDS; sign-off of the layout and timing groups: all 19 passed
+     - +17.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 40,131
+     - 6,501
+     - ``tpf6_1_0.rst``
+   * - Six-lane derivative, full sign-off of the first layout
+     - 5c3844c
+     - GDS, full sign-off: FAIL on mutants (76.7%) and record (no row yet)
+     - +17.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 40,131
+     - 6,501
+     - ``tpf6_1_0.rst``
+   * - Six-lane derivative release 1.0, empty build folder
+     - 53d3801
+     - GDS, full sign-off: OPEN (mutants only), figures recorded; release bars: FAIL on mutants alone; own checks: all passed
+     - +17.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 40,131
+     - 6,501
+     - ``tpf6_1_0.rst``
 
 WNS and hold of the rows with a full sign-off are the sign-off command's, on
 extracted parasitics. The other rows give the flow's own figures. The
@@ -343,3 +387,6 @@ holds the figures recorded by the release build's own ``make signoff``
 release 1.3 it holds the figures recorded on the development build of the
 release tree, committed in 3410fc7, which the release build of that commit
 met.
+For the six-lane derivative's release 1.0 it holds the ``tpf6`` figures
+recorded by the release build's own ``make signoff``
+(``SIGNOFF_FLAGS=--record``), which its ``make release`` met.
