@@ -18,9 +18,9 @@ The 1.6 GHz grade of release 1.3 was worked through for what a shorter
 period changes at the ports and in the cases before its release build,
 which gave rows R29 to R31. The six-lane derivative's section of the
 specification was then reviewed by one reviewer with no part in it, by
-reading and arithmetic. Of the five findings, D1 to D5, four are fixed in
-that section and one was already handled by the bench as built. Rows R32 to
-R37 give the other changes made for the derivative.
+reading and arithmetic. Its findings are rows D1 to D5, each fixed in that
+section; a further case of D5 was already handled by the bench as built.
+Rows R32 to R37 give the other changes made for the derivative.
 Fixes are in the documents, the
 tooling or the checks, or the row says why there is none. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
@@ -463,21 +463,26 @@ only check that saw them.
      - low
      - The final DEF, the netlist, the LEF and the pin order are held byte
        for byte, and the GDS in geometry.
-     - The final DEF's digest against release 1.3's (sha256
-       1606ea2143188c27...); ``make compare-base-views`` for the LEF and the
-       pin order; sign-off ``drc`` and ``lvs``, which find the GDS's wires,
-       vias, pins and cells equal to the database's.
+     - ``make compare-release``, which builds release 1.3 from 3410fc7
+       beside this tree and compares the final DEF (sha256
+       1606ea2143188c27...), the netlist, the LEF and the pin order byte
+       for byte, and the GDS layer by layer; the 12-lane sign-off's
+       ``drc`` and ``lvs``, which find the GDS's wires, vias, pins and
+       cells equal to the database's.
      - none: not planted
    * - D5
      - A bench that instantiates ``tpf`` with six lanes runs on the RTL,
        but the derivative's netlist holds only ``tpf6`` to instantiate, and
        sign-off refuses a bench that overrides the design's parameters.
      - medium
-     - Already handled by the bench as built. Its top module, lane count,
-       chain count and case folder are set by the bench's defines in each
-       design description (``design.json``, ``designs/tpf6.json``), and
-       the six-lane cases come from the model built for six lanes into
-       ``tests/cases/tpf6/``.
+     - The bench's top module, lane count, chain count and case folder are
+       set by the bench's defines in each design description
+       (``design.json``, ``designs/tpf6.json``), and the six-lane cases
+       come from the model built for six lanes into
+       ``tests/cases/tpf6/``. The finding's further case, a 720-cycle run
+       judged against the 648-cycle slot, does not arise: the bench as
+       built judges each run against its own spacing, and the sign-off
+       figures come from the workload.
      - The sign-off bench of each level: all 12 runs, with the level's top
        found once as ``dut``.
      - none: not planted
@@ -552,7 +557,8 @@ only check that saw them.
      - medium
      - The 12-lane block is rebuilt from this tree and held to release
        1.3's at every stage.
-     - The 12-lane rebuild: synthesized netlist, floorplan and placement
-       equal to a build of 8cd2143, final DEF sha256 1606ea2143188c27...,
-       release 1.3's digest at its commit.
+     - ``make compare-release``: final DEF (sha256 1606ea2143188c27...),
+       netlist, LEF and pin order equal to a build of 3410fc7 byte for
+       byte and its GDS layer by layer; during the change, synthesis,
+       floorplan and placement equal to a build of 8cd2143 at every stage.
      - none: not planted

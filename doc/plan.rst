@@ -1249,25 +1249,31 @@ sets it. Each bit is drawn from a tie-cell pair as in the 12-lane block.
 (``TPF_LANES`` 6, ``TPF_REVISION`` 0x101), which writes the six-lane cases
 and the code that the bench expects into ``tests/cases/tpf6/``.
 
-First layout
-~~~~~~~~~~~~
+Release 1.0
+~~~~~~~~~~~
 
-The first derivative layout passed all 19 checks of the sign-off layout and
-timing groups (``signoff run --only``, ``build/signoff/tpf6-layout/``).
-Power, IR drop, the bench, coverage and mutants were not part of that run,
-and their figures come from the full sign-off run.
+The derivative's first layout met every physical target at the first
+attempt, so no floorplan, placement or constraint change followed it, and
+it is the derivative's release 1.0 (*Six-lane derivative, release 1.0* run
+record). Its sign-off run gave:
 
 =========================== ====================================================
-Figure                      First derivative layout
+Figure                      Release 1.0
 =========================== ====================================================
 Setup slack at SS           +17.9 ps at 625.0 ps, in the fit
 Hold slack at FF            +8.3 ps, at a scan input in the fit's histogram
 Placed cells                40,131, of 74,000 planned
 Scan shift at SS            setup +475.9 ps
 Layout                      0 router violations, 0 DRC markers in the judged
-                            rules on 40 of the 198 windows, LVS clean
+                            rules on seven draws, 116 of the 198 windows, LVS
+                            clean
 Power on the workload at TT 46.7 mW, budget 55 mW
 SLVT share                  15.2% of 39,123 cells, spares apart
 Static IR drop              0.37% on VDD, 0.35% on VSS
 Coverage and mutants        lines and branches 100%, mutants 76.7% and 85%
 =========================== ====================================================
+
+The mutant check at six lanes catches 23 of its 30 mutants against a bar
+of 26 and stands open in the sign-off's list. Its seven survivors are
+argued equivalent at the ports (*Surviving mutants* run record, Six-lane
+derivative).

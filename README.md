@@ -7,19 +7,45 @@ three clipping passes, fits an event time from a histogram of cluster energy,
 and sends the clusters that lie near it, one event per 648 cycles. The block
 is hardened flat on ASAP7 with 19 register-file macros, on an L-shaped
 outline whose notch is left for the clustering block that feeds it: at
-1.6 GHz from release 1.3, and at 1.44 GHz in release 1.2 and before.
+1.6 GHz from release 1.3, and at 1.44 GHz in release 1.2 and before. The
+same RTL at six lanes is hardened beside it as the six-lane derivative,
+level `tpf6`, for a backend region whose clustering block sends six lanes:
+10 register-file macros on an outline of its own, at 1.6 GHz.
 
-![Routed layout of the release build](runs/layout.png)
+| 12-lane block `tpf`, release 1.3 | Six-lane derivative `tpf6`, release 1.0 |
+|---|---|
+| ![Routed layout of the 12-lane release build](runs/layout.png) | ![Routed layout of the six-lane release build](runs/layout_tpf6.png) |
 
 ## Releases
 
 | Release | Commit | Verdicts from an empty build folder | Record |
 |---|---|---|---|
+| `tpf6` 1.0 | 53d3801 | `make signoff`: `SIGNOFF OPEN tpf6 (not signed off): 28 passed; open: mutants`, faults 20 of 20, `checks: all passed`; `make release`: `SIGNOFF FAIL tpf6`, on the mutant check alone (29 passed, faults 37 of 37, record 17 of 17); the same run gave `SIGNOFF PASS tpf: 30 passed` and `SIGNOFF PASS tpf: 31 passed`, and `make compare-release` passed | *Six-lane derivative, release 1.0* |
 | 1.3 | 3410fc7 | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.3* |
 | 1.2 | 682787b | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.2* |
 | 1.1.2 | 84a24f6 | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1.2* |
 | 1.1 | 01f33f6 | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1* |
 | 1.0 | aac9ebb | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.0* |
+
+Release 1.0 of the six-lane derivative, `tpf6`, is the block's RTL with
+`LANES` = 6 behind a wrapper that holds no logic and sets the lane split
+and the revision code (a ring capture reads 0x101). It has 6 front ends
+with their banks, 3 cell buffers and the result table, and keeps the
+12-lane block's ports, clocks, budgets, schedule, 648-cycle slot and
+600-cycle latency (375.0 ns at 1.6 GHz). Its outline, 171.936 x 107.460 um
+with a 60.156 x 42.930 um notch, was derived from its first synthesis
+(32,149 cells) by the 12-lane block's rule and then frozen; lanes 0 and 1
+come in down the notch's vertical edge and lanes 2 to 5 along its
+horizontal edge, and one macro row runs under the notch. The first layout
+met every physical target: setup +17.9 ps at SS, hold +8.3 ps at FF,
+46.7 mW on the workload at TT (budget 55 mW), 15.2% SLVT, 0.37% IR drop.
+Its sign-off ends open on one item: the mutant check at six lanes catches
+23 of 30 against a bar of 26, with seven survivors argued equivalent
+(*Six-lane derivative, release 1.0* and *Surviving mutants* run records;
+*Mineral-TPF specification*, Six-lane derivative). The scripts that the
+levels share leave release 1.3 as it was: `make compare-release` builds
+3410fc7 beside this tree and finds its final DEF, netlist, abstract and
+pin order byte for byte the same, and its GDS the same on every layer.
 
 Release 1.3 is the 1.6 GHz speed grade: release 1.2 closed at a core
 clock of 625.0 ps on all layers, for a backend that runs the core at 40
@@ -103,14 +129,18 @@ mux form, and 54 scan flops) with their tie cells, at most 20.4 um from
 every register, and the functional change-order tooling (`make eco-patch`,
 *Functional change orders*).
 
-Releases 1.2, 1.1.2, 1.1 and 1.0 stay buildable from their commits: check
-the commit out in a full clone and run its `make signoff`, which for 1.2
-builds 1.1.2's layout from 84a24f6 first and for 1.1.2 builds 1.1's from
-01f33f6; release 1.3's own build rebuilt the 1.2 layout from 682787b byte
-for byte. The RTL was frozen at commit
+Releases 1.3, 1.2, 1.1.2, 1.1 and 1.0 stay buildable from their commits:
+check the commit out in a full clone and run its `make signoff`, which for
+1.3 builds 1.2's layout from 682787b first, for 1.2 builds 1.1.2's from
+84a24f6 and for 1.1.2 builds 1.1's from 01f33f6; release 1.3's own build
+rebuilt the 1.2 layout from 682787b byte for byte. Release 1.3's layout
+also comes out of the derivative's release commit unchanged, which `make
+compare-release` checks on any later tree. The RTL was frozen at commit
 e51c5d0 for 1.0; release 1.1 changed it for the revision code, release
 1.1.2 for the drop counter and its code, and release 1.2 for the clock
-gates and its code, and release 1.3 for its code alone.
+gates and its code, and release 1.3 for its code alone. The derivative's
+release 1.0 made the lane split and the code parameters of `tpf`, with the
+12-lane values as their defaults, and added the wrapper `tpf6`.
 
 ## Between releases 1.1.2 and 1.2
 
@@ -173,8 +203,45 @@ column names one of the project's own checks (`make checks`, same build).
 | Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | 18 in every run, 16 more at a release | 19 in every run, 16 more at a release | sign-off `faults` |
 | Power | the sustained workload at TT, with 0.8 mW added for each register file; at most 95 mW from release 1.2 | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | 187.3 mW, 165.1 mW in the macros: 147.3 mW at their clock pins, 102.5 mW of that in cycles without an access to the port (*Power of release 1.1.2*) | 78.5 mW, budget 95 mW; 62.5 mW in the macros, 44.8 mW of it at their clock pins in cycles with an access (*Power of release 1.2*) | 85.2 mW at 1.6 GHz, budget 95 mW; 67.4 mW in the macros, 49.6 mW of it at their clock pins (*Power of release 1.3*) | sign-off `power` (estimate); `make power-report` |
 
+The six-lane derivative's targets are the 12-lane block's at 1.6 GHz,
+with its own outline, size and power budget:
+
+| Target | Specification | `tpf6` 1.0 (53d3801) | Source |
+|---|---|---|---|
+| Core clock | 1.6 GHz (625.0 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +17.9 ps, on the fit's event-time word; `period_clk_ns` 0.625 | sign-off `slack`, `goals` |
+| Hold | at FF, 8 ps uncertainty, both modes | +8.3 ps, on a scan path between two histogram bins | sign-off `slack` |
+| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | sign-off `slack`, `crossings` |
+| Scan shift | 100 MHz on both clocks | setup +475.9 ps at SS | sign-off `slack` |
+| Scan enable | settles within 2 ns | latest arrival 1,181.2 ps over 9,361 pins | `make check-scan-enable LEVEL=tpf6` |
+| Port budgets | as the 12-lane block's, in ns | met; port registers within 7.0 ps of the mean arrival at SS (limit 31.3 ps) | sign-off `sdc`, `slack`, `clocks` |
+| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,160 endpoints | sign-off `corners`, `exceptions` |
+| Scan | full scan, chains of at most 800 flops, count from the flops | 13 chains of 193 to 755 flops, all 9,239 flops on a chain; 50 spare flops apart | `make check-floorplan scan-flush LEVEL=tpf6` |
+| Clock gating | every gate of release 1.3, test enable on `scan_en` | 122 gates on `clk`, test enable on `scan_en` | final netlist, `make power-report` |
+| Vt mix | SLVT at most 25% | 15.2% of the 39,123 cells of the design, spares apart | `make check-vt LEVEL=tpf6` |
+| Outline | 1.6:1, notch 35% x 40%, derived from the first synthesis at 56% and frozen, `die_area_um2` within 0.2% | 171.936 x 107.460 um (18,476 um^2), notch 60.156 x 42.930 um | sign-off `goals`, `make check-floorplan LEVEL=tpf6` |
+| Starting utilization | 56% | 55.8% of the L-shaped core by the outline's rule, 56.4% with the spares; 60.8% routed | `flow/outline.py`, `make check-floorplan LEVEL=tpf6` |
+| Pins | lanes 0 and 1 and the marker down the notch's vertical edge, 2 to 5 along its horizontal edge (`UPPER_LANES` = 2); `out_*` left; the rest bottom | as specified; the lane-split check fails a 3/3 placement | `make check-floorplan LEVEL=tpf6`, fault `floorplan_lane_split` |
+| Floorplan | one macro row under the notch, each front end beside its bank | 3 macros in the upper row, 7 in the bottom row, R0 or MY | `make check-floorplan LEVEL=tpf6` |
+| Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | sign-off `routing` |
+| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.37% on VDD, 0.35% on VSS | sign-off `ir` (estimate) |
+| Latency | at most 648 cycles, fixed | 600 cycles, 375.0 ns | bench, `latency_cycles` |
+| Throughput | one event per 648 cycles; 720 cycles at 1.6 GHz | one event-time word per 648 cycles; 100 events at 720 cycles in run `sustained` | bench, `slot_cycles` |
+| Function | bit-exact against the C model built for 6 lanes | 12 bench runs pass on the RTL and, from four starts each, on the synthesized and final netlists; coverage 100%; mutants 76.7% (open) and 85% | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Size | at most 74,000 placed cells, 10 macros | 40,131 placed (32,149 synthesized) | sign-off `placement`, `size` |
+| Spare cells | about 1% of placed cells, each kind within 25 um of every register | 504 spares and 504 tie cells, farthest register 23.2 um | `make check-spares LEVEL=tpf6` |
+| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules on seven draws (116 of 198 windows), LVS clean | sign-off `routing`, `drc`, `lvs` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | `make check-views LEVEL=tpf6` |
+| Faults | every review finding's test and every own check seen to fail | 20 in every run, 17 more at a release (37 at the release run) | sign-off `faults` |
+| Power | the workload at TT with 0.8 mW for each register file, at most 55 mW | 46.7 mW, 35.1 mW of it in the register files | sign-off `power` (estimate); `make power-report LEVEL=tpf6` |
+
 What is closed: every target above, in the sign-off runs and the own checks
-of all five releases, but one. The control mutants of releases 1.2 and 1.3
+of all five 12-lane releases and of the derivative's release 1.0, but two.
+The derivative's mutant check catches 23 of the 30 mutants of its draw,
+under the bar of 26, so its sign-off run ends open with that one item in
+`signoff/pending`: the wrapper puts every name below `u_tpf`, so the draw
+is new, and its seven survivors are argued equivalent at the ports, which
+the sign-off command's proof from an all-zero start does not settle and no
+case can show (*Surviving mutants*, Six-lane derivative). The control mutants of releases 1.2 and 1.3
 score 75% against 1.1.2's 80%: of the 20 drawn, one more survives, and it
 lies in logic of 1.2, a lane's cell-word gate held open, which changes only
 power and which no case can catch (*Surviving mutants*). Given to the
@@ -234,6 +301,13 @@ judged by the sign-off limits:
   verification*).
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
+HOME at 53d3801, the tree of the derivative's release 1.0, in 11.0
+minutes, building both levels' layouts at full size side by side (`tpf`
+on cores 0 to 7, `tpf6` on 7 to 14); the derivative's mutant check ended
+open there, as listed in `signoff/pending`. An earlier rehearsal at
+e83e646, before that row was listed, failed on it.
+
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
 HOME at 3410fc7, release 1.3's commit, in 23.1 minutes, building the 1.3
 layout at full size; that run was pinned to seven other cores
 (`PIN_CPUS=8-14`) while the release build and DRC draws ran beside it.
@@ -254,13 +328,22 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks that the committed cases are the model's, runs the sign-off
-command's lock, design, bench, coverage and mutant checks on the RTL, every
-bench run with its probes (event counter wrap, crossing checks), this
-release's whole flow at full size, with a check of slack, router
-violations, routing, macros and supply pins, the equivalence check of the
-final netlist against the RTL, the sign-off command's early check on the
-placed layout, the floorplan and scan check, and the spare-cell check.
+It checks that the committed cases of both levels are the model's, then
+runs for each level, the two side by side on cores of their own: the
+sign-off command's lock, design, bench, coverage and mutant checks on the
+RTL, every bench run with its probes (event counter wrap, crossing
+checks), the level's whole flow at full size, with a check of slack,
+router violations, routing, macros and supply pins, the equivalence check
+of the final netlist against the RTL, the sign-off command's early check
+on the placed layout, the floorplan and scan check, and the spare-cell
+check.
+
+Every target works on one level, the 12-lane block `tpf` unless the
+command names another: `make LEVEL=tpf6 finish` builds the six-lane
+derivative into `build/tpf6/`, and its checks write into
+`build/checks/tpf6/`. Without `LEVEL` on the command line, `make ci`,
+`make signoff` and `make release` take both levels, building both layouts
+side by side and then running sign-off on one level after the other.
 `make signoff` and `make release` also build release 1.2's layout from
 its commit (682787b), so the clone must hold it, as a full clone does; the
 commits of the earlier releases build theirs in turn (1.2 needs 84a24f6,
@@ -268,9 +351,9 @@ which needs 01f33f6). Other targets:
 
 | Target | What it does |
 |---|---|
-| `make cases` | builds the C reference model and regenerates `tests/cases/` |
-| `make model-check` | the model's own tests |
-| `make cases-check` | regenerates every case file into the build folder and fails where a committed one differs |
+| `make cases` | builds the C reference model for 12 and for 6 lanes and regenerates `tests/cases/` and `tests/cases/tpf6/` |
+| `make model-check` | the model's own tests at both lane counts |
+| `make cases-check` | regenerates every case file of both folders into the build folder and fails where a committed one differs |
 | `make power-run` | the sign-off power check alone, into `build/signoff/power` |
 | `make power-report` | the power of that run by cause, with the register files' port duty of the workload (`make port-duty`), into `build/checks/power/` |
 | `make release-base` | release 1.2's finished layout, built from its commit in `build/base/`, whose pins, pin order and outline this release keeps |
@@ -283,13 +366,15 @@ which needs 01f33f6). Other targets:
 | `make release` | the sign-off run with the release bars |
 | `make exception-report` | every timing exception with its endpoint count, in each mode |
 | `make eco-patch ECO_NETLIST=...` | the change script that patches a routed layout to the changed RTL's netlist (*Functional change orders*) |
+| `make compare-release` | builds release 1.3 (3410fc7) in `build/released/` and holds this tree's 12-lane final DEF, netlist, abstract and pin order to it byte for byte, and its GDS layer by layer |
 | `make eco-trial` | a metal-only trial change (0x032 from 1.3; last run for 1.2 at 0x022) on a copy of the tree, patched onto the finished layout and judged by sign-off, the scan check and the scan flush |
 
 Each stage saves its database and reruns only when the content of its inputs
 changes. `build/` may be a link to a folder elsewhere.
 
 The project needs the sign-off command `signoff`, which judges the block
-against the limits in `signoff/tpf.limits.toml`, and the team's synthesis,
+against the limits in `signoff/tpf.limits.toml` and the derivative against
+`signoff/tpf6.limits.toml`, and the team's synthesis,
 layout, simulation and equivalence tools, which `tools/README.rst` names with
 their versions and steps. It also uses OpenROAD, KLayout, Verilator, Python 3
 and gcc, and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`).
@@ -298,16 +383,17 @@ and gcc, and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file |
+| `rtl/` | SystemVerilog of the block, one module per file, and the six-lane derivative's wrapper `tpf6.sv` |
 | `models/` | the project's model of the register-file macro |
 | `model/` | C reference model and case generator |
-| `tests/cases/` | generated stimulus and expected output; `faults/` holds the deliberate faults that sign-off plants |
+| `tests/cases/` | generated stimulus and expected output, the derivative's in `tpf6/`; `faults/` holds the deliberate faults that sign-off plants |
 | `tests/eco/`, `tests/eco_trial/` | RTL changes that test the change-order tooling, and the metal-only trial change |
 | `tb/` | the self-checking top-level testbench and its probes |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | the flow's stage scripts, floorplan, pin, spare-cell and change-order scripts, settings |
+| `flow/` | the flow's stage scripts, floorplan, outline, pin, spare-cell and change-order scripts, settings of each level |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | the project's own checks and record scripts |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration and locked limits of each level, open items |
+| `designs/` | the derivative's design description (the 12-lane block's is `design.json`) |
 | `doc/` | specification, interface, verification plan, design review, integration notes, change orders |
 | `runs/` | run table and records, pictures |
