@@ -461,6 +461,20 @@ release must therefore keep by name:
   ``write_enable``. From release 1.2 the wrapper also has the input
   ``scan_en`` for its two clock gates, which the probe does not read; it
   still counts the port's accesses at the edges of the ungated ``clk``.
+* ``scripts/survivor_conditions.sv`` (``make survivor-conditions``) binds
+  counters into ``tpf_lane``, ``tpf_divider``, ``tpf_reduce`` and
+  ``tpf_fit``. Each counts the cycles in which one surviving mutant would
+  first change the state (*Surviving mutants* run record, Conditions of
+  the six-lane survivors). It reads ``stage2_valid``, ``stage2_nonzero``,
+  ``inside_window``, ``clip_enable``, ``pass_start``, ``cell_valid``,
+  ``stage1_valid`` and the four forward flags of the lane;
+  ``step_valid``, ``step_empty``, ``step_overflow``, ``last_negative``,
+  ``last_quotient`` and ``round_up`` of the divider; ``busy`` of the
+  reduction; and ``group_valid``, ``group_top``, ``group_value``,
+  ``group_bin``, ``best_energy``, ``best_bin``, ``write_enable``,
+  ``write_bin``, ``search_active`` and ``search_group`` of the fit. It is a
+  measurement for the record and judges nothing: it fails only when a run
+  fails or a counter is missing from a run's log.
 
 The sign-off configuration's crossing schemes also name ``u_ring.window_request``,
 ``u_ring.window_acknowledge``, ``u_ring.counter_request``,

@@ -61,7 +61,7 @@ checks_spef = $(or $(wildcard $(CHECKS_SPEF_DIR)/$(1).spef),$(if $(filter %6_fin
 CHECKS_SPEF_SS ?= $(call checks_spef,SS)
 CHECKS_SPEF_FF ?= $(call checks_spef,FF)
 
-.PHONY: checks check-floorplan check-vt check-spares clock-report scan-flush reset-check bench-probes check-scan-enable \
+.PHONY: survivor-conditions checks check-floorplan check-vt check-spares clock-report scan-flush reset-check bench-probes check-scan-enable \
   exception-report check-masks
 
 # Run every check, so that one miss does not hide the others
@@ -202,6 +202,40 @@ bench-probes:
 	done; \
 	if [ $$failed != 0 ]; then echo "FAIL bench_probes: $$failed runs failed"; exit 1; fi; \
 	echo "PASS bench_probes: every run passed with the probes bound"
+
+# Conditions of the surviving mutants: each bench run on the RTL with
+# counters bound in that count the cycles in which a survivor would first
+# change the state. A measurement for the mutant record, not a check: it
+# fails only when a run fails or leaves a counter out.
+SURVIVOR_DIR ?= $(CHECKS_DIR)/survivors
+SURVIVOR_CONDITIONS := zero_energy_write restart_live saturate_up step1_valid_at_reset reduce_idle best_reload bin_write_read
+
+survivor-conditions:
+	@mkdir -p $(SURVIVOR_DIR)
+	@$(checks_bench_files) --bench scripts/survivor_conditions.sv > $(SURVIVOR_DIR)/files.f
+	@$(PYTHON) scripts/kit_models.py --cells $(CHECKS_PLATFORM)/verilog/stdcell --flavour L --flavour SL \
+	  --out $(SURVIVOR_DIR)/cells >> $(SURVIVOR_DIR)/files.f
+	@failed=0; summary=$(SURVIVOR_DIR)/summary.txt; \
+	echo "# Cycles in which each survivor's condition holds, summed over instances ($(LEVEL), make survivor-conditions)" > $$summary; \
+	echo "run $(SURVIVOR_CONDITIONS)" >> $$summary; \
+	for run in $(PROBE_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ',=' '__'); log=$(SURVIVOR_DIR)/$$name.log; \
+	  $(CHECKS_PROBE_SIM) -f $(SURVIVOR_DIR)/files.f $$(echo $$run | tr ',' ' ') +period_ns=$(PROBE_PERIOD) > $$log 2>&1; code=$$?; \
+	  row=$$run; missing=; \
+	  for condition in $(SURVIVOR_CONDITIONS); do \
+	    count=$$(awk -v c=$$condition '$$1 == "condition" && $$2 == c { n++; s += $$4 } END { if (n) print s }' $$log); \
+	    if [ -z "$$count" ]; then missing="$$missing $$condition"; count=none; fi; \
+	    row="$$row $$count"; \
+	  done; \
+	  if [ $$code = 0 ] && grep -q '^BENCH PASS' $$log && [ -z "$$missing" ]; then \
+	    echo "$$row" >> $$summary; \
+	  else \
+	    echo "survivor conditions: $$run FAILED (exit $$code, counters missing:$${missing:- none}), see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	sed -n "2,\$$p" $$summary | sed "s/^/  /"; \
+	if [ $$failed != 0 ]; then echo "FAIL survivor_conditions: $$failed runs failed"; exit 1; fi; \
+	echo "survivor conditions: $(words $(PROBE_RUNS)) runs counted, $$summary"
 
 # Endpoints of every timing exception, in each mode, on the final layout
 exception-report:
