@@ -340,6 +340,75 @@ best-window gate in the first frame after the all-zero start.
 * 97: the accumulate gates stay open through a core reset, which changes
   only power, as release 1.3's survivor 93 does.
 
+Conditions of the six-lane survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make survivor-conditions LEVEL=tpf6`` runs the twelve bench runs on the
+RTL with counters bound into the lane, the divider, the reduction and the
+fit (``scripts/survivor_conditions.sv``). Each counter counts the cycles in
+which one survivor would first change the design's state, so a run that
+reaches a condition and still passes with the mutant on shows that the
+change does not reach the ports there. The counts below come from that run
+at commit 8bef037 (the derivative's RTL, bench and cases of 53d3801), in
+``build/checks/tpf6/survivors/summary.txt``, summed over the instances of
+each module:
+
+.. code-block:: text
+
+   run                  zero_energy_write restart_live saturate_up step1_valid_at_reset reduce_idle best_reload bin_write_read
+   +test=workload       1143              0            0           0                    40175       0           0
+   +test=sustained      1156              0            0           0                    47303       0           0
+   +test=random,+seed=1 586               0            0           0                    11257       0           0
+   +test=random,+seed=2 1300              0            0           0                    11700       0           0
+   +test=random,+seed=3 2822              0            0           0                    12538       0           0
+   +test=corners        1692              0            0           0                    8905        0           0
+   +test=reset_mix      120               0            0           1                    10973       0           0
+   +test=core_reset     283               0            0           0                    5260        0           0
+   +test=ring_reset     1007              0            0           0                    3889        0           0
+   +test=slots          2558              0            0           0                    6997        0           0
+   +test=counter_reset  49872             0            0           0                    56196       0           0
+   +test=ring           288               0            0           0                    2254        0           0
+
+* Reached, and the mutant still passes every run:
+
+  * 3 (``zero_energy_write``): lane 1 alone reaches it in every run, from
+    18 cycles in ``reset_mix`` to 8,312 in ``counter_reset`` (201 in
+    ``workload``), each a bank write of the word that the lane already
+    holds.
+  * 6 (``reduce_idle``): the reduction's gate is closed for 2,254 to
+    56,196 cycles of every run, in which the mutant shifts the pipeline's
+    idle data.
+  * 21 (``step1_valid_at_reset``): ``reset_mix`` resets the core once while
+    step 1 holds a valid. The stale valid then leaves the divider inside the
+    bank sweep, as argued above, and the run passes.
+
+* Never reached, so no run can show them, and each rests on an invariant:
+
+  * 4 (``saturate_up``): the largest positive quotient that any run gives
+    is 2047 with no round-up. The lanes' sums are wide enough for 32 cells
+    of the largest energy at the largest time, so a weighted mean of times
+    of at most 2047 never rounds above it.
+  * 5 (``bin_write_read``): the window search never reads a group in a
+    cycle in which a bin of it is written, since the search starts after
+    the last write of pass 3, and the adder's read of the bin being written
+    takes the forward.
+  * 13 (``restart_live``): at each replay's pass start every valid bit of
+    every lane is low, since the cells of the pass before have all left
+    the lane by then. The lane probe of ``make bench-probes`` checks the
+    first product stage at every pass start, and this counter checks all
+    seven valid bits.
+  * 19 (``best_reload``): outside a group's valid cycle the held group is
+    never better than the best window, or it is the best window itself,
+    since the best window was compared with it in its valid cycle.
+
+The four counters that stay at zero were read against their conditions'
+code; no input that fires them is known, so they are not seen to count.
+
+A port-level case cannot reach the four unreached conditions, and the three
+that the runs reach change no port. The sign-off bench may not reach inside
+the design, so a check on these internal conditions cannot count for the
+mutant check either.
+
 No survivor lies in code that the derivative changed (the parameters, the
 wrapper and the lane split). The figure of 76.7% stands in
 ``signoff/pending`` as ``tpf6:mutants:all``, so the derivative's sign-off

@@ -241,7 +241,13 @@ under the bar of 26, so its sign-off run ends open with that one item in
 `signoff/pending`: the wrapper puts every name below `u_tpf`, so the draw
 is new, and its seven survivors are argued equivalent at the ports, which
 the sign-off command's proof from an all-zero start does not settle and no
-case can show (*Surviving mutants*, Six-lane derivative). The control mutants of releases 1.2 and 1.3
+case can show (*Surviving mutants*, Six-lane derivative). `make
+survivor-conditions LEVEL=tpf6` counts, in each bench run on the RTL, the
+cycles in which each survivor would first change the state: the runs reach
+the conditions of three survivors and pass with them on, and reach none of
+the other four, whose conditions the record argues no input reaches (run at
+8bef037). The sign-off bench may not reach inside the design, so no check
+on those conditions can count for the mutant check. The control mutants of releases 1.2 and 1.3
 score 75% against 1.1.2's 80%: of the 20 drawn, one more survives, and it
 lies in logic of 1.2, a lane's cell-word gate held open, which changes only
 power and which no case can catch (*Surviving mutants*). Given to the
