@@ -312,7 +312,8 @@ minutes, building both levels' layouts at full size side by side (`tpf`
 on cores 0 to 7, `tpf6` on 7 to 14); the derivative's mutant check ended
 open there, as listed in `signoff/pending`. An earlier rehearsal at
 e83e646, before that row was listed, failed on it. At 1d344b5, with the
-release's records and README, it passed again in 9.1 minutes.
+release's records and README, it passed again in 9.1 minutes, and at
+2186aeb, with `make survivor-conditions` and its record, in 9.9 minutes.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
 HOME at 3410fc7, release 1.3's commit, in 23.1 minutes, building the 1.3
