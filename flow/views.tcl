@@ -68,6 +68,71 @@ if {$corner eq "SS"} {
   stage_note "cut $cut obstructions of the abstract to the L, notch from ($notch_x $notch_y)"
 }
 
+# Leave the supply layer and the layers above it unobstructed
+# The writer blocks M9 over the whole L, where the layout has nothing but
+# the supply straps, which are pins. A chip's grid must then stop at the
+# outline, 2 um short of each strap, since M9 is the kit's top routing
+# layer and nothing can reach a strap from above. Without the obstruction
+# the chip runs its own straps over the block's and out to its ring. Any
+# other shape of the block on those layers would need the obstruction back.
+if {$corner eq "SS"} {
+  set supply_layer M9
+  set open_layers [list $supply_layer Pad]
+  foreach layer_range [list $signal_layers $clock_layers] {
+    if {[string match *$supply_layer* $layer_range]} { error "signal or clock routing reaches $supply_layer" }
+  }
+  set supply_boxes {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend supply_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set stray 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} continue
+        set layer [[$sbox getTechLayer] getName]
+        if {$layer ni $open_layers} continue
+        set inside 0
+        foreach pin $supply_boxes {
+          lassign $pin pin_layer x0 y0 x1 y1
+          if {$pin_layer eq $layer && [$sbox xMin] >= $x0 && [$sbox xMax] <= $x1 && [$sbox yMin] >= $y0 && [$sbox yMax] <= $y1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} { incr stray }
+      }
+    }
+  }
+  if {$stray} { error "$stray shapes on [join $open_layers { or }] lie outside the supply pins" }
+  set file [open $lef]
+  set lines [split [read -nonewline $file] \n]
+  close $file
+  set text {}
+  set in_obstructions 0
+  set dropping 0
+  set dropped 0
+  foreach line $lines {
+    set word [string trim $line]
+    if {$word eq "OBS"} { set in_obstructions 1 } elseif {$word eq "END"} { set in_obstructions 0; set dropping 0 }
+    if {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} { set dropping [expr {$layer in $open_layers}] }
+    if {$dropping} {
+      if {[string match RECT* $word]} { incr dropped }
+      continue
+    }
+    lappend text $line
+  }
+  set file [open $lef w]
+  puts $file [join $text \n]
+  close $file
+  stage_note "left [join $open_layers { and }] unobstructed in the abstract, $dropped obstructions dropped"
+}
+
 # Give every port delay as a number
 # The constraints time the ports from the clock arrival at a register at the
 # mean arrival, which write_sdc keeps as a reference to that inner clock pin,

@@ -53,10 +53,11 @@ $(RELEASE_BASE_LAYOUT) &: $(RELEASE_BASE_DIR)/tree.commit
 	@sha256sum $(RELEASE_BASE_DIR)/build/$(LEVEL)/6_final.def
 
 # Compare the abstract and the pin order with the base release's own views
-# The abstract blocks the whole L on every layer, so an all-layer release
-# that keeps the pins and outline keeps the same file.
+# The abstract blocks the whole L on every layer under the supply straps, so
+# an all-layer release that keeps the pins and outline keeps the same file,
+# but for the open layers, which the base release's view step still blocked.
 .PHONY: compare-base-views
-RELEASE_BASE_VIEWS ?= $(LEVEL).lef pin_order.csv
+RELEASE_BASE_VIEWS ?= pin_order.csv
 
 compare-base-views: $(RELEASE_BASE_LAYOUT) $(BUILD)/$(LEVEL)/views/$(LEVEL).lef $(BUILD)/$(LEVEL)/views/pin_order.csv
 	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(RELEASE_GIT_DIR) $(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR)/tree views \
@@ -67,18 +68,23 @@ compare-base-views: $(RELEASE_BASE_LAYOUT) $(BUILD)/$(LEVEL)/views/$(LEVEL).lef 
 	    echo "compare base views: $$file is the base release's, $$(sha256sum < $(BUILD)/$(LEVEL)/views/$$file | cut -c1-16)"; \
 	  else echo "compare base views: $$file differs from the base release's"; status=1; fi; \
 	done; \
+	$(PYTHON) scripts/compare_abstracts.py $(RELEASE_BASE_DIR)/build/$(LEVEL)/views/$(LEVEL).lef \
+	  $(BUILD)/$(LEVEL)/views/$(LEVEL).lef --open-layers $(RELEASE_OPEN_LAYERS) || status=1; \
 	if [ $$status = 0 ]; then echo "PASS compare_base_views"; else echo "FAIL compare_base_views"; exit 1; fi
 endif
 
 # Rebuild check of the released 12-lane layout
 # The scripts that the levels share must leave release 1.3's layout as it
 # was: its commit is built in a tree of its own, and this tree's final DEF,
-# netlist, abstract and pin order must equal its files byte for byte, and
-# the GDS, whose header carries the time of the run, layer by layer.
+# netlist and pin order must equal its files byte for byte, and the GDS,
+# whose header carries the time of the run, layer by layer. The abstract
+# must equal the release's but for the obstructions on the layers that the
+# view step now leaves open over the supply straps.
 .PHONY: compare-release
 RELEASE_SAME_COMMIT ?= 3410fc7
 RELEASE_SAME_DIR ?= $(BUILD)/released
-RELEASE_SAME_FILES ?= 6_final.def 6_final.v views/$(LEVEL).lef views/pin_order.csv
+RELEASE_SAME_FILES ?= 6_final.def 6_final.v views/pin_order.csv
+RELEASE_OPEN_LAYERS ?= M9 Pad
 
 compare-release: finish views
 	@git cat-file -e $(RELEASE_SAME_COMMIT)^{commit} 2>/dev/null || \
@@ -94,6 +100,8 @@ compare-release: finish views
 	    echo "compare release: $$file is the release's, sha256 $$(sha256sum < $(BUILD)/$(LEVEL)/$$file | cut -c1-16)"; \
 	  else echo "compare release: $$file differs from the release's"; status=1; fi; \
 	done; \
+	$(PYTHON) scripts/compare_abstracts.py $(RELEASE_SAME_DIR)/build/$(LEVEL)/views/$(LEVEL).lef \
+	  $(BUILD)/$(LEVEL)/views/$(LEVEL).lef --open-layers $(RELEASE_OPEN_LAYERS) || status=1; \
 	$(PYTHON) scripts/check_masks.py $(RELEASE_SAME_DIR)/build/$(LEVEL)/6_final.gds $(BUILD)/$(LEVEL)/6_final.gds \
 	  --platform $(FLOW_HOME)/platforms/asap7 --out $(RELEASE_SAME_DIR)/masks --threads 4 > $(RELEASE_SAME_DIR)/masks.log 2>&1; \
 	if grep -q '^PASS check_masks: no layer differs' $(RELEASE_SAME_DIR)/masks.log; then \

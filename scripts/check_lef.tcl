@@ -35,9 +35,10 @@ foreach obstruction [dict get $abstract obstructions] {
 }
 verdict [expr {![llength $in_notch]}] "obstructions over the notch: [llength $in_notch] [lrange $in_notch 0 2]"
 
-# Check that the obstructions cover the L on every metal layer
+# Check that the obstructions cover the L on every metal layer under the supply straps
 # Each layer's boxes are clipped to the two rectangles of the L and their
-# union measured on a grid of the boxes' own edges.
+# union measured on a grid of the boxes' own edges. The straps' own layer
+# holds nothing else, and stays open so that a chip's grid can reach them.
 set pieces [list [list 0 0 $width $notch_y] [list 0 $notch_y $notch_x $height]]
 set l_area [expr {double($width) * $notch_y + double($notch_x) * ($height - $notch_y)}]
 set layers {}
@@ -45,7 +46,7 @@ foreach obstruction [dict get $abstract obstructions] {
   dict lappend layers [lindex $obstruction 0] [lrange $obstruction 1 4]
 }
 set shapes {}
-for {set metal 1} {$metal <= 9} {incr metal} {
+for {set metal 1} {$metal <= 8} {incr metal} {
   set boxes [expr {[dict exists $layers M$metal] ? [dict get $layers M$metal] : {}}]
   set xs [lsort -integer -unique [concat 0 $width $notch_x {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
   set ys [lsort -integer -unique [concat 0 $height $notch_y {*}[lmap box $boxes {list [lindex $box 1] [lindex $box 3]}]]]
@@ -111,6 +112,30 @@ for {set index 0} {$index < 6} {incr index} {
     [llength $gaps] pins, at most [um $back] um inside the outline"
 }
 verdict [expr {![llength $walled]}] "pins set back behind an obstruction of their layer: [llength $walled] [lrange $walled 0 2]"
+
+# Check that an obstruction of its layer walls in no supply strap
+# Each strap must stay open along its length to the outline at both ends,
+# or a chip's strap on the same layer cannot reach it.
+set walled_supply {}
+dict for {name pin} [dict get $abstract pins] {
+  if {[dict get $pin use] ni {POWER GROUND}} continue
+  foreach shape [dict get $pin shapes] {
+    lassign $shape layer x0 y0 x1 y1
+    set top [expr {$x1 <= $notch_x ? $height : $notch_y}]
+    set ways [expr {$x1 - $x0 < $y1 - $y0 ? [list [list $x0 0 $x1 $y0] [list $x0 $y1 $x1 $top]] \
+      : [list [list 0 $y0 $x0 $y1] [list $x1 $y0 [expr {$y1 <= $notch_y ? $width : $notch_x}] $y1]]}]
+    foreach way $ways {
+      foreach obstruction [dict get $abstract obstructions] {
+        if {[lindex $obstruction 0] eq $layer && [abstract_overlap $way [lrange $obstruction 1 4]] > 0} {
+          lappend walled_supply "$name ($layer at x [um $x0])"
+          break
+        }
+      }
+    }
+  }
+}
+verdict [expr {![llength $walled_supply]}] \
+  "supply straps walled in from the outline by an obstruction of their layer: [llength $walled_supply] [lrange $walled_supply 0 2]"
 set supply_ok [expr {[dict size $supply_layers] == 2}]
 dict for {name layers} $supply_layers {
   if {[dict keys $layers] ne "M9"} { set supply_ok 0 }

@@ -277,6 +277,15 @@ says = "obstructions over the notch: 1"
 release = true
 needs = ["build/tpf6/views/tpf6.lef"]
 
+# The abstract obstructs M9 over the L again, so that no chip strap can reach the block's
+[[fault]]
+name = "views_lef_supply_walled"
+build = "python3 tests/cases/faults/damage_views.py lef-supply-walled build/tpf6/views/tpf6.lef"
+command = "make check-lef LEVEL=tpf6"
+says = "supply straps walled in from the outline by an obstruction of their layer: 208"
+release = true
+needs = ["build/tpf6/views/tpf6.lef"]
+
 # The SS model loses the setup arc of lane_marker
 [[fault]]
 name = "views_liberty_setup_arc_dropped"

@@ -32,6 +32,18 @@ def lef_notch(path):
     note(f"M4 obstruction over the whole box 0 0 {size.group(1)} {size.group(2)} in {path}")
 
 
+def lef_supply_walled(path):
+    """Obstruct M9 over the L again, as the writer did, which walls in the supply straps."""
+    text = read(path)
+    start = text.index("\n  OBS\n")
+    match = re.search(r"^(\s*)LAYER M8 ;\n((?:\s*RECT [^\n]*\n)+)", text[start:], re.M)
+    if not match:
+        sys.exit("damage: no M8 obstruction in the abstract")
+    at = start + match.end()
+    write(path, text[:at] + f"{match.group(1)}LAYER M9 ;\n" + match.group(2) + text[at:])
+    note(f"M9 obstructed as M8 over the L in {path}")
+
+
 def liberty_arc(path):
     """Drop the setup arc of lane_marker."""
     text = read(path)
@@ -99,7 +111,7 @@ def pin_order(path):
     note(f"pins {second[2]} and {first[2]} swapped in {path}")
 
 
-DAMAGES = {"lef-notch": lef_notch, "liberty-arc": liberty_arc, "sdc-source": sdc_source,
+DAMAGES = {"lef-notch": lef_notch, "lef-supply-walled": lef_supply_walled, "liberty-arc": liberty_arc, "sdc-source": sdc_source,
            "spef-net": spef_net, "netlist-macro": netlist_macro, "pin-order": pin_order}
 
 
