@@ -17,6 +17,7 @@ include mk/views.mk
 include mk/eco.mk
 include mk/trial.mk
 include mk/power.mk
+include mk/integration.mk
 
 .PHONY: all
 all: cases finish views

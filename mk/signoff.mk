@@ -48,7 +48,7 @@ check-layout:
 	  { grep -q '^FAIL check_layout' $(ROUTED_LOG) || { tail -5 $(ROUTED_LOG); echo "FAIL check_layout: stopped without a verdict"; }; exit 1; }
 
 # CI of one level
-CI_LEVEL := ci-bench bench-probes check-route equivalence ci-early check-floorplan check-spares
+CI_LEVEL := ci-bench bench-probes check-route equivalence ci-early check-floorplan check-spares integration-trial
 
 # Without LEVEL on the command line, ci, signoff and release take every
 # level: CI runs the levels side by side on their own cores, and sign-off
