@@ -20,7 +20,10 @@ which gave rows R29 to R31. The six-lane derivative's section of the
 specification was then reviewed by one reviewer with no part in it, by
 reading and arithmetic. Its findings are rows D1 to D5, each fixed in that
 section; a further case of D5 was already handled by the bench as built.
-Rows R32 to R37 give the other changes made for the derivative.
+Rows R32 to R37 give the other changes made for the derivative. The
+integration trial of both levels' hand-off views, each abstract routed in a
+parent beside a block standing in for the clustering block, gave rows I1
+to I4.
 Fixes are in the documents, the
 tooling or the checks, or the row says why there is none. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
@@ -562,3 +565,58 @@ only check that saw them.
        byte and its GDS layer by layer; during the change, synthesis,
        floorplan and placement equal to a build of 8cd2143 at every stage.
      - none: not planted
+   * - I1
+     - A chip grid on M9, the kit's top layer, cannot reach the block's
+       supply straps: the abstract obstructed M9 and Pad over the whole L,
+       including the 2.1 um between each strap's end and the outline.
+       pdngen stopped every chip strap 0.54 um off the outline, and straps
+       drawn over the block lay across the obstruction (127 wires at
+       ``tpf``). ``check-lef`` judged the reach of signal pins only.
+     - high
+     - The view step leaves M9 and Pad unobstructed, after checking that
+       the block has no shape on them but its supply pins. ``check-lef``
+       applies the reach rule to the supply straps. The new abstracts
+       replace those of ``tpf`` 1.3 and ``tpf6`` 1.0, and the layouts and
+       the other views are unchanged.
+     - ``make integration-trial``: every supply strap of both levels joined,
+       and the planted 1.3 abstract fails the parent's check with ``wires
+       over an obstruction``; ``make compare-release``.
+     - ``views_lef_supply_walled`` at both levels (``check-lef``: 252 and
+       208 walled ways)
+   * - I2
+     - With the block placed, pdngen keeps its straps 1.0 um clear of every
+       supply pin of the block, its own net's included, and drops the
+       channel pieces of the net whose straps come first. The notes' "join
+       the chip's grid to every strap" then leaves 42 VSS straps of ``tpf``
+       unjoined.
+     - medium
+     - The integration notes give the chip straps' width, pitch and offset,
+       and build them before the block is placed, or with it out of the
+       database.
+     - ``make integration-trial``: 156 supply pin shapes joined at ``tpf``
+       and 128 at ``tpf6``.
+     - none: a tool's behaviour, shown by the trial's development runs
+   * - I3
+     - With the block's corner 8.64 um from the parent die's, the 12-lane
+       notch's horizontal edge lies 0.03 um above a boundary of the global
+       router's 0.57 um cells. The centres of its pins then lie in cells
+       wholly inside the block's obstruction, and global routing overflows
+       at 185 edges. ``global_route -grid_origin`` did not move the cells.
+     - medium
+     - The integration notes tell a chip team to keep each notch pin's
+       centre in a cell that reaches past the edge. The trial's channel is
+       17.28 um.
+     - ``make integration-trial``: no overflow at either level; ``make
+       integration-trial LEVEL=tpf INTEGRATION_CHANNEL=8.64`` fails at
+       global routing.
+     - none: a parent's placement, not the block's
+   * - I4
+     - ``tpf6``'s first VDD strap was cut by its core's left edge to a pin
+       shape 0.060 um wide (x 2.166 to 2.226 um, y 2.151 to 31.09 um). No
+       chip strap fits over it.
+     - low
+     - None in this release: the block feeds the shape from its own grid.
+       Removing it, or moving the strap offset, needs new M9 and V8 masks
+       and views for ``tpf6``. The integration notes list the shape.
+     - ``make integration-trial``: the parent's check lists it as not judged.
+     - none: not mended

@@ -8,6 +8,19 @@ are specified in the interface document (*Mineral-TPF interface*). The
 six-lane derivative ``tpf6`` is a separate hard macro, described at the end
 of this note (Six-lane derivative).
 
+Views of the integration trial
+------------------------------
+
+The abstracts of release 1.3 of ``tpf`` and release 1.0 of ``tpf6`` are
+replaced by new ones, written from the same layouts, which leave M9 and Pad
+unobstructed. The old abstracts obstructed M9 over the whole L, including
+the 2.1 um between each supply strap's end and the outline. M9 is the kit's
+top routing layer, so no chip strap could reach a block strap without
+crossing the obstruction (Integration trial). The block has nothing on M9
+but its supply straps, which are pins, and nothing on Pad. Every other view
+is unchanged, and so are the final DEF, the netlist and the GDS. Take the
+new ``tpf.lef`` and ``tpf6.lef`` with the rest of each release's views.
+
 Release 1.3
 -----------
 
@@ -122,19 +135,24 @@ Abstract
 ~~~~~~~~
 
 A LEF macro is a rectangle, so the abstract gives the bounding box as its
-size, 208.278 x 130.14 um, and the L in its obstructions. On every layer the
-obstruction is the two rectangles (0, 0)-(208.278, 78.03) and
+size, 208.278 x 130.14 um, and the L in its obstructions. On every layer up
+to M8 the obstruction is the two rectangles (0, 0)-(208.278, 78.03) and
 (0, 78.03)-(135.378, 130.14), and no obstruction covers the notch from
 (135.378, 78.03) to (208.278, 130.14). The abstract writer blocks the whole
 bounding box, so the view step cuts each of its obstructions down to the L.
+M9 and Pad carry no obstruction: M9 holds only the supply straps, which are
+pins, and the view step fails if the block has any other shape on either
+layer.
 
 The ASAP7 technology LEF defines no OVERLAP layer. Given an abstract whose
 obstructions began with an OVERLAP polygon, OpenROAD's ``read_lef`` reported
 an undefined layer and kept none of the macro's obstructions, so the
 abstract has no OVERLAP shape. A tool that
-reads only the macro's size sees the bounding box, and OpenROAD keeps no
-other outline for a macro, so place the clustering block in the notch by
-its coordinates and keep it fixed.
+reads only the macro's size sees the bounding box. OpenROAD keeps no other
+outline for a macro, so place the clustering block in the notch by its
+coordinates and keep it fixed. Placed so in the trial's parent, it was
+accepted by ``read_def``, and pdngen and both routers kept to the L's
+obstructions (Integration trial).
 
 Constraints
 ~~~~~~~~~~~
@@ -163,9 +181,11 @@ stops without its verdict fails. Set ``VIEWS_DIR`` (or ``VIEWS_LEF``,
 Target              Tool     What it checks
 =================== ======== ======================================================
 ``check-lef``       OpenROAD size and class, no obstruction over the notch, the L
-                             covered on M1 to M9, every signal pin within 1 um of
+                             covered on M1 to M8, every signal pin within 1 um of
                              an edge with no obstruction of its layer between it
-                             and the outline, supply pins on M9
+                             and the outline, supply pins on M9 with no
+                             obstruction between each strap's ends and the
+                             outline
 ``check-liberty``   OpenSTA  at SS and FF: every port's direction and width against
                              the interface, setup and hold arcs of ``lane_*`` and
                              ``ring_in_*``, clock-to-output arcs of ``out_*`` and
@@ -193,6 +213,15 @@ are on the bottom edge. Signal pins are on M4 (left and right edges and the
 notch's vertical edge) and M5 (top, bottom and the notch's horizontal edge),
 and the supply pins ``VDD`` and ``VSS`` on M9. Every signal pin is 0.192 um
 long and ends on the outline.
+
+Place the block so that the centre of each pin on the notch's edges lies
+in a global-routing cell that reaches past the edge. Otherwise the pin's
+cell lies wholly inside the block's obstruction and the global router
+finds no capacity from it. With 0.57 um cells and the block's corner at
+8.64 um from the die's, the 12-lane notch's horizontal edge lay 0.03 um
+above a cell boundary and global routing overflowed at 185 edges. At
+17.28 um it routed clean (Integration trial). In OpenROAD 26Q2,
+``global_route -grid_origin`` did not move the cells.
 
 Inside the block the notch is blocked on every layer. On M4 and M5 the
 blockage stands 0.072 um, their spacing to wide metal, off the notch's
@@ -321,9 +350,29 @@ Power
 
 ``VDD`` and ``VSS`` are pins on M9, one for each strap, 0.96 um wide and
 1.62 um apart with the nets alternating. Each runs from the bottom of the
-core to its top, or to the notch where it lies under it. Join the chip's
-grid to every strap. The
+core to its top, or to the notch where it lies under it, and ends 2.12 to
+2.15 um inside the outline. The
 specification's power-grid section gives the block's layers.
+
+M9 is the kit's top routing layer, so nothing reaches a strap from above.
+Join the chip's grid to every strap on M9 itself:
+
+* Run one chip strap over each block strap, of its net, width and place:
+  3.24 um pitch per net, the first strap VSS at 2.578 um from the block's
+  left edge (``tpf``) or 3.28 um (``tpf6``).
+* Carry each chip strap over the 2.1 um to the outline and on to the
+  chip's ring or grid in the channel, joined there by V8 arrays from M8.
+* Build these straps with pdngen before the block is placed, or with it
+  out of the database, and then place the block. With the block in place,
+  pdngen keeps its straps 1.0 um clear of every supply pin of the block,
+  its own net's included. It also drops the channel pieces of the net
+  whose straps come first.
+
+The trial's parent did this at both levels and joined every strap
+(Integration trial). ``tpf6`` also has one VDD pin shape only 0.060 um
+wide, at x 2.166 to 2.226 um and y 2.151 to 31.09 um. It is the piece of a
+strap that its core's edge cut off. No chip strap fits over it, and the
+block feeds it from its own grid.
 
 The static drop limit of 3% per rail is the block's own share, with the
 block fed along its whole M9 straps. The chip's grid and bumps add their own
@@ -376,9 +425,10 @@ File                               Use
 layout all six readers pass.
 
 The abstract gives the bounding box, 171.936 x 107.46 um, as its size. On
-every layer the obstruction is the two rectangles (0, 0)-(171.936, 64.53)
-and (0, 64.53)-(111.78, 107.46), and the notch from (111.78, 64.53) to
-(171.936, 107.46) is free.
+every layer up to M8 the obstruction is the two rectangles
+(0, 0)-(171.936, 64.53) and (0, 64.53)-(111.78, 107.46), and the notch from
+(111.78, 64.53) to (171.936, 107.46) is free. M9 and Pad carry no
+obstruction, as for the 12-lane block.
 
 The lane pins follow the six-lane clustering block's pin order: lanes 0
 and 1 from the top of the notch's vertical edge down to the inner corner,
@@ -404,6 +454,42 @@ Caveats
   drop are estimates.
 * The abstract gives the bounding box as the macro's size and the L in its
   obstructions. A tool that reads only the size sees a rectangle.
-* Chip-level routing from the clustering block to the notch pins has not
-  been tried.
+* The integration trial stands in a block for the clustering block, and
+  its parent has no cells, bumps or other blocks. The wire delays hold for
+  a receiver of the cluster stream at the edge of a 17.28 um channel.
+
+Integration trial
+-----------------
+
+``make integration-trial`` places each level's abstract in a parent and
+routes it there. It reads only the views above. These are the steps that
+worked:
+
+1. Make the parent die the block's bounding box with a 17.28 um channel on
+   every side, and fix the block in it unrotated.
+2. Fix a block for the clustering block in the notch, 0.96 um off both
+   inner edges. Give it one output pin facing each lane and marker pin, on
+   the same layer, at the same place along the edge and 0.192 um long.
+3. Put the parent's pins on the die's edge opposite the block's pins.
+4. Build the ring and the M9 straps with the block out of the database, as
+   the Power section says, and put the block back.
+5. Route every net on M2 to M7 with OpenROAD's global and detailed routers.
+
+At both levels, global routing had no overflow and detailed routing no
+violation. Every lane net is a straight wire across the gap on its pins'
+layer, and every net and every supply strap is joined. The parent's wire
+takes these shares of the port budgets, at SS with the parent's extracted
+parasitics, the block's outputs driven by its SS model and the other
+drivers ``BUFx2_ASAP7_75t_L``:
+
+================== ============ ============ =================
+Ports              ``tpf``      ``tpf6``     Budget
+================== ============ ============ =================
+``lane_*``         0.020 ps     0.016 ps     245 ps (0.008%)
+``out_*``          1.409 ps     1.407 ps     345 ps (0.41%)
+``ring_*``         1.494 ps     1.495 ps     2.25 ns (0.07%)
+================== ============ ============ =================
+
+The *Integration trial* run record gives the floorplans, the router's
+figures, the check, the faults found and the pictures.
 

@@ -370,6 +370,28 @@ standard-cell area without macros, fill and taps.
      - 40,131
      - 6,501
      - ``tpf6_1_0.rst``
+   * - Integration trial, 12-lane parent with an 8.64 um channel
+     - 3f6e1b1
+     - global route of the parent: stopped at GRT-0116
+     - n/a
+     - n/a
+     - n/a
+     - 185
+     - n/a
+     - 2 blocks, no cells
+     - n/a
+     - ``integration_trial.rst``
+   * - Integration trial, both levels' parents (17.28 um channel)
+     - 3f6e1b1
+     - detailed route and extraction of each parent; the parent's check and the wire delay at SS passed, three planted faults found
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 2 blocks, no cells
+     - n/a
+     - ``integration_trial.rst``
 
 WNS and hold of the rows with a full sign-off are the sign-off command's, on
 extracted parasitics. The other rows give the flow's own figures. The

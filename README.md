@@ -27,6 +27,33 @@ level `tpf6`, for a backend region whose clustering block sends six lanes:
 | 1.1 | 01f33f6 | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1* |
 | 1.0 | aac9ebb | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.0* |
 
+The hand-off views of both levels were tried as a chip team would first
+use them (*Integration trial* run record; integration notes, Integration
+trial). Each abstract is placed in a parent die with a 17.28 um channel,
+beside a stand-in clustering block fixed in its notch 0.96 um off both
+inner edges, and every parent net is routed by OpenROAD. At both levels
+there was no overflow and no router violation. Every lane net is a straight
+wire across the gap, and every net and supply strap is joined. The
+parent's wire takes 0.020 ps of the lanes' 245 ps, 1.4 ps of the stream's
+345 ps and 1.5 ps of the ring's 2.25 ns, at SS. The trial found four
+faults:
+
+* The abstracts obstructed M9, the kit's top layer, over the supply straps
+  and the 2.1 um between their ends and the outline, so no chip strap could
+  reach them. The new abstracts leave M9 and Pad open, which makes this a
+  views release of both levels' layouts: the final DEF, netlist and GDS and
+  every other view are unchanged.
+* pdngen keeps a chip's straps clear of a placed block's own supply pins,
+  so the notes now build them before the block is placed.
+* A channel of 8.64 um put the 12-lane notch's edge on a global-routing
+  cell boundary and overflowed.
+* `tpf6` has a 0.060 um sliver of supply strap that no chip strap can take.
+  Mending it would need a new `tpf6` layout, so it is left as it is and
+  listed.
+
+`make integration-trial` runs the trial for both levels in under a minute,
+and CI runs it.
+
 Release 1.0 of the six-lane derivative, `tpf6`, is the block's RTL with
 `LANES` = 6 behind a wrapper that holds no logic and sets the lane split
 and the revision code (a ring capture reads 0x101). It has 6 front ends
@@ -44,8 +71,10 @@ Its sign-off ends open on one item: the mutant check at six lanes catches
 (*Six-lane derivative, release 1.0* and *Surviving mutants* run records;
 *Mineral-TPF specification*, Six-lane derivative). The scripts that the
 levels share leave release 1.3 as it was: `make compare-release` builds
-3410fc7 beside this tree and finds its final DEF, netlist, abstract and
-pin order byte for byte the same, and its GDS the same on every layer.
+3410fc7 beside this tree and finds its final DEF, netlist and pin order
+byte for byte the same, and its GDS the same on every layer. It also finds
+the abstract the same but for the obstructions on M9 and Pad, which the
+views of the integration trial leave out.
 
 Release 1.3 is the 1.6 GHz speed grade: release 1.2 closed at a core
 clock of 625.0 ps on all layers, for a backend that runs the core at 40
@@ -298,7 +327,12 @@ judged by the sign-off limits:
   flop on a short path would need spare buffers for hold, added by hand.
 - The floorplan removes a system-reserved notch blockage that OpenROAD itself
   refuses to remove (*Tools*).
-- Chip-level routing to the notch pins has not been tried.
+- Chip-level routing to the notch pins was tried in a parent with a
+  stand-in clustering block, and routed clean at both levels (3f6e1b1,
+  `make integration-trial`, *Integration trial*). The parent has no cells,
+  bumps or other blocks. The wire delays hold for a stream receiver at the
+  edge of a 17.28 um channel. `tpf6`'s 0.060 um supply sliver stays in its
+  layout, fed from the block's own grid.
 - No metal-only trial was run on the 1.3 layout; the trial patch steps the
   code to 0x032 (`make eco-trial`), and the last trial passed on 1.2's.
 - The bench at 625 ps also passes the cases written for 694.4 ps, since
@@ -343,8 +377,8 @@ RTL, every bench run with its probes (event counter wrap, crossing
 checks), the level's whole flow at full size, with a check of slack,
 router violations, routing, macros and supply pins, the equivalence check
 of the final netlist against the RTL, the sign-off command's early check
-on the placed layout, the floorplan and scan check, and the spare-cell
-check.
+on the placed layout, the floorplan and scan check, the spare-cell
+check, and the integration trial of the level's hand-off views.
 
 Every target works on one level, the 12-lane block `tpf` unless the
 command names another: `make LEVEL=tpf6 finish` builds the six-lane
@@ -374,7 +408,8 @@ which needs 01f33f6). Other targets:
 | `make release` | the sign-off run with the release bars |
 | `make exception-report` | every timing exception with its endpoint count, in each mode |
 | `make eco-patch ECO_NETLIST=...` | the change script that patches a routed layout to the changed RTL's netlist (*Functional change orders*) |
-| `make compare-release` | builds release 1.3 (3410fc7) in `build/released/` and holds this tree's 12-lane final DEF, netlist, abstract and pin order to it byte for byte, and its GDS layer by layer |
+| `make compare-release` | builds release 1.3 (3410fc7) in `build/released/` and holds this tree's 12-lane final DEF, netlist and pin order to it byte for byte, its GDS layer by layer, and its abstract to 1.3's but for the obstructions on M9 and Pad |
+| `make integration-trial` | each level's abstract, pin order, netlist and SS model in a parent beside a stand-in clustering block: the parent written, its grid built, every net routed and checked, with three planted faults, the wire delay at SS against the port budgets, and pictures, into `build/integration/` |
 | `make eco-trial` | a metal-only trial change (0x032 from 1.3; last run for 1.2 at 0x022) on a copy of the tree, patched onto the finished layout and judged by sign-off, the scan check and the scan flush |
 
 Each stage saves its database and reruns only when the content of its inputs
