@@ -350,17 +350,18 @@ Power
 
 ``VDD`` and ``VSS`` are pins on M9, one for each strap, 0.96 um wide and
 1.62 um apart with the nets alternating. Each runs from the bottom of the
-core to its top, or to the notch where it lies under it, and ends 2.12 to
-2.15 um inside the outline. The
+core to its top, or to the notch where it lies under it. Its ends lie
+2.12 to 2.15 um inside the outline at the bottom and top, and 0.5 um below
+the notch. The
 specification's power-grid section gives the block's layers.
 
 M9 is the kit's top routing layer, so nothing reaches a strap from above.
 Join the chip's grid to every strap on M9 itself:
 
 * Run one chip strap over each block strap, of its net, width and place:
-  3.24 um pitch per net, the first strap VSS at 2.578 um from the block's
-  left edge (``tpf``) or 3.28 um (``tpf6``).
-* Carry each chip strap over the 2.1 um to the outline and on to the
+  3.24 um pitch per net, the first strap VSS, centred 2.578 um from the
+  block's left edge (``tpf``) or 3.28 um (``tpf6``).
+* Carry each chip strap past the strap's ends to the outline and on to the
   chip's ring or grid in the channel, joined there by V8 arrays from M8.
 * Build these straps with pdngen before the block is placed, or with it
   out of the database, and then place the block. With the block in place,
