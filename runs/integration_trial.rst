@@ -205,9 +205,12 @@ fix is in the views alone (d103ad1):
   fault ``views_lef_supply_walled`` plants that abstract at both levels.
 
 Only the abstract changed. At ``tpf``, the Liberty at SS and FF, the
-netlist, the SPEF, the SDC and the pin order are byte for byte those of
-3410fc7, and ``make compare-release`` holds the abstract to 3410fc7's but
-for the obstructions on M9 and Pad.
+netlist, the SPEF, the SDC and the pin order are byte for byte those of a
+build of 3410fc7, and ``make compare-release`` holds the abstract to
+3410fc7's but for the obstructions on M9 and Pad. At ``tpf6``, ``make views
+LEVEL=tpf6`` at 53d3801, in a tree and build folder of its own, gave the
+same final DEF and the same six other files byte for byte. Its abstract
+equals the new one but for those obstructions (``scripts/compare_abstracts.py``).
 
 **F2, supply instructions: pdngen and a block's own straps.** With the block
 in place, pdngen kept its straps 1.0 um clear of every supply pin of the
