@@ -392,6 +392,17 @@ standard-cell area without macros, fill and taps.
      - 2 blocks, no cells
      - n/a
      - ``integration_trial.rst``
+   * - Views of the integration trial, both levels, empty build folder
+     - d103ad1
+     - GDS, full sign-off: PASS at ``tpf``, OPEN at ``tpf6`` (mutants only); release bars: PASS at ``tpf``, FAIL at ``tpf6`` on mutants alone; own checks: all passed; the layouts and every view but the abstracts unchanged
+     - +17.0 (``tpf``), +17.9 (``tpf6``)
+     - 0
+     - +7.1, +8.3
+     - 0
+     - 0
+     - 54,540, 40,131
+     - n/a
+     - ``integration_trial.rst``
 
 WNS and hold of the rows with a full sign-off are the sign-off command's, on
 extracted parasitics. The other rows give the flow's own figures. The

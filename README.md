@@ -20,6 +20,7 @@ level `tpf6`, for a backend region whose clustering block sends six lanes:
 
 | Release | Commit | Verdicts from an empty build folder | Record |
 |---|---|---|---|
+| Views of 1.3 and `tpf6` 1.0, integration trial | d103ad1 | `make signoff`: `SIGNOFF PASS tpf: 30 passed` (faults 19 of 19) and `SIGNOFF OPEN tpf6 (not signed off): 28 passed; open: mutants` (faults 20 of 20), `checks: all passed` at both levels; `make release`: `SIGNOFF PASS tpf: 31 passed` (faults 36 of 36), `SIGNOFF FAIL tpf6` on the mutant check alone (29 passed, faults 38 of 38, record 17 of 17); `make compare-release` passed; the trial (3f6e1b1) passed at both levels | *Integration trial* |
 | `tpf6` 1.0 | 53d3801 | `make signoff`: `SIGNOFF OPEN tpf6 (not signed off): 28 passed; open: mutants`, faults 20 of 20, `checks: all passed`; `make release`: `SIGNOFF FAIL tpf6`, on the mutant check alone (29 passed, faults 37 of 37, record 17 of 17); the same run gave `SIGNOFF PASS tpf: 30 passed` and `SIGNOFF PASS tpf: 31 passed`, and `make compare-release` passed | *Six-lane derivative, release 1.0* |
 | 1.3 | 3410fc7 | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.3* |
 | 1.2 | 682787b | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.2* |
@@ -339,6 +340,10 @@ judged by the sign-off limits:
   the case generator keeps margins on ring timing; only `make cases-check`
   (in CI) sees a case set for the wrong period (*Mineral-TPF
   verification*).
+
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
+HOME at 6158781, with the integration trial of both levels' views, in 11.1
+minutes; the commits after it change only documents.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
 HOME at 53d3801, the tree of the derivative's release 1.0, in 11.0
