@@ -13,6 +13,7 @@ from dataclasses import dataclass, field
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_netlist import Cell, EcoError, Library, database_name, read_def, read_verilog, plain  # noqa: E402
 from eco_simulate import MASK, WORD_BITS, Model  # noqa: E402
+from eco_supply import StrapRule, supply_change  # noqa: E402
 from eco_tcl import write_script  # noqa: E402
 
 MAP_SEED = "map"
@@ -1841,6 +1842,9 @@ class ChangeOrder:
         if self.changed_keys or self.new_registers:
             self.check_revision()
         self.place_new_cells(cells)
+        self.supply_script, self.supply_report = supply_change(self.arguments.def_file, self.arguments.strap_rule)
+        for line in self.supply_report:
+            note(line.strip())
         write_script(self, cells, ports)
 
 
@@ -1874,6 +1878,8 @@ def main():
     parser.add_argument("--rounds", type=int, default=64, help="most single-pin fixes before cones are copied")
     parser.add_argument("--depth", type=int, default=6, help="levels of logic searched for a pin to fix")
     parser.add_argument("--cone-limit", type=int, default=4000, help="most cells that one forced pin may reach")
+    parser.add_argument("--strap-rule", action="append", default=[], type=StrapRule,
+                        help="LAYER:WIDTH:SPACING, a supply strap layer whose narrower pieces the patch widens")
     arguments = parser.parse_args()
     arguments.hold_port = arguments.hold_port or ["scan_en"]
     arguments.ignore_port = arguments.ignore_port or ["scan_in*", "scan_out*"]

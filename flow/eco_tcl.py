@@ -288,7 +288,7 @@ def write_script(order, cells, ports):
     edits = "\n".join(header) + "\n"
     if getattr(order, "estimate_timing", None) is not None:
         order.estimate_timing(edits + "set eco_block [ord::get_db_block]\nset eco_db [ord::get_db]\n" + FREE + EDIT)
-    script = edits + APPLY
+    script = edits + APPLY + order.supply_script
     write_if_changed(arguments.tcl, script)
     order.note_summary = (len(pin_moves), len(port_moves), len(touched))
     write_report(order, cells, pin_moves + [(cell, pin, "", net) for cell, pin, net in new_pins],
@@ -405,6 +405,8 @@ def write_report(order, cells, pin_moves, port_moves, new_nets, removed_nets, to
         lines.append(f"  endpoints that the patch slows under {order.arguments.estimate_margin:+.1f} ps: {len(used_up)}")
         for name, check, value in used_up[:20]:
             lines.append(f"    {name} {check} {value:+.1f}")
+    lines.append("")
+    lines.extend(order.supply_report)
     lines.append("")
     lines.append("Pin moves")
     for cell, pin, old, new in pin_moves:

@@ -63,3 +63,87 @@ add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_co
   -dont_use_vias {^M6_M5$}
 
 pdngen
+
+# Widen every strap piece that pdngen cut narrower than its layer's straps
+# Where no whole strap of a net crosses a run of short rows, such as those
+# between the core's edge and a macro, pdngen feeds their rails with a piece of
+# strap cut to the core, which no chip strap can land on and which is those
+# rows' only feed. Each such piece is grown to the strap width away from the
+# straps of the other net, in the die, and the supply pin with it.
+set strap_rules [list M9 $strap_width $strap_spacing M8 $m8_width $m8_spacing]
+set die_polygon_dbu [lmap point [[$block getDieAreaPolygon] getPoints] { list [lindex $point 0] [lindex $point 1] }]
+proc inside_die {x y} {
+  set crossings 0
+  set points $::die_polygon_dbu
+  foreach first $points second [concat [lrange $points 1 end] [lrange $points 0 0]] {
+    lassign $first x0 y0
+    lassign $second x1 y1
+    if {($y0 > $y) != ($y1 > $y) && $x < $x0 + double($y - $y0) * ($x1 - $x0) / ($y1 - $y0)} { incr crossings }
+  }
+  expr {$crossings % 2}
+}
+proc rect_gap {first second} {
+  lassign $first ax0 ay0 ax1 ay1
+  lassign $second bx0 by0 bx1 by1
+  set dx [tcl::mathfunc::max [expr {$ax0 - $bx1}] [expr {$bx0 - $ax1}] 0]
+  set dy [tcl::mathfunc::max [expr {$ay0 - $by1}] [expr {$by0 - $ay1}] 0]
+  expr {hypot($dx, $dy)}
+}
+foreach {layer_name width spacing} $strap_rules {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width_dbu [expr {round($width * $dbu)}]
+  set spacing_dbu [expr {round($spacing * $dbu)}]
+  set pieces {}
+  set others {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend others $net_name $rect
+        if {[$box getWireShapeType] eq "STRIPE" && min([$box getDX], [$box getDY]) < $width_dbu} {
+          lappend pieces [list $net_name $swire $box $rect]
+        }
+      }
+    }
+  }
+  foreach piece $pieces {
+    lassign $piece net_name swire box rect
+    lassign $rect x0 y0 x1 y1
+    set other_net [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    if {$x1 - $x0 <= $y1 - $y0} {
+      set grow [expr {$width_dbu - ($x1 - $x0)}]
+      set candidates [list [list [expr {$x0 - $grow}] $y0 $x1 $y1] [list $x0 $y0 [expr {$x1 + $grow}] $y1]]
+    } else {
+      set grow [expr {$width_dbu - ($y1 - $y0)}]
+      set candidates [list [list $x0 [expr {$y0 - $grow}] $x1 $y1] [list $x0 $y0 $x1 [expr {$y1 + $grow}]]]
+    }
+    set widened {}
+    foreach candidate $candidates {
+      lassign $candidate cx0 cy0 cx1 cy1
+      if {![inside_die [expr {$cx0 + 1}] [expr {$cy0 + 1}]] || ![inside_die [expr {$cx1 - 1}] [expr {$cy1 - 1}]]} continue
+      set nearest [tcl::mathfunc::min {*}[lmap other [dict get $others $other_net] { rect_gap $candidate $other }]]
+      if {$nearest >= $spacing_dbu} { set widened $candidate; break }
+    }
+    if {$widened eq {}} {
+      error "power grid: the $net_name piece on $layer_name at {$rect} cannot be widened to $width um in the die and $spacing um from the other net's straps"
+    }
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $layer {*}$widened STRIPE
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set boxes [lmap pin_box [$bpin getBoxes] {
+          set pin_rect [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+          list [$pin_box getTechLayer] [expr {[$pin_box getTechLayer] eq $layer && $pin_rect eq $rect ? $widened : $pin_rect}]
+        }]
+        if {[lsearch -exact [lmap entry $boxes { lindex $entry 1 }] $widened] < 0} continue
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach entry $boxes { odb::dbBox_create $bpin [lindex $entry 0] {*}[lindex $entry 1] }
+        $bpin setPlacementStatus $status
+      }
+    }
+    puts "power grid: widened the $net_name piece on $layer_name from {$rect} to {$widened}"
+  }
+}

@@ -80,6 +80,7 @@ set rail_width 0.018
 # of spacing.
 set strap_width 0.96
 set m9_pitch 3.24
+set strap_spacing 0.5
 # Space from the notch's inner edge to the nearest strap: the wide-metal
 # spacing and 0.1 um
 set notch_clearance 1.1
@@ -89,6 +90,7 @@ set notch_clearance 1.1
 # keeps 0.08 um from the stacks' M8 pads, the spacing that the kit asks for
 # beside the 0.1 um ends of a wider strap.
 set m8_width 0.07
+set m8_spacing 0.08
 set m8_pitch_rows 74
 set m8_offset_rows 20
 # A stack of n cuts has M5 pads (n - 1) pitches and 0.046 um wide, and M7 pads

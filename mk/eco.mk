@@ -19,6 +19,8 @@ ECO_LIBERTY ?= $(call eco_setting,{*}$$slow_libs)
 ECO_LEFS ?= $(call eco_setting,{*}$$cell_lefs $$macro_lef)
 ECO_SPARE_PREFIX ?= $(call eco_setting,[expr {[info exists spare_prefix] ? "$${spare_prefix}_" : "spare_"}])
 ECO_NAMED_TIES ?= $(call eco_setting,{*}$$eco_named_ties)
+# Supply strap layers whose narrow pieces the patch widens, as the grid step does
+ECO_STRAP_RULES ?= $(call eco_setting,M9:$$strap_width:$$strap_spacing M8:$$m8_width:$$m8_spacing)
 
 .PHONY: eco-patch
 eco-patch:
@@ -34,7 +36,8 @@ ifneq ($(ECO_NETLIST),)
 eco-patch: $(ECO_DIR)/patch.tcl
 
 ECO_ARGUMENTS = --mode $(ECO_MODE) --reach $(ECO_REACH) --spare-prefix '$(ECO_SPARE_PREFIX)' \
-  $(foreach pattern,$(ECO_NAMED_TIES),--named-ties '$(pattern)') $(addprefix --liberty ,$(ECO_LIBERTY)) \
+  $(foreach pattern,$(ECO_NAMED_TIES),--named-ties '$(pattern)') $(addprefix --strap-rule ,$(ECO_STRAP_RULES)) \
+  $(addprefix --liberty ,$(ECO_LIBERTY)) \
   $(addprefix --lef ,$(ECO_LEFS))
 
 $(ECO_DIR)/patch.inputs: $(ECO_NETLIST) $(filter $(ECO_DEF),$(RELEASE_BASE_LAYOUT)) backend-force
