@@ -15,8 +15,13 @@ else ifeq ($(LEVEL),tpf6)
 DESIGN_JSON := designs/tpf6.json
 SETTINGS := flow/settings_tpf6.tcl
 PIN_CPUS ?= 7-14
-# A first release: no base layout to keep pins and outline from
-RELEASE_BASE_COMMIT :=
+# Release 1.0.2 changes release 1.0 in metal only: that layout is built from
+# its commit in a folder of its own, patched, and its one widened supply pin
+# shape is the abstract's only change
+RELEASE_BASE_COMMIT := 53d3801
+RELEASE_KIND := metal
+RELEASE_BASE_DIR := $(BUILD)/base-tpf6
+RELEASE_CHANGED_SHAPES := M9:2.166,2.151,2.226,31.09:1.266,2.151,2.226,31.09
 BACKEND_PICTURE := runs/layout_tpf6.png
 FLOORPLAN_PICTURE := runs/floorplan_tpf6.png
 else

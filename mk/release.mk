@@ -47,7 +47,7 @@ RELEASE_GIT_DIR := $(abspath $(shell git rev-parse --git-common-dir 2>/dev/null)
 $(RELEASE_BASE_LAYOUT) &: $(RELEASE_BASE_DIR)/tree.commit
 	@echo "release base: building the layout of commit $(RELEASE_BASE_COMMIT) in $(RELEASE_BASE_DIR)/build"
 	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(RELEASE_GIT_DIR) $(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR)/tree finish \
-	  BUILD=$(abspath $(RELEASE_BASE_DIR))/build PIN_CPUS=$(PIN_CPUS) > $(RELEASE_BASE_DIR)/build.log 2>&1 || \
+	  LEVEL=$(LEVEL) BUILD=$(abspath $(RELEASE_BASE_DIR))/build PIN_CPUS=$(PIN_CPUS) > $(RELEASE_BASE_DIR)/build.log 2>&1 || \
 	  { tail -20 $(RELEASE_BASE_DIR)/build.log; echo "FAIL release_base: the base layout did not build"; exit 1; }
 	@grep -h '^backend: \|^stage: .* wrote' $(RELEASE_BASE_DIR)/build.log | tail -3
 	@sha256sum $(RELEASE_BASE_DIR)/build/$(LEVEL)/6_final.def
@@ -61,7 +61,7 @@ RELEASE_BASE_VIEWS ?= pin_order.csv
 
 compare-base-views: $(RELEASE_BASE_LAYOUT) $(BUILD)/$(LEVEL)/views/$(LEVEL).lef $(BUILD)/$(LEVEL)/views/pin_order.csv
 	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(RELEASE_GIT_DIR) $(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR)/tree views \
-	  BUILD=$(abspath $(RELEASE_BASE_DIR))/build PIN_CPUS=$(PIN_CPUS) > $(RELEASE_BASE_DIR)/views.log 2>&1 || \
+	  LEVEL=$(LEVEL) BUILD=$(abspath $(RELEASE_BASE_DIR))/build PIN_CPUS=$(PIN_CPUS) > $(RELEASE_BASE_DIR)/views.log 2>&1 || \
 	  { tail -20 $(RELEASE_BASE_DIR)/views.log; echo "FAIL compare_base_views: the base views did not build"; exit 1; }
 	@status=0; for file in $(RELEASE_BASE_VIEWS); do \
 	  if cmp -s $(RELEASE_BASE_DIR)/build/$(LEVEL)/views/$$file $(BUILD)/$(LEVEL)/views/$$file; then \
@@ -69,7 +69,8 @@ compare-base-views: $(RELEASE_BASE_LAYOUT) $(BUILD)/$(LEVEL)/views/$(LEVEL).lef 
 	  else echo "compare base views: $$file differs from the base release's"; status=1; fi; \
 	done; \
 	$(PYTHON) scripts/compare_abstracts.py $(RELEASE_BASE_DIR)/build/$(LEVEL)/views/$(LEVEL).lef \
-	  $(BUILD)/$(LEVEL)/views/$(LEVEL).lef --open-layers $(RELEASE_OPEN_LAYERS) || status=1; \
+	  $(BUILD)/$(LEVEL)/views/$(LEVEL).lef --open-layers $(RELEASE_OPEN_LAYERS) \
+	  $(addprefix --changed-shape ,$(RELEASE_CHANGED_SHAPES)) || status=1; \
 	if [ $$status = 0 ]; then echo "PASS compare_base_views"; else echo "FAIL compare_base_views"; exit 1; fi
 endif
 

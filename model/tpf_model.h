@@ -7,7 +7,7 @@
 
 /* Lane count and revision code of the build. The 12-lane block is the
    default, and the six-lane derivative builds with -DTPF_LANES=6
-   -DTPF_REVISION=0x101. */
+   -DTPF_REVISION=0x102. */
 #ifndef TPF_LANES
 #define TPF_LANES 12
 #endif

@@ -7,18 +7,20 @@
 #include "tpf_model.h"
 
 /* Figures that follow the build: the energy of full lanes, the revision
-   code, and bytes 3 and 5 of a capture of the reset windows, whose bits
+   code, and bytes 1, 3 and 5 of a capture of the reset windows, whose bits
    7:4 carry the code */
 #if TPF_LANES == 12
 #define FULL_ENERGY 6291072
 #define FULL_WORD 0x17ffa01ffffULL
 #define EXPECTED_REVISION 0x031
+#define CAPTURED_BYTE_1 0x11
 #define CAPTURED_BYTE_3 0x30
 #define CAPTURED_BYTE_5 0x00
 #elif TPF_LANES == 6
 #define FULL_ENERGY 3145536
 #define FULL_WORD 0xbffd01ffffULL
-#define EXPECTED_REVISION 0x101
+#define EXPECTED_REVISION 0x102
+#define CAPTURED_BYTE_1 0x21
 #define CAPTURED_BYTE_3 0x00
 #define CAPTURED_BYTE_5 0x10
 #else
@@ -343,7 +345,7 @@ static void check_counters(void)
 static void check_ring(void)
 {
   struct tpf_ring ring;
-  static const uint8_t captured[TPF_RING_BYTES] = {0x2c, 0x11, 0x96, CAPTURED_BYTE_3, 0xc8,
+  static const uint8_t captured[TPF_RING_BYTES] = {0x2c, CAPTURED_BYTE_1, 0x96, CAPTURED_BYTE_3, 0xc8,
                                                    CAPTURED_BYTE_5, 0x34, 0x12, 0xcd, 0xab};
 
   puts("ring segment");
@@ -363,11 +365,11 @@ static void check_ring(void)
   expect("byte 0 after shift", ring.segment[0], 0x55);
 
   /* Capture wins over the shift and loads the old windows, while the
-     update takes bytes 55 2c 11 96, captured byte 3 and c8 (30 for code
-     0x031). */
+     update takes bytes 55 2c, captured byte 1, 96, captured byte 3 and c8
+     (11 and 30 for code 0x031). */
   tpf_ring_edge(&ring, 1, 1, 1, 0x77, 1, 2);
   expect("window2", ring.windows.pass2, 0xc55);
-  expect("window3", ring.windows.pass3, 0x611);
+  expect("window3", ring.windows.pass3, 0x600 | CAPTURED_BYTE_1);
   expect("output window", ring.windows.output, 0x800 | CAPTURED_BYTE_3);
   expect("capture with old windows", ring.segment[0], 0x2c);
   expect("event count byte", ring.segment[6], 1);

@@ -1,9 +1,12 @@
 include = "signoff/tpf6.limits.toml"
 design = "designs/tpf6.json"
 
-# build folder, so that a trial layout can be judged with -D build=FOLDER
+# build folder, so that a trial layout can be judged with -D build=FOLDER,
+# and the finished layout of release 1.0, which this metal-only release
+# changes
 [vars]
 build = "build"
+start = "$build/base-tpf6/build/tpf6/6_final.def"
 
 [files]
 synth = "$build/tpf6/1_synth.v"
@@ -61,6 +64,12 @@ reason = "scan flops are swapped in after the floorplan and chained after a firs
 
 [power]
 workload = "test=workload"
+
+# metal-only release on release 1.0's layout, whose layout make builds again
+# from that release's commit
+[frozen]
+start = "$start"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 
 # power of the sustained workload at TT, the limits' 0.8 mW per register
 # file included (Mineral-TPF specification, Six-lane derivative)
@@ -129,21 +138,21 @@ fails = "bench"
 patch = "tests/cases/faults/review_r10_snapshot_reset.patch"
 fails = "bench"
 
-# D2: the derivative's revision code from its wrapper's parameter; bit 0
+# D2: the derivative's revision code from its wrapper's parameter; bit 1
 # taken from its spare tie cell reads 0x100
 [[fault]]
 patch = "tests/cases/faults/tpf6_revision_code_bit.patch"
 fails = "bench"
 
 # The bench's expected revision code is the model's, from the derivative's
-# case files: case files that expect 0x102 or 0x100 on this RTL, and no
-# revision file at all
+# case files: case files that expect 0x103 or release 1.0's 0x101 on this
+# RTL, and no revision file at all
 [[fault]]
-patch = "tests/cases/faults/tpf6_revision_case_102.patch"
+patch = "tests/cases/faults/tpf6_revision_case_103.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/tpf6_revision_case_100.patch"
+patch = "tests/cases/faults/tpf6_revision_case_101.patch"
 fails = "bench"
 
 [[fault]]
@@ -355,6 +364,6 @@ needs = ["build/tpf6/6_final.def", "build/tpf6/6_final.odb", "build/tpf6/6_final
 name = "eco_revision_not_stepped"
 patch = "tests/eco/revision_unchanged.patch"
 command = "make eco-patch LEVEL=tpf6 BUILD=build/eco-fault ECO_BASE=build ECO_NETLIST=build/eco-fault/tpf6/1_synth.v ECO_MODE=metal"
-says = "the revision code goes from 0x101 to 0x101"
+says = "the revision code goes from 0x102 to 0x102"
 release = true
 needs = ["build/tpf6/6_final.def", "build/tpf6/6_final.odb", "build/tpf6/6_final.spef"]
