@@ -160,6 +160,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--tracks", type=int, required=True)
+    parser.add_argument("--strap-width", type=float, required=True)
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
 
@@ -359,30 +360,24 @@ def main():
             grid.setdefault(net, set()).add(shapes.find(index))
     split = [f"{net}({len(pieces)} pieces)" for net, pieces in sorted(grid.items()) if len(pieces) != 1]
     count("supply nets whose parent wiring is in pieces", split, len(grid))
-    # A pin shape narrower than the block's straps cannot take a chip strap,
-    # and the block feeds it from its own grid, so it is listed and not judged.
-    unjoined, slivers, pins_total = [], [], 0
+    # Check that every supply pin shape can take a chip strap and is joined
+    strap_width = round(options.strap_width * dbu)
+    unjoined, narrow, pins_total = [], [], 0
     for inst in (block_inst, standin):
-        supply = [(iterm, index) for iterm in inst.getITerms()
-                  if iterm.getSigType() in SUPPLY_TYPES and iterm.getNet() is not None
-                  for index in pin_index[(inst.getName(), iterm.getMTerm().getName())]]
-        widths = defaultdict(int)
-        for _, index in supply:
-            box = shapes.boxes[index][1]
-            widths[min(box[2] - box[0], box[3] - box[1])] += 1
-        strap_width = max(widths, key=widths.get, default=0)
-        for iterm, index in supply:
-            net = iterm.getNet().getName()
-            layer, box = shapes.boxes[index][:2]
-            name = f"{inst.getName()}/{net}@{layer}({um(box[0])},{um(box[1])})"
-            if min(box[2] - box[0], box[3] - box[1]) < strap_width:
-                slivers.append(f"{name} {um(min(box[2] - box[0], box[3] - box[1]))}um wide")
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in SUPPLY_TYPES or iterm.getNet() is None:
                 continue
-            pins_total += 1
-            if shapes.find(index) not in grid.get(net, set()):
-                unjoined.append(name)
-    if slivers:
-        note(f"supply pin shapes narrower than their block's straps, not judged: {len(slivers)}, {', '.join(slivers[:SHOWN])}")
+            net = iterm.getNet().getName()
+            for index in pin_index[(inst.getName(), iterm.getMTerm().getName())]:
+                layer, box = shapes.boxes[index][:2]
+                name = f"{inst.getName()}/{net}@{layer}({um(box[0])},{um(box[1])})"
+                width = min(box[2] - box[0], box[3] - box[1])
+                pins_total += 1
+                if width < strap_width:
+                    narrow.append(f"{name} {um(width)}um wide")
+                if shapes.find(index) not in grid.get(net, set()):
+                    unjoined.append(name)
+    count(f"supply pin shapes narrower than {um(strap_width)} um, which no chip strap can take", narrow, pins_total)
     count("supply pin shapes not joined to the parent's grid", unjoined, pins_total)
 
     # Report the routed figures by net class
@@ -409,7 +404,7 @@ def main():
 
     if misses:
         fail(f"{len(misses)} faults in {options.def_file}: {', '.join(misses)}")
-    print(f"PASS check_integration: {len(signal_nets)} nets and {pins_total} supply pin shapes joined, "
+    print(f"PASS check_integration: {len(signal_nets)} nets and all {pins_total} supply pin shapes judged and joined, "
           f"no short, no wire over an obstruction, every lane net straight across the gap", flush=True)
 
 

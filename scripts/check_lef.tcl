@@ -136,6 +136,26 @@ dict for {name pin} [dict get $abstract pins] {
 }
 verdict [expr {![llength $walled_supply]}] \
   "supply straps walled in from the outline by an obstruction of their layer: [llength $walled_supply] [lrange $walled_supply 0 2]"
+
+# Check that every supply pin shape can take a chip strap
+# A chip's grid joins each supply shape with one strap of the flow's strap
+# width laid over it, so a narrower shape cannot be joined.
+set strap [expr {round($strap_width * $units)}]
+set narrow {}
+set supply_count 0
+dict for {name pin} [dict get $abstract pins] {
+  if {[dict get $pin use] ni {POWER GROUND}} continue
+  foreach shape [dict get $pin shapes] {
+    lassign $shape layer x0 y0 x1 y1
+    incr supply_count
+    if {min($x1 - $x0, $y1 - $y0) < $strap} {
+      lappend narrow "$name ($layer [um $x0] [um $y0] [um $x1] [um $y1])"
+    }
+  }
+}
+verdict [expr {![llength $narrow]}] \
+  "supply pin shapes narrower than [um $strap] um: [llength $narrow] of $supply_count [join [lrange $narrow 0 2] {, }]"
+
 set supply_ok [expr {[dict size $supply_layers] == 2}]
 dict for {name layers} $supply_layers {
   if {[dict keys $layers] ne "M9"} { set supply_ok 0 }

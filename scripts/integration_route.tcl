@@ -36,25 +36,49 @@ foreach mterm [[$block_inst getMaster] getMTerms] {
   }
 }
 set straps [lsort -integer -index 2 $straps]
+proc um {value} { format %.3f [expr {$value / double($::dbu)}] }
 
-# Take the straps of the most common width, which leaves out a sliver
-# that the block's own grid cut at its core's edge
-set widths [dict create]
+# Keep the straps that a chip strap can take
+# A narrower shape gets no chip strap, and the check fails it.
+set strap_width [expr {round($::env(TRIAL_STRAP_WIDTH) * $dbu)}]
+set narrow {}
+set straps [lmap strap $straps {
+  lassign $strap net layer x0 y0 x1 y1
+  if {$layer ne "M9" || $x1 - $x0 > $y1 - $y0} { error "$net has a supply shape that is no vertical M9 strap" }
+  if {$x1 - $x0 < $strap_width} { lappend narrow "$net at x [um $x0] to [um $x1] um"; continue }
+  set strap
+}]
+
+# Sort the straps into the block's pattern and those off it
+# The pattern is the pitch of the flow's settings at the place most straps
+# share, with the flow's strap width.
+set half_pitch [expr {round($::env(TRIAL_STRAP_PITCH) * $dbu) / 2}]
+set phases [dict create]
 foreach strap $straps {
   lassign $strap - - x0 - x1
-  dict incr widths [expr {$x1 - $x0}]
+  dict incr phases [expr {(($x0 + $x1) / 2 - [$box xMin]) % $half_pitch}]
 }
-set strap_width [lindex [lsort -stride 2 -index 1 -integer -decreasing $widths] 0]
-set straps [lmap strap $straps {
-  expr {[lindex $strap 4] - [lindex $strap 2] == $strap_width ? $strap : [continue]}
-}]
-if {[llength $straps] < 3} { error "the block has fewer than three supply straps" }
-lassign [lindex $straps 0] first_net strap_layer first_x0 - first_x1
-set strap_pitch [expr {2 * ([lindex $straps 1 2] - $first_x0)}]
+set phase [lindex [lsort -stride 2 -index 1 -integer -decreasing $phases] 0]
+set on_pattern {}
+set off_pattern {}
+foreach strap $straps {
+  lassign $strap net - x0 - x1
+  set centre [expr {($x0 + $x1) / 2 - [$box xMin]}]
+  if {$centre % $half_pitch == $phase && $x1 - $x0 == $strap_width} {
+    lappend on_pattern $strap
+  } else {
+    lappend off_pattern [list $net $centre [expr {$x1 - $x0}]]
+  }
+}
+if {[llength $on_pattern] < 3} { error "the block has fewer than three supply straps on a pattern" }
+lassign [lindex $on_pattern 0] first_net - first_x0 - first_x1
 set strap_offset [expr {($first_x0 + $first_x1) / 2 - [$box xMin]}]
-proc um {value} { format %.3f [expr {$value / double($::dbu)}] }
-puts "integration route: block supply straps [llength $straps] on $strap_layer, width [um $strap_width] um,\
-  pitch [um $strap_pitch] um, the first $first_net at [um $strap_offset] um from the block's edge"
+puts "integration route: block supply straps [llength $straps] on M9 at least [um $strap_width] um wide,\
+  [llength $on_pattern] at pitch [um [expr {2 * $half_pitch}]] um from the first $first_net at [um $strap_offset] um,\
+  [llength $off_pattern] off it[join [lmap strap $off_pattern {format " (%s at %s um, %s um wide)" [lindex $strap 0] \
+  [um [lindex $strap 1]] [um [lindex $strap 2]]}] {}]"
+puts "integration route: block supply shapes narrower than [um $strap_width] um, left without a chip strap:\
+  [llength $narrow][expr {[llength $narrow] ? " ([join [lrange $narrow 0 2] {, }])" : ""}]"
 
 # Join the supply pins of both blocks to their nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -78,19 +102,58 @@ foreach iterm [$block_inst getITerms] {
 }
 odb::dbInst_destroy $block_inst
 
-# Parent grid: a ring in the channels and straps in line with the block's
-define_pdn_grid -name parent -voltage_domains CORE -pins $strap_layer \
+# Parent grid: a ring in the channels and one strap over each block strap
+define_pdn_grid -name parent -voltage_domains CORE -pins M9 \
   -starts_with [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
 add_pdn_ring -grid parent -layers {M8 M9} -widths $::env(TRIAL_RING_WIDTH) -spacings $::env(TRIAL_RING_SPACING) \
   -core_offsets $::env(TRIAL_RING_OFFSET)
-add_pdn_stripe -grid parent -layer $strap_layer -width [um $strap_width] -pitch [um $strap_pitch] \
-  -spacing [um [expr {$strap_pitch / 2 - $strap_width}]] -offset [um $strap_offset] -extend_to_core_ring
+add_pdn_stripe -grid parent -layer M9 -width [um $strap_width] -pitch [um [expr {2 * $half_pitch}]] \
+  -spacing [um [expr {$half_pitch - $strap_width}]] -offset [um $strap_offset] -extend_to_core_ring
 add_pdn_connect -grid parent -layers {M8 M9} -cut_pitch $::env(TRIAL_CUT_PITCH)
 
 # The stand-in's M8 straps meet the parent's M9 straps over its body
 define_pdn_grid -name standin -voltage_domains CORE -macro -instances u_cluster -grid_over_pg_pins
 add_pdn_connect -grid standin -layers {M8 M9} -cut_pitch $::env(TRIAL_CUT_PITCH)
 pdngen
+
+# Lay a strap over each block strap off the pattern
+# pdngen drops a strap that lies within about 1 um of another net's strap,
+# although the kit asks 0.5 um at this width, so it leaves out a strap
+# 0.574 um from its neighbour, as at tpf6's core edge. Each such strap is
+# laid here as a copy of the nearest pattern strap of its net and width,
+# moved to the block strap's place, with that strap's vias to the ring.
+set core [$block getCoreArea]
+foreach strap $off_pattern {
+  lassign $strap net centre width
+  set centre [expr {$centre + [$core xMin]}]
+  set wires {}
+  foreach swire [[$block findNet $net] getSWires] { lappend wires {*}[lmap sbox [$swire getWires] {list $swire $sbox}] }
+  set template {}
+  foreach wire $wires {
+    lassign $wire swire sbox
+    if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9" || [$sbox getWireShapeType] ne "STRIPE"} continue
+    if {[$sbox xMax] - [$sbox xMin] != $width} continue
+    set distance [expr {abs(([$sbox xMin] + [$sbox xMax]) / 2 - $centre)}]
+    if {![llength $template] || $distance < $nearest} { set template $wire; set nearest $distance }
+  }
+  if {![llength $template]} { error "no $net strap [um $width] um wide on M9 to copy to [um $centre] um" }
+  lassign $template swire sbox
+  set shift [expr {$centre - ([$sbox xMin] + [$sbox xMax]) / 2}]
+  odb::dbSBox_create $swire [$sbox getTechLayer] [expr {[$sbox xMin] + $shift}] [$sbox yMin] \
+    [expr {[$sbox xMax] + $shift}] [$sbox yMax] STRIPE
+  set vias 0
+  foreach wire $wires {
+    lassign $wire via_swire via
+    if {![$via isVia]} continue
+    lassign [$via getViaXY] x y
+    if {$x < [$sbox xMin] || $x > [$sbox xMax] || ($y > [$core yMin] && $y < [$core yMax])} continue
+    odb::dbSBox_create $via_swire [expr {[$via getBlockVia] ne "NULL" ? [$via getBlockVia] : [$via getTechVia]}] \
+      [expr {$x + $shift}] $y STRIPE
+    incr vias
+  }
+  puts "integration route: $net strap laid at [um [expr {$centre - [$core xMin]}]] um from the block's edge,\
+    [um $width] um wide, with $vias vias to the ring"
+}
 
 # Put the block back
 set block_inst [odb::dbInst_create $block $block_master u_$design]
@@ -122,3 +185,17 @@ write_db $trial_dir/${parent}_routed.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $trial_dir/$parent.spef
 puts "integration route: wrote $trial_dir/${parent}_routed.def and $trial_dir/$parent.spef"
+
+# Check the placement over rows of the kit's site
+# The parent has no rows, without which check_placement stops at once with
+# DPL-0012. Rows are made over the core only here, after the parent has been
+# written, and what check_placement says is kept in the trial folder. Note
+# that it reports no overlap of the two blocks, not even the planted one.
+set status [catch {tee -file $trial_dir/check_placement_written.log {check_placement -verbose}} message]
+puts "integration placement: check_placement on the parent as written\
+  [expr {$status ? "stopped: $message" : "reported no fault"}]"
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+make_rows -site asap7sc7p5t -core_area [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {um $value}]
+set status [catch {tee -file $trial_dir/check_placement.log {check_placement -verbose}} message]
+puts "integration placement: check_placement over [llength [$block getRows]] rows of the core\
+  [expr {$status ? "failed: $message" : "reported no fault"}]"

@@ -16,6 +16,10 @@ foreach name {TRIAL_DIR TRIAL_DESIGN TRIAL_BLOCK_LIB TRIAL_PLATFORM} {
 }
 set trial_dir $::env(TRIAL_DIR)
 set design $::env(TRIAL_DESIGN)
+set report_path [expr {[info exists ::env(TRIAL_REPORT)] ? $::env(TRIAL_REPORT) : "$trial_dir/wire_delay.rpt"}]
+# The trial scales every budget far down once, to see this script fail
+set budget_scale [expr {[info exists ::env(TRIAL_BUDGET_SCALE)] ? $::env(TRIAL_BUDGET_SCALE) : 1}]
+if {![string is double -strict $budget_scale] || $budget_scale <= 0} { fail "TRIAL_BUDGET_SCALE $budget_scale is no positive number" }
 set parent ${design}_parent
 set kit_libs [glob -nocomplain $::env(TRIAL_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*]
 if {[llength $kit_libs] != 1} { fail "expected one INVBUF LVT SS Liberty in the kit, found [llength $kit_libs]" }
@@ -125,6 +129,7 @@ foreach {class pattern budget title} $classes {
   set mean [expr {$total / [llength $sorted]}]
   set share -
   if {$budget ne ""} {
+    set budget [format %g [expr {$budget * $budget_scale}]]
     set share [format %.3f%% [expr {100.0 * $worst / $budget}]]
     set shares($class) $share
     if {$worst > $budget} { lappend failures "$title worst wire $worst_net takes $share of $budget ps" }
@@ -132,12 +137,13 @@ foreach {class pattern budget title} $classes {
   lappend lines [format "%-18s %5d %9.3f %9.3f %-22s %9s %7s" $title [llength $sorted] $worst $mean $worst_net \
     [expr {$budget eq "" ? "-" : $budget}] $share]
 }
-set report [open $trial_dir/wire_delay.rpt w]
+set report [open $report_path w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
-puts "integration timing: wrote $trial_dir/wire_delay.rpt"
+puts "integration timing: wrote $report_path"
 
-if {[llength $failures]} { fail [join $failures "; "] }
+foreach failure $failures { puts "integration timing: over budget: $failure" }
+if {[llength $failures]} { fail "[llength $failures] classes over budget, first [lindex $failures 0]" }
 puts "PASS integration_timing: $net_count nets of $parent, the worst lane wire takes $shares(lanes) of its budget"
 exit 0

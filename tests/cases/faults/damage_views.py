@@ -44,6 +44,20 @@ def lef_supply_walled(path):
     note(f"M9 obstructed as M8 over the L in {path}")
 
 
+def lef_supply_sliver(path):
+    """Narrow the first VDD strap to 0.060 um, keeping its right edge, like the sliver of tpf6 1.0."""
+    text = read(path)
+    pin = re.search(r"^  PIN VDD\n.*?^  END VDD\n", text, re.M | re.S)
+    strap = pin and re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", pin.group(0))
+    if not strap:
+        sys.exit("damage: no VDD strap in the abstract")
+    x0, y0, x1, y1 = strap.groups()
+    at = pin.start() + strap.start()
+    narrowed = f"RECT  {float(x1) - 0.06:.3f} {y0} {x1} {y1} ;"
+    write(path, text[:at] + narrowed + text[pin.start() + strap.end():])
+    note(f"VDD strap at x {x0} to {x1} narrowed to {float(x1) - 0.06:.3f} to {x1} in {path}")
+
+
 def liberty_arc(path):
     """Drop the setup arc of lane_marker."""
     text = read(path)
@@ -111,7 +125,8 @@ def pin_order(path):
     note(f"pins {second[2]} and {first[2]} swapped in {path}")
 
 
-DAMAGES = {"lef-notch": lef_notch, "lef-supply-walled": lef_supply_walled, "liberty-arc": liberty_arc, "sdc-source": sdc_source,
+DAMAGES = {"lef-notch": lef_notch, "lef-supply-walled": lef_supply_walled,
+           "lef-supply-sliver": lef_supply_sliver, "liberty-arc": liberty_arc, "sdc-source": sdc_source,
            "spef-net": spef_net, "netlist-macro": netlist_macro, "pin-order": pin_order}
 
 
