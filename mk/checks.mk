@@ -61,11 +61,11 @@ checks_spef = $(or $(wildcard $(CHECKS_SPEF_DIR)/$(1).spef),$(if $(filter %6_fin
 CHECKS_SPEF_SS ?= $(call checks_spef,SS)
 CHECKS_SPEF_FF ?= $(call checks_spef,FF)
 
-.PHONY: survivor-conditions checks check-floorplan check-vt check-spares clock-report scan-flush reset-check bench-probes check-scan-enable \
+.PHONY: survivor-conditions checks check-supply check-floorplan check-vt check-spares clock-report scan-flush reset-check bench-probes check-scan-enable \
   exception-report check-masks
 
 # Run every check, so that one miss does not hide the others
-CHECKS_ALL := check-floorplan check-vt check-spares clock-report scan-flush reset-check bench-probes check-scan-enable check-layout check-views $(CHECKS_EQUIVALENCE) \
+CHECKS_ALL := check-floorplan check-vt check-spares clock-report scan-flush reset-check bench-probes check-scan-enable check-layout check-supply check-views $(CHECKS_EQUIVALENCE) \
   $(if $(RELEASE_BASE_LAYOUT),compare-base-views) $(if $(ECO_BASE),check-masks)
 
 checks:
@@ -249,6 +249,19 @@ exception-report:
 	  grep -q '^PASS exception_report' $$log && [ $$code = 0 ] || \
 	    { grep -q '^FAIL exception_report' $$log || { tail -5 $$log; echo "FAIL exception_report: $$mode, exit $$code"; }; status=1; }; \
 	done; exit $$status
+
+# Supply feed: every rail still reaches a strap once each top-layer supply
+# shape narrower than a chip strap is taken away with its cuts
+CHECKS_FEED_DEF ?= $(BUILD)/$(LEVEL)/6_final.def
+
+check-supply:
+	@mkdir -p $(CHECKS_DIR)/supply
+	@log=$(CHECKS_DIR)/supply/check.log; \
+	( FEED_DIR=$(CHECKS_DIR)/supply FEED_SETTINGS=$(SETTINGS) FEED_DEF=$(CHECKS_FEED_DEF) \
+	  $(BACKEND_PNR) scripts/check_supply_feed.tcl; echo $$? > $$log.rc ) > $$log 2>&1; \
+	grep '^supply feed\|^PASS\|^FAIL' $$log; \
+	test "$$(cat $$log.rc)" = 0 && grep -q '^PASS supply_feed' $$log || \
+	  { grep -q '^FAIL supply_feed' $$log || { tail -5 $$log; echo "FAIL supply_feed: stopped without a verdict"; }; exit 1; }
 
 # Masks that a change of the base layout remakes: metal and via layers that
 # differ are listed, a base layer or cell instance that differs fails

@@ -295,6 +295,26 @@ says = "supply straps walled in from the outline by an obstruction of their laye
 release = true
 needs = ["build/tpf6/views/tpf6.lef"]
 
+# Release 1.0's abstract, whose VDD pin shape of 0.060 um no chip strap can
+# take (design review, I4)
+[[fault]]
+name = "views_lef_supply_narrow"
+build = "cp tests/integration/tpf6_1_0.lef build/tpf6/views/tpf6.lef"
+command = "make check-lef LEVEL=tpf6"
+says = "supply pin shapes narrower than 0.960 um: 1 of 104 VDD (M9 2.166 2.151 2.226 31.090)"
+release = true
+needs = ["build/tpf6/views/tpf6.lef"]
+
+# The widened VDD strap cut back to release 1.0's 0.060 um piece, the only
+# feed of the rows beside the result table
+[[fault]]
+name = "supply_fed_by_narrow_piece"
+build = "python3 tests/cases/faults/damage.py strap-narrowed build/tpf6/6_final.def"
+command = "make check-supply LEVEL=tpf6"
+says = "VDD fed only through shapes that no chip strap can take"
+release = true
+needs = ["build/tpf6/6_final.def"]
+
 # The SS model loses the setup arc of lane_marker
 [[fault]]
 name = "views_liberty_setup_arc_dropped"

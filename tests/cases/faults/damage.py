@@ -177,6 +177,24 @@ def supply(text):
     return text[:head.end()] + f" ( {cell.group(1)} VDD )" + text[head.end():]
 
 
+def strap_narrowed(text):
+    # Cut the leftmost VDD strap on M9 to 0.060 um at its right edge
+    start, end = section(text, "SPECIALNETS")
+    head = re.compile(r"^    - VDD ", re.M).search(text, start, end)
+    tail = text.find("\n    - ", head.end())
+    tail = end if tail < 0 else tail
+    wires = list(re.finditer(r"(?:ROUTED|NEW) M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)",
+                             text[head.start():tail]))
+    if not wires:
+        raise SystemExit("damage: no VDD strap on M9")
+    wire = min(wires, key=lambda match: int(match.group(2)))
+    width, x = int(wire.group(1)), int(wire.group(2))
+    narrowed = x + width // 2 - 30
+    replacement = wire.group(0).replace(f"M9 {width} ", "M9 60 ").replace(f"( {x} ", f"( {narrowed} ")
+    note(f"VDD strap at x {x} cut from {width} to 60 dbu at its right edge")
+    return text[:head.start() + wire.start()] + replacement + text[head.start() + wire.end():]
+
+
 def lane_order(text):
     start, end = section(text, "PINS")
     places = []
@@ -318,7 +336,7 @@ def lane_split(text):
 DAMAGES = {"unroute": unroute, "cut-pin": cut_pin, "split": split, "overlap": overlap, "off-step": off_step,
            "flip": flip, "notch": notch, "supply": supply, "lane-order": lane_order, "slvt": slvt,
            "clock-root": clock_root, "scan-enable": scan_enable, "spare-untie": spare_untie,
-           "gate-far": gate_far, "lane-split": lane_split}
+           "gate-far": gate_far, "lane-split": lane_split, "strap-narrowed": strap_narrowed}
 
 
 def main():
