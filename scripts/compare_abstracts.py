@@ -74,7 +74,7 @@ def main():
         print(f"compare abstracts: {options.current} is {options.earlier} but for{shapes[8:]}")
     elif without(earlier, options.open_layers) == without(current, options.open_layers):
         print(f"compare abstracts: {options.current} is {options.earlier} but for the obstructions on {layers}, "
-              f"which the view step leaves out,{shapes}")
+              f"which the view step leaves out{',' if shapes else ''}{shapes}")
     else:
         print(f"FAIL compare_abstracts: {options.current} differs from {options.earlier} beyond the obstructions on {layers}")
         sys.exit(1)
