@@ -435,14 +435,15 @@ only check that saw them.
        12-lane block's code.
      - medium
      - ``tpf`` takes the code and the split as parameters, and ``tpf6``
-       sets them. The derivative reads 0x101, with 1 in bits 11:8, which no
-       12-lane release reads.
+       sets them. The derivative reads 0x101 in release 1.0 and 0x102 in
+       1.0.2, with 1 in bits 11:8, which no 12-lane release reads.
      - The bench's capture check in every run of the derivative, against
-       the code 101 that the six-lane model writes into
-       ``tests/cases/tpf6/revision.hex``.
-     - ``tpf6_revision_code_bit`` (the wrapper's bit 0 from its spare tie,
-       reads 0x100) and ``tpf6_revision_case_102`` (case files expecting
-       0x102): every run with a ring capture fails
+       the code that the six-lane model writes into
+       ``tests/cases/tpf6/revision.hex`` (102 from release 1.0.2).
+     - ``tpf6_revision_code_bit`` (the wrapper's bit 1 from its spare tie,
+       reads 0x100), ``tpf6_revision_case_103`` and
+       ``tpf6_revision_case_101`` (case files expecting 0x103 or 1.0's
+       0x101): every run with a ring capture fails
    * - D3
      - The plan sized the outline from an estimate scaled from the 12-lane
        block, about 29,000 synthesized and 37,000 placed cells, at about
@@ -611,12 +612,24 @@ only check that saw them.
        global routing.
      - none: a parent's placement, not the block's
    * - I4
-     - ``tpf6``'s first VDD strap was cut by its core's left edge to a pin
-       shape 0.060 um wide (x 2.166 to 2.226 um, y 2.151 to 31.09 um). No
-       chip strap fits over it.
-     - low
-     - None in this release: the block feeds the shape from its own grid.
-       Removing it, or moving the strap offset, needs new M9 and V8 masks
-       and views for ``tpf6``. The integration notes list the shape.
-     - ``make integration-trial``: the parent's check lists it as not judged.
-     - none: not mended
+     - ``tpf6`` 1.0 has a VDD strap piece 0.060 um wide at its core's left
+       edge (x 2.166 to 2.226 um, y 2.151 to 31.09 um), a pin shape that no
+       chip strap fits over. pdngen cut it from the pattern's strap, which
+       ended 0.02 um outside the core, to feed the 54 rows between the
+       core's edge and the result table. It is their only VDD feed: without
+       it 457 cells, 31 of them ``out_*`` buffers, are cut off. The trial
+       had listed it as not judged, and the notes had called it fed from
+       the block's own grid, which was wrong.
+     - high
+     - Release 1.0.2, metal only: the piece is widened to a whole strap,
+       x 1.266 to 2.226 um, 0.574 um from the VSS strap, with its pin
+       shape (M9 alone; removing it would have cut the rows off). The grid
+       step widens any M8 or M9 piece narrower than its strap from now on,
+       and the change-order tooling applies the same rule.
+     - ``make check-lef`` fails a supply pin shape under 0.96 um; ``make
+       check-supply`` fails rails fed only through one; ``make
+       integration-trial`` judges every supply shape, with none left
+       unjudged, and joins all 129 at ``tpf6``.
+     - ``views_lef_supply_narrow`` (1.0's abstract in ``check-lef``),
+       ``supply_fed_by_narrow_piece`` (the strap cut back to 0.060 um in
+       ``check-supply``), and the trial's ``sliver`` fault at both levels

@@ -28,7 +28,10 @@ result with the base layout. The clone must hold the base commit.
 
 Release 1.1.2 is made that way: its tree holds the fixed RTL with its new
 code, ``eco_metal_only`` at 1, the base commit and the ``[frozen]`` table,
-and its own build never places or routes the fixed RTL.
+and its own build never places or routes the fixed RTL. The six-lane
+derivative's release 1.0.2 is made the same way on release 1.0's layout
+(53d3801), in ``build/base-tpf6``, while the 12-lane level in the same
+tree stays an all-layer release (``mk/levels.mk``).
 
 An all-layer release (``RELEASE_KIND`` = ``all``, ``eco_metal_only`` at 0)
 places and routes this tree's RTL anew, and the change-order stage then
@@ -69,21 +72,23 @@ without ``ECO_NETLIST`` then applies the patch that it finds in the build
 folder. Give ``ECO_BASE`` to every later command on that folder, or make
 builds the routed layout again from the changed RTL.
 
-================ ================================================================
-Variable         Meaning
-================ ================================================================
-``ECO_NETLIST``  synthesized netlist of the changed RTL, required
-``ECO_BASE``     build folder of the layout to change, without which the patch
-                 is made on this folder's routed layout (``5_route.def``)
-``ECO_MODE``     ``metal`` or ``all``, by default ``metal`` where the settings
-                 ask for a metal-only change
-``ECO_DEF``      layout that the patch is made from, if not the one above
-``ECO_REACH``    farthest distance in um from a changed point to a spare or a
-                 reused cell, 40 by default
-``ECO_DIR``      folder of the patch, ``tpf/eco`` in the build folder
-``ECO_ODB``      database of the layout for the timing estimate, beside ``ECO_DEF``
-``ECO_SPEF``     parasitics of the layout for the timing estimate, beside ``ECO_DEF``
-================ ================================================================
+=================== ================================================================
+Variable            Meaning
+=================== ================================================================
+``ECO_NETLIST``     synthesized netlist of the changed RTL, required
+``ECO_BASE``        build folder of the layout to change, without which the patch
+                    is made on this folder's routed layout (``5_route.def``)
+``ECO_MODE``        ``metal`` or ``all``, by default ``metal`` where the settings
+                    ask for a metal-only change
+``ECO_DEF``         layout that the patch is made from, if not the one above
+``ECO_REACH``       farthest distance in um from a changed point to a spare or a
+                    reused cell, 40 by default
+``ECO_DIR``         folder of the patch, ``tpf/eco`` in the build folder
+``ECO_ODB``         database of the layout for the timing estimate, beside ``ECO_DEF``
+``ECO_SPEF``        parasitics of the layout for the timing estimate, beside ``ECO_DEF``
+``ECO_STRAP_RULES`` supply strap rules, ``LAYER:WIDTH:SPACING`` in um, by default M9
+                    and M8 at the settings' strap widths and spacings
+=================== ================================================================
 
 The change-order part of the flow settings holds three entries.
 
@@ -96,6 +101,13 @@ Setting              Meaning
 ``eco_named_ties``   tie cells that a patch takes only under their own name, the
                      revision code's pairs
 ==================== ==============================================================
+
+The patch also widens every supply strap piece narrower than its layer's
+strap, as the grid step does for a new layout (*Mineral-TPF
+specification*, Power grid): the piece grows to the strap width away from
+the other net's straps, inside the die, with its pin shape, and the tooling
+stops where it cannot. The report lists each piece under Supply straps.
+Release 1.0.2 of ``tpf6`` widened one VDD piece this way.
 
 For a metal-only change, set ``eco_metal_only`` to 1. The patch carries its
 mode and stops when the setting disagrees with it, because the stage's last

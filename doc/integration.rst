@@ -8,6 +8,16 @@ are specified in the interface document (*Mineral-TPF interface*). The
 six-lane derivative ``tpf6`` is a separate hard macro, described at the end
 of this note (Six-lane derivative).
 
+Six-lane derivative, release 1.0.2
+----------------------------------
+
+Release 1.0.2 of ``tpf6`` is release 1.0 changed in metal only. Its VDD
+strap at the core's left edge, a pin shape 0.060 um wide in 1.0, is now a
+whole strap 0.96 um wide at x 1.266 to 2.226 um (Power), and a ring capture
+reads 0x102. Cells, signal pins, pin order, outline and timing are 1.0's.
+Take all of 1.0.2's views, since the abstract differs from 1.0's in that
+pin shape, and the netlist, parasitics and models in the revision ties.
+
 Views of the integration trial
 ------------------------------
 
@@ -360,7 +370,13 @@ Join the chip's grid to every strap on M9 itself:
 
 * Run one chip strap over each block strap, of its net, width and place:
   3.24 um pitch per net, the first strap VSS, centred 2.578 um from the
-  block's left edge (``tpf``) or 3.28 um (``tpf6``).
+  block's left edge (``tpf``) or 3.28 um (``tpf6``). ``tpf6`` has one more
+  strap off that pattern, VDD, centred 1.746 um from its left edge and
+  0.574 um from the VSS strap beside it (x 1.266 to 2.226 um, y 2.151 to
+  31.09 um). It is the only feed of the 54 rows between the core's edge and
+  the result table, so it must be joined. pdngen leaves out a strap that
+  close to another net's, although the kit allows 0.5 um at this width:
+  lay it by hand, as the trial does.
 * Carry each chip strap past the strap's ends to the outline and on to the
   chip's ring or grid in the channel, joined there by V8 arrays from M8.
 * Build these straps with pdngen before the block is placed, or with it
@@ -370,10 +386,15 @@ Join the chip's grid to every strap on M9 itself:
   whose straps come first.
 
 The trial's parent did this at both levels and joined every strap
-(Integration trial). ``tpf6`` also has one VDD pin shape only 0.060 um
-wide, at x 2.166 to 2.226 um and y 2.151 to 31.09 um. It is the piece of a
-strap that its core's edge cut off. No chip strap fits over it, and the
-block feeds it from its own grid.
+(Integration trial). Every supply pin shape of both levels is at least
+0.96 um wide, and ``make check-lef`` fails an abstract with a narrower one.
+The grid step widens any strap piece that pdngen cuts narrower than a
+strap, so that no later layout has one (*Mineral-TPF specification*, Power
+grid, Strap pieces at the core's edge).
+``tpf6`` release 1.0 had a VDD pin shape 0.060 um wide in the place of the
+strap above. No chip strap fits over it, and it was the only feed of those
+rows, so a chip built on that abstract would leave 457 cells, 31 of them
+``out_*`` buffers, without VDD. Use release 1.0.2's abstract.
 
 The static drop limit of 3% per rail is the block's own share, with the
 block fed along its whole M9 straps. The chip's grid and bumps add their own
@@ -400,7 +421,7 @@ this note holds for it with the differences below.
 * It has 13 scan chains, chains 0 to 11 on ``clk`` and chain 12 on
   ``ring_clk``, and 504 spare cells with their tie cells, which take no
   part in shift.
-* A ring capture reads the revision code 0x101.
+* A ring capture reads the revision code 0x102 (0x101 in release 1.0).
 * Its power budget is 55 mW on the workload at TT. The sign-off run of
   the first layout gives 46.7 mW and a worst static drop of 0.37% of
   the supply.
@@ -473,12 +494,14 @@ worked:
    the same layer, at the same place along the edge and 0.192 um long.
 3. Put the parent's pins on the die's edge opposite the block's pins.
 4. Build the ring and the M9 straps with the block out of the database, as
-   the Power section says, and put the block back.
+   the Power section says, lay ``tpf6``'s off-pattern VDD strap by hand,
+   and put the block back.
 5. Route every net on M2 to M7 with OpenROAD's global and detailed routers.
 
 At both levels, global routing had no overflow and detailed routing no
 violation. Every lane net is a straight wire across the gap on its pins'
-layer, and every net and every supply strap is joined. The parent's wire
+layer, and every net and every supply pin shape is joined: 156 shapes at
+``tpf`` and 129 at ``tpf6`` 1.0.2, none of them too narrow for a chip strap. The parent's wire
 takes these shares of the port budgets, at SS with the parent's extracted
 parasitics, the block's outputs driven by its SS model and the other
 drivers ``BUFx2_ASAP7_75t_L``:
@@ -490,6 +513,17 @@ Ports              ``tpf``      ``tpf6``     Budget
 ``out_*``          1.409 ps     1.407 ps     345 ps (0.41%)
 ``ring_*``         1.494 ps     1.495 ps     2.25 ns (0.07%)
 ================== ============ ============ =================
+
+``check_placement`` stops on the parent as written with ``[ERROR DPL-0012]
+no rows found``, since it has no rows. Over rows of the kit's site made
+across the parent's core it reports nothing, and it does not report the
+stand-in in the notch, or a stand-in planted one track into the L: it does
+not judge two blocks against each other at all. A placement tool that
+judges blocks by their bounding boxes would report the stand-in inside
+this block's, because the kit's technology LEF has no OVERLAP layer and
+the abstract can have no OVERLAP shape of the L. Judge overlaps of the L
+by its obstructions, as the trial's check does, and by the chip's DRC, and
+list a bounding-box report at the notch as a known exception.
 
 The *Integration trial* run record gives the floorplans, the router's
 figures, the check, the faults found and the pictures.

@@ -70,7 +70,7 @@ Besides ``LANES`` and ``CHAINS``, ``tpf`` takes two parameters that a
 derivative sets in its wrapper: ``UPPER_LANES``, the number of lanes whose
 pins lie on the notch's vertical edge (5), and ``REVISION``, the revision
 code (0x031). Their defaults are release 1.3's. The six-lane derivative
-``tpf6`` sets them to 2 and 0x101, with 6 lanes, 13 chains and 10 macros
+``tpf6`` sets them to 2 and 0x102, with 6 lanes, 13 chains and 10 macros
 (see Six-lane derivative).
 
 Word widths
@@ -196,8 +196,9 @@ the metal field at 1 again, so release 1.2, the all-layer build after 1.1.2,
 reads 0x021, and its first metal-only change would read 0x022. Release 1.3,
 the all-layer build after 1.2, reads 0x031, and its first metal-only change
 would read 0x032. The six-lane derivative counts its releases in the same
-way under major field 1 and reads 0x101 (see Six-lane derivative). That code is what
-the rule above would give a 12-lane release 2.0, so a major release 2 of the
+way under major field 1: its release 1.0 read 0x101 and its release 1.0.2
+reads 0x102 (see Six-lane derivative). Those codes are what the rule above
+would give a 12-lane release 2.0 and 2.0.2, so a major release 2 of the
 12-lane block will need another code.
 
 Each bit is driven by its own tie cell, and a tie cell of the other polarity
@@ -212,7 +213,7 @@ register.
 
 The code is the parameter ``REVISION`` of ``tpf``, which ``tpf_ring``
 passes to its ties. Its default is the 12-lane block's code, and a
-derivative's wrapper sets its own (0x101 in ``tpf6``). The reference model
+derivative's wrapper sets its own (0x102 in ``tpf6``). The reference model
 (``TPF_REVISION``) and the model's own test (the captured bytes and the code
 that it expects) hold the same value. The testbench holds none: ``make
 cases`` writes the model's code into ``tests/cases/revision.hex`` beside the
@@ -944,6 +945,38 @@ At the workload's power plus 0.8 mW a macro, the worst static drop is 0.70%
 of the supply (4.9 mV on VDD), so most of the 3% limit is left for the
 chip's own grid.
 
+Strap pieces at the core's edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every M9 strap piece is at least 0.96 um wide, and every M8 piece at least
+0.07 um, whatever the outline. A chip strap must be able to land on each M9
+piece, because the chip's grid feeds the block only through its M9 pins.
+
+The M9 offset is fixed by the notch's inner edge (Floorplan), so the core's
+other edges fall anywhere in the pattern. Where a run of short rows lies
+between the core's edge and a macro, and no whole strap of one net crosses
+it, pdngen does one of two things. It removes the rows, or, when the
+pattern's strap of that net ends just outside the core, it feeds the rows'
+rails with a piece of that strap cut to the core. In ``tpf6`` 1.0 the
+result table stands 2.268 um from the core's left edge, which leaves 54
+rows 1.728 um long (y 2.16 to 31.09 um). The pattern's VDD strap before
+the first one ended 0.02 um short of the core's edge, and pdngen cut it to
+a piece 0.060 um wide over the rails' via stacks. That piece was the only
+feed of the VDD rails of 457 cells, 31 of them the buffers of ``out_*``
+ports. In ``tpf`` the result table stands 27.5 um from the edge, so every
+row at the edge is crossed by several straps of each net.
+
+The grid step therefore checks every M8 and M9 strap piece after pdngen.
+A narrower piece is grown to the full strap width, away from the straps of
+the other net and inside the die, and its pin shape with it. The widened
+piece must keep the straps' own spacing (0.5 um on M9 under 1 um wide,
+0.08 um on M8) from the other net, and the step stops where it cannot. A
+piece is never removed, since it may be the only feed of its rows. The
+change-order tooling applies the same rule to a finished layout, and
+``make check-supply`` fails any layout whose rails reach the straps only
+through a narrower M9 shape. A widened piece lies off the 3.24 um pattern,
+and the integration notes give its place.
+
 Test, scan and power
 --------------------
 
@@ -1059,7 +1092,7 @@ Six-lane derivative
 The six-lane derivative is the block built for the six-lane clustering
 block, as level ``tpf6``. ``rtl/tpf6.sv`` is a wrapper without logic. It
 instantiates ``tpf`` as ``u_tpf`` with ``LANES`` 6, ``CHAINS`` 13,
-``UPPER_LANES`` 2 and ``REVISION`` 0x101. Its ports are the 12-lane block's
+``UPPER_LANES`` 2 and ``REVISION`` 0x102. Its ports are the 12-lane block's
 with six lanes and 13 scan chains, and its clocks, modes and port budgets
 are those of release 1.3 (Clocks, resets and modes, and Timing budget). Its
 register map is the 12-lane block's with a revision code for the
@@ -1236,17 +1269,18 @@ on M8 and M9 is that of the 12-lane block (Power grid).
 Six-lane revision code
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative reads 0x101. Bits 11:8 hold 1, which marks the six-lane
+The derivative reads 0x102. Bits 11:8 hold 1, which marks the six-lane
 derivative, and bits 7:4 and 3:0 count its releases and metal-only changes
-by the rule of the 12-lane block (Revision code). Its first all-layer release
-reads 0x101, and its first metal-only change would read 0x102. No 12-lane
-release reads 0x101, since those read 0 in bits 11:8.
+by the rule of the 12-lane block (Revision code). Its first all-layer
+release, 1.0, reads 0x101, and release 1.0.2, its first metal-only change,
+reads 0x102. No 12-lane release reads either, since those read 0 in bits
+11:8.
 
 A wrapper that set only ``LANES`` would have read release 1.3's 0x031
 (Design review, D2), so ``tpf`` takes the code as a parameter and ``tpf6``
 sets it. Each bit is drawn from a tie-cell pair as in the 12-lane block.
 ``make cases`` also builds the reference model for six lanes
-(``TPF_LANES`` 6, ``TPF_REVISION`` 0x101), which writes the six-lane cases
+(``TPF_LANES`` 6, ``TPF_REVISION`` 0x102), which writes the six-lane cases
 and the code that the bench expects into ``tests/cases/tpf6/``.
 
 Release 1.0
@@ -1277,3 +1311,15 @@ The mutant check at six lanes catches 23 of its 30 mutants against a bar
 of 26 and stands open in the sign-off's list. Its seven survivors are
 argued equivalent at the ports (*Surviving mutants* run record, Six-lane
 derivative).
+
+Release 1.0.2
+~~~~~~~~~~~~~
+
+Release 1.0.2 is release 1.0 changed in metal only. Its VDD strap piece at
+the core's left edge, 0.060 um wide and the only feed of the rows beside
+the result table, is widened to a whole strap, x 1.266 to 2.226 um (Power
+grid, Strap pieces at the core's edge), and the revision code reads 0x102.
+Cells, wires under M9 away from the revision ties, pins, pin order and
+outline are release 1.0's. Five masks differ from 1.0: M2, V1, V2 and M3
+for the revision ties, and M9 for the strap. The *Six-lane derivative,
+release 1.0.2* run record gives its figures.

@@ -711,10 +711,10 @@ Fault                              Change                                       
 the four register-file gate        as in Register-file clock gates              ``workload``, 20 mismatches
 faults                                                                          stopping at cycles 1,298 to
                                                                                 1,933
-``tpf6_revision_code_bit``         the wrapper's bit 0 from its spare tie,      ``workload``, against 101
+``tpf6_revision_code_bit``         the wrapper's bit 1 from its spare tie,      ``workload``, against 102
                                    reading 0x100
-``tpf6_revision_case_102``         case files expecting 0x102                   ``workload``
-``tpf6_revision_case_100``         case files expecting 0x100                   ``workload``
+``tpf6_revision_case_103``         case files expecting 0x103                   ``workload``
+``tpf6_revision_case_101``         case files expecting 1.0's 0x101             ``workload``
 ``revision_case_missing``          ``rm tests/cases/tpf6/revision.hex``         ``workload``, ``BENCH FAIL
                                                                                 revision code: cannot read
                                                                                 tests/cases/tpf6/revision.hex

@@ -14,9 +14,11 @@ The trial found four faults, listed under Faults found:
 * one is mended in the views, since the abstract no longer obstructs M9 and
   Pad;
 * two are met by steps that the integration notes now give;
-* one would need a new layout of ``tpf6`` and is left as it is.
+* one needed a metal change of ``tpf6``, made in its release 1.0.2 (see
+  Release 1.0.2 of ``tpf6``).
 
-The final DEF, netlist and GDS of both releases are unchanged.
+The first trial left the final DEF, netlist and GDS of both releases
+unchanged.
 
 Parent
 ------
@@ -115,7 +117,9 @@ abstracts. It fails on any of the following:
 * a lane net that leaves its straight path across the gap by more than 3
   tracks, or crosses another (its pins in another order on the two sides);
 * a supply net whose parent wiring is in pieces;
-* a supply pin shape of either block that the parent's grid does not join.
+* a supply pin shape of either block that the parent's grid does not join;
+* from release 1.0.2 of ``tpf6``, a supply pin shape narrower than the
+  0.96 um strap width, which no chip strap can take.
 
 M9 straps of the supply over the block are allowed, since the abstract
 leaves M9 open. Each level's trial then plants three faults and requires
@@ -237,17 +241,18 @@ pin's centre in a GCell that reaches past the notch's edge.
 **F4, ``tpf6`` layout: a sliver of supply strap.** ``tpf6``'s first VDD
 strap was cut by its core's left edge to a shape 0.060 um wide, at x 2.166
 to 2.226 um and y 2.151 to 31.09 um. Its 0.96 um neighbours are regular.
-No chip strap fits over it without covering the VSS strap 0.57 um away, and
-the block feeds it from its own grid. Mending it needs the layout: the
-block's strap offset would have to change, or the sliver be removed. That
-means new M9 and V8 masks and new views for ``tpf6``, a new layout release.
-This job leaves the release as it is, and the integration notes list the
-shape.
+No chip strap fits over it without covering the VSS strap 0.57 um away.
+This record first said that the block fed the shape from its own grid,
+which had not been checked and is wrong: the shape is the only VDD feed of
+the 54 rows beside the result table, 457 cells with 31 ``out_*`` buffers
+among them (*Six-lane derivative, release 1.0.2*). The first trial listed
+it as not judged and left the release as it was. Release 1.0.2 widens it
+to a whole strap.
 
 OpenROAD refused nothing else. ``read_def`` placed the stand-in inside the
 block's bounding box. pdngen, the global router and the detailed router all
 kept to the L's obstructions and used the notch. ``check_placement`` was
-not run on the parent.
+not run on the parent in the first trial (see Release 1.0.2 of ``tpf6``).
 
 Pictures
 --------
@@ -316,3 +321,48 @@ is open on its mutant check alone, as ``signoff/pending`` lists, with the
 argued survivors of its draw. Both new faults, ``views_lef_supply_walled``,
 were planted and passed. The slack is the release's: setup +17.0 ps and
 hold +7.1 ps at ``tpf``, and +17.9 ps and +8.3 ps at ``tpf6``.
+
+Release 1.0.2 of ``tpf6``
+-------------------------
+
+The trial was run again on ``tpf6`` 1.0.2's views, with the loose ends of
+the first trial closed. ``make integration-trial`` on both levels (commit
+37f0e50, about 40 s a level) gave:
+
+* **Every supply shape judged.** The check fails a supply pin shape
+  narrower than 0.96 um and keeps no list of shapes not judged. At
+  ``tpf6`` 1.0.2 all 129 shapes (104 block straps and 25 of the stand-in)
+  are judged and joined, and at ``tpf`` all 156.
+* **The off-pattern strap.** The parent's grid lays one chip strap over
+  each block strap at its own place and width. pdngen drops a strap that
+  close to another net's (it kept one 1.12 um away, and dropped those at
+  0.574 and 0.92 um, although the kit asks 0.5 um at this width), so the
+  script lays the widened VDD strap at 1.746 um as a copy of the nearest
+  pattern strap of its net, with that strap's two V8 arrays to the ring.
+* **A fourth planted fault.** 1.0's abstract in the ``tpf6`` parent, and at
+  ``tpf`` a copy of the abstract with one strap cut to 0.060 um. The check
+  names it at both levels: ``supply pin shapes narrower than 0.960 um,
+  which no chip strap can take: 1 of 129, first u_tpf6/VDD@M9(19.446,19.431)
+  0.060um wide`` (``1 of 156`` at ``tpf``). The other three planted
+  faults are found as before.
+* **The wire-delay script's over-budget path.** It runs once more with
+  every budget scaled by 1e-5, and must fail naming the lanes. It does:
+  ``over budget: lanes and marker worst wire lane_data[189] takes 671.815%
+  of 0.00245 ps`` at ``tpf6`` (``lane_data[4]``, 811.886%, at ``tpf``),
+  then the stream and the ring, and ``FAIL integration_timing: 3 classes
+  over budget``. The normal run passes, with the figures of the first
+  trial.
+* **check_placement.** On the parent as written it stops with
+  ``[ERROR DPL-0012] no rows found``, since the parent has no rows. Over
+  rows of the kit's site made across the parent's core after the parent is
+  written (398 rows at ``tpf6``, 482 at ``tpf``) it prints nothing, and
+  also nothing on the planted overlap parent. It does not judge two blocks
+  against each other, so it never reports the stand-in inside the block's
+  bounding box. The trial keeps both outputs and fails if the second
+  reports a fault. The integration notes tell a chip team to judge the L
+  by its obstructions and by the chip's DRC, since the kit's technology
+  LEF has no OVERLAP layer.
+
+Routing at ``tpf6`` is as before: no overflow, no router violation and
+2,191.3 um of signal wire. The routed ``tpf`` parent is byte for byte the
+first trial's.
