@@ -208,7 +208,7 @@ build = "python3 tests/cases/faults/damage.py lane-order build/tpf6/6_final.def"
 command = "make check-floorplan LEVEL=tpf6"
 says = "first: lane pins in the clustering block's order"
 release = true
-needs = ["build/tpf6/6_final.def", "build/tpf6/2_floorplan.def"]
+needs = ["build/tpf6/6_final.def", "build/base-tpf6/build/tpf6/2_floorplan.def"]
 
 # Lane 2 moved onto the notch's vertical edge, a 3/3 split against the
 # top RTL's UPPER_LANES of 2
@@ -218,7 +218,7 @@ build = "python3 tests/cases/faults/damage.py lane-split build/tpf6/6_final.def"
 command = "make check-floorplan LEVEL=tpf6"
 says = "first: lane split UPPER_LANES 2 of tpf6.sv: lanes 0 to 1 and lane_marker down the notch's vertical edge, 2 to 5 along its horizontal edge, 1 elsewhere lane 2 (notch_vertical)"
 release = true
-needs = ["build/tpf6/6_final.def", "build/tpf6/2_floorplan.def"]
+needs = ["build/tpf6/6_final.def", "build/base-tpf6/build/tpf6/2_floorplan.def"]
 
 # One register file's read clock gate moved 20 um off its macro
 [[fault]]
@@ -227,7 +227,7 @@ build = "python3 tests/cases/faults/damage.py gate-far build/tpf6/6_final.def"
 command = "make check-floorplan LEVEL=tpf6"
 says = "from its macro (u_tpf.gen_cell_buffer[0].u_cell_buffer.u_sram.u_read_gate.u_cell), at most 5.0 um"
 release = true
-needs = ["build/tpf6/6_final.def", "build/tpf6/2_floorplan.def"]
+needs = ["build/tpf6/6_final.def", "build/base-tpf6/build/tpf6/2_floorplan.def"]
 
 # Just enough LVT cells swapped for SLVT to pass the 25% limit by one cell
 [[fault]]
