@@ -403,6 +403,61 @@ standard-cell area without macros, fill and taps.
      - 54,540, 40,131
      - n/a
      - ``integration_trial.rst``
+   * - ``tpf6`` 1.0.2, metal-only change of 1.0 (widened VDD strap, code 0x102), development build
+     - 01273ec
+     - change order on 1.0's routed database, built from 53d3801: 2 tie pins and 1 strap piece; GDS, full sign-off: OPEN at ``tpf6`` on mutants alone; own checks: all passed
+     - +17.9
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 40,131
+     - 6,501
+     - ``tpf6_1_0_2.rst``
+   * - ``tpf6`` 1.0.2, ten DRC draws of the development build
+     - 6e62d2e
+     - sign-off ``drc`` alone, default draw and seeds 1 to 9: 126 of 198 windows, 3 of the 6 with a changed shape, 0 judged markers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 40,131
+     - n/a
+     - ``tpf6_1_0_2.rst``
+   * - ``tpf6`` floorplan on all layers with the grid step's strap rule
+     - 37f0e50
+     - floorplan (scratch build folder): the 0.060 um VDD piece widened to 0.96 um
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``tpf6_1_0_2.rst``
+   * - Integration trial of ``tpf`` 1.3 and ``tpf6`` 1.0.2
+     - 37f0e50
+     - each parent routed and checked, every supply shape judged, four planted faults and the over-budget run failed as planted, ``check_placement`` recorded
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 2 blocks, no cells
+     - n/a
+     - ``integration_trial.rst``
+   * - Release 1.0.2 of ``tpf6`` beside 1.3, empty build folder (a first pair at 37f0e50 failed the release faults on three floorplan faults' sandbox)
+     - 8921e40
+     - GDS, full sign-off: PASS at ``tpf``, OPEN at ``tpf6`` (mutants only); release bars: PASS at ``tpf``, FAIL at ``tpf6`` on mutants alone (faults 40 of 40); own checks: all passed; ``make compare-release`` passed
+     - +17.0 (``tpf``), +17.9 (``tpf6``)
+     - 0
+     - +7.1, +8.3
+     - 0
+     - 0
+     - 54,540, 40,131
+     - n/a
+     - ``tpf6_1_0_2.rst``
 
 WNS and hold of the rows with a full sign-off are the sign-off command's, on
 extracted parasitics. The other rows give the flow's own figures. The
@@ -423,3 +478,6 @@ met.
 For the six-lane derivative's release 1.0 it holds the ``tpf6`` figures
 recorded by the release build's own ``make signoff``
 (``SIGNOFF_FLAGS=--record``), which its ``make release`` met.
+For the derivative's release 1.0.2 it keeps the ``tpf6`` figures recorded
+for 1.0. The 1.0.2 sign-off runs met them: every figure is 1.0's but the
+synthesized cell count, 32,201 against 32,149, within the 2% of the check.

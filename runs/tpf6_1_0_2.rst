@@ -1,8 +1,8 @@
 Six-lane derivative, release 1.0.2
 ==================================
 
-Release 1.0.2 of the six-lane derivative is release 1.0 (53d3801) changed
-in metal only. The VDD strap piece at its core's left edge, 0.060 um wide,
+Release 1.0.2 of the six-lane derivative is commit 8921e40: release 1.0
+(53d3801) changed in metal only. The VDD strap piece at its core's left edge, 0.060 um wide,
 is widened to a whole strap, and a ring capture reads 0x102
 (*Mineral-TPF specification*, Six-lane derivative, Release 1.0.2). The
 12-lane block is unchanged: release 1.3's layout comes out of this tree
@@ -242,3 +242,67 @@ strap. Its spacing to the VSS strap (0.574 um, where the kit asks 0.5 um)
 is the one that the change-order tooling checks. The change-order stage's
 router check found 0 violations in the wiring and in the fixed metal, and
 sign-off's ``routing`` and ``lvs`` checks cover the whole die.
+
+Verdicts
+--------
+
+``make signoff``, ``make release`` and ``make compare-release`` ran one
+after the other from an empty build folder, in the project's own checkout
+of 8921e40, on 8 cores, in 45, 36 and 4 minutes. ``make signoff`` first built release 1.2's layout
+from 682787b (for ``tpf``) and release 1.0's from 53d3801 (for ``tpf6``);
+the latter's final DEF is 1.0's byte for byte (sha256
+b46e1a9145fda14b...). 1.0.2's final DEF is sha256 472a6f34178799ee...,
+the development build's. Excerpts:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 173 s
+   PASS  faults       19 of 19 items passed, 155 s
+   SIGNOFF PASS tpf: 31 passed; not applicable: antenna, rebuilt, levels
+   checks: all passed
+   PASS  frozen       4 of 4 items passed, 118 s
+   OPEN  mutants      1 of 2 items passed, 625 s
+   PASS  faults       20 of 20 items passed, 180 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN tpf6 (not signed off): 30 passed; open: mutants; not applicable: antenna, rebuilt, levels
+   PASS supply_feed: every rail of VDD and VSS fed from a strap of 0.96 um
+   PASS compare_base_views
+   PASS check_masks: no base layer or cell instance differs, 5 masks to remake (M2 V1 V2 M3 M9) ...
+   checks: all passed
+
+   PASS  faults       36 of 36 items passed, 297 s
+   SIGNOFF PASS tpf: 31 passed; not applicable: antenna, rebuilt, levels
+   FAIL  mutants      1 of 2 items passed, 671 s
+   PASS  faults       40 of 40 items passed, 228 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL tpf6 (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, levels
+
+   compare release: 6_final.def is the release's, sha256 1606ea2143188c27
+   compare release: 6_final.gds equals the release's on every layer
+   PASS compare_release: commit 3410fc7
+
+A first pair of runs at 37f0e50, in an empty build folder too, gave the
+same sign-off verdicts and the same final DEFs, and ``make compare-release``
+passed. Its ``make release`` failed at ``tpf6`` on the faults check as well
+as on the mutants (37 of 40): the three floorplan faults copied
+``build/tpf6/2_floorplan.def`` into their sandbox, which a metal-only
+build does not have, since the floorplan check reads 1.0's from the base
+build, so their runs without the fault failed. Commit 8921e40 names the
+base's floorplan instead, which is the only change between the two.
+
+``tpf`` is signed off with release 1.3's figures (setup +17.0 ps, hold
++7.1 ps, 85.2 mW). ``tpf6`` 1.0.2 passes every check but the mutant item,
+which stays listed in ``signoff/pending``. The bench passed all twelve runs
+on the RTL, and ``gatesim`` on the synthesized and final netlists from four
+starts each, at both levels; at ``tpf6`` every ring capture was checked
+against 0x102, the code that ``tests/cases/tpf6/revision.hex`` holds.
+
+What was not run
+----------------
+
+The DRC deck never drew three of the six windows with a changed shape (see
+DRC windows). ASAP7 has no LVS deck, so LVS traced metal to the cells' pins
+with the register files as black boxes. The grid step's rule has run on an
+all-layer floorplan of ``tpf6`` only, not through to a routed layout. No
+all-layer build of ``tpf6`` was made from this tree. The recorded figures
+of ``runs/signoff.csv`` are 1.0's and were not written again.

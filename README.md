@@ -12,7 +12,7 @@ same RTL at six lanes is hardened beside it as the six-lane derivative,
 level `tpf6`, for a backend region whose clustering block sends six lanes:
 10 register-file macros on an outline of its own, at 1.6 GHz.
 
-| 12-lane block `tpf`, release 1.3 | Six-lane derivative `tpf6`, release 1.0 |
+| 12-lane block `tpf`, release 1.3 | Six-lane derivative `tpf6`, release 1.0.2 |
 |---|---|
 | ![Routed layout of the 12-lane release build](runs/layout.png) | ![Routed layout of the six-lane release build](runs/layout_tpf6.png) |
 
@@ -21,12 +21,31 @@ level `tpf6`, for a backend region whose clustering block sends six lanes:
 | Release | Commit | Verdicts from an empty build folder | Record |
 |---|---|---|---|
 | Views of 1.3 and `tpf6` 1.0, integration trial | d103ad1 | `make signoff`: `SIGNOFF PASS tpf: 30 passed` (faults 19 of 19) and `SIGNOFF OPEN tpf6 (not signed off): 28 passed; open: mutants` (faults 20 of 20), `checks: all passed` at both levels; `make release`: `SIGNOFF PASS tpf: 31 passed` (faults 36 of 36), `SIGNOFF FAIL tpf6` on the mutant check alone (29 passed, faults 38 of 38, record 17 of 17); `make compare-release` passed; the trial (3f6e1b1) passed at both levels | *Integration trial* |
+| `tpf6` 1.0.2 | 8921e40 | `make signoff`: `SIGNOFF OPEN tpf6 (not signed off): 30 passed; open: mutants`, `frozen` 4 of 4, faults 20 of 20, `checks: all passed`; `make release`: `SIGNOFF FAIL tpf6`, on the mutant check alone (30 passed, faults 40 of 40, record 17 of 17); the same runs gave `SIGNOFF PASS tpf: 31 passed` twice, with 1.3's figures, and `make compare-release` passed | *Six-lane derivative, release 1.0.2* |
 | `tpf6` 1.0 | 53d3801 | `make signoff`: `SIGNOFF OPEN tpf6 (not signed off): 28 passed; open: mutants`, faults 20 of 20, `checks: all passed`; `make release`: `SIGNOFF FAIL tpf6`, on the mutant check alone (29 passed, faults 37 of 37, record 17 of 17); the same run gave `SIGNOFF PASS tpf: 30 passed` and `SIGNOFF PASS tpf: 31 passed`, and `make compare-release` passed | *Six-lane derivative, release 1.0* |
 | 1.3 | 3410fc7 | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.3* |
 | 1.2 | 682787b | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.2* |
 | 1.1.2 | 84a24f6 | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1.2* |
 | 1.1 | 01f33f6 | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1* |
 | 1.0 | aac9ebb | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.0* |
+
+Release 1.0.2 of the six-lane derivative is release 1.0 changed in metal
+only. Release 1.0's abstract has a VDD pin shape on M9 only 0.060 um wide
+at the core's left edge, which no chip strap can take, and it is the only
+VDD feed of the 54 short rows between the core's edge and the result
+table: 457 cells, 31 of them the buffers of `out_*` ports. pdngen had cut
+it from the pattern's strap, which ended 0.02 um outside the core.
+Removing it would cut those rows off, so it is widened to a whole strap,
+x 1.266 to 2.226 um, 0.574 um from the VSS strap, and a ring capture reads
+0x102. Five masks differ from 1.0 (M2, V1, V2 and M3 for the revision ties,
+M9 for the strap), the cells, pins, pin order and outline are 1.0's, and
+the sign-off figures are 1.0's to the last digit. From now on the grid
+step widens any M8 or M9 piece narrower than its strap, `make check-lef`
+fails a supply pin shape under 0.96 um, `make check-supply` fails rails
+fed only through one, and the integration trial judges every supply shape
+(*Six-lane derivative, release 1.0.2* run record; *Mineral-TPF
+specification*, Power grid). The derivative's mutant check stays open, as
+no metal change can move it.
 
 The hand-off views of both levels were tried as a chip team would first
 use them (*Integration trial* run record; integration notes, Integration
@@ -49,8 +68,7 @@ faults:
 * A channel of 8.64 um put the 12-lane notch's edge on a global-routing
   cell boundary and overflowed.
 * `tpf6` has a 0.060 um sliver of supply strap that no chip strap can take.
-  Mending it would need a new `tpf6` layout, so it is left as it is and
-  listed.
+  It is mended in metal in `tpf6` release 1.0.2, above.
 
 `make integration-trial` runs the trial for both levels in under a minute,
 and CI runs it.
@@ -170,7 +188,11 @@ e51c5d0 for 1.0; release 1.1 changed it for the revision code, release
 1.1.2 for the drop counter and its code, and release 1.2 for the clock
 gates and its code, and release 1.3 for its code alone. The derivative's
 release 1.0 made the lane split and the code parameters of `tpf`, with the
-12-lane values as their defaults, and added the wrapper `tpf6`.
+12-lane values as their defaults, and added the wrapper `tpf6`, whose
+release 1.0.2 changed its code alone. The derivative's releases 1.0
+(53d3801) and 1.0.2 (8921e40) stay buildable in the same way; 1.0.2's
+`make signoff` builds 1.0's layout from 53d3801 first, and its base build
+gave 1.0's final DEF byte for byte (sha256 b46e1a9145fda14b...).
 
 ## Between releases 1.1.2 and 1.2
 
@@ -236,36 +258,38 @@ column names one of the project's own checks (`make checks`, same build).
 The six-lane derivative's targets are the 12-lane block's at 1.6 GHz,
 with its own outline, size and power budget:
 
-| Target | Specification | `tpf6` 1.0 (53d3801) | Source |
-|---|---|---|---|
-| Core clock | 1.6 GHz (625.0 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +17.9 ps, on the fit's event-time word; `period_clk_ns` 0.625 | sign-off `slack`, `goals` |
-| Hold | at FF, 8 ps uncertainty, both modes | +8.3 ps, on a scan path between two histogram bins | sign-off `slack` |
-| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | sign-off `slack`, `crossings` |
-| Scan shift | 100 MHz on both clocks | setup +475.9 ps at SS | sign-off `slack` |
-| Scan enable | settles within 2 ns | latest arrival 1,181.2 ps over 9,361 pins | `make check-scan-enable LEVEL=tpf6` |
-| Port budgets | as the 12-lane block's, in ns | met; port registers within 7.0 ps of the mean arrival at SS (limit 31.3 ps) | sign-off `sdc`, `slack`, `clocks` |
-| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,160 endpoints | sign-off `corners`, `exceptions` |
-| Scan | full scan, chains of at most 800 flops, count from the flops | 13 chains of 193 to 755 flops, all 9,239 flops on a chain; 50 spare flops apart | `make check-floorplan scan-flush LEVEL=tpf6` |
-| Clock gating | every gate of release 1.3, test enable on `scan_en` | 122 gates on `clk`, test enable on `scan_en` | final netlist, `make power-report` |
-| Vt mix | SLVT at most 25% | 15.2% of the 39,123 cells of the design, spares apart | `make check-vt LEVEL=tpf6` |
-| Outline | 1.6:1, notch 35% x 40%, derived from the first synthesis at 56% and frozen, `die_area_um2` within 0.2% | 171.936 x 107.460 um (18,476 um^2), notch 60.156 x 42.930 um | sign-off `goals`, `make check-floorplan LEVEL=tpf6` |
-| Starting utilization | 56% | 55.8% of the L-shaped core by the outline's rule, 56.4% with the spares; 60.8% routed | `flow/outline.py`, `make check-floorplan LEVEL=tpf6` |
-| Pins | lanes 0 and 1 and the marker down the notch's vertical edge, 2 to 5 along its horizontal edge (`UPPER_LANES` = 2); `out_*` left; the rest bottom | as specified; the lane-split check fails a 3/3 placement | `make check-floorplan LEVEL=tpf6`, fault `floorplan_lane_split` |
-| Floorplan | one macro row under the notch, each front end beside its bank | 3 macros in the upper row, 7 in the bottom row, R0 or MY | `make check-floorplan LEVEL=tpf6` |
-| Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | sign-off `routing` |
-| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.37% on VDD, 0.35% on VSS | sign-off `ir` (estimate) |
-| Latency | at most 648 cycles, fixed | 600 cycles, 375.0 ns | bench, `latency_cycles` |
-| Throughput | one event per 648 cycles; 720 cycles at 1.6 GHz | one event-time word per 648 cycles; 100 events at 720 cycles in run `sustained` | bench, `slot_cycles` |
-| Function | bit-exact against the C model built for 6 lanes | 12 bench runs pass on the RTL and, from four starts each, on the synthesized and final netlists; coverage 100%; mutants 76.7% (open) and 85% | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Size | at most 74,000 placed cells, 10 macros | 40,131 placed (32,149 synthesized) | sign-off `placement`, `size` |
-| Spare cells | about 1% of placed cells, each kind within 25 um of every register | 504 spares and 504 tie cells, farthest register 23.2 um | `make check-spares LEVEL=tpf6` |
-| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules on seven draws (116 of 198 windows), LVS clean | sign-off `routing`, `drc`, `lvs` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | `make check-views LEVEL=tpf6` |
-| Faults | every review finding's test and every own check seen to fail | 20 in every run, 17 more at a release (37 at the release run) | sign-off `faults` |
-| Power | the workload at TT with 0.8 mW for each register file, at most 55 mW | 46.7 mW, 35.1 mW of it in the register files | sign-off `power` (estimate); `make power-report LEVEL=tpf6` |
+| Target | Specification | `tpf6` 1.0 (53d3801) | `tpf6` 1.0.2 (8921e40) | Source |
+|---|---|---|---|---|
+| Core clock | 1.6 GHz (625.0 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +17.9 ps, on the fit's event-time word; `period_clk_ns` 0.625 | setup slack +17.9 ps, 1.0's path and figure to the digit; `period_clk_ns` 0.625 | sign-off `slack`, `goals` |
+| Hold | at FF, 8 ps uncertainty, both modes | +8.3 ps, on a scan path between two histogram bins | +8.3 ps, the same path | sign-off `slack` |
+| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | the same; 74 crossings with listed schemes | sign-off `slack`, `crossings` |
+| Scan shift | 100 MHz on both clocks | setup +475.9 ps at SS | setup +475.9 ps at SS | sign-off `slack` |
+| Scan enable | settles within 2 ns | latest arrival 1,181.2 ps over 9,361 pins | latest arrival 1,181.2 ps over 9,361 pins | `make check-scan-enable LEVEL=tpf6` |
+| Port budgets | as the 12-lane block's, in ns | met; port registers within 7.0 ps of the mean arrival at SS (limit 31.3 ps) | met; within 7.0 ps (limit 31.3 ps) | sign-off `sdc`, `slack`, `clocks` |
+| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,160 endpoints | the same; 26 exceptions over 1,160 endpoints | sign-off `corners`, `exceptions` |
+| Scan | full scan, chains of at most 800 flops, count from the flops | 13 chains of 193 to 755 flops, all 9,239 flops on a chain; 50 spare flops apart | 1.0's chains; the patch takes no spare flop | `make check-floorplan scan-flush LEVEL=tpf6` |
+| Clock gating | every gate of release 1.3, test enable on `scan_en` | 122 gates on `clk`, test enable on `scan_en` | 1.0's 122 gates | final netlist, `make power-report` |
+| Vt mix | SLVT at most 25% | 15.2% of the 39,123 cells of the design, spares apart | 15.2% of the 39,123 cells of the design | `make check-vt LEVEL=tpf6` |
+| Outline | 1.6:1, notch 35% x 40%, derived from the first synthesis at 56% and frozen, `die_area_um2` within 0.2% | 171.936 x 107.460 um (18,476 um^2), notch 60.156 x 42.930 um | the same, frozen against 1.0 | sign-off `goals`, `make check-floorplan LEVEL=tpf6` |
+| Starting utilization | 56% | 55.8% of the L-shaped core by the outline's rule, 56.4% with the spares; 60.8% routed | 1.0's placement; 60.8% routed | `flow/outline.py`, `make check-floorplan LEVEL=tpf6` |
+| Pins | lanes 0 and 1 and the marker down the notch's vertical edge, 2 to 5 along its horizontal edge (`UPPER_LANES` = 2); `out_*` left; the rest bottom | as specified; the lane-split check fails a 3/3 placement | 1.0's signal pins and order, frozen against 1.0 | `make check-floorplan LEVEL=tpf6`, fault `floorplan_lane_split` |
+| Floorplan | one macro row under the notch, each front end beside its bank | 3 macros in the upper row, 7 in the bottom row, R0 or MY | 1.0's | `make check-floorplan LEVEL=tpf6` |
+| Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | the same; 5 masks differ from 1.0 (M2, V1, V2, M3, M9), no base layer | sign-off `routing` |
+| Supply pins | every M9 supply pin shape wide enough for a chip strap, 0.96 um | one VDD shape 0.060 um wide, the only feed of 457 cells | 104 shapes, each 0.96 um wide; the VDD piece widened, every rail fed from a whole strap | `make check-lef`, `make check-supply`, `make integration-trial` |
+| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.37% on VDD, 0.35% on VSS | 0.37% on VDD, 0.35% on VSS | sign-off `ir` (estimate) |
+| Latency | at most 648 cycles, fixed | 600 cycles, 375.0 ns | 600 cycles, 375.0 ns | bench, `latency_cycles` |
+| Throughput | one event per 648 cycles; 720 cycles at 1.6 GHz | one event-time word per 648 cycles; 100 events at 720 cycles in run `sustained` | the same | bench, `slot_cycles` |
+| Function | bit-exact against the C model built for 6 lanes | 12 bench runs pass on the RTL and, from four starts each, on the synthesized and final netlists; coverage 100%; mutants 76.7% (open) and 85% | the same runs pass at RTL and gate level, every ring capture reading 0x102; coverage 100%; mutants 76.7% (open, the same seven survivors) and 85% | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Size | at most 74,000 placed cells, 10 macros | 40,131 placed (32,149 synthesized) | 40,131 placed, none added, removed, moved or resized (32,201 synthesized) | sign-off `placement`, `size` |
+| Spare cells | about 1% of placed cells, each kind within 25 um of every register | 504 spares and 504 tie cells, farthest register 23.2 um | 1.0's 504 spares and ties, none used; farthest register 23.2 um | `make check-spares LEVEL=tpf6` |
+| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules on seven draws (116 of 198 windows), LVS clean | 0 router violations, 0 DRC markers in the judged rules on ten draws (126 of 198 windows; three of the six windows with a changed shape), LVS clean; `frozen` keeps base layers, pins, pin order and outline | sign-off `routing`, `drc`, `lvs` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass; abstract and pin order 1.0's but for the widened VDD shape | `make check-views LEVEL=tpf6` |
+| Faults | every review finding's test and every own check seen to fail | 20 in every run, 17 more at a release (37 at the release run) | 20 in every run, 20 more at a release (40 at the release run), among them 1.0's abstract in `check-lef` and the strap cut back in `check-supply` | sign-off `faults` |
+| Power | the workload at TT with 0.8 mW for each register file, at most 55 mW | 46.7 mW, 35.1 mW of it in the register files | 46.7 mW, 1.0's figure | sign-off `power` (estimate); `make power-report LEVEL=tpf6` |
 
 What is closed: every target above, in the sign-off runs and the own checks
-of all five 12-lane releases and of the derivative's release 1.0, but two.
+of all five 12-lane releases and of the derivative's releases 1.0 and 1.0.2,
+but two, and 1.0's supply pin shape, which 1.0.2 mends.
 The derivative's mutant check catches 23 of the 30 mutants of its draw,
 under the bar of 26, so its sign-off run ends open with that one item in
 `signoff/pending`: the wrapper puts every name below `u_tpf`, so the draw
@@ -329,11 +353,21 @@ judged by the sign-off limits:
 - The floorplan removes a system-reserved notch blockage that OpenROAD itself
   refuses to remove (*Tools*).
 - Chip-level routing to the notch pins was tried in a parent with a
-  stand-in clustering block, and routed clean at both levels (3f6e1b1,
+  stand-in clustering block, and routed clean at both levels (37f0e50,
   `make integration-trial`, *Integration trial*). The parent has no cells,
   bumps or other blocks. The wire delays hold for a stream receiver at the
-  edge of a 17.28 um channel. `tpf6`'s 0.060 um supply sliver stays in its
-  layout, fed from the block's own grid.
+  edge of a 17.28 um channel. `check_placement` stops on the parent as
+  written (no rows) and, over rows of the kit's site, reports nothing,
+  since it does not judge two blocks against each other; the kit's
+  technology LEF has no OVERLAP layer, so the abstract carries no OVERLAP
+  shape of the L.
+- `tpf6` 1.0.2's widened VDD strap lies 0.086 um off the 3.24 um pattern,
+  and pdngen drops a chip strap that close to the VSS strap, so a chip
+  team lays that one strap by hand (integration notes, Power). Ten DRC
+  draws of 1.0.2 reached three of the six windows with a changed shape;
+  the three that hold most of the widened strap were never drawn (*Six-lane
+  derivative, release 1.0.2*). The grid step's widening rule has run on an
+  all-layer floorplan of `tpf6`, not on a routed all-layer build.
 - No metal-only trial was run on the 1.3 layout; the trial patch steps the
   code to 0x032 (`make eco-trial`), and the last trial passed on 1.2's.
 - The bench at 625 ps also passes the cases written for 694.4 ps, since
@@ -392,9 +426,9 @@ derivative into `build/tpf6/`, and its checks write into
 `make signoff` and `make release` take both levels, building both layouts
 side by side and then running sign-off on one level after the other.
 `make signoff` and `make release` also build release 1.2's layout from
-its commit (682787b), so the clone must hold it, as a full clone does; the
-commits of the earlier releases build theirs in turn (1.2 needs 84a24f6,
-which needs 01f33f6). Other targets:
+its commit (682787b), and the derivative's release 1.0 from 53d3801, so
+the clone must hold them, as a full clone does; the commits of the earlier
+releases build theirs in turn (1.2 needs 84a24f6, which needs 01f33f6). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -403,18 +437,18 @@ which needs 01f33f6). Other targets:
 | `make cases-check` | regenerates every case file of both folders into the build folder and fails where a committed one differs |
 | `make power-run` | the sign-off power check alone, into `build/signoff/power` |
 | `make power-report` | the power of that run by cause, with the register files' port duty of the workload (`make port-duty`), into `build/checks/power/` |
-| `make release-base` | release 1.2's finished layout, built from its commit in `build/base/`, whose pins, pin order and outline this release keeps |
+| `make release-base` | release 1.2's finished layout, built from its commit in `build/base/`, whose pins, pin order and outline this release keeps; with `LEVEL=tpf6`, release 1.0's layout from 53d3801 in `build/base-tpf6/`, which release 1.0.2 patches |
 | `make timing-classes` | setup at SS and hold at FF of the finished layout by the specification's path classes, into `build/checks/classes/` |
 | `make synth floorplan place cts route eco finish` | this release on all layers, stage by stage: synthesis, floorplan, placement with the spares, clock tree, routing, the last repair, the final database and GDS, into `build/tpf/` |
 | `make synth eco finish RELEASE_KIND=metal RELEASE_BASE_COMMIT=C` | a metal-only release of the layout of commit C, with `eco_metal_only` set to 1 in the flow's settings: that layout built from its commit, and the change order of this tree's RTL on it (*Functional change orders*) |
 | `make views` | hand-off views into `build/tpf/views/`: LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
-| `make checks` | the project's own checks: floorplan and scan, Vt mix, spare cells, clock report, scan flush, four-state reset check, probed bench runs, scan-enable settling, routed layout, hand-off views, equivalence, the abstract and pin order against the base release's (`compare-base-views`), and for a metal-only release the mask change list (`check-masks`) |
+| `make checks` | the project's own checks: floorplan and scan, Vt mix, spare cells, clock report, scan flush, four-state reset check, probed bench runs, scan-enable settling, routed layout, supply feed (`check-supply`: every rail still fed once each M9 supply shape narrower than a chip strap is taken away), hand-off views, equivalence, the abstract and pin order against the base release's (`compare-base-views`), and for a metal-only release the mask change list (`check-masks`) |
 | `make signoff` | the whole sign-off on the finished layout, then `make checks` (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make release` | the sign-off run with the release bars |
 | `make exception-report` | every timing exception with its endpoint count, in each mode |
 | `make eco-patch ECO_NETLIST=...` | the change script that patches a routed layout to the changed RTL's netlist (*Functional change orders*) |
 | `make compare-release` | builds release 1.3 (3410fc7) in `build/released/` and holds this tree's 12-lane final DEF, netlist and pin order to it byte for byte, its GDS layer by layer, and its abstract to 1.3's but for the obstructions on M9 and Pad |
-| `make integration-trial` | each level's abstract, pin order, netlist and SS model in a parent beside a stand-in clustering block: the parent written, its grid built, every net routed and checked, with three planted faults, the wire delay at SS against the port budgets, and pictures, into `build/integration/` |
+| `make integration-trial` | each level's abstract, pin order, netlist and SS model in a parent beside a stand-in clustering block: the parent written, its grid built, every net routed and checked, with four planted faults, the wire delay at SS against the port budgets and once against budgets scaled far down, which must fail, `check_placement`, and pictures, into `build/integration/` |
 | `make eco-trial` | a metal-only trial change (0x032 from 1.3; last run for 1.2 at 0x022) on a copy of the tree, patched onto the finished layout and judged by sign-off, the scan check and the scan flush |
 
 Each stage saves its database and reruns only when the content of its inputs
