@@ -376,6 +376,13 @@ judged by the sign-off limits:
   verification*).
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
+HOME at 5f449ef, the tree of `tpf6` 1.0.2 with its records, in 11.9
+minutes: at `tpf6` it built release 1.0's layout from 53d3801 and patched
+it, and the integration trial of both levels found its four planted
+faults and failed its over-budget run as planted. The commit after it
+changes only this line.
+
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
 HOME at 6158781, with the integration trial of both levels' views, in 11.1
 minutes; the commits after it change only documents.
 
