@@ -72,10 +72,10 @@ set_false_path -hold -to [get_ports scan_out*]
 set_max_delay -ignore_clock_latency 625.0 -from [get_ports rst_n]
 # An asynchronous input has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n likewise reaches only the ring reset synchronizer: bound it to
-# one ring period.
-set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
-# An asynchronous input has no hold relation to ring_clk.
+# ring_rst_n likewise reaches only the first stages of its two synchronizers,
+# one in each domain: bound its wires to one core period.
+set_max_delay -ignore_clock_latency 625.0 -from [get_ports ring_rst_n]
+# An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Crossings between clk and ring_clk

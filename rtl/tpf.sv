@@ -36,8 +36,10 @@ module tpf #(
 
   logic core_rst_n_synced;
   logic ring_rst_n_synced;
+  logic ring_rst_n_core_synced;
   logic reset;
   logic ring_reset;
+  logic ring_reset_core;
 
   logic        event_start;
   logic [9:0]  event_cycle;
@@ -105,8 +107,17 @@ module tpf #(
     .q   (ring_rst_n_synced)
   );
 
-  assign reset      = ~core_rst_n_synced;
-  assign ring_reset = ~ring_rst_n_synced;
+  // The ring reset, synchronized to clk as well: the core holds the reset
+  // windows while it is low, whatever state the ring side powered up in.
+  tpf_sync u_ring_reset_core_sync (
+    .clk (clk),
+    .d   (ring_rst_n),
+    .q   (ring_rst_n_core_synced)
+  );
+
+  assign reset           = ~core_rst_n_synced;
+  assign ring_reset      = ~ring_rst_n_synced;
+  assign ring_reset_core = ~ring_rst_n_core_synced;
 
   // Place one front end per lane
   for (genvar L = 0; L < LANES; L++) begin : gen_lane
@@ -267,6 +278,7 @@ module tpf #(
     .ring_out_data   (ring_out_data),
     .clk             (clk),
     .reset           (reset),
+    .ring_reset_core (ring_reset_core),
     .scan_en         (scan_en),
     .window2         (window2),
     .window3         (window3),

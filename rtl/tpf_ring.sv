@@ -12,6 +12,7 @@ module tpf_ring #(
   output logic [7:0]  ring_out_data,
   input  logic        clk,
   input  logic        reset,
+  input  logic        ring_reset_core,
   input  logic        scan_en,
   output logic [11:0] window2,
   output logic [11:0] window3,
@@ -70,9 +71,10 @@ module tpf_ring #(
   // Window handshake, ring side
   // The windows are loaded one ring cycle before the request toggles and
   // stay unchanged until the acknowledge has caught up. They carry no
-  // reset and are not loaded during a ring reset, so a request toggled by
-  // the reset is taken from stable data, and the acknowledge has settled
-  // before the first load after it.
+  // reset and are not loaded during a ring reset. Until the ring reset has
+  // acted after power-up, the request can toggle from its power-up state
+  // with data that was never written, and a reset can toggle it back with
+  // the same data; the core side ignores both (below).
   logic        window_request;
   logic        window_loaded;
   logic        window_acknowledge;
@@ -105,7 +107,14 @@ module tpf_ring #(
 
   // Window handshake, core side
   // The acknowledge follows the synchronized request every cycle, also in
-  // reset, so after a core reset only a new toggle loads the windows.
+  // reset, so after a core reset only a new toggle loads the windows. The
+  // core reset and the ring reset, synchronized to clk, both hold the
+  // windows at their reset values. ring_rst_n is low from power-up, so the
+  // core holds the reset windows from its third cycle until the ring reset
+  // ends and takes no toggle from the ring side's power-up state; once the
+  // ring reset ends, the request stands at 0 and the acknowledge has
+  // followed it, so the first transfer after it carries the ring's reset
+  // windows.
   logic window_request_synced;
   logic window_take;
   logic window_clock;
@@ -124,13 +133,13 @@ module tpf_ring #(
 
   tpf_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (window_take | reset),
+    .enable      (window_take | reset | ring_reset_core),
     .test_enable (scan_en),
     .gated_clk   (window_clock)
   );
 
   always_ff @(posedge window_clock) begin
-    if (reset) begin
+    if (reset || ring_reset_core) begin
       window2       <= WINDOW2_RESET;
       window3       <= WINDOW3_RESET;
       window_output <= WINDOW_OUTPUT_RESET;
