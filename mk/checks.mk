@@ -149,17 +149,22 @@ scan-flush:
 	  --spare-prefix $(CHECKS_SPARE_PREFIX) --cells $(CHECKS_PLATFORM)/verilog/stdcell --model models/fakeregfile_64x64.sv \
 	  --work $(CHECKS_DIR)/scan_flush --simulate '$(CHECKS_GATE_SIM)'
 
-# No unknown control output after both resets, in a four-state simulation of the RTL
+# No unknown control output after both resets, in a four-state simulation of
+# the RTL, for each release order of the two resets
+RESET_CHECK_ORDERS ?= late early
+
 reset-check:
 	@mkdir -p $(CHECKS_DIR)/reset
 	@$(checks_bench_files) models/fakeregfile_64x64.sv scripts/reset_check_tb.sv > $(CHECKS_DIR)/reset/files.f
 	@$(PYTHON) scripts/kit_models.py --cells $(CHECKS_PLATFORM)/verilog/stdcell --flavour L --flavour SL \
 	  --out $(CHECKS_DIR)/reset/cells >> $(CHECKS_DIR)/reset/files.f
-	@$(CHECKS_RESET_SIM) -f $(CHECKS_DIR)/reset/files.f > $(CHECKS_DIR)/reset/simulation.log 2>&1; \
-	  code=$$?; grep '^reset check\|^PASS\|^FAIL' $(CHECKS_DIR)/reset/simulation.log; \
-	  grep -q '^PASS reset_check' $(CHECKS_DIR)/reset/simulation.log && [ $$code = 0 ] || \
-	    { grep -q '^FAIL reset_check' $(CHECKS_DIR)/reset/simulation.log || tail -5 $(CHECKS_DIR)/reset/simulation.log; \
-	      echo "FAIL reset_check: simulator exit $$code"; exit 1; }
+	@failed=0; for order in $(RESET_CHECK_ORDERS); do log=$(CHECKS_DIR)/reset/simulation_$$order.log; \
+	  $(CHECKS_RESET_SIM) -f $(CHECKS_DIR)/reset/files.f +order=$$order > $$log 2>&1; \
+	  code=$$?; grep '^reset check\|^PASS\|^FAIL' $$log; \
+	  grep -q '^PASS reset_check' $$log && [ $$code = 0 ] || \
+	    { grep -q '^FAIL reset_check' $$log || tail -5 $$log; \
+	      echo "FAIL reset_check: release order $$order, simulator exit $$code"; failed=1; }; \
+	done; exit $$failed
 
 # Latest scan_en arrival at every scan flop and clock gate, at SS, against its settle time
 CHECKS_SCAN_ENABLE_SETTLE ?= 2000

@@ -93,9 +93,14 @@ static int64_t PROGRAM_LEAD;
 /* first cycle with rst_n high after power-up */
 #define FIRST_RELEASE 10
 
-/* The 12-lane block keeps the cases of its release 1.3 byte for byte, so
-   scenarios added after that release are written for other builds only. */
-#define RELEASED_CASES (TPF_LANES == 12)
+/* ring cycles of the ring reset from power-up */
+#define FIRST_RING_RESET 6
+
+/* Power-up of the ring reset run: rst_n rises in cycle 5, long before the
+   ring reset acts, and ring_rst_n stays low for 760 ring cycles, as when
+   slow control brings the ring up later. */
+#define SHORT_RELEASE 5
+#define LONG_RING_RESET 760
 
 enum {
   RING_SHIFT = 1,
@@ -246,7 +251,10 @@ static int clamp_time(int time)
 /* scenario building */
 static void ring_line(unsigned flags, uint8_t data);
 
-static void begin_run(const char *name, const char *title, uint64_t seed)
+/* Start a run at power-up, with rst_n high from cycle release and the ring
+   reset held for ring_cycles ring cycles */
+static void begin_run_at(const char *name, const char *title, uint64_t seed, int64_t release,
+                         int ring_cycles)
 {
   run_name = name;
   run_title = title;
@@ -266,14 +274,22 @@ static void begin_run(const char *name, const char *title, uint64_t seed)
   run_end = 0;
 
   /* power-up resets of both domains */
-  for (int64_t cycle = 0; cycle < FIRST_RELEASE; cycle++) {
+  if (release < 4 || release > FIRST_RELEASE) {
+    fail("power-up core reset ends in cycle %" PRId64, release);
+  }
+  for (int64_t cycle = 0; cycle < release; cycle++) {
     core[cycle].reset = 1;
   }
   pending_anchor = 0;
-  for (int i = 0; i < 6; i++) {
+  for (int i = 0; i < ring_cycles; i++) {
     ring_line(RING_RESET, 0);
   }
   ring[0].no_check = 1;
+}
+
+static void begin_run(const char *name, const char *title, uint64_t seed)
+{
+  begin_run_at(name, title, seed, FIRST_RELEASE, FIRST_RING_RESET);
 }
 
 static void check_cycle(int64_t cycle)
@@ -633,7 +649,6 @@ static void simulate_ring(void)
   int release_age = -1;
   double release_falling = -1.0;
   int group_open = 0;
-  int64_t reset_low = 0;
 
   tpf_ring_reset(&either[0]);
   tpf_ring_reset(&either[1]);
@@ -649,20 +664,19 @@ static void simulate_ring(void)
        after its last line, whether or not a line follows. */
     int in_reset = (line->flags & RING_RESET) != 0;
     int strobes = line->flags & (RING_SHIFT | RING_CAPTURE | RING_UPDATE);
+    /* The core holds the reset windows from within three core cycles of
+       ring_rst_n falling, and the first transfer after the ring reset
+       carries the ring's reset windows too. */
     if (in_reset) {
       int contiguous = i > 0 && (ring[i - 1].flags & RING_RESET) &&
                        fabs(line->falling - ring[i - 1].falling - RING_PERIOD) < 1e-6;
       reset_age = contiguous ? reset_age + 1 : 0;
       release_age = -1;
       if (reset_age == 0) {
-        reset_low = edge;
+        add_change(edge - MARGIN, edge + MARGIN, tpf_reset_windows);
       }
       release_falling = line->falling + RING_PERIOD;
     } else {
-      if (reset_age >= 0) {
-        add_change(reset_low - MARGIN, core_cycle_at(release_falling + RING_PERIOD / 2) + MARGIN,
-                   tpf_reset_windows);
-      }
       reset_age = -1;
       release_age = release_falling < 0 ? 1000
                                          : (int)floor((line->falling - release_falling) / RING_PERIOD + 0.5);
@@ -1580,18 +1594,36 @@ static void run_core_reset(void)
   finish_run(marker + 900);
 }
 
-/* ring reset alone, windows back to their defaults, and accesses right
-   after the reset ends */
+/* power-up with a short core reset, ring reset alone, windows back to
+   their defaults, and accesses right after the reset ends */
 static void run_ring_reset(void)
 {
   struct event_style style = {0, 80, 25, 350, 30, 0, 0, 30, 1};
-  int64_t marker = FIRST_RELEASE + 2 + TPF_EVENT_SPACING + 10;
+  struct event_style full = {1, 100, 0, 150, 12, 0, 2, 20, 0};
+  int64_t marker = SHORT_RELEASE + 650;
 
-  begin_run("ring_reset", "ring reset alone in mid-traffic", 13);
+  begin_run_at("ring_reset", "power-up with a short core reset, ring reset alone in mid-traffic", 13,
+               SHORT_RELEASE, LONG_RING_RESET);
+
+  /* The core reset ends in cycle 5, before the ring reset has acted, and
+     the ring stays in reset for 760 ring cycles. Markers from R + 650 and
+     every 648 cycles after it, each with 32 cells on every lane, run under
+     the reset windows, whatever state the ring side powered up in. */
+  int64_t ring_release = ring_last_cycle();
+  while (marker + TPF_SLOTS + 2 * MARGIN < ring_release) {
+    full.clusters = uniform(12, 64);
+    put_marker(marker);
+    random_event(marker, &full);
+    marker += TPF_EVENT_SPACING;
+  }
 
   /* windows programmed twice, then an event */
-  ring_program(100, windows_of(60, 30, 700), 0);
+  ring_program(ring_free(10), windows_of(60, 30, 700), 0);
   ring_program(ring_free(10), windows_of(400, 250, 90), 0);
+  int64_t settled = ring_last_cycle() + RING_SETTLE + 3 * MARGIN;
+  if (marker < settled) {
+    marker = settled;
+  }
   put_marker(marker);
   random_event(marker, &style);
 
@@ -1656,11 +1688,9 @@ static void run_ring_reset(void)
   ring_read(marker + 300);
 
   /* A core reset inside a long ring reset, and the first event after it
-     accepted while the ring is still in reset. No window transfer reaches
-     the core after its reset, so the event runs under the core's own reset
-     windows, and the cell at 250 lies outside window 3 (150) of mean 2
-     (63). */
-  if (!RELEASED_CASES) {
+     accepted while the ring is still in reset, under the reset windows:
+     the cell at 250 lies outside window 3 (150) of mean 2 (63). */
+  {
     int64_t start = ring_free(20) > marker + 700 ? ring_free(20) : marker + 700;
     int64_t fall = start + RING_SETTLE;
     int64_t release = fall + 10;
@@ -1678,6 +1708,38 @@ static void run_ring_reset(void)
       put_cell(marker, lane, 3, 5, 1000, 250);
     }
     ring_read(marker + 300);
+  }
+
+  /* Windows programmed in mid-traffic, then a long ring reset alone: an
+     event whose marker comes while the ring is in reset runs under the
+     reset windows, not the programmed ones. The cell at 120 lies outside
+     window 2 (60) of mean 1 (30) and inside 300. */
+  ring_program(ring_free(10), windows_of(60, 30, 700), 0);
+  marker += TPF_EVENT_SPACING;
+  if (marker < ring_last_cycle() + RING_SETTLE + 3 * MARGIN) {
+    marker = ring_last_cycle() + RING_SETTLE + 3 * MARGIN;
+  }
+  put_marker(marker);
+  random_event(marker, &style);
+  {
+    int64_t start = marker + 200;
+    int64_t inside = start + RING_SETTLE + 3 * MARGIN;
+    if (inside < marker + TPF_EVENT_SPACING) {
+      inside = marker + TPF_EVENT_SPACING;
+    }
+    ring_reset(start, (int)ceil((inside + 2 * MARGIN - start) * CORE_PERIOD / RING_PERIOD) + 2);
+    if (ring_last_cycle() < inside + 2 * MARGIN) {
+      fail("ring reset ends before its event's marker");
+    }
+    marker = inside;
+    put_marker(marker);
+    for (int lane = 0; lane < TPF_LANES; lane++) {
+      put_cell(marker, lane, 0, 7, 1000, 0);
+      put_cell(marker, lane, 1, 7, 1000, 0);
+      put_cell(marker, lane, 2, 7, 1000, 0);
+      put_cell(marker, lane, 3, 7, 1000, 120);
+    }
+    ring_read(ring_free(10));
   }
   finish_run(marker + 800);
 }

@@ -13,10 +13,15 @@ module reset_check_tb;
   localparam realtime RING_HALF = 2.5;
 
   // Both resets are held from power-up, and each has acted three cycles of its
-  // clock after it was asserted.
-  localparam int CORE_RESET_CYCLES = 40;
-  localparam int RING_RESET_CYCLES = 8;
+  // clock after it was asserted. Two release orders, chosen by +order=:
+  // late, the core reset released in cycle 40, after the ring reset has
+  // acted and ended; early, the core reset released in cycle 4, before the
+  // ring reset has acted, and the ring held in reset past the event's
+  // output burst.
   localparam int ACTED_CYCLES = 3;
+  int core_reset_cycles = 40;
+  int ring_reset_cycles = 8;
+  string order = "late";
 
   // An event after the marker lockout shows the output burst as well.
   localparam int MARKER_CYCLE = 700;
@@ -91,11 +96,11 @@ module reset_check_tb;
   // release the resets
   always @(posedge clk) begin
     core_cycle <= core_cycle + 1;
-    if (core_cycle == CORE_RESET_CYCLES) rst_n <= 1'b1;
+    if (core_cycle == core_reset_cycles) rst_n <= 1'b1;
   end
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
-    if (ring_cycle == RING_RESET_CYCLES) ring_rst_n <= 1'b1;
+    if (ring_cycle == ring_reset_cycles) ring_rst_n <= 1'b1;
   end
 
   // send one event with a few cells on every lane
@@ -133,7 +138,7 @@ module reset_check_tb;
       if ($isunknown(gate_enables)) begin
         if (gates_unknown < 5) $display("reset check: cycle %0d register-file gate enables %b", core_cycle, gate_enables);
         gates_unknown++;
-      end else if (core_cycle <= CORE_RESET_CYCLES && gate_enables != '0) begin
+      end else if (core_cycle <= core_reset_cycles && gate_enables != '0) begin
         if (gates_open < 5) $display("reset check: cycle %0d register-file gate open in reset, enables %b", core_cycle, gate_enables);
         gates_open++;
       end
@@ -149,8 +154,18 @@ module reset_check_tb;
   end
 
   initial begin
-    $display("reset check: both resets from power-up, core released at cycle %0d, ring at ring cycle %0d",
-             CORE_RESET_CYCLES, RING_RESET_CYCLES);
+    if ($value$plusargs("order=%s", order)) begin
+      if (order == "early") begin
+        core_reset_cycles = 4;
+        ring_reset_cycles = 300;
+      end else if (order != "late") begin
+        $display("FAIL reset_check: release order '%s' is neither early nor late", order);
+        $error("reset check failed");
+        $finish;
+      end
+    end
+    $display("reset check: both resets from power-up, release order %s: core released at cycle %0d, ring at ring cycle %0d",
+             order, core_reset_cycles, ring_reset_cycles);
     wait (core_cycle == RUN_CYCLES);
     $display("reset check: %0d core cycles checked, %0d output words seen", checked, words);
     $display("reset check: %0d register-file clock gates, %0d cycles with one open in reset, %0d with an unknown enable",

@@ -25,12 +25,12 @@ sdc = ["constraints/tpf_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
-# reset synchronizers, one per domain
+# reset synchronizers: rst_n in clk, ring_rst_n in both domains
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each domain's reset is synchronized by two plain flops of that domain"
+reason = "each reset is synchronized by two plain flops of each domain that it reaches: rst_n in clk, ring_rst_n in ring_clk and in clk"
 
 # window and counter handshakes: toggles through two-flop synchronizers
 [[crossing]]
@@ -186,7 +186,29 @@ fails = "bench"
 patch = "tests/cases/faults/regfile_write_enable_late.patch"
 fails = "bench"
 
+# R38: the ring reset, synchronized to clk, holds the core's windows at
+# their reset values; without it an event in a long ring reset runs under
+# the windows programmed before it (ring_reset)
+[[fault]]
+patch = "tests/cases/faults/review_r38_ring_reset_windows.patch"
+fails = "bench"
+
 # Faults of the project's own checks
+# The same fault from power-up: the probes start the ring side from
+# unwritten windows, and the four-state reset check releases the core
+# reset before the ring reset has acted
+[[fault]]
+name = "probes_power_up_windows"
+patch = "tests/cases/faults/review_r38_ring_reset_windows.patch"
+command = "make bench-probes LEVEL=tpf6"
+says = "bench probes: +test=ring_reset FAILED"
+
+[[fault]]
+name = "reset_check_early_release"
+patch = "tests/cases/faults/review_r38_ring_reset_windows.patch"
+command = "make reset-check LEVEL=tpf6"
+says = "FAIL reset_check: release order early"
+
 # The output stage's pending flags kept out of the core reset
 [[fault]]
 name = "output_pending_unreset"

@@ -26,6 +26,54 @@ endmodule
 
 bind tpf_sequencer tpf_tb_preload u_tb_preload ();
 
+// Power-up state of the ring side
+// Bound into the top, it starts every run from a power-up state in which
+// the ring reset has not yet acted at the first two ring_clk edges, the
+// ring side's window handshake loads windows that were never written
+// (3615, 2295 and 3799) at the first edge and toggles its request at the
+// second, and the ring reset then toggles it back with the same data. The
+// core reset of the ring_reset run ends in cycle 5, before the ring reset
+// acts, and its ring reset lasts 760 ring cycles, so the core must ignore
+// both toggles for that run's events to match the model.
+module tpf_tb_power_up;
+
+  // Forced at time 0 and released before the first edge of either clock,
+  // so that each register keeps the value until its own next edge
+  initial begin
+    force tpf_tb.`TPF_CORE.u_ring_reset_sync.stage1 = 1'b1;
+    force tpf_tb.`TPF_CORE.u_ring_reset_sync.stage2 = 1'b1;
+    force tpf_tb.`TPF_CORE.u_ring.held_window2 = 12'd3615;
+    force tpf_tb.`TPF_CORE.u_ring.held_window3 = 12'd2295;
+    force tpf_tb.`TPF_CORE.u_ring.held_window_output = 12'd3799;
+    force tpf_tb.`TPF_CORE.u_ring.window_data = {12'd3799, 12'd2295, 12'd3615};
+    force tpf_tb.`TPF_CORE.u_ring.window_request = 1'b0;
+    force tpf_tb.`TPF_CORE.u_ring.window_loaded = 1'b0;
+    force tpf_tb.`TPF_CORE.u_ring.u_window_acknowledge_sync.stage1 = 1'b0;
+    force tpf_tb.`TPF_CORE.u_ring.u_window_acknowledge_sync.stage2 = 1'b0;
+    force tpf_tb.`TPF_CORE.u_ring.window_acknowledge = 1'b0;
+    force tpf_tb.`TPF_CORE.u_ring.u_window_request_sync.stage1 = 1'b0;
+    force tpf_tb.`TPF_CORE.u_ring.u_window_request_sync.stage2 = 1'b0;
+    #0.2;
+    release tpf_tb.`TPF_CORE.u_ring_reset_sync.stage1;
+    release tpf_tb.`TPF_CORE.u_ring_reset_sync.stage2;
+    release tpf_tb.`TPF_CORE.u_ring.held_window2;
+    release tpf_tb.`TPF_CORE.u_ring.held_window3;
+    release tpf_tb.`TPF_CORE.u_ring.held_window_output;
+    release tpf_tb.`TPF_CORE.u_ring.window_data;
+    release tpf_tb.`TPF_CORE.u_ring.window_request;
+    release tpf_tb.`TPF_CORE.u_ring.window_loaded;
+    release tpf_tb.`TPF_CORE.u_ring.u_window_acknowledge_sync.stage1;
+    release tpf_tb.`TPF_CORE.u_ring.u_window_acknowledge_sync.stage2;
+    release tpf_tb.`TPF_CORE.u_ring.window_acknowledge;
+    release tpf_tb.`TPF_CORE.u_ring.u_window_request_sync.stage1;
+    release tpf_tb.`TPF_CORE.u_ring.u_window_request_sync.stage2;
+    $display("power-up state: ring reset not acted at the first two ring edges, unwritten windows 3615, 2295 and 3799 loaded for transfer");
+  end
+
+endmodule
+
+bind tpf tpf_tb_power_up u_tb_power_up ();
+
 // Qualified data of the ring crossings
 // A handshake is settled when its request, both synchronizer stages on the
 // far side, the acknowledge and both stages back all hold one value. The
