@@ -37,6 +37,6 @@ set spare_dense_units {u_tpf.gen_lane u_tpf.u_sequencer u_tpf.u_fit u_tpf.u_ring
 set revision_tie_pattern u_tpf.u_ring.u_revision.bit_cell*
 
 # Change order
-# Release 1.0.2 is release 1.0 changed in metal only.
-set eco_metal_only 1
+# Release 1.1 is built on all layers.
+set eco_metal_only 0
 set eco_named_ties {u_tpf.u_ring.u_revision.bit_cell*}

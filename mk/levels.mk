@@ -15,13 +15,12 @@ else ifeq ($(LEVEL),tpf6)
 DESIGN_JSON := designs/tpf6.json
 SETTINGS := flow/settings_tpf6.tcl
 PIN_CPUS ?= 7-14
-# Release 1.0.2 changes release 1.0 in metal only: that layout is built from
-# its commit in a folder of its own, patched, and its one widened supply pin
-# shape is the abstract's only change
-RELEASE_BASE_COMMIT := 53d3801
-RELEASE_KIND := metal
+# Release 1.1 is built on all layers and keeps release 1.0.2's pins, their
+# order and the outline: that layout is built from its commit in a folder
+# of its own (and builds release 1.0's from 53d3801 on its way)
+RELEASE_BASE_COMMIT := 8921e40
+RELEASE_KIND := all
 RELEASE_BASE_DIR := $(BUILD)/base-tpf6
-RELEASE_CHANGED_SHAPES := M9:2.166,2.151,2.226,31.09:1.266,2.151,2.226,31.09
 BACKEND_PICTURE := runs/layout_tpf6.png
 FLOORPLAN_PICTURE := runs/floorplan_tpf6.png
 else

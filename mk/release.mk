@@ -7,7 +7,7 @@
 # layout. An all-layer release (all) places and routes this tree's RTL anew
 # and keeps the base layout's pins, their order and the outline, which
 # sign-off judges against it. Empty RELEASE_BASE_COMMIT builds no base.
-RELEASE_BASE_COMMIT ?= 682787b
+RELEASE_BASE_COMMIT ?= 3410fc7
 RELEASE_KIND ?= all
 RELEASE_BASE_DIR ?= $(BUILD)/base
 

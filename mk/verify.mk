@@ -7,7 +7,7 @@ MODEL_SOURCES := model/tpf_model.c model/tpf_model.h
 
 # The six-lane derivative's model and cases: its lane count and revision
 # code, and a case folder of its own
-MODEL6_DEFINES := -DTPF_LANES=6 -DTPF_REVISION=0x102
+MODEL6_DEFINES := -DTPF_LANES=6 -DTPF_REVISION=0x111
 CASES6_DIR := tests/cases/tpf6
 
 # The cases follow the core clock's period, each design's first clock. A

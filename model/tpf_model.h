@@ -7,12 +7,12 @@
 
 /* Lane count and revision code of the build. The 12-lane block is the
    default, and the six-lane derivative builds with -DTPF_LANES=6
-   -DTPF_REVISION=0x102. */
+   -DTPF_REVISION=0x111. */
 #ifndef TPF_LANES
 #define TPF_LANES 12
 #endif
 #ifndef TPF_REVISION
-#define TPF_REVISION 0x031
+#define TPF_REVISION 0x041
 #endif
 
 #if TPF_LANES < 6 || TPF_LANES > 12 || TPF_LANES % 2 != 0

@@ -12,16 +12,16 @@
 #if TPF_LANES == 12
 #define FULL_ENERGY 6291072
 #define FULL_WORD 0x17ffa01ffffULL
-#define EXPECTED_REVISION 0x031
+#define EXPECTED_REVISION 0x041
 #define CAPTURED_BYTE_1 0x11
-#define CAPTURED_BYTE_3 0x30
+#define CAPTURED_BYTE_3 0x40
 #define CAPTURED_BYTE_5 0x00
 #elif TPF_LANES == 6
 #define FULL_ENERGY 3145536
 #define FULL_WORD 0xbffd01ffffULL
-#define EXPECTED_REVISION 0x102
-#define CAPTURED_BYTE_1 0x21
-#define CAPTURED_BYTE_3 0x00
+#define EXPECTED_REVISION 0x111
+#define CAPTURED_BYTE_1 0x11
+#define CAPTURED_BYTE_3 0x10
 #define CAPTURED_BYTE_5 0x10
 #else
 #error "no expected figures for this lane count"
@@ -366,7 +366,7 @@ static void check_ring(void)
 
   /* Capture wins over the shift and loads the old windows, while the
      update takes bytes 55 2c, captured byte 1, 96, captured byte 3 and c8
-     (11 and 30 for code 0x031). */
+     (11 and 40 for code 0x041). */
   tpf_ring_edge(&ring, 1, 1, 1, 0x77, 1, 2);
   expect("window2", ring.windows.pass2, 0xc55);
   expect("window3", ring.windows.pass3, 0x600 | CAPTURED_BYTE_1);

@@ -6,9 +6,9 @@ module tpf #(
   // Lanes on the vertical edge of the notch, in the clustering block's pin
   // order; the floorplan and pin scripts read this value too.
   parameter int          UPPER_LANES = 5,
-  // 0x031 is release 1.3, the 1.6 GHz grade, built on all layers
-  // (Mineral-TPF specification, Revision code).
-  parameter logic [11:0] REVISION    = 12'h031
+  // 0x041 is release 1.4, built on all layers (Mineral-TPF
+  // specification, Revision code).
+  parameter logic [11:0] REVISION    = 12'h041
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -29,14 +29,14 @@ module tpf6 #(
 );
 
   // Lanes 0 and 1 on the notch's vertical edge, 2 to 5 on its horizontal
-  // edge, in the six-lane clustering block's pin order. 0x102 is the
-  // derivative's release 1.0.2, the first metal-only change of its release
-  // 1.0 (Mineral-TPF specification, Revision code).
+  // edge, in the six-lane clustering block's pin order. 0x111 is the
+  // derivative's release 1.1, built on all layers (Mineral-TPF
+  // specification, Revision code).
   tpf #(
     .LANES       (LANES),
     .CHAINS      (CHAINS),
     .UPPER_LANES (2),
-    .REVISION    (12'h102)
+    .REVISION    (12'h111)
   ) u_tpf (
     .clk             (clk),
     .rst_n           (rst_n),

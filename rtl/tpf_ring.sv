@@ -1,7 +1,7 @@
 // Register ring and its crossings
 
 module tpf_ring #(
-  parameter logic [11:0] REVISION = 12'h031
+  parameter logic [11:0] REVISION = 12'h041
 ) (
   input  logic        ring_clk,
   input  logic        ring_reset,

@@ -2,7 +2,7 @@ include = "signoff/tpf.limits.toml"
 design = "design.json"
 
 # build folder, so that a trial layout can be judged with -D build=FOLDER,
-# and the finished layout of release 1.2, whose pins, pin order and
+# and the finished layout of release 1.3, whose pins, pin order and
 # outline this all-layer release keeps
 [vars]
 build = "build"
@@ -65,7 +65,7 @@ reason = "scan flops are swapped in after the floorplan and chained after a firs
 [power]
 workload = "test=workload"
 
-# all-layer release on release 1.2's outline and pins, whose layout make
+# all-layer release on release 1.3's outline and pins, whose layout make
 # builds again from that release's commit
 [frozen]
 start = "$start"
@@ -126,9 +126,9 @@ patch = "tests/cases/faults/revision_code_bit.patch"
 fails = "bench"
 
 # The bench's expected revision code is the model's, from the case files:
-# case files that expect 0x032 on this RTL, and no revision file at all
+# case files that expect 0x042 on this RTL, and no revision file at all
 [[fault]]
-patch = "tests/cases/faults/revision_case_032.patch"
+patch = "tests/cases/faults/revision_case_042.patch"
 fails = "bench"
 
 [[fault]]
@@ -367,6 +367,6 @@ needs = ["build/tpf/6_final.def", "build/tpf/6_final.odb", "build/tpf/6_final.sp
 name = "eco_revision_not_stepped"
 patch = "tests/eco/revision_unchanged.patch"
 command = "make eco-patch BUILD=build/eco-fault ECO_BASE=build ECO_NETLIST=build/eco-fault/tpf/1_synth.v ECO_MODE=metal"
-says = "the revision code goes from 0x031 to 0x031"
+says = "the revision code goes from 0x041 to 0x041"
 release = true
 needs = ["build/tpf/6_final.def", "build/tpf/6_final.odb", "build/tpf/6_final.spef"]

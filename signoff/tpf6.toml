@@ -2,8 +2,8 @@ include = "signoff/tpf6.limits.toml"
 design = "designs/tpf6.json"
 
 # build folder, so that a trial layout can be judged with -D build=FOLDER,
-# and the finished layout of release 1.0, which this metal-only release
-# changes
+# and the finished layout of release 1.0.2, whose pins, pin order and
+# outline this all-layer release keeps
 [vars]
 build = "build"
 start = "$build/base-tpf6/build/tpf6/6_final.def"
@@ -65,11 +65,11 @@ reason = "scan flops are swapped in after the floorplan and chained after a firs
 [power]
 workload = "test=workload"
 
-# metal-only release on release 1.0's layout, whose layout make builds again
-# from that release's commit
+# all-layer release that keeps release 1.0.2's pins, pin order and outline;
+# make builds that layout again from its commit
 [frozen]
 start = "$start"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+keep = ["pins", "pin_order", "outline"]
 
 # power of the sustained workload at TT, the limits' 0.8 mW per register
 # file included (Mineral-TPF specification, Six-lane derivative)
@@ -138,21 +138,21 @@ fails = "bench"
 patch = "tests/cases/faults/review_r10_snapshot_reset.patch"
 fails = "bench"
 
-# D2: the derivative's revision code from its wrapper's parameter; bit 1
-# taken from its spare tie cell reads 0x100
+# D2: the derivative's revision code from its wrapper's parameter; bit 0
+# taken from its spare tie cell reads 0x110
 [[fault]]
 patch = "tests/cases/faults/tpf6_revision_code_bit.patch"
 fails = "bench"
 
 # The bench's expected revision code is the model's, from the derivative's
-# case files: case files that expect 0x103 or release 1.0's 0x101 on this
-# RTL, and no revision file at all
+# case files: case files that expect 0x112 or release 1.0.2's 0x102 on
+# this RTL, and no revision file at all
 [[fault]]
-patch = "tests/cases/faults/tpf6_revision_case_103.patch"
+patch = "tests/cases/faults/tpf6_revision_case_112.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/tpf6_revision_case_101.patch"
+patch = "tests/cases/faults/tpf6_revision_case_102.patch"
 fails = "bench"
 
 [[fault]]
@@ -230,7 +230,7 @@ build = "python3 tests/cases/faults/damage.py lane-order build/tpf6/6_final.def"
 command = "make check-floorplan LEVEL=tpf6"
 says = "first: lane pins in the clustering block's order"
 release = true
-needs = ["build/tpf6/6_final.def", "build/base-tpf6/build/tpf6/2_floorplan.def"]
+needs = ["build/tpf6/6_final.def", "build/tpf6/2_floorplan.def"]
 
 # Lane 2 moved onto the notch's vertical edge, a 3/3 split against the
 # top RTL's UPPER_LANES of 2
@@ -240,7 +240,7 @@ build = "python3 tests/cases/faults/damage.py lane-split build/tpf6/6_final.def"
 command = "make check-floorplan LEVEL=tpf6"
 says = "first: lane split UPPER_LANES 2 of tpf6.sv: lanes 0 to 1 and lane_marker down the notch's vertical edge, 2 to 5 along its horizontal edge, 1 elsewhere lane 2 (notch_vertical)"
 release = true
-needs = ["build/tpf6/6_final.def", "build/base-tpf6/build/tpf6/2_floorplan.def"]
+needs = ["build/tpf6/6_final.def", "build/tpf6/2_floorplan.def"]
 
 # One register file's read clock gate moved 20 um off its macro
 [[fault]]
@@ -249,7 +249,7 @@ build = "python3 tests/cases/faults/damage.py gate-far build/tpf6/6_final.def"
 command = "make check-floorplan LEVEL=tpf6"
 says = "from its macro (u_tpf.gen_cell_buffer[0].u_cell_buffer.u_sram.u_read_gate.u_cell), at most 5.0 um"
 release = true
-needs = ["build/tpf6/6_final.def", "build/base-tpf6/build/tpf6/2_floorplan.def"]
+needs = ["build/tpf6/6_final.def", "build/tpf6/2_floorplan.def"]
 
 # Just enough LVT cells swapped for SLVT to pass the 25% limit by one cell
 [[fault]]
@@ -406,6 +406,6 @@ needs = ["build/tpf6/6_final.def", "build/tpf6/6_final.odb", "build/tpf6/6_final
 name = "eco_revision_not_stepped"
 patch = "tests/eco/revision_unchanged.patch"
 command = "make eco-patch LEVEL=tpf6 BUILD=build/eco-fault ECO_BASE=build ECO_NETLIST=build/eco-fault/tpf6/1_synth.v ECO_MODE=metal"
-says = "the revision code goes from 0x102 to 0x102"
+says = "the revision code goes from 0x111 to 0x111"
 release = true
 needs = ["build/tpf6/6_final.def", "build/tpf6/6_final.odb", "build/tpf6/6_final.spef"]

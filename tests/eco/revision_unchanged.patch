@@ -1,5 +1,5 @@
 # deliberate test bug: a metal-only change of the ring's update that leaves
-# the revision code at 0x031, which the change-order tooling must refuse
+# the revision code at 0x041, which the change-order tooling must refuse
 
 --- a/rtl/tpf_ring.sv
 +++ b/rtl/tpf_ring.sv
