@@ -54,6 +54,11 @@ recover_slvt
 set_dont_use [get_lib_cells *_SL]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Rebuild the scan-enable tree, which the repairs grew into chains
+source $::env(FLOW_DIR)/scan_tree.tcl
+stage_note "building the scan-enable tree"
+scan_tree_rebuild 32 8 BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 detailed_placement
 check_placement
 
