@@ -52,6 +52,22 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# Keep wires on the pin layers a wide-metal space inside the notch's edges
+# With the flush blockage gone from the pin layers, the router sees nothing
+# between a wire and the outline, which sign-off reads as the notch's edge
+# of an obstruction, wide-metal spacing (0.072 um) from every wire. One
+# wire of tpf6 ran along the horizontal edge on M4 0.042 um from it. A strip
+# one track high along each edge, on the pin layer that runs parallel to it,
+# keeps every such wire at least one more track inside. The pins cross the
+# other edge's strip on their own layer, which the strips leave free.
+set strip 0.048
+odb::dbObstruction_create $block [$tech findLayer $pin_layers_horizontal] \
+  [ord::microns_to_dbu [expr {$notch_x0 - $strip}]] [ord::microns_to_dbu [expr {$notch_y0 - $strip}]] \
+  [ord::microns_to_dbu $notch_x1] [ord::microns_to_dbu $notch_y0]
+odb::dbObstruction_create $block [$tech findLayer $pin_layers_vertical] \
+  [ord::microns_to_dbu [expr {$notch_x0 - $strip}]] [ord::microns_to_dbu [expr {$notch_y0 - $strip}]] \
+  [ord::microns_to_dbu $notch_x0] [ord::microns_to_dbu $notch_y1]
+
 # Cut rows around the macros and place the taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
