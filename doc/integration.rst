@@ -8,6 +8,25 @@ are specified in the interface document (*Mineral-TPF interface*). The
 six-lane derivative ``tpf6`` is a separate hard macro, described at the end
 of this note (Six-lane derivative).
 
+Release 1.4 and six-lane release 1.1
+-------------------------------------
+
+Both levels are built again on all layers, from one change of the RTL:
+``ring_rst_n`` is synchronized to ``clk`` as well as to ``ring_clk``, and
+the core holds the reset windows while the ring is in reset
+(*Mineral-TPF interface*, Resets). Earlier releases could run events under
+window values that the ring never held when the core reset ended before
+the ring reset had acted after power-up. For you:
+
+* Release the two resets in either order. An event whose marker comes
+  while the ring is in reset uses the reset windows (300, 150 and 200).
+* ``ring_rst_n`` now reaches a synchronizer in each domain, and the view
+  SDC bounds its wire to one core period, as for ``rst_n``.
+* A ring capture reads 0x041 at ``tpf`` and 0x111 at ``tpf6``.
+* The outline, the pins and their order are those of release 1.3 and of
+  ``tpf6`` release 1.0.2, and so is the abstract. Every other view is new:
+  take all of them.
+
 Six-lane derivative, release 1.0.2
 ----------------------------------
 
@@ -40,7 +59,7 @@ of 625.0 ps on all layers, for a backend that runs the core at 40 times the
 600-cycle latency are release 1.2's, and a ring capture reads 0x031. For
 you:
 
-* Drive ``clk`` at up to 1.6 GHz (625.0 ps). The latency of 600 cycles then
+* Drive ``clk`` at 1.0 to 1.6 GHz (625.0 ps at 1.6 GHz). The latency of 600 cycles then
   ends 375.0 ns after the first cell (416.7 ns at 1.44 GHz), and an 18-chip
   backend at 1.6 GHz sends an event every 720 cycles, which the slot covers.
   Release 1.2 (682787b) stays the 1.44 GHz grade.
@@ -257,9 +276,9 @@ Edge                                        Pins   Contents
 Clocks and resets
 -----------------
 
-Drive ``clk`` at 1.6 GHz (release 1.3; 1.44 GHz for release 1.2 and
-earlier) and ``ring_clk`` at 200 MHz, asynchronous to each
-other. Both must run during a reset of either domain, which lasts at least
+Drive ``clk`` at 1.0 to 1.6 GHz (release 1.3 and later; up to 1.44 GHz
+for release 1.2 and earlier) and ``ring_clk`` at 200 MHz, asynchronous to
+each other. Both must run during a reset of either domain, which lasts at least
 four cycles of its own clock. ``rst_n`` and ``ring_rst_n`` are asynchronous
 and are synchronized inside. After a core reset the block accepts no marker
 for 650 cycles.
@@ -394,7 +413,7 @@ grid, Strap pieces at the core's edge).
 ``tpf6`` release 1.0 had a VDD pin shape 0.060 um wide in the place of the
 strap above. No chip strap fits over it, and it was the only feed of those
 rows, so a chip built on that abstract would leave 457 cells, 31 of them
-``out_*`` buffers, without VDD. Use release 1.0.2's abstract.
+``out_*`` buffers, without VDD. Use the abstract of release 1.0.2 or later.
 
 The static drop limit of 3% per rail is the block's own share, with the
 block fed along its whole M9 straps. The chip's grid and bumps add their own
@@ -415,13 +434,14 @@ derivative). It is a first release, with a new outline and new pins, and
 this note holds for it with the differences below.
 
 * Its clocks, port budgets, shift timing and ``scan_en`` settling are those
-  of release 1.3 (Clocks and resets, Port timing, Test). Drive ``clk`` at up
-  to 1.6 GHz. The latency is 600 cycles, and an 18-chip backend at 1.6 GHz
+  of release 1.3 (Clocks and resets, Port timing, Test). Drive ``clk`` at
+  1.0 to 1.6 GHz. The latency is 600 cycles, and an 18-chip backend at 1.6 GHz
   sends an event every 720 cycles.
 * It has 13 scan chains, chains 0 to 11 on ``clk`` and chain 12 on
   ``ring_clk``, and 504 spare cells with their tie cells, which take no
   part in shift.
-* A ring capture reads the revision code 0x102 (0x101 in release 1.0).
+* A ring capture reads the revision code 0x111 (0x101 in release 1.0 and
+  0x102 in release 1.0.2).
 * Its power budget is 55 mW on the workload at TT. The sign-off run of
   the first layout gives 46.7 mW and a worst static drop of 0.37% of
   the supply.

@@ -16,7 +16,7 @@ Parameter       Value   Meaning
 ``LANES``       12      lanes, even, accepted range 6 to 12
 ``CHAINS``      16      scan chains, each at most 800 flops
 ``UPPER_LANES`` 5       lanes whose pins lie on the notch's vertical edge
-``REVISION``    0x031   revision code that a ring capture reads (Registers)
+``REVISION``    0x041   revision code that a ring capture reads (Registers)
 =============== ======= ===================================================
 
 The six-lane derivative ``tpf6`` sets other values (Six-lane derivative).
@@ -27,7 +27,7 @@ Ports
 =================== ===== ============= ========== ==========================================
 Port                Dir   Width         Clock      Use
 =================== ===== ============= ========== ==========================================
-``clk``             in    1                        core clock, 1.6 GHz (625.0 ps)
+``clk``             in    1                        core clock, 1.0 to 1.6 GHz (1,000 to 625.0 ps)
 ``rst_n``           in    1             async      core reset, active low
 ``lane_valid``      in    LANES         clk        one bit per lane
 ``lane_data``       in    32 x LANES    clk        lane words, lane 0 in bits 31:0
@@ -166,6 +166,10 @@ The ring segment is ten bytes wide. At a rising edge of ``ring_clk``:
   before the edge, so an update in the same edge as a capture or a shift
   takes the old segment.
 
+``ring_clk`` may stop outside a ring reset. The rules counted in
+``ring_clk`` cycles then wait for its edges, and until they have passed,
+an event may use the windows from before or the new ones.
+
 ``ring_out_data`` is byte 9. Ten shifts therefore pass a full segment to the
 next node while the segment fills with the bytes shifted in.
 
@@ -222,12 +226,13 @@ just after a core reset, which can still give the counts from before it
 
 The revision code tells you which build of the block a chip carries. The
 metal revision is 1 for each all-layer release and goes up by one with each
-metal-only change. Release 1.1 reads 0x011, and release 1.1.2, its first
-metal-only change (the drop counter's saturation), reads 0x012. Release
-1.2, built on all layers with the same function, reads 0x021. This
-release, 1.3, the 1.6 GHz grade built on all layers with the same
-function, reads 0x031; its first metal-only change would read 0x032.
-Release 1.0 has no code and reads 0. The six-lane derivative reads 0x101.
+metal-only change. Release 1.1 reads 0x011, release 1.1.2 0x012, release
+1.2 0x021 and release 1.3 0x031. This release, 1.4, built on all layers,
+reads 0x041; its first metal-only change would read 0x042. Release 1.0 has
+no code and reads 0. The six-lane derivative reads 0x111 (Six-lane
+derivative).
+
+A marker in cycle t is counted from cycle t + 2.
 
 The windows reach the core by a free-running handshake that repeats while
 both domains run. An accepted event uses the windows that an update set if
@@ -246,7 +251,9 @@ Resets
 
 Each reset is asynchronous at its port and is synchronized inside its domain,
 so it acts within three cycles of that domain's clock. Both clocks must run
-during a reset, which lasts at least four cycles of its clock.
+during a reset, which lasts at least four cycles of its clock. A transfer in
+the cycle in which a reset input falls, or in the next cycle, may still
+act.
 
 A core reset alone clears the lane pipelines, the sequencer, the histogram
 and both counters, drops any event in flight and sweeps the accumulator
@@ -258,9 +265,16 @@ to R + 649 are dropped and counted.
 A ring reset alone returns the windows to their reset values and clears the
 segment. If R' is the first ``ring_clk`` cycle in which ``ring_rst_n`` is
 high, ring strobes in cycles R' and R' + 1 are ignored and act from R' + 2,
-as for the core reset. These windows reach the core and apply from the next accepted
-marker at least 16 ``ring_clk`` cycles after the ring reset ends. The core's
-events and counters are not disturbed.
+as for the core reset. ``ring_rst_n`` is also synchronized to ``clk``: the
+core takes the reset windows within three core cycles of ``ring_rst_n``
+falling and holds them while the ring is in reset. An accepted event whose
+marker comes three or more core cycles after ``ring_rst_n`` falls therefore
+uses the reset windows, and so does every later one until an update after
+the ring reset sets others. This holds from power-up too, whichever reset
+is released first and whatever state the ring side powers up in, so an
+event never uses windows that the ring has not held. The core's events and
+counters are not otherwise disturbed: an event accepted before the ring
+reset keeps the windows that the core held after its marker.
 
 No port accepts a transfer while its domain is in reset: lane words and
 markers are ignored and not counted, and ring strobes have no effect.
@@ -287,8 +301,9 @@ in flight
 A ring update while a window transfer is in  The transfer in flight carries the old windows and
 flight                                       the next one the new windows (within 16 ring_clk
                                              cycles).
-A ring capture, shift and update at one      The capture wins over the shift, and the update
-edge                                         takes the segment from before the edge.
+A ring capture, shift and update at one      The capture wins over the shift and loads the
+edge                                         windows from before the edge, and the update
+                                             takes the segment from before the edge.
 A read and a write of one macro address at   The macro gives no defined read data. The design
 one edge                                     never uses such a read.
 ============================================ =====================================================
@@ -332,7 +347,7 @@ Parameter       Value   Meaning
 ``LANES``       6       lanes
 ``CHAINS``      13      scan chains, each at most 800 flops
 ``UPPER_LANES`` 2       lanes 0 and 1 on the notch's vertical edge
-``REVISION``    0x101   revision code of its first all-layer release
+``REVISION``    0x111   revision code that a ring capture reads
 =============== ======= ===================================================
 
 Its ports are those of the Ports table, with these widths:
@@ -351,9 +366,9 @@ domain, with the shift timing of section Scan. The clocks, events, results,
 output and register ring are as above, and so is the latency of 600 cycles.
 
 The register map is the 12-lane block's. A ring capture reads the revision
-code 0x101, in which bits 11:8 hold 1 for the six-lane derivative and bits
-7:4 and 3:0 count its releases and metal-only changes. Its first
-metal-only change would read 0x102.
+code 0x111, in which bits 11:8 hold 1 for the six-lane derivative and bits
+7:4 and 3:0 count its releases and metal-only changes (release 1.1, built
+on all layers). Its first metal-only change would read 0x112.
 
 The lane pins lie on the notch's two inner edges in the six-lane
 clustering block's pin order: lanes 0 and 1 from the top of the vertical
