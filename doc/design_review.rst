@@ -23,7 +23,9 @@ section; a further case of D5 was already handled by the bench as built.
 Rows R32 to R37 give the other changes made for the derivative. The
 integration trial of both levels' hand-off views, each abstract routed in a
 parent beside a block standing in for the clustering block, gave rows I1
-to I4.
+to I4. A power-up case worked cycle by cycle on releases 1.3 and ``tpf6``
+1.0.2, with the core reset released before the ring reset had acted, gave
+row R38.
 Fixes are in the documents, the
 tooling or the checks, or the row says why there is none. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
@@ -633,3 +635,27 @@ only check that saw them.
      - ``views_lef_supply_narrow`` (1.0's abstract in ``check-lef``),
        ``supply_fed_by_narrow_piece`` (the strap cut back to 0.060 um in
        ``check-supply``), and the trial's ``sliver`` fault at both levels
+   * - R38
+     - Power-up with ``rst_n`` released in cycle 5 and ``ring_rst_n`` held
+       for 700 to 1000 ring cycles, markers from R + 650. The ring side's
+       window handshake runs from its power-up state until the ring reset
+       acts, so it can toggle its request with window data that was never
+       written, and the ring reset can toggle it back with the same data.
+       The core, out of reset by then, loads the word (for example 3615,
+       2295 and 3799) and keeps it until the ring reset ends, so events
+       in the ring reset are clipped and filtered with it. Nothing at the
+       ports but the results shows it.
+     - high
+     - ``ring_rst_n`` is synchronized to ``clk`` too, and the core holds its
+       windows at their reset values while it is low (*Mineral-TPF
+       specification*, Release 1.4). Releases 1.4 and ``tpf6`` 1.1 are
+       built on all layers with it.
+     - Run ``ring_reset``: power-up with the core reset released in cycle
+       5 and the ring reset held 760 ring cycles, nine full events in it,
+       and a ring reset in mid-traffic after programmed windows; the
+       testbench probes start every run from a ring side that sends
+       unwritten windows before its reset acts; ``make reset-check``
+       releases the core reset in cycle 4, before the ring reset acts.
+     - ``review_r38_ring_reset_windows``: ``ring_reset`` fails in the
+       sign-off bench and in the probes, and the reset check's early order
+       fails (225 unknown control outputs)

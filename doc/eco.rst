@@ -29,9 +29,12 @@ result with the base layout. The clone must hold the base commit.
 Release 1.1.2 is made that way: its tree holds the fixed RTL with its new
 code, ``eco_metal_only`` at 1, the base commit and the ``[frozen]`` table,
 and its own build never places or routes the fixed RTL. The six-lane
-derivative's release 1.0.2 is made the same way on release 1.0's layout
-(53d3801), in ``build/base-tpf6``, while the 12-lane level in the same
-tree stays an all-layer release (``mk/levels.mk``).
+derivative's release 1.0.2 (8921e40) is made the same way on release 1.0's
+layout (53d3801), in ``build/base-tpf6``, and its ``make signoff`` runs
+that change order, the strap widening below among it. From release 1.4 and
+the derivative's release 1.1 both levels are all-layer releases
+(``mk/levels.mk``), and their builds apply no change script: the
+change-order stage runs only its last repair.
 
 An all-layer release (``RELEASE_KIND`` = ``all``, ``eco_metal_only`` at 0)
 places and routes this tree's RTL anew, and the change-order stage then

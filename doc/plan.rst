@@ -167,7 +167,9 @@ release 1.1's layout (see Release 1.1.2). Release 1.2 changes it for power,
 with clock gates on the register files' ports and on most registers that
 were clocked in every cycle, and reads 0x021 (see Release 1.2). Release 1.3
 changes only its revision code, 0x031: the path reports at the shorter
-period called for no change of the logic (see Release 1.3).
+period called for no change of the logic (see Release 1.3). Release 1.4
+changes it for the windows that the core holds while the ring is in reset,
+and its code 0x041 (see Release 1.4).
 
 Revision code
 ~~~~~~~~~~~~~
@@ -194,10 +196,11 @@ metal-only change never takes a new minor number. Every all-layer build of a
 changed RTL, a change order included, takes the next minor number and starts
 the metal field at 1 again, so release 1.2, the all-layer build after 1.1.2,
 reads 0x021, and its first metal-only change would read 0x022. Release 1.3,
-the all-layer build after 1.2, reads 0x031, and its first metal-only change
-would read 0x032. The six-lane derivative counts its releases in the same
-way under major field 1: its release 1.0 read 0x101 and its release 1.0.2
-reads 0x102 (see Six-lane derivative). Those codes are what the rule above
+the all-layer build after 1.2, reads 0x031, and release 1.4, the
+all-layer build after 1.3, reads 0x041; its first metal-only change would
+read 0x042. The six-lane derivative counts its releases in the same way
+under major field 1: its release 1.0 read 0x101, its release 1.0.2 0x102,
+and its release 1.1 reads 0x111 (see Six-lane derivative). Those codes are what the rule above
 would give a 12-lane release 2.0 and 2.0.2, so a major release 2 of the
 12-lane block will need another code.
 
@@ -213,7 +216,7 @@ register.
 
 The code is the parameter ``REVISION`` of ``tpf``, which ``tpf_ring``
 passes to its ties. Its default is the 12-lane block's code, and a
-derivative's wrapper sets its own (0x102 in ``tpf6``). The reference model
+derivative's wrapper sets its own (0x111 in ``tpf6``). The reference model
 (``TPF_REVISION``) and the model's own test (the captured bytes and the code
 that it expects) hold the same value. The testbench holds none: ``make
 cases`` writes the model's code into ``tests/cases/revision.hex`` beside the
@@ -290,6 +293,38 @@ drawn from tie-cell pairs. The sign-off configuration carries the period as
 a goal on sign-off's figure of ``clk``'s period (``period_clk_ns`` at most
 0.625), beside the power goal of 95 mW.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 holds the core's windows at their reset values while the ring
+is in reset. ``ring_rst_n`` is synchronized to ``clk`` by a second
+two-flop synchronizer (``u_ring_reset_core_sync``), and while its output
+is low the core's window registers take their reset values, as in a core
+reset, with their clock gate opened for it. A ring capture reads 0x041.
+
+The ring side's window handshake and window data carry no reset and are
+not loaded during a ring reset, so until the ring reset has acted after
+power-up they run from their power-up state, and a core that took a
+transfer then would hold windows that the ring never held. ``ring_rst_n``
+is low from power-up, so the core's synchronizer holds the reset windows
+from the core's third cycle, and every toggle that the ring side makes
+from its power-up state reaches the core while they are held. When the
+ring reset ends, the request stands at 0 and the acknowledge has followed
+it, so the first transfer after it carries the ring's reset windows. A
+ring reset in mid-traffic applies the reset windows within three core
+cycles of ``ring_rst_n`` falling instead of after the reset ends, and an
+event in flight keeps the windows of its marker (*Mineral-TPF interface*,
+Resets). The counter handshake in the other direction is unchanged, since
+the interface calls the counts of a capture after power-up undefined.
+
+Both levels are built on all layers from this RTL. The outline, the pins
+and their order are release 1.3's: make builds release 1.3's finished
+layout again from its commit (3410fc7), and the sign-off configuration's
+``[frozen]`` table holds the new layout to its pins, pin order and
+outline. The cells, their wiring and every mask are new, and the spare
+cells are laid out anew. The six-lane derivative's release 1.1 is built
+the same way (see Six-lane derivative).
+
 Clocks, resets and modes
 ------------------------
 
@@ -302,8 +337,10 @@ both         both         10 ns      shift   scan shift with ``scan_en`` high
 ============ ============ ========== ======= ======================================
 
 Each domain has its own active-low reset, synchronized by two plain flops in
-that domain. All other flops use synchronous reset, because no ASAP7 scan
-flop has an asynchronous reset, and only control state is reset.
+that domain. ``ring_rst_n`` is synchronized by two plain flops of ``clk``
+as well, and while it is low the core holds its windows at their reset
+values (see Release 1.4). All other flops use synchronous reset, because no
+ASAP7 scan flop has an asynchronous reset, and only control state is reset.
 
 The windows cross from the ring to the core by a free-running toggle
 handshake, and the counters from the core to the ring by a second one. In
@@ -554,16 +591,17 @@ on an exception that matches no path.
      - 1
      - An asynchronous input has no hold relation to ``clk``.
    * - func
-     - ``set_max_delay 5000 -ignore_clock_latency``
+     - ``set_max_delay 625.0 -ignore_clock_latency``
      - from ``ring_rst_n``
      - 1
-     - The asynchronous ring reset reaches only the first stage of its
-       synchronizer. Its wire is bounded to one ring period.
+     - The asynchronous ring reset reaches only the first stages of its two
+       synchronizers, one in each domain. Its wires are bounded to one core
+       period.
    * - func
      - ``set_false_path -hold``
      - from ``ring_rst_n``
      - 1
-     - An asynchronous input has no hold relation to ``ring_clk``.
+     - An asynchronous input has no hold relation to either clock.
    * - func
      - ``set_max_delay 625.0 -ignore_clock_latency``
      - from ``clk`` to ``ring_clk``
@@ -629,7 +667,7 @@ on an exception that matches no path.
      - 1
      - An asynchronous input has no hold relation to ``clk``.
    * - shift
-     - ``set_max_delay 5000 -ignore_clock_latency``
+     - ``set_max_delay 625.0 -ignore_clock_latency``
      - from ``ring_rst_n``
      - 1
      - As in functional mode.
@@ -637,7 +675,7 @@ on an exception that matches no path.
      - ``set_false_path -hold``
      - from ``ring_rst_n``
      - 1
-     - An asynchronous input has no hold relation to ``ring_clk``.
+     - An asynchronous input has no hold relation to either clock.
    * - shift
      - ``set_max_delay 625.0 -ignore_clock_latency``
      - from ``clk`` to ``ring_clk``
@@ -744,6 +782,13 @@ The routed release build fills 60.0% of the core.
   Six-lane derivative). This order is handed off as the pin order.
 * ``out_*`` is on the left edge, and ``clk``, ``rst_n``, ``ring_*`` and
   ``scan_*`` are on the bottom edge.
+* No wire enters the notch. On every routing layer but the two pin layers
+  the notch is blocked flush with its edges. On the pin layers (M4 and M5)
+  the blockage stands 0.072 um inside the notch, the wide-metal spacing, so
+  that a pin can end on the outline, and a strip one track high on M4 along
+  the horizontal edge and one track wide on M5 along the vertical edge keep
+  the wires that run along an edge at least that far from it. Sign-off
+  reads the notch as an obstruction of that spacing.
 * The arm beside the notch is about 55 um tall and holds one row of macros,
   and the area under the notch holds at most two. The upper group runs left
   along the arm, and the lower group fills the area under the notch and
@@ -975,7 +1020,9 @@ piece is never removed, since it may be the only feed of its rows. The
 change-order tooling applies the same rule to a finished layout, and
 ``make check-supply`` fails any layout whose rails reach the straps only
 through a narrower M9 shape. A widened piece lies off the 3.24 um pattern,
-and the integration notes give its place.
+and the integration notes give its place. In ``tpf6`` 1.0.2 the change
+order widened the piece on 1.0's layout; from release 1.1 the grid step
+widens it in the build, to the same shape (x 1.266 to 2.226 um).
 
 Test, scan and power
 --------------------
@@ -984,6 +1031,13 @@ Scan is full, in 16 chains of at most 800 flops, each within one clock
 domain: chains 0 to 14 in ``clk`` and chain 15 in ``ring_clk``. The flops are
 swapped to scan flops after the floorplan and stitched by location after a
 first global placement. Clock gates take their test enable from ``scan_en``.
+``scan_en`` must settle within 2 ns of the shift and capture edges. It sits
+under case analysis in both modes, so the repairs buffer its loads for slew
+and load alone and grow chains along its wire, and after the clock tree's
+repair the clock-tree stage builds its tree again: the loads are split by
+position into groups of 32 under a ``BUFx4f`` each, those buffers into
+groups of 8 under a ``BUFx12f``, and so on up to the port buffer, which
+becomes a ``BUFx12f`` (``flow/scan_tree.tcl``).
 The 54 spare flops (Floorplan, Spare cells) are outside the chains, with
 their clock, data, scan input and shift enable tied low, and the scan checks
 count them apart.
@@ -1092,7 +1146,7 @@ Six-lane derivative
 The six-lane derivative is the block built for the six-lane clustering
 block, as level ``tpf6``. ``rtl/tpf6.sv`` is a wrapper without logic. It
 instantiates ``tpf`` as ``u_tpf`` with ``LANES`` 6, ``CHAINS`` 13,
-``UPPER_LANES`` 2 and ``REVISION`` 0x102. Its ports are the 12-lane block's
+``UPPER_LANES`` 2 and ``REVISION`` 0x111. Its ports are the 12-lane block's
 with six lanes and 13 scan chains, and its clocks, modes and port budgets
 are those of release 1.3 (Clocks, resets and modes, and Timing budget). Its
 register map is the 12-lane block's with a revision code for the
@@ -1105,11 +1159,11 @@ sums for each cluster. Their totals need 22 and 34 bits (6 x 32 x 16383 <
 holds. The sequencer, the divider, the fit, the output stage and the ring
 are unchanged.
 
-The two new parameters leave the 12-lane block as it was. Built from this
-tree, its synthesized netlist, floorplan, placement and final DEF are
-release 1.3's byte for byte (final DEF sha256 1606ea2143188c27...). The
-GDS is held to release 1.3's in geometry only, because the file's headers
-carry the time of the run (Design review, D4).
+The two parameters changed nothing of the 12-lane block: built from the
+tree of the derivative's release 1.0 (53d3801), its synthesized netlist,
+floorplan, placement and final DEF were release 1.3's byte for byte (final
+DEF sha256 1606ea2143188c27...), and its GDS equal in geometry, since the
+file's headers carry the time of the run (Design review, D4).
 
 ``make LEVEL=tpf6`` builds the derivative in ``build/tpf6/``, beside the
 12-lane build. Its flow settings, ``flow/settings_tpf6.tcl``, source the
@@ -1269,18 +1323,18 @@ on M8 and M9 is that of the 12-lane block (Power grid).
 Six-lane revision code
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative reads 0x102. Bits 11:8 hold 1, which marks the six-lane
+The derivative reads 0x111. Bits 11:8 hold 1, which marks the six-lane
 derivative, and bits 7:4 and 3:0 count its releases and metal-only changes
 by the rule of the 12-lane block (Revision code). Its first all-layer
-release, 1.0, reads 0x101, and release 1.0.2, its first metal-only change,
-reads 0x102. No 12-lane release reads either, since those read 0 in bits
-11:8.
+release, 1.0, read 0x101, release 1.0.2, its first metal-only change, read
+0x102, and release 1.1, its second all-layer release, reads 0x111. No
+12-lane release reads any of them, since those read 0 in bits 11:8.
 
 A wrapper that set only ``LANES`` would have read release 1.3's 0x031
 (Design review, D2), so ``tpf`` takes the code as a parameter and ``tpf6``
 sets it. Each bit is drawn from a tie-cell pair as in the 12-lane block.
 ``make cases`` also builds the reference model for six lanes
-(``TPF_LANES`` 6, ``TPF_REVISION`` 0x102), which writes the six-lane cases
+(``TPF_LANES`` 6, ``TPF_REVISION`` 0x111), which writes the six-lane cases
 and the code that the bench expects into ``tests/cases/tpf6/``.
 
 Release 1.0
@@ -1323,3 +1377,16 @@ Cells, wires under M9 away from the revision ties, pins, pin order and
 outline are release 1.0's. Five masks differ from 1.0: M2, V1, V2 and M3
 for the revision ties, and M9 for the strap. The *Six-lane derivative,
 release 1.0.2* run record gives its figures.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is the derivative built on all layers from the RTL of the
+12-lane block's release 1.4, whose core holds the reset windows while the
+ring is in reset (Release 1.4), and reads 0x111. The outline, the signal
+pins and their order are release 1.0.2's: make builds release 1.0.2's
+finished layout again from its commit (8921e40), which builds release
+1.0's from 53d3801 on its way, and the sign-off configuration's
+``[frozen]`` table holds the new layout to them. The grid step widens the
+VDD strap piece at the core's left edge as 1.0.2's change order did
+(Power grid, Strap pieces at the core's edge).

@@ -67,8 +67,13 @@ reset_mix            16,626           0.25 s random events cut by core and ring 
 core_reset           7,205            0.08 s markers at R to R + 650 after a core reset, a reset in
                                              an output burst and in pass 2, windows reloaded from
                                              the ring
-ring_reset           4,077            0.05 s a ring reset alone in mid-traffic, strobes during and
-                                             just after it, reset windows reaching the next event
+ring_reset           12,692           (new)  power-up with the core reset released in cycle 5 and
+                                             the ring held in reset for 760 ring cycles, nine full
+                                             events in it (from release 1.4); a ring reset alone in
+                                             mid-traffic, strobes during and just after it, reset
+                                             windows reaching the next event; a core reset inside
+                                             a long ring reset; windows programmed in mid-traffic
+                                             and an event in a long ring reset after them
 slots                10,899           (new)  a second marker at slot 10, a lane valid for 42
                                              cycles, stray words in every idle cycle, forwarding
                                              across passes and events, markers 647 and 648 cycles
@@ -291,6 +296,12 @@ was not bound. On the frozen RTL all 12 runs passed in 11 s. The
 probes add:
 
 * the event counter preload of ``counter_reset``;
+* a power-up state of the ring side, forced at time 0 and released before
+  the first edge of either clock: the ring reset's synchronizer has not
+  acted at the first two ring edges, and the window handshake loads windows
+  that were never written (3615, 2295 and 3799) at the first edge and
+  toggles its request at the second, after the core reset of
+  ``ring_reset`` has ended (from release 1.4, Windows in a ring reset);
 * the qualified-data checks of the two ring crossings;
 * four schedule invariants, which back the equivalence arguments for the
   surviving mutants (*Surviving mutants* run record).
@@ -383,7 +394,11 @@ scan-enable fault, which ties the first scan flop's ``SE`` low in the
 netlist, therefore passes over clock gates.
 
 The four-state reset check (``make reset-check``) holds the 38 enables (20
-in ``tpf6``) low while the core reset holds and known after it. The fault
+in ``tpf6``) low while the core reset holds and known after it. It runs
+two release orders: ``late`` releases the core reset in cycle 40, after
+the ring reset has acted and ended, and ``early`` (from release 1.4)
+releases it in cycle 4, before the ring reset acts, and holds the ring in
+reset for 300 ring cycles, past the event's output burst. The fault
 ``reset_bank_read_gate_open``, whose banks read through a core reset, fails
 it with ``37 cycles with a register-file gate open in reset``.
 
@@ -419,12 +434,22 @@ release must therefore keep by name:
   ``TPF_CASES`` names. It compiles with the register file's simulation model
   ``models/fakeregfile_64x64.sv``, whose read that meets a write returns the
   inverted word.
-* ``tb/tpf_tb_probes.sv`` (``make bench-probes``) binds into four modules
+* ``tb/tpf_tb_probes.sv`` (``make bench-probes``) binds into six modules
   and reads or writes these of their signals:
 
   ==================== ================================ ==========================================
   Module               Probe                            Signals
   ==================== ================================ ==========================================
+  ``tpf``              ``tpf_tb_power_up``              forced at time 0 and released at 0.2 ns:
+                                                        ``stage1`` and ``stage2`` of
+                                                        ``u_ring_reset_sync``, and in ``u_ring``
+                                                        ``held_window2``, ``held_window3``,
+                                                        ``held_window_output``, ``window_data``,
+                                                        ``window_request``, ``window_loaded``,
+                                                        ``window_acknowledge``, and ``stage1``
+                                                        and ``stage2`` of
+                                                        ``u_window_request_sync`` and
+                                                        ``u_window_acknowledge_sync``
   ``tpf_sequencer``    ``tpf_tb_preload``               ``event_count`` (written: the preload)
   ``tpf_sequencer``    ``tpf_tb_sequencer_checks``      ``clk``, ``reset``, ``accept``,
                                                         ``buffer_write_enable``,
@@ -452,8 +477,8 @@ release must therefore keep by name:
   its path from the bench, ``tpf_tb.dut.u_sequencer`` in ``tpf`` and
   ``tpf_tb.dut.u_tpf.u_sequencer`` in ``tpf6``. Make gives that path as the
   define ``TPF_CORE`` (``dut`` or ``dut.u_tpf``) in the file lists of the
-  probe and port-duty benches, and the preload's deposit is its only use
-  there. The other probes reach their signals through the module that they
+  probe and port-duty benches, and the preload's deposit and the power-up
+  state are its only uses there. The other probes reach their signals through the module that they
   are bound into.
 * ``tb/tpf_tb_port_duty.sv`` (``make port-duty``, Power section of the
   specification) binds ``tpf_tb_port_duty`` into the register-file wrapper
@@ -579,7 +604,7 @@ Six-lane derivative
 
 The six-lane derivative ``tpf6`` is ``tpf`` behind a wrapper without logic
 (``rtl/tpf6.sv``), instantiated as ``u_tpf`` with ``LANES`` 6, ``CHAINS``
-13, ``UPPER_LANES`` 2 and ``REVISION`` 0x101 (*Mineral-TPF specification*,
+13, ``UPPER_LANES`` 2 and ``REVISION`` 0x111 (*Mineral-TPF specification*,
 Six-lane derivative). It is judged by the bench, the model, the probes and
 the checks of this document, run for its level.
 
@@ -619,27 +644,53 @@ Six-lane cases
 ~~~~~~~~~~~~~~
 
 The model builds for either lane count. ``TPF_LANES`` and ``TPF_REVISION``
-are compile-time settings with the defaults 12 and 0x031, and the six-lane
-model is built with ``-DTPF_LANES=6 -DTPF_REVISION=0x101``. An odd lane
+are compile-time settings with the defaults 12 and 0x041, and the six-lane
+model is built with ``-DTPF_LANES=6 -DTPF_REVISION=0x111``. An odd lane
 count, or one outside 6 to 12, stops the build. ``make model-check`` runs
 the model's test at both lane counts, and 121 checks passed at each.
-``make cases`` writes ``tests/cases/`` with the 12-lane model, unchanged
-byte for byte, and ``tests/cases/tpf6/`` with the six-lane one (39 files,
-``revision.hex`` holding 101). The six-lane cases differ in three ways:
+``make cases`` writes ``tests/cases/`` with the 12-lane model and
+``tests/cases/tpf6/`` with the six-lane one (39 files each, ``revision.hex``
+holding 041 and 111). The six-lane cases differ in two ways:
 
 * A core line keeps the 12-lane layout of 110 hex digits at both lane
   counts, and the lanes that the build lacks read zero.
 * The directed cells that ``corners`` puts on lanes 6 and 7 wrap onto the
   build's lanes.
-* ``ring_reset`` ends with a scenario that only the six-lane cases hold: a
-  core reset inside a long ring reset, and an event accepted while the ring
-  is still in reset. No window transfer reaches the core after its reset,
-  so the event runs under the core side's reset windows, and a cell at time
-  250 falls outside window 3 (150) around its cluster's mean. The scenario
-  catches mutant 1 of the six-lane draw, which changes that reset value of
-  window 3 to 1174. The 12-lane cases must stay release 1.3's, so the
-  generator writes the scenario only when ``TPF_LANES`` is not 12, and the
-  six-lane ``ring_reset`` runs 5,571 cycles against 4,083.
+
+``ring_reset`` holds a core reset inside a long ring reset, and an event
+accepted while the ring is still in reset, under the reset windows: a cell
+at time 250 falls outside window 3 (150) around its cluster's mean. The
+scenario catches mutant 1 of the six-lane draw, which changes that reset
+value of window 3 to 1174. Both levels' cases hold it.
+
+Windows in a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the core holds the reset windows while ``ring_rst_n`` is
+low (*Mineral-TPF interface*, Resets). The model applies them from the
+edge at which a ring reset starts, with the usual margin of eight core
+cycles and 16 ring cycles before a marker counts them as certain.
+``ring_reset`` tests it three ways, at both levels:
+
+* It starts from power-up with ``rst_n`` high from cycle 5 and
+  ``ring_rst_n`` low for 760 ring cycles, and sends nine full events from
+  R + 650 while the ring is in reset. In the sign-off bench every register
+  starts from zero, which leaves the ring side quiet; the gate-level runs
+  start from random states and all ones, and the probes start it from the
+  state that sends unwritten windows (Probes).
+* It ends with windows programmed in mid-traffic (60, 30 and 700) and a
+  long ring reset after them, with an event whose marker comes 448 core
+  cycles into the reset. Its cell at 120 lies outside window 2 of 60
+  around a mean of 30 and inside 300, so the event tells the reset windows
+  from the programmed ones at the ports.
+* The four-state reset check's ``early`` order releases the core reset
+  before the ring reset acts.
+
+The fault of design review R38, the core's hold taken out, fails all three
+at ``tpf``: the sign-off bench on ``ring_reset`` in cycle 12,491, the
+probes on ``ring_reset`` in cycle 1,206 (the first event's words), and the
+reset check's ``early`` order with 225 unknown control outputs and 244
+cycles with an unknown register-file gate enable.
 
 The six-lane cases take the period of ``designs/tpf6.json``. A
 ``CASES_PERIOD`` given on make's command line sets the period of both
@@ -767,14 +818,18 @@ verdicts of both levels are recorded in *The project's own checks*
 Rebuild of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The levels share the RTL, the scripts and most settings, so the 12-lane
-build of this tree is held to release 1.3. ``make compare-release`` (level
-``tpf`` only) extracts release 1.3's commit, 3410fc7, into a separate
-tree under ``build/released/`` and builds its layout and views there. It
-then compares this tree's final DEF, netlist, LEF and pin order with the
+The levels share the RTL, the scripts and most settings, so the trees of
+the derivative's releases 1.0 and 1.0.2 held their 12-lane build to
+release 1.3. ``make compare-release`` (level ``tpf`` only) extracts a
+released commit, by default release 1.3's 3410fc7, into a separate tree
+under ``build/released/`` and builds its layout and views there. It then
+compares this tree's final DEF, netlist, LEF and pin order with the
 release's byte for byte, and the GDS layer by layer with the mask check
 (``scripts/check_masks.py``), since the GDS header carries the time of the
-run (*Design review*, D4). At commit 9292cf5 it passed:
+run (*Design review*, D4). Release 1.4 changes the 12-lane layout, so on
+its tree the target fails by design and is not one of its checks; a later
+tree that must keep release 1.4 names its commit in
+``RELEASE_SAME_COMMIT``. At commit 9292cf5 it passed:
 
 ======================= ======================= ==============================
 File                    sha256, first 16 digits Against release 1.3

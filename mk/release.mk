@@ -74,13 +74,15 @@ compare-base-views: $(RELEASE_BASE_LAYOUT) $(BUILD)/$(LEVEL)/views/$(LEVEL).lef 
 	if [ $$status = 0 ]; then echo "PASS compare_base_views"; else echo "FAIL compare_base_views"; exit 1; fi
 endif
 
-# Rebuild check of the released 12-lane layout
-# The scripts that the levels share must leave release 1.3's layout as it
-# was: its commit is built in a tree of its own, and this tree's final DEF,
-# netlist and pin order must equal its files byte for byte, and the GDS,
-# whose header carries the time of the run, layer by layer. The abstract
-# must equal the release's but for the obstructions on the layers that the
-# view step now leaves open over the supply straps.
+# Rebuild check of a released 12-lane layout, for a tree that must leave it
+# as it was: the release's commit is built in a tree of its own, and this
+# tree's final DEF, netlist and pin order must equal its files byte for
+# byte, and the GDS, whose header carries the time of the run, layer by
+# layer. The abstract must equal the release's but for the obstructions on
+# the layers that the view step now leaves open over the supply straps.
+# Release 1.4 changes the 12-lane layout, so this tree differs from the
+# default 3410fc7 by design; a later tree that keeps 1.4 gives its commit
+# as RELEASE_SAME_COMMIT.
 .PHONY: compare-release
 RELEASE_SAME_COMMIT ?= 3410fc7
 RELEASE_SAME_DIR ?= $(BUILD)/released
