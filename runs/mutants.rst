@@ -416,3 +416,38 @@ run ends open, not passed, until a proof or a test settles these
 survivors. The 12-lane block's draw on the same tree is release 1.3's:
 96.7% (29 of 30, 2 proved equivalent) and 75% (15 of 20), with the same
 six survivors.
+
+Draw of releases 1.4 and six-lane 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.4 adds the core's ring-reset synchronizer, so the
+six-lane draw changes. The sign-off run of the release build (``make
+signoff SIGNOFF_FLAGS=--record`` from an empty build folder at c10dbb3)
+gave:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 663 s
+     fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+     pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+One new mutant, 10, holds the core's synchronized ring reset high, so the
+core never takes the reset windows, and ``ring_reset`` catches it. The
+seven survivors of the full draw are the seven changes of the table above
+under new numbers, and the three control survivors keep theirs:
+
+=============== ===== ===== ===== ===== ===== ===== =====
+Change          lane  sat.  gate  busy  pass  group step1
+=============== ===== ===== ===== ===== ===== ===== =====
+Draw of 1.0     3     4     5     6     13    19    21
+Draw of 1.1     2     3     4     5     13    19    21
+=============== ===== ===== ===== ===== ===== ===== =====
+
+``make survivor-conditions LEVEL=tpf6`` on that tree gave the counts of the
+table above in every run but ``ring_reset``, which now starts from power-up
+with nine events in a long ring reset: 1,343 cycles of
+``zero_energy_write`` and 8,210 of ``reduce_idle``, and 0 of the other
+five, so the same three conditions are reached and the same four are not.
+The pending row gives the new numbers. The 12-lane draw on this tree gave
+96.7% (29 of 30, 2 proved equivalent) and 75% (15 of 20), with the same
+six survivors as release 1.3 (4, 93, 102, 104, 106 and 108).
