@@ -458,6 +458,39 @@ standard-cell area without macros, fill and taps.
      - 54,540, 40,131
      - n/a
      - ``tpf6_1_0_2.rst``
+   * - Release 1.4 and ``tpf6`` 1.1 RTL (core holds the reset windows in a ring reset), first build, empty folder
+     - 1ba90df
+     - GDS, full sign-off with ``--record``: PASS at ``tpf`` (30 passed); own checks: ``check-scan-enable`` failed, 79 pins after 2 ns (2,109.1 ps, a 20-deep chain of repair buffers)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - not recorded
+     - n/a
+     - ``release_1_4.rst``
+   * - ``scan_en`` tree rebuilt after the clock tree's repair, development build
+     - 9569feb
+     - GDS, full sign-off: PASS at ``tpf``; ``tpf6`` failed ``routing`` on one M4 spacing to the notch edge (0.042 um, wide-metal 0.072), mutants open; ``scan_en`` 287.4 ps and 254.0 ps
+     - +18.7, +18.9
+     - 0
+     - +6.8, +8.5
+     - 0
+     - 0, 1
+     - 56,474, not recorded
+     - n/a
+     - ``release_1_4.rst``
+   * - Strips on M4 and M5 along the notch's edges, empty build folder with ``--record``
+     - c10dbb3
+     - GDS, full sign-off: PASS at ``tpf`` (30 passed), OPEN at ``tpf6`` (29 passed, mutants only); own checks: all passed; figures recorded in e5fabcd
+     - +15.3 (``tpf``), +17.0 (``tpf6``)
+     - 0
+     - +4.9, +8.6
+     - 0
+     - 0
+     - 56,838, 40,067
+     - 8,885, 6,482
+     - ``release_1_4.rst``
 
 WNS and hold of the rows with a full sign-off are the sign-off command's, on
 extracted parasitics. The other rows give the flow's own figures. The
@@ -481,3 +514,7 @@ recorded by the release build's own ``make signoff``
 For the derivative's release 1.0.2 it keeps the ``tpf6`` figures recorded
 for 1.0. The 1.0.2 sign-off runs met them: every figure is 1.0's but the
 synthesized cell count, 32,201 against 32,149, within the 2% of the check.
+For release 1.4 and the derivative's release 1.1 it holds the figures of
+both levels recorded by ``make signoff SIGNOFF_FLAGS=--record`` from an
+empty build folder at c10dbb3, whose tree e5fabcd repeats with the record
+and the pictures.

@@ -10,9 +10,11 @@ outline whose notch is left for the clustering block that feeds it: at
 1.6 GHz from release 1.3, and at 1.44 GHz in release 1.2 and before. The
 same RTL at six lanes is hardened beside it as the six-lane derivative,
 level `tpf6`, for a backend region whose clustering block sends six lanes:
-10 register-file macros on an outline of its own, at 1.6 GHz.
+10 register-file macros on an outline of its own, at 1.6 GHz. Release 1.4
+of the block and release 1.1 of the derivative hold the core's windows at
+their reset values while the ring is in reset.
 
-| 12-lane block `tpf`, release 1.3 | Six-lane derivative `tpf6`, release 1.0.2 |
+| 12-lane block `tpf`, release 1.4 | Six-lane derivative `tpf6`, release 1.1 |
 |---|---|
 | ![Routed layout of the 12-lane release build](runs/layout.png) | ![Routed layout of the six-lane release build](runs/layout_tpf6.png) |
 
@@ -28,6 +30,32 @@ level `tpf6`, for a backend region whose clustering block sends six lanes:
 | 1.1.2 | 84a24f6 | `make signoff`: `SIGNOFF PASS tpf: 31 passed`, `frozen` judged and passed, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1.2* |
 | 1.1 | 01f33f6 | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.1* |
 | 1.0 | aac9ebb | `make signoff`: `SIGNOFF PASS tpf: 30 passed`, `checks: all passed`; `make release`: `SIGNOFF PASS`, nothing open | *Release 1.0* |
+
+Release 1.4 of the 12-lane block and release 1.1 of the six-lane
+derivative are built on all layers from one change of the RTL. In release
+1.3 and `tpf6` 1.0.2, a core reset released before the ring reset had
+acted after power-up let the core load a window transfer that the ring
+side sent from its power-up state, with window data that was never
+written, and keep it until the ring reset ended: events in a long ring
+reset were clipped and filtered with windows that nobody wrote, and
+nothing at the ports but the results showed it. `ring_rst_n` is now
+synchronized to `clk` as well, and the core holds its windows at their
+reset values while it is low, from power-up in either release order and
+within three core cycles of a ring reset in mid-traffic (*Mineral-TPF
+interface*, Resets; *Mineral-TPF specification*, Release 1.4). Run
+`ring_reset` now starts from such a power-up and ends with a ring reset
+after programmed windows, the testbench probes start the ring side from
+unwritten windows, and the four-state reset check also releases the core
+reset before the ring reset acts; the fault of design review R38 fails
+all three. A ring capture reads 0x041 and 0x111. The outline, the pins
+and their order are release 1.3's and `tpf6` 1.0.2's, and so are the
+abstracts, but for the open M9 and Pad of 1.3's own abstract; every other
+view is new. Two flow changes came out of the first sign-off builds: the
+clock-tree stage builds the `scan_en` tree again as a balanced tree, since
+the repairs had grown it into chains that settled 2.1 ns after the pin,
+and the floorplan keeps the wires on the pin layers a wide-metal space
+from the notch's edges (*Release 1.4 and six-lane release 1.1* run
+record).
 
 Release 1.0.2 of the six-lane derivative is release 1.0 changed in metal
 only. Release 1.0's abstract has a VDD pin shape on M9 only 0.060 um wide
@@ -89,11 +117,12 @@ Its sign-off ends open on one item: the mutant check at six lanes catches
 23 of 30 against a bar of 26, with seven survivors argued equivalent
 (*Six-lane derivative, release 1.0* and *Surviving mutants* run records;
 *Mineral-TPF specification*, Six-lane derivative). The scripts that the
-levels share leave release 1.3 as it was: `make compare-release` builds
-3410fc7 beside this tree and finds its final DEF, netlist and pin order
-byte for byte the same, and its GDS the same on every layer. It also finds
-the abstract the same but for the obstructions on M9 and Pad, which the
-views of the integration trial leave out.
+levels share left release 1.3 as it was: at the derivative's release
+commits `make compare-release` built 3410fc7 beside the tree and found its
+final DEF, netlist and pin order byte for byte the same, and its GDS the
+same on every layer. It also found the abstract the same but for the
+obstructions on M9 and Pad, which the views of the integration trial
+leave out.
 
 Release 1.3 is the 1.6 GHz speed grade: release 1.2 closed at a core
 clock of 625.0 ps on all layers, for a backend that runs the core at 40
@@ -177,22 +206,35 @@ mux form, and 54 scan flops) with their tie cells, at most 20.4 um from
 every register, and the functional change-order tooling (`make eco-patch`,
 *Functional change orders*).
 
-Releases 1.3, 1.2, 1.1.2, 1.1 and 1.0 stay buildable from their commits:
-check the commit out in a full clone and run its `make signoff`, which for
-1.3 builds 1.2's layout from 682787b first, for 1.2 builds 1.1.2's from
-84a24f6 and for 1.1.2 builds 1.1's from 01f33f6; release 1.3's own build
-rebuilt the 1.2 layout from 682787b byte for byte. Release 1.3's layout
-also comes out of the derivative's release commit unchanged, which `make
-compare-release` checks on any later tree. The RTL was frozen at commit
-e51c5d0 for 1.0; release 1.1 changed it for the revision code, release
-1.1.2 for the drop counter and its code, and release 1.2 for the clock
-gates and its code, and release 1.3 for its code alone. The derivative's
-release 1.0 made the lane split and the code parameters of `tpf`, with the
-12-lane values as their defaults, and added the wrapper `tpf6`, whose
-release 1.0.2 changed its code alone. The derivative's releases 1.0
-(53d3801) and 1.0.2 (8921e40) stay buildable in the same way; 1.0.2's
-`make signoff` builds 1.0's layout from 53d3801 first, and its base build
-gave 1.0's final DEF byte for byte (sha256 b46e1a9145fda14b...).
+Releases 1.4, 1.3, 1.2, 1.1.2, 1.1 and 1.0 stay buildable from their
+commits: check the commit out in a full clone and run its `make signoff`,
+which for 1.4 builds 1.3's layout from 3410fc7 first, for 1.3 builds
+1.2's from 682787b, for 1.2 builds 1.1.2's from 84a24f6 and for 1.1.2
+builds 1.1's from 01f33f6; release 1.4's own build rebuilt the 1.3 layout
+from 3410fc7 byte for byte (sha256 1606ea2143188c27...). The RTL was
+frozen at commit e51c5d0 for 1.0; release 1.1 changed it for the revision
+code, release 1.1.2 for the drop counter and its code, release 1.2 for the
+clock gates and its code, release 1.3 for its code alone, and release 1.4
+for the windows in a ring reset and its code. The derivative's release 1.0
+made the lane split and the code parameters of `tpf`, with the 12-lane
+values as their defaults, and added the wrapper `tpf6`, whose release
+1.0.2 changed its code alone. The derivative's releases 1.1 (with 1.4),
+1.0.2 (8921e40) and 1.0 (53d3801) stay buildable in the same way: 1.1's
+`make signoff` builds 1.0.2's layout from 8921e40, which builds 1.0's from
+53d3801 on its way, and 1.0.2's builds 1.0's. Release 1.3's layout came
+out of the derivative's release commits 53d3801 and 8921e40 unchanged, as
+`make compare-release` checked there; release 1.4 changes it, so the
+target does not apply to this tree.
+
+The change-order scripts of `tpf6` 1.0.2, which widened its VDD strap
+piece on 1.0's layout (`flow/eco_supply.py` and the strap rule of
+`flow/eco_patch.py`, `ECO_STRAP_RULES` in `mk/eco.mk`), stay in the tree.
+No layout build of this tree and no CI step applies a change script: both
+levels are all-layer releases, whose change-order stage runs only its last
+repair, and the grid step widens that piece itself. They run at 8921e40,
+whose `make signoff LEVEL=tpf6` builds 1.0's layout and patches it; in
+this tree only `make eco-patch` reaches them, in the release run's
+change-order faults and in `make eco-trial`.
 
 ## Between releases 1.1.2 and 1.2
 
@@ -229,67 +271,67 @@ the release until 1.2.
 Figures come from each release build's sign-off run unless the source
 column names one of the project's own checks (`make checks`, same build).
 
-| Target | Specification | 1.0 (aac9ebb) | 1.1 (01f33f6) | 1.1.2 (84a24f6) | 1.2 (682787b) | 1.3 (3410fc7) | Source |
-|---|---|---|---|---|---| --- |---|
-| Core clock | 1.44 GHz (694.4 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty; 1.6 GHz (625.0 ps) from 1.3 | setup slack +18.9 ps | setup slack +24.2 ps | setup slack +11.9 ps, on the drop counter that the patch changed | setup slack +23.6 ps, on a lane's product stage; the drop counter +111.1 ps; register-file gate enables +43.1 ps | 625.0 ps (1.6 GHz) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty: setup slack +17.0 ps, on a lane's accumulate loop into its bank; clock-gate enables +40.0 ps; `period_clk_ns` 0.625 | sign-off `slack` |
-| Hold | at FF, 8 ps uncertainty, both modes | +6.9 ps | +8.2 ps (bank macro inputs +10.0 ps) | +8.2 ps (bank macro inputs +10.0 ps) | +7.2 ps, on a gated bank macro input; clock-gate enables +65.7 ps | +7.1 ps, on a gated bank macro input; clock-gate enables +70.7 ps | sign-off `slack` |
-| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | sign-off `slack`, `crossings`; `make bench-probes` |
-| Scan shift | 100 MHz on both clocks, tester timing at the scan pins | setup +526.8 ps at SS; scan outputs hold +635.8 ps at FF | setup +526.6 ps at SS; scan outputs hold +621.4 ps at FF | setup +526.5 ps at SS; scan outputs hold +621.5 ps at FF | setup +552.9 ps at SS; scan outputs hold +631.8 ps at FF | setup +480.9 ps at SS (a ring-to-core crossing bound to one core period); scan outputs hold +630.6 ps at FF | sign-off `slack` |
-| Scan enable | settles within 2 ns of the shift and capture edges | latest arrival 1,674.6 ps | latest arrival 1,128.1 ps | latest arrival 1,128.1 ps | latest arrival 1,265.1 ps over 12,059 pins | latest arrival 1,406.6 ps over 12,059 pins | `make check-scan-enable` |
-| Port budgets | lanes and marker 245 ps in, cluster stream 345 ps out, ring 2.25 ns of 5 ns | met; port registers within 4.6 ps of the mean clock arrival | met; within 6.9 ps (limit 34.7 ps) | met; within 6.9 ps | met; within 6.6 ps | met at 625.0 ps; port registers within 5.3 ps at SS and 6.9 ps at FF (limit 31.3 ps) | sign-off `sdc`, `slack`, `clocks` |
-| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,534 endpoints | 26 exceptions over 1,574 endpoints, each listed with its reason | 26 exceptions over 1,572 endpoints, each listed with its reason | 26 exceptions over 1,574 endpoints, each listed with its reason | 26 exceptions over 1,570 endpoints, each listed with its reason | sign-off `corners`, `exceptions` |
-| Scan | full scan, chains of at most 800 flops | 16 chains of 193 to 782 flops, all 11,906 flops on a chain | the same; 54 spare flops outside the chains, counted apart | the same chains; the patch takes no spare flop | 16 chains of 193 to 782 flops, all 11,907 flops on a chain; spare flops apart | 16 chains of 193 to 782 flops, all 11,907 flops on a chain; spare flops apart | `make check-floorplan`, `make scan-flush` |
-| Clock gating | clock gates with test enable | 78 gates, test enable on `scan_en` | the same | the same | 152 gates, 38 of them on register-file clocks and 36 more on registers, test enable on `scan_en` | the 152 gates of 1.2, test enable on `scan_en` | final netlist |
-| Vt mix | SLVT at most 25% of cells | 7.3% of 52,879 cells | 9.4% of the 51,794 cells of the design, spares apart | 9.4% of the 51,794 cells of the design | 8.7% of the 52,568 cells of the design, spares apart | 18.0% of the 53,436 cells of the design, spares apart | `make check-vt` |
-| Outline | 1.6:1, notch 35% of the width by 40% of the height, fixed at 27,050 to 27,110 um^2 | 208.278 x 130.140 um (27,105 um^2) | the same | the same, frozen against 1.1 | the same, frozen against 1.1.2 | the same, frozen against 1.2 | sign-off `goals`, `make check-floorplan` |
-| Starting utilization | 56% | 56.0% of the L-shaped core; 60.0% routed | 56.4% with the spares; 60.2% routed | 1.1's placement; 60.2% routed | 56.3% with the spares; 60.3% routed | 56.9% with the spares; 60.9% routed | `make check-floorplan` |
-| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | the same | the same; 12 masks differ from 1.1 (M2 to M7, V1 to V6), no base layer | the same; every mask new | the same; every mask new | sign-off `routing`, `make check-floorplan` |
-| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.70% | 0.71% | 0.71% | 0.39% | 0.45% | sign-off `ir` (estimate: typical-only macro model) |
-| Latency | last word at a fixed offset, at most 648 cycles after the first cell | 600 cycles | 600 cycles | 600 cycles | 600 cycles | 600 cycles, 375.0 ns at 1.6 GHz | bench, `latency_cycles` |
-| Throughput | one event per 648 cycles | one event-time word per 648 cycles | the same | the same | the same | one event-time word per 648 cycles; 100 events at the 720-cycle spacing in run `sustained` | bench, `slot_cycles` |
-| Function | bit-exact against the C reference model | 12 bench runs pass; coverage 100%; mutants 90% and 80% | the same, with the revision code checked at every capture; the same 7 survivors | the same, with the drop counter held at 0xFFFF past 65,540 drops; coverage 100%; mutants 93% and 80%, 6 survivors | the same; coverage 100%; mutants 97% and 75%, 6 survivors, one of them new and changing power only | the same, with the sustained run; coverage 100%; mutants 97% and 75%, the same six survivors | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Size | at most 104,000 placed cells and 19 SRAM macros | 52,879 placed (42,663 synthesized) | 52,898 placed, 1,104 of them spares and ties (42,491 synthesized) | 52,898 placed, none added, removed, moved or resized (42,889 synthesized) | 53,672 placed (42,456 synthesized) | 54,540 placed (43,256 synthesized) | sign-off `placement`, `size` |
-| Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | 546 free spares; the lattice as placed within 20.4 um, the free AND2, OR2 and NOR2 within 36.6 um | 552 spares and 552 tie cells laid out anew, farthest register 21.3 um; none used | 552 spares and 552 tie cells laid out anew, farthest register 20.4 um; none used | `make check-spares` |
-| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; DRC on 11 further draws, 12 of the 13 windows of the patch; `frozen` keeps base layers, pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules, LVS clean; DRC on 6 further draws, 171 of 294 windows in all; `frozen` keeps pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules, LVS clean; `frozen` keeps pins, pin order and outline | sign-off `routing`, `drc`, `lvs`, `frozen` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | all six readers pass; LEF and pin order byte for byte 1.1's | all six readers pass; LEF and pin order byte for byte 1.1.2's | all six readers pass at 625.0 ps; LEF and pin order byte for byte 1.2's | `make check-views` |
-| Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | 18 in every run, 16 more at a release | 19 in every run, 16 more at a release | sign-off `faults` |
-| Power | the sustained workload at TT, with 0.8 mW added for each register file; at most 95 mW from release 1.2 | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | 187.3 mW, 165.1 mW in the macros: 147.3 mW at their clock pins, 102.5 mW of that in cycles without an access to the port (*Power of release 1.1.2*) | 78.5 mW, budget 95 mW; 62.5 mW in the macros, 44.8 mW of it at their clock pins in cycles with an access (*Power of release 1.2*) | 85.2 mW at 1.6 GHz, budget 95 mW; 67.4 mW in the macros, 49.6 mW of it at their clock pins (*Power of release 1.3*) | sign-off `power` (estimate); `make power-report` |
+| Target | Specification | 1.0 (aac9ebb) | 1.1 (01f33f6) | 1.1.2 (84a24f6) | 1.2 (682787b) | 1.3 (3410fc7) | 1.4 (e5fabcd) | Source |
+|---|---|---|---|---|---| --- | --- |---|
+| Core clock | 1.44 GHz (694.4 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty; 1.6 GHz (625.0 ps) from 1.3 | setup slack +18.9 ps | setup slack +24.2 ps | setup slack +11.9 ps, on the drop counter that the patch changed | setup slack +23.6 ps, on a lane's product stage; the drop counter +111.1 ps; register-file gate enables +43.1 ps | 625.0 ps (1.6 GHz) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty: setup slack +17.0 ps, on a lane's accumulate loop into its bank; clock-gate enables +40.0 ps; `period_clk_ns` 0.625 | 625.0 ps at SS: setup slack +15.3 ps, on a lane's product stage; `period_clk_ns` 0.625 | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty, both modes | +6.9 ps | +8.2 ps (bank macro inputs +10.0 ps) | +8.2 ps (bank macro inputs +10.0 ps) | +7.2 ps, on a gated bank macro input; clock-gate enables +65.7 ps | +7.1 ps, on a gated bank macro input; clock-gate enables +70.7 ps | +4.9 ps, on a bank macro's write data | sign-off `slack` |
+| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 74 crossings with listed schemes | met; 75 crossings with listed schemes | sign-off `slack`, `crossings`; `make bench-probes` |
+| Scan shift | 100 MHz on both clocks, tester timing at the scan pins | setup +526.8 ps at SS; scan outputs hold +635.8 ps at FF | setup +526.6 ps at SS; scan outputs hold +621.4 ps at FF | setup +526.5 ps at SS; scan outputs hold +621.5 ps at FF | setup +552.9 ps at SS; scan outputs hold +631.8 ps at FF | setup +480.9 ps at SS (a ring-to-core crossing bound to one core period); scan outputs hold +630.6 ps at FF | setup +483.9 ps at SS; scan outputs hold +631.8 ps at FF | sign-off `slack` |
+| Scan enable | settles within 2 ns of the shift and capture edges | latest arrival 1,674.6 ps | latest arrival 1,128.1 ps | latest arrival 1,128.1 ps | latest arrival 1,265.1 ps over 12,059 pins | latest arrival 1,406.6 ps over 12,059 pins | latest arrival 290.8 ps over 12,061 pins, from the rebuilt `scan_en` tree | `make check-scan-enable` |
+| Port budgets | lanes and marker 245 ps in, cluster stream 345 ps out, ring 2.25 ns of 5 ns | met; port registers within 4.6 ps of the mean clock arrival | met; within 6.9 ps (limit 34.7 ps) | met; within 6.9 ps | met; within 6.6 ps | met at 625.0 ps; port registers within 5.3 ps at SS and 6.9 ps at FF (limit 31.3 ps) | met at 625.0 ps; port registers within 8.6 ps at SS and 7.9 ps at FF (limit 31.3 ps) | sign-off `sdc`, `slack`, `clocks` |
+| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,534 endpoints | 26 exceptions over 1,574 endpoints, each listed with its reason | 26 exceptions over 1,572 endpoints, each listed with its reason | 26 exceptions over 1,574 endpoints, each listed with its reason | 26 exceptions over 1,570 endpoints, each listed with its reason | 26 exceptions over 1,578 endpoints, each listed with its reason | sign-off `corners`, `exceptions` |
+| Scan | full scan, chains of at most 800 flops | 16 chains of 193 to 782 flops, all 11,906 flops on a chain | the same; 54 spare flops outside the chains, counted apart | the same chains; the patch takes no spare flop | 16 chains of 193 to 782 flops, all 11,907 flops on a chain; spare flops apart | 16 chains of 193 to 782 flops, all 11,907 flops on a chain; spare flops apart | 16 chains of 193 to 783 flops, all 11,909 flops on a chain; spare flops apart | `make check-floorplan`, `make scan-flush` |
+| Clock gating | clock gates with test enable | 78 gates, test enable on `scan_en` | the same | the same | 152 gates, 38 of them on register-file clocks and 36 more on registers, test enable on `scan_en` | the 152 gates of 1.2, test enable on `scan_en` | the 152 gates of 1.2, test enable on `scan_en` | final netlist |
+| Vt mix | SLVT at most 25% of cells | 7.3% of 52,879 cells | 9.4% of the 51,794 cells of the design, spares apart | 9.4% of the 51,794 cells of the design | 8.7% of the 52,568 cells of the design, spares apart | 18.0% of the 53,436 cells of the design, spares apart | 13.9% of the 55,734 cells of the design, spares apart | `make check-vt` |
+| Outline | 1.6:1, notch 35% of the width by 40% of the height, fixed at 27,050 to 27,110 um^2 | 208.278 x 130.140 um (27,105 um^2) | the same | the same, frozen against 1.1 | the same, frozen against 1.1.2 | the same, frozen against 1.2 | the same, frozen against 1.3 | sign-off `goals`, `make check-floorplan` |
+| Starting utilization | 56% | 56.0% of the L-shaped core; 60.0% routed | 56.4% with the spares; 60.2% routed | 1.1's placement; 60.2% routed | 56.3% with the spares; 60.3% routed | 56.9% with the spares; 60.9% routed | 56.9% with the spares; 61.7% routed | `make check-floorplan` |
+| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | the same | the same; 12 masks differ from 1.1 (M2 to M7, V1 to V6), no base layer | the same; every mask new | the same; every mask new | the same; every mask new | sign-off `routing`, `make check-floorplan` |
+| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.70% | 0.71% | 0.71% | 0.39% | 0.45% | 0.40% | sign-off `ir` (estimate: typical-only macro model) |
+| Latency | last word at a fixed offset, at most 648 cycles after the first cell | 600 cycles | 600 cycles | 600 cycles | 600 cycles | 600 cycles, 375.0 ns at 1.6 GHz | 600 cycles, 375.0 ns at 1.6 GHz | bench, `latency_cycles` |
+| Throughput | one event per 648 cycles | one event-time word per 648 cycles | the same | the same | the same | one event-time word per 648 cycles; 100 events at the 720-cycle spacing in run `sustained` | the same, with the sustained run | bench, `slot_cycles` |
+| Function | bit-exact against the C reference model | 12 bench runs pass; coverage 100%; mutants 90% and 80% | the same, with the revision code checked at every capture; the same 7 survivors | the same, with the drop counter held at 0xFFFF past 65,540 drops; coverage 100%; mutants 93% and 80%, 6 survivors | the same; coverage 100%; mutants 97% and 75%, 6 survivors, one of them new and changing power only | the same, with the sustained run; coverage 100%; mutants 97% and 75%, the same six survivors | the same, with `ring_reset` from power-up through a long ring reset; coverage 100%; mutants 97% and 75%, the same six survivors | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Size | at most 104,000 placed cells and 19 SRAM macros | 52,879 placed (42,663 synthesized) | 52,898 placed, 1,104 of them spares and ties (42,491 synthesized) | 52,898 placed, none added, removed, moved or resized (42,889 synthesized) | 53,672 placed (42,456 synthesized) | 54,540 placed (43,256 synthesized) | 56,838 placed (43,519 synthesized) | sign-off `placement`, `size` |
+| Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | 546 free spares; the lattice as placed within 20.4 um, the free AND2, OR2 and NOR2 within 36.6 um | 552 spares and 552 tie cells laid out anew, farthest register 21.3 um; none used | 552 spares and 552 tie cells laid out anew, farthest register 20.4 um; none used | 552 spares and 552 tie cells laid out anew, farthest register 20.4 um; none used | `make check-spares` |
+| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; DRC on 11 further draws, 12 of the 13 windows of the patch; `frozen` keeps base layers, pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules, LVS clean; DRC on 6 further draws, 171 of 294 windows in all; `frozen` keeps pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules, LVS clean; `frozen` keeps pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules (59 of 294 windows), LVS clean; `frozen` keeps pins, pin order and outline | sign-off `routing`, `drc`, `lvs`, `frozen` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | all six readers pass; LEF and pin order byte for byte 1.1's | all six readers pass; LEF and pin order byte for byte 1.1.2's | all six readers pass at 625.0 ps; LEF and pin order byte for byte 1.2's | all six readers pass; LEF 1.3's but for the open M9 and Pad, pin order 1.3's | `make check-views` |
+| Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | 18 in every run, 16 more at a release | 19 in every run, 16 more at a release | 22 in every run, 17 more at a release | sign-off `faults` |
+| Power | the sustained workload at TT, with 0.8 mW added for each register file; at most 95 mW from release 1.2 | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | 187.3 mW, 165.1 mW in the macros: 147.3 mW at their clock pins, 102.5 mW of that in cycles without an access to the port (*Power of release 1.1.2*) | 78.5 mW, budget 95 mW; 62.5 mW in the macros, 44.8 mW of it at their clock pins in cycles with an access (*Power of release 1.2*) | 85.2 mW at 1.6 GHz, budget 95 mW; 67.4 mW in the macros, 49.6 mW of it at their clock pins (*Power of release 1.3*) | 85.5 mW at 1.6 GHz, budget 95 mW; 67.4 mW in the macros | sign-off `power` (estimate); `make power-report` |
 
 The six-lane derivative's targets are the 12-lane block's at 1.6 GHz,
 with its own outline, size and power budget:
 
-| Target | Specification | `tpf6` 1.0 (53d3801) | `tpf6` 1.0.2 (8921e40) | Source |
-|---|---|---|---|---|
-| Core clock | 1.6 GHz (625.0 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +17.9 ps, on the fit's event-time word; `period_clk_ns` 0.625 | setup slack +17.9 ps, 1.0's path and figure to the digit; `period_clk_ns` 0.625 | sign-off `slack`, `goals` |
-| Hold | at FF, 8 ps uncertainty, both modes | +8.3 ps, on a scan path between two histogram bins | +8.3 ps, the same path | sign-off `slack` |
-| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | the same; 74 crossings with listed schemes | sign-off `slack`, `crossings` |
-| Scan shift | 100 MHz on both clocks | setup +475.9 ps at SS | setup +475.9 ps at SS | sign-off `slack` |
-| Scan enable | settles within 2 ns | latest arrival 1,181.2 ps over 9,361 pins | latest arrival 1,181.2 ps over 9,361 pins | `make check-scan-enable LEVEL=tpf6` |
-| Port budgets | as the 12-lane block's, in ns | met; port registers within 7.0 ps of the mean arrival at SS (limit 31.3 ps) | met; within 7.0 ps (limit 31.3 ps) | sign-off `sdc`, `slack`, `clocks` |
-| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,160 endpoints | the same; 26 exceptions over 1,160 endpoints | sign-off `corners`, `exceptions` |
-| Scan | full scan, chains of at most 800 flops, count from the flops | 13 chains of 193 to 755 flops, all 9,239 flops on a chain; 50 spare flops apart | 1.0's chains; the patch takes no spare flop | `make check-floorplan scan-flush LEVEL=tpf6` |
-| Clock gating | every gate of release 1.3, test enable on `scan_en` | 122 gates on `clk`, test enable on `scan_en` | 1.0's 122 gates | final netlist, `make power-report` |
-| Vt mix | SLVT at most 25% | 15.2% of the 39,123 cells of the design, spares apart | 15.2% of the 39,123 cells of the design | `make check-vt LEVEL=tpf6` |
-| Outline | 1.6:1, notch 35% x 40%, derived from the first synthesis at 56% and frozen, `die_area_um2` within 0.2% | 171.936 x 107.460 um (18,476 um^2), notch 60.156 x 42.930 um | the same, frozen against 1.0 | sign-off `goals`, `make check-floorplan LEVEL=tpf6` |
-| Starting utilization | 56% | 55.8% of the L-shaped core by the outline's rule, 56.4% with the spares; 60.8% routed | 1.0's placement; 60.8% routed | `flow/outline.py`, `make check-floorplan LEVEL=tpf6` |
-| Pins | lanes 0 and 1 and the marker down the notch's vertical edge, 2 to 5 along its horizontal edge (`UPPER_LANES` = 2); `out_*` left; the rest bottom | as specified; the lane-split check fails a 3/3 placement | 1.0's signal pins and order, frozen against 1.0 | `make check-floorplan LEVEL=tpf6`, fault `floorplan_lane_split` |
-| Floorplan | one macro row under the notch, each front end beside its bank | 3 macros in the upper row, 7 in the bottom row, R0 or MY | 1.0's | `make check-floorplan LEVEL=tpf6` |
-| Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | the same; 5 masks differ from 1.0 (M2, V1, V2, M3, M9), no base layer | sign-off `routing` |
-| Supply pins | every M9 supply pin shape wide enough for a chip strap, 0.96 um | one VDD shape 0.060 um wide, the only feed of 457 cells | 104 shapes, each 0.96 um wide; the VDD piece widened, every rail fed from a whole strap | `make check-lef`, `make check-supply`, `make integration-trial` |
-| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.37% on VDD, 0.35% on VSS | 0.37% on VDD, 0.35% on VSS | sign-off `ir` (estimate) |
-| Latency | at most 648 cycles, fixed | 600 cycles, 375.0 ns | 600 cycles, 375.0 ns | bench, `latency_cycles` |
-| Throughput | one event per 648 cycles; 720 cycles at 1.6 GHz | one event-time word per 648 cycles; 100 events at 720 cycles in run `sustained` | the same | bench, `slot_cycles` |
-| Function | bit-exact against the C model built for 6 lanes | 12 bench runs pass on the RTL and, from four starts each, on the synthesized and final netlists; coverage 100%; mutants 76.7% (open) and 85% | the same runs pass at RTL and gate level, every ring capture reading 0x102; coverage 100%; mutants 76.7% (open, the same seven survivors) and 85% | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Size | at most 74,000 placed cells, 10 macros | 40,131 placed (32,149 synthesized) | 40,131 placed, none added, removed, moved or resized (32,201 synthesized) | sign-off `placement`, `size` |
-| Spare cells | about 1% of placed cells, each kind within 25 um of every register | 504 spares and 504 tie cells, farthest register 23.2 um | 1.0's 504 spares and ties, none used; farthest register 23.2 um | `make check-spares LEVEL=tpf6` |
-| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules on seven draws (116 of 198 windows), LVS clean | 0 router violations, 0 DRC markers in the judged rules on ten draws (126 of 198 windows; three of the six windows with a changed shape), LVS clean; `frozen` keeps base layers, pins, pin order and outline | sign-off `routing`, `drc`, `lvs` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass; abstract and pin order 1.0's but for the widened VDD shape | `make check-views LEVEL=tpf6` |
-| Faults | every review finding's test and every own check seen to fail | 20 in every run, 17 more at a release (37 at the release run) | 20 in every run, 20 more at a release (40 at the release run), among them 1.0's abstract in `check-lef` and the strap cut back in `check-supply` | sign-off `faults` |
-| Power | the workload at TT with 0.8 mW for each register file, at most 55 mW | 46.7 mW, 35.1 mW of it in the register files | 46.7 mW, 1.0's figure | sign-off `power` (estimate); `make power-report LEVEL=tpf6` |
+| Target | Specification | `tpf6` 1.0 (53d3801) | `tpf6` 1.0.2 (8921e40) | `tpf6` 1.1 (e5fabcd) | Source |
+|---|---|---|---| --- |---|
+| Core clock | 1.6 GHz (625.0 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps setup uncertainty | setup slack +17.9 ps, on the fit's event-time word; `period_clk_ns` 0.625 | setup slack +17.9 ps, 1.0's path and figure to the digit; `period_clk_ns` 0.625 | setup slack +17.0 ps, on a lane's product stage; `period_clk_ns` 0.625 | sign-off `slack`, `goals` |
+| Hold | at FF, 8 ps uncertainty, both modes | +8.3 ps, on a scan path between two histogram bins | +8.3 ps, the same path | +8.6 ps, on a bank macro's write data | sign-off `slack` |
+| Ring clock | 200 MHz, asynchronous to the core | met; 74 crossings with listed schemes | the same; 74 crossings with listed schemes | met; 75 crossings with listed schemes | sign-off `slack`, `crossings` |
+| Scan shift | 100 MHz on both clocks | setup +475.9 ps at SS | setup +475.9 ps at SS | setup +472.4 ps at SS | sign-off `slack` |
+| Scan enable | settles within 2 ns | latest arrival 1,181.2 ps over 9,361 pins | latest arrival 1,181.2 ps over 9,361 pins | latest arrival 242.9 ps over 9,363 pins, from the rebuilt `scan_en` tree | `make check-scan-enable LEVEL=tpf6` |
+| Port budgets | as the 12-lane block's, in ns | met; port registers within 7.0 ps of the mean arrival at SS (limit 31.3 ps) | met; within 7.0 ps (limit 31.3 ps) | met; within 4.0 ps at SS and 4.4 ps at FF (limit 31.3 ps) | sign-off `sdc`, `slack`, `clocks` |
+| Modes | functional and scan shift | both timed at SS, TT and FF; 26 exceptions over 1,160 endpoints | the same; 26 exceptions over 1,160 endpoints | 26 exceptions over 1,160 endpoints | sign-off `corners`, `exceptions` |
+| Scan | full scan, chains of at most 800 flops, count from the flops | 13 chains of 193 to 755 flops, all 9,239 flops on a chain; 50 spare flops apart | 1.0's chains; the patch takes no spare flop | 13 chains of 193 to 755 flops, all 9,241 flops on a chain; 50 spare flops apart | `make check-floorplan scan-flush LEVEL=tpf6` |
+| Clock gating | every gate of release 1.3, test enable on `scan_en` | 122 gates on `clk`, test enable on `scan_en` | 1.0's 122 gates | 122 gates on `clk`, test enable on `scan_en` | final netlist, `make power-report` |
+| Vt mix | SLVT at most 25% | 15.2% of the 39,123 cells of the design, spares apart | 15.2% of the 39,123 cells of the design | 15.4% of the 39,059 cells of the design | `make check-vt LEVEL=tpf6` |
+| Outline | 1.6:1, notch 35% x 40%, derived from the first synthesis at 56% and frozen, `die_area_um2` within 0.2% | 171.936 x 107.460 um (18,476 um^2), notch 60.156 x 42.930 um | the same, frozen against 1.0 | the same, frozen against 1.0.2 | sign-off `goals`, `make check-floorplan LEVEL=tpf6` |
+| Starting utilization | 56% | 55.8% of the L-shaped core by the outline's rule, 56.4% with the spares; 60.8% routed | 1.0's placement; 60.8% routed | 56.4% with the spares; 60.7% routed | `flow/outline.py`, `make check-floorplan LEVEL=tpf6` |
+| Pins | lanes 0 and 1 and the marker down the notch's vertical edge, 2 to 5 along its horizontal edge (`UPPER_LANES` = 2); `out_*` left; the rest bottom | as specified; the lane-split check fails a 3/3 placement | 1.0's signal pins and order, frozen against 1.0 | 1.0.2's signal pins and order, frozen against 1.0.2 | `make check-floorplan LEVEL=tpf6`, fault `floorplan_lane_split` |
+| Floorplan | one macro row under the notch, each front end beside its bank | 3 macros in the upper row, 7 in the bottom row, R0 or MY | 1.0's | one macro row under the notch, each front end beside its bank (`make check-floorplan LEVEL=tpf6`) | `make check-floorplan LEVEL=tpf6` |
+| Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7, straps M8 and M9, supply pins on M9 | the same; 5 masks differ from 1.0 (M2, V1, V2, M3, M9), no base layer | the same; every mask new | sign-off `routing` |
+| Supply pins | every M9 supply pin shape wide enough for a chip strap, 0.96 um | one VDD shape 0.060 um wide, the only feed of 457 cells | 104 shapes, each 0.96 um wide; the VDD piece widened, every rail fed from a whole strap | 104 shapes, each 0.96 um wide; the grid step widens the VDD piece, every rail fed from a whole strap | `make check-lef`, `make check-supply`, `make integration-trial` |
+| Static IR drop | at most 3% per rail, 0.8 mW per macro | 0.37% on VDD, 0.35% on VSS | 0.37% on VDD, 0.35% on VSS | 0.43% on VDD, 0.43% on VSS | sign-off `ir` (estimate) |
+| Latency | at most 648 cycles, fixed | 600 cycles, 375.0 ns | 600 cycles, 375.0 ns | 600 cycles, 375.0 ns | bench, `latency_cycles` |
+| Throughput | one event per 648 cycles; 720 cycles at 1.6 GHz | one event-time word per 648 cycles; 100 events at 720 cycles in run `sustained` | the same | the same | bench, `slot_cycles` |
+| Function | bit-exact against the C model built for 6 lanes | 12 bench runs pass on the RTL and, from four starts each, on the synthesized and final netlists; coverage 100%; mutants 76.7% (open) and 85% | the same runs pass at RTL and gate level, every ring capture reading 0x102; coverage 100%; mutants 76.7% (open, the same seven survivors) and 85% | the same runs pass at RTL and gate level, with `ring_reset` from power-up through a long ring reset, every ring capture reading 0x111; coverage 100%; mutants 76.7% (open, the same seven survivors renumbered) and 85% | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Size | at most 74,000 placed cells, 10 macros | 40,131 placed (32,149 synthesized) | 40,131 placed, none added, removed, moved or resized (32,201 synthesized) | 40,067 placed (32,173 synthesized) | sign-off `placement`, `size` |
+| Spare cells | about 1% of placed cells, each kind within 25 um of every register | 504 spares and 504 tie cells, farthest register 23.2 um | 1.0's 504 spares and ties, none used; farthest register 23.2 um | 504 spares and 504 tie cells laid out anew, farthest register 23.3 um; none used | `make check-spares LEVEL=tpf6` |
+| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules on seven draws (116 of 198 windows), LVS clean | 0 router violations, 0 DRC markers in the judged rules on ten draws (126 of 198 windows; three of the six windows with a changed shape), LVS clean; `frozen` keeps base layers, pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules (40 of 198 windows), LVS clean; `frozen` keeps pins, pin order and outline | sign-off `routing`, `drc`, `lvs` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass; abstract and pin order 1.0's but for the widened VDD shape | all six readers pass; abstract and pin order 1.0.2's | `make check-views LEVEL=tpf6` |
+| Faults | every review finding's test and every own check seen to fail | 20 in every run, 17 more at a release (37 at the release run) | 20 in every run, 20 more at a release (40 at the release run), among them 1.0's abstract in `check-lef` and the strap cut back in `check-supply` | 23 in every run, 20 more at a release | sign-off `faults` |
+| Power | the workload at TT with 0.8 mW for each register file, at most 55 mW | 46.7 mW, 35.1 mW of it in the register files | 46.7 mW, 1.0's figure | 46.6 mW, 35.1 mW of it in the register files | sign-off `power` (estimate); `make power-report LEVEL=tpf6` |
 
 What is closed: every target above, in the sign-off runs and the own checks
-of all five 12-lane releases and of the derivative's releases 1.0 and 1.0.2,
-but two, and 1.0's supply pin shape, which 1.0.2 mends.
+of all six 12-lane releases and of the derivative's releases 1.0, 1.0.2 and
+1.1, but two, and 1.0's supply pin shape, which 1.0.2 mends.
 The derivative's mutant check catches 23 of the 30 mutants of its draw,
 under the bar of 26, so its sign-off run ends open with that one item in
 `signoff/pending`: the wrapper puts every name below `u_tpf`, so the draw
@@ -311,11 +353,17 @@ whether the ports differ it cannot decide with the macros as boxes, so the
 mutant stays argued (*Release 1.3* run record). What stays open, none of it
 judged by the sign-off limits:
 
-- Release 1.3's worst hold path, +7.1 ps at FF, ends on a gated bank macro
-  input, as in 1.2 (+7.2 ps). Its worst setup path, +17.0 ps at SS, is the
-  lanes' accumulate loop into the bank write data, which the specification
-  fixes at one cycle after the registered bank read; the next grade would
-  start there.
+- Release 1.4's worst hold path, +4.9 ps at FF, ends on a bank macro's
+  write data, as in 1.3 (+7.1 ps) and 1.2 (+7.2 ps). Its worst setup path,
+  +15.3 ps at SS, is a lane's product stage; in 1.3 it was the lanes'
+  accumulate loop into the bank write data (+17.0 ps), which the
+  specification fixes at one cycle after the registered bank read. The
+  next grade would start there.
+- Release 1.4 has 2,298 more placed cells than 1.3 (56,838 against
+  54,540) from 263 more synthesized: after the clock tree its placement
+  missed setup by 56.7 ps at SS against 1.3's 20.7 ps, and the repairs
+  added buffers where 1.3's had swapped more cells to SLVT (13.9% against
+  18.0%). The count stays within the limit of 104,000.
 - 672 registers on `clk` stay ungated and draw 1.3 mW: the port
   registers, the synchronizers, flags read in every cycle and small
   counters (*Mineral-TPF specification*, Clock gates). The power figure
@@ -361,15 +409,25 @@ judged by the sign-off limits:
   since it does not judge two blocks against each other; the kit's
   technology LEF has no OVERLAP layer, so the abstract carries no OVERLAP
   shape of the L.
-- `tpf6` 1.0.2's widened VDD strap lies 0.086 um off the 3.24 um pattern,
-  and pdngen drops a chip strap that close to the VSS strap, so a chip
-  team lays that one strap by hand (integration notes, Power). Ten DRC
-  draws of 1.0.2 reached three of the six windows with a changed shape;
-  the three that hold most of the widened strap were never drawn (*Six-lane
-  derivative, release 1.0.2*). The grid step's widening rule has run on an
-  all-layer floorplan of `tpf6`, not on a routed all-layer build.
-- No metal-only trial was run on the 1.3 layout; the trial patch steps the
-  code to 0x032 (`make eco-trial`), and the last trial passed on 1.2's.
+- `tpf6`'s widened VDD strap (from 1.0.2, and in 1.1 from the grid step of
+  the routed all-layer build, at the same place) lies 0.086 um off the
+  3.24 um pattern, and pdngen drops a chip strap that close to the VSS
+  strap, so a chip team lays that one strap by hand (integration notes,
+  Power). The sign-off DRC draw of the 1.1 layout (40 of 198 windows)
+  left out the four windows that the widened piece crosses.
+- No metal-only trial was run on the 1.4 or 1.3 layouts; the trial patch
+  steps the code to 0x042 (`make eco-trial`), and the last trial passed on
+  1.2's.
+- The core holds the reset windows from the third core cycle after
+  `ring_rst_n` falls; the sign-off bench starts every register at zero,
+  which leaves the ring side quiet at power-up, so the power-up case is
+  judged at RTL only by the testbench probes (which force the state) and
+  the four-state reset check, and at gate level by sign-off's runs from
+  random states and all ones. At 1.0 GHz the case generator cannot write
+  `ring_reset`'s 12-cycle ring reset in mid-traffic (`ring reset ends too
+  early`), so the interface's 1.0 GHz end is backed by the random runs and
+  `reset_mix` at that period, not by every run (*Release 1.4 and six-lane
+  release 1.1*).
 - The bench at 625 ps also passes the cases written for 694.4 ps, since
   the case generator keeps margins on ring timing; only `make cases-check`
   (in CI) sees a case set for the wrong period (*Mineral-TPF
@@ -444,7 +502,7 @@ releases build theirs in turn (1.2 needs 84a24f6, which needs 01f33f6). Other ta
 | `make cases-check` | regenerates every case file of both folders into the build folder and fails where a committed one differs |
 | `make power-run` | the sign-off power check alone, into `build/signoff/power` |
 | `make power-report` | the power of that run by cause, with the register files' port duty of the workload (`make port-duty`), into `build/checks/power/` |
-| `make release-base` | release 1.2's finished layout, built from its commit in `build/base/`, whose pins, pin order and outline this release keeps; with `LEVEL=tpf6`, release 1.0's layout from 53d3801 in `build/base-tpf6/`, which release 1.0.2 patches |
+| `make release-base` | release 1.3's finished layout, built from its commit (3410fc7) in `build/base/`, whose pins, pin order and outline release 1.4 keeps; with `LEVEL=tpf6`, release 1.0.2's layout from 8921e40 in `build/base-tpf6/`, whose signal pins, pin order and outline release 1.1 keeps |
 | `make timing-classes` | setup at SS and hold at FF of the finished layout by the specification's path classes, into `build/checks/classes/` |
 | `make synth floorplan place cts route eco finish` | this release on all layers, stage by stage: synthesis, floorplan, placement with the spares, clock tree, routing, the last repair, the final database and GDS, into `build/tpf/` |
 | `make synth eco finish RELEASE_KIND=metal RELEASE_BASE_COMMIT=C` | a metal-only release of the layout of commit C, with `eco_metal_only` set to 1 in the flow's settings: that layout built from its commit, and the change order of this tree's RTL on it (*Functional change orders*) |
@@ -454,9 +512,9 @@ releases build theirs in turn (1.2 needs 84a24f6, which needs 01f33f6). Other ta
 | `make release` | the sign-off run with the release bars |
 | `make exception-report` | every timing exception with its endpoint count, in each mode |
 | `make eco-patch ECO_NETLIST=...` | the change script that patches a routed layout to the changed RTL's netlist (*Functional change orders*) |
-| `make compare-release` | builds release 1.3 (3410fc7) in `build/released/` and holds this tree's 12-lane final DEF, netlist and pin order to it byte for byte, its GDS layer by layer, and its abstract to 1.3's but for the obstructions on M9 and Pad |
+| `make compare-release` | builds a released 12-lane commit (`RELEASE_SAME_COMMIT`, by default release 1.3's 3410fc7) in `build/released/` and holds this tree's 12-lane final DEF, netlist and pin order to it byte for byte, its GDS layer by layer, and its abstract to the release's but for the obstructions on M9 and Pad; for a tree that must keep a release's layout, which release 1.4's does not |
 | `make integration-trial` | each level's abstract, pin order, netlist and SS model in a parent beside a stand-in clustering block: the parent written, its grid built, every net routed and checked, with four planted faults, the wire delay at SS against the port budgets and once against budgets scaled far down, which must fail, `check_placement`, and pictures, into `build/integration/` |
-| `make eco-trial` | a metal-only trial change (0x032 from 1.3; last run for 1.2 at 0x022) on a copy of the tree, patched onto the finished layout and judged by sign-off, the scan check and the scan flush |
+| `make eco-trial` | a metal-only trial change (0x042 from 1.4; last run for 1.2 at 0x022) on a copy of the tree, patched onto the finished layout and judged by sign-off, the scan check and the scan flush |
 
 Each stage saves its database and reruns only when the content of its inputs
 changes. `build/` may be a link to a folder elsewhere.
