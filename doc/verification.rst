@@ -108,8 +108,8 @@ Every run checks the revision code (*Mineral-TPF specification*, Revision
 code) in bits 7:4 of bytes 1, 3 and 5 as each captured byte leaves the ring,
 bit by bit, and names the code bit with its byte and bit place on a
 mismatch. The code that the bench expects is the model's: ``make cases``
-writes ``TPF_REVISION`` into ``revision.hex`` beside the cases (031 in
-``tests/cases/revision.hex``, 101 in ``tests/cases/tpf6/revision.hex``), and
+writes ``TPF_REVISION`` into ``revision.hex`` beside the cases (041 in
+``tests/cases/revision.hex``, 111 in ``tests/cases/tpf6/revision.hex``), and
 the bench reads it before the run starts and prints it (``revision code 012
 expected, from tests/cases/revision.hex`` in release 1.1.2). The bench
 follows which captured byte each segment byte holds, in both outcomes where
@@ -142,8 +142,9 @@ a comment line alone                the same message with 0 codes
 
 Two of them are sign-off faults, planted in every sign-off run: the case
 file patched to another code and the file removed
-(``revision_case_missing``). From release 1.3, whose RTL reads 0x031, the
-patched file reads 0x032 (``tests/cases/faults/revision_case_032.patch``).
+(``revision_case_missing``). The patched file reads the code of the next
+metal-only change, 0x042 for release 1.4's 0x041
+(``tests/cases/faults/revision_case_042.patch``), and 0x112 at six lanes.
 ``make cases-check``, which CI runs, regenerates the case files of both
 folders into the build folder, prints a PASS or FAIL line for each folder,
 and fails when a committed file differs from the model's or is no longer
@@ -692,6 +693,15 @@ probes on ``ring_reset`` in cycle 1,206 (the first event's words), and the
 reset check's ``early`` order with 225 unknown control outputs and 244
 cycles with an unknown register-file gate enable.
 
+Both sign-off configurations plant it in every run, as three faults:
+``review_r38_ring_reset_windows`` (``fails = "bench"``),
+``probes_power_up_windows`` (``make bench-probes``, which prints ``bench
+probes: +test=ring_reset FAILED``) and ``reset_check_early_release``
+(``make reset-check``, ``FAIL reset_check: release order early``). With
+them the 12-lane configuration plants 22 faults in every run and 17 more
+at a release, and the six-lane one 23 and 20. In the sign-off runs of the
+release builds of 1.4 and ``tpf6`` 1.1 all six failed as planted.
+
 The six-lane cases take the period of ``designs/tpf6.json``. A
 ``CASES_PERIOD`` given on make's command line sets the period of both
 folders unless ``CASES6_PERIOD`` is given as well, so the fault
@@ -781,7 +791,7 @@ configuration, with the derivative's paths and messages, and
 the reset check, are planted in every sign-off run and 17 only at a
 release, so a sign-off run of the derivative plants 20 faults, and 17 more
 at a release. Each of the 19 was seen to fail by its command when it was
-added, but no sign-off run has planted them yet.
+added, and the derivative's release runs plant them all.
 
 Checks of each level
 ~~~~~~~~~~~~~~~~~~~~
