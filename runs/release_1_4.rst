@@ -193,3 +193,36 @@ The DRC draw of ``tpf6`` left out the four windows of column 0 below
 y = 39 um, which the widened VDD strap piece (y 2.15 to 31.09 um)
 crosses; 1.0.2's draws had covered three of its six windows with a
 changed shape.
+
+Verdicts from an empty build folder at e5fabcd
+----------------------------------------------
+
+Two runs, each from an empty build folder in a clone at e5fabcd, one after
+the other, both levels side by side:
+
+.. code-block:: text
+
+   make signoff   (45 min)
+   SIGNOFF PASS tpf: 31 passed; not applicable: antenna, rebuilt, levels
+   checks: all passed
+   SIGNOFF OPEN tpf6 (not signed off): 30 passed; open: mutants; not applicable: antenna, rebuilt, levels
+   checks: all passed
+
+   make release   (44 min)
+   PASS  faults       39 of 39 items passed, 304 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tpf: 31 passed; not applicable: antenna, rebuilt, levels
+   FAIL  mutants      1 of 2 items passed, 690 s
+   PASS  faults       43 of 43 items passed, 307 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL tpf6 (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, levels
+
+``record`` met the figures of c10dbb3 at both levels, and every figure
+above is that build's to the digit. The final DEFs of the two builds
+(c10dbb3 and e5fabcd) are equal: ``tpf`` sha256 0bbe6232e712057a...,
+``tpf6`` 4bc94452fce7733f.... Each build rebuilt release 1.3's final DEF
+from 3410fc7 (1606ea2143188c27...) and ``tpf6`` 1.0.2's from 8921e40
+(472a6f34178799ee...) byte for byte. At a release the derivative's mutant
+check is a bar that nothing may leave open, so ``make release`` ends FAIL
+at ``tpf6`` on that item alone, as for 1.0 and 1.0.2.
+

@@ -491,6 +491,17 @@ standard-cell area without macros, fill and taps.
      - 56,838, 40,067
      - 8,885, 6,482
      - ``release_1_4.rst``
+   * - Release 1.4 of ``tpf`` and 1.1 of ``tpf6``, empty build folder, ``make signoff`` then ``make release``
+     - e5fabcd
+     - GDS, full sign-off: PASS at ``tpf`` (31 passed), OPEN at ``tpf6`` (mutants only); release bars: PASS at ``tpf`` (faults 39 of 39), FAIL at ``tpf6`` on mutants alone (faults 43 of 43); own checks: all passed; final DEFs equal to c10dbb3's
+     - +15.3 (``tpf``), +17.0 (``tpf6``)
+     - 0
+     - +4.9, +8.6
+     - 0
+     - 0
+     - 56,838, 40,067
+     - 8,885, 6,482
+     - ``release_1_4.rst``
 
 WNS and hold of the rows with a full sign-off are the sign-off command's, on
 extracted parasitics. The other rows give the flow's own figures. The

@@ -22,6 +22,7 @@ their reset values while the ring is in reset.
 
 | Release | Commit | Verdicts from an empty build folder | Record |
 |---|---|---|---|
+| 1.4 and `tpf6` 1.1 | e5fabcd | `make signoff`: `SIGNOFF PASS tpf: 31 passed` (faults 22 of 22, record 17 of 17) and `SIGNOFF OPEN tpf6 (not signed off): 30 passed; open: mutants` (faults 23 of 23, record 17 of 17), `frozen` 3 of 3 and `checks: all passed` at both levels; `make release`: `SIGNOFF PASS tpf: 31 passed` (faults 39 of 39), `SIGNOFF FAIL tpf6` on the mutant check alone (30 passed, faults 43 of 43, record 17 of 17); both builds rebuilt 1.3's final DEF (1606ea21...) and `tpf6` 1.0.2's (472a6f34...) byte for byte, and their own final DEFs were equal | *Release 1.4 and six-lane release 1.1* |
 | Views of 1.3 and `tpf6` 1.0, integration trial | d103ad1 | `make signoff`: `SIGNOFF PASS tpf: 30 passed` (faults 19 of 19) and `SIGNOFF OPEN tpf6 (not signed off): 28 passed; open: mutants` (faults 20 of 20), `checks: all passed` at both levels; `make release`: `SIGNOFF PASS tpf: 31 passed` (faults 36 of 36), `SIGNOFF FAIL tpf6` on the mutant check alone (29 passed, faults 38 of 38, record 17 of 17); `make compare-release` passed; the trial (3f6e1b1) passed at both levels | *Integration trial* |
 | `tpf6` 1.0.2 | 8921e40 | `make signoff`: `SIGNOFF OPEN tpf6 (not signed off): 30 passed; open: mutants`, `frozen` 4 of 4, faults 20 of 20, `checks: all passed`; `make release`: `SIGNOFF FAIL tpf6`, on the mutant check alone (30 passed, faults 40 of 40, record 17 of 17); the same runs gave `SIGNOFF PASS tpf: 31 passed` twice, with 1.3's figures, and `make compare-release` passed | *Six-lane derivative, release 1.0.2* |
 | `tpf6` 1.0 | 53d3801 | `make signoff`: `SIGNOFF OPEN tpf6 (not signed off): 28 passed; open: mutants`, faults 20 of 20, `checks: all passed`; `make release`: `SIGNOFF FAIL tpf6`, on the mutant check alone (29 passed, faults 37 of 37, record 17 of 17); the same run gave `SIGNOFF PASS tpf: 30 passed` and `SIGNOFF PASS tpf: 31 passed`, and `make compare-release` passed | *Six-lane derivative, release 1.0* |
