@@ -191,8 +191,7 @@ path, and setup from +18.7 ps to +15.3 ps.
 
 The DRC draw of ``tpf6`` left out the four windows of column 0 below
 y = 39 um, which the widened VDD strap piece (y 2.15 to 31.09 um)
-crosses; 1.0.2's draws had covered three of its six windows with a
-changed shape.
+crosses.
 
 Verdicts from an empty build folder at e5fabcd
 ----------------------------------------------
@@ -225,4 +224,31 @@ from 3410fc7 (1606ea2143188c27...) and ``tpf6`` 1.0.2's from 8921e40
 (472a6f34178799ee...) byte for byte. At a release the derivative's mutant
 check is a bar that nothing may leave open, so ``make release`` ends FAIL
 at ``tpf6`` on that item alone, as for 1.0 and 1.0.2.
+
+DRC draws of the six-lane layout
+--------------------------------
+
+To reach the widened VDD strap piece, the deck was run on the ``tpf6``
+build of e5fabcd with six more seeds, three at a time on four cores each::
+
+    signoff run signoff/tpf6.toml --only drc --seed N -j 4 --out build/signoff/drc6_seedN
+
+Each passed with 0 markers in the judged rules. ``scripts/drc_windows.py``
+counted the windows of the seven draws:
+
+.. code-block:: text
+
+   drc windows: /var/cache/final-sig/signoff/tpf6: 40 windows, 40 of them new, 40 drawn so far
+   drc windows: .../drc6_seed1: 40 windows, 24 of them new, 64 drawn so far
+   drc windows: .../drc6_seed2: 40 windows, 18 of them new, 82 drawn so far
+   drc windows: .../drc6_seed3: 40 windows, 13 of them new, 95 drawn so far
+   drc windows: .../drc6_seed4: 40 windows, 11 of them new, 106 drawn so far
+   drc windows: .../drc6_seed5: 40 windows, 6 of them new, 112 drawn so far
+   drc windows: .../drc6_seed6: 40 windows, 5 of them new, 117 drawn so far
+   drc windows: drawn at least once: 117, never: 81, of which 24 lie wholly in the notch
+
+Of the four windows that the strap piece crosses (column 0, lines 0 to 3),
+only line 3 (y 29.31 to 39.08 um) was drawn, by seed 2. The three below it
+hold few signal wires, which the draw favours, and were never drawn, so
+the deck has not judged most of the piece in this layout.
 

@@ -502,6 +502,17 @@ standard-cell area without macros, fill and taps.
      - 56,838, 40,067
      - 8,885, 6,482
      - ``release_1_4.rst``
+   * - ``tpf6`` 1.1, six more DRC draws of the release build
+     - e5fabcd
+     - sign-off ``drc`` alone, seeds 1 to 6: 117 of 198 windows with the sign-off draw, 0 judged markers; 1 of the 4 windows of the widened VDD piece
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 40,067
+     - n/a
+     - ``release_1_4.rst``
 
 WNS and hold of the rows with a full sign-off are the sign-off command's, on
 extracted parasitics. The other rows give the flow's own figures. The

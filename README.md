@@ -295,7 +295,7 @@ column names one of the project's own checks (`make checks`, same build).
 | Spare cells | about 1% of placed cells, each kind within 25 um of every register | none | 552 spares and 552 tie cells, farthest register 20.4 um | 546 free spares; the lattice as placed within 20.4 um, the free AND2, OR2 and NOR2 within 36.6 um | 552 spares and 552 tie cells laid out anew, farthest register 21.3 um; none used | 552 spares and 552 tie cells laid out anew, farthest register 20.4 um; none used | 552 spares and 552 tie cells laid out anew, farthest register 20.4 um; none used | `make check-spares` |
 | Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules, LVS clean | the same; DRC on 14 further draws, 200 of 294 windows in all | the same; DRC on 11 further draws, 12 of the 13 windows of the patch; `frozen` keeps base layers, pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules, LVS clean; DRC on 6 further draws, 171 of 294 windows in all; `frozen` keeps pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules, LVS clean; `frozen` keeps pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules (59 of 294 windows), LVS clean; `frozen` keeps pins, pin order and outline | sign-off `routing`, `drc`, `lvs`, `frozen` |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass | all six readers pass; LEF and pin order byte for byte 1.1's | all six readers pass; LEF and pin order byte for byte 1.1.2's | all six readers pass at 625.0 ps; LEF and pin order byte for byte 1.2's | all six readers pass; LEF 1.3's but for the open M9 and Pad, pin order 1.3's | `make check-views` |
-| Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | 18 in every run, 16 more at a release | 19 in every run, 16 more at a release | 22 in every run, 17 more at a release | sign-off `faults` |
+| Faults | every design-review finding's test and every own check seen to fail | 10 in every run, 12 more at a release | 11 in every run, 14 more at a release | 11 in every run, 16 more at a release | 18 in every run, 16 more at a release | 19 in every run, 16 more at a release | 22 in every run, 17 more at a release (39 at the release run) | sign-off `faults` |
 | Power | the sustained workload at TT, with 0.8 mW added for each register file; at most 95 mW from release 1.2 | 187.4 mW, 165.1 mW of it in the macros | 187.3 mW, 165.1 mW in the macros | 187.3 mW, 165.1 mW in the macros: 147.3 mW at their clock pins, 102.5 mW of that in cycles without an access to the port (*Power of release 1.1.2*) | 78.5 mW, budget 95 mW; 62.5 mW in the macros, 44.8 mW of it at their clock pins in cycles with an access (*Power of release 1.2*) | 85.2 mW at 1.6 GHz, budget 95 mW; 67.4 mW in the macros, 49.6 mW of it at their clock pins (*Power of release 1.3*) | 85.5 mW at 1.6 GHz, budget 95 mW; 67.4 mW in the macros | sign-off `power` (estimate); `make power-report` |
 
 The six-lane derivative's targets are the 12-lane block's at 1.6 GHz,
@@ -325,9 +325,9 @@ with its own outline, size and power budget:
 | Function | bit-exact against the C model built for 6 lanes | 12 bench runs pass on the RTL and, from four starts each, on the synthesized and final netlists; coverage 100%; mutants 76.7% (open) and 85% | the same runs pass at RTL and gate level, every ring capture reading 0x102; coverage 100%; mutants 76.7% (open, the same seven survivors) and 85% | the same runs pass at RTL and gate level, with `ring_reset` from power-up through a long ring reset, every ring capture reading 0x111; coverage 100%; mutants 76.7% (open, the same seven survivors renumbered) and 85% | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | Size | at most 74,000 placed cells, 10 macros | 40,131 placed (32,149 synthesized) | 40,131 placed, none added, removed, moved or resized (32,201 synthesized) | 40,067 placed (32,173 synthesized) | sign-off `placement`, `size` |
 | Spare cells | about 1% of placed cells, each kind within 25 um of every register | 504 spares and 504 tie cells, farthest register 23.2 um | 1.0's 504 spares and ties, none used; farthest register 23.2 um | 504 spares and 504 tie cells laid out anew, farthest register 23.3 um; none used | `make check-spares LEVEL=tpf6` |
-| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules on seven draws (116 of 198 windows), LVS clean | 0 router violations, 0 DRC markers in the judged rules on ten draws (126 of 198 windows; three of the six windows with a changed shape), LVS clean; `frozen` keeps base layers, pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules (40 of 198 windows), LVS clean; `frozen` keeps pins, pin order and outline | sign-off `routing`, `drc`, `lvs` |
+| Layout | no router or deck violation | 0 router violations, 0 DRC markers in the judged rules on seven draws (116 of 198 windows), LVS clean | 0 router violations, 0 DRC markers in the judged rules on ten draws (126 of 198 windows; three of the six windows with a changed shape), LVS clean; `frozen` keeps base layers, pins, pin order and outline | 0 router violations, 0 DRC markers in the judged rules on seven draws (117 of 198 windows), LVS clean; `frozen` keeps pins, pin order and outline | sign-off `routing`, `drc`, `lvs` |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, each read back | all six readers pass | all six readers pass; abstract and pin order 1.0's but for the widened VDD shape | all six readers pass; abstract and pin order 1.0.2's | `make check-views LEVEL=tpf6` |
-| Faults | every review finding's test and every own check seen to fail | 20 in every run, 17 more at a release (37 at the release run) | 20 in every run, 20 more at a release (40 at the release run), among them 1.0's abstract in `check-lef` and the strap cut back in `check-supply` | 23 in every run, 20 more at a release | sign-off `faults` |
+| Faults | every review finding's test and every own check seen to fail | 20 in every run, 17 more at a release (37 at the release run) | 20 in every run, 20 more at a release (40 at the release run), among them 1.0's abstract in `check-lef` and the strap cut back in `check-supply` | 23 in every run, 20 more at a release (43 at the release run) | sign-off `faults` |
 | Power | the workload at TT with 0.8 mW for each register file, at most 55 mW | 46.7 mW, 35.1 mW of it in the register files | 46.7 mW, 1.0's figure | 46.6 mW, 35.1 mW of it in the register files | sign-off `power` (estimate); `make power-report LEVEL=tpf6` |
 
 What is closed: every target above, in the sign-off runs and the own checks
@@ -414,8 +414,10 @@ judged by the sign-off limits:
   the routed all-layer build, at the same place) lies 0.086 um off the
   3.24 um pattern, and pdngen drops a chip strap that close to the VSS
   strap, so a chip team lays that one strap by hand (integration notes,
-  Power). The sign-off DRC draw of the 1.1 layout (40 of 198 windows)
-  left out the four windows that the widened piece crosses.
+  Power). Seven DRC draws of the 1.1 layout (the sign-off draw and seeds
+  1 to 6, 117 of 198 windows, 0 judged markers) reached one of the four
+  windows that the widened piece crosses; the three below y = 29.3 um,
+  which hold few signal wires, were never drawn.
 - No metal-only trial was run on the 1.4 or 1.3 layouts; the trial patch
   steps the code to 0x042 (`make eco-trial`), and the last trial passed on
   1.2's.
