@@ -437,11 +437,17 @@ judged by the sign-off limits:
   verification*).
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
+HOME at 07cf3bb, the tree of release 1.4 and `tpf6` 1.1 (e5fabcd) with its
+records, in 13.2 minutes, building both levels' layouts on all layers at
+full size; the derivative's mutant check ended open there, as listed in
+`signoff/pending`. At 87610ff it had passed in 13.1 minutes. The commit
+after it changes only this line.
+
+CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
 HOME at 5f449ef, the tree of `tpf6` 1.0.2 with its records, in 11.9
 minutes: at `tpf6` it built release 1.0's layout from 53d3801 and patched
 it, and the integration trial of both levels found its four planted
-faults and failed its over-budget run as planted. The commit after it
-changes only this line.
+faults and failed its over-budget run as planted.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
 HOME at 6158781, with the integration trial of both levels' views, in 11.1
