@@ -69,8 +69,8 @@ Clock gates sit behind ``tpf_clock_gate`` and synchronizers behind
 Besides ``LANES`` and ``CHAINS``, ``tpf`` takes two parameters that a
 derivative sets in its wrapper: ``UPPER_LANES``, the number of lanes whose
 pins lie on the notch's vertical edge (5), and ``REVISION``, the revision
-code (0x031). Their defaults are release 1.3's. The six-lane derivative
-``tpf6`` sets them to 2 and 0x102, with 6 lanes, 13 chains and 10 macros
+code (0x041). Their defaults are release 1.4's. The six-lane derivative
+``tpf6`` sets them to 2 and 0x111, with 6 lanes, 13 chains and 10 macros
 (see Six-lane derivative).
 
 Word widths
