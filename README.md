@@ -440,8 +440,10 @@ CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
 HOME at 07cf3bb, the tree of release 1.4 and `tpf6` 1.1 (e5fabcd) with its
 records, in 13.2 minutes, building both levels' layouts on all layers at
 full size; the derivative's mutant check ended open there, as listed in
-`signoff/pending`. At 87610ff it had passed in 13.1 minutes. The commit
-after it changes only this line.
+`signoff/pending`. At 87610ff it had passed in 13.1 minutes. At
+e7d9083, whose only change is the specification's parameter paragraph in
+Units, it passed in 12.2 minutes. The commit after it changes only this
+line.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty
 HOME at 5f449ef, the tree of `tpf6` 1.0.2 with its records, in 11.9
